@@ -1,0 +1,178 @@
+Feed arbiter interface
+======================
+
+This document gives everything that is seen at the ports and registers of ``feed_arbiter``. Behaviour behind it is in
+:doc:`plan`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``, ``clk_dec``, ``clk_rxa``, ``clk_rxb``, ``hclk``, ``tclk``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``rst_core_n``, ``rst_dec_n``, ``rst_rxa_n``, ``rst_rxb_n``, ``hresetn``
+     - in
+     - 1
+     -
+     - resets, active low, asynchronous
+   * - ``rxa_data``, ``rxa_empty``, ``rxa_start``, ``rxa_end``, ``rxa_error``, ``rxa_valid``
+     - in
+     - 64, 3, 1, 1, 1, 1
+     - ``clk_rxa``
+     - radio MAC stream
+   * - ``rxb_data``, ``rxb_empty``, ``rxb_start``, ``rxb_end``, ``rxb_error``, ``rxb_valid``
+     - in
+     - 64, 3, 1, 1, 1, 1
+     - ``clk_rxb``
+     - fiber MAC stream
+   * - ``dec_data``, ``dec_empty``, ``dec_start``, ``dec_end``, ``dec_error``, ``dec_valid``
+     - out
+     - 64, 3, 1, 1, 1, 1
+     - ``clk_dec``
+     - egress stream
+   * - ``dec_channel``, ``dec_source``
+     - out
+     - 4, 2
+     - ``clk_dec``
+     - channel and source tags of every egress word
+   * - ``dec_credit``
+     - in
+     - 1
+     - ``clk_dec``
+     - one word credit per cycle high
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - ``hclk``
+     - AHB-Lite subordinate inputs
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - out
+     - 32, 1, 1
+     - ``hclk``
+     - AHB-Lite subordinate outputs
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - ``tclk``
+     - test mode and scan shift enable, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``tclk``
+     - scan chains; ``scan_out`` is low while ``test_mode`` is low
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. Fields not listed read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000 + 4i (i = 0 to 15)
+     - ``CHANNEL_MAP[i]``
+     - read, write
+     - 0
+     - bit 31 ``ENABLE``, bits 15:0 ``FEED_ID``
+   * - 0x040
+     - ``BLOCK_TIMEOUT``
+     - read, write
+     - 4096
+     - bits 19:0, core cycles without a good packet after which an open block closes (0 disables)
+   * - 0x080
+     - ``COUNT_RECEIVED``
+     - read
+     - 0
+     - packets that ended good at either port
+   * - 0x084
+     - ``COUNT_REBUILT``
+     - read
+     - 0
+     - data slots rebuilt
+   * - 0x088
+     - ``COUNT_UNRECOVERABLE``
+     - read
+     - 0
+     - erased data slots of unrecoverable blocks
+   * - 0x08C
+     - ``COUNT_DROPPED``
+     - read
+     - 0
+     - copies discarded without delivery
+
+Bus behaviour
+-------------
+
+A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high at a rising edge of ``hclk``. The subordinate
+answers with an ERROR response (two cycles: ``hresp`` high with ``hreadyout`` low, then both high) to:
+
+* an address not in the map,
+* an access whose ``hsize`` is not a word (2) or whose ``haddr[1:0]`` is not zero,
+* a write to a counter,
+* a counter read while the core is in reset, as seen in the ``hclk`` domain. That view follows ``rst_core_n`` through
+  a two-stage synchronizer, so reads up to the third ``hclk`` edge after ``rst_core_n`` rises get ERROR.
+
+Configuration registers are read with no wait state. A write completes with no wait state unless the previous
+configuration transfer to the core is still in flight, in which case ``hreadyout`` stays low until it completes.
+A counter read holds ``hreadyout`` low while the core captures the counter and returns it, which takes at most 16
+``hclk`` cycles.
+
+While ``hresetn`` is low nothing is taken, and ``hreadyout`` is high with ``hresp`` low. A transfer may be taken at the
+third ``hclk`` edge after ``hresetn`` rises.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that can meet
+     - outcome
+   * - a configuration register
+     - an AHB write, and a header checked in the core at the same time
+     - the header sees the old or the new map; the order is free. Every header that starts after the transfer has
+       completed sees the new map.
+   * - a counter
+     - increments from several units in one cycle
+     - every increment is counted
+   * - a counter
+     - an increment in the cycle in which the core captures it for a read
+     - the read returns the value before that cycle's increments
+   * - a bank write port
+     - an ingress write and a rebuilt word
+     - the ingress write goes first, the solver waits
+   * - a bank read port
+     - a cancel read and a merger read
+     - the cancel goes first, the merger waits
+   * - a syndrome word
+     - two updates, or an update and a cancel, within one read-modify-write
+     - both are applied: the accumulator forwards its writes in flight
+   * - a syndrome read port
+     - the accumulator and the solver
+     - the accumulator goes first, the solver waits
+   * - a bitmap word
+     - a header read and the set at the end of another copy, or two sets
+     - the write-back register merges the pending set into the read, so no set is lost
+   * - the egress FIFO
+     - fiber, radio and rebuilt words in one cycle
+     - fiber first, then radio, then rebuilt (only while fewer than two words are queued)
+   * - one sequence number
+     - two good copies
+     - the copy whose end reaches the bitmap first ends good, the other ends with ``dec_error`` or is dropped at its
+       header; which copy is first is not fixed
