@@ -104,7 +104,7 @@ What each reset does alone:
        reset, the port discards words until the next packet start.
    * - ``rst_rxb_n``
      - Empties the fiber FIFO. A fiber copy that was being delivered is ended with one word that carries ``dec_end``
-       and ``dec_error``. After the reset the port discards words until the next packet start.
+       and ``dec_error``. After the reset, the port discards words until the next packet start.
    * - ``hresetn``
      - Returns the registers to their reset values, which are then sent to the core. Until the core has them,
        headers are checked against the old map. A counter read in flight is abandoned.
@@ -192,7 +192,7 @@ are zero for every column. The link word is outside the code.
 The block's received syndromes sum c_i * X_i^j over the slots received good. For an erasure set E of at most four
 slots, the erased symbols satisfy sum over m in E of c_m * X_m^j = S_j. For each erased data slot e, the solver forms
 the polynomial P_e(x) = product over k in E, k != e of (x + X_k), with coefficients p_0 to p_3 (p of a degree above
-|E| - 1 is zero). Then
+\|E| - 1 is zero). Then
 
   c_e = (p_0 * S_0 + p_1 * S_1 + p_2 * S_2 + p_3 * S_3) / P_e(X_e).
 
@@ -233,7 +233,8 @@ A valid radio packet of block B and slot s is stored or dropped as follows (r = 
 * Region open or closed with a block earlier than B: the region is still held by an older block, so the packet is
   dropped and counted.
 * Anything else (a block earlier than the region's, a closed block, or B not later than the last block that a free
-  region held) is a late packet. A late data slot is dropped and counted; a late parity slot is dropped uncounted.
+  region held) is a late packet. A late data slot is dropped and counted. A late parity slot is dropped without being
+  counted.
 
 Storing a packet means writing its 32 slot words into bank s at region r (data slots only) and accumulating every slot
 word into the region's syndromes. When a stored packet ends:
@@ -246,12 +247,13 @@ word into the region's syndromes. When a stored packet ends:
 
 An open block closes when any of these happens:
 
-* its eighth good slot ends, because any eight slots decide every column and every data slot is received or lost by then;
+* its eighth good slot ends, because any eight slots decide every column and every data slot is received or lost by
+  then;
 * its slot 11 ends good;
 * a valid radio packet of a later block ends good (whether or not it was stored);
 * no packet of the block has ended good for BLOCK_TIMEOUT core cycles (a value of 0 disables the timeout).
 
-At close the erasure set E is every slot not received good. With |E| = 0 nothing is rebuilt. With 1 to 4 erasures the
+At close the erasure set E is every slot not received good. With \|E| = 0 nothing is rebuilt. With 1 to 4 erasures the
 solver rebuilds every erased data slot. With 5 or more the block is unrecoverable and its erased data slots are counted
 as unrecoverable. A pending region is never closed: a block with no good packet has nothing to deliver.
 
@@ -400,8 +402,9 @@ Latency
 Both limits count from the ``clk_rxa`` (or ``clk_rxb``) edge at which the port samples the packet's first word, in
 ``clk_core`` cycles, plus at most 5 ``clk_dec`` cycles on the read side of the egress FIFO, and end at the ``clk_dec``
 edge at which the first word of the delivered copy is presented with ``dec_valid`` high. For the rebuild limit the
-reference word is the last word of the packet that closes the block. Both assume no contention and a credit count
-above zero.
+reference word is the last word of the packet that closes the block. Both assume that the decoder returns credits
+and that the MAC sends the packet without gaps. The rebuild limit also assumes no contention. The pass-through limit
+holds while rebuilt words drain, which is what the admission rule under Egress admission is for.
 
 .. list-table::
    :header-rows: 1
@@ -424,3 +427,682 @@ Registers
 The register map, access rules and error responses are in :doc:`interface`. The channel map and the block timeout live
 in the ``hclk`` domain and are copied to the core by a handshake after every write and after either reset. A counter
 read is a handshake into the core, which captures the counter and returns it.
+
+Latency budgets
+---------------
+
+The limits in the Latency table are 16 x 0.853 ns + 5 x 1.0 ns and 48 x 0.853 ns + 5 x 1.0 ns. Cycle counts here are
+those of a zero-delay simulation with ``clk_core`` at 0.853 ns. The exact core period, a third of the 2.56 ns MAC word
+time, is 0.8533 ns, which would add 5 ps to 16 core cycles and 16 ps to 48.
+
+Each path is counted between these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - edge
+   * - port sample
+     - the ``clk_rxa`` or ``clk_rxb`` edge at which the port register, which is a FIFO entry, takes the word
+   * - core read
+     - the ``clk_core`` edge at which ``rx_port`` presents the word with ``word_valid``
+   * - egress write
+     - the ``clk_core`` edge at which the word and its sideband are written into the egress FIFO
+   * - egress out
+     - the ``clk_dec`` edge at which the port registers present the word with ``dec_valid`` high
+
+.. list-table:: Steps, in ``clk_core`` cycles unless stated
+   :header-rows: 1
+
+   * - step
+     - radio pass-through
+     - fiber pass-through
+     - rebuild
+     - ends at
+   * - link word to header word at the port
+     - 3
+     -
+     -
+     - port sample of the header
+   * - Gray pointer synchronizer and FIFO read
+     - 3
+     - 3
+     - 3
+     - core read of the header, or of the closing packet's last word
+   * - parse, close decision
+     - 1
+     - 1
+     - 1
+     - ``rx_slot_start``, or the close decision
+   * - solve setup
+     -
+     -
+     - 12
+     - ``rebuild_start``
+   * - first column pair, syndrome read to bank write
+     -
+     -
+     - 6
+     - word 0 of every rebuilt slot written to its bank
+   * - bank read or bypass
+     -
+     -
+     - 2
+     - rebuilt header word in the merger
+   * - header lookup and choice
+     - 5
+     - 5
+     - 5
+     - header admitted to the egress FIFO
+   * - egress FIFO write
+     - 1
+     - 1
+     - 1
+     - egress write
+   * - total, of the limit
+     - 13 of 16
+     - 10 of 16
+     - 30 of 48
+     -
+   * - egress read side, in ``clk_dec`` cycles
+     - 5
+     - 5
+     - 5
+     - egress out
+   * - total time
+     - 16.089 ns
+     - 13.530 ns
+     - 30.590 ns
+     -
+
+The margins are 3, 6 and 18 core cycles (2.56 ns, 5.12 ns and 15.35 ns).
+
+Link word to header word
+  The MAC delivers one word per ``clk_rxa`` cycle, 2.56 ns, which is three core cycles. The step assumes that the
+  header follows the link word in the next MAC cycle. A gap (``rxa_valid`` low) between them adds 2.56 ns for each
+  missing word.
+
+Gray pointer synchronizer and FIFO read
+  The write pointer moves at the port sample edge, because the entries are the port registers. The first synchronizer
+  stage takes it at the next core edge, up to one cycle later because the clocks are asynchronous. The second stage
+  follows one cycle later, and the registered read presents the word one cycle after that.
+
+Parse, close decision
+  The radio ingress registers the header word with its region and slot in one cycle, because the link word was checked
+  in the three cycles before, and a fiber header is registered in one cycle as well. On the last word of the closing
+  packet the block tracker registers the close in one cycle.
+
+Close
+  A block that is rebuilt always closes at the end of its eighth good slot. A block that closes on any other event has
+  fewer than eight good slots at that moment, so it has five or more erasures and nothing is rebuilt. The reference
+  word of the rebuild limit is therefore the last word of the eighth good slot, which is never later than the block's
+  final packet. The table assumes that no cancel of the block is in flight at close. A cancel starts at the end of its
+  bad slot, one packet time (99 core cycles at line rate) before the next slot can end.
+
+Solve setup
+  The 12 cycles allow at most one GF(2^8) multiplication and one addition on any path in a cycle: erasure selection
+  and locators (1 cycle), the product polynomials P_e built one linear factor a cycle (3), P_e(X_e) by Horner's rule
+  (3), its inverse (2), the coefficients a_{e,j} (1) and their distribution to the column array (1). One cycle is
+  spare.
+
+First column pair
+  At ``SOLVER_COLUMNS`` = 4 the six cycles are the read address into the four syndrome stores, the syndrome words
+  registered, columns 0 to 3, columns 4 to 7 into the register at the solver end of the crossing, the register at the
+  bank end, and the bank write. The syndrome words of slot word 0 were last updated by the closing packet's own word 0,
+  31 words (93 core cycles) before its last word, so this read needs no forwarding. Other widths are given under Solver
+  sizing.
+
+Bank read or bypass
+  The read address goes into the bank, and the word is registered in the merger.
+
+Header lookup and choice
+  The five cycles are the channel map compare with its priority, the window distance with the bitmap address into the
+  macro, the bitmap bit merged with the write-back register and the valid flop, the drop or forward decision, and
+  egress admission.
+
+Egress FIFO write
+  The admitted word and its sideband are written at the next core edge, and the write pointer moves at the same edge.
+
+Egress read side
+  The five ``clk_dec`` cycles are the first synchronizer stage (up to one cycle, because the clocks are asynchronous),
+  the second stage, the read decision (FIFO not empty and credit count above zero) with the SRAM read address, the SRAM
+  word and sideband registered, and the port registers.
+
+Every one-cycle SRAM step rests on the macros' typical views (218 ps clock to data, 240 ps with the derate) and is an
+estimate until timing at the slow corner confirms it.
+
+Egress queue
+~~~~~~~~~~~~
+
+The table counts an empty egress FIFO. The read side presents at most one word per ``clk_dec`` cycle, so a word written
+one core cycle after the word ahead of it leaves up to 1.0 - 0.853 = 0.147 ns later than it would from an empty FIFO,
+and a run of n such words delays the next word by up to n x 0.147 ns. A rebuilt word enters only while the write side
+counts fewer than two words. That count never reads low, because the read pointer reaches the write side late, and a
+word stays in it for about six core cycles (the read side's three ``clk_dec`` cycles to the read, and the pointer's way
+back). Each port adds at most one word in three cycles. A radio header that meets a fiber word in its own cycle is
+admitted one cycle later, and the four cycles before it then hold at most that fiber word, one fiber word three cycles
+earlier and two rebuilt words. With the header taken from the write pipeline, the radio pass-through is then at most 14
+core cycles, 5 ``clk_dec`` cycles and 4 x 0.147 ns, 17.53 ns in all. Without the rule, 18 rebuilt words written on
+consecutive cycles would use the whole 2.56 ns margin.
+
+Region turnover
+~~~~~~~~~~~~~~~
+
+At line rate a radio block arrives every 12 x 33 x 3 = 1,188 core cycles, and block B + 4 reuses the region of block B.
+The region of B must therefore be free within three block times (3,564 core cycles) of its close. Its radio copies
+leave as their slots arrive, and its rebuilt copies leave after the solve, at about two words per six-cycle round trip
+of the write side's count whenever no live copy holds that count. With full-length packets, one live copy of each of the
+eight data slots holds the count for 8 x 32 x 3 = 768 cycles of a block time. The other 420 cycles give about
+420 / 6 x 2 = 140 rebuilt words, so four lost data slots (128 words) drain within one of the three block times. These
+rates rest on the pointer round trip above and are estimates.
+
+Solver sizing
+-------------
+
+``SOLVER_COLUMNS`` sets how many byte columns the solver multiplies in a core cycle. It may be 2, 4 or 8, and the
+planned value is 4. A solve streams its 256 columns in 256 / ``SOLVER_COLUMNS`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SOLVER_COLUMNS``
+     - 2
+     - 4
+     - 8
+   * - streaming cycles
+     - 128
+     - 64
+     - 32
+   * - GF(2^8) multipliers in the column array
+     - 32
+     - 64
+     - 128
+   * - column array cells, estimate
+     - 500 um2
+     - 1,000 um2
+     - 2,000 um2
+   * - syndrome store reads by the solver
+     - one in 4 cycles
+     - one in 2 cycles
+     - every cycle
+   * - first column pair, cycles
+     - 8
+     - 6
+     - 5
+   * - rebuild latency, of 48 core cycles
+     - 32
+     - 30
+     - 29
+
+Each column needs 16 multipliers, one for each of four erasures and four syndromes, so the array grows linearly with
+``SOLVER_COLUMNS``. A multiplier is about 64 AND and 72 XOR gates, some 15 um2 of ASAP7 cells, and the sums add about
+13 um2 a column. At 4 the array is thus about a seventh of the cell area estimate. Solve setup and the syndrome read
+sequencing do not scale with the width.
+
+A syndrome word holds the eight columns of one slot word, so the solver reads one word for every 8 / ``SOLVER_COLUMNS``
+cycles of columns. The accumulator reads each syndrome store at most once in three core cycles, one radio word. At 2
+and 4 the two demands stay below one read per cycle (25% + 33% and 50% + 33%). At 8 the solver needs the read port in
+every cycle, so the priority rule given under Erasure solver applies, and the accumulator and the ingress go first. The
+bank write ports carry one rebuilt word per bank every 8 / ``SOLVER_COLUMNS`` cycles and an ingress word at most every
+three cycles.
+
+A solve takes 12 + 256 / ``SOLVER_COLUMNS`` cycles and its waits, far below the 1,188-cycle block time at any width.
+The width therefore moves the rebuild latency by one or two cycles and the array area by a factor of two a step, and
+changes nothing at the ports except the timing of rebuilt words.
+
+Clocks and test
+---------------
+
+Each fast domain has an on-chip clock controller (``occ``) at the root of its tree, OCC A for ``clk_core`` and OCC B
+for ``clk_dec``. It contains:
+
+* a multiplexer on ``test_mode``, which passes the raw clock while ``test_mode`` is low. This is the functional path,
+  and it has no clock gate in it, because the timer passes no edge through a gate whose enable is a constant.
+* a multiplexer on ``scan_en``, which passes ``tclk`` while ``scan_en`` is high.
+* an ICG cell on the raw clock, which passes exactly two raw clock pulses after each fall of ``scan_en``.
+* control registers on the raw clock: a two-stage synchronizer of ``scan_en`` and a two-cycle window that enables the
+  ICG cell.
+
+In capture the synchronizer takes the fall of ``scan_en`` at the first raw edge after it and passes it on at the
+second. The window opens at the third edge, so the ICG cell passes the fourth and fifth edges, and closes until
+``scan_en`` has risen and fallen again. The window is held at its start value while the synchronized ``scan_en`` is
+high, so it needs no reset. ``tclk`` must be low whenever ``scan_en`` changes, and ``scan_en`` stays low for at least
+10 ns (one ``tclk`` period) per capture, which covers both OCCs. The slow capture pulse of ``tclk`` may come at any
+time in that window. During shift each OCC gives ``tclk`` pulses only.
+
+``clk_rxa``, ``clk_rxb`` and ``hclk`` each pass a test clock multiplexer that selects ``tclk`` while ``test_mode`` is
+high. ``test_mode`` changes only while the clocks are stopped.
+
+.. list-table:: Clock of each tree
+   :header-rows: 1
+
+   * - tree
+     - root
+     - in ``func``
+     - in ``shift``
+     - in ``capture``
+   * - ``clk_core`` domain (every core register, 16 SRAMs and the write side of the egress FIFO)
+     - OCC A
+     - ``clk_core``
+     - ``tclk``
+     - two ``clk_core`` pulses per trigger (``clk_core_capture``)
+   * - ``clk_dec`` domain (read side of the egress FIFO, credit count and egress port registers)
+     - OCC B
+     - ``clk_dec``
+     - ``tclk``
+     - two ``clk_dec`` pulses per trigger (``clk_dec_capture``)
+   * - ``clk_rxa``, ``clk_rxb`` and ``hclk`` domains
+     - test clock multiplexer
+     - own clock
+     - ``tclk``
+     - ``tclk``
+   * - OCC control registers
+     - clock port
+     - raw clock
+     - raw clock
+     - raw clock
+
+Each mode has its own SDC, arranged by clock and interface. The capture SDC defines ``clk_core_capture`` and
+``clk_dec_capture`` as generated clocks (divide by 1, master at the clock port) on the output of the OCC's ICG cell,
+where the timer traces the gate, so that every register behind the gate is timed. A clock defined ahead of the gate
+would leave those registers unclocked while the reports still look clean (pdVerse STA Mentor Guide, "What goes wrong
+when a compound generated clock (divide-then-gate) is defined incorrectly, and how do you validate it?"). In ``shift``
+and ``capture`` the ports of the domains on ``tclk`` are timed against ``tclk``, and the ports of the two OCC domains
+are asynchronous with a ``set_max_delay`` bound. The flow may time a merged SDC with ``test_mode`` and ``scan_en`` free.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Setup is timed at SS (0.63 V, 100 C) in all three modes, and hold at SS and FF. Cells and nets carry 5% OCV derates,
+early and late. The SRAM macros have typical views only and carry 10% instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup uncertainty, 3% of the period
+     - hold uncertainty
+   * - ``clk_core`` and ``clk_core_capture``
+     - 26 ps
+     - 8 ps
+   * - ``clk_dec`` and ``clk_dec_capture``
+     - 30 ps
+     - 8 ps
+   * - ``clk_rxa``, ``clk_rxb``
+     - 77 ps
+     - 8 ps
+   * - ``hclk``
+     - 120 ps
+     - 8 ps
+   * - ``tclk``
+     - 300 ps
+     - 8 ps
+
+Crossings
+~~~~~~~~~
+
+Every path between two of the asynchronous clocks, and every path from one of the five resets into its reset
+synchronizer, is bounded by ``set_max_delay -ignore_clock_latency`` of 0.853 ns, the shortest period of the block, with
+its hold check cut by ``set_false_path -hold``. The bound keeps the bits of a Gray pointer within one period of each
+other, and keeps FIFO entries and handshake data settled before the synchronized pointer or request lets the reader
+take them. The paths from ``scan_en`` into the OCC synchronizers take the same bound. In ``capture`` the paths from
+``scan_en`` to the registers of the two OCC domains are bounded by two periods of the domain's clock (1.706 ns and
+2.0 ns), because the first pulse comes no earlier than the third raw edge after the synchronizer has taken the fall.
+No crossing uses a clock group or a full false path.
+
+Clock trees
+~~~~~~~~~~~
+
+Insertion delay is at most 350 ps from the clock pin to every register and SRAM clock pin, through the OCC or the test
+clock multiplexer, and skew within each domain is at most 80 ps, SRAM clock pins included. The clock pins are at the
+east end of the north edge of the tall leg, with the OCCs and test clock multiplexers beside them. The farthest
+``clk_dec`` sinks, the egress FIFO and port registers in the southeast corner, are about 220 um from the pins, and the
+farthest ``clk_core`` registers, in the southwest corner, about 270 um. The trees therefore run a trunk on M6 and M7 and
+use LVT or SLVT clock cells. Insertion is estimated at about 300 ps with SLVT clock cells and about 425 ps with RVT.
+The clock cells count toward the 28% SLVT limit.
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - chains
+     - 16, from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement
+   * - balance
+     - every chain within 10% of the mean length (about 520 scan flops at the estimate of 8,300)
+   * - clock trees
+     - a lockup latch (``DLLx1``, clocked by the launching tree) wherever a chain passes from one tree to another
+   * - excluded
+     - reset synchronizers and OCC control registers
+   * - chain ends
+     - no chain ends on the first stage of a synchronizer
+   * - scan flops
+     - ASAP7 scan flops, which have no asynchronous reset, so every functional register has a synchronous reset
+   * - clock gates
+     - ``ICGx*`` cells behind the ``clock_gate`` wrapper with ``SE`` on ``scan_en``, so every gated register shifts
+   * - resets
+     - held high in ``shift`` and ``capture``, so the synchronizers outside the chains keep every register out of
+       reset
+   * - ``scan_out``
+     - low while ``test_mode`` is low
+
+A load at 100 MHz takes about 5.2 us for 520 flops.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - count
+     - macro
+     - size (um)
+     - area (um2)
+     - clocks
+     - wrapper
+     - power (mW each)
+   * - syndrome store
+     - 4
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 280.9
+     - ``clk_core`` on both ports
+     - ``sram_128x64_2p``
+     - 1.5
+   * - block buffer banks
+     - 8
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 280.9
+     - ``clk_core`` on both ports
+     - ``sram_128x64_2p``
+     - 1.5
+   * - merger bitmaps
+     - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.2
+     - ``clk_core``
+     - ``sram_256x64_1p``
+     - 2.5
+   * - egress FIFO
+     - 1
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 234.1
+     - write ``clk_core``, read ``clk_dec``
+     - ``sram_64x64_2c``
+     - 1.5
+   * - total
+     - 17
+     -
+     -
+     - 6,413.8 in all
+     -
+     -
+     - 29.5 in all
+
+The macros have typical views only (0.7 V, 25 C): 218 ps clock to data, and 50 ps setup and hold on every input.
+They carry a 10% derate at every corner, and every figure that rests on them is an estimate: the read and write
+margins below, the SRAM steps of the latency budgets, the macro power and the static drop. With the derate a read
+gives 240 ps clock to data, which leaves about 550 ps of an 853 ps cycle for wire and logic to the next register. A
+path into a macro has about 720 ps. The 55 ps of hold at every corner needs a few delay cells on each input, which
+the pin channels hold.
+
+All signal pins are on the left edge on M4, and M1 to M4 are obstructed over the whole macro. The supply pins are M4
+stripes across the macro, which the M5 straps of the grid cross. The project writes its own simulation models of the
+three macros.
+
+Power is taken as 1.5 mW for each 128x64 or 64x64 macro and 2.5 mW for each 256x64 macro, so the 13 smaller macros
+give 19.5 mW and the four bitmaps 10 mW.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L in a 3:2 bounding box, with the northeast notch, 40% of the width by 45% of the height, left to the
+chip's timestamp unit. The first estimate of its size is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - result
+   * - scan flops
+     - 50,000 / 6 = 8,300 flops x 0.365 um2 (``SDFHx1``)
+     - 3,040 um2
+   * - other cells
+     - 41,700 cells x about 0.095 um2
+     - 3,960 um2
+   * - cells
+     -
+     - about 7,000 um2
+   * - macros
+     - see Memories
+     - 6,414 um2
+   * - core at 52% utilization
+     - (7,000 + 6,400) / 0.52
+     - about 25,800 um2
+   * - bounding box
+     - an L covers 1 - 0.4 x 0.45 = 0.82 of its box, so 25,800 / 0.82
+     - 31,460 um2
+   * - box height H, width W = 1.5 H
+     - 1.5 H x H = 31,460
+     - H = 144.8 um, W = 217.2 um
+
+The first floorplan rounds the box to 216 by 144 um, which gives a core of 216 x 144 x 0.82 = 25,505 um2 and a
+starting utilization of 52.6%. The tall leg is then 0.6 x 216 = 129.6 um wide and 144 um tall. The lower leg is
+0.4 x 216 = 86.4 um wide and 0.55 x 144 = 79.2 um tall. The notch is 86.4 by 64.8 um. The outline is fixed at RTL
+freeze from the measured area (synthesized cells with scan at 52%), with the same proportions, and every position
+below scales with it.
+
+The die is the bounding box. Coordinates are in um from its southwest corner. The notch (x from 129.6, y from 79.2)
+has no rows and is blocked for placement and routing on every layer, so no cell, wire or strap lies in it. No pin lies
+on the notch's edges, which are the two inner edges, the north edge east of x = 129.6 and the east edge above
+y = 79.2.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro stays in R0 or MY, because a quarter turn lays its M4 supply stripes along the M5 straps. A facing pair
+puts an MY macro (pins on its east edge) and an R0 macro (pins on its west edge) on either side of one vertical pin
+channel. Where a macro edge faces a core edge or another macro across rows (their extents overlap along the edge), it
+either abuts it or leaves at least 14 um, in both directions, so that no row between them is too short for taps. The
+channel on a macro's pin side is free of other macros.
+
+These rules decide the placement:
+
+* Two facing pairs of bitmaps need 4 x 16.72 + 2 x 14 = 94.9 um of width, more than the lower leg's 86.4 um. The egress
+  FIFO cannot go under a bitmap row that abuts the notch edge, since 79.2 - 42.0 - 28.0 = 9.2 um is under 14 um. The
+  bitmap row therefore reaches across the inner corner into the tall leg, and the egress FIFO takes the southeast
+  corner, east of the row.
+* Two rows of banks are 2 x 33.6 = 67.2 um tall, more than the 64.8 um of tall leg beside the notch. The banks
+  therefore stand in the south of the tall leg, 14 um west of the bitmap row, as two abutting rows of two facing pairs
+  (4 x 8.36 + 2 x 14 = 61.4 um wide, 67.2 um tall).
+* The syndrome stores are one row of two facing pairs at the north edge above the banks, so that the accumulator and
+  the solver's column array sit between the two groups' channel mouths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - orientation, from west to east
+     - x
+     - y
+   * - syndrome stores (4)
+     - MY, R0, MY, R0
+     - 31.7 to 93.1
+     - 110.4 to 144.0
+   * - block buffer banks, two rows (8)
+     - MY, R0, MY, R0 in each row
+     - 31.7 to 93.1
+     - 0 to 67.2
+   * - merger bitmaps (4)
+     - MY, R0, MY, R0
+     - 107.1 to 202.0
+     - 37.2 to 79.2
+   * - egress FIFO (1)
+     - R0
+     - 207.6 to 216.0
+     - 0 to 28.0
+
+In each group the pin channels are 14 um wide, between the first and second and between the third and fourth macro.
+The bank and syndrome channels open on the band between them, and the bitmap channels open south onto the merger.
+The script snaps every position to the 0.27 um rows and 0.054 um sites. Nets leave the channels on M5 to M7 and may
+pass over the macros, which obstruct only M1 to M4.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west band of the tall leg (x below 31.7, y below 110.4)
+     - radio port FIFO and ingress, next to the ``rxa_*`` pins
+   * - northwest corner (x below 31.7, y above 110.4)
+     - ``ahb_regs``, next to the AHB-Lite pins
+   * - band between banks and syndrome stores (y from 67.2 to 110.4)
+     - syndrome accumulator, solver setup and column array, block tracker
+   * - northeast of the tall leg (x above 93.1, y above 79.2)
+     - OCCs and test clock multiplexers next to the clock pins, event counters
+   * - lower leg and the tall leg east of the banks, below the bitmap row (y below 37.2)
+     - merger logic, and the fiber port FIFO at the south edge
+   * - southeast corner
+     - egress FIFO, its read side and the egress port registers beside the ``dec_*`` pins
+
+Pins
+~~~~
+
+Pins on the west and east edges use M4, and pins on the north and south edges use M5. Port budgets count from the mean
+clock arrival at the port registers, which sit next to their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge and span
+     - clock
+     - input delay
+     - output delay
+   * - radio MAC, ``rxa_*``
+     - 70 in
+     - west, y from 52 to 92
+     - ``clk_rxa``
+     - 1.15 ns of 2.56 ns
+     -
+   * - fiber MAC, ``rxb_*``
+     - 70 in
+     - south of the lower leg, x from 135 to 195
+     - ``clk_rxb``
+     - 1.40 ns of 2.56 ns
+     -
+   * - egress, ``dec_*``
+     - 77 out, ``dec_credit`` in
+     - east of the lower leg, y from 32 to 76
+     - ``clk_dec``
+     - 0.45 ns of 1.0 ns
+     - 0.45 ns of 1.0 ns
+   * - AHB-Lite
+     - 52 in, 34 out
+     - north of the tall leg, x from 1 to 31
+     - ``hclk``
+     - 1.6 ns of 4.0 ns
+     - 1.8 ns of 4.0 ns
+   * - test, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 18 in, 16 out
+     - north of the tall leg, x from 96 to 116
+     - ``tclk``, in ``shift`` and ``capture``
+     - 1.6 ns of 10 ns
+     - 1.8 ns of 10 ns
+   * - clocks and resets
+     - 11 in
+     - north of the tall leg, x from 118 to 128
+     -
+     -
+     -
+
+The 349 pins are at least 0.336 um apart, seven routing tracks. The AHB-Lite group is the densest, at 86 pins in
+30 um.
+
+Routing
+~~~~~~~
+
+Signals and clocks are routed on M1 to M7, and nothing but the power grid lies above M7. Clock trunks use M6 and M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 rails under every row boundary doubled by M2 rails, M5 straps that also cross the macros' M4 supply
+stripes, M8 straps and M9 straps. The M9 straps are the block's supply pins over their whole length, so that the chip
+grid can connect anywhere on them. The drop from the chip's bumps to these pins belongs to the chip and is not part of
+the block's budget.
+
+The power estimate is 29.5 mW of macros and about 20 mW of cells, of which about 15 mW is the clock network and flops
+(8,300 flops, most at 1.17 GHz, about 1.5 fJ each per cycle with their share of the tree) and about 5 mW the other
+41,700 cells at an activity of 0.15 and about 0.7 fJ a transition. That is about 50 mW, or 71 mA at the typical corner's
+0.70 V, and 2.8 uA/um2 over the core. The grid is sized at 7 uA/um2, two and a half times the average and close to the
+macros' own densities (5.1 to 7.6 uA/um2, and 9.2 uA/um2 over the 234 um2 of the egress FIFO). The static drop budget is
+3% of 0.70 V, 21 mV on each rail. A strap fed at both ends at spacing L, carrying i per um with resistance r per um,
+drops i r L^2 / 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - width, pitch for each net
+     - resistance
+     - current
+     - drop
+   * - M1 and M2 rails
+     - 0.018 um, 0.54 um
+     - 27.9 ohm/um, fed every 2.16 um
+     - 3.8 uA/um
+     - 0.06 mV
+   * - vias V1 to V4, rail to M5
+     - one cut a level
+     - 63 ohm
+     - 8.2 uA
+     - 0.52 mV
+   * - M5 straps
+     - 0.12 um, 2.16 um
+     - 3.9 ohm/um, fed every 10.8 um
+     - 15 uA/um
+     - 0.85 mV
+   * - vias V5 to V7, M5 to M8
+     - four cuts a level
+     - 7.1 ohm
+     - 163 uA
+     - 1.15 mV
+   * - M8 straps
+     - 1.0 um, 10.8 um
+     - 0.34 ohm/um, fed every 21.6 um
+     - 76 uA/um
+     - 1.48 mV
+   * - vias V8, M8 to M9
+     - 16 cuts
+     - 0.39 ohm
+     - 1.6 mA
+     - 0.64 mV
+   * - M9 straps, the pins
+     - 1.0 um, 21.6 um
+     - fed along their length
+     -
+     - 0
+   * - total
+     -
+     -
+     -
+     - 4.7 mV (0.67%)
+
+The resistances are the platform's layer figures at minimum width, scaled to each width (M8 and M9 about 0.34 and 0.36
+ohm a square), and the via figures for single cuts. At the average density the drop is about 1.9 mV. The grid thus
+leaves a factor of about four for the power estimate, which is an estimate until the workload's power is measured on the
+final netlist, and the pitches are set again from that figure. The M5 to M8 via stacks take about 2,200 small sites on
+M6 and M7, about 1% of those layers.

@@ -1,0 +1,4 @@
+project = "Feed arbiter"
+root_doc = "index"
+master_doc = "index"
+exclude_patterns = ["_build"]

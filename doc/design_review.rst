@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it and who had only the requirements and the
+plan. Each finding was shown with a concrete case worked through the plan. R14 to R16 were found on the plan after that
+review. The specification (:doc:`plan`) carries every fix below, and no requirement was eased.
+
+A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
+minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
+case is exercised. It does not record a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - A 100-byte radio packet fills slot words 0 to 12, and its copy leaves the egress near core cycle 53. The MAC's
+       CRC result comes only with slot word 31, near cycle 96, and here it reports a failure. The copy had already
+       ended good and set its bitmap bit, so the fiber and rebuilt copies were dropped.
+     - serious
+     - The last egress word of a radio copy is held until the slot's last word brings the CRC result.
+     - directed run for R1: a short radio packet whose slot ends bad, whose copy must end with ``dec_error`` and whose
+       fiber or rebuilt copy must be delivered good
+   * - R2
+     - A bit error makes sequence number 1,000 read as 66,536 in a packet whose CRC later fails. The header check moved
+       the window, and channel 5 then dropped its next 65,000 packets as late. The bad copy also set its bit, so the
+       good fiber copy was dropped.
+     - serious
+     - The header check only reads, and a number above the window reads as clear. The window moves and the bit is set
+       only at the end of a good copy.
+     - directed run for R2: a corrupted sequence number with a bad CRC, followed by the genuine packets. Copy model
+       with a bad copy that carries a wrong number.
+   * - R3
+     - Sequence numbers 640 and 650 of channel 5 share bitmap word 10 and end good one cycle apart. The second
+       read-modify-write restores the word without bit 640, and the fiber copy of 640 is later delivered as a second
+       good copy.
+     - serious
+     - Each bitmap macro has a write-back register whose address is compared with every read, and a pending set is
+       merged into the word read.
+     - directed run for R3: two good ends in one bitmap word on adjacent cycles, then their fiber copies. Pipeline
+       model with two sequence numbers in one word.
+   * - R4
+     - Slot 4 ends bad. Word 0 of slot 5 and word 0 of the cancel both read syndrome word 0 within one three-cycle
+       update, and one of the two XORs is lost. The rebuilt slot 4 is wrong and goes out good.
+     - serious
+     - The accumulator compares addresses and forwards its writes in flight. The cancel takes the bank read port ahead
+       of the merger.
+     - directed run for R4: a bad data slot followed at once by the next slot while the merger drains a backlog from
+       the same bank. The rebuilt slot must match the reference model.
+   * - R5
+     - Slots 3 and 11 of a block are lost. The block closes only on the next block's first packet, about 99 cycles
+       after slot 10, and the first rebuilt word leaves near cycle 132 against the limit of 48.
+     - serious
+     - A block also closes at the end of its eighth good slot, because any eight slots decide the codeword and every
+       data slot is received or lost by then.
+     - ``latency``, with a lost data slot and a lost slot 11
+   * - R6
+     - Noise turns the link word of slot 5 of block B into block B + 1, slot 2. Block B closes with slot 1 never
+       rebuilt, and the region of block B - 3 is reclaimed before its packets are delivered.
+     - serious
+     - The link word carries a CRC-16. A packet is stored only in a region that is free or holds its block, and a
+       block opens, closes or reclaims a region only when the packet that calls for it ends good.
+     - directed run for R6: a bad packet whose link word names a later block, and one that names slot 11. No block may
+       close and no region may be reclaimed.
+   * - R7
+     - ``rst_dec_n`` alone resets the egress read pointer from 30 to 0, and entries 0 to 29 go out a second time
+       marked good. ``rst_core_n`` alone leaves both MAC FIFOs taking words and a counter read waiting, and leaves stale
+       syndrome and bitmap words that drop the first new packets as duplicates.
+     - serious
+     - Each reset is synchronized into its partner domains, and both ends of a crossing are held while either side is
+       in reset. Writers discard input until the next packet start. Counter reads during a core reset get an ERROR
+       response. The core reset clears the valid flops of the 1,024 bitmap words and the 128 syndrome words.
+     - ``reset_core``, ``reset_dec``, ``reset_rxa``, ``reset_rxb`` and ``reset_hclk``, each reset alone in
+       mid-traffic with an access in the first cycle after it ends
+   * - R8
+     - The lower leg is 79.2 um tall. Two rows of 33.6 um banks leave 12 um between them, less than the 14 um that a
+       row needs for its taps.
+     - serious
+     - The eight banks move to the tall leg as two abutting rows of facing pairs. The lower leg keeps one row of
+       bitmap macros, the merger and the egress FIFO.
+     - first placement, and the floorplan check in CI (leg heights, channels, macro orientation)
+   * - R9
+     - The port register and the FIFO write were two ``clk_rxa`` stages. Counted from the link word, the radio
+       pass-through comes to 16 or 17 cycles of 16.
+     - serious
+     - The FIFO entries are the port registers, and the limit counts from the edge that samples the packet's first
+       word (the link word for radio). The budget is 13 of 16.
+     - ``latency``, measured from that edge
+   * - R10
+     - At ``SOLVER_COLUMNS`` = 8 the solver needs every syndrome read cycle and a bank write in every cycle, more than
+       the ports give while the next block arrives.
+     - minor
+     - The accumulator and the ingress take priority, and the solve stretches as the specification states.
+     - ``workload`` at ``SOLVER_COLUMNS`` = 8, run only if that value is chosen. Not run at the planned 4.
+   * - R11
+     - A sequence jump clears a channel's 64 bitmap words one per cycle and holds the bitmap macro for up to 64
+       cycles, longer than the fiber FIFO can wait.
+     - minor
+     - The bitmap valid flops of R7 clear a channel's passed words in one cycle.
+     - directed run for R11: a jump of 4,096 during fiber traffic on another channel of the same macro
+   * - R12
+     - The functional ports have no constraints in ``shift`` and ``capture``, so capture has unconstrained endpoints.
+     - minor
+     - In both test modes the ports of the domains on ``tclk`` are timed against ``tclk``, and the ports of the two OCC
+       domains are asynchronous with a ``set_max_delay`` bound.
+     - ``signoff run --early`` in ``func``, ``shift`` and ``capture``
+   * - R13
+     - Turning the macros a quarter turn, to put their pins toward the accumulator below, lays their M4 supply stripes
+       along the M5 straps, which then cannot reach them.
+     - minor
+     - Every macro stays in R0 or MY, in facing pairs across vertical pin channels.
+     - orientation rule of the floorplan check in CI
+   * - R14
+     - All packets of block N are lost except a parity slot that arrives bad. Its words are accumulated, and the region
+       stays pending because no packet of N ends good. Block N + 4 later takes the region and its syndromes start from
+       those stale words, so its rebuilt slot 3 is wrong and goes out good.
+     - serious
+     - A packet of another block that takes a pending region first clears the region's touched flops and slot states,
+       as for a free region.
+     - directed run for R14: a fade in block N, and block N + 4 rebuilding slot 3
+   * - R15
+     - ``rst_core_n`` is asserted while the decoder's buffer is full, and the decoder keeps running. It drains and
+       returns its credits during the core reset. A credit count that is reset with the core, or that stops counting
+       while the egress FIFO is held, loses those credits, and the egress stops for good with words waiting.
+     - serious
+     - The credit count lives in the ``clk_dec`` domain and is reset by ``rst_dec_n`` only. It counts credits during a
+       core reset, and a credit is spent only when a word leaves the port.
+     - ``reset_core``, with a full decoder buffer
+   * - R16
+     - A block with four lost data slots drains 128 rebuilt words. Admitted one per core cycle, they queue in the
+       egress FIFO, because the read side takes one word per ``clk_dec`` cycle. A radio header that arrives behind
+       them waits about 128 x 0.147 ns, some 19 ns, and misses the pass-through limit, which has no exemption for
+       contention.
+     - serious
+     - Live fiber and radio words go first, and rebuilt words are admitted only while fewer than two words are queued,
+       as counted from the write side.
+     - ``latency``, with the pass-through measured while a rebuilt block drains
+
+The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
+shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.
