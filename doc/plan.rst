@@ -324,7 +324,7 @@ Radio copies
 ~~~~~~~~~~~~
 
 A radio copy starts once its header word is stored, and its words are read from the bank as they are stored. When the
-merger is idle the header is taken from the write pipeline instead of the bank. The last egress word of a radio copy
+merger has no earlier radio copy in progress, the header is taken from the write pipeline instead of the bank. The last egress word of a radio copy
 is held until the slot's last word brings the MAC's result. If the slot ends bad, the held word goes out with
 ``dec_end`` and ``dec_error``. The same happens to the word in hand if the slot is cut short before all of the copy's
 words were stored.

@@ -1,0 +1,97 @@
+module event_counters (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        transfer_reset,
+
+    input  wire        ingress_received,
+    input  wire        ingress_dropped,
+    input  wire        merger_received,
+    input  wire        merger_dropped,
+    input  wire [3:0]  rebuilt_count,
+    input  wire [3:0]  unrecoverable_count,
+
+    input  wire        read_request,
+    input  wire [1:0]  read_select,
+    output reg  [31:0] read_value,
+    output reg         read_ack
+);
+
+    // increments of one cycle, in the order received, rebuilt, unrecoverable, dropped
+    reg [15:0] step;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            step <= 16'd0;
+        end else begin
+            step[3:0] <= {3'd0, ingress_received} + {3'd0, merger_received};
+            step[7:4] <= rebuilt_count;
+            step[11:8] <= unrecoverable_count;
+            step[15:12] <= {3'd0, ingress_dropped} + {3'd0, merger_dropped};
+        end
+    end
+
+    // each counter adds in two halves, and the low half's carry reaches the high half one cycle later
+    reg  [63:0] low;
+    reg  [63:0] high;
+    reg  [3:0]  low_carry;
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_counter
+            wire [16:0] low_sum;
+
+            assign low_sum = {1'b0, low[16*i +: 16]} + {13'd0, step[4*i +: 4]};
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    low[16*i +: 16] <= 16'd0;
+                    low_carry[i] <= 1'b0;
+                    high[16*i +: 16] <= 16'd0;
+                end else begin
+                    low[16*i +: 16] <= low_sum[15:0];
+                    low_carry[i] <= low_sum[16];
+                    high[16*i +: 16] <= high[16*i +: 16] + {15'd0, low_carry[i]};
+                end
+            end
+        end
+    endgenerate
+
+    // read handshake, core side
+    wire       request_sync;
+    wire       request_new;
+    reg        request_seen;
+    reg        capture_high;
+    reg  [1:0] select_held;
+
+    sync_2ff u_request_sync (
+        .clk   (clk),
+        .reset (transfer_reset),
+        .d     (read_request),
+        .q     (request_sync)
+    );
+
+    assign request_new = request_sync ^ request_seen;
+
+    // the low half is taken at the request and the high half one cycle later, when it holds the low half's carry
+    always @(posedge clk) begin
+        if (transfer_reset) begin
+            request_seen <= 1'b0;
+            capture_high <= 1'b0;
+            select_held <= 2'd0;
+            read_value <= 32'd0;
+            read_ack <= 1'b0;
+        end else begin
+            request_seen <= request_sync;
+            capture_high <= request_new;
+            if (request_new) begin
+                select_held <= read_select;
+                read_value[15:0] <= low[16*read_select +: 16];
+            end
+            if (capture_high) begin
+                read_value[31:16] <= high[16*select_held +: 16];
+                read_ack <= ~read_ack;
+            end
+        end
+    end
+
+endmodule

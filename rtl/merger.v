@@ -1,0 +1,519 @@
+module merger (
+    input  wire         clk_core,
+    input  wire         core_reset,
+
+    input  wire         fiber_word_valid,
+    input  wire [63:0]  fiber_word_data,
+    input  wire [2:0]   fiber_word_empty,
+    input  wire         fiber_word_start,
+    input  wire         fiber_word_end,
+    input  wire         fiber_word_error,
+    input  wire         fiber_stream_held,
+
+    input  wire         rx_slot_start,
+    input  wire [1:0]   rx_slot_region,
+    input  wire [2:0]   rx_slot_index,
+    input  wire [63:0]  rx_slot_header,
+    input  wire         rx_slot_word,
+    input  wire [4:0]   rx_slot_word_index,
+    input  wire         rx_slot_end,
+    input  wire         rx_slot_good,
+
+    input  wire         rebuild_start,
+    input  wire [1:0]   rebuild_region,
+    input  wire [7:0]   rebuild_slots,
+    input  wire         rebuild_word,
+    input  wire [4:0]   rebuild_word_index,
+    input  wire         rebuild_done,
+
+    output reg          slot_finish,
+    output reg  [1:0]   slot_finish_region,
+
+    input  wire [7:0]   bank_read_blocked,
+    output wire         merger_read_request,
+    output wire [2:0]   merger_read_slot,
+    output wire [6:0]   merger_read_address,
+    input  wire         merger_read_valid,
+    input  wire [63:0]  merger_read_data,
+
+    output reg          merger_received,
+    output reg          merger_dropped,
+
+    input  wire [15:0]  config_channel_enable,
+    input  wire [255:0] config_channel_feed,
+
+    output reg          egress_write,
+    output reg  [63:0]  egress_data,
+    output reg  [2:0]   egress_empty,
+    output reg          egress_start,
+    output reg          egress_end,
+    output reg          egress_error,
+    output reg  [3:0]   egress_channel,
+    output reg  [1:0]   egress_source,
+    input  wire [6:0]   egress_free,
+    input  wire         egress_held
+);
+
+    localparam [1:0] SOURCE_RADIO   = 2'd0;
+    localparam [1:0] SOURCE_FIBER   = 2'd1;
+    localparam [1:0] SOURCE_REBUILT = 2'd2;
+
+    // egress room after the word now being written
+    wire [6:0] room;
+    wire       room_two;
+    wire       room_rebuilt;
+
+    assign room = egress_free - {6'd0, egress_write};
+    assign room_two = (room >= 7'd2);
+    assign room_rebuilt = (room >= 7'd63);
+
+    // bitmap operations, indexed fiber 0, radio 1, rebuilt 2
+    wire        fiber_op_request;
+    wire        fiber_op_read;
+    wire        fiber_op_commit;
+    wire [3:0]  fiber_op_channel;
+    wire        fiber_op_mapped;
+    wire [25:0] fiber_op_number;
+    wire [5:0]  fiber_op_bit;
+    wire        fiber_commit_enable;
+
+    wire        radio_op_request;
+    wire        radio_op_read;
+    wire        radio_op_commit;
+    wire [3:0]  radio_op_channel;
+    wire        radio_op_mapped;
+    wire [25:0] radio_op_number;
+    wire [5:0]  radio_op_bit;
+
+    wire        rebuilt_op_request;
+    wire        rebuilt_op_read;
+    wire        rebuilt_op_commit;
+    wire [3:0]  rebuilt_op_channel;
+    wire        rebuilt_op_mapped;
+    wire [25:0] rebuilt_op_number;
+    wire [5:0]  rebuilt_op_bit;
+
+    wire [2:0]  op_grant;
+    wire [2:0]  op_done;
+    wire        op_clear;
+    wire [2:0]  commit_enable;
+
+    // egress candidates
+    wire        fiber_candidate_valid;
+    wire        fiber_candidate_plain;
+    wire [63:0] fiber_candidate_data;
+    wire [2:0]  fiber_candidate_empty;
+    wire        fiber_candidate_start;
+    wire        fiber_candidate_end;
+    wire        fiber_candidate_error;
+    wire [3:0]  fiber_candidate_channel;
+    wire        fiber_received;
+    wire        fiber_dropped;
+
+    wire        radio_candidate_valid;
+    wire        radio_candidate_plain;
+    wire [63:0] radio_candidate_data;
+    wire [2:0]  radio_candidate_empty;
+    wire        radio_candidate_start;
+    wire        radio_candidate_end;
+    wire        radio_candidate_error;
+    wire [3:0]  radio_candidate_channel;
+    wire        radio_taken;
+
+    wire        rebuilt_candidate_valid;
+    wire [63:0] rebuilt_candidate_data;
+    wire [2:0]  rebuilt_candidate_empty;
+    wire        rebuilt_candidate_start;
+    wire        rebuilt_candidate_end;
+    wire        rebuilt_candidate_error;
+    wire [3:0]  rebuilt_candidate_channel;
+    wire        rebuilt_candidate_plain_unused;
+    wire        rebuilt_taken;
+
+    // fiber copies
+    merger_fiber_copy u_fiber (
+        .clk_core              (clk_core),
+        .core_reset            (core_reset),
+        .fiber_word_valid      (fiber_word_valid),
+        .fiber_word_data       (fiber_word_data),
+        .fiber_word_empty      (fiber_word_empty),
+        .fiber_word_start      (fiber_word_start),
+        .fiber_word_end        (fiber_word_end),
+        .fiber_word_error      (fiber_word_error),
+        .fiber_stream_held     (fiber_stream_held),
+        .config_channel_enable (config_channel_enable),
+        .config_channel_feed   (config_channel_feed),
+        .op_request            (fiber_op_request),
+        .op_read               (fiber_op_read),
+        .op_commit             (fiber_op_commit),
+        .op_channel            (fiber_op_channel),
+        .op_mapped             (fiber_op_mapped),
+        .op_number             (fiber_op_number),
+        .op_bit                (fiber_op_bit),
+        .op_grant              (op_grant[0]),
+        .op_done               (op_done[0]),
+        .op_clear              (op_clear),
+        .commit_enable         (fiber_commit_enable),
+        .room_two              (room_two),
+        .egress_held           (egress_held),
+        .candidate_valid       (fiber_candidate_valid),
+        .candidate_plain       (fiber_candidate_plain),
+        .candidate_data        (fiber_candidate_data),
+        .candidate_empty       (fiber_candidate_empty),
+        .candidate_start       (fiber_candidate_start),
+        .candidate_end         (fiber_candidate_end),
+        .candidate_error       (fiber_candidate_error),
+        .candidate_channel     (fiber_candidate_channel),
+        .received              (fiber_received),
+        .dropped               (fiber_dropped)
+    );
+
+    // radio copies
+    wire        radio_idle;
+    wire        radio_copy_start;
+    wire [1:0]  radio_copy_region;
+    wire [2:0]  radio_copy_slot;
+    wire        radio_copy_bypass;
+    wire [63:0] radio_copy_header;
+    wire [5:0]  radio_copy_words;
+    wire        radio_copy_ended;
+    wire        radio_copy_good;
+    wire        tail_finish;
+    wire [1:0]  tail_finish_region;
+
+    merger_radio_queue u_radio_queue (
+        .clk_core           (clk_core),
+        .core_reset         (core_reset),
+        .rx_slot_start      (rx_slot_start),
+        .rx_slot_region     (rx_slot_region),
+        .rx_slot_index      (rx_slot_index),
+        .rx_slot_header     (rx_slot_header),
+        .rx_slot_word       (rx_slot_word),
+        .rx_slot_word_index (rx_slot_word_index),
+        .rx_slot_end        (rx_slot_end),
+        .rx_slot_good       (rx_slot_good),
+        .engine_idle        (radio_idle),
+        .copy_start         (radio_copy_start),
+        .copy_region        (radio_copy_region),
+        .copy_slot          (radio_copy_slot),
+        .copy_bypass        (radio_copy_bypass),
+        .copy_header        (radio_copy_header),
+        .copy_words         (radio_copy_words),
+        .copy_ended         (radio_copy_ended),
+        .copy_good          (radio_copy_good),
+        .tail_finish        (tail_finish),
+        .tail_finish_region (tail_finish_region)
+    );
+
+    wire        radio_read_want;
+    wire [2:0]  radio_read_slot;
+    wire [6:0]  radio_read_address;
+    wire        radio_read_issue;
+    wire        radio_read_return;
+    wire        radio_finish;
+    wire [1:0]  radio_finish_region;
+    wire        radio_dropped;
+
+    merger_bank_copy u_radio (
+        .clk_core              (clk_core),
+        .core_reset            (core_reset),
+        .config_channel_enable (config_channel_enable),
+        .config_channel_feed   (config_channel_feed),
+        .idle                  (radio_idle),
+        .copy_start            (radio_copy_start),
+        .copy_region           (radio_copy_region),
+        .copy_slot             (radio_copy_slot),
+        .copy_bypass           (radio_copy_bypass),
+        .copy_header           (radio_copy_header),
+        .copy_words            (radio_copy_words),
+        .copy_ended            (radio_copy_ended),
+        .copy_good             (radio_copy_good),
+        .read_want             (radio_read_want),
+        .read_slot             (radio_read_slot),
+        .read_address          (radio_read_address),
+        .read_issue            (radio_read_issue),
+        .read_return           (radio_read_return),
+        .read_data             (merger_read_data),
+        .op_request            (radio_op_request),
+        .op_read               (radio_op_read),
+        .op_commit             (radio_op_commit),
+        .op_channel            (radio_op_channel),
+        .op_mapped             (radio_op_mapped),
+        .op_number             (radio_op_number),
+        .op_bit                (radio_op_bit),
+        .op_grant              (op_grant[1]),
+        .op_done               (op_done[1]),
+        .op_clear              (op_clear),
+        .egress_held           (egress_held),
+        .candidate_valid       (radio_candidate_valid),
+        .candidate_plain       (radio_candidate_plain),
+        .candidate_data        (radio_candidate_data),
+        .candidate_empty       (radio_candidate_empty),
+        .candidate_start       (radio_candidate_start),
+        .candidate_end         (radio_candidate_end),
+        .candidate_error       (radio_candidate_error),
+        .candidate_channel     (radio_candidate_channel),
+        .candidate_taken       (radio_taken),
+        .finish                (radio_finish),
+        .finish_region         (radio_finish_region),
+        .dropped               (radio_dropped)
+    );
+
+    // rebuilt copies
+    wire        rebuilt_idle;
+    wire        rebuilt_copy_start;
+    wire [1:0]  rebuilt_copy_region;
+    wire [2:0]  rebuilt_copy_slot;
+    wire [5:0]  rebuilt_copy_words;
+
+    merger_rebuilt_queue u_rebuilt_queue (
+        .clk_core           (clk_core),
+        .core_reset         (core_reset),
+        .rebuild_start      (rebuild_start),
+        .rebuild_region     (rebuild_region),
+        .rebuild_slots      (rebuild_slots),
+        .rebuild_word       (rebuild_word),
+        .rebuild_word_index (rebuild_word_index),
+        .rebuild_done       (rebuild_done),
+        .engine_idle        (rebuilt_idle),
+        .copy_start         (rebuilt_copy_start),
+        .copy_region        (rebuilt_copy_region),
+        .copy_slot          (rebuilt_copy_slot),
+        .copy_words         (rebuilt_copy_words)
+    );
+
+    wire        rebuilt_read_want;
+    wire [2:0]  rebuilt_read_slot;
+    wire [6:0]  rebuilt_read_address;
+    wire        rebuilt_read_issue;
+    wire        rebuilt_read_return;
+    wire        rebuilt_finish;
+    wire [1:0]  rebuilt_finish_region;
+    wire        rebuilt_dropped;
+
+    // a rebuilt copy has no CRC and always ends good
+    merger_bank_copy u_rebuilt (
+        .clk_core              (clk_core),
+        .core_reset            (core_reset),
+        .config_channel_enable (config_channel_enable),
+        .config_channel_feed   (config_channel_feed),
+        .idle                  (rebuilt_idle),
+        .copy_start            (rebuilt_copy_start),
+        .copy_region           (rebuilt_copy_region),
+        .copy_slot             (rebuilt_copy_slot),
+        .copy_bypass           (1'b0),
+        .copy_header           (64'd0),
+        .copy_words            (rebuilt_copy_words),
+        .copy_ended            (1'b1),
+        .copy_good             (1'b1),
+        .read_want             (rebuilt_read_want),
+        .read_slot             (rebuilt_read_slot),
+        .read_address          (rebuilt_read_address),
+        .read_issue            (rebuilt_read_issue),
+        .read_return           (rebuilt_read_return),
+        .read_data             (merger_read_data),
+        .op_request            (rebuilt_op_request),
+        .op_read               (rebuilt_op_read),
+        .op_commit             (rebuilt_op_commit),
+        .op_channel            (rebuilt_op_channel),
+        .op_mapped             (rebuilt_op_mapped),
+        .op_number             (rebuilt_op_number),
+        .op_bit                (rebuilt_op_bit),
+        .op_grant              (op_grant[2]),
+        .op_done               (op_done[2]),
+        .op_clear              (op_clear),
+        .egress_held           (egress_held),
+        .candidate_valid       (rebuilt_candidate_valid),
+        .candidate_plain       (rebuilt_candidate_plain_unused),
+        .candidate_data        (rebuilt_candidate_data),
+        .candidate_empty       (rebuilt_candidate_empty),
+        .candidate_start       (rebuilt_candidate_start),
+        .candidate_end         (rebuilt_candidate_end),
+        .candidate_error       (rebuilt_candidate_error),
+        .candidate_channel     (rebuilt_candidate_channel),
+        .candidate_taken       (rebuilt_taken),
+        .finish                (rebuilt_finish),
+        .finish_region         (rebuilt_finish_region),
+        .dropped               (rebuilt_dropped)
+    );
+
+    // bank read port, radio before rebuilt and never a bank reserved for a cancel
+    reg  [2:0] read_owner_valid;
+    reg  [2:0] read_owner_rebuilt;
+
+    assign radio_read_issue = radio_read_want & ~bank_read_blocked[radio_read_slot];
+    assign rebuilt_read_issue = rebuilt_read_want & ~radio_read_issue & ~bank_read_blocked[rebuilt_read_slot];
+    assign merger_read_request = radio_read_issue | rebuilt_read_issue;
+    assign merger_read_slot = radio_read_issue ? radio_read_slot : rebuilt_read_slot;
+    assign merger_read_address = radio_read_issue ? radio_read_address : rebuilt_read_address;
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            read_owner_valid <= 3'd0;
+            read_owner_rebuilt <= 3'd0;
+        end else begin
+            read_owner_valid <= {read_owner_valid[1:0], merger_read_request};
+            read_owner_rebuilt <= {read_owner_rebuilt[1:0], rebuilt_read_issue};
+        end
+    end
+
+    assign radio_read_return = merger_read_valid & read_owner_valid[2] & ~read_owner_rebuilt[2];
+    assign rebuilt_read_return = merger_read_valid & read_owner_valid[2] & read_owner_rebuilt[2];
+
+    // bitmap store
+    merger_bitmap u_bitmap (
+        .clk_core      (clk_core),
+        .core_reset    (core_reset),
+        .op_request    ({rebuilt_op_request, radio_op_request, fiber_op_request}),
+        .op_read       ({rebuilt_op_read, radio_op_read, fiber_op_read}),
+        .op_commit     ({rebuilt_op_commit, radio_op_commit, fiber_op_commit}),
+        .op_channel    ({rebuilt_op_channel, radio_op_channel, fiber_op_channel}),
+        .op_mapped     ({rebuilt_op_mapped, radio_op_mapped, fiber_op_mapped}),
+        .op_number     ({rebuilt_op_number, radio_op_number, fiber_op_number}),
+        .op_bit        ({rebuilt_op_bit, radio_op_bit, fiber_op_bit}),
+        .op_grant      (op_grant),
+        .op_done       (op_done),
+        .op_clear      (op_clear),
+        .commit_enable (commit_enable)
+    );
+
+    // egress admission, fiber first, then radio, then rebuilt while fewer than two words are queued
+    wire fiber_taken;
+
+    assign fiber_taken = fiber_candidate_valid;
+    assign radio_taken = radio_candidate_valid & ~fiber_candidate_valid & room_two & ~egress_held;
+    assign rebuilt_taken = rebuilt_candidate_valid & ~fiber_candidate_valid & ~radio_candidate_valid & room_rebuilt
+                         & ~egress_held;
+
+    // a test-and-set takes effect only together with the write of its end word
+    assign commit_enable[0] = fiber_commit_enable;
+    assign commit_enable[1] = ~fiber_candidate_plain & room_two & ~egress_held;
+    assign commit_enable[2] = ~fiber_candidate_plain & ~radio_candidate_plain & room_rebuilt & ~egress_held;
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            egress_write <= 1'b0;
+            egress_data <= 64'd0;
+            egress_empty <= 3'd0;
+            egress_start <= 1'b0;
+            egress_end <= 1'b0;
+            egress_error <= 1'b0;
+            egress_channel <= 4'd0;
+            egress_source <= 2'd0;
+        end else begin
+            egress_write <= fiber_taken | radio_taken | rebuilt_taken;
+            if (fiber_taken) begin
+                egress_data <= fiber_candidate_data;
+                egress_empty <= fiber_candidate_empty;
+                egress_start <= fiber_candidate_start;
+                egress_end <= fiber_candidate_end;
+                egress_error <= fiber_candidate_error;
+                egress_channel <= fiber_candidate_channel;
+                egress_source <= SOURCE_FIBER;
+            end else if (radio_taken) begin
+                egress_data <= radio_candidate_data;
+                egress_empty <= radio_candidate_empty;
+                egress_start <= radio_candidate_start;
+                egress_end <= radio_candidate_end;
+                egress_error <= radio_candidate_error;
+                egress_channel <= radio_candidate_channel;
+                egress_source <= SOURCE_RADIO;
+            end else if (rebuilt_taken) begin
+                egress_data <= rebuilt_candidate_data;
+                egress_empty <= rebuilt_candidate_empty;
+                egress_start <= rebuilt_candidate_start;
+                egress_end <= rebuilt_candidate_end;
+                egress_error <= rebuilt_candidate_error;
+                egress_channel <= rebuilt_candidate_channel;
+                egress_source <= SOURCE_REBUILT;
+            end
+        end
+    end
+
+    // slot finishes, counted per region and sent one per cycle. The events are registered first, which keeps the
+    // counters off the admission path.
+    integer r;
+    integer k;
+
+    reg  [3:0] finish_pending [0:3];
+    reg  [1:0] finish_next_region;
+    reg        finish_any;
+    reg        radio_finish_seen;
+    reg  [1:0] radio_finish_seen_region;
+    reg        tail_finish_seen;
+    reg  [1:0] tail_finish_seen_region;
+    reg        rebuilt_finish_seen;
+    reg  [1:0] rebuilt_finish_seen_region;
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            radio_finish_seen <= 1'b0;
+            radio_finish_seen_region <= 2'd0;
+            tail_finish_seen <= 1'b0;
+            tail_finish_seen_region <= 2'd0;
+            rebuilt_finish_seen <= 1'b0;
+            rebuilt_finish_seen_region <= 2'd0;
+        end else begin
+            radio_finish_seen <= radio_finish;
+            radio_finish_seen_region <= radio_finish_region;
+            tail_finish_seen <= tail_finish;
+            tail_finish_seen_region <= tail_finish_region;
+            rebuilt_finish_seen <= rebuilt_finish;
+            rebuilt_finish_seen_region <= rebuilt_finish_region;
+        end
+    end
+
+    always @(*) begin
+        finish_any = 1'b0;
+        finish_next_region = 2'd0;
+        for (r = 3; r >= 0; r = r - 1) begin
+            if (finish_pending[r] != 4'd0) begin
+                finish_any = 1'b1;
+                finish_next_region = r[1:0];
+            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            slot_finish <= 1'b0;
+            slot_finish_region <= 2'd0;
+            for (k = 0; k < 4; k = k + 1) begin
+                finish_pending[k] <= 4'd0;
+            end
+        end else begin
+            slot_finish <= finish_any;
+            slot_finish_region <= finish_next_region;
+            for (k = 0; k < 4; k = k + 1) begin
+                finish_pending[k] <= finish_pending[k]
+                                   + {3'd0, radio_finish_seen & (radio_finish_seen_region == k[1:0])}
+                                   + {3'd0, tail_finish_seen & (tail_finish_seen_region == k[1:0])}
+                                   + {3'd0, rebuilt_finish_seen & (rebuilt_finish_seen_region == k[1:0])}
+                                   - {3'd0, finish_any & (finish_next_region == k[1:0])};
+            end
+        end
+    end
+
+    // counter events, registered before they are counted
+    reg  [2:0] dropped_seen;
+    reg  [3:0] dropped_pending;
+    wire [3:0] dropped_total;
+
+    assign dropped_total = dropped_pending + {3'd0, dropped_seen[0]} + {3'd0, dropped_seen[1]}
+                         + {3'd0, dropped_seen[2]};
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            merger_received <= 1'b0;
+            merger_dropped <= 1'b0;
+            dropped_seen <= 3'd0;
+            dropped_pending <= 4'd0;
+        end else begin
+            merger_received <= fiber_received;
+            dropped_seen <= {rebuilt_dropped, radio_dropped, fiber_dropped};
+            merger_dropped <= (dropped_total != 4'd0);
+            dropped_pending <= dropped_total - {3'd0, (dropped_total != 4'd0)};
+        end
+    end
+
+endmodule
