@@ -285,7 +285,8 @@ Channel map
 
 Sixteen entries each hold an enable bit and a 16-bit feed identifier. A header matches entry i when entry i is enabled
 and its feed identifier equals the header's. The lowest matching entry gives the channel. A header that matches no
-entry is dropped and counted.
+entry is dropped and counted. A write to an entry leaves the channel's window and bitmap as they are, so a feed moved
+to another channel must continue that channel's numbering or wait for a core reset, which restarts every channel.
 
 Window and bitmap
 ~~~~~~~~~~~~~~~~~
@@ -324,8 +325,8 @@ Radio copies
 ~~~~~~~~~~~~
 
 A radio copy starts once its header word is stored, and its words are read from the bank as they are stored. When the
-merger has no earlier radio copy in progress, the header is taken from the write pipeline instead of the bank. The last egress word of a radio copy
-is held until the slot's last word brings the MAC's result. If the slot ends bad, the held word goes out with
+merger has no earlier radio copy in progress, the header is taken from the write pipeline instead of the bank. The
+last egress word of a radio copy is held until the slot's last word brings the MAC's result. If the slot ends bad, the held word goes out with
 ``dec_end`` and ``dec_error``. The same happens to the word in hand if the slot is cut short before all of the copy's
 words were stored.
 
