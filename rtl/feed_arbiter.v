@@ -1,5 +1,5 @@
 module feed_arbiter #(
-    parameter SOLVER_COLUMNS = 4
+    parameter SOLVER_COLUMNS = 2
 ) (
     input  wire        clk_core,
     input  wire        clk_dec,

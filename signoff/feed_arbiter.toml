@@ -6,6 +6,46 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/feed_arbiter_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/feed_arbiter_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/feed_arbiter_capture.sdc"]
+
+# every port's driver and load; the functional ports' budgets while their registers shift and capture on tclk
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rxa_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.15]
+
+[[timing.port]]
+name = ["rxb_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.4]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hrdata", "hreadyout", "hresp"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.8]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops before placement and stitches 16 chains by placement after it, into the scan_out gates that the RTL holds low in functional mode"
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"

@@ -1,0 +1,57 @@
+set design feed_arbiter
+set thread_count 8
+set solver_columns 2
+
+# synthesis
+set synth_corner SS
+set vt_list {LVT RVT SLVT}
+set clock_period_ps 853
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set macro_masters {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+
+# floorplan
+set site asap7sc7p5t
+set target_utilization 0.52
+set aspect_ratio 1.5
+set notch_width_fraction 0.40
+set notch_height_fraction 0.45
+set core_margin 2.16
+set row_channel_um 14.0
+set macro_halo_um 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance_um 25
+set signal_layers {M1 M7}
+set pin_layers {M4 M5}
+
+# cell area from synthesis to the routed design: scan twins, repair, clock tree and hold buffers
+set area_growth 1.20
+
+# macro groups: instance pattern and master
+set macro_groups {
+    syndrome {*syndrome* fakeregfile_128x64}
+    bank     {*buffer*   fakeregfile_128x64}
+    bitmap   {*merger*   fakeram_256x64}
+    egress   {*egress*   fakeregfile_64x64}
+}
+
+# power grid, strap pitches in um; see flow/README.rst for the drop budget
+array set strap_pitch {M5 5.4 M6 5.4 M7 21.6 M8 10.8 M9 10.8}
+
+# scan
+set scan_chains 16
+set lockup_latch DLLx1_ASAP7_75t_L
+set at_speed_roots u_occ_*
+set scan_excluded_patterns {u_occ_* *reset_sync*}
+set scan_flop_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# placement
+set place_density 0.62
+set clock_wire_layer M5

@@ -1,0 +1,60 @@
+yosys -import
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+set out $::env(FLOW_BUILD)
+
+set cell_libs [unzipped [corner_libs $synth_corner $vt_list]]
+set all_libs [concat $cell_libs [macro_libs $macro_masters]]
+set lib_args {}
+foreach lib $all_libs {
+    lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+
+# cells and macros as black boxes
+foreach lib $all_libs {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# rtl
+set slang_args [list --top $design -G SOLVER_COLUMNS=$solver_columns --ignore-assertions --keep-hierarchy]
+foreach master $macro_masters {
+    lappend slang_args --blackboxed-module $master
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# generic synthesis
+synth -top $design -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+opt -purge
+
+# registers keep their rtl names for equivalence and scan
+yosys rename -wire {t:$_*DFF*}
+
+# flops without DFFHQx4, which has no scan twin
+dfflibmap {*}$lib_args {*}$dont_use_args
+opt
+setundef -zero
+
+# delay-oriented mapping at the core period
+set constr [open $out/abc.constr w]
+puts $constr "set_driving_cell $abc_driver"
+puts $constr "set_load $abc_load_ff"
+close $constr
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+    -constr $out/abc.constr -D $clock_period_ps
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+tee -o $out/synth_check.rpt check
+tee -o $out/synth_stat.rpt stat {*}$lib_args
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
