@@ -49,9 +49,22 @@
     "top": "feed_arbiter_tb",
     "files": ["tb/feed_arbiter_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_dec",
+      "+test=reset_rxa",
+      "+test=reset_rxb",
+      "+test=reset_ahb",
+      "+test=registers",
+      "+test=blocks",
+      "+test=review",
+      "+test=window",
+      "+test=credits"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/feed_arbiter_model.py",

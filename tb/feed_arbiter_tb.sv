@@ -1,0 +1,3396 @@
+`timescale 1ns/100fs
+
+module feed_arbiter_tb;
+
+    localparam int MAX_PACKETS = 4096;
+    localparam int MAX_OFFERS = 4096;
+    localparam int MAX_BLOCKS = 256;
+    localparam int MAX_AHB = 2048;
+
+    localparam int RADIO = 0;
+    localparam int FIBER = 1;
+    localparam int REBUILT = 2;
+
+    localparam int PENDING = 0;
+    localparam int ACTIVE = 1;
+    localparam int ENDED = 2;
+    localparam int DROPPED = 3;
+    localparam int CUT = 4;
+
+    localparam int STORE = 0;
+    localparam int INVALID = 1;
+    localparam int DUPLICATE = 2;
+    localparam int BUSY = 3;
+    localparam int LATE_DATA = 4;
+    localparam int LATE_PARITY = 5;
+
+    localparam int R_FREE = 0;
+    localparam int R_PENDING = 1;
+    localparam int R_OPEN = 2;
+    localparam int R_CLOSED = 3;
+
+    localparam int CLOSE_EIGHTH = 1;
+    localparam int CLOSE_SLOT11 = 2;
+    localparam int CLOSE_LATER = 3;
+    localparam int CLOSE_TIMEOUT = 4;
+
+    localparam int K_GOOD = 0;
+    localparam int K_CRC = 1;
+    localparam int K_LINK = 2;
+    localparam int K_SLOTIDX = 3;
+    localparam int K_SHORT = 4;
+    localparam int K_LONG = 5;
+    localparam int K_CUT = 6;
+    localparam int K_LOST = 7;
+
+    localparam int EXP_OKAY = 0;
+    localparam int EXP_ERROR = 1;
+    localparam int EXP_ANY = 2;
+    localparam int EXP_AUTO = 3;
+    localparam int EXP_PROBE = 4;
+
+    localparam int G_EGRESS = 0;
+    localparam int G_CREDIT = 1;
+    localparam int G_AHB = 2;
+    localparam int G_COUNTER = 3;
+    localparam int G_LATENCY = 4;
+    localparam int G_MODEL = 5;
+    localparam int G_RESET = 6;
+    localparam int G_SCAN = 7;
+    localparam int G_CASE = 8;
+    localparam int GROUPS = 9;
+
+    localparam logic [11:0] A_TIMEOUT = 12'h040;
+    localparam logic [11:0] A_RECEIVED = 12'h080;
+    localparam logic [11:0] A_REBUILT = 12'h084;
+    localparam logic [11:0] A_UNRECOVERABLE = 12'h088;
+    localparam logic [11:0] A_DROPPED = 12'h08C;
+
+    localparam real PASSTHROUGH_LIMIT = 18.648;
+    localparam real REBUILD_LIMIT = 45.944;
+
+    // clocks
+
+    real core_period = 0.853;
+    logic clk_core = 1'b0;
+    logic clk_dec = 1'b0;
+    logic clk_rxa = 1'b0;
+    logic clk_rxb = 1'b0;
+    logic hclk = 1'b0;
+    logic tclk = 1'b0;
+
+    // Every clock edge falls on a 0.5 ps grid and every reset change is placed 0.2 ps off it, so that no
+    // reset ever moves in the same time step as a clock edge. clk_rxb alternates 2.56 and 2.5605 ns (+98 ppm).
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.853;
+        #0.05;
+        forever #(core_period / 2.0) clk_core = ~clk_core;
+    end
+
+    initial begin
+        #0.1235;
+        forever #0.5 clk_dec = ~clk_dec;
+    end
+
+    initial begin
+        #0.3115;
+        forever #1.28 clk_rxa = ~clk_rxa;
+    end
+
+    initial begin
+        #0.7005;
+        forever begin
+            #1.28 clk_rxb = 1'b1;
+            #1.28 clk_rxb = 1'b0;
+            #1.28 clk_rxb = 1'b1;
+            #1.2805 clk_rxb = 1'b0;
+        end
+    end
+
+    initial begin
+        #0.5555;
+        forever #2.0 hclk = ~hclk;
+    end
+
+    initial begin
+        #1.0;
+        forever #5.0 tclk = ~tclk;
+    end
+
+    // design under test
+
+    logic rst_core_n = 1'b0;
+    logic rst_dec_n = 1'b0;
+    logic rst_rxa_n = 1'b0;
+    logic rst_rxb_n = 1'b0;
+    logic hresetn = 1'b0;
+
+    logic [63:0] rxa_data = '0;
+    logic [2:0] rxa_empty = '0;
+    logic rxa_start = 1'b0;
+    logic rxa_end = 1'b0;
+    logic rxa_error = 1'b0;
+    logic rxa_valid = 1'b0;
+    logic [63:0] rxb_data = '0;
+    logic [2:0] rxb_empty = '0;
+    logic rxb_start = 1'b0;
+    logic rxb_end = 1'b0;
+    logic rxb_error = 1'b0;
+    logic rxb_valid = 1'b0;
+
+    wire [63:0] dec_data;
+    wire [2:0] dec_empty;
+    wire dec_start;
+    wire dec_end;
+    wire dec_error;
+    wire dec_valid;
+    wire [3:0] dec_channel;
+    wire [1:0] dec_source;
+    logic dec_credit = 1'b0;
+
+    logic hsel = 1'b0;
+    logic [11:0] haddr = '0;
+    logic [1:0] htrans = '0;
+    logic hwrite = 1'b0;
+    logic [2:0] hsize = 3'd2;
+    logic [31:0] hwdata = '0;
+    logic hready_force_low = 1'b0;
+    wire hready;
+    wire [31:0] hrdata;
+    wire hreadyout;
+    wire hresp;
+
+    logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
+    logic [15:0] scan_in = '0;
+    wire [15:0] scan_out;
+
+    assign hready = hreadyout & ~hready_force_low;
+
+    feed_arbiter dut (
+        .clk_core(clk_core),
+        .clk_dec(clk_dec),
+        .clk_rxa(clk_rxa),
+        .clk_rxb(clk_rxb),
+        .hclk(hclk),
+        .tclk(tclk),
+        .rst_core_n(rst_core_n),
+        .rst_dec_n(rst_dec_n),
+        .rst_rxa_n(rst_rxa_n),
+        .rst_rxb_n(rst_rxb_n),
+        .hresetn(hresetn),
+        .rxa_data(rxa_data),
+        .rxa_empty(rxa_empty),
+        .rxa_start(rxa_start),
+        .rxa_end(rxa_end),
+        .rxa_error(rxa_error),
+        .rxa_valid(rxa_valid),
+        .rxb_data(rxb_data),
+        .rxb_empty(rxb_empty),
+        .rxb_start(rxb_start),
+        .rxb_end(rxb_end),
+        .rxb_error(rxb_error),
+        .rxb_valid(rxb_valid),
+        .dec_data(dec_data),
+        .dec_empty(dec_empty),
+        .dec_start(dec_start),
+        .dec_end(dec_end),
+        .dec_error(dec_error),
+        .dec_valid(dec_valid),
+        .dec_channel(dec_channel),
+        .dec_source(dec_source),
+        .dec_credit(dec_credit),
+        .hsel(hsel),
+        .haddr(haddr),
+        .htrans(htrans),
+        .hwrite(hwrite),
+        .hsize(hsize),
+        .hwdata(hwdata),
+        .hready(hready),
+        .hrdata(hrdata),
+        .hreadyout(hreadyout),
+        .hresp(hresp),
+        .test_mode(test_mode),
+        .scan_en(scan_en),
+        .scan_in(scan_in),
+        .scan_out(scan_out)
+    );
+
+    // random numbers, independent of $urandom so that every start gives the same stimulus
+
+    longint unsigned rng = 64'h9E37_79B9_7F4A_7C15;
+
+    function automatic longint unsigned rnd64();
+        rng = rng ^ (rng << 13);
+        rng = rng ^ (rng >> 7);
+        rng = rng ^ (rng << 17);
+        return rng;
+    endfunction
+
+    function automatic int rnd(int n);
+        longint unsigned value;
+        value = rnd64();
+        return int'(value % longint'(n));
+    endfunction
+
+    // error reporting
+
+    int errors = 0;
+    int group_errors [GROUPS];
+    int group_checks [GROUPS];
+    string test_name = "";
+    bit trace = 1'b0;
+    bit finished = 1'b0;
+
+    string group_name [GROUPS] = '{"egress", "credits", "ahb", "counters", "latency", "model vectors", "resets",
+                                   "scan", "case timing"};
+
+    function automatic void fail(int group, string message);
+        errors++;
+        group_errors[group]++;
+        if (errors <= 40) $display("ERROR %0.3f ns [%s] %s", $realtime, group_name[group], message);
+        if (errors == 41) $display("ERROR further errors not printed");
+    endfunction
+
+    function automatic void pass(int group);
+        group_checks[group]++;
+    endfunction
+
+    // GF(2^8), x^8 + x^4 + x^3 + x^2 + 1
+
+    logic [7:0] inv_table [256];
+    logic [7:0] exp_table [512];
+    logic [7:0] log_table [256];
+    logic [7:0] locator [12];
+    logic [7:0] locator_power [12][4];
+
+    function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
+        if (a == 8'h00 || b == 8'h00) return 8'h00;
+        return exp_table[int'(log_table[a]) + int'(log_table[b])];
+    endfunction
+
+    // tables from shift-and-add multiplication by alpha, checked against the model's vectors
+    function automatic void gf_setup();
+        logic [7:0] power;
+        power = 8'h01;
+        for (int k = 0; k < 512; k++) begin
+            exp_table[k] = power;
+            if (k < 255) log_table[power] = 8'(k);
+            power = power[7] ? ({power[6:0], 1'b0} ^ 8'h1D) : {power[6:0], 1'b0};
+        end
+        log_table[0] = 8'h00;
+        inv_table[0] = 8'h00;
+        for (int a = 1; a < 256; a++) inv_table[a] = exp_table[255 - int'(log_table[a])];
+        for (int i = 0; i < 12; i++) locator[i] = exp_table[i];
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 12; i++) begin
+            locator_power[i][0] = 8'h01;
+            /*verilator unroll_disable*/
+            for (int j = 1; j < 4; j++) locator_power[i][j] = gf_mul(locator_power[i][j - 1], locator[i]);
+        end
+    endfunction
+
+    // link word
+
+    function automatic logic [15:0] link_crc(logic [47:0] bits);
+        logic [15:0] crc;
+        logic feedback;
+        crc = 16'hFFFF;
+        for (int i = 47; i >= 0; i--) begin
+            feedback = crc[15] ^ bits[i];
+            crc = {crc[14:0], 1'b0};
+            if (feedback) crc = crc ^ 16'h1021;
+        end
+        return crc;
+    endfunction
+
+    function automatic logic [63:0] make_link(logic [15:0] block, logic [3:0] slot);
+        logic [47:0] low;
+        low = {28'h0, slot, block};
+        return {link_crc(low), low};
+    endfunction
+
+    function automatic bit link_valid(logic [63:0] word);
+        return link_crc(word[47:0]) == word[63:48] && word[19:16] < 4'd12;
+    endfunction
+
+    function automatic bit block_later(logic [15:0] a, logic [15:0] b);
+        logic [15:0] difference;
+        difference = a - b;
+        return difference >= 16'd1 && difference <= 16'd32767;
+    endfunction
+
+    // copy shape from the header length
+
+    function automatic int copy_count(logic [15:0] length);
+        int effective;
+        effective = length < 16'd8 ? 8 : (length > 16'd256 ? 256 : int'(length));
+        return (effective + 7) / 8;
+    endfunction
+
+    function automatic int copy_empty(logic [15:0] length);
+        int effective;
+        effective = length < 16'd8 ? 8 : (length > 16'd256 ? 256 : int'(length));
+        return (8 - effective % 8) % 8;
+    endfunction
+
+    // Reed-Solomon solve over rs_in; rebuilds every slot in the erasure mask into rs_out
+
+    logic [63:0] rs_in [12][32];
+    logic [63:0] rs_out [12][32];
+
+    // The unroll_disable pragmas keep constant loops rolled. Unrolled and inlined at every call, this bench takes
+    // gigabytes and minutes to compile.
+    function automatic logic [31:0] rs_coefficients(logic [11:0] mask, int target);
+        logic [7:0] p [5];
+        logic [7:0] value;
+        logic [7:0] power;
+        logic [7:0] scale;
+        logic [31:0] result;
+        p[0] = 8'h01;
+        for (int j = 1; j < 5; j++) p[j] = 8'h00;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 12; k++) begin
+            if (mask[k] && k != target) begin
+                /*verilator unroll_disable*/
+                for (int j = 4; j > 0; j--) p[j] = p[j - 1] ^ gf_mul(locator[k], p[j]);
+                p[0] = gf_mul(locator[k], p[0]);
+            end
+        end
+        value = 8'h00;
+        power = 8'h01;
+        /*verilator unroll_disable*/
+        for (int j = 0; j < 4; j++) begin
+            value = value ^ gf_mul(p[j], power);
+            power = gf_mul(power, locator[target]);
+        end
+        scale = inv_table[value];
+        /*verilator unroll_disable*/
+        for (int j = 0; j < 4; j++) result[8 * j +: 8] = gf_mul(p[j], scale);
+        return result;
+    endfunction
+
+    function automatic void rs_solve(logic [11:0] mask);
+        logic [31:0] coefficient [12];
+        logic [7:0] syndrome [4];
+        logic [7:0] symbol;
+        logic [7:0] value;
+        /*verilator unroll_disable*/
+        for (int e = 0; e < 12; e++) if (mask[e]) coefficient[e] = rs_coefficients(mask, e);
+        /*verilator unroll_disable*/
+        for (int w = 0; w < 32; w++) begin
+            for (int e = 0; e < 12; e++) rs_out[e][w] = 64'h0;
+            /*verilator unroll_disable*/
+            for (int b = 0; b < 8; b++) begin
+                for (int j = 0; j < 4; j++) syndrome[j] = 8'h00;
+                /*verilator unroll_disable*/
+                for (int i = 0; i < 12; i++) begin
+                    if (!mask[i]) begin
+                        symbol = rs_in[i][w][8 * (7 - b) +: 8];
+                        /*verilator unroll_disable*/
+                        for (int j = 0; j < 4; j++) syndrome[j] = syndrome[j] ^ gf_mul(symbol, locator_power[i][j]);
+                    end
+                end
+                /*verilator unroll_disable*/
+                for (int e = 0; e < 12; e++) begin
+                    if (mask[e]) begin
+                        value = 8'h00;
+                        /*verilator unroll_disable*/
+                        for (int j = 0; j < 4; j++) value = value ^ gf_mul(coefficient[e][8 * j +: 8], syndrome[j]);
+                        rs_out[e][w][8 * (7 - b) +: 8] = value;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    function automatic int ones(logic [11:0] mask);
+        int count;
+        count = 0;
+        for (int i = 0; i < 12; i++) count += int'(mask[i]);
+        return count;
+    endfunction
+
+    // packets and blocks that the tests send
+
+    int packet_count = 0;
+    logic [15:0] packet_length [MAX_PACKETS];
+    logic [63:0] packet_word [MAX_PACKETS][32];
+    logic [31:0] next_seq [16];
+    logic [15:0] feed_of [16];
+
+    int block_count = 0;
+    logic [15:0] block_number [MAX_BLOCKS];
+    int block_packet [MAX_BLOCKS][8];
+    bit block_parity_done [MAX_BLOCKS];
+    logic [63:0] block_parity [MAX_BLOCKS][4][32];
+
+    function automatic int random_length();
+        int roll;
+        roll = rnd(100);
+        if (roll < 4) return rnd(8);
+        if (roll < 8) return 257 + rnd(60);
+        if (roll < 20) return 256;
+        return 8 + rnd(249);
+    endfunction
+
+    function automatic int new_packet_seq(int channel, logic [31:0] seq, int length);
+        int id;
+        int count;
+        int empty;
+        id = packet_count;
+        packet_count++;
+        if (packet_count >= MAX_PACKETS) $fatal(1, "packet table full");
+        packet_length[id] = 16'(length);
+        count = copy_count(16'(length));
+        empty = copy_empty(16'(length));
+        packet_word[id][0] = {feed_of[channel], seq, 16'(length)};
+        /*verilator unroll_disable*/
+        for (int w = 1; w < 32; w++) begin
+            if (w < count) packet_word[id][w] = rnd64();
+            else packet_word[id][w] = 64'h0;
+        end
+        if (count > 1 && empty != 0)
+            packet_word[id][count - 1] = packet_word[id][count - 1] & ~((64'h1 << (8 * empty)) - 1);
+        return id;
+    endfunction
+
+    function automatic int new_packet(int channel, int length);
+        int id;
+        id = new_packet_seq(channel, next_seq[channel], length);
+        next_seq[channel] = next_seq[channel] + 1;
+        return id;
+    endfunction
+
+    function automatic int new_block_of(logic [15:0] number, int first_packet);
+        int b;
+        b = block_count;
+        block_count++;
+        if (block_count >= MAX_BLOCKS) $fatal(1, "block table full");
+        block_number[b] = number;
+        block_parity_done[b] = 1'b0;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 8; s++) begin
+            if (first_packet >= 0) block_packet[b][s] = first_packet + s;
+            else block_packet[b][s] = new_packet(rnd(16), random_length());
+        end
+        return b;
+    endfunction
+
+    function automatic int new_block(logic [15:0] number);
+        return new_block_of(number, -1);
+    endfunction
+
+    function automatic void block_encode(int b);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 12; s++) begin
+            /*verilator unroll_disable*/
+            for (int w = 0; w < 32; w++) rs_in[s][w] = s < 8 ? packet_word[block_packet[b][s]][w] : 64'h0;
+        end
+        rs_solve(12'hF00);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < 4; p++) begin
+            /*verilator unroll_disable*/
+            for (int w = 0; w < 32; w++) block_parity[b][p][w] = rs_out[8 + p][w];
+        end
+        block_parity_done[b] = 1'b1;
+    endfunction
+
+    // port beats, expanded from frame descriptors when the port reaches them
+
+    typedef struct packed {
+        logic probe;
+        logic valid;
+        logic start;
+        logic last;
+        logic error;
+        logic [2:0] empty;
+        logic [63:0] data;
+    } beat_t;
+
+    typedef struct packed {
+        logic [3:0] kind;
+        logic [15:0] item;
+        logic [3:0] slot;
+        logic [7:0] argument;
+        logic [63:0] mask;
+        logic has_link;
+        logic [63:0] link;
+        logic [7:0] gaps;
+        logic probe;
+    } frame_t;
+
+    beat_t rxa_queue [$];
+    beat_t rxb_queue [$];
+    frame_t rxa_frames [$];
+    frame_t rxb_frames [$];
+    bit garbage = 1'b1;
+    int gap_percent = 0;
+
+    function automatic beat_t word_beat(logic [63:0] data, bit start, bit last, bit error, logic [2:0] empty);
+        beat_t beat;
+        beat.valid = 1'b1;
+        beat.start = start;
+        beat.last = last;
+        beat.error = error;
+        beat.empty = empty;
+        beat.data = data;
+        return beat;
+    endfunction
+
+    function automatic beat_t idle_beat();
+        beat_t beat;
+        beat = '0;
+        return beat;
+    endfunction
+
+    function automatic int port_backlog(int port);
+        return port == 0 ? rxa_queue.size() + 33 * rxa_frames.size() : rxb_queue.size() + 16 * rxb_frames.size();
+    endfunction
+
+    function automatic void clear_port(int port);
+        if (port == 0) begin
+            rxa_queue.delete();
+            rxa_frames.delete();
+        end else begin
+            rxb_queue.delete();
+            rxb_frames.delete();
+        end
+    endfunction
+
+    // radio frame: kind selects the fault, argument is the corrupted word, the slot index or the length
+    function automatic void expand_radio(frame_t frame);
+        beat_t beat;
+        int b;
+        int slot;
+        int words;
+        logic [63:0] link;
+        logic [63:0] data;
+        bit last;
+        b = int'(frame.item);
+        slot = int'(frame.slot);
+        if (frame.kind == 4'(K_LOST)) begin
+            for (int w = 0; w < 33; w++) rxa_queue.push_back(idle_beat());
+            return;
+        end
+        if (slot >= 8 && !block_parity_done[b]) block_encode(b);
+        link = frame.has_link ? frame.link : make_link(block_number[b], frame.slot);
+        words = frame.kind == 4'(K_SHORT) || frame.kind == 4'(K_CUT) ? int'(frame.argument) :
+                (frame.kind == 4'(K_LONG) ? 34 : 33);
+        if (frame.kind == 4'(K_LINK)) link = link ^ (64'h1 << (48 + rnd(16)));
+        if (frame.kind == 4'(K_SLOTIDX)) link = make_link(link[15:0], frame.argument[3:0]);
+        /*verilator unroll_disable*/
+        for (int w = 0; w < words; w++) begin
+            if (w == 0) data = link;
+            else if (w > 32) data = rnd64();
+            else if (slot < 8) data = packet_word[block_packet[b][slot]][w - 1];
+            else data = block_parity[b][slot - 8][w - 1];
+            if (frame.kind == 4'(K_CRC) && w - 1 == int'(frame.argument)) data = data ^ frame.mask;
+            last = w == words - 1 && frame.kind != 4'(K_CUT);
+            if (w > 0 && rnd(100) < int'(frame.gaps)) rxa_queue.push_back(idle_beat());
+            beat = word_beat(data, w == 0, last, last && frame.kind == 4'(K_CRC), 3'd0);
+            beat.probe = frame.probe && w == 0;
+            rxa_queue.push_back(beat);
+        end
+    endfunction
+
+    function automatic void expand_fiber(frame_t frame);
+        beat_t beat;
+        int id;
+        int count;
+        int empty;
+        logic [63:0] data;
+        bit last;
+        id = int'(frame.item);
+        count = copy_count(packet_length[id]);
+        empty = copy_empty(packet_length[id]);
+        if (frame.kind == 4'(K_CUT)) count = int'(frame.argument);
+        /*verilator unroll_disable*/
+        for (int w = 0; w < count; w++) begin
+            data = packet_word[id][w];
+            if (frame.kind == 4'(K_CRC) && w == int'(frame.argument)) data = data ^ frame.mask;
+            last = w == count - 1 && frame.kind != 4'(K_CUT);
+            if (w > 0 && rnd(100) < int'(frame.gaps)) rxb_queue.push_back(idle_beat());
+            beat = word_beat(data, w == 0, last, last && frame.kind == 4'(K_CRC), last ? 3'(empty) : 3'd0);
+            beat.probe = frame.probe && w == 0;
+            rxb_queue.push_back(beat);
+        end
+    endfunction
+
+    function automatic frame_t make_frame(int kind, int item, int slot, int argument, logic [63:0] mask);
+        frame_t frame;
+        frame.kind = 4'(kind);
+        frame.item = 16'(item);
+        frame.slot = 4'(slot);
+        frame.argument = 8'(argument);
+        frame.mask = mask;
+        frame.has_link = 1'b0;
+        frame.link = 64'h0;
+        frame.gaps = 8'(gap_percent);
+        frame.probe = probe_frames;
+        return frame;
+    endfunction
+
+    function automatic void radio_slot_link(int b, int slot, int kind, int argument, logic [63:0] mask,
+                                            logic [63:0] link);
+        frame_t frame;
+        frame = make_frame(kind, b, slot, argument, mask);
+        frame.has_link = 1'b1;
+        frame.link = link;
+        rxa_frames.push_back(frame);
+    endfunction
+
+    function automatic void radio_slot(int b, int slot, int kind, int argument = -1, logic [63:0] mask = 64'h0);
+        if (kind == K_CRC && argument < 0) begin
+            argument = 1 + rnd(31);
+            mask = rnd64() | 64'h1;
+        end
+        rxa_frames.push_back(make_frame(kind, b, slot, argument, mask));
+    endfunction
+
+    function automatic void radio_block(int b, logic [11:0] lost, int kind = K_CRC);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 12; s++) radio_slot(b, s, lost[s] ? kind : K_GOOD);
+    endfunction
+
+    function automatic void fiber_packet(int id, int kind = K_GOOD, int argument = -1, logic [63:0] mask = 64'h0);
+        if (kind == K_CRC && argument < 0) argument = rnd(copy_count(packet_length[id]));
+        if (kind == K_CRC && mask == 64'h0) mask = rnd64() | 64'h1;
+        rxb_frames.push_back(make_frame(kind, id, 0, argument, mask));
+    endfunction
+
+    always @(negedge clk_rxa) begin
+        beat_t beat;
+        frame_t frame;
+        // wide entries are copied out before they are deleted, because the simulator's pop_front of a wide packed
+        // struct returns garbage for the last entry
+        if (rxa_queue.size() == 0 && rxa_frames.size() > 0) begin
+            frame = rxa_frames[0];
+            rxa_frames.delete(0);
+            expand_radio(frame);
+        end
+        beat = idle_beat();
+        if (rxa_queue.size() > 0) begin
+            beat = rxa_queue[0];
+            rxa_queue.delete(0);
+        end
+        rxa_valid = beat.valid;
+        rxa_probe = beat.probe;
+        rxa_data = beat.data;
+        rxa_start = beat.start;
+        rxa_end = beat.last;
+        rxa_error = beat.error;
+        rxa_empty = beat.empty;
+        if (garbage && !beat.valid) begin
+            rxa_data = rnd64();
+            {rxa_start, rxa_end, rxa_error, rxa_empty} = 6'(rnd(64));
+        end
+        if (garbage && beat.valid && !beat.last) {rxa_error, rxa_empty} = 4'(rnd(16));
+    end
+
+    always @(negedge clk_rxb) begin
+        beat_t beat;
+        frame_t frame;
+        if (rxb_queue.size() == 0 && rxb_frames.size() > 0) begin
+            frame = rxb_frames[0];
+            rxb_frames.delete(0);
+            expand_fiber(frame);
+        end
+        beat = idle_beat();
+        if (rxb_queue.size() > 0) begin
+            beat = rxb_queue[0];
+            rxb_queue.delete(0);
+        end
+        rxb_valid = beat.valid;
+        rxb_probe = beat.probe;
+        rxb_data = beat.data;
+        rxb_start = beat.start;
+        rxb_end = beat.last;
+        rxb_error = beat.error;
+        rxb_empty = beat.empty;
+        if (garbage && !beat.valid) begin
+            rxb_data = rnd64();
+            {rxb_start, rxb_end, rxb_error, rxb_empty} = 6'(rnd(64));
+        end
+        if (garbage && beat.valid && !beat.last) {rxb_error, rxb_empty} = 4'(rnd(16));
+    end
+
+    always @(negedge tclk) begin
+        scan_in = 16'(rnd(65536));
+    end
+
+    // channel map, as written on the bus and as seen by the core
+
+    logic [31:0] cfg_map [16];
+    logic [19:0] cfg_timeout = 20'd4096;
+    logic [31:0] core_map [16];
+    logic [31:0] core_map_old [16];
+    int core_timeout = 4096;
+    bit map_settling = 1'b0;
+
+    function automatic int map_lookup(logic [15:0] feed, bit old);
+        for (int i = 0; i < 16; i++) begin
+            if (old && core_map_old[i][31] && core_map_old[i][15:0] == feed) return i;
+            if (!old && core_map[i][31] && core_map[i][15:0] == feed) return i;
+        end
+        return -1;
+    endfunction
+
+    // merger window and bitmap
+
+    bit win_started [16];
+    logic [25:0] win_base [16];
+    bit win_valid [16][64];
+    logic [63:0] win_bits [16][64];
+
+    function automatic void win_reset();
+        /*verilator unroll_disable*/
+        for (int c = 0; c < 16; c++) begin
+            win_started[c] = 1'b0;
+            win_base[c] = '0;
+            for (int a = 0; a < 64; a++) begin
+                win_valid[c][a] = 1'b0;
+                win_bits[c][a] = '0;
+            end
+        end
+    endfunction
+
+    function automatic bit win_drop(int c, logic [31:0] seq);
+        logic [25:0] word;
+        logic [25:0] distance;
+        word = seq[31:6];
+        if (!win_started[c]) return 1'b0;
+        distance = word - win_base[c];
+        if (distance[25]) return 1'b1;
+        if (distance >= 26'd64) return 1'b0;
+        return win_valid[c][word[5:0]] && win_bits[c][word[5:0]][seq[5:0]];
+    endfunction
+
+    function automatic bit win_end(int c, logic [31:0] seq, bit update);
+        logic [25:0] word;
+        logic [25:0] distance;
+        logic [25:0] shift;
+        logic [5:0] address;
+        word = seq[31:6];
+        address = word[5:0];
+        if (!win_started[c]) begin
+            if (!update) return 1'b1;
+            win_started[c] = 1'b1;
+            win_base[c] = word - 26'd63;
+            for (int a = 0; a < 64; a++) win_valid[c][a] = 1'b0;
+        end else begin
+            distance = word - win_base[c];
+            if (distance[25]) return 1'b0;
+            if (distance >= 26'd64) begin
+                if (!update) return 1'b1;
+                shift = distance - 26'd63;
+                if (distance >= 26'd127) begin
+                    for (int a = 0; a < 64; a++) win_valid[c][a] = 1'b0;
+                end else begin
+                    for (int k = 0; k < int'(shift); k++) win_valid[c][6'(win_base[c] + 26'(k))] = 1'b0;
+                end
+                win_base[c] = word - 26'd63;
+            end else if (win_valid[c][address] && win_bits[c][address][seq[5:0]]) begin
+                return 1'b0;
+            end
+        end
+        if (!update) return 1'b1;
+        if (!win_valid[c][address]) begin
+            win_valid[c][address] = 1'b1;
+            win_bits[c][address] = '0;
+        end
+        win_bits[c][address][seq[5:0]] = 1'b1;
+        return 1'b1;
+    endfunction
+
+    // block tracker, at the packet level
+
+    int region_state [4];
+    logic [15:0] region_block [4];
+    bit region_held [4];
+    logic [11:0] region_good [4];
+    int region_generation [4];
+    int region_outstanding [4];
+    real region_last_good [4];
+    real region_last_resolved [4];
+    real region_close_time [4];
+    logic [63:0] region_words [4][12][32];
+    int model_received = 0;
+    int model_rebuilt = 0;
+    int model_unrecoverable = 0;
+    int model_dropped = 0;
+    bit current_open = 1'b0;
+    logic [15:0] current_block = '0;
+    int current_slot = 0;
+    int current_decision = 0;
+
+    typedef struct packed {
+        logic [1:0] region;
+        logic [15:0] block;
+        logic [11:0] mask;
+        logic [2:0] reason;
+    } close_t;
+
+    close_t close_queue [$];
+
+    function automatic void blk_reset();
+        for (int r = 0; r < 4; r++) begin
+            region_state[r] = R_FREE;
+            region_block[r] = '0;
+            region_held[r] = 1'b0;
+            region_good[r] = '0;
+            region_outstanding[r] = 0;
+            region_generation[r]++;
+            region_last_good[r] = $realtime;
+            region_last_resolved[r] = $realtime;
+            region_close_time[r] = $realtime;
+        end
+        model_received = 0;
+        model_rebuilt = 0;
+        model_unrecoverable = 0;
+        model_dropped = 0;
+        current_open = 1'b0;
+        close_queue.delete();
+    endfunction
+
+    function automatic void blk_close(int r, int reason);
+        close_t close;
+        region_state[r] = R_CLOSED;
+        close.region = 2'(r);
+        close.block = region_block[r];
+        close.mask = ~region_good[r];
+        close.reason = 3'(reason);
+        if (ones(close.mask) <= 4) model_rebuilt += ones(close.mask[7:0]);
+        else model_unrecoverable += ones(close.mask[7:0]);
+        close_queue.push_back(close);
+    endfunction
+
+    function automatic int blk_decision(int r, logic [15:0] block, int slot, int state);
+        if (state == R_FREE) begin
+            if (!region_held[r] || block_later(block, region_block[r])) return STORE;
+        end else if (state == R_PENDING) begin
+            return STORE;
+        end else if (state == R_OPEN && region_block[r] == block) begin
+            return region_good[r][slot] ? DUPLICATE : STORE;
+        end else if (block_later(block, region_block[r])) begin
+            return BUSY;
+        end
+        return slot < 8 ? LATE_DATA : LATE_PARITY;
+    endfunction
+
+    function automatic int blk_link(logic [63:0] word);
+        int r;
+        int decision;
+        logic [15:0] block;
+        int slot;
+        current_open = 1'b0;
+        if (!link_valid(word)) begin
+            model_dropped++;
+            return INVALID;
+        end
+        block = word[15:0];
+        slot = int'(word[19:16]);
+        r = int'(block[1:0]);
+        decision = blk_decision(r, block, slot, region_state[r]);
+        if (decision == STORE && (region_state[r] == R_FREE || region_block[r] != block)) begin
+            region_state[r] = R_PENDING;
+            region_block[r] = block;
+            region_held[r] = 1'b1;
+            region_good[r] = '0;
+            region_generation[r]++;
+            region_outstanding[r] = 0;
+        end
+        if (decision == DUPLICATE || decision == BUSY || decision == LATE_DATA) model_dropped++;
+        current_open = 1'b1;
+        current_block = block;
+        current_slot = slot;
+        current_decision = decision;
+        return decision;
+    endfunction
+
+    function automatic void blk_end(bit good);
+        int r;
+        int order [$];
+        bit placed;
+        if (!current_open) return;
+        current_open = 1'b0;
+        if (good) begin
+            for (int i = 0; i < 4; i++) begin
+                if (region_state[i] == R_OPEN && block_later(current_block, region_block[i])) begin
+                    placed = 1'b0;
+                    for (int p = 0; p < order.size() && !placed; p++) begin
+                        if (block_later(region_block[order[p]], region_block[i])) begin
+                            order.insert(p, i);
+                            placed = 1'b1;
+                        end
+                    end
+                    if (!placed) order.push_back(i);
+                end
+            end
+            foreach (order[p]) blk_close(order[p], CLOSE_LATER);
+        end
+        if (current_decision != STORE) return;
+        r = int'(current_block[1:0]);
+        if (good) begin
+            model_received++;
+            region_good[r][current_slot] = 1'b1;
+            region_state[r] = R_OPEN;
+            region_last_good[r] = $realtime;
+            if (ones(region_good[r]) == 8) blk_close(r, CLOSE_EIGHTH);
+            else if (current_slot == 11) blk_close(r, CLOSE_SLOT11);
+        end
+    endfunction
+
+    function automatic void blk_timeout(int r);
+        if (region_state[r] == R_OPEN) blk_close(r, CLOSE_TIMEOUT);
+    endfunction
+
+    function automatic void blk_release(int r);
+        if (region_state[r] == R_CLOSED) region_state[r] = R_FREE;
+    endfunction
+
+    // offers: every copy that the merger may deliver, in the order of its source
+
+    int offer_count = 0;
+    int offer_source [MAX_OFFERS];
+    logic [63:0] offer_word [MAX_OFFERS][32];
+    int offer_sampled [MAX_OFFERS];
+    int offer_state [MAX_OFFERS];
+    int offer_channel [MAX_OFFERS];
+    int offer_channel_alt [MAX_OFFERS];
+    int offer_epoch [MAX_OFFERS];
+    int offer_region [MAX_OFFERS];
+    int offer_generation [MAX_OFFERS];
+    bit offer_port_done [MAX_OFFERS];
+    bit offer_port_good [MAX_OFFERS];
+    int offer_port_words [MAX_OFFERS];
+    logic [2:0] offer_port_empty [MAX_OFFERS];
+    bit offer_must_drop [MAX_OFFERS];
+    bit offer_strict [MAX_OFFERS];
+    bit offer_may_miss [MAX_OFFERS];
+    bit offer_may_cut [MAX_OFFERS];
+    bit offer_room [MAX_OFFERS];
+    bit offer_obliges [MAX_OFFERS];
+    int offer_observed [MAX_OFFERS];
+    int offer_probe [MAX_OFFERS];
+    real offer_reference [MAX_OFFERS];
+
+    // one queue per source: the simulator mishandles the last entry of an array of queues
+    int radio_offers [$];
+    int fiber_offers [$];
+    int rebuilt_offers [$];
+    bit unresolved [int];
+    int epoch = 0;
+    int good_count [longint];
+    int must_good [longint];
+    int lost_extra = 0;
+    int drop_sure = 0;
+    int drop_maybe = 0;
+    int fiber_received = 0;
+    int fiber_received_maybe = 0;
+    real may_miss_until = -1.0;
+    real room_until = -1.0;
+    bit starving = 1'b0;
+    int copies_checked = 0;
+    int good_copies = 0;
+
+    function automatic int queued(int source);
+        if (source == RADIO) return radio_offers.size();
+        if (source == FIBER) return fiber_offers.size();
+        return rebuilt_offers.size();
+    endfunction
+
+    function automatic int queued_at(int source, int index);
+        if (source == RADIO) return radio_offers[index];
+        if (source == FIBER) return fiber_offers[index];
+        return rebuilt_offers[index];
+    endfunction
+
+    function automatic int dequeue(int source);
+        int id;
+        if (source == RADIO) id = radio_offers.pop_front();
+        else if (source == FIBER) id = fiber_offers.pop_front();
+        else id = rebuilt_offers.pop_front();
+        return id;
+    endfunction
+
+    function automatic longint key_of(int channel, logic [31:0] seq, int offer_epoch_value);
+        return (longint'(offer_epoch_value) << 40) | (longint'(channel) << 32) | longint'(seq);
+    endfunction
+
+    function automatic void oblige(int id);
+        longint key;
+        if (offer_obliges[id] || offer_must_drop[id] || offer_may_miss[id] || offer_room[id]) return;
+        if (offer_channel[id] < 0 || offer_channel[id] != offer_channel_alt[id]) return;
+        key = key_of(offer_channel[id], offer_word[id][0][47:16], offer_epoch[id]);
+        offer_obliges[id] = 1'b1;
+        if (must_good.exists(key)) must_good[key]++;
+        else must_good[key] = 1;
+    endfunction
+
+    function automatic void release_obligation(int id);
+        longint key;
+        if (!offer_obliges[id]) return;
+        key = key_of(offer_channel[id], offer_word[id][0][47:16], offer_epoch[id]);
+        offer_obliges[id] = 1'b0;
+        must_good[key]--;
+    endfunction
+
+    function automatic void excuse(int id);
+        offer_may_miss[id] = 1'b1;
+        offer_strict[id] = 1'b0;
+        release_obligation(id);
+    endfunction
+
+    function automatic void resolve(int id, int state);
+        int r;
+        if (offer_state[id] == ENDED || offer_state[id] == DROPPED || offer_state[id] == CUT) return;
+        offer_state[id] = state;
+        if (unresolved.exists(id)) unresolved.delete(id);
+        if (state == DROPPED && offer_epoch[id] == epoch) begin
+            if (offer_may_miss[id] || offer_room[id] && offer_source[id] != FIBER) drop_maybe++;
+            else drop_sure++;
+        end
+        r = offer_region[id];
+        if (r >= 0 && offer_generation[id] == region_generation[r]) begin
+            region_outstanding[r]--;
+            region_last_resolved[r] = $realtime;
+        end
+    endfunction
+
+    function automatic bit window_conflict(logic [31:0] later, logic [31:0] earlier);
+        logic [25:0] distance;
+        distance = later[31:6] - earlier[31:6];
+        return distance >= 26'd64 && !distance[25];
+    endfunction
+
+    function automatic int new_offer(int source, logic [63:0] header, real reference);
+        int id;
+        int channel;
+        int channel_old;
+        bit conflict;
+        logic [31:0] seq;
+        id = offer_count;
+        offer_count++;
+        if (offer_count >= MAX_OFFERS) $fatal(1, "offer table full");
+        seq = header[47:16];
+        offer_source[id] = source;
+        offer_word[id][0] = header;
+        offer_sampled[id] = 1;
+        offer_state[id] = PENDING;
+        offer_epoch[id] = epoch;
+        offer_region[id] = -1;
+        offer_generation[id] = 0;
+        offer_port_done[id] = source == REBUILT;
+        offer_port_good[id] = source == REBUILT;
+        offer_port_words[id] = 0;
+        offer_port_empty[id] = 3'd0;
+        offer_must_drop[id] = 1'b0;
+        offer_strict[id] = 1'b0;
+        offer_may_miss[id] = $realtime < may_miss_until;
+        offer_may_cut[id] = 1'b0;
+        offer_room[id] = source == FIBER && (starving || $realtime < room_until);
+        offer_obliges[id] = 1'b0;
+        offer_observed[id] = 0;
+        offer_probe[id] = 0;
+        offer_reference[id] = reference;
+        channel = map_lookup(header[63:48], 1'b0);
+        channel_old = map_settling ? map_lookup(header[63:48], 1'b1) : channel;
+        offer_channel[id] = channel;
+        offer_channel_alt[id] = channel_old;
+        if (channel < 0 && channel_old < 0) begin
+            offer_must_drop[id] = 1'b1;
+        end else if (channel == channel_old && !offer_may_miss[id]) begin
+            conflict = 1'b0;
+            foreach (unresolved[j]) begin
+                if (offer_channel[j] == channel && offer_epoch[j] == epoch && !offer_must_drop[j]) begin
+                    if (offer_word[j][0][47:16] == seq) begin
+                        conflict = 1'b1;
+                        offer_strict[j] = 1'b0;
+                    end
+                    if (window_conflict(offer_word[j][0][47:16], seq)) conflict = 1'b1;
+                    if (window_conflict(seq, offer_word[j][0][47:16])) offer_strict[j] = 1'b0;
+                end
+            end
+            if (!conflict) begin
+                if (win_drop(channel, seq)) offer_must_drop[id] = 1'b1;
+                else if (!offer_room[id]) offer_strict[id] = 1'b1;
+            end
+        end
+        if (source == RADIO) radio_offers.push_back(id);
+        else if (source == FIBER) fiber_offers.push_back(id);
+        else rebuilt_offers.push_back(id);
+        if (offer_must_drop[id]) resolve(id, DROPPED);
+        else unresolved[id] = 1'b1;
+        return id;
+    endfunction
+
+    function automatic void attach_region(int id, int r);
+        offer_region[id] = r;
+        offer_generation[id] = region_generation[r];
+        if (offer_state[id] == PENDING) region_outstanding[r]++;
+    endfunction
+
+    // rebuilt copies at each close
+
+    bit probe_frames = 1'b0;
+    bit probe_blocks [int];
+    bit rxa_probe = 1'b0;
+    bit rxb_probe = 1'b0;
+    bit radio_probe = 1'b0;
+    real worst_radio_any = 0.0;
+    real worst_rebuild = 0.0;
+    real worst_passthrough = 0.0;
+    int rebuild_probes = 0;
+    int passthrough_probes = 0;
+    int closes_seen = 0;
+    int unrecoverable_closes = 0;
+
+    function automatic void process_closes(real reference);
+        close_t close;
+        int r;
+        int id;
+        bit first;
+        while (close_queue.size() > 0) begin
+            close = close_queue[0];
+            close_queue.delete(0);
+            r = int'(close.region);
+            closes_seen++;
+            region_close_time[r] = $realtime;
+            if (ones(close.mask) > 4) begin
+                unrecoverable_closes++;
+                continue;
+            end
+            if (close.mask[7:0] == 8'h00) continue;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < 12; i++) for (int w = 0; w < 32; w++) rs_in[i][w] = region_words[r][i][w];
+            rs_solve(close.mask);
+            first = 1'b1;
+            /*verilator unroll_disable*/
+            for (int e = 0; e < 8; e++) begin
+                if (close.mask[e]) begin
+                    id = new_offer(REBUILT, rs_out[e][0], reference);
+                    for (int w = 0; w < 32; w++) offer_word[id][w] = rs_out[e][w];
+                    offer_sampled[id] = 32;
+                    attach_region(id, r);
+                    oblige(id);
+                    if (first && probe_blocks.exists(int'(close.block))) offer_probe[id] = 2;
+                    first = 1'b0;
+                end
+            end
+        end
+    endfunction
+
+    // timeouts and region release, which depend on time
+
+    localparam real TIMEOUT_MARGIN = 40.0;
+    localparam real RELEASE_MARGIN = 80.0;
+    localparam real SOLVE_MARGIN = 150.0;
+
+    function automatic int remaining_words(int r);
+        int total;
+        total = 0;
+        foreach (unresolved[j]) begin
+            if (offer_region[j] == r && offer_generation[j] == region_generation[r])
+                total += copy_count(offer_word[j][0][15:0]) - offer_observed[j];
+        end
+        return total;
+    endfunction
+
+    function automatic void blk_poll(real now);
+        real limit;
+        /*verilator unroll_disable*/
+        for (int r = 0; r < 4; r++) begin
+            if (region_state[r] == R_OPEN && core_timeout != 0) begin
+                limit = real'(core_timeout) * core_period;
+                if (now - region_last_good[r] > limit + TIMEOUT_MARGIN) blk_timeout(r);
+            end
+            if (region_state[r] == R_CLOSED && region_outstanding[r] == 0 &&
+                now - region_last_resolved[r] > RELEASE_MARGIN && now - region_close_time[r] > SOLVE_MARGIN)
+                blk_release(r);
+        end
+    endfunction
+
+    function automatic void link_ambiguity(logic [63:0] word, real now);
+        int r;
+        real limit;
+        if (!link_valid(word)) return;
+        r = int'(word[1:0]);
+        if (region_state[r] == R_OPEN && core_timeout != 0) begin
+            limit = real'(core_timeout) * core_period;
+            if (now - region_last_good[r] > limit - TIMEOUT_MARGIN)
+                fail(G_CASE, $sformatf("packet of block %0d arrives when block %0d may have timed out",
+                                       word[15:0], region_block[r]));
+        end
+        if (region_state[r] == R_CLOSED && block_later(word[15:0], region_block[r]) &&
+            !(region_outstanding[r] > 0 && remaining_words(r) > 72))
+            fail(G_CASE, $sformatf("packet of block %0d arrives while region %0d may or may not be free",
+                                   word[15:0], r));
+    endfunction
+
+    // radio port: what the port takes, at each edge that samples it
+
+    int rxa_edges = 0;
+    bit radio_open = 1'b0;
+    int radio_words = 0;
+    logic [63:0] radio_link = '0;
+    int radio_decision = 0;
+    int radio_offer = -1;
+    real radio_time = 0.0;
+    logic [63:0] radio_slot_words [32];
+    bit window_open = 1'b0;
+    longint window_words = 0;
+    logic [15:0] last_end_block = '0;
+    int last_end_slot = 0;
+    int radio_packets = 0;
+    int radio_taken_words = 0;
+    int fiber_taken_words = 0;
+
+    function automatic void radio_begin(logic [63:0] word, real now);
+        radio_open = 1'b1;
+        radio_probe = rxa_probe;
+        radio_words = 1;
+        radio_link = word;
+        radio_time = now;
+        radio_offer = -1;
+        link_ambiguity(word, now);
+        radio_decision = blk_link(word);
+    endfunction
+
+    function automatic void radio_word(logic [63:0] word);
+        int w;
+        int r;
+        radio_words++;
+        w = radio_words - 2;
+        if (w >= 32) return;
+        radio_slot_words[w] = word;
+        if (radio_decision != STORE || radio_link[19:16] >= 4'd8) return;
+        if (w == 0) begin
+            radio_offer = new_offer(RADIO, word, radio_time);
+            r = int'(radio_link[1:0]);
+            attach_region(radio_offer, r);
+            if (radio_probe) offer_probe[radio_offer] = 1;
+        end else if (radio_offer >= 0) begin
+            offer_word[radio_offer][w] = word;
+            offer_sampled[radio_offer] = w + 1;
+        end
+    endfunction
+
+    function automatic void radio_finish(bit good, real now);
+        int r;
+        int stored;
+        radio_open = 1'b0;
+        radio_packets++;
+        last_end_block = radio_link[15:0];
+        last_end_slot = int'(radio_link[19:16]);
+        if (radio_offer >= 0) begin
+            stored = radio_words - 1 > 32 ? 32 : radio_words - 1;
+            offer_port_done[radio_offer] = 1'b1;
+            offer_port_good[radio_offer] = good;
+            if (stored < copy_count(offer_word[radio_offer][0][15:0])) offer_may_cut[radio_offer] = 1'b1;
+            if (good) oblige(radio_offer);
+        end
+        if (radio_decision == STORE && good) begin
+            r = int'(radio_link[1:0]);
+            for (int w = 0; w < 32; w++) region_words[r][int'(radio_link[19:16])][w] = radio_slot_words[w];
+        end
+        blk_end(good);
+    endfunction
+
+    always @(posedge clk_rxa) begin
+        real now;
+        now = $realtime;
+        if (!(rst_rxa_n && rst_core_n)) rxa_edges = 0;
+        else if (rxa_edges < 3) rxa_edges++;
+        if (!finished) blk_poll(now);
+        if (rxa_edges < 3) begin
+            if (radio_open) radio_finish(1'b0, now);
+        end else if (rxa_valid) begin
+            if (trace)
+                $display("%0.3f rxa %h start %0d end %0d error %0d", now, rxa_data, rxa_start, rxa_end, rxa_error);
+            radio_taken_words++;
+            if (window_open) window_words++;
+            if (rxa_start) begin
+                if (radio_open) radio_finish(1'b0, now);
+                radio_begin(rxa_data, now);
+            end else if (radio_open) begin
+                radio_word(rxa_data);
+            end
+            if (rxa_end && radio_open) radio_finish(!rxa_error && radio_words == 33, now);
+        end
+        if (close_queue.size() > 0) process_closes(now);
+    end
+
+    // fiber port
+
+    int rxb_edges = 0;
+    bit fiber_open = 1'b0;
+    int fiber_offer = -1;
+    int fiber_words = 0;
+    int fiber_packets = 0;
+
+    function automatic void fiber_finish(bit good, bit cut, logic [2:0] empty);
+        int id;
+        fiber_open = 1'b0;
+        fiber_packets++;
+        id = fiber_offer;
+        offer_port_done[id] = 1'b1;
+        offer_port_good[id] = good && !cut;
+        offer_port_words[id] = fiber_words;
+        offer_port_empty[id] = empty;
+        if (cut) offer_may_cut[id] = 1'b1;
+        if (good && !cut) begin
+            if (offer_room[id]) fiber_received_maybe++;
+            else fiber_received++;
+            oblige(id);
+        end
+    endfunction
+
+    always @(posedge clk_rxb) begin
+        real now;
+        now = $realtime;
+        if (!(rst_rxb_n && rst_core_n)) rxb_edges = 0;
+        else if (rxb_edges < 3) rxb_edges++;
+        if (rxb_edges < 3) begin
+            if (fiber_open) fiber_finish(1'b0, 1'b1, 3'd0);
+        end else if (rxb_valid) begin
+            if (trace) $display("%0.3f rxb %h start %0d end %0d error %0d empty %0d", now, rxb_data, rxb_start, rxb_end,
+                                rxb_error, rxb_empty);
+            fiber_taken_words++;
+            if (window_open) window_words++;
+            if (rxb_start) begin
+                if (fiber_open) fiber_finish(1'b0, 1'b1, 3'd0);
+                fiber_open = 1'b1;
+                fiber_words = 1;
+                fiber_offer = new_offer(FIBER, rxb_data, now);
+                if (rxb_probe) offer_probe[fiber_offer] = 1;
+            end else if (fiber_open) begin
+                if (fiber_words < 32) begin
+                    offer_word[fiber_offer][fiber_words] = rxb_data;
+                    offer_sampled[fiber_offer] = fiber_words + 1;
+                end
+                fiber_words++;
+            end
+            if (rxb_end && fiber_open) fiber_finish(!rxb_error, 1'b0, rxb_empty);
+        end
+    end
+
+    // decoder: credits, and the egress scoreboard
+
+    int decoder_capacity = 64;
+    int decoder_delay = 3;
+    bit decoder_manual = 1'b0;
+    bit decoder_early_credit = 1'b0;
+    int credit_backlog = 0;
+    int return_due [$];
+    int dec_cycle = 0;
+    int dec_edges = 0;
+    int dec_hold_edges = 0;
+    int credits_total = 0;
+    int credits_before = 0;
+    int words_total = 0;
+    int words_ever = 0;
+    real dec_edge_time = 0.0;
+    bit checks_on = 1'b0;
+    int current_copy [3];
+    int current_index [3];
+
+    always @(posedge clk_dec) begin
+        dec_edge_time = $realtime;
+        if (!rst_dec_n) begin
+            dec_edges = 0;
+            credits_total = 0;
+            credits_before = 0;
+            words_total = 0;
+            if (!decoder_manual) credit_backlog = decoder_capacity;
+            return_due.delete();
+        end else begin
+            if (dec_edges < 3) dec_edges++;
+            credits_before = credits_total;
+            if (dec_edges == 3 && dec_credit) credits_total++;
+        end
+        if (!(rst_dec_n && rst_core_n)) begin
+            if (dec_hold_edges < 10) dec_hold_edges++;
+        end else begin
+            dec_hold_edges = 0;
+        end
+    end
+
+    function automatic void decoder_resume();
+        decoder_manual = 1'b0;
+        credit_backlog = decoder_capacity - (credits_total - words_total) - return_due.size();
+        while (credit_backlog < 0 && return_due.size() > 0) begin
+            void'(return_due.pop_back());
+            credit_backlog++;
+        end
+        if (credit_backlog < 0) credit_backlog = 0;
+    endfunction
+
+    function automatic int expected_count(int id);
+        if (offer_source[id] == FIBER) return offer_port_done[id] && !offer_may_cut[id] ? offer_port_words[id] : -1;
+        return copy_count(offer_word[id][0][15:0]);
+    endfunction
+
+    function automatic int expected_empty(int id);
+        if (offer_source[id] == FIBER) return int'(offer_port_empty[id]);
+        return copy_empty(offer_word[id][0][15:0]);
+    endfunction
+
+    function automatic string offer_name(int id);
+        string source;
+        source = offer_source[id] == RADIO ? "radio" : (offer_source[id] == FIBER ? "fiber" : "rebuilt");
+        return $sformatf("%s copy %0d (feed %h seq %0d)", source, id, offer_word[id][0][63:48],
+                         offer_word[id][0][47:16]);
+    endfunction
+
+    function automatic int match_copy(int source, logic [63:0] header);
+        int found;
+        int id;
+        found = -1;
+        for (int i = 0; i < queued(source) && found < 0; i++) begin
+            id = queued_at(source, i);
+            if (offer_word[id][0] == header && !offer_must_drop[id]) found = i;
+        end
+        if (found < 0) begin
+            for (int i = 0; i < queued(source) && found < 0; i++) begin
+                id = queued_at(source, i);
+                if (offer_word[id][0] == header) found = i;
+            end
+            if (found < 0) return -1;
+            fail(G_EGRESS, $sformatf("%s was delivered but must be dropped at its header", offer_name(id)));
+        end
+        /*verilator unroll_disable*/
+        for (int i = 0; i < found; i++) begin
+            id = dequeue(source);
+            if (offer_strict[id] && !offer_may_miss[id] && offer_state[id] == PENDING)
+                fail(G_EGRESS, $sformatf("%s is missing", offer_name(id)));
+            resolve(id, DROPPED);
+        end
+        id = dequeue(source);
+        return id;
+    endfunction
+
+    function automatic void record_latency(int id);
+        real latency;
+        latency = dec_edge_time - offer_reference[id];
+        if (offer_source[id] == RADIO && latency > worst_radio_any) worst_radio_any = latency;
+        if (offer_probe[id] == 1) begin
+            passthrough_probes++;
+            if (latency > worst_passthrough) worst_passthrough = latency;
+            if (latency > PASSTHROUGH_LIMIT)
+                fail(G_LATENCY, $sformatf("pass-through latency %0.3f ns of %s", latency, offer_name(id)));
+            else pass(G_LATENCY);
+        end
+        if (offer_probe[id] == 2) begin
+            rebuild_probes++;
+            if (latency > worst_rebuild) worst_rebuild = latency;
+            if (latency > REBUILD_LIMIT)
+                fail(G_LATENCY, $sformatf("rebuild latency %0.3f ns of %s", latency, offer_name(id)));
+            else pass(G_LATENCY);
+        end
+    endfunction
+
+    function automatic void end_copy(int id, int count);
+        int full;
+        int channel;
+        bit expect_good;
+        logic [31:0] seq;
+        longint key;
+        full = expected_count(id);
+        seq = offer_word[id][0][47:16];
+        copies_checked++;
+        if (offer_source[id] == RADIO && !offer_port_done[id])
+            fail(G_EGRESS, $sformatf("%s ended before its slot's last word reached the port", offer_name(id)));
+        if (offer_source[id] == FIBER && !offer_port_done[id] && !dec_error)
+            fail(G_EGRESS, $sformatf("%s ended good before its last word reached the port", offer_name(id)));
+        if (full < 0 || count < full) begin
+            if (!dec_error)
+                fail(G_EGRESS, $sformatf("%s ended after %0d words without dec_error", offer_name(id), count));
+            else if (!offer_may_cut[id] && !offer_may_miss[id] && !offer_room[id])
+                fail(G_EGRESS, $sformatf("%s cut after %0d of %0d words", offer_name(id), count, full));
+            else pass(G_EGRESS);
+            if (offer_epoch[id] == epoch && offer_source[id] == FIBER) begin
+                if (offer_may_cut[id]) drop_maybe++;
+                else if (offer_room[id]) drop_sure++;
+            end
+            resolve(id, ENDED);
+            return;
+        end
+        if (int'(dec_empty) != expected_empty(id))
+            fail(G_EGRESS, $sformatf("%s dec_empty %0d, expected %0d", offer_name(id), dec_empty, expected_empty(id)));
+        if (!offer_port_good[id] || offer_epoch[id] != epoch) begin
+            if (!dec_error && offer_epoch[id] == epoch)
+                fail(G_EGRESS, $sformatf("%s is bad but ended good", offer_name(id)));
+            else pass(G_EGRESS);
+            resolve(id, ENDED);
+            return;
+        end
+        channel = int'(dec_channel);
+        key = key_of(channel, seq, epoch);
+        expect_good = win_end(channel, seq, 1'b0);
+        if (!dec_error) begin
+            good_copies++;
+            if (good_count.exists(key)) good_count[key]++;
+            else good_count[key] = 1;
+            if (!expect_good) begin
+                fail(G_EGRESS, $sformatf("%s ended good but is a second or late copy", offer_name(id)));
+                lost_extra++;
+            end else begin
+                void'(win_end(channel, seq, 1'b1));
+                pass(G_EGRESS);
+            end
+        end else if (expect_good) begin
+            if (offer_room[id]) drop_sure++;
+            else fail(G_EGRESS, $sformatf("%s is the first good copy but ended with dec_error", offer_name(id)));
+        end else begin
+            pass(G_EGRESS);
+        end
+        resolve(id, ENDED);
+    endfunction
+
+    function automatic void egress_word();
+        int source;
+        int id;
+        int index;
+        int full;
+        bit truncated_end;
+        source = int'(dec_source);
+        if (source == 3) begin
+            fail(G_EGRESS, "dec_source 3 sent");
+            return;
+        end
+        if (dec_start) begin
+            // a fiber copy that its port cut short may end without an end word, as the decoder rule allows
+            if (current_copy[source] >= 0) begin
+                id = current_copy[source];
+                if (offer_source[id] == FIBER && offer_may_cut[id] && offer_port_done[id]) begin
+                    if (offer_epoch[id] == epoch) drop_maybe++;
+                end else if (!offer_may_miss[id]) begin
+                    fail(G_EGRESS, $sformatf("%s has no end word", offer_name(id)));
+                end
+                resolve(id, CUT);
+            end
+            id = match_copy(source, dec_data);
+            if (id < 0) begin
+                fail(G_EGRESS, $sformatf("unexpected copy of source %0d, header %h, channel %0d", source, dec_data,
+                                         dec_channel));
+                current_copy[source] = -2;
+            end else begin
+                current_copy[source] = id;
+                current_index[source] = 0;
+                offer_state[id] = ACTIVE;
+                record_latency(id);
+            end
+        end else if (current_copy[source] == -1) begin
+            fail(G_EGRESS, $sformatf("word of source %0d outside a copy", source));
+            return;
+        end
+        if (current_copy[source] == -2) begin
+            if (dec_end) current_copy[source] = -1;
+            return;
+        end
+        id = current_copy[source];
+        index = current_index[source];
+        current_index[source]++;
+        offer_observed[id] = index + 1;
+        full = expected_count(id);
+        if (index >= 32) begin
+            fail(G_EGRESS, $sformatf("%s longer than 32 words", offer_name(id)));
+            if (dec_end) current_copy[source] = -1;
+            return;
+        end
+        truncated_end = dec_end && dec_error && (full < 0 || index + 1 < full);
+        if (!truncated_end) begin
+            if (index >= offer_sampled[id])
+                fail(G_EGRESS, $sformatf("%s word %0d at the egress before the port took it", offer_name(id), index));
+            else if (dec_data != offer_word[id][index])
+                fail(G_EGRESS, $sformatf("%s word %0d is %h, expected %h", offer_name(id), index, dec_data,
+                                         offer_word[id][index]));
+            else pass(G_EGRESS);
+        end
+        if (int'(dec_channel) != offer_channel[id] && int'(dec_channel) != offer_channel_alt[id])
+            fail(G_EGRESS, $sformatf("%s word %0d on channel %0d, expected %0d", offer_name(id), index, dec_channel,
+                                     offer_channel[id]));
+        if (!dec_end) begin
+            if (dec_empty != 3'd0 || dec_error)
+                fail(G_EGRESS, $sformatf("%s word %0d has dec_empty %0d dec_error %0d before its end", offer_name(id),
+                                         index, dec_empty, dec_error));
+            if (full > 0 && index + 1 >= full)
+                fail(G_EGRESS, $sformatf("%s word %0d should be the last", offer_name(id), index));
+        end else begin
+            current_copy[source] = -1;
+            end_copy(id, index + 1);
+        end
+    endfunction
+
+    always @(negedge clk_dec) begin
+        dec_cycle++;
+        if (checks_on) begin
+            if (scan_out != 16'h0) fail(G_SCAN, $sformatf("scan_out %h with test_mode low", scan_out));
+            if (dec_valid) begin
+                if (trace) $display("%0.3f dec %h source %0d channel %0d start %0d end %0d error %0d empty %0d",
+                                    dec_edge_time, dec_data, dec_source, dec_channel, dec_start, dec_end, dec_error,
+                                    dec_empty);
+                words_total++;
+                words_ever++;
+                if (words_total > credits_before)
+                    fail(G_CREDIT, $sformatf("word sent without a credit (%0d words, %0d credits)", words_total,
+                                             credits_before));
+                if (dec_hold_edges >= 3) fail(G_RESET, "egress word while the egress FIFO is held in reset");
+                egress_word();
+                return_due.push_back(dec_cycle + decoder_delay);
+            end
+        end
+        while (return_due.size() > 0 && return_due[0] <= dec_cycle && !decoder_manual) begin
+            void'(return_due.pop_front());
+            credit_backlog++;
+        end
+        dec_credit = 1'b0;
+        if (rst_dec_n && dec_edges >= 2 && credit_backlog > 0) begin
+            dec_credit = 1'b1;
+            credit_backlog--;
+        end
+        if (rst_dec_n && dec_edges == 1 && decoder_early_credit) begin
+            dec_credit = 1'b1;
+            decoder_early_credit = 1'b0;
+        end
+    end
+
+    // AHB-Lite manager
+
+    typedef struct packed {
+        logic [15:0] id;
+        logic [11:0] addr;
+        logic write;
+        logic [2:0] size;
+        logic [1:0] trans;
+        logic sel;
+        logic force_low;
+        logic [31:0] wdata;
+        logic [2:0] expect_kind;
+        logic [31:0] rmask;
+        logic [31:0] rdata;
+        logic [7:0] at_core_edge;
+        logic range;
+        logic [31:0] low;
+        logic [31:0] high;
+        logic flush;
+    } ahb_request_t;
+
+    ahb_request_t ahb_queue [$];
+    int ahb_count = 0;
+    bit ahb_done [MAX_AHB];
+    bit ahb_error_seen [MAX_AHB];
+    bit address_valid = 1'b0;
+    ahb_request_t address_phase;
+    bit data_valid = 1'b0;
+    ahb_request_t data_phase;
+    int data_id = -1;
+    int data_expect = 0;
+    int data_max_wait = 0;
+    int data_waits = 0;
+    bit data_error_cycle = 1'b0;
+    bit next_ready = 1'b1;
+    bit next_resp = 1'b0;
+    logic [31:0] next_rdata = '0;
+    int h_edges = 0;
+    int h_low_edges = 0;
+    int h_core_edges = 0;
+    int h_core_at_edge = 0;
+    int h_edges_at_edge = 0;
+    int h_cycle = 0;
+    int last_config_write = -1000;
+    int last_config_reset = -1000;
+    int ahb_transfers = 0;
+
+    always @(posedge hclk) begin
+        h_cycle++;
+        if (!hresetn) begin
+            h_edges = 0;
+            if (h_low_edges < 10) h_low_edges++;
+        end else begin
+            h_low_edges = 0;
+            if (h_edges < 3) h_edges++;
+        end
+        if (!rst_core_n) h_core_edges = 0;
+        else if (h_core_edges < 1000) h_core_edges++;
+        if (h_core_edges == 1 || h_edges == 1) last_config_reset = h_cycle;
+        h_core_at_edge = h_core_edges;
+        h_edges_at_edge = h_edges;
+    end
+
+    function automatic bit is_counter(logic [11:0] addr);
+        return addr == A_RECEIVED || addr == A_REBUILT || addr == A_UNRECOVERABLE || addr == A_DROPPED;
+    endfunction
+
+    function automatic void ahb_complete(ahb_request_t request);
+        int id;
+        id = int'(request.id);
+        if (trace) $display("%0.3f ahb done %0d addr %h write %0d resp %0d waits %0d rdata %h", $realtime, id,
+                            request.addr, request.write, next_resp, data_waits, next_rdata);
+        ahb_done[id] = 1'b1;
+        ahb_error_seen[id] = next_resp;
+        ahb_transfers++;
+        if (data_expect == EXP_ERROR) begin
+            if (!next_resp || !data_error_cycle || data_waits != 1)
+                fail(G_AHB, $sformatf("transfer %0d to %h: expected a two-cycle ERROR response (resp %0d, waits %0d)",
+                                      id, request.addr, next_resp, data_waits));
+            else pass(G_AHB);
+        end else if (data_expect == EXP_OKAY) begin
+            if (next_resp || data_error_cycle)
+                fail(G_AHB, $sformatf("transfer %0d to %h: ERROR response, expected OKAY", id, request.addr));
+            else if (data_waits > data_max_wait)
+                fail(G_AHB, $sformatf("transfer %0d to %h: %0d wait states, at most %0d", id, request.addr,
+                                      data_waits, data_max_wait));
+            else if (!request.write && ((next_rdata ^ request.rdata) & request.rmask) != 0)
+                fail(G_AHB, $sformatf("read of %h returned %h, expected %h (mask %h)", request.addr, next_rdata,
+                                      request.rdata, request.rmask));
+            else pass(G_AHB);
+        end else begin
+            if (data_waits > 16 + 1) fail(G_AHB, $sformatf("transfer %0d to %h: %0d wait states", id, request.addr,
+                                                          data_waits));
+            if (next_resp && (!data_error_cycle))
+                fail(G_AHB, $sformatf("transfer %0d: ERROR without its first cycle", id));
+        end
+        if (request.range && data_expect == EXP_OKAY && !next_resp) begin
+            if (next_rdata < request.low || next_rdata > request.high)
+                fail(G_COUNTER, $sformatf("counter %h reads %0d, expected %0d to %0d", request.addr, next_rdata,
+                                          request.low, request.high));
+            else pass(G_COUNTER);
+        end
+        if (request.flush && !next_resp) begin
+            map_settling = 1'b0;
+            core_timeout = int'(cfg_timeout);
+            for (int i = 0; i < 16; i++) core_map_old[i] = core_map[i];
+        end
+        if (request.write && !is_counter(request.addr) && !next_resp) last_config_write = h_cycle;
+    endfunction
+
+    function automatic void ahb_take(ahb_request_t request);
+        bit counter;
+        bit config_register;
+        data_valid = 1'b1;
+        data_phase = request;
+        data_id = int'(request.id);
+        data_waits = 0;
+        data_error_cycle = 1'b0;
+        counter = is_counter(request.addr);
+        config_register = request.addr < 12'h040 || request.addr == A_TIMEOUT;
+        data_expect = int'(request.expect_kind);
+        if (trace) $display("%0.3f ahb take %0d addr %h write %0d core edge %0d", $realtime, request.id, request.addr,
+                            request.write, h_core_at_edge);
+        // A read taken at the third edge after rst_core_n rises may get either answer, see the report.
+        if (data_expect == EXP_AUTO) begin
+            data_expect = EXP_OKAY;
+            if (counter && !request.write && h_core_at_edge <= 2) data_expect = EXP_ERROR;
+            if (counter && !request.write && h_core_at_edge == 3) data_expect = EXP_ANY;
+        end
+        if (counter && !request.write) data_max_wait = 16;
+        else if (request.write && config_register &&
+                 (h_cycle - last_config_write < 24 || h_cycle - last_config_reset < 24)) data_max_wait = 40;
+        else data_max_wait = 0;
+    endfunction
+
+    always @(negedge hclk) begin
+        // the edge that has just passed
+        if (h_edges_at_edge == 3) begin
+            if (data_valid) begin
+                if (next_ready) begin
+                    ahb_complete(data_phase);
+                    data_valid = 1'b0;
+                end else begin
+                    data_waits++;
+                    if (next_resp) data_error_cycle = 1'b1;
+                    else if (data_error_cycle) fail(G_AHB, "hresp fell before hreadyout rose");
+                    if (data_waits > 48) begin
+                        fail(G_AHB, $sformatf("transfer %0d to %h never completed", data_phase.id, data_phase.addr));
+                        ahb_done[int'(data_phase.id)] = 1'b1;
+                        data_valid = 1'b0;
+                    end
+                end
+            end
+            if (next_ready && address_valid) begin
+                if (address_phase.sel && address_phase.trans[1] && !address_phase.force_low) ahb_take(address_phase);
+                else ahb_done[int'(address_phase.id)] = 1'b1;
+                address_valid = 1'b0;
+            end else if (address_valid && address_phase.force_low) begin
+                ahb_done[int'(address_phase.id)] = 1'b1;
+                address_valid = 1'b0;
+            end
+        end else begin
+            if (data_valid) ahb_done[int'(data_phase.id)] = 1'b1;
+            data_valid = 1'b0;
+            if (address_valid) ahb_done[int'(address_phase.id)] = 1'b1;
+            address_valid = 1'b0;
+        end
+
+        // what the next edge will see
+        next_ready = hready;
+        next_resp = hresp;
+        next_rdata = hrdata;
+        if (checks_on && !data_valid &&
+            (h_edges_at_edge == 3 || h_low_edges >= 2 || hresetn && h_edges_at_edge < 3)) begin
+            if (!hreadyout || hresp)
+                fail(G_AHB, $sformatf("idle bus shows hreadyout %0d hresp %0d", hreadyout, hresp));
+        end
+
+        // drive the address phase for the next edge
+        hready_force_low = 1'b0;
+        if (!address_valid && ahb_queue.size() > 0 &&
+            (hresetn && h_edges >= 2 || ahb_queue[0].expect_kind == 3'(EXP_PROBE))) begin
+            if (ahb_queue[0].at_core_edge == 0 ||
+                rst_core_n && h_core_edges == int'(ahb_queue[0].at_core_edge) - 1) begin
+                address_phase = ahb_queue[0];
+                ahb_queue.delete(0);
+                address_valid = 1'b1;
+            end
+        end
+        if (address_valid) begin
+            hsel = address_phase.sel;
+            haddr = address_phase.addr;
+            htrans = address_phase.trans;
+            hwrite = address_phase.write;
+            hsize = address_phase.size;
+            hready_force_low = address_phase.force_low;
+        end else begin
+            hsel = rnd(4) == 0;
+            haddr = 12'(rnd(4096));
+            htrans = rnd(2) == 0 ? 2'b00 : 2'b01;
+            hwrite = rnd(2) == 0;
+            hsize = 3'(rnd(8));
+        end
+        hwdata = data_valid && data_phase.write ? data_phase.wdata : 32'(rnd64());
+    end
+
+    function automatic int ahb_issue(ahb_request_t request);
+        int id;
+        id = ahb_count % MAX_AHB;
+        ahb_count++;
+        ahb_done[id] = 1'b0;
+        request.id = 16'(id);
+        ahb_queue.push_back(request);
+        return id;
+    endfunction
+
+    function automatic int ahb_push(logic [11:0] addr, bit write, logic [31:0] wdata, int expect_kind,
+                                    logic [31:0] rdata = 32'h0, logic [31:0] rmask = 32'h0, logic [2:0] size = 3'd2,
+                                    logic [1:0] trans = 2'b10, bit sel = 1'b1, bit force_low = 1'b0,
+                                    int at_core_edge = 0);
+        ahb_request_t request;
+        request = '0;
+        request.addr = addr;
+        request.write = write;
+        request.size = size;
+        request.trans = trans;
+        request.sel = sel;
+        request.force_low = force_low;
+        request.wdata = wdata;
+        request.expect_kind = 3'(expect_kind);
+        request.rmask = rmask;
+        request.rdata = rdata;
+        request.at_core_edge = 8'(at_core_edge);
+        return ahb_issue(request);
+    endfunction
+
+    task automatic ahb_wait(int id);
+        int guard;
+        guard = 0;
+        while (!ahb_done[id] && guard < 400) begin
+            @(negedge hclk);
+            guard++;
+        end
+        if (!ahb_done[id]) fail(G_AHB, $sformatf("transfer %0d not issued", id));
+    endtask
+
+    task automatic ahb_sync();
+        int guard;
+        guard = 0;
+        while ((ahb_queue.size() > 0 || address_valid || data_valid) && guard < 4000) begin
+            @(negedge hclk);
+            guard++;
+        end
+    endtask
+
+    function automatic void ahb_write(logic [11:0] addr, logic [31:0] data, int expect_kind = EXP_OKAY);
+        void'(ahb_push(addr, 1'b1, data, expect_kind));
+    endfunction
+
+    function automatic void ahb_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+        void'(ahb_push(addr, 1'b0, 32'h0, EXP_OKAY, expected, mask));
+    endfunction
+
+    // configuration: the core's view stays uncertain until a later write proves the transfer done
+
+    function automatic void config_flush();
+        ahb_request_t request;
+        request = '0;
+        request.addr = A_TIMEOUT;
+        request.write = 1'b1;
+        request.size = 3'd2;
+        request.trans = 2'b10;
+        request.sel = 1'b1;
+        request.wdata = 32'(cfg_timeout);
+        request.expect_kind = 3'(EXP_OKAY);
+        request.flush = 1'b1;
+        void'(ahb_issue(request));
+    endfunction
+
+    // copies already offered may meet their header check after the change, so either map may apply to them
+    function automatic void map_changed();
+        int channel;
+        foreach (unresolved[j]) begin
+            channel = map_lookup(offer_word[j][0][63:48], 1'b0);
+            if (channel != offer_channel[j]) begin
+                offer_channel_alt[j] = channel;
+                offer_strict[j] = 1'b0;
+                release_obligation(j);
+            end
+        end
+    endfunction
+
+    // after a reset the registers reach the core without a write, within the time given
+    task automatic map_settles(real delay);
+        fork
+            begin
+                #(delay);
+                map_settling = 1'b0;
+                core_timeout = int'(cfg_timeout);
+                for (int i = 0; i < 16; i++) core_map_old[i] = core_map[i];
+            end
+        join_none
+    endtask
+
+    function automatic void config_write(logic [11:0] addr, logic [31:0] data, bit flush = 1'b1);
+        if (!map_settling) for (int i = 0; i < 16; i++) core_map_old[i] = core_map[i];
+        map_settling = 1'b1;
+        ahb_write(addr, data);
+        if (addr < 12'h040) begin
+            cfg_map[addr[5:2]] = data & 32'h8000_FFFF;
+            core_map[addr[5:2]] = cfg_map[addr[5:2]];
+        end
+        if (addr == A_TIMEOUT) cfg_timeout = data[19:0];
+        map_changed();
+        if (flush) config_flush();
+    endfunction
+
+    function automatic void map_all();
+        /*verilator unroll_disable*/
+        for (int c = 0; c < 16; c++) config_write(12'(4 * c), {1'b1, 15'h0, feed_of[c]}, c == 15);
+    endfunction
+
+    // counters, read with a range that the manager checks
+
+    function automatic void check_counter(logic [11:0] addr, int low, int high);
+        ahb_request_t request;
+        request = '0;
+        request.addr = addr;
+        request.size = 3'd2;
+        request.trans = 2'b10;
+        request.sel = 1'b1;
+        request.expect_kind = 3'(EXP_AUTO);
+        request.range = 1'b1;
+        request.low = 32'(low);
+        request.high = 32'(high);
+        void'(ahb_issue(request));
+    endfunction
+
+    function automatic void check_counters(string label);
+        int received_low;
+        int received_high;
+        received_low = model_received + fiber_received;
+        received_high = received_low + fiber_received_maybe;
+        check_counter(A_RECEIVED, received_low, received_high);
+        check_counter(A_REBUILT, model_rebuilt, model_rebuilt);
+        check_counter(A_UNRECOVERABLE, model_unrecoverable, model_unrecoverable);
+        check_counter(A_DROPPED, model_dropped + drop_sure, model_dropped + drop_sure + drop_maybe);
+        $display("COUNTERS %s: received %0d..%0d rebuilt %0d unrecoverable %0d dropped %0d..%0d", label,
+                 received_low, received_high, model_rebuilt, model_unrecoverable, model_dropped + drop_sure,
+                 model_dropped + drop_sure + drop_maybe);
+    endfunction
+
+    // waiting
+
+    task automatic wait_ports();
+        while (port_backlog(0) > 0 || port_backlog(1) > 0 || radio_open || fiber_open) @(negedge clk_rxa);
+    endtask
+
+    function automatic int strict_waiting();
+        int count;
+        count = 0;
+        foreach (unresolved[j]) if (offer_strict[j] && !offer_may_miss[j]) count++;
+        for (int s = 0; s < 3; s++) if (current_copy[s] >= 0) count++;
+        return count;
+    endfunction
+
+    task automatic settle(real extra = 200.0, real limit = 3000.0);
+        real start;
+        wait_ports();
+        start = $realtime;
+        while (strict_waiting() > 0 && $realtime - start < limit) #10;
+        #(extra);
+        foreach (unresolved[j]) begin
+            if (offer_strict[j] && !offer_may_miss[j] && offer_state[j] == PENDING &&
+                $realtime - offer_reference[j] > limit) begin
+                fail(G_EGRESS, $sformatf("%s was never delivered", offer_name(j)));
+                resolve(j, DROPPED);
+            end
+        end
+    endtask
+
+    function automatic void resolve_all();
+        int id;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 3; s++) begin
+            while (queued(s) > 0) begin
+                id = dequeue(s);
+                if (offer_state[id] != PENDING) continue;
+                if (offer_strict[id] && !offer_may_miss[id])
+                    fail(G_EGRESS, $sformatf("%s was never delivered", offer_name(id)));
+                else if (!offer_may_miss[id] && !offer_room[id] && offer_epoch[id] == epoch &&
+                         offer_channel[id] >= 0 && offer_channel[id] == offer_channel_alt[id] &&
+                         !win_drop(offer_channel[id], offer_word[id][0][47:16]))
+                    fail(G_EGRESS, $sformatf("%s was dropped without cause", offer_name(id)));
+                resolve(id, DROPPED);
+            end
+        end
+    endfunction
+
+    // a quiet point: traffic drained, every copy accounted for, counters read; one copy serves every test
+
+    event quiet_event;
+    bit quiet_busy = 1'b0;
+    string quiet_label = "";
+
+    always begin
+        @(quiet_event);
+        settle(300.0);
+        resolve_all();
+        check_counters(quiet_label);
+        ahb_sync();
+        quiet_busy = 1'b0;
+    end
+
+    task automatic quiet(string label);
+        quiet_label = label;
+        quiet_busy = 1'b1;
+        -> quiet_event;
+        while (quiet_busy) #10;
+    endtask
+
+    // resets
+
+    function automatic void core_reset_begins();
+        foreach (unresolved[j]) excuse(j);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 3; s++) begin
+            if (current_copy[s] >= 0) excuse(current_copy[s]);
+        end
+        may_miss_until = 1.0e12;
+        epoch++;
+        blk_reset();
+        win_reset();
+        drop_sure = 0;
+        drop_maybe = 0;
+        fiber_received = 0;
+        fiber_received_maybe = 0;
+        for (int i = 0; i < 16; i++) core_map_old[i] = 32'h0;
+        map_settling = 1'b1;
+    endfunction
+
+    function automatic void dec_reset_begins();
+        foreach (unresolved[j]) excuse(j);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 3; s++) begin
+            if (current_copy[s] >= 0) excuse(current_copy[s]);
+        end
+        may_miss_until = 1.0e12;
+    endfunction
+
+    localparam int D_CORE = 0;
+    localparam int D_DEC = 1;
+    localparam int D_RXA = 2;
+    localparam int D_RXB = 3;
+    localparam int D_HCLK = 4;
+
+    task automatic at_negedge(int domain);
+        case (domain)
+            D_CORE: @(negedge clk_core);
+            D_DEC: @(negedge clk_dec);
+            D_RXA: @(negedge clk_rxa);
+            D_RXB: @(negedge clk_rxb);
+            default: @(negedge hclk);
+        endcase
+        #0.0002;
+    endtask
+
+    // queue idle beats so that the next beat pushed is sampled at the third edge after a reset rising now
+    function automatic void align_third_edge(int port);
+        int idles;
+        idles = (port == 0 ? clk_rxa : clk_rxb) ? 2 : 1;
+        for (int i = 0; i < idles; i++) begin
+            if (port == 0) rxa_queue.push_back(idle_beat());
+            else rxb_queue.push_back(idle_beat());
+        end
+    endfunction
+
+    task automatic pulse_core_reset(real length);
+        at_negedge(D_RXA);
+        rst_core_n = 1'b0;
+        core_reset_begins();
+        #(length);
+        at_negedge(D_RXA);
+        rst_core_n = 1'b1;
+        may_miss_until = -1.0;
+    endtask
+
+    task automatic pulse_dec_reset(real length);
+        at_negedge(D_DEC);
+        rst_dec_n = 1'b0;
+        dec_reset_begins();
+        #(length);
+        at_negedge(D_DEC);
+        rst_dec_n = 1'b1;
+        may_miss_until = $realtime + 30.0;
+    endtask
+
+    // workload traffic: radio blocks, fiber copies of their packets after a delay, fiber packets of their own
+
+    bit traffic_run = 1'b0;
+    bit radio_done = 1'b1;
+    bit fiber_done = 1'b1;
+    int fiber_copy_queue [$];
+    real fiber_copy_ready [$];
+    int fiber_fill = 100;
+    int fiber_error_percent = 3;
+    real fiber_delay = 600.0;
+    int erasure_max = 4;
+
+    function automatic logic [11:0] random_erasures(int most);
+        logic [11:0] mask;
+        int count;
+        int roll;
+        roll = rnd(100);
+        count = roll < 30 ? 0 : (roll < 55 ? 1 : (roll < 75 ? 2 : (roll < 90 ? 3 : 4)));
+        if (count > most) count = most;
+        mask = '0;
+        while (ones(mask) < count) mask[rnd(12)] = 1'b1;
+        return mask;
+    endfunction
+
+    function automatic void radio_random_block(int b, logic [11:0] lost);
+        int roll;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 12; s++) begin
+            if (!lost[s]) begin
+                radio_slot(b, s, K_GOOD);
+            end else begin
+                roll = rnd(100);
+                if (roll < 70) radio_slot(b, s, K_CRC);
+                else if (roll < 90) radio_slot(b, s, K_LINK);
+                else radio_slot(b, s, K_SLOTIDX, 12 + rnd(4));
+            end
+        end
+    endfunction
+
+    task automatic radio_feeder(int blocks, logic [15:0] first_block, bit copies);
+        int b;
+        real ready;
+        radio_done = 1'b0;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < blocks; i++) begin
+            while (port_backlog(0) > 120) @(negedge clk_rxa);
+            b = new_block(first_block + 16'(i));
+            radio_random_block(b, random_erasures(erasure_max));
+            ready = $realtime + real'(port_backlog(0)) * 2.56 + fiber_delay;
+            if (copies) begin
+                for (int s = 0; s < 8; s++) begin
+                    fiber_copy_queue.push_back(block_packet[b][s]);
+                    fiber_copy_ready.push_back(ready);
+                end
+            end
+        end
+        while (port_backlog(0) > 0) @(negedge clk_rxa);
+        radio_done = 1'b1;
+    endtask
+
+    task automatic fiber_feeder();
+        int id;
+        fiber_done = 1'b0;
+        while (traffic_run || fiber_copy_queue.size() > 0) begin
+            @(negedge clk_rxb);
+            if (port_backlog(1) > 24) continue;
+            if (fiber_copy_queue.size() > 0 && fiber_copy_ready[0] <= $realtime) begin
+                id = fiber_copy_queue.pop_front();
+                void'(fiber_copy_ready.pop_front());
+                fiber_packet(id);
+            end else if (traffic_run && rnd(100) < fiber_fill) begin
+                id = new_packet(rnd(16), random_length());
+                fiber_packet(id, rnd(100) < fiber_error_percent ? K_CRC : K_GOOD);
+            end else if (!traffic_run || fiber_fill < 100) begin
+                rxb_queue.push_back(idle_beat());
+            end
+        end
+        fiber_done = 1'b1;
+    endtask
+
+    task automatic traffic(int blocks, logic [15:0] first_block, bit copies = 1'b1);
+        traffic_run = 1'b1;
+        fork
+            fiber_feeder();
+        join_none
+        radio_feeder(blocks, first_block, copies);
+        traffic_run = 1'b0;
+        while (!fiber_done) @(negedge clk_rxb);
+    endtask
+
+    task automatic traffic_start(int blocks, logic [15:0] first_block, bit copies = 1'b1);
+        radio_done = 1'b0;
+        fork
+            traffic(blocks, first_block, copies);
+        join_none
+        #1;
+    endtask
+
+    task automatic traffic_wait();
+        while (!radio_done || !fiber_done) #10;
+    endtask
+
+    // lost packets: packets that must reach the egress good and did not, and extra good copies
+
+    function automatic int lost_packets();
+        int lost;
+        lost = lost_extra;
+        foreach (must_good[key]) begin
+            if (must_good[key] > 0 && !good_count.exists(key)) begin
+                lost++;
+                if (lost <= 10) fail(G_EGRESS, $sformatf("packet channel %0d seq %0d (epoch %0d) never arrived good",
+                                                          int'(key[35:32]), key[31:0], int'(key >> 40)));
+            end
+        end
+        return lost;
+    endfunction
+
+    // model cross-checks against the vector files of the Python model
+
+    logic [63:0] vectors [0:4095];
+
+    task automatic check_vectors();
+        int index;
+        int op;
+        int decision;
+        int closes;
+        logic [63:0] word;
+        logic [63:0] expect_counters;
+        logic [11:0] mask;
+        close_t close;
+        int failures;
+        failures = 0;
+
+        for (int i = 0; i < 4096; i++) vectors[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+        $readmemh("tests/cases/link_crc.hex", vectors);
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 64; i++) begin
+            if (link_crc(vectors[i][47:0]) != vectors[i][63:48]) failures++;
+        end
+        if (failures != 0) fail(G_MODEL, $sformatf("link CRC differs from the model in %0d vectors", failures));
+        else pass(G_MODEL);
+
+        failures = 0;
+        for (int i = 0; i < 4096; i++) vectors[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+        $readmemh("tests/cases/rs_rows.hex", vectors);
+        /*verilator unroll_disable*/
+        for (int row = 0; row < 64; row++) begin
+            for (int s = 0; s < 12; s++)
+                for (int w = 0; w < 32; w++) rs_in[s][w] = w == 0 ? vectors[13 * row + s] : 64'h0;
+            rs_solve(12'hF00);
+            for (int p = 8; p < 12; p++) if (rs_out[p][0] != vectors[13 * row + p]) failures++;
+            mask = vectors[13 * row + 12][11:0];
+            if (ones(mask) <= 4) begin
+                /*verilator unroll_disable*/
+                for (int s = 0; s < 12; s++) if (mask[s]) rs_in[s][0] = rnd64();
+                rs_solve(mask);
+                for (int s = 0; s < 12; s++) if (mask[s] && rs_out[s][0] != vectors[13 * row + s]) failures++;
+            end
+        end
+        if (failures != 0) fail(G_MODEL, $sformatf("Reed-Solomon code differs from the model in %0d words", failures));
+        else pass(G_MODEL);
+
+        failures = 0;
+        for (int i = 0; i < 4096; i++) vectors[i] = 64'h0;
+        $readmemh("tests/cases/block_rules.hex", vectors);
+        blk_reset();
+        index = 0;
+        while (index < 4000) begin
+            op = int'(vectors[index][63:60]);
+            if (op == 0) break;
+            close_queue.delete();
+            decision = 0;
+            if (op == 1) begin
+                word = vectors[index + 1];
+                decision = blk_link(word);
+                blk_end(vectors[index][56]);
+                index += 2;
+            end else if (op == 2) begin
+                blk_timeout(int'(vectors[index][1:0]));
+                index++;
+            end else if (op == 3) begin
+                blk_release(int'(vectors[index][1:0]));
+                index++;
+            end else begin
+                blk_reset();
+                index++;
+            end
+            closes = int'(vectors[index][59:56]);
+            if (op == 1 && decision != int'(vectors[index][63:60])) failures++;
+            if (closes != close_queue.size()) failures++;
+            expect_counters = vectors[index + 1];
+            if (expect_counters != {16'(model_received), 16'(model_rebuilt), 16'(model_unrecoverable),
+                                    16'(model_dropped)}) failures++;
+            index += 2;
+            for (int k = 0; k < closes; k++) begin
+                if (close_queue.size() > 0) begin
+                    close = close_queue[0];
+            close_queue.delete(0);
+                    if ({close.reason, close.mask, close.block} != {vectors[index][34:32], vectors[index][27:16],
+                                                                     vectors[index][15:0]}) failures++;
+                end
+                index++;
+            end
+            if (failures != 0 && failures < 3)
+                $display("block rules: first difference near vector line %0d", index);
+        end
+        if (index < 100) failures++;
+        blk_reset();
+        if (failures != 0) fail(G_MODEL, $sformatf("block rules differ from the model in %0d places", failures));
+        else pass(G_MODEL);
+
+        failures = 0;
+        for (int i = 0; i < 4096; i++) vectors[i] = 64'h0;
+        $readmemh("tests/cases/window_rules.hex", vectors);
+        win_reset();
+        index = 0;
+        while (index < 4096) begin
+            op = int'(vectors[index][63:60]);
+            if (op == 0) break;
+            if (op == 3) begin
+                win_reset();
+            end else if (op == 1) begin
+                if (!win_drop(int'(vectors[index][35:32]), vectors[index][31:0]) != vectors[index][56]) failures++;
+            end else begin
+                if (win_end(int'(vectors[index][35:32]), vectors[index][31:0], 1'b1) != vectors[index][56]) failures++;
+            end
+            index++;
+        end
+        if (index < 100) failures++;
+        win_reset();
+        if (failures != 0) fail(G_MODEL, $sformatf("window rules differ from the model in %0d vectors", failures));
+        else pass(G_MODEL);
+    endtask
+
+    // start-up
+
+    int run_limit_us = 40;
+
+    task automatic bring_up();
+        #40;
+        checks_on = 1'b1;
+        at_negedge(D_HCLK);
+        hresetn = 1'b1;
+        at_negedge(D_RXA);
+        rst_core_n = 1'b1;
+        at_negedge(D_DEC);
+        rst_dec_n = 1'b1;
+        at_negedge(D_RXA);
+        rst_rxa_n = 1'b1;
+        at_negedge(D_RXB);
+        rst_rxb_n = 1'b1;
+        may_miss_until = -1.0;
+        map_settling = 1'b0;
+        #30;
+        /*verilator unroll_disable*/
+        for (int c = 0; c < 16; c++) ahb_expect(12'(4 * c), 32'h0);
+        ahb_expect(A_TIMEOUT, 32'd4096);
+        map_all();
+        ahb_sync();
+    endtask
+
+    // tests
+
+    // helpers for the tests
+
+    function automatic int packets_with_lengths(int channel, int l0, int l1, int l2, int l3, int l4, int l5, int l6,
+                                                int l7);
+        int first;
+        int lengths [8];
+        lengths = '{l0, l1, l2, l3, l4, l5, l6, l7};
+        first = packet_count;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 8; s++) begin
+            int c;
+            int length;
+            c = channel;
+            if (c < 0) c = rnd(16);
+            length = lengths[s];
+            if (length < 0) length = random_length();
+            void'(new_packet(c, length));
+        end
+        return first;
+    endfunction
+
+    task automatic wait_radio_word(logic [15:0] block, int slot, int words);
+        real start;
+        start = $realtime;
+        while (!(radio_open && radio_link[15:0] == block && int'(radio_link[19:16]) == slot && radio_words >= words) &&
+               $realtime - start < 20000.0) @(posedge clk_rxa);
+        if ($realtime - start >= 20000.0)
+            fail(G_CASE, $sformatf("block %0d slot %0d never reached the port", block, slot));
+    endtask
+
+    task automatic wait_radio_end(logic [15:0] block, int slot);
+        real start;
+        start = $realtime;
+        while (!(last_end_block == block && last_end_slot == slot && !radio_open) && $realtime - start < 20000.0)
+            @(posedge clk_rxa);
+        if ($realtime - start >= 20000.0) fail(G_CASE, $sformatf("block %0d slot %0d never ended", block, slot));
+    endtask
+
+    task automatic wait_radio();
+        while (port_backlog(0) > 0 || radio_open) @(negedge clk_rxa);
+    endtask
+
+    task automatic fiber_copies(int b);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 8; s++) fiber_packet(block_packet[b][s]);
+    endtask
+
+    function automatic void fiber_one(int channel, logic [31:0] seq, int length = 8, int kind = K_GOOD,
+                                      logic [63:0] mask = 64'h0);
+        fiber_packet(new_packet_seq(channel, seq, length), kind, kind == K_CRC ? 0 : -1, mask);
+    endfunction
+
+    task automatic expect_words(int words_before, int count, string label);
+        if (words_total - words_before != count)
+            fail(G_CREDIT, $sformatf("%s: %0d words sent, expected exactly %0d", label, words_total - words_before,
+                                     count));
+        else pass(G_CREDIT);
+    endtask
+
+    // sustained line rate on both ports
+
+    task automatic test_workload();
+        int blocks;
+        real start;
+        real stop;
+        run_limit_us = 300;
+        if (!$value$plusargs("blocks=%d", blocks)) blocks = 40;
+        traffic_start(blocks, 16'hFFFC);
+        while (radio_taken_words == 0) @(posedge clk_rxa);
+        start = $realtime;
+        window_words = 0;
+        window_open = 1'b1;
+        while (!radio_done) @(posedge clk_rxa);
+        @(posedge clk_rxa);
+        stop = $realtime;
+        window_open = 1'b0;
+        traffic_wait();
+        quiet("workload");
+        $display("workload: %0d blocks, window %0.1f ns, %0d words taken in it", blocks, stop - start, window_words);
+        $display("FIGURE ingress_gbps %0.3f", 64.0 * real'(window_words) / (stop - start));
+    endtask
+
+    // latency
+
+    task automatic test_latency();
+        int b;
+        int first;
+        run_limit_us = 40;
+
+        // radio block after idle: its first slot meets an idle merger
+        b = new_block(16'd10);
+        probe_frames = 1'b1;
+        radio_slot(b, 0, K_GOOD);
+        probe_frames = 1'b0;
+        for (int s = 1; s < 12; s++) radio_slot(b, s, K_GOOD);
+        settle();
+
+        // fiber packets alone
+        probe_frames = 1'b1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 4; i++) begin
+            fiber_packet(new_packet(rnd(16), random_length()));
+            settle(100.0);
+        end
+        probe_frames = 1'b0;
+
+        // lost data slot and lost slot 11: the block closes at its eighth good slot
+        b = new_block(16'd11);
+        probe_blocks[11] = 1'b1;
+        for (int s = 0; s < 12; s++) radio_slot(b, s, s == 3 ? K_CRC : (s == 11 ? K_LOST : K_GOOD));
+        settle();
+
+        // lost slot 7, closing packet right after it
+        b = new_block(16'd12);
+        probe_blocks[12] = 1'b1;
+        for (int s = 0; s < 12; s++) radio_slot(b, s, s == 7 ? K_LINK : K_GOOD);
+        settle();
+
+        // three lost slots, close at slot 10
+        b = new_block(16'd13);
+        probe_blocks[13] = 1'b1;
+        radio_block(b, 12'h007);
+        settle();
+
+        // four lost full slots; fiber headers arrive while the rebuilt words drain
+        first = packets_with_lengths(-1, 256, 256, 256, 256, -1, -1, -1, -1);
+        b = new_block_of(16'd14, first);
+        probe_blocks[14] = 1'b1;
+        radio_block(b, 12'h00F);
+        wait_radio_end(16'd14, 11);
+        probe_frames = 1'b1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 6; i++) begin
+            #25;
+            fiber_packet(new_packet(rnd(16), 16 + rnd(40)));
+        end
+        probe_frames = 1'b0;
+        settle();
+
+        // four lost full slots, then a radio block whose first header arrives while the rebuilt words drain
+        first = packets_with_lengths(-1, 256, 256, 256, 256, -1, -1, -1, -1);
+        b = new_block_of(16'd15, first);
+        radio_block(b, 12'h00F);
+        b = new_block(16'd16);
+        wait_radio_end(16'd15, 11);
+        #40;
+        probe_frames = 1'b1;
+        radio_slot(b, 0, K_GOOD);
+        probe_frames = 1'b0;
+        for (int s = 1; s < 12; s++) radio_slot(b, s, K_GOOD);
+        settle();
+
+        quiet("latency");
+        if (rebuild_probes < 4 || passthrough_probes < 12)
+            fail(G_LATENCY, $sformatf("only %0d rebuild and %0d pass-through probes", rebuild_probes,
+                                      passthrough_probes));
+        $display("latency: worst radio pass-through behind another radio copy %0.3f ns (not held to the limit)",
+                 worst_radio_any);
+        $display("FIGURE rebuild_latency_ns %0.3f", worst_rebuild);
+        $display("FIGURE passthrough_latency_ns %0.3f", worst_passthrough);
+    endtask
+
+    // core reset alone
+
+    task automatic test_reset_core();
+        int a;
+        int b;
+        int c;
+        int id;
+        int words_before;
+        int held;
+        run_limit_us = 40;
+
+        // mid-traffic, with a counter read in flight
+        a = new_block(16'd300);
+        radio_block(a, 12'h021);
+        b = new_block(16'd301);
+        radio_block(b, 12'h000);
+        traffic_run = 1'b1;
+        fiber_fill = 60;
+        fork
+            fiber_feeder();
+        join_none
+        wait_radio_word(16'd301, 5, 15);
+        id = ahb_push(A_RECEIVED, 1'b0, 32'h0, EXP_ANY);
+        while (!(data_valid && data_id == id)) @(negedge hclk);
+        at_negedge(D_RXA);
+        rst_core_n = 1'b0;
+        core_reset_begins();
+        clear_port(0);
+        clear_port(1);
+        traffic_run = 1'b0;
+        ahb_wait(id);
+        #12;
+        ahb_expect(12'h00C, {1'b1, 15'h0, feed_of[3]});
+        check_counter(A_RECEIVED, 0, 0);
+        ahb_sync();
+        while (!fiber_done) @(negedge clk_rxb);
+        clear_port(1);
+
+        // first cycle after the reset: radio and fiber starts at the third edge, a counter read at the second
+        // hclk edge (ERROR), and block numbers earlier than before the reset
+        c = new_block(16'd5);
+        id = ahb_push(A_DROPPED, 1'b0, 32'h0, EXP_AUTO, 32'h0, 32'h0, 3'd2, 2'b10, 1'b1, 1'b0, 2);
+        at_negedge(D_RXA);
+        align_third_edge(0);
+        align_third_edge(1);
+        radio_block(c, 12'h204);
+        fiber_packet(block_packet[a][1]);
+        fiber_packet(block_packet[a][2]);
+        rst_core_n = 1'b1;
+        may_miss_until = -1.0;
+        ahb_wait(id);
+        if (!ahb_error_seen[id]) fail(G_RESET, "counter read at the second hclk edge after the core reset got OKAY");
+        map_settles(400.0);
+        settle();
+        fiber_copies(c);
+        quiet("after core reset");
+
+        // core reset while the decoder's buffer is full and the egress has no credits
+        decoder_manual = 1'b1;
+        credit_backlog = 0;
+        starving = 1'b1;
+        traffic_run = 1'b1;
+        fiber_fill = 100;
+        fork
+            fiber_feeder();
+        join_none
+        a = new_block(16'd40);
+        radio_block(a, 12'h010);
+        while (credits_total - words_total > 0) #20;
+        #300;
+        words_before = words_total;
+        pulse_core_reset(30.0);
+        clear_port(0);
+        b = new_block(16'd41);
+        radio_block(b, 12'h000);
+        map_settles(400.0);
+        #400;
+        expect_words(words_before, 0, "no credit after the core reset");
+        words_before = words_total;
+        credit_backlog = 5;
+        #250;
+        expect_words(words_before, 5, "five credits after the core reset");
+        traffic_run = 1'b0;
+        while (!fiber_done) @(negedge clk_rxb);
+        decoder_resume();
+        starving = 1'b0;
+        room_until = $realtime + 400.0;
+        settle();
+        quiet("credits kept through the core reset");
+
+        // core reset while idle: the credits held by the egress stay usable, and no more
+        held = credits_total - words_total;
+        if (held != decoder_capacity)
+            fail(G_CREDIT, $sformatf("idle egress holds %0d credits, expected %0d", held, decoder_capacity));
+        id = ahb_push(A_DROPPED, 1'b0, 32'h0, EXP_AUTO, 32'h0, 32'h0, 3'd2, 2'b10, 1'b1, 1'b0, 4);
+        pulse_core_reset(25.0);
+        ahb_wait(id);
+        if (ahb_error_seen[id]) fail(G_RESET, "counter read at the fourth hclk edge after the core reset got ERROR");
+        map_settles(400.0);
+        decoder_manual = 1'b1;
+        credit_backlog = 0;
+        words_before = words_total;
+        first_block_long(16'd77);
+        #1300;
+        expect_words(words_before, held, "credits held through an idle core reset");
+        decoder_resume();
+        quiet("reset_core");
+    endtask
+
+    task automatic first_block_long(logic [15:0] number);
+        int first;
+        int b;
+        first = packets_with_lengths(-1, 256, 256, 256, 256, 256, -1, -1, -1);
+        b = new_block_of(number, first);
+        radio_block(b, 12'h000);
+    endtask
+
+    // egress reset alone
+
+    task automatic test_reset_dec();
+        run_limit_us = 40;
+        fiber_fill = 100;
+        traffic_start(5, 16'd500);
+        #1500;
+
+        // credits from the third clk_dec edge count
+        decoder_manual = 1'b1;
+        starving = 1'b1;
+        pulse_dec_reset(20.0);
+        credit_backlog = 3;
+        #200;
+        expect_words(0, 3, "three credits from the third edge after rst_dec_n");
+        decoder_resume();
+        starving = 1'b0;
+        room_until = $realtime + 400.0;
+        #1200;
+
+        // a credit at the second edge is ignored
+        decoder_manual = 1'b1;
+        starving = 1'b1;
+        pulse_dec_reset(20.0);
+        decoder_early_credit = 1'b1;
+        credit_backlog = 2;
+        #200;
+        expect_words(0, 2, "credit at the second edge after rst_dec_n");
+        decoder_resume();
+        starving = 1'b0;
+        room_until = $realtime + 400.0;
+        traffic_wait();
+        quiet("reset_dec");
+    endtask
+
+    // radio port reset alone
+
+    task automatic test_reset_rxa();
+        int a;
+        int b;
+        int c;
+        int d;
+        run_limit_us = 40;
+        traffic_run = 1'b1;
+        fiber_fill = 50;
+        fork
+            fiber_feeder();
+        join_none
+
+        a = new_block(16'd600);
+        radio_block(a, 12'h000);
+        b = new_block(16'd601);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 6; s++) radio_slot(b, s, K_GOOD);
+        wait_radio_word(16'd601, 5, 16);
+        at_negedge(D_RXA);
+        clear_port(0);
+        rst_rxa_n = 1'b0;
+        #10;
+        at_negedge(D_RXA);
+        rxa_queue.push_back(word_beat(packet_word[block_packet[b][5]][19], 1'b0, 1'b0, 1'b0, 3'd0));
+        /*verilator unroll_disable*/
+        for (int s = 6; s < 12; s++) radio_slot(b, s, K_GOOD);
+        rst_rxa_n = 1'b1;
+
+        c = new_block(16'd602);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 3; s++) radio_slot(c, s, K_GOOD);
+        wait_radio_word(16'd602, 2, 10);
+        at_negedge(D_RXA);
+        clear_port(0);
+        rst_rxa_n = 1'b0;
+        #10;
+        at_negedge(D_RXA);
+        /*verilator unroll_disable*/
+        for (int s = 3; s < 12; s++) radio_slot(c, s, K_GOOD);
+        rst_rxa_n = 1'b1;
+
+        d = new_block(16'd603);
+        radio_block(d, 12'h000);
+        wait_radio();
+        traffic_run = 1'b0;
+        while (!fiber_done) @(negedge clk_rxb);
+        settle();
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) fiber_copies(k == 0 ? a : (k == 1 ? b : (k == 2 ? c : d)));
+        quiet("reset_rxa");
+    endtask
+
+    // fiber port reset alone
+
+    task automatic test_reset_rxb();
+        int first;
+        int cut;
+        int dropped;
+        run_limit_us = 40;
+        radio_block(new_block(16'd650), 12'h040);
+        first = packet_count;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 6; i++) void'(new_packet(rnd(16), i == 3 ? 256 : 8 + rnd(100)));
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 4; i++) fiber_packet(first + i);
+        cut = first + 3;
+        while (!(fiber_open && fiber_offer >= 0 && offer_word[fiber_offer][0] == packet_word[cut][0] &&
+                 fiber_words >= 12)) @(posedge clk_rxb);
+        at_negedge(D_RXB);
+        clear_port(1);
+        rst_rxb_n = 1'b0;
+        #10;
+        at_negedge(D_RXB);
+        rxb_queue.push_back(word_beat(packet_word[cut][20], 1'b0, 1'b0, 1'b0, 3'd0));
+        fiber_packet(first + 4);
+        fiber_packet(first + 5);
+        rst_rxb_n = 1'b1;
+        settle();
+
+        first = packet_count;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 4; i++) void'(new_packet(rnd(16), i == 1 ? 256 : 8 + rnd(100)));
+        fiber_packet(first);
+        fiber_packet(first + 1);
+        while (!(fiber_open && offer_word[fiber_offer][0] == packet_word[first + 1][0] && fiber_words >= 8))
+            @(posedge clk_rxb);
+        at_negedge(D_RXB);
+        clear_port(1);
+        rst_rxb_n = 1'b0;
+        #10;
+        at_negedge(D_RXB);
+        dropped = first + 2;
+        fiber_packet(dropped);
+        fiber_packet(first + 3);
+        rst_rxb_n = 1'b1;
+        settle();
+        fiber_packet(cut);
+        fiber_packet(first + 1);
+        fiber_packet(dropped);
+        settle();
+
+        // a start inside a packet cuts it short; gaps inside packets
+        first = packet_count;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 6; i++) void'(new_packet(rnd(16), 100 + 30 * i));
+        gap_percent = 20;
+        fiber_packet(first, K_CUT, 6);
+        fiber_packet(first + 1);
+        fiber_packet(first + 2, K_CUT, 1);
+        fiber_packet(first + 3);
+        fiber_packet(first + 4, K_CRC);
+        gap_percent = 0;
+        settle();
+        fiber_packet(first);
+        fiber_packet(first + 2);
+        fiber_packet(first + 4);
+        quiet("reset_rxb");
+    endtask
+
+    // AHB reset alone
+
+    task automatic test_reset_ahb();
+        int id;
+        int probe;
+        run_limit_us = 40;
+        fiber_fill = 50;
+        traffic_start(4, 16'd700);
+        #1500;
+        id = ahb_push(A_RECEIVED, 1'b0, 32'h0, EXP_ANY);
+        while (!(data_valid && data_id == id)) @(negedge hclk);
+        at_negedge(D_HCLK);
+        hresetn = 1'b0;
+        for (int i = 0; i < 16; i++) begin
+            core_map_old[i] = core_map[i];
+            cfg_map[i] = 32'h0;
+            core_map[i] = 32'h0;
+        end
+        cfg_timeout = 20'd4096;
+        map_settling = 1'b1;
+        map_changed();
+        #12;
+        probe = ahb_push(12'h00C, 1'b1, 32'h8000_1234, EXP_PROBE);
+        #12;
+        at_negedge(D_HCLK);
+        hresetn = 1'b1;
+        ahb_expect(A_TIMEOUT, 32'd4096);
+        ahb_expect(12'h00C, 32'h0);
+        ahb_expect(12'h000, 32'h0);
+        map_settles(400.0);
+        #800;
+        map_all();
+        traffic_wait();
+        quiet("reset_ahb");
+    endtask
+
+    // registers and bus responses
+
+    task automatic test_registers();
+        int ids [$];
+        int b;
+        int first;
+        run_limit_us = 40;
+
+        /*verilator unroll_disable*/
+        for (int c = 0; c < 16; c++) ahb_expect(12'(4 * c), {1'b1, 15'h0, feed_of[c]});
+        config_write(12'h03C, 32'hFFFF_FFFF);
+        ahb_expect(12'h03C, 32'h8000_FFFF);
+        config_write(12'h03C, 32'h7FFF_0000);
+        ahb_expect(12'h03C, 32'h0);
+        config_write(A_TIMEOUT, 32'hFFFF_FFFF);
+        ahb_expect(A_TIMEOUT, 32'h000F_FFFF);
+        config_write(A_TIMEOUT, 32'h0);
+        ahb_expect(A_TIMEOUT, 32'h0);
+        config_write(A_TIMEOUT, 32'd4096);
+        config_write(12'h03C, {1'b1, 15'h0, feed_of[15]});
+
+        // pipelined transfers: read after write, ERROR between reads
+        ids.push_back(ahb_push(12'h000, 1'b0, 32'h0, EXP_OKAY, {1'b1, 15'h0, feed_of[0]}, 32'hFFFF_FFFF));
+        ids.push_back(ahb_push(12'h004, 1'b0, 32'h0, EXP_OKAY, {1'b1, 15'h0, feed_of[1]}, 32'hFFFF_FFFF));
+        ids.push_back(ahb_push(12'h038, 1'b1, 32'h1234_5678, EXP_OKAY));
+        ids.push_back(ahb_push(12'h038, 1'b0, 32'h0, EXP_OKAY, 32'h0000_5678, 32'hFFFF_FFFF));
+        ids.push_back(ahb_push(12'h044, 1'b0, 32'h0, EXP_ERROR));
+        ids.push_back(ahb_push(A_TIMEOUT, 1'b0, 32'h0, EXP_OKAY, 32'd4096, 32'hFFFF_FFFF));
+        ids.push_back(ahb_push(12'h084, 1'b1, 32'h5, EXP_ERROR));
+        ids.push_back(ahb_push(A_REBUILT, 1'b0, 32'h0, EXP_OKAY, 32'h0, 32'hFFFF_FFFF));
+        ids.push_back(ahb_push(12'h038, 1'b1, {1'b1, 15'h0, feed_of[14]}, EXP_OKAY));
+        foreach (ids[i]) ahb_wait(ids[i]);
+        ids.delete();
+        cfg_map[14] = {1'b1, 15'h0, feed_of[14]};
+        core_map[14] = cfg_map[14];
+        config_flush();
+
+        // every ERROR case
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 9; i++) begin
+            logic [11:0] addr;
+            addr = i == 0 ? 12'h044 : i == 1 ? 12'h048 : i == 2 ? 12'h07C : i == 3 ? 12'h090 : i == 4 ? 12'h0C0 :
+                   i == 5 ? 12'h100 : i == 6 ? 12'h3FC : i == 7 ? 12'h800 : 12'hFFC;
+            ids.push_back(ahb_push(addr, 1'b0, 32'h0, EXP_ERROR));
+            ids.push_back(ahb_push(addr, 1'b1, 32'hFFFF_FFFF, EXP_ERROR));
+        end
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 6; i++) begin
+            logic [11:0] addr;
+            addr = i == 0 ? 12'h001 : i == 1 ? 12'h002 : i == 2 ? 12'h003 : i == 3 ? 12'h041 : i == 4 ? 12'h082 :
+                   12'h08F;
+            ids.push_back(ahb_push(addr, 1'b0, 32'h0, EXP_ERROR));
+            ids.push_back(ahb_push(addr, 1'b1, 32'h0, EXP_ERROR));
+        end
+        /*verilator unroll_disable*/
+        for (int size = 0; size < 8; size++) begin
+            if (size == 2) continue;
+            ids.push_back(ahb_push(12'h008, 1'b1, 32'h8000_0BAD, EXP_ERROR, 32'h0, 32'h0, 3'(size)));
+            ids.push_back(ahb_push(12'h008, 1'b0, 32'h0, EXP_ERROR, 32'h0, 32'h0, 3'(size)));
+            ids.push_back(ahb_push(A_DROPPED, 1'b0, 32'h0, EXP_ERROR, 32'h0, 32'h0, 3'(size)));
+        end
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 4; i++) ids.push_back(ahb_push(12'h080 + 12'(4 * i), 1'b1, 32'hFFFF_FFFF, EXP_ERROR));
+        ids.push_back(ahb_push(12'h008, 1'b0, 32'h0, EXP_OKAY, {1'b1, 15'h0, feed_of[2]}, 32'hFFFF_FFFF));
+        foreach (ids[i]) ahb_wait(ids[i]);
+        ids.delete();
+
+        // transfers that are not taken: hsel low, IDLE, BUSY, hready low; SEQ is taken
+        ids.push_back(ahb_push(12'h008, 1'b1, 32'h8000_0001, EXP_PROBE, 32'h0, 32'h0, 3'd2, 2'b10, 1'b0));
+        ids.push_back(ahb_push(12'h008, 1'b1, 32'h8000_0002, EXP_PROBE, 32'h0, 32'h0, 3'd2, 2'b00));
+        ids.push_back(ahb_push(12'h008, 1'b1, 32'h8000_0003, EXP_PROBE, 32'h0, 32'h0, 3'd2, 2'b01));
+        ids.push_back(ahb_push(12'h008, 1'b1, 32'h8000_0004, EXP_PROBE, 32'h0, 32'h0, 3'd2, 2'b10, 1'b1, 1'b1));
+        ids.push_back(ahb_push(12'h008, 1'b0, 32'h0, EXP_OKAY, {1'b1, 15'h0, feed_of[2]}, 32'hFFFF_FFFF));
+        ids.push_back(ahb_push(12'h034, 1'b1, 32'h0000_4321, EXP_OKAY, 32'h0, 32'h0, 3'd2, 2'b11));
+        ids.push_back(ahb_push(12'h034, 1'b0, 32'h0, EXP_OKAY, 32'h0000_4321, 32'hFFFF_FFFF, 3'd2, 2'b11));
+        foreach (ids[i]) ahb_wait(ids[i]);
+        ids.delete();
+        config_write(12'h034, {1'b1, 15'h0, feed_of[13]});
+
+        // channel map: the lowest enabled match gives the channel, an unmapped feed is dropped
+        config_write(12'h024, {1'b1, 15'h0, feed_of[3]});
+        ahb_sync();
+        fiber_packet(new_packet(3, 40));
+        settle(60.0);
+        config_write(12'h00C, {1'b0, 15'h0, feed_of[3]});
+        ahb_sync();
+        fiber_packet(new_packet(3, 40));
+        radio_block(new_block(16'd900), 12'h000);
+        settle(60.0);
+        config_write(12'h00C, {1'b1, 15'h0, feed_of[3]});
+        config_write(12'h024, {1'b1, 15'h0, feed_of[9]});
+        ahb_sync();
+        first = new_packet(5, 24);
+        packet_word[first][0][63:48] = 16'h5555;
+        fiber_packet(first);
+        settle(60.0);
+
+        // counters after a recoverable block, an unrecoverable one and invalid packets
+        b = new_block(16'd901);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 12; s++) radio_slot(b, s, s == 1 ? K_CRC : (s == 6 ? K_LINK : K_GOOD));
+        b = new_block(16'd902);
+        radio_block(b, 12'h52A);
+        radio_slot(new_block(16'd903), 0, K_SLOTIDX, 15);
+        settle();
+        fiber_copies(b);
+        quiet("registers");
+    endtask
+
+    // block rules
+
+    task automatic test_blocks();
+        int b [12];
+        run_limit_us = 40;
+
+        // errors at every slot position, with gaps inside packets
+        gap_percent = 8;
+        b[0] = new_block(16'd100);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 12; s++)
+            radio_slot(b[0], s, s == 0 ? K_CRC : s == 4 ? K_LINK : s == 8 ? K_CRC : s == 11 ? K_LOST : K_GOOD);
+        b[1] = new_block(16'd101);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 12; s++) begin
+            if (s == 1) radio_slot(b[1], s, K_SHORT, 20);
+            else if (s == 5) radio_slot(b[1], s, K_LONG);
+            else if (s == 9) radio_slot(b[1], s, K_SLOTIDX, 14);
+            else if (s == 10) radio_slot(b[1], s, K_CUT, 12);
+            else radio_slot(b[1], s, K_GOOD);
+        end
+        b[2] = new_block(16'd102);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 12; s++) begin
+            if (s == 2 || s == 7) radio_slot(b[2], s, K_CRC);
+            else if (s == 3) radio_slot(b[2], s, K_CUT, 5);
+            else if (s == 6) radio_slot(b[2], s, K_SHORT, 2);
+            else radio_slot(b[2], s, K_GOOD);
+        end
+        gap_percent = 0;
+
+        // five erasures
+        b[3] = new_block(16'd103);
+        radio_block(b[3], 12'h52A);
+
+        // duplicate slot, and a data slot after the block closed
+        b[4] = new_block(16'd104);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 7; s++) begin
+            if (s != 7) radio_slot(b[4], s, K_GOOD);
+            if (s == 2) radio_slot(b[4], s, K_GOOD);
+        end
+        radio_slot(b[4], 8, K_GOOD);
+        radio_slot(b[4], 7, K_GOOD);
+        /*verilator unroll_disable*/
+        for (int s = 9; s < 12; s++) radio_slot(b[4], s, K_GOOD);
+
+        // a block left with seven good slots is closed by the first good packet of a later block
+        b[5] = new_block(16'd105);
+        radio_block(b[5], 12'hA4C, K_LINK);
+        b[6] = new_block(16'd106);
+        radio_slot(b[6], 0, K_CRC);
+        /*verilator unroll_disable*/
+        for (int s = 1; s < 12; s++) radio_slot(b[6], s, K_GOOD);
+        settle();
+
+        // an erased slot sent again good is stored, and its cancel leaves the syndromes right
+        b[9] = new_block(16'd109);
+        for (int s = 0; s < 4; s++) radio_slot(b[9], s, K_CRC);
+        for (int s = 0; s < 12; s++) radio_slot(b[9], s, K_GOOD);
+
+        // a good packet of a block four on is dropped while the region is held, and closes the open block
+        b[10] = new_block(16'd110);
+        b[11] = new_block(16'd114);
+        for (int s = 0; s < 5; s++) radio_slot(b[10], s, K_GOOD);
+        radio_slot(b[11], 0, K_GOOD);
+        for (int s = 5; s < 12; s++) radio_slot(b[10], s, K_GOOD);
+        settle();
+        radio_block(b[11], 12'h000);
+        settle();
+
+        // timeout close, then a timeout of zero
+        config_write(A_TIMEOUT, 32'd200);
+        ahb_sync();
+        b[7] = new_block(16'd107);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 6; s++) radio_slot(b[7], s, K_GOOD);
+        wait_ports();
+        #500;
+        /*verilator unroll_disable*/
+        for (int s = 6; s < 9; s++) radio_slot(b[7], s, K_GOOD);
+        settle();
+        config_write(A_TIMEOUT, 32'd0);
+        ahb_sync();
+        b[8] = new_block(16'd108);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 6; s++) radio_slot(b[8], s, K_GOOD);
+        wait_ports();
+        #500;
+        /*verilator unroll_disable*/
+        for (int s = 6; s < 12; s++) radio_slot(b[8], s, K_GOOD);
+        settle();
+        config_write(A_TIMEOUT, 32'd4096);
+
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 12; k++) fiber_copies(b[k]);
+        quiet("blocks");
+    endtask
+
+    // review cases
+
+    task automatic test_review();
+        int b;
+        int c;
+        int first;
+        run_limit_us = 40;
+
+        // short packet whose slot ends bad: the copy's last word waits for the CRC
+        first = packets_with_lengths(-1, -1, -1, 100, -1, -1, -1, -1, -1);
+        b = new_block_of(16'd200, first);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 12; s++) radio_slot(b, s, s == 2 ? K_CRC : K_GOOD, s == 2 ? 25 : -1, 64'hFF);
+        settle();
+        fiber_copies(b);
+
+        // corrupted sequence number and a bad CRC: the window must not move
+        b = new_block(16'd201);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 12; s++)
+            radio_slot(b, s, s == 4 ? K_CRC : K_GOOD, s == 4 ? 0 : -1, 64'h0000_0100_0000_0000);
+        c = new_block(16'd202);
+        radio_block(c, 12'h000);
+        settle();
+        fiber_copies(b);
+
+        // bad data slot followed at once by the next slot while the merger drains a backlog from the same bank
+        first = packets_with_lengths(-1, 256, 256, 256, 256, 256, -1, -1, -1);
+        b = new_block_of(16'd203, first);
+        decoder_manual = 1'b1;
+        credit_backlog = 0;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 12; s++)
+            radio_slot(b, s, s == 4 ? K_CRC : K_GOOD, s == 4 ? 3 : -1, 64'h00FF_FF00_0000_FF00);
+        wait_radio_word(16'd203, 4, 8);
+        decoder_resume();
+        settle();
+        fiber_copies(b);
+
+        // bad packets whose link words name a later block, the same region, and slot 11
+        b = new_block(16'd204);
+        c = new_block(16'd205);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 5; s++) radio_slot(b, s, K_GOOD);
+        radio_slot_link(b, 5, K_CRC, 9, 64'h1, make_link(16'd205, 4'd2));
+        radio_slot_link(b, 6, K_CRC, 9, 64'h1, make_link(16'd208, 4'd5));
+        radio_slot_link(b, 9, K_CRC, 9, 64'h1, make_link(16'd204, 4'd11));
+        radio_slot_link(b, 7, K_LINK, -1, 64'h0, make_link(16'd205, 4'd3));
+        /*verilator unroll_disable*/
+        for (int s = 6; s < 12; s++) radio_slot(b, s, K_GOOD);
+        radio_block(c, 12'h000);
+        settle();
+        fiber_copies(b);
+        fiber_copies(c);
+
+        // fade: every data slot of a block lost, parity slot 8 bad; four blocks on, slot 3 lost
+        b = new_block(16'd210);
+        radio_slot(b, 8, K_CRC);
+        c = new_block(16'd214);
+        radio_block(c, 12'h008);
+        settle();
+        fiber_copies(b);
+        fiber_copies(c);
+        quiet("review");
+    endtask
+
+    // window and bitmap
+
+    task automatic test_window();
+        int b;
+        int c;
+        int first;
+        logic [31:0] base;
+        logic [31:0] numbers [11];
+        run_limit_us = 40;
+
+        // window moves, late numbers, words reused after the window moved
+        numbers = '{1000, 1001, 1000, 1064, 1000, 1000 + 64 * 63, 1000, 999, 959, 5096, 1000 + 64 * 64};
+        /*verilator unroll_disable*/
+        foreach (numbers[k]) begin
+            fiber_one(5, numbers[k]);
+            settle(40.0);
+        end
+
+        // corrupted number with a bad CRC, then the genuine numbers
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+            if (k == 1) fiber_one(11, 51, 8, K_CRC, 64'h0000_8000_0000_0000);
+            else fiber_one(11, 32'(k > 1 ? 49 + k : 50));
+            settle(40.0);
+        end
+
+        // sequence numbers across 2^32
+        base = 32'hFFFF_FF00;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 600; k += 37) begin
+            fiber_one(7, base + 32'(k));
+            settle(40.0);
+        end
+
+        // two good ends in one bitmap word on adjacent cycles, then their fiber copies
+        first = packet_count;
+        void'(new_packet_seq(6, 640, 8));
+        void'(new_packet_seq(6, 650, 8));
+        void'(new_packet_seq(6, 641, 8));
+        void'(new_packet_seq(6, 651, 8));
+        /*verilator unroll_disable*/
+        for (int s = 4; s < 8; s++) void'(new_packet(rnd(16), random_length()));
+        b = new_block_of(16'd300, first);
+        radio_block(b, 12'h00F);
+        settle();
+        fiber_copies(b);
+        settle();
+        first = packet_count;
+        void'(new_packet_seq(6, 700, 8));
+        /*verilator unroll_disable*/
+        for (int s = 1; s < 8; s++) void'(new_packet_seq(6, 702 + 32'(s), 8));
+        b = new_block_of(16'd301, first);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 12; s++) radio_slot(b, s, K_GOOD);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 8; s++) begin
+            wait_radio_word(16'd301, s, 32);
+            fiber_one(6, 760 + 32'(s));
+        end
+        settle();
+        fiber_copies(b);
+
+        // a jump of 4,096 on channel 8 while channel 9 of the same bitmap macro takes fiber packets
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 90; k++) begin
+            fiber_packet(new_packet_seq(9, 32'd20000 + 32'(k), 8));
+            if (k == 10) fiber_packet(new_packet_seq(8, 32'd3000, 8));
+            if (k == 30) fiber_packet(new_packet_seq(8, 32'd3000 + 32'd4096, 8));
+            if (k == 50) fiber_packet(new_packet_seq(8, 32'd3000 + 32'd8192 + 32'd70, 16));
+            if (k == 70) fiber_packet(new_packet_seq(10, 32'd77, 8));
+        end
+        settle();
+        fiber_one(8, 3000);
+        settle(40.0);
+        fiber_one(8, 3000 + 4096);
+        settle(40.0);
+
+        // copy lengths below 8, near 256 and above it, received and rebuilt
+        first = packets_with_lengths(12, 0, 7, 9, 255, 257, 264, 271, 65535);
+        b = new_block_of(16'd302, first);
+        radio_block(b, 12'h065);
+        first = packets_with_lengths(13, 1, 8, 16, 249, 256, 263, 265, 300);
+        c = new_block_of(16'd303, first);
+        radio_block(c, 12'h0D8);
+        settle();
+        fiber_copies(b);
+        fiber_copies(c);
+        quiet("window");
+    endtask
+
+    // credits
+
+    task automatic test_credits();
+        int words_before;
+        run_limit_us = 40;
+
+        // 127 outstanding credits are all usable, and no more
+        settle();
+        decoder_manual = 1'b1;
+        credit_backlog = 127 - (credits_total - words_total);
+        #200;
+        words_before = words_total;
+        first_block_long(16'd30);
+        #1400;
+        expect_words(words_before, 127, "127 outstanding credits");
+        decoder_resume();
+        settle();
+
+        // starvation with fiber traffic at line rate: fiber copies are cut or dropped, radio words wait
+        starving = 1'b1;
+        fiber_fill = 100;
+        fiber_error_percent = 0;
+        traffic_run = 1'b1;
+        fork
+            fiber_feeder();
+        join_none
+        radio_block(new_block(16'd31), 12'h100);
+        #200;
+        decoder_manual = 1'b1;
+        credit_backlog = 0;
+        #700;
+        decoder_resume();
+        starving = 1'b0;
+        room_until = $realtime + 400.0;
+        #600;
+
+        // a slow decoder
+        starving = 1'b1;
+        decoder_capacity = 8;
+        decoder_delay = 24;
+        decoder_manual = 1'b1;
+        decoder_resume();
+        #1200;
+        decoder_capacity = 64;
+        decoder_delay = 3;
+        decoder_resume();
+        traffic_run = 1'b0;
+        while (!fiber_done) @(negedge clk_rxb);
+        starving = 1'b0;
+        room_until = $realtime + 400.0;
+        quiet("credits");
+    endtask
+
+    task automatic run_test();
+        case (test_name)
+            "workload": test_workload();
+            "latency": test_latency();
+            "reset_core": test_reset_core();
+            "reset_dec": test_reset_dec();
+            "reset_rxa": test_reset_rxa();
+            "reset_rxb": test_reset_rxb();
+            "reset_ahb": test_reset_ahb();
+            "registers": test_registers();
+            "blocks": test_blocks();
+            "review": test_review();
+            "window": test_window();
+            "credits": test_credits();
+            default: fail(G_CASE, $sformatf("unknown test %s", test_name));
+        endcase
+    endtask
+
+    // summary
+
+    task automatic finish_run();
+        int lost;
+        finished = 1'b1;
+        lost = lost_packets();
+        if (lost != 0) fail(G_EGRESS, $sformatf("%0d packets lost", lost));
+        if (test_name == "workload") $display("FIGURE lost_packets %0d", lost);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 3; s++) begin
+            if (current_copy[s] >= 0 && !offer_may_miss[current_copy[s]])
+                fail(G_EGRESS, $sformatf("%s has no end word at the end of the run", offer_name(current_copy[s])));
+        end
+        $display("CHECK egress: %0d words, %0d copies, %0d good, %0d errors", words_ever, copies_checked, good_copies,
+                 group_errors[G_EGRESS]);
+        $display("CHECK credits: %0d errors", group_errors[G_CREDIT]);
+        $display("CHECK ahb: %0d transfers, %0d errors", ahb_transfers, group_errors[G_AHB]);
+        $display("CHECK counters: %0d reads, %0d errors", group_checks[G_COUNTER], group_errors[G_COUNTER]);
+        $display("CHECK model vectors: %0d errors", group_errors[G_MODEL]);
+        $display("CHECK latency: %0d pass-through and %0d rebuild probes, %0d errors", passthrough_probes,
+                 rebuild_probes, group_errors[G_LATENCY]);
+        $display("CHECK resets: %0d errors", group_errors[G_RESET]);
+        $display("CHECK scan_out: %0d errors", group_errors[G_SCAN]);
+        $display("blocks: %0d closes, %0d of them unrecoverable", closes_seen, unrecoverable_closes);
+        $display("CHECK case timing: %0d errors", group_errors[G_CASE]);
+        $display("ports: radio %0d packets %0d words, fiber %0d packets %0d words", radio_packets,
+                 radio_taken_words, fiber_packets, fiber_taken_words);
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL %0d errors", errors);
+        $finish;
+    endtask
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        trace = $test$plusargs("trace");
+        for (int g = 0; g < GROUPS; g++) begin
+            group_errors[g] = 0;
+            group_checks[g] = 0;
+        end
+        for (int s = 0; s < 3; s++) begin
+            current_copy[s] = -1;
+            current_index[s] = 0;
+        end
+        for (int c = 0; c < 16; c++) begin
+            feed_of[c] = 16'hA000 + 16'(c * 16'h0111);
+            next_seq[c] = 32'h0001_0000 * 32'(c + 1) + 32'd100;
+            cfg_map[c] = 32'h0;
+            core_map[c] = 32'h0;
+            core_map_old[c] = 32'h0;
+        end
+        for (int r = 0; r < 4; r++) region_generation[r] = 0;
+        blk_reset();
+        win_reset();
+        gf_setup();
+        check_vectors();
+        if (test_name == "latency") begin
+            decoder_capacity = 120;
+            decoder_delay = 2;
+        end
+        bring_up();
+        run_test();
+        finish_run();
+    end
+
+    initial begin
+        #1;
+        while ($realtime < real'(run_limit_us) * 1000.0) #100;
+        fail(G_CASE, $sformatf("watchdog: run %s still going after %0d us", test_name, run_limit_us));
+        finish_run();
+    end
+
+endmodule
