@@ -125,7 +125,8 @@ answers with an ERROR response (two cycles: ``hresp`` high with ``hreadyout`` lo
 * an access whose ``hsize`` is not a word (2) or whose ``haddr[1:0]`` is not zero,
 * a write to a counter,
 * a counter read while the core is in reset, as seen in the ``hclk`` domain. That view follows ``rst_core_n`` through
-  a two-stage synchronizer, so reads up to the third ``hclk`` edge after ``rst_core_n`` rises get ERROR.
+  a two-stage synchronizer, so a read taken at the first or second ``hclk`` edge after ``rst_core_n`` rises gets ERROR and a read
+  from the third edge on is served.
 
 Configuration registers are read with no wait state. A write completes with no wait state unless the previous
 configuration transfer to the core is still in flight, in which case ``hreadyout`` stays low until it completes.
