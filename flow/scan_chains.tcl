@@ -144,7 +144,7 @@ proc stitch_chain {chain members lockup_master} {
                 set latch [odb::dbInst_create $block $lockup_master $name]
                 [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
                 [$latch findITerm D] connect $net
-                set net [odb::dbNet_create $block $name]
+                set net [odb::dbNet_create $block ${name}_q]
                 [$latch findITerm Q] connect $net
                 $latch setLocation {*}[$previous getLocation]
                 $latch setPlacementStatus PLACED

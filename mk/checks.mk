@@ -1,0 +1,84 @@
+CHECKS := build/checks
+CHECK_PYTHON := python3 -B
+CHECK_STAGE ?= final
+CHECK_ODB ?= $(BUILD)/$(CHECK_STAGE).odb
+
+# a .v is read as it is; from a .odb openroad writes the netlist into build/checks first
+OCC_NETLIST ?= $(CHECK_ODB)
+SCAN_NETLIST ?= $(CHECK_ODB)
+TRACE_NETLIST ?= $(CHECK_ODB)
+VT_DESIGN ?= $(CHECK_ODB)
+CLOCKS_ODB ?= $(CHECK_ODB)
+CLOCKS_FAULT_ODB ?= $(BUILD)/place.odb
+
+OWN_CHECKS := check-xprop check-occ check-scan check-capture-trace check-vt check-clocks
+
+.PHONY: check-own check-own-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
+
+# one after the other, to stay within four threads
+check-own:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-own: FAIL$$failed"; exit 1; fi; \
+	echo "check-own: PASS $(words $(OWN_CHECKS)) checks"
+
+check-xprop:
+	@$(CHECK_PYTHON) scripts/check_xprop.py --out $(CHECKS)/xprop
+
+check-occ:
+	@$(CHECK_PYTHON) scripts/check_occ.py $(OCC_NETLIST) --out $(CHECKS)/occ
+
+check-scan:
+	@$(CHECK_PYTHON) scripts/check_scan.py $(SCAN_NETLIST) --out $(CHECKS)/scan
+
+check-capture-trace:
+	@$(CHECK_PYTHON) scripts/check_capture_trace.py $(TRACE_NETLIST) --out $(CHECKS)
+
+check-vt:
+	@mkdir -p $(CHECKS)
+	@VT_DESIGN=$(VT_DESIGN) FLOW_THREADS=4 $(OPENROAD) scripts/check_vt.tcl > $(CHECKS)/vt.log 2>&1; \
+	status=$$?; \
+	grep "^vt: " $(CHECKS)/vt.log || echo "vt: FAIL could not run, see $(CHECKS)/vt.log"; \
+	[ $$status -eq 0 ] && grep -q "^vt: PASS " $(CHECKS)/vt.log
+
+check-clocks:
+	@$(CHECK_PYTHON) scripts/check_clocks.py $(CLOCKS_ODB) --out $(CHECKS)/clocks
+
+# each check on a copy with one planted fault: the target passes only when the check fails
+define expect_failure
+	@if $(1); then echo "$(2): the check passed a faulty input"; exit 1; else echo "$(2): failed on the planted fault, as it must"; fi
+endef
+
+check-own-faults:
+	@failed=""; \
+	for target in $(addsuffix -fault,$(OWN_CHECKS)); do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-own-faults: FAIL$$failed"; exit 1; fi; \
+	echo "check-own-faults: PASS every check failed on its fault"
+
+check-xprop-fault:
+	@$(CHECK_PYTHON) scripts/plant_fault.py reset-dropped - $(CHECKS)/faults/rtl
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_xprop.py --files $(CHECKS)/faults/rtl/files.txt --out $(CHECKS)/faults/xprop,check-xprop-fault)
+
+check-occ-fault:
+	@$(CHECK_PYTHON) scripts/plant_fault.py occ-gate-open $(OCC_NETLIST) $(CHECKS)/faults/occ_gate_open.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_occ.py $(CHECKS)/faults/occ_gate_open.v --out $(CHECKS)/faults/occ,check-occ-fault)
+
+check-scan-fault:
+	@$(CHECK_PYTHON) scripts/plant_fault.py scan-enable-low $(SCAN_NETLIST) $(CHECKS)/faults/scan_enable_low.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_scan.py $(CHECKS)/faults/scan_enable_low.v --out $(CHECKS)/faults/scan,check-scan-fault)
+
+check-capture-trace-fault:
+	@$(CHECK_PYTHON) scripts/plant_fault.py raw-clock $(TRACE_NETLIST) $(CHECKS)/faults/raw_clock.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_capture_trace.py $(CHECKS)/faults/raw_clock.v --out $(CHECKS)/faults,check-capture-trace-fault)
+
+check-vt-fault:
+	@$(CHECK_PYTHON) scripts/plant_fault.py slvt $(VT_DESIGN) $(CHECKS)/faults/slvt.v
+	$(call expect_failure,$(MAKE) --no-print-directory check-vt VT_DESIGN=$(CHECKS)/faults/slvt.v CHECKS=$(CHECKS)/faults,check-vt-fault)
+
+# the placed database has no clock tree yet, so its clocks miss both limits
+check-clocks-fault:
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_clocks.py $(CLOCKS_FAULT_ODB) --out $(CHECKS)/faults/clocks,check-clocks-fault)

@@ -1,0 +1,96 @@
+source $::env(FLOW_DIR)/common.tcl
+set design $::env(CLOCKS_ODB)
+set corner $::env(CLOCKS_CORNER)
+set spef $::env(CLOCKS_SPEF)
+
+read_db $design
+foreach lib [concat [corner_libs $corner $vt_list] [macro_libs $macro_masters]] {
+    read_liberty $lib
+}
+
+# the five functional clocks at their pins, with the OCC multiplexers on the pulse gates; test_mode stays free
+# because the timer passes no edge through a pulse gate whose enable is a constant
+create_clock -name clk_core -period 853 [get_ports clk_core]
+create_clock -name clk_dec -period 1000 [get_ports clk_dec]
+create_clock -name clk_rxa -period 2560 [get_ports clk_rxa]
+create_clock -name clk_rxb -period 2560 [get_ports clk_rxb]
+create_clock -name hclk -period 4000 [get_ports hclk]
+set_case_analysis 0 [get_ports scan_en]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_dec clk_rxa clk_rxb hclk}]
+set_propagated_clock [all_clocks]
+
+# parasitics: extracted once from the routed wires and shared by the corners, else estimated from placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $design]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $spef.tmp
+        file rename -force $spef.tmp $spef
+    }
+    read_spef $spef
+    puts "clocks: $corner parasitics extracted"
+} else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    puts "clocks: $corner parasitics estimated from placement, since the database has no routing"
+}
+
+# register, latch and SRAM clock pins
+set sinks [all_registers -clock_pins]
+foreach macro [find_macros] {
+    foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter is_clock] {
+        lappend sinks $pin
+    }
+}
+
+# late rising arrival at each sink; the OCC control registers on the raw clocks are a group of their own
+sta::find_timing_cmd 1
+set unclocked 0
+foreach pin $sinks {
+    set name [get_full_name $pin]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        incr unclocked
+        if {$unclocked <= 5} {
+            puts "clocks: $corner sink $name has [llength $clocks] clocks"
+        }
+        continue
+    }
+    set group [get_name [lindex $clocks 0]]
+    if {[string match u_occ_* $name]} {
+        set group ${group}_occ_control
+    }
+    set arrival ""
+    foreach vertex [$pin vertices] {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$path ne "NULL"} {
+            set arrival [expr {[$path arrival] * 1e12}]
+        }
+    }
+    if {$arrival eq ""} {
+        incr unclocked
+        continue
+    }
+    if {![info exists latest($group)] || $arrival > $latest($group)} {
+        set latest($group) $arrival
+        set latest_pin($group) $name
+    }
+    if {![info exists earliest($group)] || $arrival < $earliest($group)} {
+        set earliest($group) $arrival
+        set earliest_pin($group) $name
+    }
+    incr count($group)
+}
+
+foreach group [lsort [array names count]] {
+    puts [format "clocks: %s group %s sinks %d insertion %.1f skew %.1f latest %s earliest %s" $corner $group $count($group) \
+        $latest($group) [expr {$latest($group) - $earliest($group)}] $latest_pin($group) $earliest_pin($group)]
+}
+puts "clocks: $corner unclocked $unclocked of [llength $sinks]"
