@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup at SS in func (capture in brackets where it differs), with
+OCV derates and the specification's uncertainties. Hold, overflow and DRC are blank where the run stopped before
+the stage that measures them. Area is the standard-cell area at that stage. Records of the runs that decided
+something are linked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells, area (um2)
+     - record
+   * - P1
+     - stand-in
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     - 29,000
+     - bring-up of the flow and its checks, not of this design
+   * - P2
+     - d876b13
+     - global placement
+     - capture -1,274.0
+     - capture -29,094.7
+     -
+     -
+     -
+     - 75,788
+     - :doc:`place_scan_chains`
+   * - P3
+     - d876b13
+     - global placement
+     - capture -1,001.5
+     - capture -15,091.5
+     -
+     -
+     -
+     - 75,788
+     - :doc:`place_scan_chains`
+   * - P4
+     - d876b13
+     - global placement
+     - -230.3 (flow -1,414.5)
+     -
+     -
+     -
+     -
+     - 75,788
+     - :doc:`place_scan_chains`
+   * - P5
+     - d876b13
+     - global placement
+     - -30.5
+     - -469.4
+     -
+     -
+     -
+     - 75,788
+     - :doc:`place_scan_chains`
+   * - P6
+     - d876b13
+     - global placement
+     - +2.8
+     - 0
+     -
+     -
+     -
+     - 75,788
+     - :doc:`place_legalize`
+   * - P7, P8
+     - d876b13
+     - global placement
+     - -0.2
+     - -0.2
+     -
+     -
+     -
+     - 71,213 placed, 9,424 at synthesis
+     - :doc:`place_open_gate_view`
+   * - P9
+     - 956c92f
+     - global placement
+     - -8.2
+     - -8.2
+     -
+     -
+     -
+     - 71,740 at synthesis, 15,184
+     - :doc:`place_open_gate_view`
