@@ -87,7 +87,7 @@ something are linked.
      -
      -
      -
-     - 71,213 placed, 9,424 at synthesis
+     - 75,788 at synthesis (71,213 placed), 9,424
      - :doc:`place_open_gate_view`
    * - P9
      - 956c92f
@@ -97,5 +97,5 @@ something are linked.
      -
      -
      -
-     - 71,740 at synthesis, 15,184
+     - 71,740 at synthesis, 8,770
      - :doc:`place_open_gate_view`
