@@ -24,7 +24,7 @@ case is exercised. It does not record a result.
        ended good and set its bitmap bit, so the fiber and rebuilt copies were dropped.
      - serious
      - The last egress word of a radio copy is held until the slot's last word brings the CRC result.
-     - directed run for R1: a short radio packet whose slot ends bad, whose copy must end with ``dec_error`` and whose
+     - bench run ``review``: a short radio packet whose slot ends bad, whose copy must end with ``dec_error`` and whose
        fiber or rebuilt copy must be delivered good
    * - R2
      - A bit error makes sequence number 1,000 read as 66,536 in a packet whose CRC later fails. The header check moved
@@ -33,8 +33,8 @@ case is exercised. It does not record a result.
      - serious
      - The header check only reads, and a number above the window reads as clear. The window moves and the bit is set
        only at the end of a good copy.
-     - directed run for R2: a corrupted sequence number with a bad CRC, followed by the genuine packets. Copy model
-       with a bad copy that carries a wrong number.
+     - bench runs ``review`` and ``window``: a corrupted sequence number with a bad CRC, followed by the genuine
+       packets. The copies model (:doc:`model_checking`) with a bad copy that carries a wrong number.
    * - R3
      - Sequence numbers 640 and 650 of channel 5 share bitmap word 10 and end good one cycle apart. The second
        read-modify-write restores the word without bit 640, and the fiber copy of 640 is later delivered as a second
@@ -42,15 +42,15 @@ case is exercised. It does not record a result.
      - serious
      - Each bitmap macro has a write-back register whose address is compared with every read, and a pending set is
        merged into the word read.
-     - directed run for R3: two good ends in one bitmap word on adjacent cycles, then their fiber copies. Pipeline
-       model with two sequence numbers in one word.
+     - bench run ``window``: two good ends in one bitmap word on adjacent cycles, then their fiber copies. The
+       pipeline model (:doc:`model_checking`) with two sequence numbers in one word.
    * - R4
      - Slot 4 ends bad. Word 0 of slot 5 and word 0 of the cancel both read syndrome word 0 within one three-cycle
        update, and one of the two XORs is lost. The rebuilt slot 4 is wrong and goes out good.
      - serious
      - The accumulator compares addresses and forwards its writes in flight. The cancel takes the bank read port ahead
        of the merger.
-     - directed run for R4: a bad data slot followed at once by the next slot while the merger drains a backlog from
+     - bench run ``review``: a bad data slot followed at once by the next slot while the merger drains a backlog from
        the same bank. The rebuilt slot must match the reference model.
    * - R5
      - Slots 3 and 11 of a block are lost. The block closes only on the next block's first packet, about 99 cycles
@@ -65,7 +65,7 @@ case is exercised. It does not record a result.
      - serious
      - The link word carries a CRC-16. A packet is stored only in a region that is free or holds its block, and a
        block opens, closes or reclaims a region only when the packet that calls for it ends good.
-     - directed run for R6: a bad packet whose link word names a later block, and one that names slot 11. No block may
+     - bench run ``review``: a bad packet whose link word names a later block, and one that names slot 11. No block may
        close and no region may be reclaimed.
    * - R7
      - ``rst_dec_n`` alone resets the egress read pointer from 30 to 0, and entries 0 to 29 go out a second time
@@ -75,7 +75,7 @@ case is exercised. It does not record a result.
      - Each reset is synchronized into its partner domains, and both ends of a crossing are held while either side is
        in reset. Writers discard input until the next packet start. Counter reads during a core reset get an ERROR
        response. The core reset clears the valid flops of the 1,024 bitmap words and the 128 syndrome words.
-     - ``reset_core``, ``reset_dec``, ``reset_rxa``, ``reset_rxb`` and ``reset_hclk``, each reset alone in
+     - ``reset_core``, ``reset_dec``, ``reset_rxa``, ``reset_rxb`` and ``reset_ahb``, each reset alone in
        mid-traffic with an access in the first cycle after it ends
    * - R8
      - The lower leg is 79.2 um tall. Two rows of 33.6 um banks leave 12 um between them, less than the 14 um that a
@@ -102,7 +102,7 @@ case is exercised. It does not record a result.
        cycles, longer than the fiber FIFO can wait.
      - minor
      - The bitmap valid flops of R7 clear a channel's passed words in one cycle.
-     - directed run for R11: a jump of 4,096 during fiber traffic on another channel of the same macro
+     - bench run ``window``: a jump of 4,096 during fiber traffic on another channel of the same macro
    * - R12
      - The functional ports have no constraints in ``shift`` and ``capture``, so capture has unconstrained endpoints.
      - minor
@@ -122,7 +122,7 @@ case is exercised. It does not record a result.
      - serious
      - A packet of another block that takes a pending region first clears the region's touched flops and slot states,
        as for a free region.
-     - directed run for R14: a fade in block N, and block N + 4 rebuilding slot 3
+     - bench run ``review``: a fade in block N, and block N + 4 rebuilding slot 3
    * - R15
      - ``rst_core_n`` is asserted while the decoder's buffer is full, and the decoder keeps running. It drains and
        returns its credits during the core reset. A credit count that is reset with the core, or that stops counting

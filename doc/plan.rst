@@ -904,6 +904,15 @@ starting utilization of 52.6%. The tall leg is then 0.6 x 216 = 129.6 um wide an
 freeze from the measured area (synthesized cells with scan at 52%), with the same proportions, and every position
 below scales with it.
 
+The first synthesis of the full RTL gave 75,788 cells (9,424 um2) at ``SOLVER_COLUMNS`` = 4 and 71,740 cells
+(8,900 um2 of cells in the flow's count) at 2, well above the estimate, mostly in flops (about 9,800 against 8,300)
+and in the merger. The floorplan script therefore derives the outline from the synthesized area at every run. It
+allows 1.20 for growth to the routed design (scan twins, repair, clock tree and hold buffers), so the L needs
+(8,900 x 1.20 + 6,414) / 0.52 = 32,873 um2, and the box becomes 252.72 by 168.48 um with the notch from
+(152.28, 92.88) um. The L core is then 33,560 um2, 45.6% used at synthesis and 47.4% after placement. The macro
+rows set a floor under the outline (a die of at least 237.2 um for the bitmap row and 152.7 um in height for the
+lower leg), which the area exceeds. The positions below are those of the first estimate and scale with the box.
+
 The die is the bounding box. Coordinates are in um from its southwest corner. The notch (x from 129.6, y from 79.2)
 has no rows and is blocked for placement and routing on every layer, so no cell, wire or strap lies in it. No pin lies
 on the notch's edges, which are the two inner edges, the north edge east of x = 129.6 and the east edge above

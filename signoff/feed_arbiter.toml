@@ -63,3 +63,22 @@ name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["rtl/models/fakeram_256x64.v"]
+
+# the testbench's sustained workload gives the activity
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes from one clock tree to another, clocked by the launching tree"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are served alike; only htrans[1] tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]"]
+reason = "no register of the map has a field in bits 30 to 20, and writes to undefined bits are ignored (interface, Register map)"
