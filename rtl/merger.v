@@ -58,14 +58,25 @@ module merger (
     localparam [1:0] SOURCE_FIBER   = 2'd1;
     localparam [1:0] SOURCE_REBUILT = 2'd2;
 
-    // egress room after the word now being written
-    wire [6:0] room;
-    wire       room_two;
-    wire       room_rebuilt;
+    // Egress room after the word written in this cycle, registered a cycle ahead from the free count and the words
+    // written in that cycle and this one. It lags the free count by one cycle of reads, which errs on the low
+    // side, and keeps the egress counts off the test-and-set enable.
+    wire [6:0] room_ahead;
+    wire       egress_take;
+    reg        room_two;
+    reg        room_rebuilt;
 
-    assign room = egress_free - {6'd0, egress_write};
-    assign room_two = (room >= 7'd2);
-    assign room_rebuilt = (room >= 7'd63);
+    assign room_ahead = egress_free - {6'd0, egress_write};
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            room_two <= 1'b0;
+            room_rebuilt <= 1'b0;
+        end else begin
+            room_two <= egress_take ? (room_ahead >= 7'd3) : (room_ahead >= 7'd2);
+            room_rebuilt <= egress_take ? (room_ahead >= 7'd64) : (room_ahead >= 7'd63);
+        end
+    end
 
     // bitmap operations, indexed fiber 0, radio 1, rebuilt 2
     wire        fiber_op_request;
@@ -101,6 +112,7 @@ module merger (
     // egress candidates
     wire        fiber_candidate_valid;
     wire        fiber_candidate_plain;
+    wire        fiber_candidate_clear;
     wire [63:0] fiber_candidate_data;
     wire [2:0]  fiber_candidate_empty;
     wire        fiber_candidate_start;
@@ -112,6 +124,8 @@ module merger (
 
     wire        radio_candidate_valid;
     wire        radio_candidate_plain;
+    wire        radio_candidate_clear;
+    wire        radio_candidate_kept;
     wire [63:0] radio_candidate_data;
     wire [2:0]  radio_candidate_empty;
     wire        radio_candidate_start;
@@ -128,6 +142,8 @@ module merger (
     wire        rebuilt_candidate_error;
     wire [3:0]  rebuilt_candidate_channel;
     wire        rebuilt_candidate_plain_unused;
+    wire        rebuilt_candidate_clear_unused;
+    wire        rebuilt_candidate_kept_unused;
     wire        rebuilt_taken;
 
     // fiber copies
@@ -158,6 +174,7 @@ module merger (
         .egress_held           (egress_held),
         .candidate_valid       (fiber_candidate_valid),
         .candidate_plain       (fiber_candidate_plain),
+        .candidate_clear       (fiber_candidate_clear),
         .candidate_data        (fiber_candidate_data),
         .candidate_empty       (fiber_candidate_empty),
         .candidate_start       (fiber_candidate_start),
@@ -169,17 +186,21 @@ module merger (
     );
 
     // radio copies
-    wire        radio_idle;
+    wire        radio_ready;
     wire        radio_copy_start;
     wire [1:0]  radio_copy_region;
     wire [2:0]  radio_copy_slot;
     wire        radio_copy_bypass;
     wire [63:0] radio_copy_header;
+    wire        radio_copy_latest;
     wire [5:0]  radio_copy_words;
-    wire        radio_copy_ended;
     wire        radio_copy_good;
-    wire        tail_finish;
-    wire [1:0]  tail_finish_region;
+    wire        radio_overflow;
+    wire [1:0]  radio_overflow_region;
+    wire        radio_latest_new;
+    wire [5:0]  radio_latest_words;
+    wire        radio_latest_ended;
+    wire        radio_latest_good;
 
     merger_radio_queue u_radio_queue (
         .clk_core           (clk_core),
@@ -192,17 +213,21 @@ module merger (
         .rx_slot_word_index (rx_slot_word_index),
         .rx_slot_end        (rx_slot_end),
         .rx_slot_good       (rx_slot_good),
-        .engine_idle        (radio_idle),
+        .engine_ready       (radio_ready),
         .copy_start         (radio_copy_start),
         .copy_region        (radio_copy_region),
         .copy_slot          (radio_copy_slot),
         .copy_bypass        (radio_copy_bypass),
         .copy_header        (radio_copy_header),
+        .copy_latest        (radio_copy_latest),
         .copy_words         (radio_copy_words),
-        .copy_ended         (radio_copy_ended),
         .copy_good          (radio_copy_good),
-        .tail_finish        (tail_finish),
-        .tail_finish_region (tail_finish_region)
+        .overflow           (radio_overflow),
+        .overflow_region    (radio_overflow_region),
+        .latest_new         (radio_latest_new),
+        .latest_words       (radio_latest_words),
+        .latest_ended       (radio_latest_ended),
+        .latest_good        (radio_latest_good)
     );
 
     wire        radio_read_want;
@@ -213,21 +238,26 @@ module merger (
     wire        radio_finish;
     wire [1:0]  radio_finish_region;
     wire        radio_dropped;
+    wire [1:0]  radio_dropped_region;
 
     merger_bank_copy u_radio (
         .clk_core              (clk_core),
         .core_reset            (core_reset),
         .config_channel_enable (config_channel_enable),
         .config_channel_feed   (config_channel_feed),
-        .idle                  (radio_idle),
+        .ready                 (radio_ready),
         .copy_start            (radio_copy_start),
         .copy_region           (radio_copy_region),
         .copy_slot             (radio_copy_slot),
         .copy_bypass           (radio_copy_bypass),
         .copy_header           (radio_copy_header),
+        .copy_latest           (radio_copy_latest),
         .copy_words            (radio_copy_words),
-        .copy_ended            (radio_copy_ended),
         .copy_good             (radio_copy_good),
+        .latest_new            (radio_latest_new),
+        .latest_words          (radio_latest_words),
+        .latest_ended          (radio_latest_ended),
+        .latest_good           (radio_latest_good),
         .read_want             (radio_read_want),
         .read_slot             (radio_read_slot),
         .read_address          (radio_read_address),
@@ -244,9 +274,12 @@ module merger (
         .op_grant              (op_grant[1]),
         .op_done               (op_done[1]),
         .op_clear              (op_clear),
+        .commit_enable         (commit_enable[1]),
         .egress_held           (egress_held),
         .candidate_valid       (radio_candidate_valid),
         .candidate_plain       (radio_candidate_plain),
+        .candidate_clear       (radio_candidate_clear),
+        .candidate_kept        (radio_candidate_kept),
         .candidate_data        (radio_candidate_data),
         .candidate_empty       (radio_candidate_empty),
         .candidate_start       (radio_candidate_start),
@@ -256,15 +289,17 @@ module merger (
         .candidate_taken       (radio_taken),
         .finish                (radio_finish),
         .finish_region         (radio_finish_region),
-        .dropped               (radio_dropped)
+        .dropped               (radio_dropped),
+        .dropped_region        (radio_dropped_region)
     );
 
     // rebuilt copies
-    wire        rebuilt_idle;
+    wire        rebuilt_ready;
     wire        rebuilt_copy_start;
     wire [1:0]  rebuilt_copy_region;
     wire [2:0]  rebuilt_copy_slot;
-    wire [5:0]  rebuilt_copy_words;
+    wire        rebuilt_copy_latest;
+    wire [5:0]  rebuilt_latest_words;
 
     merger_rebuilt_queue u_rebuilt_queue (
         .clk_core           (clk_core),
@@ -275,11 +310,12 @@ module merger (
         .rebuild_word       (rebuild_word),
         .rebuild_word_index (rebuild_word_index),
         .rebuild_done       (rebuild_done),
-        .engine_idle        (rebuilt_idle),
+        .engine_ready       (rebuilt_ready),
         .copy_start         (rebuilt_copy_start),
         .copy_region        (rebuilt_copy_region),
         .copy_slot          (rebuilt_copy_slot),
-        .copy_words         (rebuilt_copy_words)
+        .copy_latest        (rebuilt_copy_latest),
+        .latest_words       (rebuilt_latest_words)
     );
 
     wire        rebuilt_read_want;
@@ -290,6 +326,7 @@ module merger (
     wire        rebuilt_finish;
     wire [1:0]  rebuilt_finish_region;
     wire        rebuilt_dropped;
+    wire [1:0]  rebuilt_dropped_region;
 
     // a rebuilt copy has no CRC and always ends good
     merger_bank_copy u_rebuilt (
@@ -297,15 +334,19 @@ module merger (
         .core_reset            (core_reset),
         .config_channel_enable (config_channel_enable),
         .config_channel_feed   (config_channel_feed),
-        .idle                  (rebuilt_idle),
+        .ready                 (rebuilt_ready),
         .copy_start            (rebuilt_copy_start),
         .copy_region           (rebuilt_copy_region),
         .copy_slot             (rebuilt_copy_slot),
         .copy_bypass           (1'b0),
         .copy_header           (64'd0),
-        .copy_words            (rebuilt_copy_words),
-        .copy_ended            (1'b1),
+        .copy_latest           (rebuilt_copy_latest),
+        .copy_words            (6'd32),
         .copy_good             (1'b1),
+        .latest_new            (rebuild_start),
+        .latest_words          (rebuilt_latest_words),
+        .latest_ended          (1'b1),
+        .latest_good           (1'b1),
         .read_want             (rebuilt_read_want),
         .read_slot             (rebuilt_read_slot),
         .read_address          (rebuilt_read_address),
@@ -322,9 +363,12 @@ module merger (
         .op_grant              (op_grant[2]),
         .op_done               (op_done[2]),
         .op_clear              (op_clear),
+        .commit_enable         (commit_enable[2]),
         .egress_held           (egress_held),
         .candidate_valid       (rebuilt_candidate_valid),
         .candidate_plain       (rebuilt_candidate_plain_unused),
+        .candidate_clear       (rebuilt_candidate_clear_unused),
+        .candidate_kept        (rebuilt_candidate_kept_unused),
         .candidate_data        (rebuilt_candidate_data),
         .candidate_empty       (rebuilt_candidate_empty),
         .candidate_start       (rebuilt_candidate_start),
@@ -334,7 +378,8 @@ module merger (
         .candidate_taken       (rebuilt_taken),
         .finish                (rebuilt_finish),
         .finish_region         (rebuilt_finish_region),
-        .dropped               (rebuilt_dropped)
+        .dropped               (rebuilt_dropped),
+        .dropped_region        (rebuilt_dropped_region)
     );
 
     // bank read port, radio before rebuilt and never a bank reserved for a cancel
@@ -381,6 +426,7 @@ module merger (
     wire fiber_taken;
 
     assign fiber_taken = fiber_candidate_valid;
+    assign egress_take = fiber_taken | radio_taken | rebuilt_taken;
     assign radio_taken = radio_candidate_valid & ~fiber_candidate_valid & room_two & ~egress_held;
     assign rebuilt_taken = rebuilt_candidate_valid & ~fiber_candidate_valid & ~radio_candidate_valid & room_rebuilt
                          & ~egress_held;
@@ -390,10 +436,27 @@ module merger (
     assign commit_enable[1] = ~fiber_candidate_plain & room_two & ~egress_held;
     assign commit_enable[2] = ~fiber_candidate_plain & ~radio_candidate_plain & room_rebuilt & ~egress_held;
 
+    // The data word is chosen twice, as if the bitmap result of this cycle were clear and as if it were not, and the
+    // result selects between them last. Only the source of that result can change its offer with it.
+    wire [63:0] data_clear;
+    wire [63:0] data_kept;
+
+    assign data_clear = fiber_candidate_clear ? fiber_candidate_data
+                      : (radio_candidate_clear ? radio_candidate_data : rebuilt_candidate_data);
+    assign data_kept = fiber_candidate_plain ? fiber_candidate_data
+                     : (radio_candidate_kept ? radio_candidate_data : rebuilt_candidate_data);
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            egress_data <= 64'd0;
+        end else begin
+            egress_data <= op_clear ? data_clear : data_kept;
+        end
+    end
+
     always @(posedge clk_core) begin
         if (core_reset) begin
             egress_write <= 1'b0;
-            egress_data <= 64'd0;
             egress_empty <= 3'd0;
             egress_start <= 1'b0;
             egress_end <= 1'b0;
@@ -401,9 +464,8 @@ module merger (
             egress_channel <= 4'd0;
             egress_source <= 2'd0;
         end else begin
-            egress_write <= fiber_taken | radio_taken | rebuilt_taken;
+            egress_write <= egress_take;
             if (fiber_taken) begin
-                egress_data <= fiber_candidate_data;
                 egress_empty <= fiber_candidate_empty;
                 egress_start <= fiber_candidate_start;
                 egress_end <= fiber_candidate_end;
@@ -411,7 +473,6 @@ module merger (
                 egress_channel <= fiber_candidate_channel;
                 egress_source <= SOURCE_FIBER;
             end else if (radio_taken) begin
-                egress_data <= radio_candidate_data;
                 egress_empty <= radio_candidate_empty;
                 egress_start <= radio_candidate_start;
                 egress_end <= radio_candidate_end;
@@ -419,7 +480,6 @@ module merger (
                 egress_channel <= radio_candidate_channel;
                 egress_source <= SOURCE_RADIO;
             end else if (rebuilt_taken) begin
-                egress_data <= rebuilt_candidate_data;
                 egress_empty <= rebuilt_candidate_empty;
                 egress_start <= rebuilt_candidate_start;
                 egress_end <= rebuilt_candidate_end;
@@ -438,28 +498,22 @@ module merger (
     reg  [3:0] finish_pending [0:3];
     reg  [1:0] finish_next_region;
     reg        finish_any;
-    reg        radio_finish_seen;
-    reg  [1:0] radio_finish_seen_region;
-    reg        tail_finish_seen;
-    reg  [1:0] tail_finish_seen_region;
-    reg        rebuilt_finish_seen;
-    reg  [1:0] rebuilt_finish_seen_region;
+    reg  [4:0] finish_seen;
+    reg  [1:0] finish_seen_region [0:4];
 
     always @(posedge clk_core) begin
         if (core_reset) begin
-            radio_finish_seen <= 1'b0;
-            radio_finish_seen_region <= 2'd0;
-            tail_finish_seen <= 1'b0;
-            tail_finish_seen_region <= 2'd0;
-            rebuilt_finish_seen <= 1'b0;
-            rebuilt_finish_seen_region <= 2'd0;
+            finish_seen <= 5'd0;
+            for (k = 0; k < 5; k = k + 1) begin
+                finish_seen_region[k] <= 2'd0;
+            end
         end else begin
-            radio_finish_seen <= radio_finish;
-            radio_finish_seen_region <= radio_finish_region;
-            tail_finish_seen <= tail_finish;
-            tail_finish_seen_region <= tail_finish_region;
-            rebuilt_finish_seen <= rebuilt_finish;
-            rebuilt_finish_seen_region <= rebuilt_finish_region;
+            finish_seen <= {radio_overflow, rebuilt_dropped, rebuilt_finish, radio_dropped, radio_finish};
+            finish_seen_region[0] <= radio_finish_region;
+            finish_seen_region[1] <= radio_dropped_region;
+            finish_seen_region[2] <= rebuilt_finish_region;
+            finish_seen_region[3] <= rebuilt_dropped_region;
+            finish_seen_region[4] <= radio_overflow_region;
         end
     end
 
@@ -486,31 +540,33 @@ module merger (
             slot_finish_region <= finish_next_region;
             for (k = 0; k < 4; k = k + 1) begin
                 finish_pending[k] <= finish_pending[k]
-                                   + {3'd0, radio_finish_seen & (radio_finish_seen_region == k[1:0])}
-                                   + {3'd0, tail_finish_seen & (tail_finish_seen_region == k[1:0])}
-                                   + {3'd0, rebuilt_finish_seen & (rebuilt_finish_seen_region == k[1:0])}
+                                   + {3'd0, finish_seen[0] & (finish_seen_region[0] == k[1:0])}
+                                   + {3'd0, finish_seen[1] & (finish_seen_region[1] == k[1:0])}
+                                   + {3'd0, finish_seen[2] & (finish_seen_region[2] == k[1:0])}
+                                   + {3'd0, finish_seen[3] & (finish_seen_region[3] == k[1:0])}
+                                   + {3'd0, finish_seen[4] & (finish_seen_region[4] == k[1:0])}
                                    - {3'd0, finish_any & (finish_next_region == k[1:0])};
             end
         end
     end
 
     // counter events, registered before they are counted
-    reg  [2:0] dropped_seen;
+    reg  [3:0] dropped_seen;
     reg  [3:0] dropped_pending;
     wire [3:0] dropped_total;
 
     assign dropped_total = dropped_pending + {3'd0, dropped_seen[0]} + {3'd0, dropped_seen[1]}
-                         + {3'd0, dropped_seen[2]};
+                         + {3'd0, dropped_seen[2]} + {3'd0, dropped_seen[3]};
 
     always @(posedge clk_core) begin
         if (core_reset) begin
             merger_received <= 1'b0;
             merger_dropped <= 1'b0;
-            dropped_seen <= 3'd0;
+            dropped_seen <= 4'd0;
             dropped_pending <= 4'd0;
         end else begin
             merger_received <= fiber_received;
-            dropped_seen <= {rebuilt_dropped, radio_dropped, fiber_dropped};
+            dropped_seen <= {radio_overflow, rebuilt_dropped, radio_dropped, fiber_dropped};
             merger_dropped <= (dropped_total != 4'd0);
             dropped_pending <= dropped_total - {3'd0, (dropped_total != 4'd0)};
         end

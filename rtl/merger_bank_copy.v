@@ -5,15 +5,20 @@ module merger_bank_copy (
     input  wire [15:0]  config_channel_enable,
     input  wire [255:0] config_channel_feed,
 
-    output wire         idle,
+    output wire         ready,
     input  wire         copy_start,
     input  wire [1:0]   copy_region,
     input  wire [2:0]   copy_slot,
     input  wire         copy_bypass,
     input  wire [63:0]  copy_header,
+    input  wire         copy_latest,
     input  wire [5:0]   copy_words,
-    input  wire         copy_ended,
     input  wire         copy_good,
+
+    input  wire         latest_new,
+    input  wire [5:0]   latest_words,
+    input  wire         latest_ended,
+    input  wire         latest_good,
 
     output wire         read_want,
     output wire [2:0]   read_slot,
@@ -32,10 +37,13 @@ module merger_bank_copy (
     input  wire         op_grant,
     input  wire         op_done,
     input  wire         op_clear,
+    input  wire         commit_enable,
 
     input  wire         egress_held,
     output wire         candidate_valid,
     output wire         candidate_plain,
+    output wire         candidate_clear,
+    output wire         candidate_kept,
     output wire [63:0]  candidate_data,
     output wire [2:0]   candidate_empty,
     output wire         candidate_start,
@@ -46,51 +54,147 @@ module merger_bank_copy (
 
     output wire         finish,
     output wire [1:0]   finish_region,
-    output wire         dropped
+    output wire         dropped,
+    output wire [1:0]   dropped_region
 );
 
-    localparam [3:0] IDLE       = 4'd0;
-    localparam [3:0] FETCH      = 4'd1;
-    localparam [3:0] HEAD_WAIT  = 4'd2;
-    localparam [3:0] CHECK      = 4'd3;
-    localparam [3:0] CHECK_WAIT = 4'd4;
-    localparam [3:0] HEAD_OUT   = 4'd5;
-    localparam [3:0] BODY       = 4'd6;
-    localparam [3:0] BAD_END    = 4'd7;
-    localparam [3:0] LAST_WAIT  = 4'd8;
-    localparam [3:0] END_REQUEST = 4'd9;
-    localparam [3:0] END_WAIT   = 4'd10;
-    localparam [3:0] DRAIN      = 4'd11;
+    // The header stage fetches and checks the next copy while the delivery stage sends the copy before it, so
+    // back-to-back copies meet the pass-through limit. A copy moves to the delivery stage once its header is
+    // forwarded and the stage is free, which keeps the copies of the source whole and in order.
+    localparam [2:0] H_IDLE       = 3'd0;
+    localparam [2:0] H_FETCH      = 3'd1;
+    localparam [2:0] H_FETCH_WAIT = 3'd2;
+    localparam [2:0] H_HEADER     = 3'd3;
+    localparam [2:0] H_CHECK      = 3'd4;
+    localparam [2:0] H_DECIDE     = 3'd5;
+    localparam [2:0] H_READY      = 3'd6;
+
+    localparam [2:0] D_IDLE        = 3'd0;
+    localparam [2:0] D_HEAD        = 3'd1;
+    localparam [2:0] D_BODY        = 3'd2;
+    localparam [2:0] D_HOLD        = 3'd3;
+    localparam [2:0] D_COMMIT      = 3'd4;
+    localparam [2:0] D_COMMIT_WAIT = 3'd5;
+    localparam [2:0] D_CUT         = 3'd6;
+    localparam [2:0] D_DRAIN       = 3'd7;
 
     integer k;
 
-    reg  [3:0]  state;
-    reg  [3:0]  state_next;
-    reg         op_request_held;
-    reg  [1:0]  region;
-    reg  [2:0]  slot;
-    reg  [63:0] header;
-    reg  [3:0]  channel;
-    reg         mapped;
-    reg  [5:0]  next_read;
-    reg  [5:0]  send_index;
-    reg  [2:0]  outstanding;
-    reg         written;
+    reg  [2:0]  h_state;
+    reg  [2:0]  h_state_next;
+    reg  [2:0]  d_state;
+    reg  [2:0]  d_state_next;
+
+    // header stage copy
+    reg  [1:0]  h_region;
+    reg  [2:0]  h_slot;
+    reg  [63:0] h_header;
+    reg  [3:0]  h_channel;
+    reg         h_mapped;
+    reg  [4:0]  h_last_index;
+    reg  [2:0]  h_last_empty;
+    reg         h_one_word;
+    reg         h_latest;
+    reg  [5:0]  h_words;
+    reg         h_good;
+
+    // delivery stage copy
+    reg  [1:0]  d_region;
+    reg  [2:0]  d_slot;
+    reg  [63:0] d_header;
+    reg  [3:0]  d_channel;
+    reg  [4:0]  d_last_index;
+    reg  [2:0]  d_last_empty;
+    reg         d_one_word;
+    reg         d_latest;
+    reg  [5:0]  d_words;
+    reg         d_good;
+    reg         d_written;
+    reg  [5:0]  d_next_read;
+    reg  [5:0]  d_send_index;
+    reg  [2:0]  d_outstanding;
     reg  [63:0] buffer_word [0:3];
     reg  [1:0]  buffer_head;
     reg  [1:0]  buffer_tail;
     reg  [2:0]  buffer_count;
 
+    // bitmap port, registered because it selects the bitmap macro address in its cycle
+    reg         op_request_held;
+    reg         op_read_held;
+    reg         op_commit_held;
+    reg  [3:0]  op_channel_held;
+    reg  [25:0] op_number_held;
+    reg  [5:0]  op_bit_held;
+
+    reg  [2:0]  fetch_flight;
+    reg         fetch_wait;
+
+    // slot status of each copy, following the slot still being written
+    wire [5:0]  h_words_now;
+    wire        h_ended;
+    wire        h_good_now;
+    wire [5:0]  d_words_now;
+    wire        d_ended;
+    wire        d_good_now;
+
+    assign h_words_now = h_latest ? latest_words : h_words;
+    assign h_ended = ~h_latest | latest_ended;
+    assign h_good_now = h_latest ? latest_good : h_good;
+    assign d_words_now = d_latest ? latest_words : d_words;
+    assign d_ended = ~d_latest | latest_ended;
+    assign d_good_now = d_latest ? latest_good : d_good;
+
+    // A slot that ends bad after all of the copy's words were stored still delivers the whole copy. One cut short
+    // before that ends on the word in hand. The flags that reach egress admission are registered, a cycle late,
+    // which is safe because a slot's status only moves from open to ended.
+    wire        h_bad;
+    wire        h_cut;
+    wire        d_bad;
+    wire        d_commit_good;
+    wire        d_cut;
+    reg         h_cut_seen;
+    reg         d_bad_seen;
+    reg         d_cut_seen;
+
+    assign h_bad = h_ended & ~h_good_now;
+    assign h_cut = h_bad & (h_words_now <= {1'b0, h_last_index});
+    assign d_bad = d_ended & ~d_good_now;
+    assign d_commit_good = d_ended & d_good_now;
+    assign d_cut = d_bad & (d_words_now <= {1'b0, d_last_index});
+
+    // bank reads, the delivery stage before the header fetch
+    wire d_read;
+    wire h_fetch;
+    wire d_read_issue;
+    wire h_fetch_issue;
+    wire fetch_return;
+    wire d_return;
+
+    assign d_read = (d_state == D_BODY) & ~d_cut_seen & (d_next_read <= {1'b0, d_last_index}) & (d_next_read < d_words_now)
+                  & ((buffer_count + d_outstanding) < 3'd4);
+    assign h_fetch = (h_state == H_FETCH) & (h_words_now != 6'd0);
+    assign read_want = d_read | h_fetch;
+    assign read_slot = d_read ? d_slot : h_slot;
+    assign read_address = d_read ? {d_region, d_next_read[4:0]} : {h_region, 5'd0};
+    assign d_read_issue = read_issue & d_read;
+    assign h_fetch_issue = read_issue & ~d_read;
+    assign fetch_return = read_return & fetch_flight[2];
+    assign d_return = read_return & ~fetch_flight[2];
+
     // header lookup, from the bypass or from the bank
-    wire        bypass_start;
+    wire        h_take;
+    wire        capture_bypass;
+    wire        capture_fetch;
     wire        capture_header;
     wire [63:0] header_input;
     wire [3:0]  lookup_channel;
     wire        lookup_mapped;
 
-    assign bypass_start = (state == IDLE) & copy_start & copy_bypass;
-    assign capture_header = bypass_start | ((state == HEAD_WAIT) & read_return);
-    assign header_input = (state == HEAD_WAIT) ? read_data : copy_header;
+    assign h_take = (h_state == H_IDLE) & copy_start;
+    assign capture_bypass = h_take & copy_bypass;
+    assign capture_fetch = (h_state == H_FETCH_WAIT) & fetch_return;
+    assign capture_header = capture_bypass | capture_fetch;
+    assign header_input = fetch_wait ? read_data : copy_header;
 
     merger_channel_map u_channel_map (
         .config_channel_enable (config_channel_enable),
@@ -100,252 +204,352 @@ module merger_bank_copy (
         .mapped                (lookup_mapped)
     );
 
-    // delivered length: ceil(length / 8) words, with the length held to 8 to 256 bytes. The fields are registered
-    // from the header, which is captured at least two cycles before the header decision needs them.
-    wire [15:0] length;
-    wire        length_short;
-    wire        length_long;
-    reg  [4:0]  last_index;
-    reg  [2:0]  last_empty;
+    // The bitmap keeps one header word per port for the test-and-set at the copy's end, so the header stage reads
+    // only once the copy in delivery can no longer set its bit.
+    wire d_idle;
+    wire d_may_commit;
+    wire d_commit_done;
+    wire check_allowed;
 
-    assign length = header[15:0];
-    assign length_short = (length < 16'd8);
-    assign length_long = (length > 16'd256);
+    assign d_idle = (d_state == D_IDLE);
+    assign d_may_commit = ~d_idle & (d_state != D_DRAIN) & ~d_bad_seen;
+    assign d_commit_done = (d_state == D_COMMIT_WAIT) & op_done & commit_enable;
+    assign check_allowed = ~d_may_commit | d_commit_done;
 
-    always @(posedge clk_core) begin
-        if (core_reset) begin
-            last_index <= 5'd0;
-            last_empty <= 3'd0;
-        end else begin
-            last_index <= length_short ? 5'd0 : (length_long ? 5'd31 : (length[7:3] - {4'd0, ~|length[2:0]}));
-            last_empty <= (length_short | length_long) ? 3'd0 : (3'd0 - length[2:0]);
-        end
-    end
+    // header decision and move to the delivery stage
+    wire h_passed;
+    wire h_forward;
+    wire h_drop;
+    wire transfer;
+    wire h_offer_ready;
+    wire h_offer_decide;
+    wire h_offer;
+    wire h_selected;
 
-    wire slot_bad;
-    wire header_is_last;
-    wire held_cut;
+    assign h_passed = (h_state == H_DECIDE) & op_done;
+    assign h_forward = h_passed & op_clear;
+    assign h_drop = ((h_state == H_HEADER) & ~h_mapped) | ((h_state == H_DECIDE) & op_done & ~op_clear);
+    assign transfer = d_idle & (h_forward | (h_state == H_READY));
+    assign h_offer_ready = d_idle & (h_state == H_READY) & ~h_one_word & ~h_cut_seen;
+    assign h_offer_decide = d_idle & h_forward & ~h_one_word & ~h_cut_seen;
+    assign h_offer = h_offer_ready | h_offer_decide;
+    assign h_selected = d_idle & ((h_state == H_DECIDE) | (h_state == H_READY));
 
-    // a copy with a word in the egress FIFO is cut when the FIFO is held, and one with none waits
-    assign slot_bad = copy_ended & ~copy_good;
-    assign header_is_last = (last_index == 5'd0);
-    assign held_cut = written & egress_held & (state != IDLE) & (state != DRAIN);
-
-    // bank reads
-    wire fetch_read;
-    wire body_read;
-
-    assign fetch_read = (state == FETCH) & (copy_words != 6'd0) & ~slot_bad;
-    assign body_read = (state == BODY) & ~slot_bad & (next_read <= {1'b0, last_index}) & (next_read < copy_words)
-                     & ((buffer_count + outstanding) < 3'd4);
-    assign read_want = fetch_read | body_read;
-    assign read_slot = slot;
-    assign read_address = {region, next_read[4:0]};
-
-    // bitmap operations, the header read and the test-and-set of a good end
-    assign op_request = op_request_held;
-    assign op_read = (state == CHECK);
-    assign op_commit = (state == END_REQUEST);
-    assign op_channel = channel;
-    assign op_mapped = mapped;
-    assign op_number = header[47:22];
-    assign op_bit = header[21:16];
-
-    // egress words
-    wire        header_decided;
-    wire        header_forward;
-    wire        header_drop;
-    wire        header_discard;
+    // delivery stage words
     wire        head_is_last;
     wire [63:0] buffer_front;
     wire [63:0] last_word;
-    wire        offer_header;
+    wire        offer_head;
     wire        offer_body;
-    wire        offer_bad_end;
+    wire        offer_cut;
     wire        offer_bad_last;
     wire        offer_end;
-    wire        bad_end_final;
+    wire        cut_final;
+    wire        end_head;
+    wire        end_cut;
+    wire        last_out;
 
-    assign header_decided = (state == CHECK_WAIT) & op_done;
-    assign header_forward = header_decided & op_clear & ~slot_bad;
-    assign header_drop = header_decided & ~op_clear;
-    assign header_discard = header_decided & op_clear & slot_bad;
+    assign head_is_last = (d_send_index == {1'b0, d_last_index});
     assign buffer_front = buffer_word[buffer_head];
-    assign head_is_last = (send_index == {1'b0, last_index});
-    assign last_word = header_is_last ? header : buffer_front;
+    assign last_word = d_one_word ? d_header : buffer_front;
 
-    assign offer_header = (header_forward & ~header_is_last) | ((state == HEAD_OUT) & ~slot_bad);
-    assign offer_body = (state == BODY) & (buffer_count != 3'd0) & ~head_is_last;
-    assign offer_bad_end = (state == BAD_END) & ((buffer_count != 3'd0) | (outstanding == 3'd0));
-    assign offer_bad_last = (state == LAST_WAIT) & slot_bad & written;
-    assign offer_end = (state == END_WAIT) & op_done;
-    assign bad_end_final = (outstanding == 3'd0) & (buffer_count <= 3'd1);
+    assign offer_head = (d_state == D_HEAD);
+    assign offer_body = (d_state == D_BODY) & ~d_cut_seen & (buffer_count != 3'd0) & ~head_is_last;
+    assign offer_cut = (d_state == D_CUT) & ((buffer_count != 3'd0) | (d_outstanding == 3'd0));
+    assign offer_bad_last = (d_state == D_HOLD) & d_bad_seen;
+    assign offer_end = (d_state == D_COMMIT_WAIT) & op_done;
+    assign cut_final = (d_outstanding == 3'd0) & (buffer_count <= 3'd1);
+    assign end_head = offer_head & d_cut_seen;
+    assign end_cut = offer_cut & cut_final;
+    assign last_out = (d_state == D_HOLD) | (d_state == D_COMMIT_WAIT);
 
-    assign candidate_plain = (((state == HEAD_OUT) & ~slot_bad) | offer_body | offer_bad_end | offer_bad_last)
-                           & ~egress_held;
-    assign candidate_valid = candidate_plain | (header_forward & ~header_is_last & ~egress_held)
-                           | (offer_end & ~egress_held);
-    assign candidate_data = offer_header ? header
-                          : ((offer_bad_last | offer_end) ? last_word
-                          : ((buffer_count != 3'd0) ? buffer_front : 64'd0));
-    assign candidate_start = offer_header | ((offer_bad_last | offer_end) & header_is_last);
-    assign candidate_end = (offer_bad_end & bad_end_final) | offer_bad_last | offer_end;
-    assign candidate_error = (offer_bad_end & bad_end_final) | offer_bad_last | (offer_end & ~op_clear);
-    assign candidate_empty = offer_end ? last_empty : 3'd0;
-    assign candidate_channel = channel;
+    assign candidate_plain = (offer_head | offer_body | offer_cut | offer_bad_last | h_offer_ready) & ~egress_held;
+    assign candidate_valid = candidate_plain | ((h_offer_decide | offer_end) & ~egress_held);
 
-    // one finish for every copy, whatever became of it
-    wire fetch_discard;
-    wire check_discard;
-    wire head_out_discard;
-    wire last_discard;
-    wire unmapped_drop;
-    wire done_last;
-    wire done_bad_end;
+    // the same, for a bitmap result of this cycle that is clear and for one that is not
+    assign candidate_kept = candidate_plain | (offer_end & ~egress_held);
+    assign candidate_clear = candidate_kept | (d_idle & h_passed & ~h_one_word & ~h_cut_seen & ~egress_held);
+    assign candidate_data = h_selected ? h_header
+                          : (offer_head ? d_header
+                          : (last_out ? last_word
+                          : ((buffer_count != 3'd0) ? buffer_front : 64'd0)));
+    assign candidate_start = h_selected | offer_head | (last_out & d_one_word);
+    assign candidate_end = end_head | end_cut | offer_bad_last | offer_end;
+    assign candidate_error = end_head | end_cut | offer_bad_last | (offer_end & ~op_clear);
+    assign candidate_empty = (offer_bad_last | offer_end) ? d_last_empty : 3'd0;
+    assign candidate_channel = h_selected ? h_channel : d_channel;
 
-    assign fetch_discard = (state == FETCH) & slot_bad;
-    assign check_discard = (state == CHECK) & mapped & ~op_grant & slot_bad;
-    assign head_out_discard = (state == HEAD_OUT) & slot_bad;
-    assign last_discard = (state == LAST_WAIT) & slot_bad & ~written;
-    assign unmapped_drop = (state == CHECK) & ~mapped;
-    assign done_last = (offer_bad_last | offer_end) & candidate_taken;
-    assign done_bad_end = offer_bad_end & bad_end_final & candidate_taken;
+    // one finish for every copy: delivered, cut, or dropped at the header
+    wire d_done;
+    wire held_cut;
 
-    assign finish = fetch_discard | check_discard | head_out_discard | last_discard | unmapped_drop | header_drop
-                  | header_discard | done_last | done_bad_end | held_cut;
-    assign finish_region = region;
-    assign dropped = unmapped_drop | header_drop;
-    assign idle = (state == IDLE);
+    assign d_done = (end_head | end_cut | offer_bad_last | offer_end) & candidate_taken;
+    assign held_cut = d_written & egress_held & ~d_idle & (d_state != D_DRAIN);
 
-    // state
+    assign finish = d_done | held_cut;
+    assign finish_region = d_region;
+    assign dropped = h_drop;
+    assign dropped_region = h_region;
+    assign ready = (h_state == H_IDLE);
+
+    // header stage state
     always @(*) begin
-        state_next = state;
-        case (state)
-            IDLE: begin
-                if (bypass_start) begin
-                    state_next = CHECK;
-                end else if (copy_start) begin
-                    state_next = FETCH;
+        h_state_next = h_state;
+        case (h_state)
+            H_IDLE: begin
+                if (capture_bypass) begin
+                    h_state_next = (lookup_mapped & check_allowed) ? H_CHECK : H_HEADER;
+                end else if (h_take) begin
+                    h_state_next = H_FETCH;
                 end
             end
-            FETCH: begin
-                if (fetch_discard) begin
-                    state_next = IDLE;
-                end else if (read_issue) begin
-                    state_next = HEAD_WAIT;
+            H_FETCH: begin
+                if (h_fetch_issue) begin
+                    h_state_next = H_FETCH_WAIT;
                 end
             end
-            HEAD_WAIT: begin
-                if (read_return) begin
-                    state_next = CHECK;
+            H_FETCH_WAIT: begin
+                if (capture_fetch) begin
+                    h_state_next = (lookup_mapped & check_allowed) ? H_CHECK : H_HEADER;
                 end
             end
-            CHECK: begin
-                if (unmapped_drop | check_discard) begin
-                    state_next = IDLE;
-                end else if (op_grant) begin
-                    state_next = CHECK_WAIT;
+            H_HEADER: begin
+                if (~h_mapped) begin
+                    h_state_next = H_IDLE;
+                end else if (check_allowed) begin
+                    h_state_next = H_CHECK;
                 end
             end
-            CHECK_WAIT: begin
-                if (header_drop | header_discard) begin
-                    state_next = IDLE;
-                end else if (header_forward & header_is_last) begin
-                    state_next = LAST_WAIT;
-                end else if (header_forward & candidate_taken) begin
-                    state_next = BODY;
-                end else if (header_forward) begin
-                    state_next = HEAD_OUT;
+            H_CHECK: begin
+                if (op_grant) begin
+                    h_state_next = H_DECIDE;
                 end
             end
-            HEAD_OUT: begin
-                if (head_out_discard) begin
-                    state_next = IDLE;
-                end else if (candidate_taken) begin
-                    state_next = BODY;
+            H_DECIDE: begin
+                if (h_drop | transfer) begin
+                    h_state_next = H_IDLE;
+                end else if (h_forward) begin
+                    h_state_next = H_READY;
                 end
             end
-            BODY: begin
-                if (held_cut) begin
-                    state_next = DRAIN;
-                end else if (slot_bad) begin
-                    state_next = BAD_END;
-                end else if ((buffer_count != 3'd0) & head_is_last) begin
-                    state_next = LAST_WAIT;
-                end
-            end
-            BAD_END: begin
-                if (held_cut) begin
-                    state_next = DRAIN;
-                end else if (done_bad_end) begin
-                    state_next = IDLE;
-                end
-            end
-            LAST_WAIT: begin
-                if (held_cut) begin
-                    state_next = DRAIN;
-                end else if (done_last | last_discard) begin
-                    state_next = IDLE;
-                end else if (copy_ended & copy_good) begin
-                    state_next = END_REQUEST;
-                end
-            end
-            END_REQUEST: begin
-                if (held_cut) begin
-                    state_next = DRAIN;
-                end else if (op_grant) begin
-                    state_next = END_WAIT;
-                end
-            end
-            END_WAIT: begin
-                if (held_cut) begin
-                    state_next = DRAIN;
-                end else if (done_last) begin
-                    state_next = IDLE;
-                end else if (op_done) begin
-                    state_next = END_REQUEST;
-                end
-            end
-            DRAIN: begin
-                if (outstanding == 3'd0) begin
-                    state_next = IDLE;
+            H_READY: begin
+                if (transfer) begin
+                    h_state_next = H_IDLE;
                 end
             end
             default: begin
-                state_next = IDLE;
+                h_state_next = H_IDLE;
             end
         endcase
     end
 
-    // the bitmap request leaves a register, because it selects the bitmap macro address in its cycle
+    // delivery stage state
+    always @(*) begin
+        d_state_next = d_state;
+        case (d_state)
+            D_IDLE: begin
+                if (transfer & h_one_word) begin
+                    d_state_next = D_HOLD;
+                end else if (transfer & h_offer & candidate_taken) begin
+                    d_state_next = D_BODY;
+                end else if (transfer) begin
+                    d_state_next = D_HEAD;
+                end
+            end
+            D_HEAD: begin
+                if (candidate_taken) begin
+                    d_state_next = d_cut_seen ? D_IDLE : D_BODY;
+                end
+            end
+            D_BODY: begin
+                if (held_cut) begin
+                    d_state_next = D_DRAIN;
+                end else if (d_cut_seen) begin
+                    d_state_next = D_CUT;
+                end else if (((buffer_count != 3'd0) | d_return) & head_is_last & d_commit_good) begin
+                    d_state_next = D_COMMIT;
+                end else if ((buffer_count != 3'd0) & head_is_last) begin
+                    d_state_next = D_HOLD;
+                end
+            end
+            D_HOLD: begin
+                if (held_cut) begin
+                    d_state_next = D_DRAIN;
+                end else if (d_commit_good) begin
+                    d_state_next = D_COMMIT;
+                end else if (d_done) begin
+                    d_state_next = D_IDLE;
+                end
+            end
+            D_COMMIT: begin
+                if (held_cut) begin
+                    d_state_next = D_DRAIN;
+                end else if (op_grant) begin
+                    d_state_next = D_COMMIT_WAIT;
+                end
+            end
+            D_COMMIT_WAIT: begin
+                if (held_cut) begin
+                    d_state_next = D_DRAIN;
+                end else if (op_done) begin
+                    d_state_next = commit_enable ? D_IDLE : D_COMMIT;
+                end
+            end
+            D_CUT: begin
+                if (held_cut) begin
+                    d_state_next = D_DRAIN;
+                end else if (d_done) begin
+                    d_state_next = D_IDLE;
+                end
+            end
+            D_DRAIN: begin
+                if (d_outstanding == 3'd0) begin
+                    d_state_next = D_IDLE;
+                end
+            end
+            default: begin
+                d_state_next = D_IDLE;
+            end
+        endcase
+    end
+
+    // bitmap port. The fields stay with the copy whose header was read last, which is the only copy that can
+    // still commit.
+    wire h_request_next;
+    wire d_request_next;
+    wire op_load;
+
+    assign op_load = ((capture_header & lookup_mapped) | ((h_state == H_HEADER) & h_mapped)) & check_allowed;
+    assign h_request_next = op_load | ((h_state == H_CHECK) & ~op_grant);
+    assign d_request_next = ~held_cut
+                          & (((d_state == D_BODY) & ~d_cut_seen & ((buffer_count != 3'd0) | d_return) & head_is_last
+                              & d_commit_good)
+                           | ((d_state == D_HOLD) & d_commit_good)
+                           | ((d_state == D_COMMIT) & ~op_grant)
+                           | ((d_state == D_COMMIT_WAIT) & op_done & ~commit_enable));
+
     always @(posedge clk_core) begin
         if (core_reset) begin
-            state <= IDLE;
+            h_state <= H_IDLE;
+            d_state <= D_IDLE;
             op_request_held <= 1'b0;
+            op_read_held <= 1'b0;
+            op_commit_held <= 1'b0;
+            op_channel_held <= 4'd0;
+            op_number_held <= 26'd0;
+            op_bit_held <= 6'd0;
+            fetch_flight <= 3'd0;
+            fetch_wait <= 1'b0;
+            h_cut_seen <= 1'b0;
+            d_bad_seen <= 1'b0;
+            d_cut_seen <= 1'b0;
         end else begin
-            state <= state_next;
-            op_request_held <= ((state_next == CHECK) & (capture_header ? lookup_mapped : mapped))
-                             | (state_next == END_REQUEST);
+            h_state <= h_state_next;
+            d_state <= d_state_next;
+            op_request_held <= h_request_next | d_request_next;
+            op_read_held <= h_request_next;
+            op_commit_held <= d_request_next;
+            if (op_load) begin
+                op_channel_held <= capture_header ? lookup_channel : h_channel;
+                op_number_held <= capture_header ? header_input[47:22] : h_header[47:22];
+                op_bit_held <= capture_header ? header_input[21:16] : h_header[21:16];
+            end
+            fetch_flight <= {fetch_flight[1:0], h_fetch_issue};
+            fetch_wait <= ((h_state == H_FETCH) & h_fetch_issue) | ((h_state == H_FETCH_WAIT) & ~fetch_return);
+            h_cut_seen <= h_cut & ~h_take;
+            d_bad_seen <= d_idle ? h_bad : d_bad;
+            d_cut_seen <= d_idle ? h_cut : d_cut;
         end
     end
 
-    // copy and header
+    assign op_request = op_request_held;
+    assign op_read = op_read_held;
+    assign op_commit = op_commit_held;
+    assign op_channel = op_channel_held;
+    assign op_mapped = 1'b1;
+    assign op_number = op_number_held;
+    assign op_bit = op_bit_held;
+
+    // header stage copy. The length fields are registered from the header, which is captured at least two cycles
+    // before the header decision needs them.
+    wire [15:0] h_length;
+    wire        h_length_short;
+    wire        h_length_long;
+
+    assign h_length = h_header[15:0];
+    assign h_length_short = (h_length < 16'd8);
+    assign h_length_long = (h_length > 16'd256);
+
     always @(posedge clk_core) begin
         if (core_reset) begin
-            region <= 2'd0;
-            slot <= 3'd0;
-            header <= 64'd0;
-            channel <= 4'd0;
-            mapped <= 1'b0;
+            h_region <= 2'd0;
+            h_slot <= 3'd0;
+            h_header <= 64'd0;
+            h_channel <= 4'd0;
+            h_mapped <= 1'b0;
+            h_last_index <= 5'd0;
+            h_last_empty <= 3'd0;
+            h_one_word <= 1'b0;
+            h_latest <= 1'b0;
+            h_words <= 6'd0;
+            h_good <= 1'b0;
         end else begin
-            if ((state == IDLE) & copy_start) begin
-                region <= copy_region;
-                slot <= copy_slot;
+            if (h_take) begin
+                h_region <= copy_region;
+                h_slot <= copy_slot;
             end
             if (capture_header) begin
-                header <= header_input;
-                channel <= lookup_channel;
-                mapped <= lookup_mapped;
+                h_header <= header_input;
+                h_channel <= lookup_channel;
+                h_mapped <= lookup_mapped;
+            end
+            h_last_index <= h_length_short ? 5'd0
+                          : (h_length_long ? 5'd31 : (h_length[7:3] - {4'd0, ~|h_length[2:0]}));
+            h_last_empty <= (h_length_short | h_length_long) ? 3'd0 : (3'd0 - h_length[2:0]);
+            h_one_word <= (h_length <= 16'd8);
+            if (h_take) begin
+                h_latest <= copy_latest;
+                h_words <= copy_words;
+                h_good <= copy_good;
+            end else if (latest_new & h_latest) begin
+                h_latest <= 1'b0;
+                h_words <= latest_words;
+                h_good <= latest_good;
+            end
+        end
+    end
+
+    // delivery stage copy, loaded from the header stage in every idle cycle so that the move needs no enable
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            d_region <= 2'd0;
+            d_slot <= 3'd0;
+            d_header <= 64'd0;
+            d_channel <= 4'd0;
+            d_last_index <= 5'd0;
+            d_last_empty <= 3'd0;
+            d_one_word <= 1'b0;
+            d_latest <= 1'b0;
+            d_words <= 6'd0;
+            d_good <= 1'b0;
+        end else begin
+            if (d_idle) begin
+                d_region <= h_region;
+                d_slot <= h_slot;
+                d_header <= h_header;
+                d_channel <= h_channel;
+                d_last_index <= h_last_index;
+                d_last_empty <= h_last_empty;
+                d_one_word <= h_one_word;
+            end
+            if (d_idle) begin
+                d_latest <= h_latest & ~latest_new;
+                d_words <= h_words_now;
+                d_good <= h_good_now;
+            end else if (latest_new & d_latest) begin
+                d_latest <= 1'b0;
+                d_words <= latest_words;
+                d_good <= latest_good;
             end
         end
     end
@@ -354,40 +558,36 @@ module merger_bank_copy (
     wire body_return;
     wire buffer_pop;
 
-    assign body_return = read_return & ((state == BODY) | (state == BAD_END));
-    assign buffer_pop = (offer_body | offer_bad_end) & (buffer_count != 3'd0) & candidate_taken;
+    assign body_return = d_return & ((d_state == D_BODY) | (d_state == D_CUT));
+    assign buffer_pop = (offer_body | offer_cut) & (buffer_count != 3'd0) & candidate_taken;
 
     always @(posedge clk_core) begin
         if (core_reset) begin
-            next_read <= 6'd0;
-            send_index <= 6'd0;
-            outstanding <= 3'd0;
-            written <= 1'b0;
+            d_written <= 1'b0;
+            d_next_read <= 6'd0;
+            d_send_index <= 6'd0;
+            d_outstanding <= 3'd0;
         end else begin
-            if ((state == IDLE) & copy_start) begin
-                written <= 1'b0;
-            end else if (candidate_valid & candidate_taken) begin
-                written <= 1'b1;
+            d_written <= (d_written & ~d_idle) | candidate_taken;
+
+            if (d_idle) begin
+                d_next_read <= 6'd1;
+            end else if (d_read_issue) begin
+                d_next_read <= d_next_read + 6'd1;
             end
 
-            if ((state == IDLE) & copy_start) begin
-                next_read <= {5'd0, copy_bypass};
-            end else if (read_issue) begin
-                next_read <= next_read + 6'd1;
-            end
-
-            if ((state == IDLE) & copy_start) begin
-                send_index <= 6'd0;
-            end else if (offer_header & candidate_taken) begin
-                send_index <= 6'd1;
+            if (d_idle) begin
+                d_send_index <= {5'd0, candidate_taken};
+            end else if (offer_head & candidate_taken) begin
+                d_send_index <= 6'd1;
             end else if (buffer_pop) begin
-                send_index <= send_index + 6'd1;
+                d_send_index <= d_send_index + 6'd1;
             end
 
-            if (read_issue & ~read_return) begin
-                outstanding <= outstanding + 3'd1;
-            end else if (read_return & ~read_issue) begin
-                outstanding <= outstanding - 3'd1;
+            if (d_read_issue & ~d_return) begin
+                d_outstanding <= d_outstanding + 3'd1;
+            end else if (d_return & ~d_read_issue) begin
+                d_outstanding <= d_outstanding - 3'd1;
             end
         end
     end
@@ -401,7 +601,7 @@ module merger_bank_copy (
             for (k = 0; k < 4; k = k + 1) begin
                 buffer_word[k] <= 64'd0;
             end
-        end else if ((state == IDLE) | (state == DRAIN)) begin
+        end else if (d_idle | (d_state == D_DRAIN)) begin
             buffer_head <= 2'd0;
             buffer_tail <= 2'd0;
             buffer_count <= 3'd0;

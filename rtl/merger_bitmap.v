@@ -40,10 +40,13 @@ module merger_bitmap (
     reg         c1_mapped;
     reg  [25:0] c1_number;
     reg  [5:0]  c1_bit;
-    reg  [25:0] c1_base;
-    reg         c1_started;
-    reg         c1_writeback_match;
-    reg  [63:0] c1_valid_row;
+    reg  [25:0] c1_base_held;
+    reg         c1_started_held;
+    reg         c1_writeback_held;
+    reg  [63:0] c1_valid_row_held;
+    reg         c1_same_channel;
+    reg         c1_same_macro;
+    reg         c1_same_address;
 
     reg         c2_valid;
     reg  [2:0]  c2_grant;
@@ -59,6 +62,12 @@ module merger_bitmap (
     reg         c2_far;
     reg  [25:0] c2_new_base;
     reg  [63:0] c2_leaving;
+
+    reg         c3_apply;
+    reg  [3:0]  c3_channel;
+    reg         c3_move;
+    reg  [25:0] c3_base;
+    reg  [63:0] c3_row;
 
     wire [63:0] sram_read_data [0:3];
 
@@ -93,23 +102,26 @@ module merger_bitmap (
     assign c0_number = select_fiber ? op_number[25:0] : (select_radio ? op_number[51:26] : op_number[77:52]);
     assign c0_bit = select_fiber ? op_bit[5:0] : (select_radio ? op_bit[11:6] : op_bit[17:12]);
 
-    // window state of the channel, with the commit of this cycle forwarded
+    // Window state of the channel. The window state is written one cycle after the data cycle, which keeps the
+    // test-and-set enable off the 1,024 valid flops. A commit in its write cycle is forwarded here, and one in its
+    // data cycle is forwarded in the next cycle, once its result has been registered. With operations every other
+    // cycle, at most one of the two stages holds a commit.
     wire        c2_apply;
     wire        c2_move;
     wire        c0_forward;
     wire [25:0] c0_base;
     wire        c0_started;
 
-    assign c0_forward = c2_apply & (c2_channel == c0_channel);
-    assign c0_base = (c0_forward & c2_move) ? c2_new_base : window_base[c0_channel];
+    assign c0_forward = c3_apply & (c3_channel == c0_channel);
+    assign c0_base = (c0_forward & c3_move) ? c3_base : window_base[c0_channel];
     assign c0_started = c0_forward | channel_started[c0_channel];
 
-    // valid flops of the channel, with the row written by this cycle's commit forwarded
+    // valid flops of the channel, with the row of the same commit forwarded
     wire [63:0] c2_row;
     wire [63:0] c2_row_next;
     wire [63:0] c0_valid_row;
 
-    assign c0_valid_row = c0_forward ? c2_row_next : valid_row[c0_channel];
+    assign c0_valid_row = c0_forward ? c3_row : valid_row[c0_channel];
 
     // the write-back register as the read will find it, since a read keeps its macro from draining in that cycle
     wire [1:0]  c0_macro;
@@ -120,8 +132,7 @@ module merger_bitmap (
 
     assign c0_macro = c0_channel[3:2];
     assign c0_address = {c0_channel[1:0], c0_number[5:0]};
-    assign c0_writeback_match = (c2_apply & (c2_macro == c0_macro)) ? (c2_address == c0_address)
-                              : (writeback_dirty[c0_macro] & (writeback_address[c0_macro] == c0_address));
+    assign c0_writeback_match = writeback_dirty[c0_macro] & (writeback_address[c0_macro] == c0_address);
 
     always @(posedge clk_core) begin
         if (core_reset) begin
@@ -133,10 +144,13 @@ module merger_bitmap (
             c1_mapped <= 1'b0;
             c1_number <= 26'd0;
             c1_bit <= 6'd0;
-            c1_base <= 26'd0;
-            c1_started <= 1'b0;
-            c1_writeback_match <= 1'b0;
-            c1_valid_row <= 64'd0;
+            c1_base_held <= 26'd0;
+            c1_started_held <= 1'b0;
+            c1_writeback_held <= 1'b0;
+            c1_valid_row_held <= 64'd0;
+            c1_same_channel <= 1'b0;
+            c1_same_macro <= 1'b0;
+            c1_same_address <= 1'b0;
         end else begin
             c1_valid <= c0_valid;
             c1_grant <= op_grant;
@@ -146,12 +160,28 @@ module merger_bitmap (
             c1_mapped <= c0_mapped;
             c1_number <= c0_number;
             c1_bit <= c0_bit;
-            c1_base <= c0_base;
-            c1_started <= c0_started;
-            c1_writeback_match <= c0_writeback_match;
-            c1_valid_row <= c0_valid_row;
+            c1_base_held <= c0_base;
+            c1_started_held <= c0_started;
+            c1_writeback_held <= c0_writeback_match;
+            c1_valid_row_held <= c0_valid_row;
+            c1_same_channel <= (c2_channel == c0_channel);
+            c1_same_macro <= (c2_macro == c0_macro);
+            c1_same_address <= (c2_address == c0_address);
         end
     end
+
+    // the commit that was in its data cycle during the header read, now in its write cycle
+    wire        c1_forward;
+    wire [5:0]  c1_base_low;
+    wire        c1_started;
+    wire [63:0] c1_valid_row;
+    wire        c1_writeback_match;
+
+    assign c1_forward = c3_apply & c1_same_channel;
+    assign c1_base_low = (c1_forward & c3_move) ? c3_base[5:0] : c1_base_held[5:0];
+    assign c1_started = c1_forward | c1_started_held;
+    assign c1_valid_row = c1_forward ? c3_row : c1_valid_row_held;
+    assign c1_writeback_match = (c3_apply & c1_same_macro) ? c1_same_address : c1_writeback_held;
 
     // bitmap word, with the write-back register merged over the SRAM and the valid flop applied
     wire [1:0]  c1_macro;
@@ -164,7 +194,22 @@ module merger_bitmap (
     assign c1_macro = c1_channel[3:2];
     assign c1_raw_word = c1_writeback_match ? writeback_word[c1_macro] : sram_read_data[c1_macro];
     assign c1_word_valid = c1_valid_row[c1_number[5:0]];
-    assign c1_read_bit = c1_word_valid & c1_raw_word[c1_bit];
+
+    // The bit is picked from each macro before the macro is chosen, so that the wide select trees are driven
+    // while the macros read.
+    wire [3:0] sram_bit;
+    wire       writeback_bit;
+    wire       c1_raw_bit;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_read_bit
+            assign sram_bit[i] = sram_read_data[i][c1_bit];
+        end
+    endgenerate
+
+    assign writeback_bit = writeback_word[c1_macro][c1_bit];
+    assign c1_raw_bit = c1_writeback_match ? writeback_bit : sram_bit[c1_macro];
+    assign c1_read_bit = c1_word_valid & c1_raw_bit;
     assign c1_saved_bit = (c1_grant[0] & saved_valid[0] & saved_word[0][c1_bit])
                         | (c1_grant[1] & saved_valid[1] & saved_word[1][c1_bit])
                         | (c1_grant[2] & saved_valid[2] & saved_word[2][c1_bit]);
@@ -176,9 +221,10 @@ module merger_bitmap (
     wire [63:0] below_high;
     wire [63:0] c1_leaving;
 
-    assign c1_distance = c1_number - c1_base;
+    // both distances are formed and the forwarded commit selects one, which keeps it off the carry chain
+    assign c1_distance = (c1_forward & c3_move) ? (c1_number - c3_base) : (c1_number - c1_base_held);
 
-    assign above_low[0] = (c1_base[5:0] == 6'd0);
+    assign above_low[0] = (c1_base_low == 6'd0);
     assign above_low[63] = 1'b1;
     assign below_high[0] = 1'b1;
     assign below_high[63] = (c1_number[5:0] == 6'd63);
@@ -186,13 +232,13 @@ module merger_bitmap (
     generate
         for (i = 1; i < 63; i = i + 1) begin : g_range
             localparam [5:0] SLOT = i;
-            assign above_low[i] = (c1_base[5:0] <= SLOT);
+            assign above_low[i] = (c1_base_low <= SLOT);
             assign below_high[i] = (c1_number[5:0] >= SLOT);
         end
     endgenerate
 
     // words that leave the window when it moves up to end at this number
-    assign c1_leaving = (c1_base[5:0] <= c1_number[5:0]) ? (above_low & below_high) : (above_low | below_high);
+    assign c1_leaving = (c1_base_low <= c1_number[5:0]) ? (above_low & below_high) : (above_low | below_high);
 
     always @(posedge clk_core) begin
         if (core_reset) begin
@@ -258,6 +304,23 @@ module merger_bitmap (
     assign op_done = {3{c2_valid}} & c2_grant;
     assign op_clear = c2_clear & c2_mapped;
 
+    // window state write
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            c3_apply <= 1'b0;
+            c3_channel <= 4'd0;
+            c3_move <= 1'b0;
+            c3_base <= 26'd0;
+            c3_row <= 64'd0;
+        end else begin
+            c3_apply <= c2_apply;
+            c3_channel <= c2_channel;
+            c3_move <= c2_move;
+            c3_base <= c2_new_base;
+            c3_row <= c2_row_next;
+        end
+    end
+
     always @(posedge clk_core) begin
         if (core_reset) begin
             channel_started <= 16'd0;
@@ -265,11 +328,11 @@ module merger_bitmap (
                 window_base[k] <= 26'd0;
                 valid_row[k] <= 64'd0;
             end
-        end else if (c2_apply) begin
-            channel_started[c2_channel] <= 1'b1;
-            valid_row[c2_channel] <= c2_row_next;
-            if (c2_move) begin
-                window_base[c2_channel] <= c2_new_base;
+        end else if (c3_apply) begin
+            channel_started[c3_channel] <= 1'b1;
+            valid_row[c3_channel] <= c3_row;
+            if (c3_move) begin
+                window_base[c3_channel] <= c3_base;
             end
         end
     end

@@ -29,6 +29,7 @@ module merger_fiber_copy (
     input  wire         egress_held,
     output wire         candidate_valid,
     output wire         candidate_plain,
+    output wire         candidate_clear,
     output wire [63:0]  candidate_data,
     output wire [2:0]   candidate_empty,
     output wire         candidate_start,
@@ -230,6 +231,7 @@ module merger_fiber_copy (
 
     assign candidate_plain = continue_word | held_cut;
     assign candidate_valid = header_forward | candidate_plain;
+    assign candidate_clear = (s3_valid & s3_start & s3_granted & op_done & room_two & ~egress_held) | candidate_plain;
     assign candidate_data = held_cut ? 64'd0 : s3_data;
     assign candidate_empty = (s3_end & ~held_cut & ~continue_cut) ? s3_empty : 3'd0;
     assign candidate_start = header_forward;

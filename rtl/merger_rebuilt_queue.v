@@ -9,11 +9,13 @@ module merger_rebuilt_queue (
     input  wire [4:0] rebuild_word_index,
     input  wire       rebuild_done,
 
-    input  wire       engine_idle,
+    input  wire       engine_ready,
     output wire       copy_start,
     output wire [1:0] copy_region,
     output wire [2:0] copy_slot,
-    output wire [5:0] copy_words
+    output wire       copy_latest,
+
+    output wire [5:0] latest_words
 );
 
     integer k;
@@ -34,7 +36,7 @@ module merger_rebuilt_queue (
     assign head_slots = entry_slots[head];
     assign lowest = head_slots & (~head_slots + 8'd1);
     assign remaining = head_slots & ~lowest;
-    assign copy_start = engine_idle & (count != 3'd0) & (head_slots != 8'd0);
+    assign copy_start = engine_ready & (count != 3'd0) & (head_slots != 8'd0);
     assign entry_done = (count != 3'd0) & ((copy_start & (remaining == 8'd0)) | (head_slots == 8'd0));
     assign head_is_latest = (count == 3'd1);
 
@@ -68,34 +70,22 @@ module merger_rebuilt_queue (
         end
     end
 
-    // words written so far by the streaming solve
-    reg  [5:0] latest_words;
-    reg        engine_latest;
-    wire [5:0] latest_words_now;
+    // words written so far by the streaming solve. A word written in this cycle may be read at once, which keeps
+    // the rebuilt header within its budget.
+    reg  [5:0] latest_written;
 
-    assign latest_words_now = rebuild_done ? 6'd32
-                            : (rebuild_word ? ({1'b0, rebuild_word_index} + 6'd1) : latest_words);
+    assign latest_words = rebuild_done ? 6'd32
+                        : (rebuild_word ? ({1'b0, rebuild_word_index} + 6'd1) : latest_written);
+    assign copy_latest = head_is_latest & ~rebuild_start;
 
     always @(posedge clk_core) begin
         if (core_reset) begin
-            latest_words <= 6'd0;
-            engine_latest <= 1'b0;
+            latest_written <= 6'd0;
+        end else if (rebuild_start) begin
+            latest_written <= 6'd0;
         end else begin
-            if (rebuild_start) begin
-                latest_words <= 6'd0;
-            end else begin
-                latest_words <= latest_words_now;
-            end
-
-            if (copy_start) begin
-                engine_latest <= head_is_latest & ~rebuild_start;
-            end else if (rebuild_start) begin
-                engine_latest <= 1'b0;
-            end
+            latest_written <= latest_words;
         end
     end
-
-    // a word written in this cycle may be read at once, which keeps the rebuilt header within its budget
-    assign copy_words = engine_latest ? latest_words_now : 6'd32;
 
 endmodule
