@@ -99,3 +99,13 @@ something are linked.
      -
      - 71,740 at synthesis, 8,770
      - :doc:`place_open_gate_view`
+   * - R1
+     - 956c92f
+     - detailed route
+     - -18.7
+     - -55.8
+     - FF -6.8
+     - 0
+     - 0
+     - 71,554, 9,853
+     - :doc:`route_r1`

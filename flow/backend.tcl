@@ -1,0 +1,379 @@
+# procedures of the stages after placement
+source $::env(FLOW_DIR)/common.tcl
+
+# setup is repaired at SS, hold at SS and FF
+set timing_corners {SS FF}
+set reports $flow_build/reports
+file mkdir $reports
+
+proc read_corner_views {corners} {
+    global platform_dir vt_list macro_masters
+    source $platform_dir/liberty_suppressions.tcl
+    # the FF views of the XOR cells add an unconditional arc that the SS views lack; both keep their conditional arcs
+    suppress_message STA 1111
+    suppress_message STA 1140
+    foreach lef [concat [cell_lefs $vt_list] [macro_lefs $macro_masters]] {
+        read_lef $lef
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [corner_libs $corner $vt_list] [macro_libs $macro_masters]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_corner_stage {stage {corners ""}} {
+    global flow_build timing_corners
+    read_corner_views [expr {$corners eq "" ? $timing_corners : $corners}]
+    read_db $flow_build/$stage.odb
+}
+
+# the flow constraints with the port budgets taken from the built tree
+proc read_built_constraints {sdc} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
+proc is_clock_cell {master} {
+    return [regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]
+}
+
+# the net at the top of a clock pin's tree: through buffers, inverters and, unless told not to, clock gates to
+# a multiplexer or a port
+proc clock_root_net {net {through_gates 1}} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set cell [$driver getInst]
+        set gate [string match ICG* [[$cell getMaster] getName]]
+        if {![is_clock_cell [$cell getMaster]] || ($gate && !$through_gates)} {
+            return $net
+        }
+        set net [[$cell findITerm [expr {$gate ? "CLK" : "A"}]] getNet]
+    }
+}
+
+proc clock_domain_name {net} {
+    set root [clock_root_net $net]
+    set driver [$root getFirstOutput]
+    return [expr {$driver eq "NULL" ? [$root getName] : [[$driver getInst] getName]}]
+}
+
+# The tree builder gives macros a tree of their own, which arrives well ahead of the registers. Their clock
+# pins leave the nets here and are hung on the register tree once it is built.
+proc detach_macro_clocks {} {
+    set detached {}
+    foreach inst [find_macros] {
+        foreach term [$inst getITerms] {
+            if {[string match *clk [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+                lappend detached [list $term [[$term getNet] getName]]
+                $term disconnect
+            }
+        }
+    }
+    puts "clock: [llength $detached] macro clock pins detached"
+    return $detached
+}
+
+proc term_center {term} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each macro gets a sibling of the leaf buffer nearest its clock pins, fed from the same net, so that it is
+# clocked with the registers around it. The macro's pins on one net share the buffer, which is a size larger
+# than a leaf buffer because two macro clock pins load it with about 50 fF.
+proc attach_macro_clocks {detached master_name} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $master_name]
+
+    # leaf buffers of each root net: buffers that drive a register clock pin, with no clock gate above them
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]] || [$master isBlock]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set drives_register 0
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" && [string match {*DF*} [[[$load getInst] getMaster] getName]]} {
+                set drives_register 1
+                break
+            }
+        }
+        if {$drives_register} {
+            dict lappend leaves [[clock_root_net [$output getNet] 0] getName] $inst
+        }
+    }
+
+    set groups [dict create]
+    foreach entry $detached {
+        lassign $entry term net_name
+        dict lappend groups "[[$term getInst] getName] $net_name" $term
+    }
+    set index 0
+    dict for {key terms} $groups {
+        lassign $key macro_name net_name
+        if {![dict exists $leaves $net_name]} {
+            error "clock: no leaf buffer on the tree of $net_name for $macro_name"
+        }
+        lassign [term_center [lindex $terms 0]] x y
+        set best ""
+        set best_distance 0
+        foreach leaf [dict get $leaves $net_name] {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+        set net [odb::dbNet_create $block clknet_macro_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        foreach term $terms {
+            $term connect $net
+        }
+        $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        puts [format "clock: %s %s on clkbuf_macro_%d beside %s, %.1f um away" $macro_name $net_name $index \
+            [$best getName] [um $best_distance]]
+        incr index
+    }
+}
+
+# A register far from the leaf buffer that clocks it, such as a reset synchronizer placed beside its reset
+# pin, gets a buffer of its own beside it, so that its clock edge stays sharp.
+proc split_far_clock_sinks {distance_um buffer_cell} {
+    set block [ord::get_db_block]
+    set limit [dbu $distance_um]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set groups {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || [is_clock_cell [$inst getMaster]] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+            set joined 0
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [lindex $groups $i] first_x first_y pins
+                if {abs($x - $first_x) + abs($y - $first_y) <= $limit / 2} {
+                    lset groups $i 2 [concat $pins [list $pin]]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend groups [list $x $y [list $pin]]
+            }
+        }
+        foreach group $groups {
+            lassign $group x y pins
+            insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $pins \
+                -location [list [um $x] [um $y]] -buffer_name clkbuf_far_$count -net_name clknet_far_$count
+            puts "clock: [llength $pins] far sinks of [$net getName] on clkbuf_far_$count"
+            incr count
+        }
+    }
+}
+
+# routing layers and the global router's capacity adjustments, chosen from the congestion report: M1 carries
+# the cell pins and M2 the rails and most pin access, while M5 to M7 stay below a quarter of their capacity
+proc set_route_layers {} {
+    global signal_layers
+    set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
+    set_global_routing_layer_adjustment M1 0.9
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3-M7 0.25
+}
+
+# worst and total slack of each corner, in ps
+proc report_slack {label} {
+    global timing_corners
+    set lines {}
+    foreach corner $timing_corners {
+        set scene [sta::find_scene $corner]
+        set values {}
+        foreach side {max min} {
+            lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        lappend lines [format "timing %s %s: setup wns %.1f ps, tns %.1f ps; hold wns %.1f ps, tns %.1f ps" \
+            $label $corner {*}$values]
+    }
+    foreach line $lines {
+        puts $line
+    }
+    return $lines
+}
+
+# latency and skew at the register and macro clock pins of each tree, by corner, in ps; the slew is the
+# largest over the corners loaded
+proc report_clock_trees {label} {
+    set arrivals [dict create]
+    set slews [dict create]
+    dict for {clock pins} [::clock_arrival::latencies {}] {
+        dict for {pin corners} $pins {
+            set domain [clock_domain_name [[sta::sta_to_db_pin $pin] getNet]]
+            dict for {corner seconds} $corners {
+                dict lappend arrivals "$clock $domain $corner" [expr {$seconds * 1e12}]
+            }
+            dict lappend slews "$clock $domain" [get_property $pin slew_max]
+        }
+    }
+    set lines {}
+    foreach key [lsort [dict keys $arrivals]] {
+        set values [dict get $arrivals $key]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        lappend lines [format "clock %s %s: %s %s %d sinks, latency %.1f to %.1f ps, mean %.1f, skew %.1f ps" \
+            $label {*}$key [llength $values] $low $high $mean [expr {$high - $low}]]
+    }
+    foreach key [lsort [dict keys $slews]] {
+        set values [dict get $slews $key]
+        set over [llength [lmap value $values {expr {$value > 60.0 ? 1 : [continue]}}]]
+        lappend lines [format "clock %s %s: %s slew at most %.1f ps, %d pins over 60 ps" \
+            $label {*}$key [tcl::mathfunc::max {*}$values] $over]
+    }
+    foreach line $lines {
+        puts $line
+    }
+    return $lines
+}
+
+# slew and capacitance against Liberty's limits; the fanout count is left out, since it crashes the timer once
+# a SPEF is read and neither Liberty nor the constraints limit fanout
+proc report_design_rules {label} {
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set line "rules $label: $slew slew, $capacitance capacitance violations"
+    puts $line
+    return [list $line]
+}
+
+# cells exclude taps and fill; utilization counts cells, taps and macros over the core of the L
+proc report_utilization {label} {
+    set block [ord::get_db_block]
+    set cells 0
+    set cell_area 0.0
+    set used_area 0.0
+    set macro_area 0.0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[string match TAPCELL* $name]} {
+            set used_area [expr {$used_area + $area}]
+        } elseif {![regexp {^(FILLER|DECAP)} $name]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+            if {[string match *_SL $name]} {
+                incr slvt
+            }
+        }
+    }
+    set core [$block getCoreArea]
+    lassign [notch_box] notch_x notch_y
+    set core_area [expr {[um [$core dx]] * [um [$core dy]] - [um [expr {[$core xMax] - $notch_x}]] * [um [expr {[$core yMax] - $notch_y}]]}]
+    set used_area [expr {$used_area + $cell_area + $macro_area}]
+    set line [format "area %s: %d cells, %.0f um2 of cells, %.0f um2 of macros, utilization %.1f%%, SLVT %.1f%% of cells" \
+        $label $cells $cell_area $macro_area [expr {100 * $used_area / $core_area}] [expr {100.0 * $slvt / $cells}]]
+    puts $line
+    return [list $line]
+}
+
+proc write_report {name lines} {
+    global reports
+    set handle [open $reports/$name w]
+    puts $handle [join $lines "\n"]
+    close $handle
+}
+
+# extraction with the kit's rules, read back once for each corner
+proc extract_to {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_corner_spef $spef
+}
+
+proc read_corner_spef {spef} {
+    global timing_corners
+    foreach corner $timing_corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# The flow constraints time shift and capture at once, so tclk also reaches the functional inputs of the
+# registers behind a clock controller from the registers of another tree. No mode times such a path on tclk
+# (shift selects the scan input, capture clocks the controllers' trees with their own pulses), so its hold
+# check is cut here. Scan paths between trees keep theirs.
+proc cut_tclk_crossings {} {
+    global at_speed_roots
+    set trees [dict create]
+    set inputs [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set inst [$term getInst]
+        set tree [clock_domain_name [$term getNet]]
+        dict lappend trees $tree [get_cells [$inst getName]]
+        foreach data [$inst getITerms] {
+            set name [[$data getMTerm] getName]
+            if {[$data isInputSignal] && [$data getNet] ne "NULL" && $name ni {CLK SI SE} && ![string match *clk $name]} {
+                dict lappend inputs $tree [get_pins [$inst getName]/$name]
+            }
+        }
+    }
+    set count 0
+    dict for {fast registers} $trees {
+        if {![string match $at_speed_roots $fast]} {
+            continue
+        }
+        dict for {other other_registers} $trees {
+            if {$other eq $fast || ([string match $at_speed_roots $other] && $other < $fast)} {
+                continue
+            }
+            if {[dict exists $inputs $other]} {
+                set_false_path -hold -from $registers -to [dict get $inputs $other]
+                incr count
+            }
+            if {[dict exists $inputs $fast]} {
+                set_false_path -hold -from $other_registers -to [dict get $inputs $fast]
+                incr count
+            }
+        }
+    }
+    puts "clock: hold cut between [dict size $trees] trees in $count directions"
+}

@@ -1,0 +1,92 @@
+source $::env(FLOW_DIR)/backend.tcl
+load_corner_stage route
+set_wire_parasitics
+read_corner_spef $flow_build/route.spef
+read_built_constraints $::env(FLOW_SDC)
+cut_tclk_crossings
+read_corner_spef $flow_build/route.spef
+set_dont_use $dont_use
+set_placement_padding -global -left 1 -right 1
+set_route_layers
+set block [ord::get_db_block]
+
+proc violations {} {
+    global timing_corners
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    foreach corner $timing_corners {
+        set scene [sta::find_scene $corner]
+        foreach side {max min} {
+            if {[sta::worst_slack_scene $scene $side] < 0} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+proc placements {} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $found
+}
+
+set lines [report_slack eco_start]
+lappend lines {*}[report_design_rules eco_start]
+set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -verbose 1]
+
+# A round repairs on the extracted parasitics, legalizes only new and resized cells, reroutes the nets of every
+# cell that changed, and extracts again.
+set round 0
+while {[violations] && $round < 2} {
+    incr round
+    set before [placements]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 2 -verbose
+
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend unchanged $inst
+        }
+    }
+    detailed_placement
+    foreach inst $unchanged {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr touched
+            }
+        }
+    }
+    puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, wires of $touched nets removed"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    detailed_route {*}$route_arguments
+    puts "eco: round $round, [detailed_route_num_drvs] violations after detailed routing"
+    extract_to $flow_build/eco.spef
+    lappend lines {*}[report_slack eco_$round]
+    lappend lines {*}[report_design_rules eco_$round]
+}
+
+check_antennas -report_file $reports/eco_antennas.rpt
+lappend lines "eco: $round rounds, [ant::antenna_violation_count] antenna violations"
+lappend lines {*}[report_clock_trees eco]
+lappend lines {*}[report_utilization eco]
+write_report eco.rpt $lines
+save_stage eco
