@@ -170,8 +170,8 @@ module merger_bank_copy (
     wire fetch_return;
     wire d_return;
 
-    assign d_read = (d_state == D_BODY) & ~d_cut_seen & (d_next_read <= {1'b0, d_last_index}) & (d_next_read < d_words_now)
-                  & ((buffer_count + d_outstanding) < 3'd4);
+    assign d_read = (d_state == D_BODY) & ~d_cut_seen & (d_next_read <= {1'b0, d_last_index})
+                  & (d_next_read < d_words_now) & ((buffer_count + d_outstanding) < 3'd4);
     assign h_fetch = (h_state == H_FETCH) & (h_words_now != 6'd0);
     assign read_want = d_read | h_fetch;
     assign read_slot = d_read ? d_slot : h_slot;
@@ -228,7 +228,7 @@ module merger_bank_copy (
 
     assign h_passed = (h_state == H_DECIDE) & op_done;
     assign h_forward = h_passed & op_clear;
-    assign h_drop = ((h_state == H_HEADER) & ~h_mapped) | ((h_state == H_DECIDE) & op_done & ~op_clear);
+    assign h_drop = ((h_state == H_HEADER) & ~h_mapped) | (h_passed & ~op_clear);
     assign transfer = d_idle & (h_forward | (h_state == H_READY));
     assign h_offer_ready = d_idle & (h_state == H_READY) & ~h_one_word & ~h_cut_seen;
     assign h_offer_decide = d_idle & h_forward & ~h_one_word & ~h_cut_seen;
@@ -265,10 +265,6 @@ module merger_bank_copy (
 
     assign candidate_plain = (offer_head | offer_body | offer_cut | offer_bad_last | h_offer_ready) & ~egress_held;
     assign candidate_valid = candidate_plain | ((h_offer_decide | offer_end) & ~egress_held);
-
-    // the same, for a bitmap result of this cycle that is clear and for one that is not
-    assign candidate_kept = candidate_plain | (offer_end & ~egress_held);
-    assign candidate_clear = candidate_kept | (d_idle & h_passed & ~h_one_word & ~h_cut_seen & ~egress_held);
     assign candidate_data = h_selected ? h_header
                           : (offer_head ? d_header
                           : (last_out ? last_word
@@ -278,6 +274,10 @@ module merger_bank_copy (
     assign candidate_error = end_head | end_cut | offer_bad_last | (offer_end & ~op_clear);
     assign candidate_empty = (offer_bad_last | offer_end) ? d_last_empty : 3'd0;
     assign candidate_channel = h_selected ? h_channel : d_channel;
+
+    // the offer for a bitmap result of this cycle that is clear, and for one that is not
+    assign candidate_kept = candidate_plain | (offer_end & ~egress_held);
+    assign candidate_clear = candidate_kept | (d_idle & h_passed & ~h_one_word & ~h_cut_seen & ~egress_held);
 
     // one finish for every copy: delivered, cut, or dropped at the header
     wire d_done;
