@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by engineers who had no part in it and who had only the requirements and the
 plan. Each finding was shown with a concrete case worked through the plan. R14 to R16 were found on the plan after that
-review. The specification (:doc:`plan`) carries every fix below, and no requirement was eased.
+review, and R17 and R18 by the testbench. The specification (:doc:`plan`) carries every fix below, no requirement
+was eased, and R17 and R18 have no fix yet.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -140,6 +141,20 @@ case is exercised. It does not record a result.
      - Live fiber and radio words go first, and rebuilt words are admitted only while fewer than two words are queued,
        as counted from the write side.
      - ``latency``, with the pass-through measured while a rebuilt block drains
+   * - R17
+     - A radio packet of 8 bytes or less is one egress word, which is both its header and its last word. R1 holds the
+       last word until the slot's CRC result, which comes with the slot's 32nd word, so the copy leaves about 94 ns
+       after its link word against the 18.648 ns pass-through limit.
+     - serious
+     - None yet. The conflict is between the CRC rule and the limit, and is listed as open. Copies of two words or more
+       that follow another radio copy meet the limit, because the next header is checked while the previous copy ends.
+     - ``latency`` (one-word copies of lengths 4, 5 and 8)
+   * - R18
+     - Under the sustained workload on both ports, live fiber and radio words meet in the egress FIFO, and some radio
+       headers wait behind words of the other source long enough to miss the pass-through limit.
+     - serious
+     - None yet. Listed as open with the measured share of copies.
+     - ``workload`` (measured with a probe; the run holds only the latency run's figure to the limit)
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

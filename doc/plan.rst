@@ -324,11 +324,19 @@ merged into the word read. Moving the window clears valid flops in one cycle.
 Radio copies
 ~~~~~~~~~~~~
 
-A radio copy starts once its header word is stored, and its words are read from the bank as they are stored. When the
-merger has no earlier radio copy in progress, the header is taken from the write pipeline instead of the bank. The
-last egress word of a radio copy is held until the slot's last word brings the MAC's result. If the slot ends bad, the held word goes out with
-``dec_end`` and ``dec_error``. The same happens to the word in hand if the slot is cut short before all of the copy's
-words were stored.
+A radio copy starts once its header word is stored, and its words are read from the bank as they are stored. The
+merger checks the header of the next radio copy while the previous one is still being delivered, and takes that
+header from the write pipeline instead of the bank whenever no earlier copy waits for its check. The next copy's
+bitmap read waits until the previous copy can no longer set its bit. The last egress word of a radio copy is held
+until the slot's last word brings the MAC's result, and carries ``dec_empty`` from the header length whether the copy
+ends good or bad.
+
+Every stored slot's copy is delivered unless it is dropped at its header. If the slot ends bad after all of the
+copy's words were stored, every word goes out and the held last word carries ``dec_end`` and ``dec_error``. A copy of
+one word (a length of 8 or less) sends its header as that word. If the slot is cut short before all of the copy's
+words were stored, the word in hand goes out with ``dec_end``, ``dec_error`` and ``dec_empty`` 0, and if every stored
+word has already left, one all-zero word carries the end. A stored slot that finds the 32-entry radio queue full is
+dropped and counted, which needs more waiting copies than the banks hold slots.
 
 Fiber copies
 ~~~~~~~~~~~~

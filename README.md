@@ -20,7 +20,7 @@ Figures come from the commit and run named in each row. Runs are listed in `runs
 | sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s | bench run `workload`, commit 06f9f40 |
 | lost packets under the workload | 0 | 0 | bench run `workload`, commit 06f9f40 |
 | rebuild latency | at most 45.944 ns (48 core + 5 `clk_dec` cycles) | 30.112 ns | bench run `latency`, commit 06f9f40 |
-| pass-through latency | at most 18.648 ns (16 core + 5 `clk_dec` cycles) | 13.472 ns; 93.8 ns for a radio header that follows another radio copy (open) | bench run `latency`, commit 06f9f40 |
+| pass-through latency | at most 18.648 ns (16 core + 5 `clk_dec` cycles) | 13.472 ns; 93.8 ns for a one-word radio copy (open); at most 14.953 ns for longer copies that follow another radio copy, measured with a probe on the same run | bench run `latency`, commit 06f9f40 |
 | mutants caught | 85% of 30, 70% of 20 in control | passed; 6 survivors listed as open | `signoff run --only mutants`, commit 06f9f40 |
 | cells | about 50,000 (ceiling 100,000) | 71,740 at synthesis with `SOLVER_COLUMNS` = 2; 71,554 after routing | runs P9 and R1, commit 956c92f |
 | setup at SS, placement | within about 5% of 853 ps | -8.2 ps in func and capture, +536.2 ps in shift | run P9, commit 956c92f |
@@ -48,8 +48,8 @@ timing within the 5% bar in all three modes, and CI holds that placed design to 
 
 Open, each with its figure in `signoff/pending`: no whole `signoff run` has finished; the first routed database
 (run R1) misses setup by 18.7 ps and hold by 6.8 ps, and the core clock tree misses the insertion and skew targets;
-the ECO stage has not been run to completion on it; a radio header that follows another radio copy misses the
-pass-through limit; six mutants survive; the static IR drop is unmeasured. Coverage is not run yet and the RTL is not
+the ECO stage has not been run to completion on it; a one-word radio copy misses the pass-through limit, and some radio copies
+miss it under the sustained workload; six mutants survive; the static IR drop is unmeasured. Coverage is not run yet and the RTL is not
 frozen, so the outline is still derived from the synthesized area at each run (252.72 by 168.48 um at present).
 
 ## Using the repository
