@@ -109,3 +109,14 @@ something are linked.
      - 0
      - 71,554, 9,853
      - :doc:`route_r1`
+   * - P10
+     - 06f9f40
+     - global placement
+     - +10.4
+     - 0
+     -
+     -
+     -
+     - 74,934 at synthesis
+     - the CI run of commit b6e4475 from a clean clone (18 min 23 s in all); merger with whole bad copies and the
+       overlapped header check; 16 chains of 651 to 652 flops, utilization 47.5%

@@ -22,18 +22,18 @@ Figures come from the commit and run named in each row. Runs are listed in `runs
 | rebuild latency | at most 45.944 ns (48 core + 5 `clk_dec` cycles) | 30.112 ns | bench run `latency`, commit 06f9f40 |
 | pass-through latency | at most 18.648 ns (16 core + 5 `clk_dec` cycles) | 13.472 ns; 93.8 ns for a one-word radio copy (open); at most 14.953 ns for longer copies that follow another radio copy, measured with a probe on the same run | bench run `latency`, commit 06f9f40 |
 | mutants caught | 85% of 30, 70% of 20 in control | passed; 6 survivors listed as open | `signoff run --only mutants`, commit 06f9f40 |
-| cells | about 50,000 (ceiling 100,000) | 71,740 at synthesis with `SOLVER_COLUMNS` = 2; 71,554 after routing | runs P9 and R1, commit 956c92f |
-| setup at SS, placement | within about 5% of 853 ps | -8.2 ps in func and capture, +536.2 ps in shift | run P9, commit 956c92f |
+| cells | about 50,000 (ceiling 100,000) | 74,934 at synthesis with `SOLVER_COLUMNS` = 2 (run P10, commit 06f9f40); 71,554 after routing (run R1, commit 956c92f) | |
+| setup at SS, placement | within about 5% of 853 ps | +10.4 ps in func and capture, +556.0 ps in shift | run P10, commit 06f9f40 |
 | setup at SS, detailed route | 0 | -18.7 ps (TNS -55.8 ps), flow's own timing | run R1, commit 956c92f |
 | hold at FF, detailed route | 0 | -6.8 ps (TNS -57.0 ps), flow's own timing | run R1, commit 956c92f |
 | routing | no overflow, no violation | 0 overflow, 0 DRC markers of the router, 0 antenna violations | run R1, commit 956c92f |
 | clock insertion delay (core) | at most 350 ps | 389 ps at SS after routing | run R1, commit 956c92f |
 | clock skew per domain | at most 80 ps | core 87.7 ps, `clk_dec` 37.6, `clk_rxa` 18.1, `hclk` 24.2 at SS | run R1, commit 956c92f |
 | SLVT share | at most 28% | 8.4% of cells | run R1, commit 956c92f |
-| starting utilization | 52% | 45.6% at synthesis, 47.4% after placement, 48.9% after routing | runs P9 and R1 |
-| scan chains | 16, balanced within 10% | 16 chains of 611 to 612 flops, shifted intact in simulation | `make check-scan CHECK_STAGE=place`, commit ecb0aaf |
-| OCC pulses | exactly two per trigger, none in shift | 2 per trigger at both OCCs, none in shift (placed netlist) | `make check-occ CHECK_STAGE=place`, commit ecb0aaf |
-| capture clocking | every fast-domain register below its OCC | 8,231 core and 125 decoder clock pins below their OCC outputs | `make check-capture-trace CHECK_STAGE=place`, commit ecb0aaf |
+| starting utilization | 52% | 47.5% after placement (run P10); 48.9% after routing (run R1) | |
+| scan chains | 16, balanced within 10% | 16 chains of 651 to 652 flops, shifted intact in simulation | `make check-scan CHECK_STAGE=place` in the CI run of commit b6e4475 |
+| OCC pulses | exactly two per trigger, none in shift | 2 per trigger at both OCCs, none in shift (placed netlist) | `make check-occ CHECK_STAGE=place` in the CI run of commit b6e4475 |
+| capture clocking | every fast-domain register below its OCC | every fast-domain clock pin below its OCC output | `make check-capture-trace CHECK_STAGE=place` in the CI run of commit b6e4475 |
 | static IR drop | at most 3% per rail | not measured; the grid pitch rests on an estimate of 1.8% | flow README, power grid |
 | sign-off (`signoff run`) | SIGNOFF PASS in all three modes | not run on a routed database yet | |
 
