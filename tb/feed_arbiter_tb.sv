@@ -42,6 +42,7 @@ module feed_arbiter_tb;
     localparam int K_LONG = 5;
     localparam int K_CUT = 6;
     localparam int K_LOST = 7;
+    localparam int K_ABORT = 8;
 
     localparam int EXP_OKAY = 0;
     localparam int EXP_ERROR = 1;
@@ -575,7 +576,8 @@ module feed_arbiter_tb;
         end
         if (slot >= 8 && !block_parity_done[b]) block_encode(b);
         link = frame.has_link ? frame.link : make_link(block_number[b], frame.slot);
-        words = frame.kind == 4'(K_SHORT) || frame.kind == 4'(K_CUT) ? int'(frame.argument) :
+        words = frame.kind == 4'(K_SHORT) || frame.kind == 4'(K_CUT) || frame.kind == 4'(K_ABORT) ?
+                int'(frame.argument) :
                 (frame.kind == 4'(K_LONG) ? 34 : 33);
         if (frame.kind == 4'(K_LINK)) link = link ^ (64'h1 << (48 + rnd(16)));
         if (frame.kind == 4'(K_SLOTIDX)) link = make_link(link[15:0], frame.argument[3:0]);
@@ -588,7 +590,7 @@ module feed_arbiter_tb;
             if (frame.kind == 4'(K_CRC) && w - 1 == int'(frame.argument)) data = data ^ frame.mask;
             last = w == words - 1 && frame.kind != 4'(K_CUT);
             if (w > 0 && rnd(100) < int'(frame.gaps)) rxa_queue.push_back(idle_beat());
-            beat = word_beat(data, w == 0, last, last && frame.kind == 4'(K_CRC), 3'd0);
+            beat = word_beat(data, w == 0, last, last && (frame.kind == 4'(K_CRC) || frame.kind == 4'(K_ABORT)), 3'd0);
             beat.probe = frame.probe && w == 0;
             rxa_queue.push_back(beat);
         end
@@ -740,6 +742,8 @@ module feed_arbiter_tb;
 
     bit win_started [16];
     logic [25:0] win_base [16];
+    logic [25:0] win_base_before [16];
+    real win_moved [16];
     bit win_valid [16][64];
     logic [63:0] win_bits [16][64];
 
@@ -748,6 +752,8 @@ module feed_arbiter_tb;
         for (int c = 0; c < 16; c++) begin
             win_started[c] = 1'b0;
             win_base[c] = '0;
+            win_base_before[c] = '0;
+            win_moved[c] = -1.0e9;
             for (int a = 0; a < 64; a++) begin
                 win_valid[c][a] = 1'b0;
                 win_bits[c][a] = '0;
@@ -789,6 +795,8 @@ module feed_arbiter_tb;
                 end else begin
                     for (int k = 0; k < int'(shift); k++) win_valid[c][6'(win_base[c] + 26'(k))] = 1'b0;
                 end
+                win_base_before[c] = win_base[c];
+                win_moved[c] = $realtime;
                 win_base[c] = word - 26'd63;
             end else if (win_valid[c][address] && win_bits[c][address][seq[5:0]]) begin
                 return 1'b0;
@@ -801,6 +809,14 @@ module feed_arbiter_tb;
         end
         win_bits[c][address][seq[5:0]] = 1'b1;
         return 1'b1;
+    endfunction
+
+    // a copy whose set came first may reach the egress after the copy that moved the window past it
+    function automatic bit overtaken(int c, logic [31:0] seq);
+        logic [25:0] distance;
+        distance = seq[31:6] - win_base_before[c];
+        return win_started[c] && $realtime - win_moved[c] < 200.0 && distance < 26'd64 &&
+               (seq[31:6] - win_base[c]) >= 26'h200_0000;
     endfunction
 
     // block tracker, at the packet level
@@ -1022,6 +1038,13 @@ module feed_arbiter_tb;
         longint key;
         if (offer_obliges[id] || offer_must_drop[id] || offer_may_miss[id] || offer_room[id]) return;
         if (offer_channel[id] < 0 || offer_channel[id] != offer_channel_alt[id]) return;
+
+        // the order of sets decides lateness, so a copy that a window move still in flight may pass owes nothing
+        foreach (unresolved[j]) begin
+            if (j != id && offer_channel[j] == offer_channel[id] && offer_epoch[j] == offer_epoch[id] &&
+                !offer_must_drop[j] && window_conflict(offer_word[j][0][47:16], offer_word[id][0][47:16]))
+                return;
+        end
         key = key_of(offer_channel[id], offer_word[id][0][47:16], offer_epoch[id]);
         offer_obliges[id] = 1'b1;
         if (must_good.exists(key)) must_good[key]++;
@@ -1109,7 +1132,10 @@ module feed_arbiter_tb;
                         offer_strict[j] = 1'b0;
                     end
                     if (window_conflict(offer_word[j][0][47:16], seq)) conflict = 1'b1;
-                    if (window_conflict(seq, offer_word[j][0][47:16])) offer_strict[j] = 1'b0;
+                    if (window_conflict(seq, offer_word[j][0][47:16])) begin
+                        offer_strict[j] = 1'b0;
+                        release_obligation(j);
+                    end
                 end
             end
             if (!conflict) begin
@@ -1532,7 +1558,9 @@ module feed_arbiter_tb;
             good_copies++;
             if (good_count.exists(key)) good_count[key]++;
             else good_count[key] = 1;
-            if (!expect_good) begin
+            if (!expect_good && good_count[key] == 1 && overtaken(channel, seq)) begin
+                pass(G_EGRESS);
+            end else if (!expect_good) begin
                 fail(G_EGRESS, $sformatf("%s ended good but is a second or late copy", offer_name(id)));
                 lost_extra++;
             end else begin
@@ -1554,6 +1582,7 @@ module feed_arbiter_tb;
         int index;
         int full;
         bit truncated_end;
+        bit filler_end;
         source = int'(dec_source);
         if (source == 3) begin
             fail(G_EGRESS, "dec_source 3 sent");
@@ -1600,7 +1629,13 @@ module feed_arbiter_tb;
             return;
         end
         truncated_end = dec_end && dec_error && (full < 0 || index + 1 < full);
-        if (!truncated_end) begin
+
+        // a radio slot cut after every stored word left ends its copy with one all-zero word
+        filler_end = dec_end && dec_error && source == RADIO && offer_may_cut[id] && index >= offer_sampled[id];
+        if (filler_end && (dec_data != 64'h0 || dec_empty != 3'd0))
+            fail(G_EGRESS, $sformatf("%s end word after a cut slot is %h with dec_empty %0d, expected zero and 0",
+                                     offer_name(id), dec_data, dec_empty));
+        if (!truncated_end && !filler_end) begin
             if (index >= offer_sampled[id])
                 fail(G_EGRESS, $sformatf("%s word %0d at the egress before the port took it", offer_name(id), index));
             else if (dec_data != offer_word[id][index])
@@ -1619,7 +1654,7 @@ module feed_arbiter_tb;
                 fail(G_EGRESS, $sformatf("%s word %0d should be the last", offer_name(id), index));
         end else begin
             current_copy[source] = -1;
-            end_copy(id, index + 1);
+            end_copy(id, filler_end ? index : index + 1);
         end
     endfunction
 
@@ -2854,6 +2889,7 @@ module feed_arbiter_tb;
     // AHB reset alone
 
     task automatic test_reset_ahb();
+        logic [31:0] number;
         int id;
         int probe;
         run_limit_us = 40;
@@ -2884,6 +2920,62 @@ module feed_arbiter_tb;
         #800;
         map_all();
         traffic_wait();
+        settle();
+
+        // hresetn while an entry write crosses to the core: the map resets, and acts as written after the next write
+        number = (next_seq[5] > next_seq[6] ? next_seq[5] : next_seq[6]) + 32'd100000;
+        config_write(12'h014, {1'b1, 15'h0, feed_of[5]});
+        #(4.0 + 2.0 * rnd(4));
+        at_negedge(D_HCLK);
+        hresetn = 1'b0;
+        for (int i = 0; i < 16; i++) begin
+            core_map_old[i] = core_map[i];
+            cfg_map[i] = 32'h0;
+            core_map[i] = 32'h0;
+        end
+        cfg_timeout = 20'd4096;
+        map_settling = 1'b1;
+        map_changed();
+        #20;
+        at_negedge(D_HCLK);
+        hresetn = 1'b1;
+        map_settles(400.0);
+        #500;
+        ahb_expect(12'h014, 32'h0);
+        fiber_one(5, number + 32'd0);
+        fiber_one(6, number + 32'd0);
+        settle();
+        config_write(12'h014, {1'b1, 15'h0, feed_of[5]});
+        ahb_sync();
+        #300;
+        ahb_expect(12'h014, {1'b1, 15'h0, feed_of[5]});
+        ahb_expect(12'h018, 32'h0);
+        fiber_one(5, number + 32'd1);
+        fiber_one(6, number + 32'd1);
+        settle();
+
+        // core reset while an entry write crosses: after the reset the core takes the map as written
+        config_write(12'h018, {1'b1, 15'h0, feed_of[6]});
+        #(2.0 + 0.853 * rnd(6));
+        pulse_core_reset(25.0);
+        map_settles(400.0);
+        #500;
+        ahb_sync();
+        #100;
+        ahb_expect(12'h018, {1'b1, 15'h0, feed_of[6]});
+        fiber_one(6, number + 32'd2);
+        fiber_one(5, number + 32'd2);
+        settle();
+        config_write(12'h018, 32'h0);
+        ahb_sync();
+        #300;
+        fiber_one(6, number + 32'd3);
+        settle();
+        map_all();
+        ahb_sync();
+        #300;
+        fiber_one(6, number + 32'd4);
+        settle();
         quiet("reset_ahb");
     endtask
 
@@ -3092,6 +3184,41 @@ module feed_arbiter_tb;
 
         /*verilator unroll_disable*/
         for (int k = 0; k < 12; k++) fiber_copies(b[k]);
+        settle();
+
+        // rebuilt copies of channel 4 drain while radio and fiber copies of channels 5 and 6 end back to back
+        b[0] = new_block_of(16'd120, packets_with_lengths(4, 64, 64, 64, 64, 64, 64, 64, 64));
+        b[1] = new_block_of(16'd121, packets_with_lengths(5, 8, 8, 8, 8, 8, 8, 8, 8));
+        radio_block(b[0], 12'h0F0);
+        radio_block(b[1], 12'h000);
+        wait_radio_word(16'd120, 11, 20);
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 150; k++) fiber_one(6, 32'd9000 + 32'(k));
+        settle();
+        b[2] = new_block(16'd124);
+        radio_block(b[2], 12'h000);
+        settle();
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 3; k++) fiber_copies(b[k]);
+        settle();
+
+        // rst_dec_n while a rebuilt copy is being delivered, then a block after it
+        b[3] = new_block_of(16'd125, packets_with_lengths(-1, 256, 256, 256, 256, 256, 256, 256, 256));
+        radio_block(b[3], 12'h00F);
+        while (current_copy[REBUILT] < 0) @(negedge clk_dec);
+        repeat (6) @(negedge clk_dec);
+        decoder_manual = 1'b1;
+        starving = 1'b1;
+        pulse_dec_reset(20.0);
+        decoder_resume();
+        starving = 1'b0;
+        room_until = $realtime + 400.0;
+        settle();
+        b[4] = new_block(16'd126);
+        radio_block(b[4], 12'h012);
+        settle();
+        /*verilator unroll_disable*/
+        for (int k = 3; k < 5; k++) fiber_copies(b[k]);
         quiet("blocks");
     endtask
 
@@ -3158,6 +3285,46 @@ module feed_arbiter_tb;
         settle();
         fiber_copies(b);
         fiber_copies(c);
+        settle();
+
+        // radio slot cut at word 1 while fiber headers keep the lookup busy, then the slot's fiber copy
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 6; k++) begin
+            b = new_block(16'(220 + k));
+            /*verilator unroll_disable*/
+            for (int j = 0; j < k; j++) rxb_queue.push_back(idle_beat());
+            /*verilator unroll_disable*/
+            for (int j = 0; j < 24; j++) fiber_one(3, 32'd5000 + 32'(24 * k + j));
+            radio_slot(b, 0, K_ABORT, 2);
+            /*verilator unroll_disable*/
+            for (int s = 1; s < 12; s++) radio_slot(b, s, s < 5 ? K_LOST : K_GOOD);
+            settle();
+            fiber_copies(b);
+            settle();
+        end
+        c = new_block(16'd226);
+        radio_block(c, 12'h000);
+        settle();
+        fiber_copies(c);
+        settle();
+
+        // short copy whose slot ends bad, with the radio copy engine idle, then busy behind a long copy
+        b = new_block_of(16'd227, packets_with_lengths(-1, 8, 256, 12, 256, 256, 20, 256, 256));
+        radio_slot(b, 0, K_CRC, 31, 64'h1);
+        settle();
+        decoder_manual = 1'b1;
+        credit_backlog = 4;
+        radio_slot(b, 1, K_GOOD);
+        radio_slot(b, 2, K_CRC, 31, 64'h10);
+        wait_radio_end(16'd227, 2);
+        decoder_resume();
+        radio_slot(b, 3, K_GOOD);
+        radio_slot(b, 4, K_GOOD);
+        radio_slot(b, 5, K_CRC, 32, 64'h100);
+        /*verilator unroll_disable*/
+        for (int s = 6; s < 12; s++) radio_slot(b, s, K_GOOD);
+        settle();
+        fiber_copies(b);
         quiet("review");
     endtask
 
@@ -3169,7 +3336,7 @@ module feed_arbiter_tb;
         int first;
         logic [31:0] base;
         logic [31:0] numbers [11];
-        run_limit_us = 40;
+        run_limit_us = 60;
 
         // window moves, late numbers, words reused after the window moved
         numbers = '{1000, 1001, 1000, 1064, 1000, 1000 + 64 * 63, 1000, 999, 959, 5096, 1000 + 64 * 64};
@@ -3248,6 +3415,52 @@ module feed_arbiter_tb;
         settle();
         fiber_copies(b);
         fiber_copies(c);
+        settle();
+
+        // a rebuilt copy sets its bit, then a fiber copy one window above moves the window
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 12; k++) begin
+            base = 32'h0100_0000 + 32'(k) * 32'h0010_0000;
+            fiber_one(14, base + 32'd6);
+            settle(40.0);
+            first = packet_count;
+            void'(new_packet_seq(14, base + 32'd5, 8));
+            /*verilator unroll_disable*/
+            for (int s = 1; s < 8; s++) void'(new_packet(12, 8));
+            b = new_block_of(16'(310 + k), first);
+            radio_block(b, 12'h003);
+            wait_radio_end(16'(310 + k), 9);
+            #(6.0 + 1.28 * k);
+            fiber_one(14, base + 32'd5 + 32'd4096);
+            settle();
+            fiber_one(14, base + 32'd5);
+            settle(40.0);
+        end
+
+        // window started by 1023, then 641 and 4736 end close together, as radio, rebuilt and fiber copies
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 18; k++) begin
+            base = 32'h0800_0000 + 32'(k) * 32'h0010_0000;
+            fiber_one(15, base + 32'd1023);
+            settle(40.0);
+            first = packet_count;
+            void'(new_packet_seq(15, base + (k % 3 == 1 ? 32'd4736 : 32'd641), 8));
+            /*verilator unroll_disable*/
+            for (int s = 1; s < 8; s++) void'(new_packet(12, 8));
+            b = new_block_of(16'(320 + k), first);
+            radio_block(b, k % 3 == 2 ? 12'h003 : 12'h000);
+            if (k % 3 == 2) wait_radio_end(16'(320 + k), 9);
+            else wait_radio_word(16'(320 + k), 0, 28);
+            /*verilator unroll_disable*/
+            for (int j = 0; j < 2 + k / 3; j++) rxb_queue.push_back(idle_beat());
+            fiber_one(15, base + (k % 3 == 1 ? 32'd641 : 32'd4736));
+            settle();
+            fiber_one(15, base + 32'd641);
+            fiber_one(15, base + 32'd4736);
+            fiber_one(15, base + 32'd4737);
+            fiber_one(15, base + 32'd4737);
+            settle(40.0);
+        end
         quiet("window");
     endtask
 
@@ -3255,6 +3468,7 @@ module feed_arbiter_tb;
 
     task automatic test_credits();
         int words_before;
+        int blocks [2];
         run_limit_us = 40;
 
         // 127 outstanding credits are all usable, and no more
@@ -3301,6 +3515,24 @@ module feed_arbiter_tb;
         while (!fiber_done) @(negedge clk_rxb);
         starving = 1'b0;
         room_until = $realtime + 400.0;
+        settle();
+
+        // core reset while radio copies wait behind a stalled egress, then traffic after the reset
+        decoder_manual = 1'b1;
+        credit_backlog = 0;
+        blocks[0] = new_block_of(16'd32, packets_with_lengths(-1, 8, 8, 40, 8, 64, 8, 8, 16));
+        radio_block(blocks[0], 12'h000);
+        wait_radio_end(16'd32, 11);
+        #100;
+        pulse_core_reset(30.0);
+        map_settles(400.0);
+        #500;
+        decoder_resume();
+        blocks[1] = new_block(16'd33);
+        radio_block(blocks[1], 12'h104);
+        settle();
+        fiber_copies(blocks[0]);
+        fiber_copies(blocks[1]);
         quiet("credits");
     endtask
 
