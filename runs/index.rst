@@ -120,3 +120,13 @@ something are linked.
      - 74,934 at synthesis
      - the CI run of commit b6e4475 from a clean clone (18 min 23 s in all); merger with whole bad copies and the
        overlapped header check; 16 chains of 651 to 652 flops, utilization 47.5%
+   * - E1
+     - 956c92f
+     - ECO on R1
+     - +1.0
+     - 0
+     - FF +2.1
+     - 0
+     - 0
+     - 71,583, 9,855
+     - :doc:`route_r1`

@@ -61,3 +61,42 @@ closing rule report of this run is missing. The misses that remain (setup -18.7 
 insertion delay 389 ps against 350 and skew 87.7 ps against 80, and 15 clock pins over the 60 ps slew limit) are
 the work of the ECO stage and of the next tree. The sign-off command has not yet been run on this database, and the
 database predates the merger change of commit 06f9f40, so it is not the design of the current RTL.
+
+ECO round on R1
+---------------
+
+The scripted ECO stage (``flow/feed_arbiter/eco.tcl``) read the routed database with its SPEF, repaired setup,
+hold and slew in place (29 cells added, the wires of 45 nets removed) and routed those nets again:
+
+.. code-block:: text
+
+   rules eco_start: 53 slew, 0 capacitance violations
+   eco: round 1, 0 violations after detailed routing
+   timing eco_1 SS: setup wns 1.0 ps, tns 0.0 ps; hold wns 19.2 ps, tns 0.0 ps
+   timing eco_1 FF: setup wns 269.1 ps, tns 0.0 ps; hold wns 2.1 ps, tns 0.0 ps
+   rules eco_1: 0 slew, 0 capacitance violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup at SS
+     - hold at FF
+     - slew violations
+     - router violations
+     - cells
+   * - route (R1)
+     - -18.7 ps
+     - -6.8 ps
+     - 53
+     - 0
+     - 71,554
+   * - ECO round 1 (E1)
+     - +1.0 ps
+     - +2.1 ps
+     - 0
+     - 0
+     - 71,583
+
+The clock trees are unchanged by the ECO (core insertion 389 ps at SS, skew 87.7 ps). These figures are the flow's
+own timing; the sign-off command has not judged this database, whose RTL predates commit 06f9f40.

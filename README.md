@@ -24,8 +24,8 @@ Figures come from the commit and run named in each row. Runs are listed in `runs
 | mutants caught | 85% of 30, 70% of 20 in control | passed; 6 survivors listed as open | `signoff run --only mutants`, commit 06f9f40 |
 | cells | about 50,000 (ceiling 100,000) | 74,934 at synthesis with `SOLVER_COLUMNS` = 2 (run P10, commit 06f9f40); 71,554 after routing (run R1, commit 956c92f) | |
 | setup at SS, placement | within about 5% of 853 ps | +10.4 ps in func and capture, +556.0 ps in shift | run P10, commit 06f9f40 |
-| setup at SS, detailed route | 0 | -18.7 ps (TNS -55.8 ps), flow's own timing | run R1, commit 956c92f |
-| hold at FF, detailed route | 0 | -6.8 ps (TNS -57.0 ps), flow's own timing | run R1, commit 956c92f |
+| setup at SS, routed | 0 | -18.7 ps after detailed routing, +1.0 ps after the ECO stage (flow's own timing) | runs R1 and E1, RTL of commit 956c92f |
+| hold at FF, routed | 0 | -6.8 ps after detailed routing, +2.1 ps after the ECO stage (flow's own timing) | runs R1 and E1, RTL of commit 956c92f |
 | routing | no overflow, no violation | 0 overflow, 0 DRC markers of the router, 0 antenna violations | run R1, commit 956c92f |
 | clock insertion delay (core) | at most 350 ps | 389 ps at SS after routing | run R1, commit 956c92f |
 | clock skew per domain | at most 80 ps | core 87.7 ps, `clk_dec` 37.6, `clk_rxa` 18.1, `hclk` 24.2 at SS | run R1, commit 956c92f |
@@ -46,11 +46,13 @@ its four figures inside the specification's goals, and the mutants check. The fl
 timing within the 5% bar in all three modes, and CI holds that placed design to its constraints (`signoff run
 --early`), to the floorplan and scan rules, and to the own checks that a placed design allows.
 
-Open, each with its figure in `signoff/pending`: no whole `signoff run` has finished; the first routed database
-(run R1) misses setup by 18.7 ps and hold by 6.8 ps, and the core clock tree misses the insertion and skew targets;
-the ECO stage has not been run to completion on it; a one-word radio copy misses the pass-through limit, and some radio copies
-miss it under the sustained workload; six mutants survive; the static IR drop is unmeasured. Coverage is not run yet and the RTL is not
-frozen, so the outline is still derived from the synthesized area at each run (252.72 by 168.48 um at present).
+Open, each with its figure in `signoff/pending`: no whole `signoff run` has finished. The routed and ECO-repaired
+database (runs R1 and E1) meets setup and hold in the flow's own timing, but it was built from the RTL before the last
+merger change, the sign-off command has not judged it, and its core clock tree misses the insertion (389 ps) and skew
+(87.7 ps) targets. A one-word radio copy misses the pass-through limit, and some radio copies miss it under the
+sustained workload. Six mutants survive. The static IR drop is unmeasured. Coverage is not run yet and the RTL is not
+frozen, so the outline is still derived from the synthesized area at each run (252.72 by 168.48 um for the RTL of
+run P9).
 
 ## Using the repository
 
