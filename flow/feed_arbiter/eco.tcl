@@ -61,12 +61,14 @@ while {[violations] && $round < 2} {
         $inst setPlacementStatus PLACED
     }
 
+    set changed 0
     set touched 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
             continue
         }
+        incr changed
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -75,8 +77,11 @@ while {[violations] && $round < 2} {
             }
         }
     }
-    puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, wires of $touched nets removed"
+    puts "eco: round $round, $changed cells added, resized or moved, wires of $touched nets removed"
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    if {!$changed} {
+        break
+    }
     detailed_route {*}$route_arguments
     puts "eco: round $round, [detailed_route_num_drvs] violations after detailed routing"
     extract_to $flow_build/eco.spef
