@@ -30,7 +30,8 @@ $(BUILD)/eco.hash: $(BUILD)/route.odb
 $(BUILD)/finish.hash: $(BUILD)/eco.odb
 $(BUILD)/views.hash: $(BUILD)/final.odb
 
-# one stage: its log, its wall time and peak memory, and the log's end when it fails
+# one stage: its log, its wall time and peak memory, and the log's end when it fails; a stage that fails
+# after writing its database loses it, so that make runs the stage again
 define backend_run
 	@mkdir -p $(BUILD)/logs
 	@echo "flow: $(1)"
@@ -38,7 +39,7 @@ define backend_run
 		echo "flow: $(1) done, $$(tail -1 $(BUILD)/logs/resources.txt)"; \
 		grep -h "^timing \|^clock \|^area \|^rules \|^route " $(BUILD)/logs/$(1).log | tail -40; \
 	else \
-		tail -30 $(BUILD)/logs/$(1).log; echo "flow: $(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; \
+		tail -30 $(BUILD)/logs/$(1).log; echo "flow: $(1) failed, see $(BUILD)/logs/$(1).log"; rm -f $@; exit 1; \
 	fi
 endef
 

@@ -39,6 +39,7 @@ set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -
 # A round repairs on the extracted parasitics, legalizes only new and resized cells, reroutes the nets of every
 # cell that changed, and extracts again.
 set round 0
+set rerouted 0
 while {[violations] && $round < 2} {
     incr round
     set before [placements]
@@ -84,6 +85,10 @@ while {[violations] && $round < 2} {
     }
     detailed_route {*}$route_arguments
     puts "eco: round $round, [detailed_route_num_drvs] violations after detailed routing"
+
+    # the database is saved before extraction, which drops the router's patches (the M2 ends over V1 cuts)
+    save_stage eco
+    set rerouted 1
     extract_to $flow_build/eco.spef
     lappend lines {*}[report_slack eco_$round]
     lappend lines {*}[report_design_rules eco_$round]
@@ -94,4 +99,6 @@ lappend lines "eco: $round rounds, [ant::antenna_violation_count] antenna violat
 lappend lines {*}[report_clock_trees eco]
 lappend lines {*}[report_utilization eco]
 write_report eco.rpt $lines
-save_stage eco
+if {!$rerouted} {
+    save_stage eco
+}

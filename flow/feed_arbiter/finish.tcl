@@ -2,9 +2,17 @@ source $::env(FLOW_DIR)/backend.tcl
 load_corner_stage eco
 set block [ord::get_db_block]
 
-# filler only: decaps placed after routing can break the spacing to the wires
-set fill_tag [vt_tag [lindex $vt_list 0]]
-filler_placement [list FILLER_ASAP7_75t_$fill_tag FILLERxp5_ASAP7_75t_$fill_tag]
+# A net named like an instance (the lockup latches' output nets) stops Yosys reading the netlist and makes
+# SPEF nodes of the net read as pins of the instance, so such nets take a suffix.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
+
+# filler of every flavour, since a gap takes the implant of its neighbours; no decaps, which placed after
+# routing can break the spacing to the wires
+filler_placement [concat {*}[lmap vt $vt_list {list FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]}]]
 global_connect
 check_placement -verbose
 save_stage final
