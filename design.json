@@ -63,7 +63,8 @@
       "+test=blocks",
       "+test=review",
       "+test=window",
-      "+test=credits"
+      "+test=credits",
+      "+test=solver"
     ]
   },
   "spec": "doc/plan.rst",

@@ -914,12 +914,36 @@ below scales with it.
 
 The first synthesis of the full RTL gave 75,788 cells (9,424 um2) at ``SOLVER_COLUMNS`` = 4 and 71,740 cells
 (8,900 um2 of cells in the flow's count) at 2, well above the estimate, mostly in flops (about 9,800 against 8,300)
-and in the merger. The floorplan script therefore derives the outline from the synthesized area at every run. It
-allows 1.20 for growth to the routed design (scan twins, repair, clock tree and hold buffers), so the L needs
-(8,900 x 1.20 + 6,414) / 0.52 = 32,873 um2, and the box becomes 252.72 by 168.48 um with the notch from
-(152.28, 92.88) um. The L core is then 33,560 um2, 45.6% used at synthesis and 47.4% after placement. The macro
-rows set a floor under the outline (a die of at least 237.2 um for the bitmap row and 152.7 um in height for the
-lower leg), which the area exceeds. The positions below are those of the first estimate and scale with the box.
+and in the merger. The outline was fixed at RTL freeze from the synthesis of the frozen RTL at ``SOLVER_COLUMNS`` = 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - result
+   * - cells
+     - 75,477 cells of the synthesized netlist, before scan
+     - 9,357 um2
+   * - macros
+     - see Memories
+     - 6,414 um2
+   * - L core at 52%
+     - (9,357 + 6,414) / 0.52
+     - 30,329 um2
+   * - box height
+     - 30,329 / (1.5 x 0.82), square root, plus two core margins of 2.16 um
+     - 161.3 um
+   * - box
+     - height rounded up to the 2.16 um grid of rows and M4 tracks, width 1.5 times the height
+     - 243.00 by 162.00 um
+
+The die is therefore 243.00 by 162.00 um (39,366 um2), with the notch from (145.80, 90.72) um. Its L core is
+31,066 um2, 50.8% used at synthesis, the rounding of the height taking the rest of the 52%. The macro rows set a
+floor under the outline (a die of at least 237.2 um for the bitmap row and 152.7 um in height for the lower leg), which
+the area exceeds. The floorplan script builds this die and stops if the macro rows no longer fit it; it also reports
+the die that the current netlist's area would call for. The positions below are those of the first estimate and
+scale with the box.
 
 The die is the bounding box. Coordinates are in um from its southwest corner. The notch (x from 129.6, y from 79.2)
 has no rows and is blocked for placement and routing on every layer, so no cell, wire or strap lies in it. No pin lies

@@ -3222,6 +3222,76 @@ module feed_arbiter_tb;
         quiet("blocks");
     endtask
 
+    // solver
+
+    // the denominators that a set of four erasures gives: lanes take the erased slots in ascending order, and each
+    // lane multiplies in the other three locators in turn, so every partial product reaches the inverse table
+    function automatic logic [255:0] erasure_denominators(logic [11:0] mask);
+        int lane_slot [4];
+        int lanes;
+        logic [7:0] product;
+        logic [255:0] values;
+        lanes = 0;
+        values = '0;
+        for (int s = 0; s < 12; s++) begin
+            if (mask[s] && lanes < 4) begin
+                lane_slot[lanes] = s;
+                lanes++;
+            end
+        end
+        for (int k = 0; k < lanes; k++) begin
+            product = 8'h01;
+            values[product] = 1'b1;
+            for (int r = 1; r < lanes; r++) begin
+                product = gf_mul(product, locator[lane_slot[k]] ^ locator[lane_slot[(k + r) % lanes]]);
+                values[product] = 1'b1;
+            end
+        end
+        return values;
+    endfunction
+
+    // Blocks of four erasures, each the set that adds the most denominators not yet reached, until every nonzero
+    // value of GF(2^8) has passed the solver's inverse table; about 50 blocks.
+    task automatic test_solver();
+        logic [255:0] reached;
+        logic [255:0] gain;
+        logic [11:0] best_mask;
+        int best_gain;
+        int count;
+        int b;
+        int sent;
+        run_limit_us = 60;
+        reached = '0;
+        reached[0] = 1'b1;
+        sent = 0;
+        while (reached != '1) begin
+            best_gain = 0;
+            best_mask = 12'h000;
+            /*verilator unroll_disable*/
+            for (int m = 0; m < 4096; m++) begin
+                if ($countones(12'(m)) != 4 || 12'(m) == 12'hF00) continue;
+                gain = erasure_denominators(12'(m)) & ~reached;
+                count = $countones(gain);
+                if (count > best_gain) begin
+                    best_gain = count;
+                    best_mask = 12'(m);
+                end
+            end
+            if (best_gain == 0) begin
+                fail(G_CASE, $sformatf("solver: %0d denominators unreachable", 256 - $countones(reached)));
+                break;
+            end
+            reached = reached | erasure_denominators(best_mask);
+            b = new_block_of(16'(300 + sent), packets_with_lengths(-1, 16, 24, 16, 24, 16, 24, 16, 24));
+            radio_block(b, best_mask);
+            sent++;
+            if (sent % 8 == 0) settle();
+        end
+        settle();
+        $display("solver: %0d blocks of four erasures", sent);
+        quiet("solver");
+    endtask
+
     // review cases
 
     task automatic test_review();
@@ -3550,6 +3620,7 @@ module feed_arbiter_tb;
             "review": test_review();
             "window": test_window();
             "credits": test_credits();
+            "solver": test_solver();
             default: fail(G_CASE, $sformatf("unknown test %s", test_name));
         endcase
     endtask

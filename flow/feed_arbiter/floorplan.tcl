@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
     }
 }
 set notch_share [expr {$notch_width_fraction * $notch_height_fraction}]
-set core_needed [expr {($cell_area * $area_growth + $macro_area) / $target_utilization}]
+set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
 set height_by_area [expr {sqrt($core_needed / ($aspect_ratio * (1.0 - $notch_share))) + 2 * $core_margin}]
 
 # the lower leg holds the bitmap row, the tall leg the syndrome and bank arrays, the notch edge the bank array
@@ -72,24 +72,32 @@ set height_by_lower_leg [expr {($bitmap_height + $row_channel_um + $fifo_height)
 set grid_y 2.16
 set height [tcl::mathfunc::max $height_by_area [expr {$width_by_bitmaps / $aspect_ratio}] \
     [expr {$width_by_tall_leg / $aspect_ratio}] $height_by_banks $height_by_lower_leg]
-set height [expr {ceil($height / $grid_y) * $grid_y}]
-while {1} {
-    set width [expr {$height * $aspect_ratio}]
-    set notch_x [expr {ceil($width * (1.0 - $notch_width_fraction) / 1.08) * 1.08}]
-    set notch_y [expr {ceil($height * (1.0 - $notch_height_fraction) / $grid_y) * $grid_y}]
-    set lower_leg_width [expr {$width - $core_margin - $notch_x}]
-    set tall_leg_width [expr {$notch_x - $core_margin}]
-    set notch_edge [expr {$height - $core_margin - $notch_y}]
-    set lower_leg_height [expr {$notch_y - $core_margin}]
-    if {$lower_leg_width >= $bitmap_row_width && $tall_leg_width >= 2 * $pair_row_width + $row_channel_um
-        && $notch_edge >= 2 * $regfile_height && $lower_leg_height >= $bitmap_height + $row_channel_um + $fifo_height} {
-        break
-    }
-    set height [expr {$height + $grid_y}]
+set derived_height [expr {ceil($height / $grid_y) * $grid_y}]
+
+# the outline was frozen with the RTL; it must still hold the macro rows, and a netlist whose area would call
+# for another outline is reported
+lassign $frozen_die_um frozen_width height
+if {abs($frozen_width - 1.5 * $height) > 0.001} {
+    error "frozen die $frozen_die_um is not 3:2"
+}
+if {abs($derived_height - $height) > 0.001} {
+    puts [format "outline: the synthesized area calls for a die height of %.2f um, the frozen outline has %.2f" \
+        $derived_height $height]
+}
+set width $frozen_width
+set notch_x [expr {ceil($width * (1.0 - $notch_width_fraction) / 1.08) * 1.08}]
+set notch_y [expr {ceil($height * (1.0 - $notch_height_fraction) / $grid_y) * $grid_y}]
+set lower_leg_width [expr {$width - $core_margin - $notch_x}]
+set tall_leg_width [expr {$notch_x - $core_margin}]
+set notch_edge [expr {$height - $core_margin - $notch_y}]
+set lower_leg_height [expr {$notch_y - $core_margin}]
+if {$lower_leg_width < $bitmap_row_width || $tall_leg_width < 2 * $pair_row_width + $row_channel_um
+    || $notch_edge < 2 * $regfile_height || $lower_leg_height < $bitmap_height + $row_channel_um + $fifo_height} {
+    error "the frozen outline $frozen_die_um does not hold the macro rows"
 }
 
-puts [format "outline: cells %.0f um2 x %.2f growth, macros %.0f um2, at %.0f%% needs an L of %.0f um2" \
-    $cell_area $area_growth $macro_area [expr {100 * $target_utilization}] $core_needed]
+puts [format "outline: cells %.0f um2, macros %.0f um2, at %.0f%% need an L of %.0f um2" \
+    $cell_area $macro_area [expr {100 * $target_utilization}] $core_needed]
 puts [format "outline: height by area %.1f, by banks %.1f, by lower leg %.1f; width by bitmaps %.1f, by tall leg %.1f" \
     $height_by_area $height_by_banks $height_by_lower_leg $width_by_bitmaps $width_by_tall_leg]
 set core_area [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) - $lower_leg_width * $notch_edge}]
@@ -202,8 +210,11 @@ spread_pins [ports_of {rxa_*}] west $margin [expr {$syndrome_y - 2.0}]
 spread_pins [ports_of {rxb_*}] south [expr {$notch_x + 2.0}] [expr {$fifo_x - 2.0}]
 spread_pins [ports_of {dec_*}] east $margin [expr {$notch_y - $bitmap_height - 2.0}]
 spread_pins [ports_of {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp
-    clk_core rst_core_n clk_dec rst_dec_n clk_rxa rst_rxa_n clk_rxb rst_rxb_n tclk test_mode scan_en scan_in* scan_out*}] \
-    north $margin [expr {$bank_x - $margin}]
+    test_mode scan_en scan_in* scan_out*}] north $margin [expr {$bank_x - $margin}]
+
+# clocks and resets at the east end of the north edge, the nearest point of the edge to the middle of the L
+spread_pins [ports_of {clk_core rst_core_n clk_dec rst_dec_n clk_rxa rst_rxa_n clk_rxb rst_rxb_n tclk}] \
+    north $bank_x [expr {$notch_x - $margin}]
 
 set unplaced {}
 foreach term [$block getBTerms] {

@@ -27,8 +27,9 @@ set tap_distance_um 25
 set signal_layers {M1 M7}
 set pin_layers {M4 M5}
 
-# cell area from synthesis to the routed design: scan twins, repair, clock tree and hold buffers
-set area_growth 1.20
+# outline frozen with the RTL: 9,357 um2 of cells and 6,414 um2 of macros at synthesis need an L of 30,329 um2
+# at 52%, which the row and track grid rounds up to this die
+set frozen_die_um {243.00 162.00}
 
 # macro groups: instance pattern and master
 set macro_groups {
