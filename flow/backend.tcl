@@ -152,6 +152,46 @@ proc attach_macro_clocks {detached master_name} {
     }
 }
 
+# The tree builder buffers a clock port's own net, which feeds only its OCC (the pulse gate and the five
+# registers of the controller), and balances those registers to the tree below the OCC. That costs every
+# register of the domain two buffer stages and gives the controller's registers the whole insertion delay, so
+# the buffers between the port and those pins are taken out again.
+proc unbuffer_port_clock {port_name} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $port_name] getNet]
+    set removed 0
+    while {1} {
+        set buffers {}
+        foreach term [$root getITerms] {
+            set inst [$term getInst]
+            if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+            }
+        }
+        if {![llength $buffers]} {
+            break
+        }
+        foreach inst $buffers {
+            set output [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            incr removed
+            if {$output eq "NULL"} {
+                continue
+            }
+            foreach load [$output getITerms] {
+                $load disconnect
+                $load connect $root
+            }
+            odb::dbNet_destroy $output
+        }
+    }
+    set loads [llength [$root getITerms]]
+    puts "clock: $removed buffers taken off the net of port $port_name, which now drives $loads pins"
+    if {$loads > 12} {
+        error "clock: port $port_name drives $loads pins once unbuffered"
+    }
+}
+
 # A register far from the leaf buffer that clocks it, such as a reset synchronizer placed beside its reset
 # pin, gets a buffer of its own beside it, so that its clock edge stays sharp.
 proc split_far_clock_sinks {distance_um buffer_cell} {
