@@ -82,3 +82,38 @@ reason = "AHB-Lite NONSEQ and SEQ transfers are served alike; only htrans[1] tel
 what = "unread_input"
 names = ["hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]"]
 reason = "no register of the map has a field in bits 30 to 20, and writes to undefined bits are ignored (interface, Register map)"
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_radio.u_write_pointer_sync.d", "u_rx_radio.read_gray", "u_rx_radio.read_count[*]",
+        "u_rx_fiber.u_write_pointer_sync.d", "u_rx_fiber.read_gray", "u_rx_fiber.read_count[*]",
+        "u_egress.u_write_pointer_sync.d", "u_egress.read_gray", "u_egress.read_count[*]"]
+reason = "Gray-coded FIFO pointers of the two port FIFOs and the egress FIFO; the top bit of each binary count equals the top bit of its Gray count, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.transfer_request", "u_ahb_regs.transfer_ack", "counter_request", "counter_ack"]
+reason = "request and acknowledge levels of the four-phase handshakes that carry the configuration to clk_core and the counter reads back to hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_radio.entry", "u_rx_fiber.entry", "u_egress.g_sideband[*].entry"]
+reason = "FIFO words, read only behind a synchronized Gray write pointer that shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.channel_feed", "u_ahb_regs.channel_enable", "u_ahb_regs.block_timeout", "counter_select", "counter_value"]
+reason = "configuration, counter selection and counter value, held stable from the request to the acknowledge of their handshake and taken only when the synchronized request or acknowledge arrives"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_dec_n", "rst_rxa_n", "rst_rxb_n", "hresetn"]
+reason = "each reset asserts asynchronously and is released through a two-flop reset synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["dec_credit"]
+modes = ["capture"]
+reason = "the port's budget is given against clk_dec, while in capture mode its register takes the OCC's pulses; the tester holds dec_credit steady around a capture"
