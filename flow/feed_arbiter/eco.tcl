@@ -32,6 +32,23 @@ proc placements {} {
     return $found
 }
 
+# Ports that scan stitching joined after buffer_ports (scan_in to the first flops, scan_out from their gates) get
+# a buffer beside their pin in the first round.
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [regexp {^(clk_|hclk$|tclk$)} [$bterm getName]]} {
+        continue
+    }
+    foreach term [$net getITerms] {
+        if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+            lappend bare_ports $bterm
+            break
+        }
+    }
+}
+puts "eco: [llength $bare_ports] ports without a buffer"
+
 set lines [report_slack eco_start]
 lappend lines {*}[report_design_rules eco_start]
 set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -verbose 1]
@@ -40,10 +57,20 @@ set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -
 # cell that changed, and extracts again.
 set round 0
 set rerouted 0
-while {[violations] && $round < 2} {
+while {([llength $bare_ports] && $round == 0 || [violations]) && $round < 2} {
     incr round
     set before [placements]
     global_route -start_incremental
+    if {$round == 1} {
+        set core [$block getCoreArea]
+        foreach bterm $bare_ports {
+            set box [$bterm getBBox]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000)}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000)}]
+            insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list [um $x] [um $y]] \
+                -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
+        }
+    }
     repair_design
     repair_timing -setup -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 2 -verbose
