@@ -63,8 +63,7 @@
       "+test=blocks",
       "+test=review",
       "+test=window",
-      "+test=credits",
-      "+test=solver"
+      "+test=credits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -130,3 +130,33 @@ something are linked.
      - 0
      - 71,583, 9,855
      - :doc:`route_r1`
+   * - P11
+     - 7c2964c
+     - global placement
+     - -48.0 (ideal clocks)
+     - -10,097.0
+     -
+     -
+     -
+     - 75,477 at synthesis, 9,357
+     - :doc:`route_r2`
+   * - R2
+     - 7c2964c
+     - global route (detailed route stopped)
+     - -0.1
+     - -0.1
+     - FF +1.7
+     - 0
+     -
+     - 74,852, 10,329
+     - :doc:`route_r2`
+   * - S0
+     - 956c92f
+     - sign-off groups on the database of E1
+     - +1.0
+     -
+     - -86 (shift, SS)
+     - 0
+     - 0
+     - 71,583, 9,855
+     - :doc:`route_r2`

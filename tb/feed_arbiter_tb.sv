@@ -3252,7 +3252,7 @@ module feed_arbiter_tb;
 
     // Blocks of four erasures, each the set that adds the most denominators not yet reached, until every nonzero
     // value of GF(2^8) has passed the solver's inverse table; about 50 blocks.
-    task automatic test_solver();
+    task automatic test_solver(int first_number);
         logic [255:0] reached;
         logic [255:0] gain;
         logic [11:0] best_mask;
@@ -3260,7 +3260,7 @@ module feed_arbiter_tb;
         int count;
         int b;
         int sent;
-        run_limit_us = 60;
+        run_limit_us = run_limit_us + 60;
         reached = '0;
         reached[0] = 1'b1;
         sent = 0;
@@ -3282,7 +3282,7 @@ module feed_arbiter_tb;
                 break;
             end
             reached = reached | erasure_denominators(best_mask);
-            b = new_block_of(16'(300 + sent), packets_with_lengths(-1, 16, 24, 16, 24, 16, 24, 16, 24));
+            b = new_block_of(16'(first_number + sent), packets_with_lengths(-1, 16, 24, 16, 24, 16, 24, 16, 24));
             radio_block(b, best_mask);
             sent++;
             if (sent % 8 == 0) settle();
@@ -3616,11 +3616,13 @@ module feed_arbiter_tb;
             "reset_rxb": test_reset_rxb();
             "reset_ahb": test_reset_ahb();
             "registers": test_registers();
-            "blocks": test_blocks();
+            "blocks": begin
+                test_blocks();
+                test_solver(127);
+            end
             "review": test_review();
             "window": test_window();
             "credits": test_credits();
-            "solver": test_solver();
             default: fail(G_CASE, $sformatf("unknown test %s", test_name));
         endcase
     endtask

@@ -4,9 +4,9 @@ The feed arbiter is one slice of the receive ASIC of a long-haul trading network
 market-data feed from two 25GbE MACs, rebuilds radio packets lost on the microwave route from four Reed-Solomon
 parity slots per block of eight, and delivers the first good copy of every packet to the market-data decoders on
 their own clock. It is one flat ASAP7 block, `feed_arbiter`, with six clocks (`clk_core` at 1171.875 MHz), three
-modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 70,000 cells.
+modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 75,000 cells.
 
-![routed feed arbiter, run R1](runs/images/layout.png)
+![routed feed arbiter, run R1 (RTL of commit 956c92f, before the freeze)](runs/images/layout.png)
 
 **The design is not signed off.** No run has yet given SIGNOFF PASS. What is met and what is open is listed below and
 in `signoff/pending`.
@@ -22,37 +22,49 @@ Figures come from the commit and run named in each row. Runs are listed in `runs
 | rebuild latency | at most 45.944 ns (48 core + 5 `clk_dec` cycles) | 30.112 ns | bench run `latency`, commit 06f9f40 |
 | pass-through latency | at most 18.648 ns (16 core + 5 `clk_dec` cycles) | 13.472 ns; 93.8 ns for a one-word radio copy (open); at most 14.953 ns for longer copies that follow another radio copy, measured with a probe on the same run | bench run `latency`, commit 06f9f40 |
 | mutants caught | 85% of 30, 70% of 20 in control | passed; 6 survivors listed as open | `signoff run --only mutants`, commit 06f9f40 |
-| cells | about 50,000 (ceiling 100,000) | 74,934 at synthesis with `SOLVER_COLUMNS` = 2 (run P10, commit 06f9f40); 71,554 after routing (run R1, commit 956c92f) | |
-| setup at SS, placement | within about 5% of 853 ps | +10.4 ps in func and capture, +556.0 ps in shift | run P10, commit 06f9f40 |
-| setup at SS, routed | 0 | -18.7 ps after detailed routing, +1.0 ps after the ECO stage (flow's own timing) | runs R1 and E1, RTL of commit 956c92f |
-| hold at FF, routed | 0 | -6.8 ps after detailed routing, +2.1 ps after the ECO stage (flow's own timing) | runs R1 and E1, RTL of commit 956c92f |
-| routing | no overflow, no violation | 0 overflow, 0 DRC markers of the router, 0 antenna violations | run R1, commit 956c92f |
-| clock insertion delay (core) | at most 350 ps | 389 ps at SS after routing | run R1, commit 956c92f |
-| clock skew per domain | at most 80 ps | core 87.7 ps, `clk_dec` 37.6, `clk_rxa` 18.1, `hclk` 24.2 at SS | run R1, commit 956c92f |
-| SLVT share | at most 28% | 8.4% of cells | run R1, commit 956c92f |
-| starting utilization | 52% | 47.5% after placement (run P10); 48.9% after routing (run R1) | |
-| scan chains | 16, balanced within 10% | 16 chains of 651 to 652 flops, shifted intact in simulation | `make check-scan CHECK_STAGE=place` in the CI run of commit b6e4475 |
+| cells | about 50,000 (ceiling 100,000) | 75,477 at synthesis of the frozen RTL (run P11); 74,852 at global routing (run R2); 71,554 after routing of the older RTL (run R1, commit 956c92f) | |
+| setup at SS, placement | within about 5% of 853 ps | -48.0 ps in func and capture with ideal clocks (the core reset's fan-out), +601.9 ps in shift; +0.4 ps after the tree stage's repair | runs P11 and R2, RTL 7c2964c |
+| setup at SS, global route | 0 | -0.1 ps (flow's own timing) | run R2, RTL 7c2964c |
+| hold at FF, global route | 0 | +1.7 ps (flow's own timing) | run R2, RTL 7c2964c |
+| setup and hold, routed | 0 | +1.0 ps setup at SS, +2.1 ps hold at FF in the flow's timing after the ECO stage; sign-off found hold misses in shift (-86 ps), capture (-24 ps) and at the egress FIFO macro (-17 ps) | runs E1 and S0, RTL 956c92f |
+| routing | no overflow, no violation | 0 overflow at global routing (run R2); 0 router markers and 0 antenna violations after detailed routing of the older RTL (run R1) | |
+| clock insertion delay (core) | at most 350 ps | 272.2 to 347.6 ps at SS after the tree, 278.5 to 363.0 ps at global routing | run R2, RTL 7c2964c |
+| clock skew per domain | at most 80 ps | core 84.5 ps, `clk_dec` 85.6 ps at SS at global routing | run R2, RTL 7c2964c |
+| SLVT share | at most 28% | 6.1% of cells | run R2, RTL 7c2964c |
+| starting utilization | 52% | outline derived at 52% from 9,357 um2 of cells and 6,414 um2 of macros; 50.8% at synthesis after rounding the die to the row grid, 54.4% at global routing | run R2, RTL 7c2964c |
+| line and branch coverage | 90% each | passed (branches were 89.7% before bench run `blocks` took the erasure solver through every denominator) | `signoff run --only design,bench,coverage` on the commit that declares the freeze, and in CI |
+| scan chains | 16, balanced within 10% | 16 chains of 651 to 652 flops, 34 lockup latches | run P11 |
 | OCC pulses | exactly two per trigger, none in shift | 2 per trigger at both OCCs, none in shift (placed netlist) | `make check-occ CHECK_STAGE=place` in the CI run of commit b6e4475 |
 | capture clocking | every fast-domain register below its OCC | every fast-domain clock pin below its OCC output | `make check-capture-trace CHECK_STAGE=place` in the CI run of commit b6e4475 |
+| clock-domain crossings | every crossing listed with its scheme | passed once listed | run S0 (netlist of run E1) |
 | static IR drop | at most 3% per rail | not measured; the grid pitch rests on an estimate of 1.8% | flow README, power grid |
-| sign-off (`signoff run`) | SIGNOFF PASS in all three modes | not run on a routed database yet | |
+| sign-off (`signoff run`) | SIGNOFF PASS in all three modes | no whole run yet; the layout, logic and timing groups ran on the database of run E1 (run S0) | |
 
+
+## RTL freeze
+
+The RTL is frozen at commit 7c2964c: nothing under `rtl/` has changed since, and the freeze was declared with the
+commit that added this section. From here on a change to the design is made as an ECO on the frozen design's
+database. The outline was fixed at freeze from the synthesized area of that RTL at 52% utilization: a die of
+243.00 by 162.00 um (39,366 um2), with the northeast notch from (145.80, 90.72) um and an L core of 31,066 um2. The
+derivation is in the plan (Floorplan, Outline), and `flow/feed_arbiter/settings.tcl` holds the die.
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table, the Murphi models of the
-merger (`make model`, outside CI), the full-size RTL, the reference model, the twelve-run testbench, which passes with
-its four figures inside the specification's goals, and the mutants check. The flow reaches global placement with
-timing within the 5% bar in all three modes, and CI holds that placed design to its constraints (`signoff run
---early`), to the floorplan and scan rules, and to the own checks that a placed design allows.
+merger (`make model`, outside CI), the full-size RTL, frozen, the reference model, the twelve-run testbench, which
+passes with its four figures inside the specification's goals, line and branch coverage, which CI runs, and the
+mutants check. The flow reaches global placement with timing near the 5% bar, and CI holds that placed design to its
+constraints (`signoff run --early`), to the floorplan and scan rules, and to the own checks that a placed design
+allows.
 
-Open, each with its figure in `signoff/pending`: no whole `signoff run` has finished. The routed and ECO-repaired
-database (runs R1 and E1) meets setup and hold in the flow's own timing, but it was built from the RTL before the last
-merger change, the sign-off command has not judged it, and its core clock tree misses the insertion (389 ps) and skew
-(87.7 ps) targets. A one-word radio copy misses the pass-through limit, and some radio copies miss it under the
-sustained workload. Six mutants survive. The static IR drop is unmeasured. Coverage is not run yet and the RTL is not
-frozen, so the outline is still derived from the synthesized area at each run (252.72 by 168.48 um for the RTL of
-run P9).
+Open, each with its figure in `signoff/pending`: no whole `signoff run` has finished. The frozen RTL has been taken
+through the clock trees and global routing (run R2); its detailed routing, the ECO stage, GDS and the views have not
+been run. The only routed database (runs R1 and E1) predates the last merger changes. On it, sign-off found hold
+misses in shift and capture mode and at the egress FIFO macro, and 28 scan ports without buffers. The core clock tree
+misses the insertion (363.0 ps) and skew (84.5 ps) targets at global routing by a little, and `clk_dec` the skew target.
+A one-word radio copy misses the pass-through limit, and some radio copies miss it under the sustained workload. Six
+mutants survive. The static IR drop is unmeasured.
 
 ## Using the repository
 
