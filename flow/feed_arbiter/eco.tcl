@@ -65,8 +65,8 @@ while {([llength $bare_ports] && $round == 0 || [violations]) && $round < 2} {
         set core [$block getCoreArea]
         foreach bterm $bare_ports {
             set box [$bterm getBBox]
-            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000)}]
-            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000)}]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 2.0]), [$core xMax] - [dbu 2.0])}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 2.0]), [$core yMax] - [dbu 2.0])}]
             insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list [um $x] [um $y]] \
                 -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
         }

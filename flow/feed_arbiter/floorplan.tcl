@@ -77,7 +77,7 @@ set derived_height [expr {ceil($height / $grid_y) * $grid_y}]
 # the outline was frozen with the RTL; it must still hold the macro rows, and a netlist whose area would call
 # for another outline is reported
 lassign $frozen_die_um frozen_width height
-if {abs($frozen_width - 1.5 * $height) > 0.001} {
+if {abs($frozen_width - $aspect_ratio * $height) > 0.001} {
     error "frozen die $frozen_die_um is not 3:2"
 }
 if {abs($derived_height - $height) > 0.001} {
@@ -212,7 +212,7 @@ spread_pins [ports_of {dec_*}] east $margin [expr {$notch_y - $bitmap_height - 2
 spread_pins [ports_of {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp
     test_mode scan_en scan_in* scan_out*}] north $margin [expr {$bank_x - $margin}]
 
-# clocks and resets at the east end of the north edge, the nearest point of the edge to the middle of the L
+# clocks and resets but hclk and hresetn at the east end of the north edge, its nearest point to the middle of the L
 spread_pins [ports_of {clk_core rst_core_n clk_dec rst_dec_n clk_rxa rst_rxa_n clk_rxb rst_rxb_n tclk}] \
     north $bank_x [expr {$notch_x - $margin}]
 
