@@ -52,7 +52,6 @@ estimate_parasitics -placement
 
 # port budgets follow the tree from here on
 read_built_constraints $::env(FLOW_SDC)
-cut_tclk_crossings
 estimate_parasitics -placement
 set lines [report_clock_trees tree]
 lappend lines {*}[report_slack tree]

@@ -3,7 +3,6 @@ load_corner_stage route
 set_wire_parasitics
 read_corner_spef $flow_build/route.spef
 read_built_constraints $::env(FLOW_SDC)
-cut_tclk_crossings
 read_corner_spef $flow_build/route.spef
 set_dont_use $dont_use
 set_placement_padding -global -left 1 -right 1

@@ -35,7 +35,6 @@ close $handle
 set_wire_parasitics
 extract_to $flow_build/final.spef
 read_built_constraints $::env(FLOW_SDC)
-cut_tclk_crossings
 read_corner_spef $flow_build/final.spef
 set lines [report_slack final]
 lappend lines {*}[report_clock_trees final]

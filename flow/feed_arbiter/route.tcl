@@ -5,7 +5,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set_wire_parasitics
     estimate_parasitics -placement
     read_built_constraints $::env(FLOW_SDC)
-    cut_tclk_crossings
     set_dont_use $dont_use
     set_route_layers
     set_placement_padding -global -left 1 -right 1
@@ -73,7 +72,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set_wire_parasitics
     extract_to $flow_build/route.spef
     read_built_constraints $::env(FLOW_SDC)
-    cut_tclk_crossings
     read_corner_spef $flow_build/route.spef
     set lines [list "route: $violations violations after detailed routing, $antennas antenna violations"]
     lappend lines {*}[report_slack route]
