@@ -61,10 +61,26 @@ set_output_delay {*}$outside -min 0 [get_ports {hrdata* hreadyout hresp}]
 
 # test controller, north edge
 set outside [at_mean_arrival tclk]
-set_input_delay {*}$outside -max 1600 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$outside -max 1800 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# In capture mode tclk reaches only the slow trees, whose mean arrival is earlier than that of all trees, which
+# shift mode and these constraints see (about 55 ps at SS after the tree). The inputs that capture mode budgets
+# against tclk take that earlier reference here, measured under capture mode's case analysis: their hold is then
+# repaired for capture, and with margin for shift. Setup on tclk has 10 ns and loses nothing that matters.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set capture [at_mean_arrival tclk]
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$capture -max 1600 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$capture -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$capture -max 1150 -add_delay [get_ports rxa_*]
+set_input_delay {*}$capture -min 0 -add_delay [get_ports rxa_*]
+set_input_delay {*}$capture -max 1400 -add_delay [get_ports rxb_*]
+set_input_delay {*}$capture -min 0 -add_delay [get_ports rxb_*]
+set_input_delay {*}$capture -max 1600 -add_delay [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set_input_delay {*}$capture -min 0 -add_delay [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 
 # resets are asynchronous to every clock and reach only the reset synchronizers, which need a bound but no hold check
 set_max_delay 853 -ignore_clock_latency -from [get_ports {rst_core_n rst_dec_n rst_rxa_n rst_rxb_n hresetn}]
