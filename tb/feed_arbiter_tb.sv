@@ -2892,6 +2892,7 @@ module feed_arbiter_tb;
         logic [31:0] number;
         int id;
         int probe;
+        int stall_wait;
         run_limit_us = 40;
         fiber_fill = 50;
         traffic_start(4, 16'd700);
@@ -2976,6 +2977,58 @@ module feed_arbiter_tb;
         #300;
         fiber_one(6, number + 32'd4);
         settle();
+
+        // core reset while a write waits for the transfer before it: the write still completes and takes effect
+        for (int c = 7; c < 11; c++) config_write(12'(4 * c), 32'h0, c == 10);
+        stall_wait = 0;
+        while (!(data_valid && data_phase.write && !hreadyout) && stall_wait < 200) begin
+            @(negedge hclk);
+            stall_wait++;
+        end
+        if (stall_wait >= 200) fail(G_CASE, "no configuration write waited for the transfer before it");
+        #0.0002;
+        rst_core_n = 1'b0;
+        core_reset_begins();
+        #25.0;
+        at_negedge(D_RXA);
+        rst_core_n = 1'b1;
+        may_miss_until = -1.0;
+        map_settles(400.0);
+        ahb_sync();
+        #500;
+        for (int c = 7; c < 11; c++) ahb_expect(12'(4 * c), 32'h0);
+        map_all();
+        ahb_sync();
+        #300;
+
+        // hresetn held low in traffic: the handshake is held in reset, so the core keeps checking against the old
+        // map until the reset values are sent after hresetn rises. The second pass follows one more write than the
+        // first, so that the two passes start from opposite phases of the transfer handshake.
+        for (int k = 0; k < 2; k++) begin
+            if (k == 1) ahb_write(A_TIMEOUT, 32'd4096);
+            ahb_sync();
+            #300;
+            at_negedge(D_HCLK);
+            hresetn = 1'b0;
+            #40;
+            for (int c = 0; c < 16; c++) fiber_packet(new_packet(c, 8 + rnd(120)));
+            settle();
+            at_negedge(D_HCLK);
+            hresetn = 1'b1;
+            for (int i = 0; i < 16; i++) begin
+                core_map_old[i] = core_map[i];
+                cfg_map[i] = 32'h0;
+                core_map[i] = 32'h0;
+            end
+            cfg_timeout = 20'd4096;
+            map_settling = 1'b1;
+            map_changed();
+            map_settles(400.0);
+            #500;
+            map_all();
+        end
+        ahb_sync();
+        #300;
         quiet("reset_ahb");
     endtask
 
@@ -3395,6 +3448,30 @@ module feed_arbiter_tb;
         for (int s = 6; s < 12; s++) radio_slot(b, s, K_GOOD);
         settle();
         fiber_copies(b);
+        settle();
+
+        // one-word copies, each waiting while the long copy ahead of it ends bad, first on a free egress and then
+        // behind a stalled one: the one-word copy still ends good, once
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 2; k++) begin
+            b = new_block_of(16'(228 + k), packets_with_lengths(-1, 256, 8, 256, 1, 256, 5, 256, 8));
+            if (k == 1) begin
+                decoder_manual = 1'b1;
+                credit_backlog = 0;
+            end
+            /*verilator unroll_disable*/
+            for (int s = 0; s < 12; s++)
+                radio_slot(b, s, s < 8 && s % 2 == 0 ? K_CRC : K_GOOD, s < 8 && s % 2 == 0 ? 31 - 4 * k : -1,
+                           64'h0100);
+            if (k == 1) begin
+                wait_radio_end(16'd229, 7);
+                #200;
+                decoder_resume();
+            end
+            settle();
+            fiber_copies(b);
+            settle();
+        end
         quiet("review");
     endtask
 
