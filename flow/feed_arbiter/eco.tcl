@@ -48,6 +48,38 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $bare_ports] ports without a buffer"
 
+# The router can stop with DRT-1231 on a pin of an untouched cell next to the new ones. The wires of that pin's
+# net are then removed as well and the round is routed again.
+proc route_changed_nets {arguments} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$arguments} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
+        if {$attempt == 4 || ![llength $pins]} {
+            error $message
+        }
+        global_route -start_incremental
+        foreach {line pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for the pin $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: attempt $attempt, wires of [$net getName] removed for $pin"
+        }
+        global_route -end_incremental
+    }
+}
+
 set lines [report_slack eco_start]
 lappend lines {*}[report_design_rules eco_start]
 set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -verbose 1]
@@ -109,7 +141,7 @@ while {([llength $bare_ports] && $round == 0 || [violations]) && $round < 2} {
     if {!$changed} {
         break
     }
-    detailed_route {*}$route_arguments
+    route_changed_nets $route_arguments
     puts "eco: round $round, [detailed_route_num_drvs] violations after detailed routing"
 
     # the database is saved before extraction, which drops the router's patches (the M2 ends over V1 cuts)
