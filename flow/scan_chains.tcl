@@ -116,11 +116,13 @@ proc stitch_scan_chains {count lockup_master} {
         set members [concat $head [lrange $middle $start [expr {$start + $middle_length - 1}]] $tail]
         incr start $middle_length
 
-        # a chain must not end on a synchronizer's first stage
-        set last [lindex $members end]
-        if {[first_stage_of_synchronizer $last]} {
-            set members [linsert [lrange $members 0 end-1] end-1 $last]
+        # a chain must not end on a synchronizer's first stage, and synchronizers often sit side by side, so the
+        # last flop that is not one moves to the end
+        set index [expr {[llength $members] - 1}]
+        while {$index > 0 && [first_stage_of_synchronizer [lindex $members $index]]} {
+            incr index -1
         }
+        set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
         incr latches [stitch_chain $chain $members $lockup_master]
         lappend lengths [llength $members]
