@@ -160,3 +160,33 @@ something are linked.
      - 0
      - 71,583, 9,855
      - :doc:`route_r2`
+   * - R3
+     - 7c2964c
+     - detailed route
+     - -27.5
+     - -30.6
+     - FF -7.3
+     - 0
+     - 0
+     - 77,244, 10,504
+     - :doc:`route_r3`
+   * - E2
+     - 7c2964c
+     - ECO on R3, GDS and views
+     - +4.4
+     - 0
+     - FF +2.2
+     - 0
+     - 721
+     - 77,322, 10,511
+     - :doc:`route_r3`
+   * - S1
+     - 7c2964c
+     - whole sign-off run on E2 (SIGNOFF FAIL, six checks)
+     - +4.4
+     - 0
+     - -1.2 (shift, FF)
+     - 0
+     - 0 (85 of 425 windows)
+     - 77,322, 10,511
+     - :doc:`route_r3`
