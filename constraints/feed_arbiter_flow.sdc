@@ -64,6 +64,10 @@ set outside [at_mean_arrival tclk]
 set_output_delay {*}$outside -max 1800 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# shift mode budgets the AHB outputs against tclk's mean over every tree, later than hclk's own
+set_output_delay {*}$outside -max 1800 -add_delay [get_ports {hrdata* hreadyout hresp}]
+set_output_delay {*}$outside -min 0 -add_delay [get_ports {hrdata* hreadyout hresp}]
+
 # In capture mode tclk reaches only the slow trees, whose mean arrival is earlier than that of all trees, which
 # shift mode and these constraints see (about 55 ps at SS after the tree). The inputs that capture mode budgets
 # against tclk take that earlier reference here, measured under capture mode's case analysis: their hold is then

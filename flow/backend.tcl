@@ -155,7 +155,7 @@ proc attach_macro_clocks {detached master_name} {
 # The tree builder buffers a clock port's own net, which feeds only its OCC (the pulse gate and the five
 # registers of the controller), and balances those registers to the tree below the OCC. That costs every
 # register of the domain two buffer stages and gives the controller's registers the whole insertion delay, so
-# the buffers between the port and those pins are taken out again.
+# the buffers between the port and those pins are replaced by a single one beside the pin.
 proc unbuffer_port_clock {port_name} {
     set block [ord::get_db_block]
     set root [[$block findBTerm $port_name] getNet]
@@ -186,10 +186,18 @@ proc unbuffer_port_clock {port_name} {
         }
     }
     set loads [llength [$root getITerms]]
-    puts "clock: $removed buffers taken off the net of port $port_name, which now drives $loads pins"
     if {$loads > 12} {
         error "clock: port $port_name drives $loads pins once unbuffered"
     }
+
+    # one buffer beside the pin stays, since a port must not meet logic directly
+    set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 2.0]), [$core xMax] - [dbu 2.0])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 2.0]), [$core yMax] - [dbu 2.0])}]
+    insert_buffer -net [$root getName] -buffer_cell BUFx16f_ASAP7_75t_SL -location [list [um $x] [um $y]] \
+        -buffer_name clock_port_buffer_$port_name
+    puts "clock: $removed buffers taken off the net of port $port_name, which now drives $loads pins through one buffer"
 }
 
 # A register far from the leaf buffer that clocks it, such as a reset synchronizer placed beside its reset
