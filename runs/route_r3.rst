@@ -161,11 +161,12 @@ The causes, as far as they were traced:
 
 * The tree stage unbuffers the ``clk_core`` and ``clk_dec`` port nets to save insertion delay, so each port now
   drives its OCC's five control registers directly. That fails both the clock tree item and the port buffer item.
-  The extracted core insertion of 320.8 ps leaves room for the buffer back.
+  The extracted core insertion of 320.8 ps leaves room for one buffer back, which commit a7b03c5 adds (+15.6 ps at
+  the tree stage, tried on run R3's placement and not routed).
 * Chain 15 ends on a synchronizer's first stage. The stitching moved such a flop one place up, onto
   ``u_transfer_ack_sync.meta``; it now moves the last other flop to the end (commit 3354def, not yet routed).
 * ``hrdata`` is budgeted against ``hclk`` in the flow's constraints, but against the mean of every tree under
-  ``tclk`` in shift mode, which is later. The flow did not see the 1.2 ps miss.
+  ``tclk`` in shift mode, which is later. The flow did not see the 1.2 ps miss. Commit a7b03c5 adds that budget to the flow's constraints.
 * The drop peaks at the block buffer's SRAMs in the tall leg; the grid's pitch was chosen from an estimate.
 * For the RTL comparison, 2,682 of the RTL's registers have no partner in the netlist, since synthesis names many
   flops after internal wires. The cause of the differing next states has not been traced. The bench passes on both

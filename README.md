@@ -66,7 +66,7 @@ Open, each with its figure and cause in `signoff/pending`: sign-off's rtl compar
 not yet traced; the bench passes on both netlists and equiv proves the final netlist equal to the synthesized one),
 scan chain 15 ending on a synchronizer's first stage (the stitching is mended in commit 3354def but not yet routed),
 static IR drop of 3.17% on VDD and 4.79% on VSS, 1.2 ps of output hold at `hrdata` in shift mode, the unbuffered
-`clk_core` and `clk_dec` port nets, one slew violation, 81.1 ps of core clock skew at SS, and 721 router violations
+`clk_core` and `clk_dec` port nets (both mended in the flow in commit a7b03c5, not yet routed), one slew violation, 81.1 ps of core clock skew at SS, and 721 router violations
 left by the ECO stage's reroute after the router stopped twice with DRT-1231. A one-word radio copy misses the
 pass-through limit, and some radio copies miss it under the sustained workload. Three mutants survive.
 
