@@ -152,6 +152,15 @@ proc attach_macro_clocks {detached master_name} {
     }
 }
 
+# the point nearest a port's pin that lies 2 um inside the core, in um
+proc beside_port {bterm} {
+    set box [$bterm getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 2.0]), [$core xMax] - [dbu 2.0])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 2.0]), [$core yMax] - [dbu 2.0])}]
+    return [list [um $x] [um $y]]
+}
+
 # The tree builder buffers a clock port's own net, which feeds only its OCC (the pulse gate and the five
 # registers of the controller), and balances those registers to the tree below the OCC. That costs every
 # register of the domain two buffer stages and gives the controller's registers the whole insertion delay, so
@@ -191,12 +200,8 @@ proc unbuffer_port_clock {port_name} {
     }
 
     # one buffer beside the pin stays, since a port must not meet logic directly
-    set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 2.0]), [$core xMax] - [dbu 2.0])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 2.0]), [$core yMax] - [dbu 2.0])}]
-    insert_buffer -net [$root getName] -buffer_cell BUFx16f_ASAP7_75t_SL -location [list [um $x] [um $y]] \
-        -buffer_name clock_port_buffer_$port_name
+    insert_buffer -net [$root getName] -buffer_cell BUFx16f_ASAP7_75t_SL \
+        -location [beside_port [$block findBTerm $port_name]] -buffer_name clock_port_buffer_$port_name
     puts "clock: $removed buffers taken off the net of port $port_name, which now drives $loads pins through one buffer"
 }
 

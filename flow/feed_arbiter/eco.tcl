@@ -48,8 +48,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $bare_ports] ports without a buffer"
 
-# The router can stop with DRT-1231 on a pin of an untouched cell next to the new ones. The wires of that pin's
-# net are then removed as well and the round is routed again.
+# The router can stop with DRT-1231 on a pin of an untouched cell. The wires of that pin's net are then removed
+# as well and the round is routed again.
 proc route_changed_nets {arguments} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
@@ -73,8 +73,8 @@ proc route_changed_nets {arguments} {
             set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
+                puts "eco: attempt $attempt, wires of [$net getName] removed for $pin"
             }
-            puts "eco: attempt $attempt, wires of [$net getName] removed for $pin"
         }
         global_route -end_incremental
     }
@@ -93,12 +93,8 @@ while {([llength $bare_ports] && $round == 0 || [violations]) && $round < 2} {
     set before [placements]
     global_route -start_incremental
     if {$round == 1} {
-        set core [$block getCoreArea]
         foreach bterm $bare_ports {
-            set box [$bterm getBBox]
-            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 2.0]), [$core xMax] - [dbu 2.0])}]
-            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 2.0]), [$core yMax] - [dbu 2.0])}]
-            insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list [um $x] [um $y]] \
+            insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [beside_port $bterm] \
                 -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
         }
     }
