@@ -1995,6 +1995,18 @@ module feed_arbiter_tb;
         join_none
     endtask
 
+    // hresetn returns every configuration register to its reset value
+    function automatic void config_reset();
+        for (int i = 0; i < 16; i++) begin
+            core_map_old[i] = core_map[i];
+            cfg_map[i] = 32'h0;
+            core_map[i] = 32'h0;
+        end
+        cfg_timeout = 20'd4096;
+        map_settling = 1'b1;
+        map_changed();
+    endfunction
+
     function automatic void config_write(logic [11:0] addr, logic [31:0] data, bit flush = 1'b1);
         if (!map_settling) for (int i = 0; i < 16; i++) core_map_old[i] = core_map[i];
         map_settling = 1'b1;
@@ -2901,14 +2913,7 @@ module feed_arbiter_tb;
         while (!(data_valid && data_id == id)) @(negedge hclk);
         at_negedge(D_HCLK);
         hresetn = 1'b0;
-        for (int i = 0; i < 16; i++) begin
-            core_map_old[i] = core_map[i];
-            cfg_map[i] = 32'h0;
-            core_map[i] = 32'h0;
-        end
-        cfg_timeout = 20'd4096;
-        map_settling = 1'b1;
-        map_changed();
+        config_reset();
         #12;
         probe = ahb_push(12'h00C, 1'b1, 32'h8000_1234, EXP_PROBE);
         #12;
@@ -2929,14 +2934,7 @@ module feed_arbiter_tb;
         #(4.0 + 2.0 * rnd(4));
         at_negedge(D_HCLK);
         hresetn = 1'b0;
-        for (int i = 0; i < 16; i++) begin
-            core_map_old[i] = core_map[i];
-            cfg_map[i] = 32'h0;
-            core_map[i] = 32'h0;
-        end
-        cfg_timeout = 20'd4096;
-        map_settling = 1'b1;
-        map_changed();
+        config_reset();
         #20;
         at_negedge(D_HCLK);
         hresetn = 1'b1;
@@ -3015,14 +3013,7 @@ module feed_arbiter_tb;
             settle();
             at_negedge(D_HCLK);
             hresetn = 1'b1;
-            for (int i = 0; i < 16; i++) begin
-                core_map_old[i] = core_map[i];
-                cfg_map[i] = 32'h0;
-                core_map[i] = 32'h0;
-            end
-            cfg_timeout = 20'd4096;
-            map_settling = 1'b1;
-            map_changed();
+            config_reset();
             map_settles(400.0);
             #500;
             map_all();
