@@ -97,6 +97,12 @@ max = 0
 figure = "bench_rebuild_latency_ns"
 max = 45.944
 
+# every delivered copy, so the worst over the runs that print it
 [[goal]]
-figure = "bench_passthrough_latency_ns"
+figure = "bench_max_passthrough_latency_ns"
 max = 18.648
+
+# outline at RTL freeze: the 3:2 bounding box that 52% starting utilization gives, 243.00 x 162.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 39366
