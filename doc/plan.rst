@@ -1081,70 +1081,60 @@ Signals and clocks are routed on M1 to M7, and nothing but the power grid lies a
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 rails under every row boundary doubled by M2 rails, M5 straps that also cross the macros' M4 supply
-stripes, M8 straps and M9 straps. The M9 straps are the block's supply pins over their whole length, so that the chip
-grid can connect anywhere on them. The drop from the chip's bumps to these pins belongs to the chip and is not part of
-the block's budget.
+The grid has M1 rails under every row boundary doubled by M2 rails, M5 straps, M6 and M7 straps, and M8 and M9
+straps. Every macro has M5 straps of its own at a 1.08 um pitch over its M4 supply stripes, tied to the M6 straps
+above it. The M9 straps are the block's supply pins over their whole length, so that the chip grid can connect
+anywhere on them.
 
-The power estimate is 29.5 mW of macros and about 20 mW of cells, of which about 15 mW is the clock network and flops
-(8,300 flops, most at 1.17 GHz, about 1.5 fJ each per cycle with their share of the tree) and about 5 mW the other
-41,700 cells at an activity of 0.15 and about 0.7 fJ a transition. That is about 50 mW, or 71 mA at the typical corner's
-0.70 V, and 2.8 uA/um2 over the core. The grid is sized at 7 uA/um2, two and a half times the average and close to the
-macros' own densities (5.1 to 7.6 uA/um2, and 9.2 uA/um2 over the 234 um2 of the egress FIFO). The static drop budget is
-3% of 0.70 V, 21 mV on each rail. A strap fed at both ends at spacing L, carrying i per um with resistance r per um,
-drops i r L^2 / 8.
+The static drop limit is 3% of 0.70 V, 21 mV on each rail, and it covers the chip's drop from its bumps to these pins
+as well as the block's own. The block takes 2.5% (17.5 mV) from its pins, which leaves 0.5% to the chip grid above
+it and some room for later changes.
+
+The drop is set by the macros. Sign-off adds the specification's macro power (1.5 mW for each 128x64 and 64x64 macro,
+2.5 mW for each 256x64) to the power that the macros' typical views give at the workload's activity, which comes to
+7.9 mW for each 128x64 macro, 7.5 mW for the 64x64 FIFO and 5.8 mW for each 256x64 macro (run S1). Twelve 128x64
+macros stand in the tall leg's corner. Each one draws 11.3 mA over 281 um2, about 40 uA/um2, against 7 uA/um2 for the
+block as a whole (151.6 mW of workload power over 31,066 um2 of core in run S1). A macro's current enters the grid
+through the cuts between its 45 M4 stripes of each net and the M5 straps that cross them, and then spreads along M6
+to the nearest M7 strap.
+
+With the core's M5 straps alone, at 5.4 um, an 8.36 um wide macro is crossed by one or two straps of each net,
+depending on where it falls. At bank 3 and bank 7 of the block buffer the VSS strap on the macro's west edge
+overlapped the M4 stripes by 32 nm, too little for a cut, so one VSS strap carried the macro's current against two for
+VDD. That is why VSS dropped more than VDD in run S1 (33.6 mV against 22.2 mV, both at bank 3). The M7 straps at
+21.6 um then left up to 10.8 um of M6 between a macro and the next M7 strap, the largest single term. The pitches
+below were chosen from the drop of the macros alone at their sign-off power, on the power grid stage of run R3's
+scan database (run G1):
 
 .. list-table::
    :header-rows: 1
 
-   * - segment
-     - width, pitch for each net
-     - resistance
-     - current
-     - drop
-   * - M1 and M2 rails
-     - 0.018 um, 0.54 um
-     - 27.9 ohm/um, fed every 2.16 um
-     - 3.8 uA/um
-     - 0.06 mV
-   * - vias V1 to V4, rail to M5
-     - one cut a level
-     - 63 ohm
-     - 8.2 uA
-     - 0.52 mV
-   * - M5 straps
-     - 0.12 um, 2.16 um
-     - 3.9 ohm/um, fed every 10.8 um
-     - 15 uA/um
-     - 0.85 mV
-   * - vias V5 to V7, M5 to M8
-     - four cuts a level
-     - 7.1 ohm
-     - 163 uA
-     - 1.15 mV
-   * - M8 straps
-     - 1.0 um, 10.8 um
-     - 0.34 ohm/um, fed every 21.6 um
-     - 76 uA/um
-     - 1.48 mV
-   * - vias V8, M8 to M9
-     - 16 cuts
-     - 0.39 ohm
-     - 1.6 mA
-     - 0.64 mV
-   * - M9 straps, the pins
-     - 1.0 um, 21.6 um
-     - fed along their length
-     -
-     - 0
-   * - total
-     -
-     -
-     -
-     - 4.7 mV (0.67%)
+   * - grid
+     - VDD (mV)
+     - VSS (mV)
+   * - run S1's grid (core M5 at 5.4 um over the macros, M7 at 21.6 um)
+     - 22.8
+     - 34.6
+   * - macro M5 straps at 1.08 um, M7 at 21.6 um
+     - 23.9
+     - 23.5
+   * - core M5 over the macros, M7 at 10.8 um
+     - 18.5
+     - 27.4
+   * - macro M5 straps at 1.08 um, M7 at 10.8 um (chosen)
+     - 10.8
+     - 9.9
+   * - macro M5 straps at 1.08 um, M7 at 5.4 um
+     - 8.0
+     - 7.5
 
-The resistances are the platform's layer figures at minimum width, scaled to each width (M8 and M9 about 0.34 and 0.36
-ohm a square), and the via figures for single cuts. At the average density the drop is about 1.9 mV. The grid thus
-leaves a factor of about four for the power estimate, which is an estimate until the workload's power is measured on the
-final netlist, and the pitches are set again from that figure. The M5 to M8 via stacks take about 2,200 small sites on
-M6 and M7, about 1% of those layers.
+The first row matches run S1's drop at the same macros, so the cells add little there. The cells' own worst drop
+away from the macros was 6.8 mV in run S1, at the lower leg's top row under the notch, so the chosen grid is
+expected to give about 11 mV (1.6%) at the macros and stay under the block's 2.5%. M7 at 10.8 um takes 10% of its
+tracks from signals, and a 5.4 um pitch would take 20% for another 2.5 mV.
+
+The macro straps are the only M5 over a macro, which cuts the core straps at its edge. The macro grid has no halo,
+because the block buffer's banks are stacked edge to edge, and overlapping halos left the lowest stripes of each upper
+bank without a strap. Every one of the 1,533 macro supply stripes has at least one cut to an M5 strap (run G1).
+The kit's deck wants 45 nm between V6 cuts and between V8 cuts, which pdngen's default arrays break, so the M6 to M7
+and M8 to M9 connections use cut pitches of 0.078 and 0.114 um.

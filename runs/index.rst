@@ -19,16 +19,6 @@ something are linked.
      - DRC
      - cells, area (um2)
      - record
-   * - P1
-     - stand-in
-     - global placement
-     -
-     -
-     -
-     -
-     -
-     - 29,000
-     - bring-up of the flow and its checks, not of this design
    * - P2
      - d876b13
      - global placement
@@ -190,3 +180,13 @@ something are linked.
      - 0 (85 of 425 windows)
      - 77,322, 10,511
      - :doc:`route_r3`
+   * - G1
+     - 7c2964c
+     - power grid stage on R3's scan database, macros' drop alone (VDD 10.8 mV, VSS 9.9 mV with the chosen grid)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`grid_g1`

@@ -24,10 +24,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros: the core M5 straps cross their M4 supply pins
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -orient {R0 MY} \
-    -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um]
+# Macros get M5 straps of their own over their M4 supply stripes, tied to the core M6 straps. The grid has no
+# halo, because the block buffer's banks are stacked edge to edge and overlapping halos left the lower stripes of
+# the upper bank without a strap.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

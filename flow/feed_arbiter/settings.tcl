@@ -40,7 +40,8 @@ set macro_groups {
 }
 
 # power grid, strap pitches in um; see flow/README.rst for the drop budget
-array set strap_pitch {M5 5.4 M6 5.4 M7 21.6 M8 10.8 M9 10.8}
+array set strap_pitch {M5 5.4 M6 5.4 M7 10.8 M8 10.8 M9 10.8}
+set macro_strap_pitch 1.08
 
 # scan
 set scan_chains 16
