@@ -116,6 +116,18 @@ def copy_shape(length):
     return (effective + 7) // 8, (8 - effective % 8) % 8
 
 
+def egress_copy(slot, good):
+    """Egress words of a forwarded radio or rebuilt copy as (data, end, error, empty). A copy of one word sends
+    its header at once and ends on an all-zero word when the slot's CRC result is known."""
+    count, empty = copy_shape(slot[0] & 0xFFFF)
+    words = [(word, False, False, 0) for word in slot[:count]]
+    if count == 1:
+        words.append((0, True, not good, 0))
+    else:
+        words[-1] = (slot[count - 1], True, not good, empty)
+    return words
+
+
 def make_slot(feed, seq, length, payload_seed):
     """A data slot: header, payload, and zero padding to 256 bytes."""
     generator = random.Random(payload_seed)
@@ -671,6 +683,12 @@ def self_test(directory):
 
     expect(copy_shape(0) == (1, 0) and copy_shape(9) == (2, 7) and copy_shape(300) == (32, 0),
            "copy length rule")
+    short = make_slot(0x1000, 5, 3, 1)
+    expect(egress_copy(short, True) == [(short[0], False, False, 0), (0, True, False, 0)],
+           "one-word copy ends on an all-zero word")
+    long = make_slot(0x1000, 6, 20, 1)
+    expect(egress_copy(long, False)[2] == (long[2], True, True, 4) and len(egress_copy(long, False)) == 3,
+           "copy of three words ends on its last word")
     valid, block, slot = parse_link(link_word(0xBEEF, 11))
     expect(valid and block == 0xBEEF and slot == 11, "link word round trip")
     expect(not parse_link(link_word(1, 12))[0], "slot index 12 accepted")

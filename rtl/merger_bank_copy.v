@@ -38,6 +38,7 @@ module merger_bank_copy (
     input  wire         op_done,
     input  wire         op_clear,
     input  wire         commit_enable,
+    input  wire         commit_wait,
 
     input  wire         egress_held,
     output wire         candidate_valid,
@@ -230,8 +231,8 @@ module merger_bank_copy (
     assign h_forward = h_passed & op_clear;
     assign h_drop = ((h_state == H_HEADER) & ~h_mapped) | (h_passed & ~op_clear);
     assign transfer = d_idle & (h_forward | (h_state == H_READY));
-    assign h_offer_ready = d_idle & (h_state == H_READY) & ~h_one_word & ~h_cut_seen;
-    assign h_offer_decide = d_idle & h_forward & ~h_one_word & ~h_cut_seen;
+    assign h_offer_ready = d_idle & (h_state == H_READY) & ~h_cut_seen;
+    assign h_offer_decide = d_idle & h_forward & ~h_cut_seen;
     assign h_offer = h_offer_ready | h_offer_decide;
     assign h_selected = d_idle & ((h_state == H_DECIDE) | (h_state == H_READY));
 
@@ -249,9 +250,11 @@ module merger_bank_copy (
     wire        end_cut;
     wire        last_out;
 
+    // A copy of one word sends its header at once and ends on an all-zero word when the slot's CRC result is
+    // known, so that the header never waits for the end of the slot.
     assign head_is_last = (d_send_index == {1'b0, d_last_index});
     assign buffer_front = buffer_word[buffer_head];
-    assign last_word = d_one_word ? d_header : buffer_front;
+    assign last_word = d_one_word ? 64'd0 : buffer_front;
 
     assign offer_head = (d_state == D_HEAD);
     assign offer_body = (d_state == D_BODY) & ~d_cut_seen & (buffer_count != 3'd0) & ~head_is_last;
@@ -269,7 +272,7 @@ module merger_bank_copy (
                           : (offer_head ? d_header
                           : (last_out ? last_word
                           : ((buffer_count != 3'd0) ? buffer_front : 64'd0)));
-    assign candidate_start = h_selected | offer_head | (last_out & d_one_word);
+    assign candidate_start = h_selected | offer_head;
     assign candidate_end = end_head | end_cut | offer_bad_last | offer_end;
     assign candidate_error = end_head | end_cut | offer_bad_last | (offer_end & ~op_clear);
     assign candidate_empty = (offer_bad_last | offer_end) ? d_last_empty : 3'd0;
@@ -277,7 +280,7 @@ module merger_bank_copy (
 
     // the offer for a bitmap result of this cycle that is clear, and for one that is not
     assign candidate_kept = candidate_plain | (offer_end & ~egress_held);
-    assign candidate_clear = candidate_kept | (d_idle & h_passed & ~h_one_word & ~h_cut_seen & ~egress_held);
+    assign candidate_clear = candidate_kept | (d_idle & h_passed & ~h_cut_seen & ~egress_held);
 
     // one finish for every copy: delivered, cut, or dropped at the header
     wire d_done;
@@ -348,17 +351,17 @@ module merger_bank_copy (
         d_state_next = d_state;
         case (d_state)
             D_IDLE: begin
-                if (transfer & h_one_word) begin
-                    d_state_next = D_HOLD;
-                end else if (transfer & h_offer & candidate_taken) begin
-                    d_state_next = D_BODY;
+                if (transfer & h_offer & candidate_taken) begin
+                    d_state_next = h_one_word ? D_HOLD : D_BODY;
                 end else if (transfer) begin
                     d_state_next = D_HEAD;
                 end
             end
             D_HEAD: begin
-                if (candidate_taken) begin
-                    d_state_next = d_cut_seen ? D_IDLE : D_BODY;
+                if (candidate_taken & d_cut_seen) begin
+                    d_state_next = D_IDLE;
+                end else if (candidate_taken) begin
+                    d_state_next = d_one_word ? D_HOLD : D_BODY;
                 end
             end
             D_BODY: begin
@@ -414,19 +417,20 @@ module merger_bank_copy (
     end
 
     // bitmap port. The fields stay with the copy whose header was read last, which is the only copy that can
-    // still commit.
+    // still commit. An end request waits while commit_wait shows a fiber word entering the fiber pipeline, because
+    // that word would take the egress in the cycle of the result. A refused end is asked again a cycle later than
+    // the result, which moves it off the 3-cycle phase of the fiber words.
     wire h_request_next;
     wire d_request_next;
     wire op_load;
 
     assign op_load = ((capture_header & lookup_mapped) | ((h_state == H_HEADER) & h_mapped)) & check_allowed;
     assign h_request_next = op_load | ((h_state == H_CHECK) & ~op_grant);
-    assign d_request_next = ~held_cut
+    assign d_request_next = ~held_cut & ~commit_wait
                           & (((d_state == D_BODY) & ~d_cut_seen & ((buffer_count != 3'd0) | d_return) & head_is_last
                               & d_commit_good)
                            | ((d_state == D_HOLD) & d_commit_good)
-                           | ((d_state == D_COMMIT) & ~op_grant)
-                           | ((d_state == D_COMMIT_WAIT) & op_done & ~commit_enable));
+                           | ((d_state == D_COMMIT) & ~op_grant));
 
     always @(posedge clk_core) begin
         if (core_reset) begin

@@ -500,7 +500,6 @@ module feed_arbiter_tb;
     // port beats, expanded from frame descriptors when the port reaches them
 
     typedef struct packed {
-        logic probe;
         logic valid;
         logic start;
         logic last;
@@ -518,7 +517,6 @@ module feed_arbiter_tb;
         logic has_link;
         logic [63:0] link;
         logic [7:0] gaps;
-        logic probe;
     } frame_t;
 
     beat_t rxa_queue [$];
@@ -591,7 +589,6 @@ module feed_arbiter_tb;
             last = w == words - 1 && frame.kind != 4'(K_CUT);
             if (w > 0 && rnd(100) < int'(frame.gaps)) rxa_queue.push_back(idle_beat());
             beat = word_beat(data, w == 0, last, last && (frame.kind == 4'(K_CRC) || frame.kind == 4'(K_ABORT)), 3'd0);
-            beat.probe = frame.probe && w == 0;
             rxa_queue.push_back(beat);
         end
     endfunction
@@ -614,7 +611,6 @@ module feed_arbiter_tb;
             last = w == count - 1 && frame.kind != 4'(K_CUT);
             if (w > 0 && rnd(100) < int'(frame.gaps)) rxb_queue.push_back(idle_beat());
             beat = word_beat(data, w == 0, last, last && frame.kind == 4'(K_CRC), last ? 3'(empty) : 3'd0);
-            beat.probe = frame.probe && w == 0;
             rxb_queue.push_back(beat);
         end
     endfunction
@@ -629,7 +625,6 @@ module feed_arbiter_tb;
         frame.has_link = 1'b0;
         frame.link = 64'h0;
         frame.gaps = 8'(gap_percent);
-        frame.probe = probe_frames;
         return frame;
     endfunction
 
@@ -677,7 +672,6 @@ module feed_arbiter_tb;
             rxa_queue.delete(0);
         end
         rxa_valid = beat.valid;
-        rxa_probe = beat.probe;
         rxa_data = beat.data;
         rxa_start = beat.start;
         rxa_end = beat.last;
@@ -704,7 +698,6 @@ module feed_arbiter_tb;
             rxb_queue.delete(0);
         end
         rxb_valid = beat.valid;
-        rxb_probe = beat.probe;
         rxb_data = beat.data;
         rxb_start = beat.start;
         rxb_end = beat.last;
@@ -988,7 +981,7 @@ module feed_arbiter_tb;
     bit offer_room [MAX_OFFERS];
     bit offer_obliges [MAX_OFFERS];
     int offer_observed [MAX_OFFERS];
-    int offer_probe [MAX_OFFERS];
+    bit offer_rebuild_probe [MAX_OFFERS];
     real offer_reference [MAX_OFFERS];
 
     // one queue per source: the simulator mishandles the last entry of an array of queues
@@ -1115,7 +1108,7 @@ module feed_arbiter_tb;
         offer_room[id] = source == FIBER && (starving || $realtime < room_until);
         offer_obliges[id] = 1'b0;
         offer_observed[id] = 0;
-        offer_probe[id] = 0;
+        offer_rebuild_probe[id] = 1'b0;
         offer_reference[id] = reference;
         channel = map_lookup(header[63:48], 1'b0);
         channel_old = map_settling ? map_lookup(header[63:48], 1'b1) : channel;
@@ -1159,12 +1152,8 @@ module feed_arbiter_tb;
 
     // rebuilt copies at each close
 
-    bit probe_frames = 1'b0;
     bit probe_blocks [int];
-    bit rxa_probe = 1'b0;
-    bit rxb_probe = 1'b0;
-    bit radio_probe = 1'b0;
-    real worst_radio_any = 0.0;
+    bit passthrough_every = 1'b0;
     real worst_rebuild = 0.0;
     real worst_passthrough = 0.0;
     int rebuild_probes = 0;
@@ -1200,7 +1189,7 @@ module feed_arbiter_tb;
                     offer_sampled[id] = 32;
                     attach_region(id, r);
                     oblige(id);
-                    if (first && probe_blocks.exists(int'(close.block))) offer_probe[id] = 2;
+                    if (first && probe_blocks.exists(int'(close.block))) offer_rebuild_probe[id] = 1'b1;
                     first = 1'b0;
                 end
             end
@@ -1274,7 +1263,6 @@ module feed_arbiter_tb;
 
     function automatic void radio_begin(logic [63:0] word, real now);
         radio_open = 1'b1;
-        radio_probe = rxa_probe;
         radio_words = 1;
         radio_link = word;
         radio_time = now;
@@ -1295,7 +1283,6 @@ module feed_arbiter_tb;
             radio_offer = new_offer(RADIO, word, radio_time);
             r = int'(radio_link[1:0]);
             attach_region(radio_offer, r);
-            if (radio_probe) offer_probe[radio_offer] = 1;
         end else if (radio_offer >= 0) begin
             offer_word[radio_offer][w] = word;
             offer_sampled[radio_offer] = w + 1;
@@ -1389,7 +1376,6 @@ module feed_arbiter_tb;
                 fiber_open = 1'b1;
                 fiber_words = 1;
                 fiber_offer = new_offer(FIBER, rxb_data, now);
-                if (rxb_probe) offer_probe[fiber_offer] = 1;
             end else if (fiber_open) begin
                 if (fiber_words < 32) begin
                     offer_word[fiber_offer][fiber_words] = rxb_data;
@@ -1499,15 +1485,14 @@ module feed_arbiter_tb;
     function automatic void record_latency(int id);
         real latency;
         latency = dec_edge_time - offer_reference[id];
-        if (offer_source[id] == RADIO && latency > worst_radio_any) worst_radio_any = latency;
-        if (offer_probe[id] == 1) begin
+        if (passthrough_every && offer_source[id] != REBUILT) begin
             passthrough_probes++;
             if (latency > worst_passthrough) worst_passthrough = latency;
             if (latency > PASSTHROUGH_LIMIT)
                 fail(G_LATENCY, $sformatf("pass-through latency %0.3f ns of %s", latency, offer_name(id)));
             else pass(G_LATENCY);
         end
-        if (offer_probe[id] == 2) begin
+        if (offer_rebuild_probe[id]) begin
             rebuild_probes++;
             if (latency > worst_rebuild) worst_rebuild = latency;
             if (latency > REBUILD_LIMIT)
@@ -1583,6 +1568,7 @@ module feed_arbiter_tb;
         int full;
         bit truncated_end;
         bit filler_end;
+        bit spare_end;
         source = int'(dec_source);
         if (source == 3) begin
             fail(G_EGRESS, "dec_source 3 sent");
@@ -1630,11 +1616,17 @@ module feed_arbiter_tb;
         end
         truncated_end = dec_end && dec_error && (full < 0 || index + 1 < full);
 
-        // a radio slot cut after every stored word left ends its copy with one all-zero word
+        // a radio slot cut after every stored word left ends its copy with one all-zero word, and so does every
+        // radio or rebuilt copy of one word
+        spare_end = source != FIBER && full == 1;
         filler_end = dec_end && dec_error && source == RADIO && offer_may_cut[id] && index >= offer_sampled[id];
+        if (spare_end && index == 1) filler_end = dec_end;
         if (filler_end && (dec_data != 64'h0 || dec_empty != 3'd0))
-            fail(G_EGRESS, $sformatf("%s end word after a cut slot is %h with dec_empty %0d, expected zero and 0",
-                                     offer_name(id), dec_data, dec_empty));
+            fail(G_EGRESS, $sformatf("%s end word %h with dec_empty %0d, expected zero and 0", offer_name(id),
+                                     dec_data, dec_empty));
+        if (spare_end && index == 0 && dec_end && !dec_error)
+            fail(G_EGRESS, $sformatf("%s ended good on its only word, without the all-zero end word",
+                                     offer_name(id)));
         if (!truncated_end && !filler_end) begin
             if (index >= offer_sampled[id])
                 fail(G_EGRESS, $sformatf("%s word %0d at the egress before the port took it", offer_name(id), index));
@@ -1650,7 +1642,7 @@ module feed_arbiter_tb;
             if (dec_empty != 3'd0 || dec_error)
                 fail(G_EGRESS, $sformatf("%s word %0d has dec_empty %0d dec_error %0d before its end", offer_name(id),
                                          index, dec_empty, dec_error));
-            if (full > 0 && index + 1 >= full)
+            if (full > 0 && index + 1 >= full + int'(spare_end))
                 fail(G_EGRESS, $sformatf("%s word %0d should be the last", offer_name(id), index));
         end else begin
             current_copy[source] = -1;
@@ -2529,6 +2521,7 @@ module feed_arbiter_tb;
         real start;
         real stop;
         run_limit_us = 300;
+        passthrough_every = 1'b1;
         if (!$value$plusargs("blocks=%d", blocks)) blocks = 40;
         traffic_start(blocks, 16'hFFFC);
         while (radio_taken_words == 0) @(posedge clk_rxa);
@@ -2543,6 +2536,7 @@ module feed_arbiter_tb;
         quiet("workload");
         $display("workload: %0d blocks, window %0.1f ns, %0d words taken in it", blocks, stop - start, window_words);
         $display("FIGURE ingress_gbps %0.3f", 64.0 * real'(window_words) / (stop - start));
+        $display("FIGURE passthrough_latency_ns %0.3f", worst_passthrough);
     endtask
 
     // latency
@@ -2551,23 +2545,20 @@ module feed_arbiter_tb;
         int b;
         int first;
         run_limit_us = 40;
+        passthrough_every = 1'b1;
 
         // radio block after idle: its first slot meets an idle merger
         b = new_block(16'd10);
-        probe_frames = 1'b1;
         radio_slot(b, 0, K_GOOD);
-        probe_frames = 1'b0;
         for (int s = 1; s < 12; s++) radio_slot(b, s, K_GOOD);
         settle();
 
         // fiber packets alone
-        probe_frames = 1'b1;
         /*verilator unroll_disable*/
         for (int i = 0; i < 4; i++) begin
             fiber_packet(new_packet(rnd(16), random_length()));
             settle(100.0);
         end
-        probe_frames = 1'b0;
 
         // lost data slot and lost slot 11: the block closes at its eighth good slot
         b = new_block(16'd11);
@@ -2593,13 +2584,11 @@ module feed_arbiter_tb;
         probe_blocks[14] = 1'b1;
         radio_block(b, 12'h00F);
         wait_radio_end(16'd14, 11);
-        probe_frames = 1'b1;
         /*verilator unroll_disable*/
         for (int i = 0; i < 6; i++) begin
             #25;
             fiber_packet(new_packet(rnd(16), 16 + rnd(40)));
         end
-        probe_frames = 1'b0;
         settle();
 
         // four lost full slots, then a radio block whose first header arrives while the rebuilt words drain
@@ -2609,18 +2598,22 @@ module feed_arbiter_tb;
         b = new_block(16'd16);
         wait_radio_end(16'd15, 11);
         #40;
-        probe_frames = 1'b1;
         radio_slot(b, 0, K_GOOD);
-        probe_frames = 1'b0;
         for (int s = 1; s < 12; s++) radio_slot(b, s, K_GOOD);
         settle();
+
+        // one-word copies: radio after idle, behind each other and behind long copies, and fiber
+        first = packets_with_lengths(-1, 8, 0, 256, 3, 8, 200, 1, 8);
+        b = new_block_of(16'd17, first);
+        radio_block(b, 12'h000);
+        settle();
+        fiber_packet(new_packet(rnd(16), 8));
+        settle(100.0);
 
         quiet("latency");
         if (rebuild_probes < 4 || passthrough_probes < 12)
             fail(G_LATENCY, $sformatf("only %0d rebuild and %0d pass-through probes", rebuild_probes,
                                       passthrough_probes));
-        $display("latency: worst radio pass-through behind another radio copy %0.3f ns (not held to the limit)",
-                 worst_radio_any);
         $display("FIGURE rebuild_latency_ns %0.3f", worst_rebuild);
         $display("FIGURE passthrough_latency_ns %0.3f", worst_passthrough);
     endtask
