@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by engineers who had no part in it and who had only the requirements and the
 plan. Each finding was shown with a concrete case worked through the plan. R14 to R16 were found on the plan after that
-review, and R17 and R18 by the testbench. The specification (:doc:`plan`) carries every fix below, no requirement
-was eased, and R17 and R18 have no fix yet.
+review, and R17 and R18 by the testbench. The specification (:doc:`plan`) carries every fix below, and no requirement
+was eased. The fixes of R17 and R18 change the merger and what the egress port shows, and were reviewed the same way.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -146,15 +146,26 @@ case is exercised. It does not record a result.
        last word until the slot's CRC result, which comes with the slot's 32nd word, so the copy leaves about 94 ns
        after its link word against the 18.648 ns pass-through limit.
      - serious
-     - None yet. The conflict is between the CRC rule and the limit, and is listed as open. Copies of two words or more
-       that follow another radio copy meet the limit, because the next header is checked while the previous copy ends.
-     - ``latency`` (one-word copies of lengths 4, 5 and 8)
+     - A radio or rebuilt copy of one word sends its header at once and ends on an all-zero word, written when the
+       slot's result is known, which carries ``dec_end``, ``dec_error`` and ``dec_empty`` 0. The decoder knows the
+       copy's length from its header. The end word is the one that a copy cut short already uses, and the bitmap is
+       still set only with it.
+     - ``latency`` (six radio copies of one word, lengths 0 to 8, behind each other and behind long copies), ``review``
+       and ``workload``
    * - R18
-     - Under the sustained workload on both ports, live fiber and radio words meet in the egress FIFO, and some radio
-       headers wait behind words of the other source long enough to miss the pass-through limit.
+     - Under the sustained workload on both ports, 81 of the 832 copies delivered missed the limit, all of them radio
+       copies, 8 of one word (R17) and 73 longer, the worst at 126 ns. The egress FIFO was not the cause: at each late
+       header it held at most 6 words (waits of 3.0 to 7.5 ns), the decoder held 58 to 61 of 64 credits, and the read
+       side sent a word in 40% of its cycles over the run. The late headers had reached the egress FIFO 17 to 122 ns
+       after their link words, because each waited for the previous copy's bitmap set. That set must meet a free egress
+       cycle, a fiber word takes one core cycle in three, and a refused set was asked again three cycles later, on the
+       same phase. It was refused until the fiber packet ended (up to 30 times, 92 cycles), and each late copy delayed
+       the next.
      - serious
-     - None yet. Listed as open with the measured share of copies.
-     - ``workload`` (measured with a probe; the run holds only the latency run's figure to the limit)
+     - A radio copy does not ask for its set in a cycle in which a fiber word enters the fiber pipeline, so that the
+       result does not meet that word at the egress, and a refused set is asked again one cycle later than before, off
+       the fiber's phase. No set is refused in the workload, and its worst copy takes 18.51 ns.
+     - ``workload`` (every radio and fiber copy held to the limit)
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

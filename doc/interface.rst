@@ -71,6 +71,29 @@ Ports
      - ``tclk``
      - scan chains; ``scan_out`` is low while ``test_mode`` is low
 
+Egress stream
+-------------
+
+Each delivered copy is a run of words of one source, its header word first, with ``dec_start`` on the first word and
+``dec_end`` on the last. Copies of different sources may interleave, so ``dec_source`` and ``dec_channel`` come with
+every word. ``dec_empty`` and ``dec_error`` are meaningful on the end word only, and a word leaves only against a
+credit. The cases below are told apart by the source and the length field of the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - words at the egress
+   * - fiber, any length
+     - the packet's words, the last one with ``dec_end``
+   * - radio or rebuilt, 9 to 256 bytes
+     - the header and payload words, the last one with ``dec_end``
+   * - radio or rebuilt, 8 bytes or less
+     - the header without ``dec_end``, then one all-zero word with ``dec_end`` and ``dec_empty`` 0. A radio copy's
+       end word follows when the slot's CRC result is known, up to 32 MAC words after the header.
+   * - radio, slot cut short after every stored word has left
+     - the words sent, then one all-zero word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0
+
 Register map
 ------------
 

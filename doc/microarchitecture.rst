@@ -302,3 +302,8 @@ The latency limits of :doc:`plan` are met with these budgets in core cycles, whi
    * - egress write to ``dec_valid``
      - ``egress``
      - 5 ``clk_dec`` cycles
+
+A radio header that follows a stored slot without a gap also waits for the previous copy's bitmap set (:doc:`plan`,
+Radio copy after a radio copy). The radio engine asks for that set only in a cycle in which the fiber ``word_valid``
+is low, so that the set's result never meets a fiber word at egress admission, and asks again four cycles after a
+refused request. The rebuilt engine has no such wait, because its words also yield to radio words.

@@ -327,13 +327,21 @@ Radio copies
 A radio copy starts once its header word is stored, and its words are read from the bank as they are stored. The
 merger checks the header of the next radio copy while the previous one is still being delivered, and takes that
 header from the write pipeline instead of the bank whenever no earlier copy waits for its check. The next copy's
-bitmap read waits until the previous copy can no longer set its bit. The last egress word of a radio copy is held
+bitmap read waits until the previous copy can no longer set its bit.
+
+The set at the end of a copy takes effect only in the cycle in which its end word is written, and a fiber word in that
+cycle goes first. Fiber words come every three core cycles, so a radio copy does not ask for its set in a cycle in
+which a fiber word enters the fiber pipeline, because that word would reach the egress in the cycle of the set's
+result. A set that is refused all the same is asked again four cycles after the previous request, off the phase of
+the fiber words. The last egress word of a radio copy is held
 until the slot's last word brings the MAC's result, and carries ``dec_empty`` from the header length whether the copy
 ends good or bad.
 
 Every stored slot's copy is delivered unless it is dropped at its header. If the slot ends bad after all of the
 copy's words were stored, every word goes out and the held last word carries ``dec_end`` and ``dec_error``. A copy of
-one word (a length of 8 or less) sends its header as that word. If the slot is cut short before all of the copy's
+one word (a length of 8 or less) sends its header at once, without ``dec_end``, and ends on one all-zero word with
+``dec_empty`` 0 when the slot's result is known, so that the header does not wait for the end of the slot. A rebuilt
+copy of one word ends on an all-zero word too. If the slot is cut short before all of the copy's
 words were stored, the word in hand goes out with ``dec_end``, ``dec_error`` and ``dec_empty`` 0, and if every stored
 word has already left, one all-zero word carries the end. A stored slot that finds the 32-entry radio queue full is
 dropped and counted, which needs more waiting copies than the banks hold slots.
@@ -373,7 +381,7 @@ one credit, so a word and a credit in the same cycle leave the count unchanged.
    * - ``dec_start``
      - first word of a copy
    * - ``dec_end``
-     - last word of a copy
+     - last word of a copy. A radio or rebuilt copy of one word ends on an extra all-zero word.
    * - ``dec_empty``
      - unused bytes at the low end of the last word, zero on other words
    * - ``dec_error``
@@ -593,6 +601,17 @@ admitted one cycle later, and the four cycles before it then hold at most that f
 earlier and two rebuilt words. With the header taken from the write pipeline, the radio pass-through is then at most 14
 core cycles, 5 ``clk_dec`` cycles and 4 x 0.147 ns, 17.53 ns in all. Without the rule, 18 rebuilt words written on
 consecutive cycles would use the whole 2.56 ns margin.
+
+Radio copy after a radio copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table does not hold for a radio header whose slot follows a stored slot without a gap, because its bitmap read
+waits for the previous copy's set. That set follows the previous slot's last word through the port FIFO, the write
+pipeline, the bank read into the copy's buffer and the bitmap, about 14 core cycles from the sample of that word,
+while the next header is sampled two MAC words (6 core cycles) after it. In bench run ``workload`` the worst such
+header reached the egress FIFO 14.41 ns after its link word and the egress port 18.51 ns after it, 0.14 ns inside the
+limit. A refused set would add four core cycles (3.4 ns), which this path cannot take. The rule under Radio copies
+keeps fiber words from refusing it, and no set was refused in that run.
 
 Region turnover
 ~~~~~~~~~~~~~~~
