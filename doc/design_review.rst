@@ -155,12 +155,12 @@ case is exercised. It does not record a result.
    * - R18
      - Under the sustained workload on both ports, 81 of the 832 copies delivered missed the limit, all of them radio
        copies, 8 of one word (R17) and 73 longer, the worst at 126 ns. The egress FIFO was not the cause: at each late
-       header it held at most 6 words (waits of 3.0 to 7.5 ns), the decoder held 58 to 61 of 64 credits, and the read
-       side sent a word in 40% of its cycles over the run. The late headers had reached the egress FIFO 17 to 122 ns
-       after their link words, because each waited for the previous copy's bitmap set. That set must meet a free egress
-       cycle, a fiber word takes one core cycle in three, and a refused set was asked again three cycles later, on the
-       same phase. It was refused until the fiber packet ended (up to 30 times, 92 cycles), and each late copy delayed
-       the next.
+       header it held at most 6 words (waits of 3.0 to 7.5 ns), 58 to 64 of the 64 credits were in hand, and the read
+       side had sent 3 to 56 words (median 29) in the 64 ``clk_dec`` cycles before. The late headers had reached the
+       egress FIFO 17 to 122 ns after their link words, because each waited for the previous copy's bitmap set. That
+       set must meet a free egress cycle, a fiber word takes one core cycle in three, and a refused set was asked
+       again three cycles later, on the same phase. It was refused up to 29 times in a row, which held a copy's end
+       for up to 92 cycles, and each late copy delayed the next.
      - serious
      - A radio copy does not ask for its set in a cycle in which a fiber word enters the fiber pipeline, so that the
        result does not meet that word at the egress, and a refused set is asked again one cycle later than before, off
