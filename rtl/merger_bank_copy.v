@@ -165,6 +165,7 @@ module merger_bank_copy (
 
     // bank reads, the delivery stage before the header fetch
     wire d_read;
+    wire last_read;
     wire h_fetch;
     wire d_read_issue;
     wire h_fetch_issue;
@@ -174,6 +175,9 @@ module merger_bank_copy (
     assign d_read = (d_state == D_BODY) & ~d_cut_seen & (d_next_read <= {1'b0, d_last_index})
                   & (d_next_read < d_words_now) & ((buffer_count + d_outstanding) < 3'd4);
     assign h_fetch = (h_state == H_FETCH) & (h_words_now != 6'd0);
+    // The end's set is asked for once the last word's read was issued in an earlier cycle. The bitmap answers three
+    // cycles after the request and the bank three cycles after the read, so the word is in the buffer by then.
+    assign last_read = (d_next_read > {1'b0, d_last_index});
     assign read_want = d_read | h_fetch;
     assign read_slot = d_read ? d_slot : h_slot;
     assign read_address = d_read ? {d_region, d_next_read[4:0]} : {h_region, 5'd0};
@@ -369,7 +373,7 @@ module merger_bank_copy (
                     d_state_next = D_DRAIN;
                 end else if (d_cut_seen) begin
                     d_state_next = D_CUT;
-                end else if (((buffer_count != 3'd0) | d_return) & head_is_last & d_commit_good) begin
+                end else if (last_read & head_is_last & d_commit_good) begin
                     d_state_next = D_COMMIT;
                 end else if ((buffer_count != 3'd0) & head_is_last) begin
                     d_state_next = D_HOLD;
@@ -427,7 +431,7 @@ module merger_bank_copy (
     assign op_load = ((capture_header & lookup_mapped) | ((h_state == H_HEADER) & h_mapped)) & check_allowed;
     assign h_request_next = op_load | ((h_state == H_CHECK) & ~op_grant);
     assign d_request_next = ~held_cut & ~commit_wait
-                          & (((d_state == D_BODY) & ~d_cut_seen & ((buffer_count != 3'd0) | d_return) & head_is_last
+                          & (((d_state == D_BODY) & ~d_cut_seen & last_read & head_is_last
                               & d_commit_good)
                            | ((d_state == D_HOLD) & d_commit_good)
                            | ((d_state == D_COMMIT) & ~op_grant));
@@ -562,7 +566,8 @@ module merger_bank_copy (
     wire body_return;
     wire buffer_pop;
 
-    assign body_return = d_return & ((d_state == D_BODY) | (d_state == D_CUT));
+    assign body_return = d_return & ((d_state == D_BODY) | (d_state == D_CUT) | (d_state == D_COMMIT)
+                                   | (d_state == D_COMMIT_WAIT));
     assign buffer_pop = (offer_body | offer_cut) & (buffer_count != 3'd0) & candidate_taken;
 
     always @(posedge clk_core) begin
