@@ -164,7 +164,8 @@ case is exercised. It does not record a result.
      - serious
      - A radio copy does not ask for its set in a cycle in which a fiber word enters the fiber pipeline, so that the
        result does not meet that word at the egress, and a refused set is asked again one cycle later than before, off
-       the fiber's phase. No set is refused in the workload, and its worst copy takes 18.51 ns.
+       the fiber's phase. The set is also asked for as soon as the read of the copy's last word has been issued. No set
+       is refused in the workload, and its worst copy takes 16.59 ns.
      - ``workload`` (every radio and fiber copy held to the limit)
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not

@@ -304,6 +304,8 @@ The latency limits of :doc:`plan` are met with these budgets in core cycles, whi
      - 5 ``clk_dec`` cycles
 
 A radio header that follows a stored slot without a gap also waits for the previous copy's bitmap set (:doc:`plan`,
-Radio copy after a radio copy). The radio engine asks for that set only in a cycle in which the fiber ``word_valid``
-is low, so that the set's result never meets a fiber word at egress admission, and asks again four cycles after a
-refused request. The rebuilt engine has no such wait, because its words also yield to radio words.
+Radio copy after a radio copy). The radio engine asks for that set as soon as the slot has ended good and the read of
+the copy's last word was issued in an earlier cycle, because the bank returns that word before the bitmap's result.
+It asks only in a cycle in which the fiber ``word_valid`` is low, so that the set's result never meets a fiber word at
+egress admission, and asks again four cycles after a refused request. The rebuilt engine has no such wait, because its
+words also yield to radio words.

@@ -606,11 +606,12 @@ Radio copy after a radio copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table does not hold for a radio header whose slot follows a stored slot without a gap, because its bitmap read
-waits for the previous copy's set. That set follows the previous slot's last word through the port FIFO, the write
-pipeline, the bank read into the copy's buffer and the bitmap, about 14 core cycles from the sample of that word,
-while the next header is sampled two MAC words (6 core cycles) after it. In bench run ``workload`` the worst such
-header reached the egress FIFO 14.41 ns after its link word and the egress port 18.51 ns after it, 0.14 ns inside the
-limit. A refused set would add four core cycles (3.4 ns), which this path cannot take. The rule under Radio copies
+waits for the previous copy's set. That set follows the previous slot's last word through the port FIFO and the write
+pipeline, and is asked for once the slot has ended good and the read of the copy's last word has been issued, a cycle
+or more before. Its result comes about 11 core cycles after the sample of that word, while the next header is sampled
+two MAC words (6 core cycles) after it. In bench run ``workload`` the worst such header reached the egress FIFO
+12.71 ns after its link word and the egress port 16.51 ns after it, and the worst copy of the run took 16.59 ns. A
+refused set adds four core cycles (3.4 ns), which the worst case of this path cannot take. The rule under Radio copies
 keeps fiber words from refusing it, and no set was refused in that run.
 
 Region turnover
