@@ -86,7 +86,9 @@ proc term_center {term} {
 
 # Each macro gets a sibling of the leaf buffer nearest its clock pins, fed from the same net, so that it is
 # clocked with the registers around it. The macro's pins on one net share the buffer, which is a size larger
-# than a leaf buffer because two macro clock pins load it with about 50 fF.
+# than a leaf buffer because two macro clock pins load it with about 50 fF. It stands beside the leaf buffer, so
+# that the branch net gains no wire and the buffer drives the way to the macro (1.7 ps less core insertion at the
+# tree stage than beside the macro; a buffer for each pin was 10 ps worse).
 proc attach_macro_clocks {detached master_name} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster $master_name]
@@ -144,21 +146,12 @@ proc attach_macro_clocks {detached master_name} {
         foreach term $terms {
             $term connect $net
         }
-        $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+        $buffer setLocation {*}[$best getLocation]
         $buffer setPlacementStatus PLACED
         puts [format "clock: %s %s on clkbuf_macro_%d beside %s, %.1f um away" $macro_name $net_name $index \
             [$best getName] [um $best_distance]]
         incr index
     }
-}
-
-# the point nearest a port's pin that lies 2 um inside the core, in um
-proc beside_port {bterm} {
-    set box [$bterm getBBox]
-    set core [[ord::get_db_block] getCoreArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 2.0]), [$core xMax] - [dbu 2.0])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 2.0]), [$core yMax] - [dbu 2.0])}]
-    return [list [um $x] [um $y]]
 }
 
 # The tree builder buffers a clock port's own net, which feeds only its OCC (the pulse gate and the five
@@ -251,6 +244,55 @@ proc split_far_clock_sinks {distance_um buffer_cell} {
             puts "clock: [llength $pins] far sinks of [$net getName] on clkbuf_far_$count"
             incr count
         }
+    }
+}
+
+# The tree builder can hang a register on a branch net beside the next level's buffers, and that register
+# then leads every other one of its domain by a leaf stage (19 ps ahead of the rest of clk_core at SS in run
+# S1). Such registers get a leaf buffer of their own beside them.
+proc leaf_stray_sinks {buffer_cell} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set drives_buffer 0
+        set pins {}
+        set x_sum 0
+        set y_sum 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]]} {
+                # the tree builder's dummy loads (clkload*) drive nothing
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+                    set drives_buffer 1
+                }
+            } elseif {![is_clock_cell $master] && ![$master isBlock]} {
+                lappend pins [get_pins [$inst getName]/[[$term getMTerm] getName]]
+                lassign [$inst getLocation] x y
+                incr x_sum $x
+                incr y_sum $y
+            }
+        }
+        if {!$drives_buffer || ![llength $pins]} {
+            continue
+        }
+        set x [expr {$x_sum / [llength $pins]}]
+        set y [expr {$y_sum / [llength $pins]}]
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list [um $x] [um $y]] -buffer_name clkbuf_stray_$count -net_name clknet_stray_$count
+        puts "clock: [llength $pins] registers on the branch net [$net getName] moved to clkbuf_stray_$count"
+        incr count
     }
 }
 

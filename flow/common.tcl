@@ -155,3 +155,35 @@ proc supply_failures {} {
     }
     return $failures
 }
+
+# the point nearest a port's pin that lies 2 um inside the core, in um
+proc beside_port {bterm} {
+    set box [$bterm getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 2.0]), [$core xMax] - [dbu 2.0])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 2.0]), [$core yMax] - [dbu 2.0])}]
+    return [list [um $x] [um $y]]
+}
+
+# Ports that scan stitching joined after buffer_ports (scan_in to the first flops, scan_out from their gates)
+# meet logic directly, so each gets a buffer beside its pin.
+proc buffer_bare_ports {buffer_cell} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [regexp {^(clk_|hclk$|tclk$)} [$bterm getName]]} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+                insert_buffer -net [$net getName] -buffer_cell $buffer_cell -location [beside_port $bterm] \
+                    -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
+                incr count
+                break
+            }
+        }
+    }
+    puts "ports: $count ports without a buffer buffered"
+    return $count
+}

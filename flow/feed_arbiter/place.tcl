@@ -15,6 +15,7 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # chains by placement, then buffering of the long and wide nets
 stitch_scan_chains $scan_chains [[ord::get_db] findMaster $lockup_latch]
+buffer_bare_ports BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 
