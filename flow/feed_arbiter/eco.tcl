@@ -31,53 +31,29 @@ proc placements {} {
     return $found
 }
 
-# Ports that scan stitching joined after buffer_ports (scan_in to the first flops, scan_out from their gates) get
-# a buffer beside their pin in the first round.
-set bare_ports {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [regexp {^(clk_|hclk$|tclk$)} [$bterm getName]]} {
-        continue
-    }
-    foreach term [$net getITerms] {
-        if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
-            lappend bare_ports $bterm
-            break
-        }
-    }
-}
-puts "eco: [llength $bare_ports] ports without a buffer"
-
-# The router can stop with DRT-1231 on a pin of an untouched cell. The wires of that pin's net are then removed
-# as well and the round is routed again.
+# The router can stop with DRT-1231 on a pin of an untouched cell. In run E2 the wires of the named nets were then
+# removed and the round routed again, which rerouted the whole design around the old wiring and stalled at 721
+# violations. Every signal wire is now removed instead and the design is routed anew along its guides, as the
+# route stage does.
 proc route_changed_nets {arguments} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$arguments} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
-        if {$attempt == 4 || ![llength $pins]} {
-            error $message
-        }
-        global_route -start_incremental
-        foreach {line pin} $pins {
-            set split [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco: no instance for the pin $pin"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                puts "eco: attempt $attempt, wires of [$net getName] removed for $pin"
-            }
-        }
-        global_route -end_incremental
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        return
     }
+    if {![regexp {DRT-1231} $text]} {
+        error $message
+    }
+    set removed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    puts "eco: DRT-1231, wires of all $removed routed nets removed, routing again from the guides"
+    detailed_route {*}$arguments
 }
 
 set lines [report_slack eco_start]
@@ -88,16 +64,10 @@ set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -
 # cell that changed, and extracts again.
 set round 0
 set rerouted 0
-while {([llength $bare_ports] && $round == 0 || [violations]) && $round < 2} {
+while {[violations] && $round < 2} {
     incr round
     set before [placements]
     global_route -start_incremental
-    if {$round == 1} {
-        foreach bterm $bare_ports {
-            insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [beside_port $bterm] \
-                -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
-        }
-    }
     repair_design
     repair_timing -setup -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 2 -verbose
@@ -133,6 +103,7 @@ while {([llength $bare_ports] && $round == 0 || [violations]) && $round < 2} {
         }
     }
     puts "eco: round $round, $changed cells added, resized or moved, wires of $touched nets removed"
+
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
     if {!$changed} {
         break

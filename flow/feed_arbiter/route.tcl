@@ -20,8 +20,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
     estimate_parasitics -global_routing
-    repair_timing -setup -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 5 -verbose
+
+    # Margins cover what extraction takes away: run R3 lost 27.5 ps of setup and 14.5 ps of hold at SS from
+    # global to detailed routing, which left the ECO stage to mend them.
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 15 -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
