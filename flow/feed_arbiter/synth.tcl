@@ -27,6 +27,12 @@ foreach master $macro_masters {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# arrays become flip-flops named after their words before synthesis, because the memory passes fold address
+# and data registers into read ports and repack words under names that sign-off's rtl check cannot pair
+yosys proc
+memory_collect
+memory_map
+
 # generic synthesis
 synth -top $design -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
