@@ -190,3 +190,13 @@ something are linked.
      -
      -
      - :doc:`grid_g1`
+   * - B1
+     - 1714522
+     - bench runs latency and workload with every copy held to the pass-through limit (worst 16.592 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench_b1`
