@@ -11,8 +11,7 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) \
-	$(foreach mode,shift capture,$(BUILD)/views/$(DESIGN)_$(mode)_SS.sdc)
+views: $(BUILD)/views.checked
 
 # stage inputs; each hash covers the upstream database, so a new placement reaches every later stage
 INPUTS_cts := $(BUILD)/place.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/cts.tcl $(BACKEND_SDC)
@@ -20,8 +19,8 @@ INPUTS_grt := $(BUILD)/cts.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/route.tcl $(BAC
 INPUTS_route := $(BUILD)/grt.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/route.tcl $(BACKEND_SDC)
 INPUTS_eco := $(BUILD)/route.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/eco.tcl $(BACKEND_SDC)
 INPUTS_finish := $(BUILD)/eco.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/finish.tcl $(BACKEND_SDC)
-INPUTS_views := $(BUILD)/final.odb $(BACKEND_LIBRARY) flow/timing_view.tcl /opt/signoff/sdc.tcl \
-	$(foreach mode,$(MODES),constraints/$(DESIGN)_$(mode).sdc)
+INPUTS_views := $(BUILD)/final.odb $(BACKEND_LIBRARY) flow/write_views.tcl flow/constraint_view.tcl flow/timing_view.tcl \
+	/opt/signoff/sdc.tcl $(foreach mode,$(MODES),constraints/$(DESIGN)_$(mode).sdc) signoff/$(DESIGN).limits.toml
 
 $(BUILD)/cts.hash: $(BUILD)/place.odb
 $(BUILD)/grt.hash: $(BUILD)/cts.odb
@@ -68,12 +67,39 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 		-rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	@test -s $@
 
-# one corner a session, so that no view takes another corner's delays
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views.hash
-	$(call backend_run,view_$*,env VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/timing_view.tcl)
+# hand-off views of the final database
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.v _lvs.v _synth.v .spef .lef _sram_power.txt) \
+	$(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
-$(BUILD)/views/$(DESIGN)_%_SS.sdc: $(BUILD)/views.hash
-	$(call backend_run,view_$*,env VIEW_CORNER=SS VIEW_MODE=$* $(OPENROAD) flow/timing_view.tcl)
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_lvs.v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_sram_power.txt &: $(BUILD)/views.hash
+	$(call backend_run,view_design,$(OPENROAD) flow/write_views.tcl)
+
+$(VIEWS)/$(DESIGN)_synth.v: $(BUILD)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the kit has one set of extraction rules, so the finish stage's extraction serves every corner
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.spef $@
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/views.hash
+	$(call backend_run,view_$*,env VIEW_MODE=$* $(OPENROAD) flow/constraint_view.tcl)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.hash
+	$(call backend_run,view_$*,env VIEW_CORNER=$* $(OPENROAD) flow/timing_view.tcl)
+
+# every view read back once: the abstract and the Liberty views against the database, each mode's constraints
+# against the final netlist
+$(BUILD)/views.checked: $(BUILD)/final.odb $(BUILD)/final.gds $(VIEW_FILES) scripts/check_views.tcl \
+		scripts/check_view_constraints.tcl
+	$(call backend_run,check_views,$(OPENROAD) scripts/check_views.tcl)
+	$(call backend_run,check_views_func,env VIEW_MODE=func $(OPENROAD) scripts/check_view_constraints.tcl)
+	$(call backend_run,check_views_shift,env VIEW_MODE=shift $(OPENROAD) scripts/check_view_constraints.tcl)
+	$(call backend_run,check_views_capture,env VIEW_MODE=capture $(OPENROAD) scripts/check_view_constraints.tcl)
+	@grep -h "^files: \|^abstract: \|^liberty: \|^parasitics: \|^constraints: " $(BUILD)/logs/check_views*.log
+	@touch $@
 
 # timing of every mode at SS and FF, and of the functional mode at TT, on a stage's database: seven
 # sessions of one thread. Global routing leaves its estimate for each corner, and TT takes the SS one
