@@ -11,5 +11,6 @@ decoders. The plan is its specification, with the floorplan and clocking.
    plan
    interface
    microarchitecture
+   integration
    model_checking
    design_review

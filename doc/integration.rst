@@ -1,0 +1,603 @@
+Feed arbiter integration
+========================
+
+``feed_arbiter`` is handed to the chip as one flat ASAP7 hard block. Its outline is an L of 243.00 by 162.00 um
+whose northeast notch is left to the chip's timestamp unit. It has 351 signal pins, two supply nets with their pins on
+M9, six clock inputs and three modes (functional, scan shift and at-speed capture). The routed database described
+here is that of run E2 (77,322 cells and 17 SRAM macros, RTL commit 7c2964c), and run S1 is the whole sign-off run of
+commit cac5773 on that database. Runs are named as in the table of runs (Runs). Positions are in um from the
+southwest corner of the die.
+
+The block is not signed off. Run S1 ended SIGNOFF FAIL, and every open item is listed under Open items with its row
+in the sign-off pending list.
+
+Outline and keep-outs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - extent in run E2 (um)
+   * - die
+     - (0, 0) to (243.00, 162.00)
+   * - notch, for the timestamp unit
+     - (145.80, 90.72) to (243.00, 162.00), 97.20 by 71.28
+   * - tall leg
+     - x from 0 to 145.80, the full height
+   * - lower leg
+     - x from 145.80 to 243.00, y from 0 to 90.72
+   * - core
+     - 2.16 inside every edge of the L, 31,066 um2
+
+The notch holds no cell, wire, strap or pin of the block. In the database it carries a placement blockage and a
+routing obstruction on every layer (M1 to M9 and Pad) from y = 90.774, which is 54 nm above the lower leg's last
+rail. No pin lies on an edge of the notch, that is on the north edge east of x = 145.80, on the east edge above
+y = 90.72, or on the two inner edges.
+
+Signals and clocks inside the block are routed on M1 to M7, and M8 and M9 carry only the block's power grid, over
+the whole L. The top level routes nothing across the block.
+
+The abstract view (``views/feed_arbiter.lef`` from ``make views``) carries the pins, the supply pins on M9 and the
+obstructions of the database, and leaves the notch free of all three. Its ``SIZE`` is the whole 243.00 by 162.00 um
+rectangle, because the kit's technology LEF defines no overlap layer that could carry the L. The top level must
+therefore allow the timestamp unit to overlap the block's rectangle inside the notch, which holds nothing of the
+block. The older ``final.lef`` written by the finish stage obstructs the whole rectangle and is not a hand-off view.
+
+Pins
+----
+
+Pins on the west and east edges are on M4, and pins on the north and south edges on M5. Each pin is a 0.024 by
+0.2 um shape at the die edge, on the 0.048 um track grid. The groups below are in order along their edge (south to
+north on the west and east edges, west to east on the north and south edges), and each bus runs from bit 0 upward.
+Positions are pin centres in the database of run E2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports, in order along the edge
+     - pins
+     - edge, layer
+     - span (um)
+     - pitch (um)
+   * - radio MAC
+     - ``rxa_data[63:0]``, ``rxa_empty[2:0]``, ``rxa_end``, ``rxa_error``, ``rxa_start``, ``rxa_valid``
+     - 71 in
+     - west, M4
+     - y from 4.91 to 109.50
+     - 1.49 to 1.54
+   * - fiber MAC
+     - ``rxb_data[63:0]``, ``rxb_empty[2:0]``, ``rxb_end``, ``rxb_error``, ``rxb_start``, ``rxb_valid``
+     - 71 in
+     - south of the lower leg, M5
+     - x from 148.28 to 216.01
+     - 0.96 to 1.01
+   * - egress
+     - ``dec_channel[3:0]``, ``dec_credit``, ``dec_data[63:0]``, ``dec_empty[2:0]``, ``dec_end``, ``dec_error``,
+       ``dec_source[1:0]``, ``dec_start``, ``dec_valid``
+     - 77 out, 1 in
+     - east of the lower leg, M4
+     - y from 4.43 to 46.43
+     - 0.53 to 0.58
+   * - AHB-Lite, with its clock and reset
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hwdata[31:0]``, ``hready``, ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - 54 in, 34 out
+     - north of the tall leg, M5
+     - x from 4.48 to 58.72
+     - 0.58 to 0.62
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 18 in, 16 out
+     - north of the tall leg, M5
+     - x from 59.34 to 79.88
+     - 0.58 to 0.62
+   * - clocks and resets
+     - see the next table
+     - 9 in
+     - north of the tall leg, M5
+     - x from 87.56 to 138.44
+     - 6.34 to 6.38
+
+The remaining clocks and resets sit at the east end of the north edge, beside the clock controllers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - x (um)
+   * - ``clk_core``
+     - 87.564
+   * - ``rst_core_n``
+     - 93.900
+   * - ``clk_dec``
+     - 100.284
+   * - ``rst_dec_n``
+     - 106.620
+   * - ``clk_rxa``
+     - 113.004
+   * - ``rst_rxa_n``
+     - 119.388
+   * - ``clk_rxb``
+     - 125.724
+   * - ``rst_rxb_n``
+     - 132.108
+   * - ``tclk``
+     - 138.444
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency (period)
+     - relation
+   * - ``clk_core``
+     - chip PLL
+     - 1171.875 MHz (0.853 ns)
+     - three times the MAC word rate, asynchronous to every other clock
+   * - ``clk_dec``
+     - decoder cluster PLL
+     - 1000 MHz (1.0 ns)
+     - asynchronous
+   * - ``clk_rxa``
+     - radio MAC
+     - 390.625 MHz (2.56 ns)
+     - asynchronous
+   * - ``clk_rxb``
+     - fiber MAC
+     - 390.625 MHz (2.56 ns)
+     - within 100 ppm of ``clk_rxa``, asynchronous
+   * - ``hclk``
+     - fabric
+     - 250 MHz (4.0 ns)
+     - asynchronous
+   * - ``tclk``
+     - test controller
+     - 100 MHz (10 ns)
+     - shift and slow capture only, never together with a functional clock at a multiplexer
+
+Every crossing between the functional clocks is inside the block, through a synchronizer, a Gray-coded FIFO or a
+qualified handshake, so the top level needs no phase relation between them. No clock is divided or generated in
+functional mode.
+
+Each fast domain has an on-chip clock controller (OCC) at the root of its tree, and each slow domain a test clock
+multiplexer. They sit in a band along the north edge, next to the clock pins. The positions and arrivals below are
+those of run E2, with extracted parasitics at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - root
+     - root position (um)
+     - registers
+     - in ``shift``
+     - in ``capture``
+     - arrival at SS, earliest to latest (skew)
+   * - ``clk_core``
+     - OCC A (``u_occ_core``)
+     - (95.5, 157.9) to (98.8, 159.6)
+     - 8,854
+     - ``tclk``
+     - two ``clk_core`` pulses per trigger
+     - 242.4 to 320.8 ps (78.4 ps)
+   * - ``clk_dec``
+     - OCC B (``u_occ_dec``)
+     - (99.0, 157.9) to (102.4, 159.6)
+     - 125
+     - ``tclk``
+     - two ``clk_dec`` pulses per trigger
+     - 177.8 to 252.9 ps (75.1 ps)
+   * - ``clk_rxa``
+     - test clock multiplexer
+     - (125.7, 158.2)
+     - 583
+     - ``tclk``
+     - ``tclk``
+     - 215.5 to 235.0 ps (19.6 ps)
+   * - ``clk_rxb``
+     - test clock multiplexer
+     - (127.4, 158.2)
+     - 584
+     - ``tclk``
+     - ``tclk``
+     - 196.5 to 207.6 ps (11.1 ps)
+   * - ``hclk``
+     - test clock multiplexer
+     - (60.3, 159.0)
+     - 354
+     - ``tclk``
+     - ``tclk``
+     - 168.9 to 191.0 ps (22.1 ps)
+
+Each OCC's five control registers are clocked from the raw clock pin. In run E2 the ``clk_core`` and ``clk_dec``
+pins drive them and the OCC's clock gate with no buffer between, which sign-off fails (see Open items).
+
+The specification limits insertion delay to 350 ps from the block pin and skew to 80 ps in each domain. The project's
+own clock check on run S1, which counts SRAM clock pins too, found 81.1 ps of skew in ``clk_core`` at SS and at most
+338.7 ps of insertion (``clk_rxa`` at SS).
+
+Port budgets
+------------
+
+Every port budget is an input or output delay counted from the mean clock arrival at the block's registers of that
+clock, not from the clock pin. The constraints take as reference the register whose arrival is nearest the mean over
+all of the clock's registers at every corner. An input budget of 1.15 ns thus means that the data must be stable at
+the pin no later than 1.15 ns after the edge reaches the block's registers, and the minimum of 0 means it must not
+change before that edge. An output budget of 0.45 ns means that the receiver needs the data 0.45 ns before the next
+edge reaches the block's registers. The top level should balance its tree so that the neighbour's registers see the
+edge together with the block's mean arrival, given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock in ``func``
+     - input, max and min
+     - output, max and min
+     - in ``shift`` and ``capture``
+   * - radio MAC, ``rxa_*``
+     - ``clk_rxa``, 2.56 ns
+     - 1.15 ns, 0
+     -
+     - the same budget against ``tclk``
+   * - fiber MAC, ``rxb_*``
+     - ``clk_rxb``, 2.56 ns
+     - 1.40 ns, 0
+     -
+     - the same budget against ``tclk``
+   * - egress, ``dec_*``
+     - ``clk_dec``, 1.0 ns
+     - 0.45 ns, 0 (``dec_credit``)
+     - 0.45 ns, 0
+     - asynchronous, bounded to 1.0 ns without clock latency and with no hold check
+   * - AHB-Lite
+     - ``hclk``, 4.0 ns
+     - 1.6 ns, 0
+     - 1.8 ns, 0
+     - the same budget against ``tclk``
+   * - test, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - held low (``scan_out`` forced low)
+     - 1.6 ns, 0 against ``tclk``
+     - 1.8 ns, 0 against ``tclk``
+     - ``tclk``, 10 ns
+   * - resets
+     - none
+     - bounded to 0.853 ns to their synchronizers, without clock latency and with no hold check
+     -
+     - the same
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input, the clocks included, and 4 fF on every output. The
+block's own figures behind them are these (run S1, sign-off timing with extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - mean arrival at SS, TT, FF (ps)
+     - port registers, farthest from the mean at SS (limit)
+   * - ``clk_rxa``, ``func``
+     - 220.6, 173.5, 149.0
+     - 5.2 ps (128 ps)
+   * - ``clk_rxb``, ``func``
+     - 199.4, 153.3, 129.8
+     - 4.3 ps (128 ps)
+   * - ``clk_dec``, ``func``
+     - 213.2, 177.8, 161.3
+     - 20.4 ps (50 ps)
+   * - ``hclk``, ``func``
+     - 177.3, 135.9, 114.8
+     - 8.6 ps (200 ps)
+   * - ``tclk``, ``shift``
+     - 300.8, 232.9, 198.8
+     - 93.3 ps (500 ps)
+   * - ``tclk``, ``capture``
+     - 251.5, 194.6, 165.6
+     - 44.1 ps (500 ps)
+
+In ``shift`` the mean of ``tclk`` is taken over every tree, and in ``capture`` only over the slow trees, which are
+the only ones that ``tclk`` reaches in that mode. The same pins therefore count from different references in the
+two test modes.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - registers are clocked by
+   * - ``func``
+     - 0
+     - 0
+     - their own functional clocks
+   * - ``shift``
+     - 1
+     - 1
+     - ``tclk``, through the OCC scan multiplexers and the test clock multiplexers
+   * - ``capture``
+     - 1
+     - falls once per capture
+     - two OCC pulses in the ``clk_core`` and ``clk_dec`` domains, ``tclk`` in the ``clk_rxa``, ``clk_rxb`` and
+       ``hclk`` domains
+
+In functional operation ``test_mode``, ``scan_en`` and ``scan_in`` must be held low, as the functional constraints
+assume, and ``scan_out`` is then low. ``test_mode`` changes only while the clocks are stopped. The five resets are
+held high in ``shift`` and ``capture``, so that the reset synchronizers, which are outside the chains, keep every
+register out of reset.
+
+Shift runs on ``tclk`` at up to 100 MHz with ``scan_en`` high. The 16 chains run from ``scan_in[i]`` to
+``scan_out[i]`` and hold 651 to 652 scan flops each (run S1, the project's scan check), so a load takes 652 ``tclk``
+cycles, 6.52 us at 100 MHz. Each chain starts and ends in the radio, fiber or AHB tree, and a lockup latch sits
+wherever it passes from one tree to another. Neither OCC gives a fast pulse during shift.
+
+A capture starts when ``scan_en`` falls, and ``tclk`` must be low whenever ``scan_en`` changes. Each OCC takes the
+fall into its synchronizer at the first raw edge of its clock, passes it on at the second and opens its window at the
+third, so its clock gate passes the fourth and fifth raw edges. These are the launch and capture pulses, 853 ps
+apart in the ``clk_core`` domain and 1.0 ns in the ``clk_dec`` domain. ``clk_core`` and ``clk_dec`` must therefore
+run from their PLLs during capture. ``scan_en`` stays low for at least 10 ns per capture, which covers both OCCs,
+and the slow capture pulse of ``tclk`` for the other three domains may come at any time in that window. An OCC gives
+no further pulse until ``scan_en`` has risen and fallen again. ``dec_credit`` must be held steady around a capture,
+because its register then takes OCC B's pulses while its budget is given against ``clk_dec``.
+
+The project's OCC check on the final netlist of run S1 saw exactly two pulses per trigger at both OCCs, at the fourth
+and fifth raw edges, and none during shift. The clock controllers and the capture clock definitions are described in
+the specification (Feed arbiter plan, Clocks and test).
+
+Resets
+------
+
+The five resets are active low and asynchronous to every clock. Each is released through a two-stage synchronizer
+in every domain that it resets, so the top level may drive it from any clock or none. A domain leaves reset at the
+third rising edge of its clock after its reset rises, and input presented at the first or second edge is ignored.
+A crossing is held on both sides while either of its domains is in reset. What each reset does alone is given in
+the specification (Feed arbiter plan, Resets), and the bus responses around a reset in the interface description
+(Feed arbiter interface, Bus behaviour).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone it
+     - first access after it
+   * - ``rst_core_n``
+     - clears the core's state and the four counters, empties and holds both MAC FIFOs and the egress FIFO, and keeps
+       the configuration, which is sent to the core again
+     - a counter read gets ERROR at the first and second ``hclk`` edges after ``rst_core_n`` rises and is served from
+       the third. Each port takes its first start word from the third edge of its own clock.
+   * - ``rst_dec_n``
+     - clears the credit count and empties the egress FIFO, and cuts every copy that was being delivered
+     - credits count from the third ``clk_dec`` edge after ``rst_dec_n`` rises, and the decoder returns its whole
+       buffer (at most 127 credits)
+   * - ``rst_rxa_n``
+     - empties the radio FIFO, and the packet being received becomes an erasure
+     - the first start word from the third ``clk_rxa`` edge after both ``rst_rxa_n`` and ``rst_core_n`` are high
+   * - ``rst_rxb_n``
+     - empties the fiber FIFO, and a fiber copy being delivered ends with one word carrying ``dec_end`` and
+       ``dec_error``
+     - the first start word from the third ``clk_rxb`` edge after both ``rst_rxb_n`` and ``rst_core_n`` are high
+   * - ``hresetn``
+     - returns the registers to their reset values, which are then sent to the core, and abandons a counter read in
+       flight
+     - a transfer from the third ``hclk`` edge after ``hresetn`` rises. While ``hresetn`` is low nothing is taken,
+       and ``hreadyout`` is high with ``hresp`` low.
+
+A packet whose start word comes before its port has left reset is discarded whole, with the words that follow it up
+to the next start.
+
+Supply and power grid
+---------------------
+
+The block has one supply net, ``VDD``, and one ground net, ``VSS``. Their pins are the M9 straps of the grid over
+their whole length, 22 for each net, 1.6 um wide at a pitch of 10.8 um, with each ``VSS`` strap 2.4 um west of a
+``VDD`` strap (the first at x = 4.16 and 6.56). Straps east of x = 143.7 end at about y = 89.8, below the notch,
+and the others run from y = 2.15 to 159.85. The chip's grid connects to them from above.
+
+The power grid script builds the grid below. The pitches are those of the database of run E2, and they will be set
+again from the drop of run S1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - every row
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps, which also cross the macros' M4 supply stripes
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - mesh
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - mesh
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - mesh and supply pins
+
+The M1 and M2 rails are joined and connect to M5 through stacked vias, and each layer from M5 up connects to the
+next. The M6 to M7 and M8
+to M9 connections use cut pitches of 0.078 and 0.114 um, because the default via arrays break the V6 and V8 spacing
+rules. Every macro stays in R0 or MY, so its M4 supply stripes run across the M5 straps.
+
+Static IR drop is limited to 3% of 0.70 V (21 mV) on each rail by the specification. The sign-off check measures the
+block's drop with its M9 pins held at ideal supplies, and the chip's own drop to those pins adds to it, so the two
+together must stay within the 3%. In run S1 the block alone used more than the whole limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop (run S1)
+     - share of the 3% limit
+     - worst point
+   * - ``VDD``
+     - 22.2 mV, 3.17%
+     - 106%
+     - block buffer bank 3 SRAM, (141.62, 143.18)
+   * - ``VSS``
+     - 33.6 mV, 4.79%
+     - 160%
+     - the same SRAM, (141.62, 142.80)
+
+These figures are pending and leave no share for the chip's drop until the grid is set again and run.
+
+Power
+-----
+
+The workload power of run S1 is 151.6 mW, at TT in ``func`` with the activity of the testbench's sustained workload
+(about 217 mA at 0.70 V). Glitch power is left out, because the activity comes from a simulation without cell
+delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (run S1)
+   * - macros
+     - 126.0 mW
+   * - sequential cells
+     - 12.3 mW
+   * - clock network
+     - 9.2 mW
+   * - combinational cells
+     - 4.1 mW
+   * - total
+     - 151.6 mW (internal 112.3, switching 7.5, leakage 2.3)
+
+The macro power is that of their typical Liberty views at the workload's activity, with the specification's assumed
+figure added for each macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - assumed by the specification, each
+     - typical view at the workload, each
+     - in the total
+   * - ``fakeregfile_128x64``
+     - 12
+     - 1.5 mW
+     - 6.44 to 6.46 mW
+     - 95.3 mW
+   * - ``fakeregfile_64x64``
+     - 1
+     - 1.5 mW
+     - 5.99 mW
+     - 7.5 mW
+   * - ``fakeram_256x64``
+     - 4
+     - 2.5 mW
+     - 3.28 mW
+     - 23.1 mW
+   * - total
+     - 17
+     - 29.5 mW
+     - 96.5 mW
+     - 126.0 mW
+
+Estimates
+---------
+
+The SRAM macros have typical views only (0.7 V, 25 C, 218 ps clock to data, 50 ps setup and hold), and they are timed
+with a 10% derate at every corner. Every figure that rests on them is an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - timing of every path to or from a macro pin, in all three modes and corners
+     - every setup and hold result on those paths
+     - S1
+   * - the one-cycle SRAM steps of the latency budgets (Feed arbiter plan, Latency budgets), on which the measured
+       latencies rest
+     - rebuild 30.112 ns, pass-through 13.472 ns
+     - bench run ``latency``
+   * - macro power
+     - 126.0 mW of 151.6 mW
+     - S1
+   * - static IR drop, which follows from that power
+     - ``VDD`` 3.17%, ``VSS`` 4.79%
+     - S1
+
+Open items
+----------
+
+Each item stands in the sign-off pending list under the row given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pending row
+     - figure
+     - effect at the top level
+   * - ``feed_arbiter:rtl:registers``, ``feed_arbiter:rtl:macros``
+     - 3,046 of 10,156 registers and 613 of 2,196 macro inputs differ from the RTL in sign-off's comparison (run S1).
+       The bench passes on the synthesized and final netlists, and equivalence proves the final netlist equal to the
+       synthesized one.
+     - the netlist is not yet proven equal to the RTL
+   * - ``feed_arbiter:crossings:synchroniser/u_ahb_regs.transfer_request``
+     - scan chain 15 ends on a synchronizer's first stage, which feeds ``scan_out[15]`` (run S1). Mended in commit
+       3354def, not yet routed.
+     - ``scan_out[15]`` is driven from a synchronizer's first stage
+   * - ``feed_arbiter:ir:drop/VDD``, ``feed_arbiter:ir:drop/VSS``
+     - 3.17% and 4.79% (run S1)
+     - no share of the drop limit is left for the chip
+   * - ``feed_arbiter:slack:output_hold/shift/FF``
+     - -1.2 ps at ``hrdata[30]`` in ``shift`` at FF, 8 of 50 output endpoints (run S1). The flow's constraints are
+       mended in commit a7b03c5, not yet routed.
+     - AHB outputs in shift at FF
+   * - ``feed_arbiter:clocks:tree/*``, ``feed_arbiter:electrical:port_buffers``
+     - the ``clk_core`` and ``clk_dec`` pins drive their OCC's control registers with no buffer (run S1). Commit
+       a7b03c5 keeps one buffer beside each pin, +15.6 ps of core insertion at the tree stage, not yet routed.
+     - the load on these two clock pins and the core insertion will change
+   * - ``feed_arbiter:electrical:slew/*``
+     - one pin at 343.7 ps, limit 320 ps, in every mode at SS (run S1)
+     - none at the pins
+   * - ``clock_tree``
+     - 81.1 ps of ``clk_core`` skew at SS, limit 80 ps (run S1)
+     - none at the pins
+   * - ``router_violations``
+     - 721 router violations after the ECO stage's reroute, 662 of them spacing between gated clock leaf nets and the
+       M1 and M2 rails (run E2). Sign-off's DRC ran on 85 of 425 windows.
+     - the GDS is not yet clean
+   * - ``passthrough_one_word_radio``
+     - a one-word radio copy reaches the egress 93.8 ns after its link word, limit 18.648 ns (bench run
+       ``latency``)
+     - late delivery of one-word radio copies
+   * - ``passthrough_under_load``
+     - 73 of 309 radio copies exceed the pass-through limit under the sustained workload (bench run ``workload``)
+     - late delivery under load
+   * - ``mutant_survivors``
+     - three mutants survive, 29 of 30 and 18 of 20 caught (run S1)
+     - none at the pins
