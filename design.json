@@ -54,12 +54,12 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=short_fiber",
       "+test=reset_core",
       "+test=reset_dec",
       "+test=reset_rxa",
       "+test=reset_rxb",
-      "+test=reset_ahb",
-      "+test=registers",
+      "+test=ahb",
       "+test=blocks",
       "+test=review",
       "+test=window",

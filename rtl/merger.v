@@ -147,6 +147,8 @@ module merger (
     wire        rebuilt_taken;
 
     // fiber copies
+    wire        fiber_word_entering;
+
     merger_fiber_copy u_fiber (
         .clk_core              (clk_core),
         .core_reset            (core_reset),
@@ -157,6 +159,7 @@ module merger (
         .fiber_word_end        (fiber_word_end),
         .fiber_word_error      (fiber_word_error),
         .fiber_stream_held     (fiber_stream_held),
+        .word_entering         (fiber_word_entering),
         .config_channel_enable (config_channel_enable),
         .config_channel_feed   (config_channel_feed),
         .op_request            (fiber_op_request),
@@ -240,6 +243,12 @@ module merger (
     wire        radio_dropped;
     wire [1:0]  radio_dropped_region;
 
+    // An end set waits while its test-and-set could not take effect: a fiber word entering the fiber pipeline would
+    // take the egress in the result cycle, and without egress room the end word cannot be written.
+    wire        radio_commit_wait;
+
+    assign radio_commit_wait = fiber_word_entering | ~room_two;
+
     merger_bank_copy u_radio (
         .clk_core              (clk_core),
         .core_reset            (core_reset),
@@ -275,7 +284,7 @@ module merger (
         .op_done               (op_done[1]),
         .op_clear              (op_clear),
         .commit_enable         (commit_enable[1]),
-        .commit_wait           (fiber_word_valid),
+        .commit_wait           (radio_commit_wait),
         .egress_held           (egress_held),
         .candidate_valid       (radio_candidate_valid),
         .candidate_plain       (radio_candidate_plain),
@@ -329,7 +338,8 @@ module merger (
     wire        rebuilt_dropped;
     wire [1:0]  rebuilt_dropped_region;
 
-    // a rebuilt copy has no CRC and always ends good
+    // A rebuilt copy has no CRC and always ends good. Its end set asks only while rebuilt words may be admitted,
+    // because a refused set would take bitmap slots from the live copies in every retry.
     merger_bank_copy u_rebuilt (
         .clk_core              (clk_core),
         .core_reset            (core_reset),
@@ -365,7 +375,7 @@ module merger (
         .op_done               (op_done[2]),
         .op_clear              (op_clear),
         .commit_enable         (commit_enable[2]),
-        .commit_wait           (1'b0),
+        .commit_wait           (~room_rebuilt),
         .egress_held           (egress_held),
         .candidate_valid       (rebuilt_candidate_valid),
         .candidate_plain       (rebuilt_candidate_plain_unused),

@@ -421,9 +421,9 @@ module merger_bank_copy (
     end
 
     // bitmap port. The fields stay with the copy whose header was read last, which is the only copy that can
-    // still commit. An end request waits while commit_wait shows a fiber word entering the fiber pipeline, because
-    // that word would take the egress in the cycle of the result. A refused end is asked again a cycle later than
-    // the result, which moves it off the 3-cycle phase of the fiber words.
+    // still commit. An end request waits while commit_wait shows that its set could not take effect three cycles
+    // later. A refused end is asked again a cycle later than the result, which moves it off the 3-cycle phase of
+    // the fiber words.
     wire h_request_next;
     wire d_request_next;
     wire op_load;

@@ -9,6 +9,7 @@ module merger_fiber_copy (
     input  wire         fiber_word_end,
     input  wire         fiber_word_error,
     input  wire         fiber_stream_held,
+    output wire         word_entering,
 
     input  wire [15:0]  config_channel_enable,
     input  wire [255:0] config_channel_feed,
@@ -59,6 +60,10 @@ module merger_fiber_copy (
     wire s1_hold;
 
     assign cut_inject = fiber_stream_held & ~held_seen & ~fiber_word_valid & ~s1_hold;
+
+    // The cut word reaches egress admission like a received word, so it counts as one from the hold until it
+    // enters the pipeline.
+    assign word_entering = fiber_word_valid | (fiber_stream_held & ~held_seen);
 
     always @(posedge clk_core) begin
         if (core_reset) begin

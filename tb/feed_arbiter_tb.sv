@@ -2203,6 +2203,8 @@ module feed_arbiter_tb;
     int fiber_error_percent = 3;
     real fiber_delay = 600.0;
     int erasure_max = 4;
+    int fiber_length_low = 0;
+    int fiber_length_high = -1;
 
     function automatic logic [11:0] random_erasures(int most);
         logic [11:0] mask;
@@ -2263,7 +2265,8 @@ module feed_arbiter_tb;
                 void'(fiber_copy_ready.pop_front());
                 fiber_packet(id);
             end else if (traffic_run && rnd(100) < fiber_fill) begin
-                id = new_packet(rnd(16), random_length());
+                id = new_packet(rnd(16), fiber_length_high < 0 ? random_length()
+                                         : fiber_length_low + rnd(fiber_length_high - fiber_length_low + 1));
                 fiber_packet(id, rnd(100) < fiber_error_percent ? K_CRC : K_GOOD);
             end else if (!traffic_run || fiber_fill < 100) begin
                 rxb_queue.push_back(idle_beat());
@@ -2536,6 +2539,26 @@ module feed_arbiter_tb;
         quiet("workload");
         $display("workload: %0d blocks, window %0.1f ns, %0d words taken in it", blocks, stop - start, window_words);
         $display("FIGURE ingress_gbps %0.3f", 64.0 * real'(window_words) / (stop - start));
+        $display("FIGURE passthrough_latency_ns %0.3f", worst_passthrough);
+    endtask
+
+    // fiber packets of one to three words at line rate while rebuilt slots drain, which keeps the bitmap port busy
+
+    task automatic test_short_fiber();
+        int blocks;
+        int stimulus;
+        run_limit_us = 60;
+        passthrough_every = 1'b1;
+        if (!$value$plusargs("blocks=%d", blocks)) blocks = 12;
+        if (!$value$plusargs("stimulus=%d", stimulus)) stimulus = 8;
+        rng = rng ^ (64'(stimulus) * 64'h2545_F491_4F6C_DD1D);
+        fiber_length_low = 8;
+        fiber_length_high = 24;
+        traffic_start(blocks, 16'd700);
+        traffic_wait();
+        quiet("short_fiber");
+        $display("short_fiber: %0d blocks, fiber packets of %0d to %0d bytes", blocks, fiber_length_low,
+                 fiber_length_high);
         $display("FIGURE passthrough_latency_ns %0.3f", worst_passthrough);
     endtask
 
@@ -3671,12 +3694,17 @@ module feed_arbiter_tb;
         case (test_name)
             "workload": test_workload();
             "latency": test_latency();
+            "short_fiber": test_short_fiber();
             "reset_core": test_reset_core();
             "reset_dec": test_reset_dec();
             "reset_rxa": test_reset_rxa();
             "reset_rxb": test_reset_rxb();
             "reset_ahb": test_reset_ahb();
             "registers": test_registers();
+            "ahb": begin
+                test_reset_ahb();
+                test_registers();
+            end
             "blocks": begin
                 test_blocks();
                 test_solver(127);
