@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it and who had only the requirements and the
 plan. Each finding was shown with a concrete case worked through the plan. R14 to R16 were found on the plan after that
 review, and R17 and R18 by the testbench. The specification (:doc:`plan`) carries every fix below, and no requirement
-was eased. The fixes of R17 and R18 change the merger and what the egress port shows, and were reviewed the same way.
+was eased. The fixes of R17 and R18 change the merger and what the egress port shows, and were reviewed the same way, which found
+R19 to R23.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -76,7 +77,7 @@ case is exercised. It does not record a result.
      - Each reset is synchronized into its partner domains, and both ends of a crossing are held while either side is
        in reset. Writers discard input until the next packet start. Counter reads during a core reset get an ERROR
        response. The core reset clears the valid flops of the 1,024 bitmap words and the 128 syndrome words.
-     - ``reset_core``, ``reset_dec``, ``reset_rxa``, ``reset_rxb`` and ``reset_ahb``, each reset alone in
+     - ``reset_core``, ``reset_dec``, ``reset_rxa``, ``reset_rxb`` and ``ahb`` (``hresetn``), each reset alone in
        mid-traffic with an access in the first cycle after it ends
    * - R8
      - The lower leg is 79.2 um tall. Two rows of 33.6 um banks leave 12 um between them, less than the 14 um that a
@@ -167,6 +168,50 @@ case is exercised. It does not record a result.
        the fiber's phase. The set is also asked for as soon as the read of the copy's last word has been issued. No set
        is refused in the workload, and its worst copy takes 16.59 ns.
      - ``workload`` (every radio and fiber copy held to the limit)
+   * - R19
+     - Fiber packets of 8 to 24 bytes arrive at line rate while rebuilt slots drain. The live words keep two or more
+       words queued at the egress, so a rebuilt copy's end set is refused, and it was asked again every four cycles.
+       Each retry took a bitmap slot. Fiber operations go first and the port takes one operation every other cycle,
+       so a radio copy's end set and the next radio header's check each waited several cycles for a grant. In bench
+       run ``short_fiber`` the worst radio copy took 20.152 ns against the 18.648 ns limit.
+     - serious
+     - An end set asks only while it can take effect: a rebuilt set while rebuilt words may be admitted, a radio set
+       while the egress FIFO has two free entries and no fiber word enters the fiber pipeline. Rebuilt operations
+       then take only bitmap slots that no live copy asks for, and the worst copy of ``short_fiber`` takes 18.432 ns.
+     - ``short_fiber`` (every copy held to the limit)
+   * - R20
+     - ``rst_rxb_n`` falls during a fiber copy. The word that ends the copy is injected in a cycle in which the fiber
+       ``word_valid`` is low, so a radio copy may ask for its end set in that cycle. The injected word reaches egress
+       admission in the set's result cycle and goes first, the set is refused, and the next radio header waits four
+       more cycles (3.4 ns), which the radio-after-radio path cannot take.
+     - serious
+     - The held stream counts as a fiber word entering the pipeline until its cut word has been injected, and the
+       radio set waits for it.
+     - none. The case needs the fiber reset to reach the core in the cycle of a radio set request, which
+       ``reset_rxb`` does not aim for.
+   * - R21
+     - A checker written from the Packet header section expects a radio copy of 8 bytes or less to be one word, with
+       ``dec_empty`` from the length on it. Since R17 such a copy is two words, and its all-zero end word carries
+       ``dec_empty`` 0.
+     - minor
+     - Packet header gives the rule once: ceil(length / 8) words, one all-zero end word more when that is 1, and
+       ``dec_empty`` 0 on that end word.
+     - ``latency`` and ``review``, whose checks expect the extra word
+   * - R22
+     - The interface bounded the end word of a one-word radio copy at 32 MAC words after its header. A gap inside the
+       MAC packet or a packet that stops keeps the copy open until the slot's last word or its cut, so a decoder that
+       timed the copy out on that bound would discard a copy that later ends good.
+     - minor
+     - The interface states no time bound for the end word, and that a decoder keeps a copy open until its end word or
+       the next ``dec_start`` of the same source.
+     - none (a statement of the port's behaviour)
+   * - R23
+     - The Egress stream table of the interface left out a radio slot cut while a stored word is in hand, a fiber copy
+       cut for lack of room or by ``rst_rxb_n``, and a copy in delivery at ``rst_core_n``, so a verifier working from
+       the interface alone would flag each of them.
+     - minor
+     - The table lists these shapes as the specification already defines them.
+     - ``review``, ``reset_rxb`` and ``reset_core``
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

@@ -89,10 +89,24 @@ credit. The cases below are told apart by the source and the length field of the
    * - radio or rebuilt, 9 to 256 bytes
      - the header and payload words, the last one with ``dec_end``
    * - radio or rebuilt, 8 bytes or less
-     - the header without ``dec_end``, then one all-zero word with ``dec_end`` and ``dec_empty`` 0. A radio copy's
-       end word follows when the slot's CRC result is known, up to 32 MAC words after the header.
+     - the header without ``dec_end``, then one all-zero word with ``dec_end`` and ``dec_empty`` 0
+   * - radio, slot cut short while a stored word is in hand
+     - the words sent, the last of them a data word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0, fewer words
+       than the header length gives
    * - radio, slot cut short after every stored word has left
      - the words sent, then one all-zero word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0
+   * - fiber, cut because the egress FIFO has no room
+     - the words sent, then the next packet word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0. The rest of the
+       packet is discarded.
+   * - fiber, cut by ``rst_rxb_n``
+     - the words sent, then one all-zero word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0
+   * - any source, delivered when ``rst_core_n`` is asserted
+     - the words that had left the egress FIFO, with no end word
+
+A radio copy's end word follows the slot's last word or the slot's cut, and the MAC can delay either without bound
+(gaps inside a packet, or a packet that stops until the next start word or ``rst_rxa_n``). The end word therefore has
+no time bound, and a decoder must keep a copy open until its end word or the next ``dec_start`` of the same source,
+which ends it as a bad copy.
 
 Register map
 ------------

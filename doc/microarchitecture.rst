@@ -305,7 +305,10 @@ The latency limits of :doc:`plan` are met with these budgets in core cycles, whi
 
 A radio header that follows a stored slot without a gap also waits for the previous copy's bitmap set (:doc:`plan`,
 Radio copy after a radio copy). The radio engine asks for that set as soon as the slot has ended good and the read of
-the copy's last word was issued in an earlier cycle, because the bank returns that word before the bitmap's result.
-It asks only in a cycle in which the fiber ``word_valid`` is low, so that the set's result never meets a fiber word at
-egress admission, and asks again four cycles after a refused request. The rebuilt engine has no such wait, because its
-words also yield to radio words.
+the copy's last word was issued in an earlier cycle, because the bank returns that word before the bitmap's result. It
+does not ask while a fiber word enters the fiber pipeline, so that the set's result never meets a fiber word at egress
+admission. ``merger_fiber_copy`` shows this as ``word_entering``: the fiber ``word_valid``, or a held fiber stream whose
+cut word has not yet been injected. Nor does it ask while ``room_two`` (two free egress entries after this cycle's
+write) is low. It asks again four cycles after a refused request. The rebuilt engine asks for its end set only while
+``room_rebuilt`` (fewer than two words queued) holds, because only then can its end word be admitted, and a set that
+asks in vain takes a bitmap slot from the radio set and the radio header check.

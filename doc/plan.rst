@@ -172,9 +172,10 @@ The header is the first word of a data slot and of a fiber packet.
    * - 15:0
      - length in bytes, header word included
 
-The length decides how many words of a radio or rebuilt copy are delivered: ceil(length / 8) words, with
-``dec_empty`` = (8 - length mod 8) mod 8 on the last. A length below 8 counts as 8 and a length above 256 counts as
-256. A fiber copy is delivered exactly as the MAC framed it, and its length field is not used.
+The length decides how many words of a radio or rebuilt copy are delivered: ceil(length / 8) words, and one
+all-zero end word more when that is 1. A length below 8 counts as 8 and a length above 256 counts as 256. The last
+word of a copy of two or more words carries ``dec_empty`` = (8 - length mod 8) mod 8, and the all-zero end word
+carries ``dec_empty`` 0. A fiber copy is delivered exactly as the MAC framed it, and its length field is not used.
 
 Reed-Solomon code
 -----------------
@@ -332,10 +333,13 @@ bitmap read waits until the previous copy can no longer set its bit.
 The set at the end of a copy takes effect only in the cycle in which its end word is written, and a fiber word in that
 cycle goes first. Fiber words come every three core cycles, so a radio copy does not ask for its set in a cycle in
 which a fiber word enters the fiber pipeline, because that word would reach the egress in the cycle of the set's
-result. A set that is refused all the same is asked again four cycles after the previous request, off the phase of
-the fiber words. The last egress word of a radio copy is held
-until the slot's last word brings the MAC's result, and carries ``dec_empty`` from the header length whether the copy
-ends good or bad.
+result. The end word that ``rst_rxb_n`` adds to a fiber copy counts as such a word from the cycle in which the held
+stream reaches the core until the word enters the pipeline. A radio copy also does not ask while the egress FIFO has
+fewer than two free entries, and a rebuilt copy asks only while rebuilt words may be admitted (see Egress admission).
+A set that could not take effect is thus kept off the bitmap port, where every request takes a slot from the live
+copies. A set that is refused all the same is asked again four cycles after the previous request, off the phase of
+the fiber words. The last egress word of a radio copy is held until the slot's last word brings the MAC's result, and
+carries ``dec_empty`` from the header length whether the copy ends good or bad.
 
 Every stored slot's copy is delivered unless it is dropped at its header. If the slot ends bad after all of the
 copy's words were stored, every word goes out and the held last word carries ``dec_end`` and ``dec_error``. A copy of
@@ -383,7 +387,7 @@ one credit, so a word and a credit in the same cycle leave the count unchanged.
    * - ``dec_end``
      - last word of a copy. A radio or rebuilt copy of one word ends on an extra all-zero word.
    * - ``dec_empty``
-     - unused bytes at the low end of the last word, zero on other words
+     - unused bytes at the low end of the last word (see Packet header), zero on other words
    * - ``dec_error``
      - on the last word: the copy is bad, cut, late or a second good copy
    * - ``dec_channel``
@@ -611,8 +615,24 @@ pipeline, and is asked for once the slot has ended good and the read of the copy
 or more before. Its result comes about 11 core cycles after the sample of that word, while the next header is sampled
 two MAC words (6 core cycles) after it. In bench run ``workload`` the worst such header reached the egress FIFO
 12.71 ns after its link word and the egress port 16.51 ns after it, and the worst copy of the run took 16.59 ns. A
-refused set adds four core cycles (3.4 ns), which the worst case of this path cannot take. The rule under Radio copies
-keeps fiber words from refusing it, and no set was refused in that run.
+refused set adds four core cycles (3.4 ns), which the worst case of this path cannot take. The rules under Radio copies
+keep fiber words and a nearly full egress FIFO from refusing it, and no radio set was refused in that run.
+
+The set and the header's check also wait for bitmap grants. The bitmap takes an operation at most every other cycle,
+fiber first, then radio, then rebuilt. A fiber word brings at most one operation (at a start or end word), and fiber
+words reach the core every three cycles. The set does not ask while a fiber word enters the pipeline, so it loses at
+most the cycle after the previous operation. The check can lose that cycle, a fiber operation and the cycle after it,
+three cycles in all. A rebuilt operation takes a cycle only when no live copy asks for one, but it blocks the cycle
+after it, so it can cost a radio request one more cycle. A rebuilt end set asks only while rebuilt words can be
+admitted. Before that rule a refused rebuilt set was asked again every four cycles while live words kept the egress
+queue at two words or more, and its retries took the slots that the radio set and check needed.
+
+Bench run ``short_fiber`` loads this path with fiber packets of 8 to 24 bytes at line rate while rebuilt slots drain.
+Before the rebuilt rule its worst copy took 20.152 ns. With it the worst copy takes 18.432 ns, and the set waits at
+most one cycle for its grant and the check at most three. The same held over 50 stimulus seeds of that run (local runs
+of the bench, not kept), in which a rebuilt operation blocked a radio request once in each of 2 runs and no copy was
+late. The margin of 0.216 ns is less than one core cycle, so a cycle lost to a rebuilt operation at the worst
+alignment would miss the limit.
 
 Region turnover
 ~~~~~~~~~~~~~~~
@@ -623,7 +643,10 @@ leave as their slots arrive, and its rebuilt copies leave after the solve, at ab
 of the write side's count whenever no live copy holds that count. With full-length packets, one live copy of each of the
 eight data slots holds the count for 8 x 32 x 3 = 768 cycles of a block time. The other 420 cycles give about
 420 / 6 x 2 = 140 rebuilt words, so four lost data slots (128 words) drain within one of the three block times. These
-rates rest on the pointer round trip above and are estimates.
+rates rest on the pointer round trip above and are estimates. Fiber traffic is left out, and it holds the count as
+well. With fiber packets of 8 to 24 bytes at line rate, 5 of 50 stimulus seeds of run ``short_fiber`` (local runs, not
+kept) brought the first packet of block B + 4 within the bench's uncertainty of the moment at which B's region is
+freed, so the bench could not tell whether it would be stored. The seed that the bench uses is clear of that.
 
 Solver sizing
 -------------
