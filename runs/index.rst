@@ -200,3 +200,14 @@ something are linked.
      -
      -
      - :doc:`bench_b1`
+   * - B2
+     - a7306d1
+     - bench run short_fiber, fiber packets of 8 to 24 bytes at line rate while rebuilt slots drain (worst 20.152 ns
+       before the fix, 18.432 ns after)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench_b2`
