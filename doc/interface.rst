@@ -214,3 +214,10 @@ Where requests meet
      - two good copies
      - the copy whose end reaches the bitmap first ends good, the other ends with ``dec_error`` or is dropped at its
        header; which copy is first is not fixed
+   * - a block region
+     - a valid packet of block B + 4, and copies of block B that have not finished
+     - the packet is stored if every received and rebuilt slot of B has been delivered or dropped at its header when
+       its link word is decided, and is dropped and counted otherwise. A header drop leaves no egress word, and a
+       forwarded rebuilt copy can wait for admission without bound, so the outcome is free while a copy of B has not
+       started at the egress. Once a packet of B + 4 is stored, no word of a copy of B is written to the egress after
+       it.

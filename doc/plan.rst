@@ -644,9 +644,16 @@ of the write side's count whenever no live copy holds that count. With full-leng
 eight data slots holds the count for 8 x 32 x 3 = 768 cycles of a block time. The other 420 cycles give about
 420 / 6 x 2 = 140 rebuilt words, so four lost data slots (128 words) drain within one of the three block times. These
 rates rest on the pointer round trip above and are estimates. Fiber traffic is left out, and it holds the count as
-well. With fiber packets of 8 to 24 bytes at line rate, 5 of 50 stimulus seeds of run ``short_fiber`` (local runs, not
-kept) brought the first packet of block B + 4 within the bench's uncertainty of the moment at which B's region is
-freed, so the bench could not tell whether it would be stored. The seed that the bench uses is clear of that.
+well. Over 1,240 region turnovers in 66 local runs with other stimulus seeds (50 of ``short_fiber`` and 16 of
+``workload``, not kept), the longest time from a block's close to its region's release was 2,322 core cycles, within
+the 3,564 above, and no link word was dropped as busy.
+
+A rebuilt copy that is dropped at its header leaves no word at the egress, and a forwarded rebuilt copy can wait for
+admission without bound while live words hold the write side's count, so the ports cannot show when the last copy of
+a block has finished. In 6 of those 66 runs the last rebuilt copy of block B was dropped at its header because its
+fiber copy had ended good first, and the design released B's region 1,485 to 2,645 cycles before the first link word
+of block B + 4. The bench cannot see such a drop, so it refuses to predict whether that packet is stored and stops.
+This is a limit of the bench, not of the design; the interface (Where requests meet) states the outcome.
 
 Solver sizing
 -------------
