@@ -64,10 +64,28 @@ set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -
 # cell that changed, and extracts again.
 set round 0
 set rerouted 0
-while {[violations] && $round < 2} {
+while {([violations] || $round == 0) && $round < 2} {
     incr round
     set before [placements]
     global_route -start_incremental
+
+    # The tree stage put each macro's clock buffer beside its leaf buffer, which the placement estimate favoured by
+    # 1.7 ps. With extracted parasitics the long wire from that buffer made the SRAM clock pins the latest core sinks
+    # by 27 ps at SS (run R4), so in the first round each buffer moves beside its macro's clock pins.
+    if {$round == 1} {
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_macro_* [$inst getName]]} {
+                continue
+            }
+            foreach term [[[$inst findITerm Y] getNet] getITerms] {
+                if {[[[$term getInst] getMaster] isBlock]} {
+                    lassign [term_center $term] x y
+                    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+                    break
+                }
+            }
+        }
+    }
     repair_design
     repair_timing -setup -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 2 -verbose
@@ -75,7 +93,7 @@ while {[violations] && $round < 2} {
     set unchanged {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
             && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend unchanged $inst
