@@ -14,8 +14,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     estimate_parasitics -global_routing
     set lines [report_slack global]
 
-    # repair on the routes' parasitics, rerouting only what moved
-    repair_design
+    # Repair on the routes' parasitics, rerouting only what moved. Extraction raised some slews by 11% over the
+    # estimate in run R4 (73 pins over the 320 ps limit at SS), so the repair keeps a 15% margin.
+    repair_design -slew_margin 15
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
@@ -29,6 +30,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
     check_placement
+
+    # Access points are computed again for the legalized placement, since the set from before the repair would
+    # stay in the database. Such stale points are the suspected cause of DRT-1231 on pins of untouched cells in
+    # the ECO stage (runs E2 and E3).
+    pin_access
     estimate_parasitics -global_routing -spef_file $flow_build/grt.spef
 
     lappend lines {*}[report_slack grt]
