@@ -211,3 +211,23 @@ something are linked.
      -
      -
      - :doc:`bench_b2`
+   * - R4
+     - a7306d1
+     - detailed route
+     - -1.1
+     - -1.1
+     - FF +2.3
+     - 0
+     - 0
+     - 82,298, 10,859
+     - :doc:`route_r4`
+   * - E3
+     - a7306d1
+     - ECO on R4 (macro clock buffers moved; DRT-1231, rerouted in the same session)
+     -
+     -
+     -
+     - 0
+     - 656 after round 1
+     -
+     - :doc:`route_r4`
