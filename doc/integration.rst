@@ -550,6 +550,11 @@ with a 10% derate at every corner. Every figure that rests on them is an estimat
      - ``VDD`` 3.17%, ``VSS`` 4.79%
      - S1
 
+The Liberty views of ``make views`` (SS, TT and FF, functional mode, one corner a session, with no driving cell on
+the ports) give the clock pins of ``clk_core`` and ``clk_dec`` a minimum clock path of only 0.3 to 0.8 ps, which is
+not a register's insertion delay and has not been explained. Until it is, the top level should not rest a hold
+check on those arcs, and should time the block flat with its netlist and SPEF instead.
+
 Open items
 ----------
 
