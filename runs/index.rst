@@ -223,11 +223,11 @@ something are linked.
      - :doc:`route_r4`
    * - E3
      - a7306d1
-     - ECO on R4 (macro clock buffers moved; DRT-1231, rerouted in the same session)
-     -
-     -
-     -
+     - ECO on R4, two rounds (macro clock buffers moved; DRT-1231, rerouted in the same session), GDS and views
+     - +20.0
      - 0
-     - 656 after round 1
-     -
+     - FF +4.6
+     - 0
+     - 656
+     - 82,303, 10,860
      - :doc:`route_r4`

@@ -93,5 +93,45 @@ of gated clock trees, such as ``clknet_0_u_rx_fiber.g_entry[2].u_entry_gate.gate
 E2's retry stalled the same way at 721, while detailed routing in a session of its own routed the same kind of
 placement clean in runs R3 and R4. Both observations point at the router's state after an aborted run and at the
 access points kept in the database, which were computed before global-routing repair moved cells; the flow now
-computes them again after that repair (commit 43b7390), which no run has tried yet. A second round with three
-changed cells followed.
+computes them again after that repair (commit 43b7390), which no run has tried yet. The violations lie on nets with
+the tree builder's non-default rule (double spacing), at their M1 and M2 pin connections beside the rails, which a
+fresh routing session met; dropping that rule on the short root nets of gated trees is the other candidate.
+
+A second round mended the setup miss with three cells and routed their five nets, again to 656 violations. The ECO
+stage took 111 minutes and 33.8 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - setup at SS
+     - hold at SS
+     - hold at FF
+     - slew violations
+     - core tree at SS (flow's report)
+     - router violations
+   * - route (R4)
+     - -1.1 ps
+     - +9.3 ps
+     - +2.3 ps
+     - 73
+     - 276.9 to 359.6 ps, skew 82.7 ps
+     - 0
+   * - ECO round 1
+     - -1.4 ps
+     - +9.1 ps
+     - +4.6 ps
+     - 6
+     -
+     - 656
+   * - ECO round 2 (E3)
+     - +20.0 ps
+     - +9.1 ps
+     - +4.6 ps
+     - 0
+     - 276.1 to 340.0 ps, skew 63.9 ps
+     - 656
+
+These are the flow's own figures under the merged constraints. Moving the macro clock buffers took the core tree's
+latest sink from 359.6 to 340.0 ps and its skew from 82.7 to 63.9 ps. The final database has 82,303 cells and
+10,860 um2 of cells (56.1% of the L core).
