@@ -231,3 +231,13 @@ something are linked.
      - 656
      - 82,303, 10,860
      - :doc:`route_r4`
+   * - S2
+     - a7306d1
+     - whole sign-off run on E3 (SIGNOFF FAIL: static drop on VSS, and pending rows that no longer failed)
+     - +20.0
+     - 0
+     - FF +4.6
+     - 0
+     - 0 (85 of 425 windows)
+     - 82,303, 10,860
+     - :doc:`route_r4`

@@ -135,3 +135,77 @@ stage took 111 minutes and 33.8 GB:
 These are the flow's own figures under the merged constraints. Moving the macro clock buffers took the core tree's
 latest sink from 359.6 to 340.0 ps and its skew from 82.7 to 63.9 ps. The final database has 82,303 cells and
 10,860 um2 of cells (56.1% of the L core).
+
+Sign-off (S2)
+-------------
+
+The whole sign-off run took 21 minutes on the database of E3 and ended ``SIGNOFF FAIL`` with 22 checks passed. One
+item failed on the design:
+
+.. code-block:: text
+
+   FAIL  ir   fail drop/VSS: 4.2963 % (at most 3), 30.1 mV at clkbuf_macro_11 (173.826, 90.72)
+
+Every other failed item was a pending row under which nothing failed any more, which sign-off counts as a failure
+until the row is removed (``nothing fails under the pending row ...: remove the row``): the rtl comparison, the
+crossing of scan chain 15, output hold in shift mode, the clock tree and port buffer items, slew, and static drop on
+VDD. Those rows left the pending list with this record. Figures from the run's report, against run S1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run S1
+     - run S2
+   * - setup, worst over modes and corners
+     - +4.4 ps at SS
+     - +20.0 ps at SS (func)
+   * - hold, worst over modes and corners
+     - -1.2 ps (output hold, shift, FF)
+     - +4.6 ps
+   * - slew and capacitance
+     - 1 pin over at SS
+     - none over (worst 318.4 ps against 320)
+   * - rtl comparison
+     - 3,046 registers and 613 macro inputs differ
+     - 10,524 of 10,654 registers proved, the other 130 over 64 random runs of 20,000 cycles with no difference,
+       and 2,196 of 2,196 macro inputs proved
+   * - crossings
+     - chain 15 ends on a synchronizer
+     - every crossing holds its scheme
+   * - static IR drop, VDD
+     - 3.17%
+     - 1.25% (8.75 mV at bank 7)
+   * - static IR drop, VSS
+     - 4.79% at bank 3
+     - 4.30% at the lower leg's top row (open)
+   * - power (workload, TT)
+     - 151.6 mW
+     - 151.7 mW
+   * - routing and DRC
+     - passed (85 of 425 windows)
+     - passed (85 of 425 windows)
+   * - bench and goals
+     - passed
+     - passed; worst pass-through 18.432 ns, rebuild 27.112 ns
+
+The VSS peak lies on the lower leg's top row, just under the notch, where the lower leg's M9 straps end at
+y = 89.77 um and the row's rails reach the grid only along M1 and M2. The cells there dropped 26 mV in run S1
+already. The ECO stage's move put the clock buffer of bitmap macro 1 on that row, and its current made it the
+worst point. The grid has to reach the lower leg's last rows; that is the next fix and was not tried here. The
+router's 656 markers are spacing against the tree builder's double-spacing rule, which sign-off does not apply (it
+holds such nets to the LEF's spacing, and found no violation).
+
+The project's own checks passed on the final database and netlist:
+
+.. code-block:: text
+
+   xprop: PASS 0 unknown control samples of 83430 over 6000 ns after the five resets were released
+   occ: PASS 6 triggers, u_occ_core 12 and u_occ_dec 12 pulses (2 per trigger at the 4th and 5th raw edges), 0 fast pulses in shift
+   scan: PASS 16 chains shift 851 random bits intact, 650 to 651 flops (0.1% from the mean)
+   capture_trace: PASS every fast-domain clock pin hangs from its OCC output (u_occ_core 8854, u_occ_dec 125; 10 OCC control registers on the raw clocks)
+   vt: PASS SLVT 6.9% of 82303 cells (limit 28%)
+   clocks: PASS worst skew 60.2 ps (SS clk_core, limit 80), worst insertion 342.9 ps (SS clk_core, limit 350)
+
+The core tree keeps 7.1 ps of insertion margin and 19.8 ps of skew margin at SS; its latest pin is bank 2's SRAM
+read clock and its earliest a bitmap register.
