@@ -8,9 +8,11 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 82,00
 
 ![routed feed arbiter, run R4 (RTL of commit a7306d1)](runs/images/route_r4.png)
 
-**The design is not signed off.** The last whole sign-off run (run S1, commit cac5773) ended SIGNOFF FAIL. The runs
-since then (R4, E3) route the post-freeze RTL with the fixes of every class that S1 failed, and no sign-off run has
-judged them yet. What is met and what is open is listed below and in `signoff/pending`.
+**The design is not signed off.** The last whole sign-off run (run S2, `make signoff` of commit 1b8d6de from a
+clean clone and an empty build folder, on the RTL of commit a7306d1) ended SIGNOFF FAIL with one item failing on the
+design, static IR drop on VSS (4.30% against 3%), and pending rows that no longer failed, which sign-off counts as
+failures until they are removed (they were, with its record). Every own check passed. What is met and what is open
+is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -18,28 +20,29 @@ Figures come from the commit and run named in each row. Runs are listed in `runs
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s | bench run `workload`, commit a7306d1 (run B2) |
-| lost packets under the workload | 0 | 0 | bench run `workload`, commit a7306d1 (run B2) |
-| rebuild latency | at most 45.944 ns (48 core + 5 `clk_dec` cycles) | 27.112 ns | bench run `latency`, commit a7306d1 (run B2) |
-| pass-through latency, every copy of every run that prints it | at most 18.648 ns (16 core + 5 `clk_dec` cycles) | 18.432 ns (`short_fiber`), 16.592 ns (`workload`), 14.072 ns (`latency`) | commit a7306d1 (run B2) |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20; 3 survivors listed as open | commit a7306d1 (run B2) |
-| line and branch coverage | 90% each | 98.6% lines, 98.7% branches | commit a7306d1 (run B2), and in CI |
-| cells | about 50,000 (ceiling 100,000) | 75,026 at synthesis, 82,298 after routing | run R4 |
-| setup at SS, global route | 0 | +5.1 ps with 15 ps of margin sought | run R4, commit 8f10c18 |
-| hold at FF, global route | 0 | +4.5 ps with 15 ps of margin sought | run R4, commit 8f10c18 |
-| setup and hold, routed | 0 | flow's own timing: setup -1.1 ps at SS, hold +9.3 ps at SS and +2.3 ps at FF; last sign-off: setup +4.4 ps, hold +2.2 ps, output hold -1.2 ps in shift (open) | runs R4 and S1 |
-| routing | no overflow, no violation | 0 overflow and 0 violations after detailed routing (run R4); 656 after the ECO stage's reroute (run E3, open) | runs R4 and E3 |
-| clock insertion delay | at most 350 ps | 332.6 ps to the latest core register, 368.0 ps to bank 5's SRAM clock pins, extracted at SS before the ECO stage (open) | run R4 |
-| clock skew per domain | at most 80 ps | core 81.1 ps at SS (open); the tree stage now gives the core tree 64.4 ps at SS on the placement estimate | runs S1 and R4 |
-| SLVT share | at most 28% | 6.9% of cells | run R4 |
-| starting utilization | 52% | outline derived at 52% from the frozen RTL; 56.1% after routing | runs P11 and R4 |
-| scan chains | 16, balanced within 10% | 16 chains of 651 to 652 flops shift 852 random bits intact on the final netlist (run S1); no chain ends on a synchronizer's first stage since commit 3354def | run S1, commit 3354def |
-| OCC pulses | exactly two per trigger, none in shift | 2 per trigger at both OCCs, none in shift, on the final netlist | `make check-occ` in run S1 |
-| capture clocking | every fast-domain register below its OCC | every fast-domain clock pin below its OCC output, on the final netlist | `make check-capture-trace` in run S1 |
-| clock-domain crossings | every crossing listed with its scheme | all listed; failed only where scan chain 15 ended on a synchronizer (mended, not yet signed off) | run S1 |
-| static IR drop | at most 3% per rail | VDD 3.17%, VSS 4.79% at the block buffer's SRAMs in run S1 (open); 10.8 and 9.9 mV (1.5%) from the macros alone with the new grid | runs S1 and G1 |
-| die area (frozen outline) | at most 39,366 um2 | 39,366 um2 (243.00 x 162.00 um) | every run since P11 |
-| sign-off (`signoff run`) | SIGNOFF PASS in all three modes | SIGNOFF FAIL: rtl, crossings, ir, slack, clocks and electrical failed, 22 checks passed | run S1, `make signoff` of commit cac5773 |
+| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s | bench run `workload`, run S2 |
+| lost packets under the workload | 0 | 0 | bench run `workload`, run S2 |
+| rebuild latency | at most 45.944 ns (48 core + 5 `clk_dec` cycles) | 27.112 ns | bench run `latency`, run S2 |
+| pass-through latency, every copy of every run that prints it | at most 18.648 ns (16 core + 5 `clk_dec` cycles) | 18.432 ns (`short_fiber`), 16.592 ns (`workload`), 14.072 ns (`latency`) | run S2 (figures of run B2) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20; 3 survivors listed as open | run S2 |
+| line and branch coverage | 90% each | 98.6% lines, 98.7% branches | run B2, run S2 and CI |
+| cells | about 50,000 (ceiling 100,000) | 75,009 at synthesis, 82,303 in the final database | run S2 |
+| setup, every mode and corner | 0 | +20.0 ps (func, SS) | run S2 |
+| hold, every mode and corner | 0 | +4.6 ps | run S2 |
+| slew and capacitance | Liberty's limits | none over (worst slew 318.4 ps against 320) | run S2 |
+| routing | no overflow, no violation | 0 overflow (R4); sign-off's routing and DRC (85 of 425 windows) pass; the router's 656 markers on double-spacing nets (open) | runs R4, E3 and S2 |
+| clock insertion delay | at most 350 ps | 342.9 ps (`clk_core` at SS, from the block pin, extracted) | `make check-clocks` in run S2 |
+| clock skew per domain | at most 80 ps | 60.2 ps (`clk_core` at SS); `clk_dec` 49.9 ps | `make check-clocks` in run S2 |
+| SLVT share | at most 28% | 6.9% of cells | `make check-vt` in run S2 |
+| starting utilization | 52% | outline derived at 52% from the frozen RTL; 56.1% in the final database | runs P11 and S2 |
+| scan chains | 16, balanced within 10% | 16 chains of 650 to 651 flops shift 851 random bits intact on the final netlist | `make check-scan` in run S2 |
+| OCC pulses | exactly two per trigger, none in shift | 2 per trigger at both OCCs, none in shift, on the final netlist | `make check-occ` in run S2 |
+| capture clocking | every fast-domain register below its OCC | every fast-domain clock pin below its OCC output, on the final netlist | `make check-capture-trace` in run S2 |
+| clock-domain crossings | every crossing listed with its scheme | all listed and held | run S2 |
+| RTL against the final netlist | proved equal | 10,524 of 10,654 registers and all 2,196 macro inputs proved, 130 registers over 64 random runs with no difference | run S2 |
+| static IR drop | at most 3% per rail | VDD 1.25%; VSS 4.30% at the lower leg's top row (open), at 151.7 mW | run S2 |
+| die area (frozen outline) | at most 39,366 um2 | 39,366 um2 (243.00 x 162.00 um) | run S2 |
+| sign-off (`signoff run`) | SIGNOFF PASS in all three modes | SIGNOFF FAIL: drop/VSS on the design, and stale pending rows | run S2, `make signoff` of commit 1b8d6de |
 
 ## RTL freeze
 
@@ -62,26 +65,23 @@ The RTL of commit a7306d1 is the one that the layout of run R4 implements.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with the fresh review of the
 post-freeze changes (rows R17 to R23), the Murphi models of the merger (`make model`, outside CI), the full-size
-RTL, the reference model, the twelve-run testbench, which passes with every copy of its runs inside the pass-through
-limit, coverage and the mutants check (both in CI), the hand-off views with their read-back (`make views`), and the
-integration notes (`doc/integration.rst`). `make signoff` takes the RTL from a clean clone and an empty build
-folder through scan, clock trees, routing, the ECO stage, GDS and the views, runs `signoff run` whole and then the
-own checks. CI holds the placed design to its constraints (`signoff run --early`), to the floorplan and scan rules,
-and to the own checks that a placed design allows.
-
-Mended since run S1 and routed in run R4, but not yet judged by a sign-off run: the rtl comparison (synthesis now maps
-arrays before its memory passes; the check passes on the synthesized netlist), scan chain 15's end, the IR grid
-(run G1), the output hold at `hrdata` in shift mode, and the OCC clock ports' buffers.
+RTL, the reference model, the twelve-run testbench, coverage and the mutants check (both in CI), the hand-off views
+with their read-back (`make views`), and the integration notes (`doc/integration.rst`). In run S2, `make signoff`
+took the RTL from a clean clone and an empty build folder through scan, clock trees, routing, the ECO stage, GDS and
+the views, and sign-off passed timing in all three modes at SS, TT and FF, the rtl comparison, equivalence, gatesim,
+crossings, clocks, electrical rules, power, placement, macros, grid, routing, LVS, DRC and the goals. The own checks
+(scan shift, OCC pulses, capture clocking, four-state start, Vt share and clock skew and insertion) passed on the
+final netlist and database. CI holds the placed design to its constraints (`signoff run --early`), to the floorplan
+and scan rules, and to the own checks that a placed design allows.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- 73 pins over the 320 ps slew limit in run R4's extracted routing; global-routing repair keeps a 15% slew margin
-  since commit 43b7390, not yet routed.
-- The core clock tree: in run R4 the SRAM clock pins were the latest sinks (bank 5 at 368.0 ps); the ECO stage moves
-  their buffers beside the macros, and no own clock check has measured it yet.
-- The ECO stage's routing: the router stopped with DRT-1231 on an untouched pin again (run E3), and the reroute in
-  the same session stalled at 656 violations. Stale access points are the suspected cause; the flow computes them
-  again since commit 43b7390, not yet routed.
+- Static IR drop on VSS, 4.30% at the lower leg's top row under the notch, where the lower leg's M9 straps end and
+  the row's rails reach the grid only along M1 and M2. The grid has to reach that row.
+- The ECO stage's routing: the router stopped with DRT-1231 on an untouched pin again (run E3), rerouted everything
+  in the same session, and left 656 markers against the tree's double-spacing rule, which the kit's rules and
+  sign-off do not require. Stale access points are the suspected cause; the flow computes them again, and
+  global-routing repair keeps a 15% slew margin, since commit 43b7390, which no run has routed yet.
 - Three mutants survive, with the reasons in the pending list.
 - The pass-through margin in bench run `short_fiber` is 0.216 ns, less than a core cycle: one refused bitmap
   request at the worst alignment would break the limit (run B2).
@@ -93,7 +93,7 @@ Open, each with its figure and cause in `signoff/pending`:
 - The Liberty views' minimum clock path for `clk_core` and `clk_dec` is 0.3 to 0.8 ps, which has not been explained;
   the integration notes warn against using it for hold.
 
-`runs/signoff.csv` holds the figures of run S1 and is written by `signoff run --record` (`make signoff
+`runs/signoff.csv` holds the figures of run S2 and is written by `signoff run --record` (`make signoff
 SIGNOFF_FLAGS=--record`).
 
 ## Using the repository
