@@ -4,12 +4,13 @@ Feed arbiter integration
 ``feed_arbiter`` is handed to the chip as one flat ASAP7 hard block. Its outline is an L of 243.00 by 162.00 um
 whose northeast notch is left to the chip's timestamp unit. It has 351 signal pins, two supply nets with their pins on
 M9, six clock inputs and three modes (functional, scan shift and at-speed capture). The routed database described
-here is that of run E2 (77,322 cells and 17 SRAM macros, RTL commit 7c2964c), and run S1 is the whole sign-off run of
-commit cac5773 on that database. Runs are named as in the table of runs (Runs). Positions are in um from the
+here is that of run E3 (82,303 cells and 17 SRAM macros, the RTL of commit a7306d1), and run S2 is the whole
+sign-off run of commit 1b8d6de on that database. Pins, outline and macro placement are those frozen at RTL freeze
+and are the same in run E2, whose figures some tables below still give, each marked with its run. Runs are named as in the table of runs (Runs). Positions are in um from the
 southwest corner of the die.
 
-The block is not signed off. Run S1 ended SIGNOFF FAIL, and every open item is listed under Open items with its row
-in the sign-off pending list.
+The block is not signed off. Run S2 ended SIGNOFF FAIL on static IR drop on ``VSS``, and every open item is listed
+under Open items with its row in the sign-off pending list.
 
 Outline and keep-outs
 ---------------------
@@ -215,12 +216,13 @@ those of run E2, with extracted parasitics at SS.
      - ``tclk``
      - 168.9 to 191.0 ps (22.1 ps)
 
-Each OCC's five control registers are clocked from the raw clock pin. In run E2 the ``clk_core`` and ``clk_dec``
-pins drive them and the OCC's clock gate with no buffer between, which sign-off fails (see Open items).
+Each OCC's five control registers are clocked from the raw clock through one buffer beside the clock pin, which
+also drives the OCC's clock gate.
 
 The specification limits insertion delay to 350 ps from the block pin and skew to 80 ps in each domain. The project's
-own clock check on run S1, which counts SRAM clock pins too, found 81.1 ps of skew in ``clk_core`` at SS and at most
-338.7 ps of insertion (``clk_rxa`` at SS).
+own clock check on run S2, which counts SRAM clock pins too, found at most 60.2 ps of skew and 342.9 ps of insertion
+(both ``clk_core`` at SS; ``clk_dec`` 49.9 ps and 259.3 ps, ``clk_rxa`` 17.5 ps and 282.5 ps, ``clk_rxb`` 10.9 ps
+and 318.6 ps, ``hclk`` 14.1 ps and 228.5 ps).
 
 Port budgets
 ------------
@@ -334,7 +336,7 @@ held high in ``shift`` and ``capture``, so that the reset synchronizers, which a
 register out of reset.
 
 Shift runs on ``tclk`` at up to 100 MHz with ``scan_en`` high. The 16 chains run from ``scan_in[i]`` to
-``scan_out[i]`` and hold 651 to 652 scan flops each (run S1, the project's scan check), so a load takes 652 ``tclk``
+``scan_out[i]`` and hold 650 to 651 scan flops each (run S2, the project's scan check), so a load takes 651 ``tclk``
 cycles, 6.52 us at 100 MHz. Each chain starts and ends in the radio, fiber or AHB tree, and a lockup latch sits
 wherever it passes from one tree to another. Neither OCC gives a fast pulse during shift.
 
@@ -347,7 +349,7 @@ and the slow capture pulse of ``tclk`` for the other three domains may come at a
 no further pulse until ``scan_en`` has risen and fallen again. ``dec_credit`` must be held steady around a capture,
 because its register then takes OCC B's pulses while its budget is given against ``clk_dec``.
 
-The project's OCC check on the final netlist of run S1 saw exactly two pulses per trigger at both OCCs, at the fourth
+The project's OCC check on the final netlist of run S2 saw exactly two pulses per trigger at both OCCs, at the fourth
 and fifth raw edges, and none during shift. The clock controllers and the capture clock definitions are described in
 the specification (Feed arbiter plan, Clocks and test).
 
@@ -400,8 +402,7 @@ their whole length, 22 for each net, 1.6 um wide at a pitch of 10.8 um, with eac
 ``VDD`` strap (the first at x = 4.16 and 6.56). Straps east of x = 143.7 end at about y = 89.8, below the notch,
 and the others run from y = 2.15 to 159.85. The chip's grid connects to them from above.
 
-The power grid script builds the grid below. The pitches are those of the database of run E2, and they will be set
-again from the drop of run S1.
+The power grid script builds the grid below (the plan, Floorplan, Power grid, derives it).
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +420,8 @@ again from the drop of run S1.
    * - M5
      - vertical
      - 0.12
-     - 5.4
-     - straps, which also cross the macros' M4 supply stripes
+     - 5.4, and 1.08 over each macro
+     - straps; over a macro they cross its M4 supply stripes
    * - M6
      - horizontal
      - 0.288
@@ -429,7 +430,7 @@ again from the drop of run S1.
    * - M7
      - vertical
      - 0.544
-     - 21.6
+     - 10.8
      - mesh
    * - M8
      - horizontal
@@ -449,30 +450,30 @@ rules. Every macro stays in R0 or MY, so its M4 supply stripes run across the M5
 
 Static IR drop is limited to 3% of 0.70 V (21 mV) on each rail by the specification. The sign-off check measures the
 block's drop with its M9 pins held at ideal supplies, and the chip's own drop to those pins adds to it, so the two
-together must stay within the 3%. In run S1 the block alone used more than the whole limit:
+together must stay within the 3%. The block's budget is 2.5%, which leaves 0.5% to the chip. In run S2:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - drop (run S1)
+     - drop (run S2)
      - share of the 3% limit
      - worst point
    * - ``VDD``
-     - 22.2 mV, 3.17%
-     - 106%
-     - block buffer bank 3 SRAM, (141.62, 143.18)
+     - 8.75 mV, 1.25%
+     - 42%
+     - block buffer bank 7 SRAM, (141.62, 109.58)
    * - ``VSS``
-     - 33.6 mV, 4.79%
-     - 160%
-     - the same SRAM, (141.62, 142.80)
+     - 30.1 mV, 4.30%
+     - 143%
+     - a clock buffer on the lower leg's top row under the notch, (173.83, 90.72)
 
-These figures are pending and leave no share for the chip's drop until the grid is set again and run.
+The ``VSS`` figure is open and leaves no share for the chip until the grid reaches the lower leg's last rows.
 
 Power
 -----
 
-The workload power of run S1 is 151.6 mW, at TT in ``func`` with the activity of the testbench's sustained workload
+The workload power of run S2 is 151.7 mW (run S1: 151.6 mW, whose breakdown follows), at TT in ``func`` with the activity of the testbench's sustained workload
 (about 217 mA at 0.70 V). Glitch power is left out, because the activity comes from a simulation without cell
 delays.
 
@@ -538,17 +539,17 @@ with a 10% derate at every corner. Every figure that rests on them is an estimat
      - run
    * - timing of every path to or from a macro pin, in all three modes and corners
      - every setup and hold result on those paths
-     - S1
+     - S2
    * - the one-cycle SRAM steps of the latency budgets (Feed arbiter plan, Latency budgets), on which the measured
        latencies rest
-     - rebuild 30.112 ns, pass-through 13.472 ns
-     - bench run ``latency``
+     - rebuild 27.112 ns, pass-through 18.432 ns
+     - bench runs ``latency`` and ``short_fiber`` (run S2)
    * - macro power
      - 126.0 mW of 151.6 mW
-     - S1
+     - S1 (151.7 mW in all in S2)
    * - static IR drop, which follows from that power
-     - ``VDD`` 3.17%, ``VSS`` 4.79%
-     - S1
+     - ``VDD`` 1.25%, ``VSS`` 4.30%
+     - S2
 
 The Liberty views of ``make views`` (SS, TT and FF, functional mode, one corner a session, with no driving cell on
 the ports) give the clock pins of ``clk_core`` and ``clk_dec`` a minimum clock path of only 0.3 to 0.8 ps, which is
@@ -566,43 +567,13 @@ Each item stands in the sign-off pending list under the row given.
    * - pending row
      - figure
      - effect at the top level
-   * - ``feed_arbiter:rtl:registers``, ``feed_arbiter:rtl:macros``
-     - 3,046 of 10,156 registers and 613 of 2,196 macro inputs differ from the RTL in sign-off's comparison (run S1).
-       The bench passes on the synthesized and final netlists, and equivalence proves the final netlist equal to the
-       synthesized one.
-     - the netlist is not yet proven equal to the RTL
-   * - ``feed_arbiter:crossings:synchroniser/u_ahb_regs.transfer_request``
-     - scan chain 15 ends on a synchronizer's first stage, which feeds ``scan_out[15]`` (run S1). Mended in commit
-       3354def, not yet routed.
-     - ``scan_out[15]`` is driven from a synchronizer's first stage
-   * - ``feed_arbiter:ir:drop/VDD``, ``feed_arbiter:ir:drop/VSS``
-     - 3.17% and 4.79% (run S1)
-     - no share of the drop limit is left for the chip
-   * - ``feed_arbiter:slack:output_hold/shift/FF``
-     - -1.2 ps at ``hrdata[30]`` in ``shift`` at FF, 8 of 50 output endpoints (run S1). The flow's constraints are
-       mended in commit a7b03c5, not yet routed.
-     - AHB outputs in shift at FF
-   * - ``feed_arbiter:clocks:tree/*``, ``feed_arbiter:electrical:port_buffers``
-     - the ``clk_core`` and ``clk_dec`` pins drive their OCC's control registers with no buffer (run S1). Commit
-       a7b03c5 keeps one buffer beside each pin, +15.6 ps of core insertion at the tree stage, not yet routed.
-     - the load on these two clock pins and the core insertion will change
-   * - ``feed_arbiter:electrical:slew/*``
-     - one pin at 343.7 ps, limit 320 ps, in every mode at SS (run S1)
-     - none at the pins
-   * - ``clock_tree``
-     - 81.1 ps of ``clk_core`` skew at SS, limit 80 ps (run S1)
-     - none at the pins
+   * - ``feed_arbiter:ir:drop/VSS``
+     - 4.30%, 30.1 mV at the lower leg's top row under the notch (run S2)
+     - no share of the drop limit is left for the chip on ``VSS``
    * - ``router_violations``
-     - 721 router violations after the ECO stage's reroute, 662 of them spacing between gated clock leaf nets and the
-       M1 and M2 rails (run E2). Sign-off's DRC ran on 85 of 425 windows.
-     - the GDS is not yet clean
-   * - ``passthrough_one_word_radio``
-     - a one-word radio copy reaches the egress 93.8 ns after its link word, limit 18.648 ns (bench run
-       ``latency``)
-     - late delivery of one-word radio copies
-   * - ``passthrough_under_load``
-     - 73 of 309 radio copies exceed the pass-through limit under the sustained workload (bench run ``workload``)
-     - late delivery under load
+     - 656 router markers against the clock tree's double-spacing rule after the ECO stage (run E3); sign-off holds
+       those nets to the LEF's spacing and its routing and DRC checks pass (DRC on 85 of 425 windows, run S2)
+     - none at the pins
    * - ``mutant_survivors``
-     - three mutants survive, 29 of 30 and 18 of 20 caught (run S1)
+     - three mutants survive, 29 of 30 and 18 of 20 caught (run S2)
      - none at the pins

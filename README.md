@@ -96,6 +96,14 @@ Open, each with its figure and cause in `signoff/pending`:
 `runs/signoff.csv` holds the figures of run S2 and is written by `signoff run --record` (`make signoff
 SIGNOFF_FLAGS=--record`).
 
+## Release
+
+Release 1.0 is commit 1b8d6de with the records of run S2: `make signoff SIGNOFF_FLAGS=--record` from a clean clone
+and an empty build folder (run S2), then `signoff run signoff/feed_arbiter.toml --release` once on the same build
+with the pending list brought to that run (commit 580a736). The release run ended
+`SIGNOFF FAIL feed_arbiter (not signed off): 28 passed; failed: ir`, on static IR drop on VSS (4.30%). Release 1.0
+is therefore not signed off; its hand-off views are those that `make views` builds from run E3's database.
+
 ## Using the repository
 
 | command | what it does |
