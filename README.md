@@ -16,7 +16,7 @@ is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the commit and run named in each row. Runs are listed in `runs/index.rst`.
+Figures come from the run named in each row. Runs R4, E3 and S2 are `make signoff` of commit 1b8d6de (RTL of commit a7306d1), run B2 is the bench on commit a7306d1, run G1 is the power grid stage of commit adfbb05, and run P11 placed the frozen RTL of commit 7c2964c. Runs are listed in `runs/index.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
