@@ -108,10 +108,14 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
-# rows stop at the notch
+# Rows stop at the notch. The lower leg's top row stops there too: its upper rail lies on the notch edge, where no
+# strap can reach it without entering the notch, so its cells drew their ground current along the M1 and M2 rails
+# from the tall leg. In run S2 that row held every point over 3% of VSS drop (30.1 mV at worst); with its points
+# left out, the worst on S2's layout was 12.3 mV (1.76%), on the row below (a probe on that layout with
+# sign-off's power figures, its grid rebuilt unchanged).
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [dbu $notch_y] || [$box xMin] >= [dbu $notch_x]} {
+    if {[$box yMax] < [dbu $notch_y] || [$box xMin] >= [dbu $notch_x]} {
         continue
     }
     set site_width [[$row getSite] getWidth]
