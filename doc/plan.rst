@@ -1188,3 +1188,11 @@ because the block buffer's banks are stacked edge to edge, and overlapping halos
 bank without a strap. Every one of the 1,533 macro supply stripes has at least one cut to an M5 strap (run G1).
 The kit's deck wants 45 nm between V6 cuts and between V8 cuts, which pdngen's default arrays break, so the M6 to M7
 and M8 to M9 connections use cut pitches of 0.078 and 0.114 um.
+
+Run S2 met the macros' figures (VDD 8.75 mV at bank 7) but dropped 30.1 mV on VSS at the lower leg's top row under the
+notch. That row's upper rail lies on the notch edge. The straps of the lower leg end at the last M6 strap below it,
+about 1.5 um lower, and cannot go further without entering the notch, so the row drew its ground current along the M1
+and M2 rails from the tall leg. All 64 points over 3% lay on that rail. Left out, the worst point of S2's layout was
+12.3 mV (1.76%), on the row below, with the grid rebuilt unchanged and sign-off's power figures (a probe, not a
+sign-off run). Since run S3 the lower leg has no row at the notch edge, which costs it one row of sites between its
+macros.
