@@ -552,9 +552,12 @@ with a 10% derate at every corner. Every figure that rests on them is an estimat
      - S2
 
 The Liberty views of ``make views`` (SS, TT and FF, functional mode, one corner a session, with no driving cell on
-the ports) give the clock pins of ``clk_core`` and ``clk_dec`` a minimum clock path of only 0.3 to 0.8 ps, which is
-not a register's insertion delay and has not been explained. Until it is, the top level should not rest a hold
-check on those arcs, and should time the block flat with its netlist and SPEF instead.
+the ports) give ``clk_core`` a minimum clock path of 17.1 ps at SS, 14.1 ps at TT and 12.5 ps at FF, and ``clk_dec``
+16.0, 12.8 and 11.1 ps (run S2). These are the clock controllers' own registers (the scan-enable synchronizer and the
+pulse generator of ``u_occ_core`` and ``u_occ_dec``), which are clocked at the root, ahead of the scan multiplexer
+and the tree, by design. Every other register of those clocks is clocked at least 245 ps (``clk_core``) and 181 ps
+(``clk_dec``) after the port at SS. They capture only ``scan_en`` (through the synchronizer) and are
+cleared by ``test_mode``. The arcs are therefore real, and a top-level tree balances to the maximum clock path.
 
 Open items
 ----------

@@ -90,8 +90,6 @@ Open, each with its figure and cause in `signoff/pending`:
   since a rebuilt copy dropped at its header leaves nothing at the ports; the design released the region in time in
   every traced case (the plan, Region turnover). The bench then carries on with a guess and reports follow-on errors,
   and its shortcut of more than 72 unseen words counts words of copies that may never appear.
-- The Liberty views' minimum clock path for `clk_core` and `clk_dec` is 0.3 to 0.8 ps, which has not been explained;
-  the integration notes warn against using it for hold.
 
 `runs/signoff.csv` holds the figures of run S2 and is written by `signoff run --record` (`make signoff
 SIGNOFF_FLAGS=--record`).
