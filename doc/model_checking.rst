@@ -291,3 +291,97 @@ The copies model time includes the liveness check. A pipeline run with 5 copies 
 no error with the 4-cycle wait bound, and is not part of ``make model``. A bound of 3 cycles fails with 4 copies.
 On one thread each seeded fault is caught within 30 s, except pipeline fault 6 (about 100 s). The whole target takes
 about 7 minutes.
+
+Mutant equivalence proofs
+-------------------------
+
+Three mutants of the sign-off mutants check survive because no output of the block can show them. Each is proved
+equivalent with SymbiYosys (``formal/``). A proof builds a miter of the unit as the merger instantiates it and a copy
+that carries the mutant. Both copies get the same inputs, start from any state, share a reset in the first cycle, and
+have every output compared in every later cycle. All other inputs are free, so a proof also covers sequences that the
+merger never gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - miter
+     - why no output shows it
+   * - reset of ``entry_words`` lost (``merger_radio_queue``)
+     - ``radio_path_miter``: ``u_radio_queue`` with ``u_radio``
+     - An entry's length is written at the next slot start, before a pop reads it. A bypass reads the unwritten
+       entry at the head, but its copy is the latest slot, so the engine uses ``latest_words`` and replaces
+       ``h_words`` at the next slot start.
+   * - reset of ``entry_region`` lost (``merger_radio_queue``)
+     - ``radio_path_miter``
+     - An entry's region is written by its push, and a bypass takes the region of the slot.
+   * - ``d_words_now <= {1'b0, d_last_index}`` stuck at 1 in ``d_cut`` of ``u_rebuilt``
+     - ``rebuilt_copy_miter``: ``u_rebuilt`` with its tie-offs
+     - ``copy_good``, ``latest_ended`` and ``latest_good`` are tied high, so a copy outside ``D_IDLE`` has a good
+       status and ``d_bad`` is low. ``d_cut`` is used only outside ``D_IDLE``.
+
+The radio queue alone is not equivalent at its ports. While the queue is empty, ``copy_region`` and ``copy_words``
+show the entry at the head, and a bypass (``copy_start`` high) carries the unwritten ``copy_words``. Both queue
+proofs therefore include ``u_radio``, the only reader of those ports.
+
+``formal/mutate.tcl`` makes the mutated copy at proof time. It renames the module with the suffix ``_mutant`` and
+applies one text substitution, which must match exactly once. A lost reset is written as the register's own
+functional write taking effect in the reset cycles as well, which is what the reset seen inactive by that one
+statement gives. The register's start value stays free.
+
+The output comparison alone is not inductive, so each miter also asserts invariants that are proved with it. No
+assumption is made on internal state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - miter
+     - invariants
+   * - ``radio_path_miter``
+     - Every register of the two engines is equal, except ``h_words`` while ``h_latest`` is set. ``head``,
+       ``tail``, ``count`` and the latest slot's registers are equal, ``tail`` is ``head + count``, ``count`` is at
+       most 32, and ``latest_in_queue`` is set only with a queued entry. ``entry_slot`` and ``entry_good`` are equal,
+       ``entry_region`` is equal in every queued entry, and ``entry_words`` in every queued entry except the latest
+       slot.
+   * - ``rebuilt_copy_miter``
+     - Every register of the two engines is equal. ``h_good`` is set outside ``H_IDLE`` and ``d_good`` outside
+       ``D_IDLE``.
+
+Without the two status invariants the induction of the rebuilt proof fails from an unreachable state, in which a
+copy in ``D_BODY`` holds a bad status.
+
+``make formal`` runs the three proofs one after another into ``build/formal`` (``FORMAL`` sets another folder).
+Each is a k-induction of depth 2 with ``smtbmc yices`` and a limit of 300 s, on two solver processes. A proof passes
+only on the status ``PASS``, so a counterexample, an undecided induction (``UNKNOWN``), a time-out or a missing tool
+fails the target. ``make formal-selftest`` runs the radio miter with the ``d_cut`` mutant placed in ``u_radio``,
+where the slot status is not tied off. It is a bounded check of 24 cycles from reset with ``abc bmc3`` and the
+output comparison alone, and it passes only when sby reports a failed output comparison. Neither target is part of
+CI.
+
+.. list-table:: One run of ``make formal`` and ``make formal-selftest`` (Yosys 0.69, Yices 2.7.0, RTL of run S2)
+   :header-rows: 1
+
+   * - target
+     - mutant
+     - result
+     - time (s)
+   * - ``formal-entry-words``
+     - ``entry_words_reset``
+     - proved
+     - 74
+   * - ``formal-entry-region``
+     - ``entry_region_reset``
+     - proved
+     - 69
+   * - ``formal-rebuilt-cut``
+     - ``d_cut_words`` in ``u_rebuilt``
+     - proved
+     - 11
+   * - ``formal-selftest``
+     - ``d_cut_words`` in ``u_radio``
+     - refuted in cycle 5
+     - 5
+
+In three runs each, the queue proofs took 65 to 92 s. The selftest's trace takes a two-word copy (header length
+12) of a slot that ends bad after three words were stored. The design reads word 1 to deliver the whole copy
+(``read_want`` high), while the mutant has already cut the copy.
