@@ -50,6 +50,32 @@ proc first_stage_of_synchronizer {inst} {
     return [string match *sync*meta* [$inst getName]]
 }
 
+# A synchronizer's first stage must feed its second stage alone. Its scan output does that inside a run of one
+# tree, where the next flop's scan input is idle in functional mode, but not at a run's end, where a lockup latch
+# or the scan_out gate takes it (run S3, chain 15). Synchronizers often sit side by side, so at each run's end
+# the run's last flop that is not a first stage moves there.
+proc first_stages_inside {members} {
+    set count [llength $members]
+    set start 0
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [lindex $members $index]
+        if {$index < $count - 1 && [clock_tree_root $inst] eq [clock_tree_root [lindex $members [expr {$index + 1}]]]} {
+            continue
+        }
+        set last $index
+        while {$last >= $start && [first_stage_of_synchronizer [lindex $members $last]]} {
+            incr last -1
+        }
+        if {$last < $start} {
+            error "scan: a run of [expr {$index - $start + 1}] flops holds only synchronizer first stages"
+        }
+        set moved [lindex $members $last]
+        set members [linsert [lreplace $members $last $last] $index $moved]
+        set start [expr {$index + 1}]
+    }
+    return $members
+}
+
 # A chain starts and ends in trees that tclk clocks in capture mode, so that scan_in and scan_out are timed
 # against tclk there, and runs through the fast trees in between. It changes tree only across crossings that
 # the constraints bound in every mode, each change with a lockup latch on the launching clock.
@@ -116,14 +142,7 @@ proc stitch_scan_chains {count lockup_master} {
         set members [concat $head [lrange $middle $start [expr {$start + $middle_length - 1}]] $tail]
         incr start $middle_length
 
-        # a chain must not end on a synchronizer's first stage, and synchronizers often sit side by side, so the
-        # last flop that is not one moves to the end
-        set index [expr {[llength $members] - 1}]
-        while {$index > 0 && [first_stage_of_synchronizer [lindex $members $index]]} {
-            incr index -1
-        }
-        set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
-
+        set members [first_stages_inside $members]
         incr latches [stitch_chain $chain $members $lockup_master]
         lappend lengths [llength $members]
     }

@@ -233,6 +233,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     set net [$term getNet]
     set length 0
+    set last ""
     while {1} {
         set next [next_in_chain $net]
         if {[llength $next] > 1} {
@@ -241,11 +242,27 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
         if {![llength $next]} break
         incr length
-        set net [[lindex $next 0] findITerm QN]
+        set last [lindex $next 0]
+        set net [$last findITerm QN]
         set net [$net getNet]
     }
     lappend lengths $length
     incr seen $length
+    if {$last ne "" && [string match *sync*meta* [$last getName]]} {
+        fail "scan chain $chain ends on synchronizer first stage [$last getName]"
+    }
+}
+
+# a synchronizer's first stage feeds its second stage alone, so no lockup latch follows it
+foreach inst [$block getInsts] {
+    if {![string match *sync*meta* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+            fail "synchronizer first stage [$inst getName] feeds lockup latch [[$iterm getInst] getName]"
+        }
+    }
 }
 set scan_total 0
 foreach inst [$block getInsts] {
