@@ -241,3 +241,33 @@ something are linked.
      - 0 (85 of 425 windows)
      - 82,303, 10,860
      - :doc:`route_r4`
+   * - R5
+     - a7306d1
+     - detailed route (lower leg's top row cut at the notch)
+     - -24.1
+     - -37.8
+     - FF -6.1
+     - 0
+     - 0
+     - 83,127, 10,932
+     - :doc:`route_s3`
+   * - E4
+     - a7306d1
+     - ECO on R5, one round (spacing rule off the clock nets), GDS and views
+     - +7.3
+     - 0
+     - FF +5.4
+     - 0
+     - 0
+     - 83,132, 10,932
+     - :doc:`route_s3`
+   * - S3
+     - a7306d1
+     - whole sign-off run on E4 (SIGNOFF FAIL: a synchronizer's first stage before a lockup latch, and the stale drop row)
+     - +7.3
+     - 0
+     - FF +8.8
+     - 0
+     - 0 (85 of 425 windows)
+     - 83,132, 10,932
+     - :doc:`route_s3`
