@@ -84,11 +84,11 @@ proc term_center {term} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each macro gets its own buffer beside its clock pins, fed from the net one level above the leaf buffer nearest
-# them, unless that net is the root's. The macro's pins on one net share the buffer, which is a size larger than a leaf buffer because two macro
-# clock pins load it with about 50 fF. Fed from the leaf buffer's own net, as up to run S3, the buffer waited for
-# that net's driver and its wire across the macro (45 to 58 ps at SS), which made the SRAM clock pins the block's
-# latest sinks, up to 353.1 ps of insertion against 350.
+# Each macro gets a sibling of the leaf buffer nearest its clock pins, fed from the same net, so that it is
+# clocked with the registers around it. The macro's pins on one net share the buffer, which is a size larger
+# than a leaf buffer because two macro clock pins load it with about 50 fF. It stands beside the leaf buffer, so
+# that the branch net gains no wire and the buffer drives the way to the macro (1.7 ps less core insertion at the
+# tree stage than beside the macro; a buffer for each pin was 10 ps worse).
 proc attach_macro_clocks {detached master_name} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster $master_name]
@@ -138,27 +138,18 @@ proc attach_macro_clocks {detached master_name} {
                 set best_distance $distance
             }
         }
-        set source [[$best findITerm A] getNet]
-        set driver [$source getFirstOutput]
-        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set upper [[[$driver getInst] findITerm A] getNet]
-            set upper_driver [$upper getFirstOutput]
-            if {$upper_driver ne "NULL" && [string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
-                set source $upper
-            }
-        }
         set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
         set net [odb::dbNet_create $block clknet_macro_$index]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $source
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
         [$buffer findITerm Y] connect $net
         foreach term $terms {
             $term connect $net
         }
-        $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+        $buffer setLocation {*}[$best getLocation]
         $buffer setPlacementStatus PLACED
-        puts [format "clock: %s %s on clkbuf_macro_%d from %s, above %s" $macro_name $net_name $index \
-            [$source getName] [$best getName]]
+        puts [format "clock: %s %s on clkbuf_macro_%d beside %s, %.1f um away" $macro_name $net_name $index \
+            [$best getName] [um $best_distance]]
         incr index
     }
 }
