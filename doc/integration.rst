@@ -9,8 +9,10 @@ sign-off run of commit 1b8d6de on that database. Pins, outline and macro placeme
 and are the same in run E2, whose figures some tables below still give, each marked with its run. Runs are named as in the table of runs (Runs). Positions are in um from the
 southwest corner of the die.
 
-The block is not signed off. Run S2 ended SIGNOFF FAIL on static IR drop on ``VSS``, and every open item is listed
-under Open items with its row in the sign-off pending list.
+The block is not signed off. Run S2 ended SIGNOFF FAIL on static IR drop on ``VSS``. Run S3 (commit 7f48532, the
+same RTL, pins, outline and macros, with the lower leg's top row removed under the notch) closed that drop and ended
+SIGNOFF FAIL on a scan chain's lockup latch after a synchronizer's first stage. Every open item is listed under Open
+items.
 
 Outline and keep-outs
 ---------------------
@@ -450,25 +452,26 @@ rules. Every macro stays in R0 or MY, so its M4 supply stripes run across the M5
 
 Static IR drop is limited to 3% of 0.70 V (21 mV) on each rail by the specification. The sign-off check measures the
 block's drop with its M9 pins held at ideal supplies, and the chip's own drop to those pins adds to it, so the two
-together must stay within the 3%. The block's budget is 2.5%, which leaves 0.5% to the chip. In run S2:
+together must stay within the 3%. The block's budget is 2.5%, which leaves 0.5% to the chip. In run S3:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - drop (run S2)
+     - drop (run S3)
      - share of the 3% limit
      - worst point
    * - ``VDD``
-     - 8.75 mV, 1.25%
+     - 8.79 mV, 1.26%
      - 42%
-     - block buffer bank 7 SRAM, (141.62, 109.58)
+     - clock buffer of block buffer bank 0, (96.12, 158.49)
    * - ``VSS``
-     - 30.1 mV, 4.30%
-     - 143%
-     - a clock buffer on the lower leg's top row under the notch, (173.83, 90.72)
+     - 8.62 mV, 1.23%
+     - 41%
+     - block buffer bank 7 SRAM, (141.62, 109.20)
 
-The ``VSS`` figure is open and leaves no share for the chip until the grid reaches the lower leg's last rows.
+Run S2's layout dropped 30.1 mV (4.30%) on ``VSS`` at the lower leg's top row, whose upper rail lies on the notch
+edge beyond the straps' reach. From run S3 on the lower leg has no row there.
 
 Power
 -----
@@ -562,21 +565,21 @@ cleared by ``test_mode``. The arcs are therefore real, and a top-level tree bala
 Open items
 ----------
 
-Each item stands in the sign-off pending list under the row given.
+The items below are open after run S3. Those with a pending row stand in the sign-off pending list under it.
 
 .. list-table::
    :header-rows: 1
 
-   * - pending row
+   * - item
      - figure
      - effect at the top level
-   * - ``feed_arbiter:ir:drop/VSS``
-     - 4.30%, 30.1 mV at the lower leg's top row under the notch (run S2)
-     - no share of the drop limit is left for the chip on ``VSS``
-   * - ``router_violations``
-     - 656 router markers against the clock tree's double-spacing rule after the ECO stage (run E3); sign-off holds
-       those nets to the LEF's spacing and its routing and DRC checks pass (DRC on 85 of 425 windows, run S2)
+   * - crossings
+     - scan chain 15 hung a lockup latch on the first stage of the AHB transfer-request synchronizer (run S3);
+       stitching keeps first stages inside a run of one tree since commit 43b0bd4, not yet signed off
      - none at the pins
+   * - core clock insertion
+     - 353.1 ps at SS against 350, at bank 1's SRAM write clock (run S3, the own clock check)
+     - the top's tree sees up to 3.1 ps more block latency than the specification allows
    * - ``mutant_survivors``
-     - three mutants survive, 29 of 30 and 18 of 20 caught (run S2)
+     - three mutants survive, 29 of 30 and 18 of 20 caught (run S3); each is proved equivalent by ``make formal``
      - none at the pins
