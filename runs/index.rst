@@ -271,3 +271,13 @@ something are linked.
      - 0 (85 of 425 windows)
      - 83,132, 10,932
      - :doc:`route_s3`
+   * - S4a
+     - a7306d1
+     - tree stage (SRAM clock buffers hung one level up; stopped at global routing)
+     -
+     -
+     -
+     -
+     -
+     - 77,641, 10,523
+     - :doc:`route_s3`

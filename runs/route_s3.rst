@@ -133,3 +133,17 @@ buffer's input 38 to 58 ps after the input of the level-5 buffer that drives it:
 23 leaf and macro buffers, runs across the macro to the buffer beside it. Registers hang on the same net through
 leaf buffers placed among them. From commit 43b0bd4 each macro buffer hangs on the net one level up and stands
 beside its macro from the tree stage on.
+
+Run S4a and a tree-stage probe
+------------------------------
+
+Run S4a (commit 43b0bd4) hung each SRAM clock buffer on the net one level above the leaf buffer nearest the macro,
+beside the macro. On that placement the level above was a level-2 trunk for the block buffer's banks, and the tree
+stage reported core latency of 311.0 to 412.1 ps at SS with 101.1 ps of skew (S3: 303.9 to 374.6 ps, 70.7 ps), and
+``clk_dec`` skew of 116.0 ps. The run was stopped at global routing and the change taken back (commit 1b4d0c1).
+
+A probe then ran the tree stage alone on the same placement with the buffers on the leaf buffer's net but placed
+beside the macro from the start, where the ECO stage otherwise moves them. It reported 303.9 to 364.1 ps and 60.2 ps
+of skew at SS, against 374.6 ps and 70.7 ps for run S4's tree stage on that placement. These are placement
+estimates; since the ECO stage already puts the buffers there, the routed latency may not gain as much, and the
+change was not put into a run.
