@@ -1195,4 +1195,4 @@ about 1.5 um lower, and cannot go further without entering the notch, so the row
 and M2 rails from the tall leg. All 64 points over 3% lay on that rail. Left out, the worst point of S2's layout was
 12.3 mV (1.76%), on the row below, with the grid rebuilt unchanged and sign-off's power figures (a probe, not a
 sign-off run). Since run S3 the lower leg has no row at the notch edge, which costs it one row of sites between its
-macros.
+macros. Run S3 then dropped 1.23% on VSS (8.62 mV at bank 7) and 1.26% on VDD.
