@@ -9,10 +9,11 @@ sign-off run of commit 1b8d6de on that database. Pins, outline and macro placeme
 and are the same in run E2, whose figures some tables below still give, each marked with its run. Runs are named as in the table of runs (Runs). Positions are in um from the
 southwest corner of the die.
 
-The block is not signed off. Run S2 ended SIGNOFF FAIL on static IR drop on ``VSS``. Run S3 (commit 7f48532, the
-same RTL, pins, outline and macros, with the lower leg's top row removed under the notch) closed that drop and ended
-SIGNOFF FAIL on a scan chain's lockup latch after a synchronizer's first stage. Every open item is listed under Open
-items.
+Run S2 ended SIGNOFF FAIL on static IR drop on ``VSS``. Run S3 (commit 7f48532, the same RTL, pins, outline and
+macros, with the lower leg's top row removed under the notch) closed that drop. Run S4 (commit 1b4d0c1, the same
+again, with scan chains that keep synchronizer first stages inside one tree's run) ended ``SIGNOFF PASS``. The
+block's own clock check still misses core insertion by 2.2 ps, listed under Open items. The tables below give the
+database of run E3 where not marked otherwise; pins, outline and macros are the same in every run named.
 
 Outline and keep-outs
 ---------------------
@@ -565,7 +566,7 @@ cleared by ``test_mode``. The arcs are therefore real, and a top-level tree bala
 Open items
 ----------
 
-The items below are open after run S3. Those with a pending row stand in the sign-off pending list under it.
+The items below are open after run S4. Those with a pending row stand in the sign-off pending list under it.
 
 .. list-table::
    :header-rows: 1
@@ -573,13 +574,9 @@ The items below are open after run S3. Those with a pending row stand in the sig
    * - item
      - figure
      - effect at the top level
-   * - crossings
-     - scan chain 15 hung a lockup latch on the first stage of the AHB transfer-request synchronizer (run S3);
-       stitching keeps first stages inside a run of one tree since commit 43b0bd4, not yet signed off
-     - none at the pins
-   * - core clock insertion
-     - 353.1 ps at SS against 350, at bank 1's SRAM write clock (run S3, the own clock check)
-     - the top's tree sees up to 3.1 ps more block latency than the specification allows
+   * - ``clock_insertion``
+     - 352.2 ps at SS against 350, at bank 1's SRAM write clock (run S4, the own clock check; 353.1 ps in S3)
+     - the top's tree sees up to 2.2 ps more block latency than the specification allows
    * - ``mutant_survivors``
-     - three mutants survive, 29 of 30 and 18 of 20 caught (run S3); each is proved equivalent by ``make formal``
+     - three mutants survive, 29 of 30 and 18 of 20 caught (run S4); each is proved equivalent by ``make formal``
      - none at the pins

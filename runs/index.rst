@@ -281,3 +281,33 @@ something are linked.
      -
      - 77,641, 10,523
      - :doc:`route_s3`
+   * - R6
+     - a7306d1
+     - detailed route (stitching keeps synchronizer first stages inside a tree's run)
+     - -11.1
+     - -31.6
+     - FF -2.5
+     - 0
+     - 0
+     - 82,649, 10,894
+     - :doc:`route_s4`
+   * - E5
+     - a7306d1
+     - ECO on R6, one round, GDS and views
+     - +12.9
+     - 0
+     - FF +4.3
+     - 0
+     - 0
+     - 82,655, 10,896
+     - :doc:`route_s4`
+   * - S4
+     - a7306d1
+     - whole sign-off run on E5 (SIGNOFF PASS; own clock check: core insertion 352.2 ps)
+     - +12.9
+     - 0
+     - FF +5.8
+     - 0
+     - 0 (85 of 425 windows)
+     - 82,655, 10,896
+     - :doc:`route_s4`
