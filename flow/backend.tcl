@@ -86,9 +86,10 @@ proc term_center {term} {
 
 # Each macro gets a sibling of the leaf buffer nearest its clock pins, fed from the same net, so that it is
 # clocked with the registers around it. The macro's pins on one net share the buffer, which is a size larger
-# than a leaf buffer because two macro clock pins load it with about 50 fF. It stands beside the leaf buffer, so
-# that the branch net gains no wire and the buffer drives the way to the macro (1.7 ps less core insertion at the
-# tree stage than beside the macro; a buffer for each pin was 10 ps worse).
+# than a leaf buffer because two macro clock pins load it with about 50 fF. The buffer stands beside the macro's
+# clock pins, so that the long wire lies on its input, where it meets one buffer pin, and not on its output,
+# where it meets two 25 fF macro pins: with extracted parasitics that was 27 ps earlier at SS (run R4), although
+# the placement estimate favours the other side by 1.7 ps. A buffer for each pin was 2.3 ps later at the tree stage.
 proc attach_macro_clocks {detached master_name} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster $master_name]
@@ -146,10 +147,10 @@ proc attach_macro_clocks {detached master_name} {
         foreach term $terms {
             $term connect $net
         }
-        $buffer setLocation {*}[$best getLocation]
+        $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
         $buffer setPlacementStatus PLACED
-        puts [format "clock: %s %s on clkbuf_macro_%d beside %s, %.1f um away" $macro_name $net_name $index \
-            [$best getName] [um $best_distance]]
+        puts [format "clock: %s %s on clkbuf_macro_%d, fed from the net of %s, %.1f um away" $macro_name $net_name \
+            $index [$best getName] [um $best_distance]]
         incr index
     }
 }
@@ -196,6 +197,78 @@ proc unbuffer_port_clock {port_name} {
     insert_buffer -net [$root getName] -buffer_cell BUFx16f_ASAP7_75t_SL \
         -location [beside_port [$block findBTerm $port_name]] -buffer_name clock_port_buffer_$port_name
     puts "clock: $removed buffers taken off the net of port $port_name, which now drives $loads pins through one buffer"
+}
+
+# The tree builder leaves the wire from a clock's root cell (the OCC's scan multiplexer, beside the clock port)
+# to the tree's first buffer (beside the trunk, 72 um away for clk_core) to the root cell itself, a weak AO22.
+# The buffer moves beside the root cell and drives the wire instead (6.2 ps less core insertion at SS at the
+# tree stage; a second repeater halfway gave 1.8 ps more and was left out).
+proc drive_trunk_at_root {inst_name master_name} {
+    set block [ord::get_db_block]
+    set root [$block findInst $inst_name]
+    if {$root eq "NULL"} {
+        error "clock: no root cell $inst_name"
+    }
+    set loads {}
+    foreach term [[[$root findITerm Y] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads [$term getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        error "clock: the root cell $inst_name drives [llength $loads] pins, not one buffer"
+    }
+    set buffer [lindex $loads 0]
+    lassign [$root getLocation] x y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set old_master [[$buffer getMaster] getName]
+    if {$old_master ne $master_name} {
+        $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    }
+    $buffer setLocation $x $y
+    puts [format "clock: %s (%s, now %s) moved %.1f um to beside %s" [$buffer getName] $old_master $master_name \
+        [um [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]] $inst_name]
+}
+
+# The builder balances a clock's register tree against its tree of clock gates by delay buffers above the
+# register tree's root. For clk_core that pad (one BUFx16f, 27 ps at SS at the tree stage) delays every register
+# and every SRAM, while the gated registers already lie inside the register tree's spread: without it, core
+# insertion fell from 366.3 to 350.2 ps and skew from 68.6 to 67.0 ps at the tree stage, with setup and hold
+# unchanged after repair. Each such delay buffer is taken out and its loads joined to its input net.
+proc remove_register_tree_delay {clock_name} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_*_$clock_name [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        set loads {}
+        set feeds_registers 0
+        foreach term [$output getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads $term
+                if {[string match clkbuf_regs_*_$clock_name [[$term getInst] getName]]} {
+                    set feeds_registers 1
+                }
+            }
+        }
+        if {!$feeds_registers} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set name [$inst getName]
+        odb::dbInst_destroy $inst
+        foreach term $loads {
+            $term connect $input
+        }
+        odb::dbNet_destroy $output
+        puts "clock: $name taken out above the register tree of $clock_name"
+        incr removed
+    }
+    if {!$removed} {
+        puts "clock: no delay buffer above the register tree of $clock_name"
+    }
 }
 
 # A register far from the leaf buffer that clocks it, such as a reset synchronizer placed beside its reset

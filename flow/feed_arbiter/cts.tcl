@@ -43,6 +43,10 @@ split_far_clock_sinks 45 BUFx4_ASAP7_75t_SL
 foreach port {clk_core clk_dec} {
     unbuffer_port_clock $port
 }
+foreach root {u_occ_core.u_scan_mux.u_mux u_occ_dec.u_scan_mux.u_mux} {
+    drive_trunk_at_root $root BUFx16f_ASAP7_75t_SL
+}
+remove_register_tree_delay clk_core
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }

@@ -105,9 +105,9 @@ while {([violations] || $round == 0) && $round < 2} {
     set before [placements]
     global_route -start_incremental
 
-    # The tree stage put each macro's clock buffer beside its leaf buffer, which the placement estimate favoured by
-    # 1.7 ps. With extracted parasitics the long wire from that buffer made the SRAM clock pins the latest core sinks
-    # by 27 ps at SS (run R4), so in the first round each buffer moves beside its macro's clock pins.
+    # The tree stage puts each macro's clock buffer beside its macro's clock pins, since a long wire on the buffer's
+    # output made the SRAM clock pins the latest core sinks by 27 ps at SS (run R4). Repair and legalization can
+    # move it, so in the first round each buffer goes back there.
     if {$round == 1} {
         foreach inst [$block getInsts] {
             if {![string match clkbuf_macro_* [$inst getName]]} {
