@@ -23,6 +23,68 @@ proc violations {} {
     return $count
 }
 
+# A net that repair_design leaves over its slew limit gets its loads split in two by place, each half behind a
+# buffer of the driver's own cell at its centre. Run S5's ECO left one: a BUFx10 driving 86 erasure-solver gates over
+# 18.6 fF of M1 and M2 wire (9 kohm in all), whose far loads saw 335 ps at FF; repair_design reported it and changed
+# nothing.
+proc split_slow_nets {} {
+    set block [ord::get_db_block]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set by_net [dict create]
+    foreach line [split $text "\n"] {
+        if {![string match {*(VIOLATED)} [string trim $line]]} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex [regexp -inline {\S+} $line] 0]]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        dict set by_net [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    set count 0
+    foreach net_name [dict keys $by_net] {
+        set net [get_nets $net_name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        if {[llength $driver] != 1 || [llength $loads] < 4} {
+            puts "eco: slew on $net_name left to repair_design ([llength $loads] loads)"
+            continue
+        }
+        set master [get_property [get_cells -of_objects $driver] ref_name]
+        if {![string match BUF* $master]} {
+            set master BUFx4_ASAP7_75t_R
+        }
+        set placed {}
+        foreach pin $loads {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            lassign [$inst getLocation] x y
+            lappend placed [list $x $y $pin]
+        }
+        set xs [lmap item $placed {lindex $item 0}]
+        set ys [lmap item $placed {lindex $item 1}]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+        set placed [lsort -integer -index $axis $placed]
+        set half [expr {[llength $placed] / 2}]
+        foreach group [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] {
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                set sum_x [expr {$sum_x + [lindex $item 0]}]
+                set sum_y [expr {$sum_y + [lindex $item 1]}]
+            }
+            set n [llength $group]
+            insert_buffer -net $net -load_pins [lmap item $group {lindex $item 2}] -buffer_cell $master \
+                -location [list [um [expr {$sum_x / $n}]] [um [expr {$sum_y / $n}]]] \
+                -buffer_name eco_split_$count -net_name eco_split_net_$count
+            incr count
+        }
+        puts "eco: loads of $net_name ([llength $loads]) split behind two $master"
+    }
+    return $count
+}
+
 proc placements {} {
     set found [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -123,6 +185,7 @@ while {([violations] || $round == 0) && $round < 2} {
         }
     }
     repair_design
+    split_slow_nets
     repair_timing -setup -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 2 -verbose
 
