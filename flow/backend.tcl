@@ -202,8 +202,7 @@ proc unbuffer_port_clock {port_name} {
 # The tree builder leaves the wire from a clock's root cell (the OCC's scan multiplexer, beside the clock port)
 # to the tree's first buffer (beside the trunk, 72 um away for clk_core) to the root cell itself, a weak AO22.
 # The buffer moves beside the root cell and drives the wire instead (6.2 ps less core insertion at SS at the
-# tree stage; a second repeater halfway took 1.8 ps more off the latest sink but nothing off the mean, and
-# was left out).
+# tree stage; a second repeater halfway gave 1.8 ps more and was left out).
 proc drive_trunk_at_root {inst_name master_name} {
     set block [ord::get_db_block]
     set root [$block findInst $inst_name]
