@@ -11,8 +11,10 @@ southwest corner of the die.
 
 Run S2 ended SIGNOFF FAIL on static IR drop on ``VSS``. Run S3 (commit 7f48532, the same RTL, pins, outline and
 macros, with the lower leg's top row removed under the notch) closed that drop. Run S4 (commit 1b4d0c1, the same
-again, with scan chains that keep synchronizer first stages inside one tree's run) ended ``SIGNOFF PASS``. The
-block's own clock check still misses core insertion by 2.2 ps, listed under Open items. The tables below give the
+again, with scan chains that keep synchronizer first stages inside one tree's run) ended ``SIGNOFF PASS``, with the
+block's own clock check 2.2 ps over the core insertion limit. Run S6 (commit 09671cd on run R7's routed database of
+commit 67060ce, the same RTL, pins, outline and macros, with the clock trunk and SRAM clock buffers rebuilt) ended
+``SIGNOFF PASS`` with every own check passing. The tables below give the
 database of run E3 where not marked otherwise; pins, outline and macros are the same in every run named.
 
 Outline and keep-outs
@@ -223,9 +225,10 @@ Each OCC's five control registers are clocked from the raw clock through one buf
 also drives the OCC's clock gate.
 
 The specification limits insertion delay to 350 ps from the block pin and skew to 80 ps in each domain. The project's
-own clock check on run S2, which counts SRAM clock pins too, found at most 60.2 ps of skew and 342.9 ps of insertion
-(both ``clk_core`` at SS; ``clk_dec`` 49.9 ps and 259.3 ps, ``clk_rxa`` 17.5 ps and 282.5 ps, ``clk_rxb`` 10.9 ps
-and 318.6 ps, ``hclk`` 14.1 ps and 228.5 ps).
+own clock check on run S6, which counts SRAM clock pins too, found at most 69.5 ps of skew and 340.6 ps of insertion
+(both ``clk_core`` at SS, the insertion at bank 2's SRAM write clock; ``clk_dec`` 56.4 ps and 268.4 ps, ``clk_rxa``
+18.5 ps and 302.6 ps, ``clk_rxb`` 12.1 ps and 337.1 ps, ``hclk`` 14.2 ps and 261.6 ps). At TT ``clk_core`` reaches
+280.7 ps and at FF 251.1 ps. Run S4 had 352.2 ps of core insertion, and run S2 342.9 ps.
 
 Port budgets
 ------------
@@ -566,7 +569,7 @@ cleared by ``test_mode``. The arcs are therefore real, and a top-level tree bala
 Open items
 ----------
 
-The items below are open after run S4. Those with a pending row stand in the sign-off pending list under it.
+The items below are open after run S6. Those with a pending row stand in the sign-off pending list under it.
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +577,6 @@ The items below are open after run S4. Those with a pending row stand in the sig
    * - item
      - figure
      - effect at the top level
-   * - ``clock_insertion``
-     - 352.2 ps at SS against 350, at bank 1's SRAM write clock (run S4, the own clock check; 353.1 ps in S3)
-     - the top's tree sees up to 2.2 ps more block latency than the specification allows
    * - ``mutant_survivors``
-     - three mutants survive, 29 of 30 and 18 of 20 caught (run S4); each is proved equivalent by ``make formal``
+     - three mutants survive, 29 of 30 and 18 of 20 caught (run S6); each is proved equivalent by ``make formal``
      - none at the pins

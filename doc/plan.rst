@@ -820,6 +820,14 @@ farthest ``clk_core`` registers, in the southwest corner, about 270 um. The tree
 use LVT or SLVT clock cells. Insertion is estimated at about 300 ps with SLVT clock cells and about 425 ps with RVT.
 The clock cells count toward the 28% SLVT limit.
 
+As built (run S5), every ``clk_core`` register and SRAM waits 155 ps at SS before the register tree's root (tree
+stage, placement parasitics; 176 ps in run S4): the port buffer, the OCC's clock gate and scan multiplexer beside the
+pin, and a 72 um trunk to the middle of the core, which one BUFx16f beside the multiplexer drives. The tree builder's delay buffer above the register tree, which matched the register
+tree's mean latency to that of the tree of clock gates, is taken out, since the gated registers lie inside the
+register tree's spread without it. The SRAM clock buffers stand beside the macros' clock pins and take their clock
+from the net of the nearest leaf buffer; they remain the latest core sinks (run S5: 340.6 ps at SS, bank 2's write
+clock).
+
 Scan
 ~~~~
 

@@ -311,3 +311,63 @@ something are linked.
      - 0 (85 of 425 windows)
      - 82,655, 10,896
      - :doc:`route_s4`
+   * - T1
+     - a7306d1
+     - tree stage, eight probes on run S4's placement (trunk, SRAM clock buffers, the register tree's delay buffer)
+     - +3.2 (probe G)
+     - 0
+     - FF +3.8 (probe G)
+     -
+     -
+     - 77,799 to 78,097
+     - :doc:`route_s5`
+   * - R7
+     - a7306d1
+     - detailed route (trunk driven beside the OCC, no delay buffer above the register tree, SRAM buffers beside their macros)
+     - +20.6
+     - 0
+     - FF +5.2
+     - 0
+     - 0
+     - 82,497, 10,883
+     - :doc:`route_s5`
+   * - E6
+     - a7306d1
+     - ECO on R7, one round, GDS and views
+     - +21.0
+     - 0
+     - FF +5.2
+     - 0
+     - 0
+     - 82,501, 10,884
+     - :doc:`route_s5`
+   * - S5
+     - a7306d1
+     - whole sign-off run on E6 (SIGNOFF FAIL: one net over the slew limit at FF; own clock check passes at 340.6 ps)
+     - +21.0
+     - 0
+     - FF +6.0
+     - 0
+     - 0 (85 of 425 windows)
+     - 82,501, 10,884
+     - :doc:`route_s5`
+   * - E7
+     - a7306d1
+     - ECO on R7 with the slow net split, one round, GDS and views
+     - +21.0
+     - 0
+     - FF +5.1
+     - 0
+     - 0
+     - 82,503, 10,884
+     - :doc:`route_s5`
+   * - S6
+     - a7306d1
+     - whole sign-off run on E7 (SIGNOFF PASS; every own check passes, core insertion 340.6 ps)
+     - +21.0
+     - 0
+     - FF +6.0
+     - 0
+     - 0 (85 of 425 windows)
+     - 82,503, 10,884
+     - :doc:`route_s5`

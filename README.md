@@ -6,43 +6,43 @@ parity slots per block of eight, and delivers the first good copy of every packe
 their own clock. It is one flat ASAP7 block, `feed_arbiter`, with six clocks (`clk_core` at 1171.875 MHz), three
 modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 82,000 cells.
 
-![routed feed arbiter, run S4 (RTL of commit a7306d1)](runs/images/route_s4.png)
+![routed feed arbiter, run S6 (RTL of commit a7306d1)](runs/images/route_s5.png)
 
-**Sign-off passes; one own check misses.** The last whole sign-off run (run S4, `make signoff` of commit 1b4d0c1
-from a clean clone and an empty build folder, on the RTL of commit a7306d1) ended
-`SIGNOFF PASS feed_arbiter: 28 passed`. Of the own checks, all passed except the clock check, which measures core
-clock insertion at 352.2 ps at SS against the specification's 350 ps (bank 1's SRAM write clock). That miss stands
-in `signoff/pending` as `clock_insertion`, with its cause. No release run has been made on run S4.
+**Sign-off passes, and so does every own check.** The last whole sign-off run (run S6, `make signoff
+SIGNOFF_FLAGS=--record` of commit 09671cd on the RTL of commit a7306d1, whose stages up to routing are those of run
+R7 from a clean clone on commit 67060ce) ended `SIGNOFF PASS feed_arbiter: 28 passed`, and all own checks passed,
+the clock check at 340.6 ps of core insertion against the specification's 350 ps. No release run has been made on
+run S6.
 
 ## Targets and results
 
-Figures come from the run named in each row. Runs R6, E5 and S4 are `make signoff` of commit 1b4d0c1 (RTL of commit a7306d1), runs R5, E4 and S3 that of commit 7f48532, run B2 is the bench on commit a7306d1, and run P11 placed the frozen RTL of commit 7c2964c. Runs are listed in `runs/index.rst`.
+Figures come from the run named in each row. Run S6 is `make signoff` of commit 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the ECO stage E7; runs R6, E5 and S4 are `make signoff` of commit 1b4d0c1, runs R5, E4 and S3 that of commit 7f48532, all on the RTL of commit a7306d1; run B2 is the bench on commit a7306d1, and run P11 placed the frozen RTL of commit 7c2964c. Runs are listed in `runs/index.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s | bench run `workload`, run S4 |
-| lost packets under the workload | 0 | 0 | bench run `workload`, run S4 |
-| rebuild latency | at most 45.944 ns (48 core + 5 `clk_dec` cycles) | 27.112 ns | bench run `latency`, run S4 |
-| pass-through latency, every copy of every run that prints it | at most 18.648 ns (16 core + 5 `clk_dec` cycles) | 18.432 ns (`short_fiber`), 16.592 ns (`workload`), 14.072 ns (`latency`) | run S4 (figures of run B2) |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20; the 3 survivors proved equivalent by `make formal` | run S4; `make formal` on commit 99f2b7d |
-| line and branch coverage | 90% each | 98.6% lines, 98.7% branches | run B2, run S4 and CI |
-| cells | about 50,000 (ceiling 100,000) | 75,009 at synthesis, 82,655 in the final database | run S4 |
-| setup, every mode and corner | 0 | +12.9 ps (func, SS) | run S4 |
-| hold, every mode and corner | 0 | +5.8 ps (shift, FF) | run S4 |
-| slew and capacitance | Liberty's limits | none over (worst slew 307.1 ps against 320) | run S4 |
-| routing | no overflow, no violation | 0 overflow; the router left 0 markers after the ECO stage; sign-off's routing and DRC (85 of 425 windows) pass | runs R6, E5 and S4 |
-| clock insertion delay | at most 350 ps | 352.2 ps (`clk_core` at SS, bank 1's SRAM write clock, from the block pin, extracted): missed | `make check-clocks` in run S4 (353.1 ps in S3) |
-| clock skew per domain | at most 80 ps | 64.7 ps (`clk_core` at SS); `clk_dec` 62.6 ps | `make check-clocks` in run S4 |
-| SLVT share | at most 28% | 6.8% of cells | `make check-vt` in run S4 |
-| starting utilization | 52% | outline derived at 52% from the frozen RTL; 56.2% in the final database | runs P11 and S4 |
-| scan chains | 16, balanced within 10% | 16 chains of 650 to 651 flops shift 851 random bits intact on the final netlist | `make check-scan` in run S4 |
-| OCC pulses | exactly two per trigger, none in shift | 2 per trigger at both OCCs, none in shift, on the final netlist | `make check-occ` in run S4 |
-| capture clocking | every fast-domain register below its OCC | every fast-domain clock pin below its OCC output, on the final netlist | `make check-capture-trace` in run S4 |
-| clock-domain crossings | every crossing listed with its scheme | all listed and held | run S4 |
-| RTL against the final netlist | proved equal | 10,525 of 10,655 registers and all 2,196 macro inputs proved, 130 registers over 64 random runs with no difference | run S4 |
-| static IR drop | at most 3% per rail | VDD 1.25%, VSS 1.23%, at 151.7 mW | run S4 |
-| die area (frozen outline) | at most 39,366 um2 | 39,366 um2 (243.00 x 162.00 um) | run S4 |
-| sign-off (`signoff run`) | SIGNOFF PASS in all three modes | SIGNOFF PASS, 28 passed | run S4, `make signoff` of commit 1b4d0c1 |
+| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s | bench run `workload`, run S6 |
+| lost packets under the workload | 0 | 0 | bench run `workload`, run S6 |
+| rebuild latency | at most 45.944 ns (48 core + 5 `clk_dec` cycles) | 27.112 ns | bench run `latency`, run S6 |
+| pass-through latency, every copy of every run that prints it | at most 18.648 ns (16 core + 5 `clk_dec` cycles) | 18.432 ns (`short_fiber`), 16.592 ns (`workload`), 14.072 ns (`latency`) | run S6 (figures of run B2) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20; the 3 survivors proved equivalent by `make formal` | run S6; `make formal` on commit 99f2b7d |
+| line and branch coverage | 90% each | 98.6% lines, 98.7% branches | run B2, run S6 and CI |
+| cells | about 50,000 (ceiling 100,000) | 75,009 at synthesis, 82,503 in the final database | run S6 |
+| setup, every mode and corner | 0 | +21.0 ps (func and capture, SS) | run S6 |
+| hold, every mode and corner | 0 | +6.0 ps (capture, FF) | run S6 |
+| slew and capacitance | Liberty's limits | none over (worst slew 293.8 ps against 320) | run S6 (run S5: 25 pins of one net at up to 335 ps at FF) |
+| routing | no overflow, no violation | 0 overflow; the router left 0 markers after the ECO stage; sign-off's routing and DRC (85 of 425 windows) pass | runs R7, E7 and S6 |
+| clock insertion delay | at most 350 ps | 340.6 ps (`clk_core` at SS, bank 2's SRAM write clock, from the block pin, extracted) | `make check-clocks` in run S6 (352.2 ps in S4) |
+| clock skew per domain | at most 80 ps | 69.5 ps (`clk_core` at SS); `clk_dec` 56.4 ps | `make check-clocks` in run S6 |
+| SLVT share | at most 28% | 6.8% of cells | `make check-vt` in run S6 |
+| starting utilization | 52% | outline derived at 52% from the frozen RTL; 56.1% in the final database | runs P11 and S6 |
+| scan chains | 16, balanced within 10% | 16 chains of 650 to 651 flops shift 851 random bits intact on the final netlist | `make check-scan` in run S6 |
+| OCC pulses | exactly two per trigger, none in shift | 2 per trigger at both OCCs, none in shift, on the final netlist | `make check-occ` in run S6 |
+| capture clocking | every fast-domain register below its OCC | every fast-domain clock pin below its OCC output, on the final netlist | `make check-capture-trace` in run S6 |
+| clock-domain crossings | every crossing listed with its scheme | all listed and held | run S6 |
+| RTL against the final netlist | proved equal | 10,525 of 10,655 registers and all 2,196 macro inputs proved, 130 registers over 64 random runs with no difference | run S6 |
+| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63%, at 151.7 mW | run S6 |
+| die area (frozen outline) | at most 39,366 um2 | 39,366 um2 (243.00 x 162.00 um) | run S6 |
+| sign-off (`signoff run`) | SIGNOFF PASS in all three modes | SIGNOFF PASS, 28 passed | run S6, `make signoff` of commit 09671cd |
 
 ## RTL freeze
 
@@ -59,7 +59,7 @@ Two changes to the merger were made after freeze, each for a failing pass-throug
 | 6d4dd10, 1714522 | a one-word radio or rebuilt copy sends its header at once and ends on an all-zero word; a radio end set waits for fiber words and retries off their phase, and is asked for once the last read has been issued | a one-word radio copy took 93.8 ns, and under the workload 81 of 832 copies missed the limit (run B1) |
 | a7306d1 | an end set asks for the bitmap only while it can take effect | with short fiber packets at line rate while rebuilt slots drain, radio copies took up to 20.152 ns (run B2) |
 
-The RTL of commit a7306d1 is the one that the layouts of runs R4 to R6 implement.
+The RTL of commit a7306d1 is the one that the layouts of runs R4 to R7 implement.
 
 ## Status
 
@@ -67,24 +67,23 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 post-freeze changes (rows R17 to R23), the Murphi models of the merger (`make model`, outside CI), the full-size
 RTL, the reference model, the twelve-run testbench, coverage and the mutants check (both in CI), the equivalence
 proofs of the three surviving mutants (`make formal`, outside CI), the hand-off views with their read-back
-(`make views`), and the integration notes (`doc/integration.rst`). In run S4, `make signoff` took the RTL from a
-clean clone and an empty build folder through scan, clock trees, routing, the ECO stage, GDS and the views, and
-sign-off passed timing in all three modes at SS, TT and FF, the rtl comparison, equivalence, gatesim, clocks,
+(`make views`), and the integration notes (`doc/integration.rst`). In runs R7 and S6, `make signoff` took the RTL
+from a clean clone through scan, clock trees, routing, the ECO stage, GDS and the views (the build folder was empty,
+and `make place` filled it up to placement from the same sources first; run S6 then redid the ECO stage and what
+follows after commit 09671cd changed only that stage), and sign-off passed timing in all three modes at SS, TT and FF, the rtl comparison, equivalence, gatesim, clocks,
 crossings, electrical rules, power, static IR drop on both rails, placement, macros, grid, routing, LVS, DRC and the goals. The
-ECO stage routed its changes in one round with no router marker left. The own checks (scan shift, OCC pulses,
-capture clocking, four-state start and Vt share) passed on the final netlist and database. CI holds the placed
+ECO stage routed its changes in one round with no router marker left. The own checks (clock insertion and skew, scan
+shift, OCC pulses, capture clocking, four-state start and Vt share) passed on the final netlist and database. CI holds the placed
 design to its constraints (`signoff run --early`), to the floorplan and scan rules, and to the own checks that a
 placed design allows.
 
 Open:
 
-- Core clock insertion, 352.2 ps at SS against 350 (run S4; 353.1 ps in S3, 342.9 ps in S2 with the same tree
-  code). The latest sinks are the block buffer's SRAM clock pins, whose buffers wait 38 to 58 ps for the level-5 net
-  that also feeds the leaf buffers. Hanging them one level up (run S4a) put core skew at 101 ps at the tree stage,
-  so that was taken back. Placing them beside their macros from the tree stage on gave 10.5 ps less latency at that
-  stage in a probe, and has not been routed.
 - Three mutants survive sign-off's mutants check, which still passes. `make formal` proves each equivalent, with the
   reasons in the pending list.
+- Core clock insertion has 9.4 ps of margin and core skew 10.5 ps (run S6); the latest core sinks are still the
+  SRAM clock pins, whose buffers hang on level-5 nets up to 60 um away. Static drop rose to 1.71% (VDD) at one of
+  those buffers, now in the top row beside bank 1's clock pins; that point was not analysed further.
 - The pass-through margin in bench run `short_fiber` is 0.216 ns, less than a core cycle: one refused bitmap
   request at the worst alignment would break the limit (run B2).
 - With other stimulus seeds than the committed ones, some runs of `workload` and `short_fiber` stop on the bench's
@@ -93,7 +92,7 @@ Open:
   every traced case (the plan, Region turnover). The bench then carries on with a guess and reports follow-on errors,
   and its shortcut of more than 72 unseen words counts words of copies that may never appear.
 
-`runs/signoff.csv` holds the figures of run S4 and is written by `signoff run --record` (`make signoff
+`runs/signoff.csv` holds the figures of run S6 and is written by `signoff run --record` (`make signoff
 SIGNOFF_FLAGS=--record`).
 
 ## Release
