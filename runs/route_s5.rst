@@ -202,3 +202,13 @@ All own checks passed:
 
 The core clock's latest sink is bank 2's SRAM write clock and its earliest a radio queue register, as in run S5; at
 TT and FF core insertion is 280.7 and 251.1 ps. The pending row ``clock_insertion`` is removed with this record.
+
+Release run
+-----------
+
+``signoff run signoff/feed_arbiter.toml --release`` then ran once on S6's build with the pending list of commit
+ab875b0 (only the project's own row ``mutant_survivors``) and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS feed_arbiter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

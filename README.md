@@ -11,8 +11,8 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 82,00
 **Sign-off passes, and so does every own check.** The last whole sign-off run (run S6, `make signoff
 SIGNOFF_FLAGS=--record` of commit 09671cd on the RTL of commit a7306d1, whose stages up to routing are those of run
 R7 from a clean clone on commit 67060ce) ended `SIGNOFF PASS feed_arbiter: 28 passed`, and all own checks passed,
-the clock check at 340.6 ps of core insertion against the specification's 350 ps. No release run has been made on
-run S6.
+the clock check at 340.6 ps of core insertion against the specification's 350 ps. `signoff run --release` on the
+same build then ended `SIGNOFF PASS feed_arbiter: 29 passed` (Release 1.1, below).
 
 ## Targets and results
 
@@ -96,6 +96,12 @@ Open:
 SIGNOFF_FLAGS=--record`).
 
 ## Release
+
+Release 1.1 is commit ab875b0 with the records of run S6: the build of runs R7 and S6 (see Status), then
+`signoff run signoff/feed_arbiter.toml --release` once on that build with the pending list of commit ab875b0, which
+holds only the project's own row `mutant_survivors`. The release run ended
+`SIGNOFF PASS feed_arbiter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Its hand-off views
+are those that `make views` builds from run E7's database.
 
 Release 1.0 is commit 1b8d6de with the records of run S2: `make signoff SIGNOFF_FLAGS=--record` from a clean clone
 and an empty build folder (run S2), then `signoff run signoff/feed_arbiter.toml --release` once on the same build
