@@ -82,7 +82,8 @@ Open:
 - Three mutants survive sign-off's mutants check, which still passes. `make formal` proves each equivalent, with the
   reasons in the pending list.
 - Core clock insertion has 9.4 ps of margin and core skew 10.5 ps (run S6); the latest core sinks are still the
-  SRAM clock pins, whose buffers hang on level-5 nets up to 60 um away. Static drop rose to 1.71% (VDD) at one of
+  SRAM clock pins, whose buffers hang on level-5 nets driven from tens of um away (bank 2's from 63 um at the
+  tree stage of probe D). Static drop rose to 1.71% (VDD) at one of
   those buffers, now in the top row beside bank 1's clock pins; that point was not analysed further.
 - The pass-through margin in bench run `short_fiber` is 0.216 ns, less than a core cycle: one refused bitmap
   request at the worst alignment would break the limit (run B2).
