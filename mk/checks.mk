@@ -11,6 +11,8 @@ VT_DESIGN ?= $(CHECK_ODB)
 CLOCKS_ODB ?= $(CHECK_ODB)
 CLOCKS_FAULT_ODB ?= $(BUILD)/place.odb
 
+XPROP_ARGS ?=
+
 OWN_CHECKS := check-xprop check-occ check-scan check-capture-trace check-vt check-clocks
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
@@ -25,7 +27,7 @@ check-own:
 	echo "check-own: PASS $(words $(OWN_CHECKS)) checks"
 
 check-xprop:
-	@$(CHECK_PYTHON) scripts/check_xprop.py --out $(CHECKS)/xprop
+	@$(CHECK_PYTHON) scripts/check_xprop.py $(XPROP_ARGS) --out $(CHECKS)/xprop
 
 check-occ:
 	@$(CHECK_PYTHON) scripts/check_occ.py $(OCC_NETLIST) --out $(CHECKS)/occ
