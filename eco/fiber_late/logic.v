@@ -1,6 +1,7 @@
 // The fiber-late counter as an ECO on the released netlist. Inputs are nets of that netlist: registers are read at
 // their QN outputs, since the scan flops have no Q. value_next is the released D of each counter_value bit, and
 // value_d replaces it; decode_haddr4 replaces haddr[4] in the bus decode, so that 0x090 decodes as a counter read.
+// The kept wires hold the resets out of the mapped logic ahead of them, so that a late reset meets one gate only.
 module fiber_late_eco (
     input  wire        core_clk,
     input  wire        hclk,
@@ -32,7 +33,7 @@ module fiber_late_eco (
 );
 
     // a fiber header dropped because its bit is set in the window, registered in the merger as its other events
-    wire fiber_late;
+    (* keep *) wire fiber_late;
     reg  merger_fiber_late;
 
     assign fiber_late = ~s3_valid_n & ~s3_start_n & ~s3_granted_n & ~c2_valid_n & ~c2_grant_n
@@ -43,9 +44,11 @@ module fiber_late_eco (
     reg  [15:0] low;
     reg         low_carry;
     reg  [15:0] high;
-    wire [16:0] low_sum;
+    (* keep *) wire [16:0] low_sum;
+    (* keep *) wire [15:0] high_sum;
 
     assign low_sum = {1'b0, low} + {16'd0, step};
+    assign high_sum = high + {15'd0, low_carry};
 
     always @(posedge core_clk) begin
         if (core_reset) begin
@@ -59,7 +62,7 @@ module fiber_late_eco (
             step <= merger_fiber_late;
             low <= low_sum[15:0];
             low_carry <= low_sum[16];
-            high <= high + {15'd0, low_carry};
+            high <= high_sum;
         end
     end
 

@@ -68,6 +68,20 @@ proc center {insts} {
     return [list [expr {round($sum_x / [llength $insts])}] [expr {round($sum_y / [llength $insts])}]]
 }
 
+proc nearest {insts x y} {
+    set best ""
+    set best_distance inf
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 # every placement and master, to count what the ECO changes
 set start_cells [dict create]
 foreach inst [$block getInsts] {
@@ -105,12 +119,11 @@ for {set bit 2} {$bit < 12} {incr bit} {
     dict set inputs "haddr\[$bit\]" [port_net "haddr\[$bit\]"]
 }
 
-# resets are taken from the copy of their tree nearest the counters
-lassign [center [list [inst_named {u_event_counters.low[48]$_SDFF_PN0_}] [inst_named {counter_value[0]$_SDFFE_PN0P_}]]] near_x near_y
-dict set inputs core_reset [nearest_copy [$block findNet core_reset] $near_x $near_y]
-dict set inputs transfer_core_reset_n [nearest_copy [$block findNet u_reset_sync_transfer_core.reset_n] $near_x $near_y]
-lassign [[inst_named {counter_select[1]$_SDFFE_PN0P_}] getLocation] near_x near_y
-dict set inputs transfer_hclk_reset [nearest_copy [$block findNet transfer_hclk_reset] $near_x $near_y]
+# resets come from buffer trees, and each new pin takes the copy nearest its cell once the cells are placed
+set trees [dict create \
+    core_reset            [$block findNet core_reset] \
+    transfer_core_reset_n [$block findNet u_reset_sync_transfer_core.reset_n] \
+    transfer_hclk_reset   [$block findNet transfer_hclk_reset]]
 
 # new registers take the names that synthesis of the changed RTL gives them
 set registers {
@@ -144,6 +157,10 @@ dict for {port record} [dict get $module ports] {
         set bit [lindex $bits $index]
         if {[dict get $record direction] eq "input"} {
             if {$port in {core_clk hclk}} {
+                continue
+            }
+            if {[dict exists $trees $port]} {
+                dict set bit_nets $bit [odb::dbNet_create $block ${prefix}_$port]
                 continue
             }
             set net [dict get $inputs $key]
@@ -210,6 +227,9 @@ foreach term [$address_net getITerms] {
     }
 }
 lappend lines "eco: [llength $new_cells] cells added, [llength $new_flops] of them registers; 32 counter_value D pins and $moved haddr\[4\] loads moved to the new logic"
+set handle [open $reports/eco_fiber_late_cells.txt w]
+puts $handle [join [lmap inst $new_cells {$inst getName}] "\n"]
+close $handle
 
 # Each new cell starts at the mean of the cells on its nets, the new ones included, which settles in a few
 # passes. Clock, reset and other nets of more than 16 pins are left out, since they pull towards the die's centre.
@@ -284,6 +304,21 @@ foreach inst $new_cells {
 }
 lappend lines [format "eco: new cells legalized at most %.2f um from their targets" $displacement]
 
+set tree_pins 0
+dict for {port root} $trees {
+    set placeholder [$block findNet ${prefix}_$port]
+    foreach term [$placeholder getITerms] {
+        lassign [[$term getInst] getLocation] x y
+        set net [nearest_copy $root $x $y]
+        $term disconnect
+        $term connect $net
+        dict set touched [$net getName] $net
+        incr tree_pins
+    }
+    odb::dbNet_destroy $placeholder
+}
+lappend lines "eco: $tree_pins reset pins on the nearest copy of their tree"
+
 # Each new register is clocked from the nearest leaf buffer of its own tree and enters the scan chain ahead of the
 # nearest register of that tree: it takes that register's scan input and drives it. Registers fed by a
 # synchronizer's first stage are passed over, so that the first stage keeps feeding one register.
@@ -317,19 +352,6 @@ dict for {domain reference} $domain_reference {
     }
 }
 
-proc nearest {insts x y} {
-    set best ""
-    set best_distance inf
-    foreach inst $insts {
-        lassign [$inst getLocation] ix iy
-        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    return $best
-}
 
 set taken {}
 foreach item $new_flops {
@@ -372,7 +394,7 @@ dict for {name net} $touched {
 if {[$address_net getWire] ne "NULL"} {
     odb::dbWire_destroy [$address_net getWire]
 }
-lappend lines "eco: [expr {$rerouted + 1}] released nets and [expr {[dict size $bit_nets] - [dict size $inputs]}] new nets to route"
+lappend lines "eco: [expr {$rerouted + 1}] released nets and [expr {[dict size $bit_nets] - [dict size $inputs] - [dict size $trees]}] new nets to route"
 
 global_route -end_incremental -congestion_report_file $reports/eco_fiber_late_congestion.rpt
 detailed_route -output_drc $reports/eco_fiber_late_drc.rpt -droute_end_iter 40 -verbose 1
