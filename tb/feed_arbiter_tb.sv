@@ -23,6 +23,7 @@ module feed_arbiter_tb;
     localparam int BUSY = 3;
     localparam int LATE_DATA = 4;
     localparam int LATE_PARITY = 5;
+    localparam int UNDECIDED = 6;
 
     localparam int R_FREE = 0;
     localparam int R_PENDING = 1;
@@ -33,6 +34,11 @@ module feed_arbiter_tb;
     localparam int CLOSE_SLOT11 = 2;
     localparam int CLOSE_LATER = 3;
     localparam int CLOSE_TIMEOUT = 4;
+
+    localparam int REGION_OTHER = 0;
+    localparam int REGION_HELD = 1;
+    localparam int REGION_EITHER = 2;
+    localparam int REGION_FREE = 3;
 
     localparam int K_GOOD = 0;
     localparam int K_CRC = 1;
@@ -820,6 +826,7 @@ module feed_arbiter_tb;
     logic [11:0] region_good [4];
     int region_generation [4];
     int region_outstanding [4];
+    int region_seen_generation [4];
     real region_last_good [4];
     real region_last_resolved [4];
     real region_close_time [4];
@@ -842,6 +849,28 @@ module feed_arbiter_tb;
 
     close_t close_queue [$];
 
+    // A region whose next block may or may not have been stored. The packets of that block are held from the first
+    // one that met the region in doubt, and the egress narrows down the first of them that was stored: a delivered
+    // copy is stored, and a copy passed over that had to be delivered is not. The region is stored from that packet
+    // on, so the held packets are then replayed through the block rules.
+    localparam int TURNOVER_PACKETS = 24;
+    bit turnover_open [4];
+    logic [15:0] turnover_block [4];
+    int turnover_count [4];
+    int turnover_low [4];
+    int turnover_high [4];
+    logic [63:0] turnover_link [4][TURNOVER_PACKETS];
+    bit turnover_ended [4][TURNOVER_PACKETS];
+    bit turnover_good [4][TURNOVER_PACKETS];
+    int turnover_offer [4][TURNOVER_PACKETS];
+    logic [63:0] turnover_words [4][TURNOVER_PACKETS][32];
+    int turnover_later_count [4];
+    int turnover_later_at [4][TURNOVER_PACKETS];
+    logic [15:0] turnover_later_block [4][TURNOVER_PACKETS];
+    int turnovers_opened = 0;
+    int turnovers_stored = 0;
+    int turnovers_held = 0;
+
     function automatic void blk_reset();
         for (int r = 0; r < 4; r++) begin
             region_state[r] = R_FREE;
@@ -853,6 +882,9 @@ module feed_arbiter_tb;
             region_last_good[r] = $realtime;
             region_last_resolved[r] = $realtime;
             region_close_time[r] = $realtime;
+            turnover_open[r] = 1'b0;
+            turnover_count[r] = 0;
+            turnover_later_count[r] = 0;
         end
         model_received = 0;
         model_rebuilt = 0;
@@ -917,27 +949,43 @@ module feed_arbiter_tb;
         return decision;
     endfunction
 
-    function automatic void blk_end(bit good);
-        int r;
+    // a good end closes every open block before its own; a region in doubt keeps the end for its replay
+    function automatic void blk_close_earlier(logic [15:0] block);
         int order [$];
         bit placed;
-        if (!current_open) return;
-        current_open = 1'b0;
-        if (good) begin
-            for (int i = 0; i < 4; i++) begin
-                if (region_state[i] == R_OPEN && block_later(current_block, region_block[i])) begin
-                    placed = 1'b0;
-                    for (int p = 0; p < order.size() && !placed; p++) begin
-                        if (block_later(region_block[order[p]], region_block[i])) begin
-                            order.insert(p, i);
-                            placed = 1'b1;
-                        end
-                    end
-                    if (!placed) order.push_back(i);
+        for (int i = 0; i < 4; i++) begin
+            if (turnover_open[i] && block_later(block, turnover_block[i])) begin
+                if (turnover_later_count[i] >= TURNOVER_PACKETS) begin
+                    fail(G_CASE, $sformatf("region %0d: too many block ends while its turnover is open", i));
+                end else begin
+                    turnover_later_at[i][turnover_later_count[i]] = turnover_count[i];
+                    turnover_later_block[i][turnover_later_count[i]] = block;
+                    turnover_later_count[i]++;
                 end
             end
-            foreach (order[p]) blk_close(order[p], CLOSE_LATER);
+            if (region_state[i] == R_OPEN && block_later(block, region_block[i])) begin
+                placed = 1'b0;
+                for (int p = 0; p < order.size() && !placed; p++) begin
+                    if (block_later(region_block[order[p]], region_block[i])) begin
+                        order.insert(p, i);
+                        placed = 1'b1;
+                    end
+                end
+                if (!placed) order.push_back(i);
+            end
         end
+        foreach (order[p]) blk_close(order[p], CLOSE_LATER);
+    endfunction
+
+    function automatic void blk_end(bit good);
+        if (!current_open) return;
+        current_open = 1'b0;
+        if (good) blk_close_earlier(current_block);
+        blk_slot_end(good);
+    endfunction
+
+    function automatic void blk_slot_end(bit good);
+        int r;
         if (current_decision != STORE) return;
         r = int'(current_block[1:0]);
         if (good) begin
@@ -982,6 +1030,8 @@ module feed_arbiter_tb;
     bit offer_obliges [MAX_OFFERS];
     int offer_observed [MAX_OFFERS];
     bit offer_rebuild_probe [MAX_OFFERS];
+    int offer_turnover [MAX_OFFERS];
+    int offer_turnover_index [MAX_OFFERS];
     real offer_reference [MAX_OFFERS];
 
     // one queue per source: the simulator mishandles the last entry of an array of queues
@@ -1030,6 +1080,7 @@ module feed_arbiter_tb;
     function automatic void oblige(int id);
         longint key;
         if (offer_obliges[id] || offer_must_drop[id] || offer_may_miss[id] || offer_room[id]) return;
+        if (offer_turnover[id] >= 0) return;
         if (offer_channel[id] < 0 || offer_channel[id] != offer_channel_alt[id]) return;
 
         // the order of sets decides lateness, so a copy that a window move still in flight may pass owes nothing
@@ -1109,6 +1160,8 @@ module feed_arbiter_tb;
         offer_obliges[id] = 1'b0;
         offer_observed[id] = 0;
         offer_rebuild_probe[id] = 1'b0;
+        offer_turnover[id] = -1;
+        offer_turnover_index[id] = 0;
         offer_reference[id] = reference;
         channel = map_lookup(header[63:48], 1'b0);
         channel_old = map_settling ? map_lookup(header[63:48], 1'b1) : channel;
@@ -1226,10 +1279,10 @@ module feed_arbiter_tb;
         end
     endfunction
 
-    function automatic void link_ambiguity(logic [63:0] word, real now);
+    function automatic int link_ambiguity(logic [63:0] word, real now);
         int r;
         real limit;
-        if (!link_valid(word)) return;
+        if (!link_valid(word)) return REGION_OTHER;
         r = int'(word[1:0]);
         if (region_state[r] == R_OPEN && core_timeout != 0) begin
             limit = real'(core_timeout) * core_period;
@@ -1237,10 +1290,191 @@ module feed_arbiter_tb;
                 fail(G_CASE, $sformatf("packet of block %0d arrives when block %0d may have timed out",
                                        word[15:0], region_block[r]));
         end
-        if (region_state[r] == R_CLOSED && block_later(word[15:0], region_block[r]) &&
-            !(region_outstanding[r] > 0 && remaining_words(r) > 72))
-            fail(G_CASE, $sformatf("packet of block %0d arrives while region %0d may or may not be free",
-                                   word[15:0], r));
+        if (region_state[r] == R_CLOSED && block_later(word[15:0], region_block[r]))
+            return region_outstanding[r] > 0 && remaining_words(r) > 72 ? REGION_HELD : REGION_EITHER;
+        if (region_state[r] == R_FREE) return REGION_FREE;
+        return REGION_OTHER;
+    endfunction
+
+    // region turnover
+
+    function automatic void turnover_begin(int r, logic [15:0] block);
+        turnover_open[r] = 1'b1;
+        turnover_block[r] = block;
+        turnover_count[r] = 0;
+        turnover_low[r] = 0;
+        turnover_high[r] = TURNOVER_PACKETS;
+        turnover_later_count[r] = 0;
+        turnovers_opened++;
+        if (trace) $display("%0.3f turnover of region %0d to block %0d open", $realtime, r, block);
+    endfunction
+
+    function automatic int turnover_hold(int r, logic [63:0] word);
+        int index;
+        index = turnover_count[r];
+        if (index >= TURNOVER_PACKETS) begin
+            fail(G_CASE, $sformatf("region %0d: too many packets of block %0d while its turnover is open", r,
+                                   turnover_block[r]));
+            index = TURNOVER_PACKETS - 1;
+        end else begin
+            turnover_count[r]++;
+        end
+        turnover_link[r][index] = word;
+        turnover_ended[r][index] = 1'b0;
+        turnover_good[r][index] = 1'b0;
+        turnover_offer[r][index] = -1;
+        return index;
+    endfunction
+
+    // a copy of a packet that met the held region: it must not reach the egress
+    function automatic void turnover_refuse(int id);
+        if (id < 0) return;
+        offer_turnover[id] = -1;
+        offer_must_drop[id] = 1'b1;
+        offer_strict[id] = 1'b0;
+        if (offer_state[id] == PENDING) begin
+            offer_state[id] = DROPPED;
+            if (unresolved.exists(id)) unresolved.delete(id);
+        end
+    endfunction
+
+    // a copy of a stored packet becomes an ordinary radio copy; one passed over was dropped at its header
+    function automatic void turnover_accept(int id, int r);
+        if (id < 0) return;
+        offer_turnover[id] = -1;
+        if (offer_state[id] == DROPPED) begin
+            if (offer_epoch[id] == epoch) begin
+                if (offer_may_miss[id]) drop_maybe++;
+                else drop_sure++;
+            end
+            return;
+        end
+        attach_region(id, r);
+        if (offer_port_done[id] && offer_port_good[id]) oblige(id);
+    endfunction
+
+    // packets before the first stored one were dropped and counted; from it on the block rules apply as usual
+    function automatic void turnover_decide(int r, int first);
+        bit saved_open;
+        logic [15:0] saved_block;
+        int saved_slot;
+        int saved_decision;
+        bit live;
+        int later;
+        int decision;
+        int slot;
+        logic [63:0] word;
+        saved_open = current_open;
+        saved_block = current_block;
+        saved_slot = current_slot;
+        saved_decision = current_decision;
+        live = 1'b0;
+        turnover_open[r] = 1'b0;
+        if (trace) $display("%0.3f turnover of region %0d to block %0d: packet %0d of %0d is the first stored",
+                            $realtime, r, turnover_block[r], first, turnover_count[r]);
+        if (first < turnover_count[r]) turnovers_stored++;
+        else turnovers_held++;
+
+        // held region
+        /*verilator unroll_disable*/
+        for (int i = 0; i < first && i < turnover_count[r]; i++) begin
+            model_dropped++;
+            turnover_refuse(turnover_offer[r][i]);
+            if (!turnover_ended[r][i]) begin
+                live = 1'b1;
+                radio_decision = BUSY;
+                current_open = 1'b1;
+                current_block = turnover_link[r][i][15:0];
+                current_slot = int'(turnover_link[r][i][19:16]);
+                current_decision = BUSY;
+            end
+        end
+
+        // region free, replayed in order with the block ends that came between
+        if (first < turnover_count[r]) begin
+            region_state[r] = R_FREE;
+            later = 0;
+            /*verilator unroll_disable*/
+            for (int i = first; i <= turnover_count[r]; i++) begin
+                while (later < turnover_later_count[r] && turnover_later_at[r][later] <= i) begin
+                    if (region_state[r] == R_OPEN && block_later(turnover_later_block[r][later], region_block[r]))
+                        blk_close(r, CLOSE_LATER);
+                    later++;
+                end
+                if (i == turnover_count[r]) break;
+                word = turnover_link[r][i];
+                slot = int'(word[19:16]);
+                decision = blk_link(word);
+                if (decision == STORE) turnover_accept(turnover_offer[r][i], r);
+                else turnover_refuse(turnover_offer[r][i]);
+                if (turnover_ended[r][i]) begin
+                    if (decision == STORE && turnover_good[r][i]) begin
+                        /*verilator unroll_disable*/
+                        for (int w = 0; w < 32; w++) region_words[r][slot][w] = turnover_words[r][i][w];
+                    end
+                    current_open = 1'b0;
+                    blk_slot_end(turnover_good[r][i]);
+                end else begin
+                    live = 1'b1;
+                    radio_decision = decision;
+                end
+            end
+        end
+        if (!live) begin
+            current_open = saved_open;
+            current_block = saved_block;
+            current_slot = saved_slot;
+            current_decision = saved_decision;
+        end
+        turnover_count[r] = 0;
+        turnover_later_count[r] = 0;
+        if (close_queue.size() > 0) process_closes($realtime);
+    endfunction
+
+    function automatic void turnover_settle(int r);
+        if (!turnover_open[r]) return;
+        if (turnover_low[r] > turnover_high[r]) begin
+            fail(G_EGRESS, $sformatf("region %0d: a copy of block %0d came from a packet that met the held region",
+                                     r, turnover_block[r]));
+            turnover_low[r] = turnover_high[r];
+        end
+        if (turnover_low[r] >= turnover_count[r]) turnover_decide(r, turnover_count[r]);
+        else if (turnover_low[r] == turnover_high[r]) turnover_decide(r, turnover_low[r]);
+    endfunction
+
+    function automatic void turnover_delivered(int id);
+        int r;
+        r = offer_turnover[id];
+        if (!turnover_open[r] || offer_epoch[id] != epoch) begin
+            offer_turnover[id] = -1;
+            return;
+        end
+        if (turnover_high[r] > offer_turnover_index[id]) turnover_high[r] = offer_turnover_index[id];
+        turnover_settle(r);
+    endfunction
+
+    // passed over at the egress: a copy that had to be delivered if stored shows that its packet was not
+    function automatic void turnover_passed(int id);
+        int r;
+        r = offer_turnover[id];
+        if (offer_state[id] == PENDING) begin
+            offer_state[id] = DROPPED;
+            if (unresolved.exists(id)) unresolved.delete(id);
+        end
+        if (!turnover_open[r] || offer_epoch[id] != epoch) begin
+            offer_turnover[id] = -1;
+            return;
+        end
+        if (offer_strict[id] && !offer_may_miss[id] && turnover_low[r] <= offer_turnover_index[id])
+            turnover_low[r] = offer_turnover_index[id] + 1;
+        turnover_settle(r);
+    endfunction
+
+    function automatic int turnover_pending();
+        int count;
+        count = 0;
+        for (int r = 0; r < 4; r++) if (turnover_open[r]) count += turnover_count[r];
+        return count;
     endfunction
 
     // radio port: what the port takes, at each edge that samples it
@@ -1262,12 +1496,37 @@ module feed_arbiter_tb;
     int fiber_taken_words = 0;
 
     function automatic void radio_begin(logic [63:0] word, real now);
+        int region;
+        int r;
+        int index;
         radio_open = 1'b1;
         radio_words = 1;
         radio_link = word;
         radio_time = now;
         radio_offer = -1;
-        link_ambiguity(word, now);
+        region = link_ambiguity(word, now);
+        r = int'(word[1:0]);
+
+        // the block whose turnover is open: held, and what the region shows now narrows the first stored packet
+        if (link_valid(word) && turnover_open[r] && word[15:0] == turnover_block[r]) begin
+            index = turnover_hold(r, word);
+            current_open = 1'b0;
+            radio_decision = UNDECIDED;
+            if (region == REGION_HELD && turnover_low[r] <= index) turnover_low[r] = index + 1;
+            if (region == REGION_FREE && turnover_high[r] > index) turnover_high[r] = index;
+            turnover_settle(r);
+            return;
+        end
+        if (region == REGION_EITHER && turnover_open[r]) begin
+            fail(G_CASE, $sformatf("packet of block %0d arrives while the turnover of region %0d to block %0d is open",
+                                   word[15:0], r, turnover_block[r]));
+        end else if (region == REGION_EITHER) begin
+            turnover_begin(r, word[15:0]);
+            void'(turnover_hold(r, word));
+            current_open = 1'b0;
+            radio_decision = UNDECIDED;
+            return;
+        end
         radio_decision = blk_link(word);
     endfunction
 
@@ -1278,11 +1537,17 @@ module feed_arbiter_tb;
         w = radio_words - 2;
         if (w >= 32) return;
         radio_slot_words[w] = word;
-        if (radio_decision != STORE || radio_link[19:16] >= 4'd8) return;
+        if (radio_decision != STORE && radio_decision != UNDECIDED || radio_link[19:16] >= 4'd8) return;
         if (w == 0) begin
             radio_offer = new_offer(RADIO, word, radio_time);
             r = int'(radio_link[1:0]);
-            attach_region(radio_offer, r);
+            if (radio_decision == UNDECIDED) begin
+                offer_turnover[radio_offer] = r;
+                offer_turnover_index[radio_offer] = turnover_count[r] - 1;
+                turnover_offer[r][turnover_count[r] - 1] = radio_offer;
+            end else begin
+                attach_region(radio_offer, r);
+            end
         end else if (radio_offer >= 0) begin
             offer_word[radio_offer][w] = word;
             offer_sampled[radio_offer] = w + 1;
@@ -1307,6 +1572,13 @@ module feed_arbiter_tb;
             r = int'(radio_link[1:0]);
             for (int w = 0; w < 32; w++) region_words[r][int'(radio_link[19:16])][w] = radio_slot_words[w];
         end
+        r = int'(radio_link[1:0]);
+        if (radio_decision == UNDECIDED && turnover_open[r] && turnover_count[r] > 0) begin
+            turnover_ended[r][turnover_count[r] - 1] = 1'b1;
+            turnover_good[r][turnover_count[r] - 1] = good;
+            for (int w = 0; w < 32; w++) turnover_words[r][turnover_count[r] - 1][w] = radio_slot_words[w];
+            if (good) blk_close_earlier(radio_link[15:0]);
+        end
         blk_end(good);
     endfunction
 
@@ -1317,6 +1589,8 @@ module feed_arbiter_tb;
         else if (rxa_edges < 3) rxa_edges++;
         if (!finished) blk_poll(now);
         if (rxa_edges < 3) begin
+            // the reset empties the radio FIFO, so the copy may lose words that the port had already taken
+            if (radio_open && radio_offer >= 0) offer_may_cut[radio_offer] = 1'b1;
             if (radio_open) radio_finish(1'b0, now);
         end else if (rxa_valid) begin
             if (trace)
@@ -1474,11 +1748,13 @@ module feed_arbiter_tb;
         /*verilator unroll_disable*/
         for (int i = 0; i < found; i++) begin
             id = dequeue(source);
-            if (offer_strict[id] && !offer_may_miss[id] && offer_state[id] == PENDING)
+            if (offer_turnover[id] >= 0) turnover_passed(id);
+            else if (offer_strict[id] && !offer_may_miss[id] && offer_state[id] == PENDING)
                 fail(G_EGRESS, $sformatf("%s is missing", offer_name(id)));
             resolve(id, DROPPED);
         end
         id = dequeue(source);
+        if (offer_turnover[id] >= 0) turnover_delivered(id);
         return id;
     endfunction
 
@@ -1527,7 +1803,9 @@ module feed_arbiter_tb;
             resolve(id, ENDED);
             return;
         end
-        if (int'(dec_empty) != expected_empty(id))
+        // a fiber copy that the egress cuts at its last word ends on that word with dec_error and dec_empty 0
+        if (int'(dec_empty) != expected_empty(id) &&
+            !(offer_source[id] == FIBER && offer_room[id] && dec_error && dec_empty == 3'd0))
             fail(G_EGRESS, $sformatf("%s dec_empty %0d, expected %0d", offer_name(id), dec_empty, expected_empty(id)));
         if (!offer_port_good[id] || offer_epoch[id] != epoch) begin
             if (!dec_error && offer_epoch[id] == epoch)
@@ -1559,6 +1837,18 @@ module feed_arbiter_tb;
             pass(G_EGRESS);
         end
         resolve(id, ENDED);
+    endfunction
+
+    // once a copy of a block that reuses a region has started, no word of the block before it may follow
+    function automatic void region_order(int id);
+        int r;
+        r = offer_region[id];
+        if (r < 0 || offer_epoch[id] != epoch) return;
+        if (offer_generation[id] > region_seen_generation[r]) region_seen_generation[r] = offer_generation[id];
+        else if (offer_generation[id] < region_seen_generation[r])
+            fail(G_EGRESS, $sformatf("%s reaches the egress after a copy of the block that took its region",
+                                     offer_name(id)));
+        else pass(G_EGRESS);
     endfunction
 
     function automatic void egress_word();
@@ -1595,6 +1885,7 @@ module feed_arbiter_tb;
                 current_index[source] = 0;
                 offer_state[id] = ACTIVE;
                 record_latency(id);
+                region_order(id);
             end
         end else if (current_copy[source] == -1) begin
             fail(G_EGRESS, $sformatf("word of source %0d outside a copy", source));
@@ -1646,6 +1937,7 @@ module feed_arbiter_tb;
                 fail(G_EGRESS, $sformatf("%s word %0d should be the last", offer_name(id), index));
         end else begin
             current_copy[source] = -1;
+            region_order(id);
             end_copy(id, filler_end ? index : index + 1);
         end
     endfunction
@@ -2036,6 +2328,9 @@ module feed_arbiter_tb;
     function automatic void check_counters(string label);
         int received_low;
         int received_high;
+        if (turnover_pending() > 0)
+            fail(G_CASE, $sformatf("%0d packets still wait for their region turnover at a counter read",
+                                   turnover_pending()));
         received_low = model_received + fiber_received;
         received_high = received_low + fiber_received_maybe;
         check_counter(A_RECEIVED, received_low, received_high);
@@ -2056,7 +2351,7 @@ module feed_arbiter_tb;
     function automatic int strict_waiting();
         int count;
         count = 0;
-        foreach (unresolved[j]) if (offer_strict[j] && !offer_may_miss[j]) count++;
+        foreach (unresolved[j]) if (offer_strict[j] && !offer_may_miss[j] && offer_turnover[j] < 0) count++;
         for (int s = 0; s < 3; s++) if (current_copy[s] >= 0) count++;
         return count;
     endfunction
@@ -2068,7 +2363,7 @@ module feed_arbiter_tb;
         while (strict_waiting() > 0 && $realtime - start < limit) #10;
         #(extra);
         foreach (unresolved[j]) begin
-            if (offer_strict[j] && !offer_may_miss[j] && offer_state[j] == PENDING &&
+            if (offer_strict[j] && !offer_may_miss[j] && offer_state[j] == PENDING && offer_turnover[j] < 0 &&
                 $realtime - offer_reference[j] > limit) begin
                 fail(G_EGRESS, $sformatf("%s was never delivered", offer_name(j)));
                 resolve(j, DROPPED);
@@ -2083,6 +2378,10 @@ module feed_arbiter_tb;
             while (queued(s) > 0) begin
                 id = dequeue(s);
                 if (offer_state[id] != PENDING) continue;
+                if (offer_turnover[id] >= 0) begin
+                    turnover_passed(id);
+                    continue;
+                end
                 if (offer_strict[id] && !offer_may_miss[id])
                     fail(G_EGRESS, $sformatf("%s was never delivered", offer_name(id)));
                 else if (!offer_may_miss[id] && !offer_room[id] && offer_epoch[id] == epoch &&
@@ -3741,6 +4040,7 @@ module feed_arbiter_tb;
         $display("CHECK scan_out: %0d errors", group_errors[G_SCAN]);
         $display("blocks: %0d closes, %0d of them unrecoverable", closes_seen, unrecoverable_closes);
         $display("CHECK case timing: %0d errors", group_errors[G_CASE]);
+        $display("turnovers: %0d in doubt, %0d stored, %0d held", turnovers_opened, turnovers_stored, turnovers_held);
         $display("ports: radio %0d packets %0d words, fiber %0d packets %0d words", radio_packets,
                  radio_taken_words, fiber_packets, fiber_taken_words);
         if (errors == 0) $display("BENCH PASS");
@@ -3749,7 +4049,14 @@ module feed_arbiter_tb;
     endtask
 
     initial begin
+        longint unsigned seed;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+        // another stimulus; xorshift must never start from zero
+        if ($value$plusargs("seed=%d", seed) && seed != 0) begin
+            rng = rng ^ (seed * 64'hD1B5_4A32_D192_ED03);
+            if (rng == 0) rng = 64'h9E37_79B9_7F4A_7C15;
+        end
         trace = $test$plusargs("trace");
         for (int g = 0; g < GROUPS; g++) begin
             group_errors[g] = 0;
@@ -3766,7 +4073,10 @@ module feed_arbiter_tb;
             core_map[c] = 32'h0;
             core_map_old[c] = 32'h0;
         end
-        for (int r = 0; r < 4; r++) region_generation[r] = 0;
+        for (int r = 0; r < 4; r++) begin
+            region_generation[r] = 0;
+            region_seen_generation[r] = 0;
+        end
         blk_reset();
         win_reset();
         gf_setup();
