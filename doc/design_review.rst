@@ -5,7 +5,8 @@ The plan was reviewed before design work by engineers who had no part in it and 
 plan. Each finding was shown with a concrete case worked through the plan. R14 to R16 were found on the plan after that
 review, and R17 and R18 by the testbench. The specification (:doc:`plan`) carries every fix below, and no requirement
 was eased. The fixes of R17 and R18 change the merger and what the egress port shows, and were reviewed the same way, which found
-R19 to R23.
+R19 to R23. The fiber-late counter of release 1.2, an ECO on the released block, was reviewed by one more engineer who
+had only the requirements, the plan, the interface and the change, and who found R24 to R30.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -212,6 +213,54 @@ case is exercised. It does not record a result.
      - minor
      - The table lists these shapes as the specification already defines them.
      - ``review``, ``reset_rxb`` and ``reset_core``
+   * - R24
+     - With the change, bench run ``ahb`` still expects 0x090 to answer ERROR and fails, and no run reads the new
+       counter, so its value and its reads after a core reset go unchecked.
+     - minor
+     - The bench patch of the ECO moves the unmapped probe to 0x094, reads 0x090 wherever the other counters are
+       read, and checks a write to 0x090 and reads of the wrong size for ERROR.
+     - ``ahb`` (bus responses, 40 late copies stepped against a read), the reset runs (the count after each reset),
+       and every run that reads the counters
+   * - R25
+     - Fiber seq 0 ends good on a channel, seq 12800 moves its window up, and seq 0 comes again. It is dropped at the
+       header as behind the window, and ``COUNT_FIBER_LATE`` does not count it, although a good copy of seq 0 had
+       ended and the plan calls such copies late.
+     - minor
+     - None in the logic. Behind the window the block no longer knows whether that number ended good, so the counter
+       counts only numbers whose bit it finds set. The interface defines it so and names what it leaves out.
+     - ``window``
+   * - R26
+     - A duplicate fiber header that also finds no room at the egress is dropped for both reasons, and the interface
+       did not say whether it is counted.
+     - minor
+     - It is counted, since its bit is set. The interface says so.
+     - ``credits``, where the bench still takes the count as free while the egress may lack room, so this outcome is
+       stated but not pinned by a test
+   * - R27
+     - A duplicate fiber copy whose own end word later fails its CRC is counted, since the header is judged first.
+     - minor
+     - The interface says so.
+     - none (a statement of the count)
+   * - R28
+     - An earlier copy's end word enters the egress FIFO and sets the bit, and a ``rst_dec_n`` pulse then empties the
+       FIFO, so nothing reaches the decoder. Its twin is still counted as late.
+     - minor
+     - The interface defines "ended good" as the good end word entering the egress FIFO, as the bitmap does.
+     - none (a statement of the count)
+   * - R29
+     - The first version of the change fed the new count to the counters straight from the bitmap's last stage and
+       the admission signals, while every other event leaves the merger from a register. The path crosses from the
+       merger to the counters in one 853 ps cycle, and the counter did not follow the others.
+     - minor
+     - ``merger_fiber_late`` is a register beside ``merger_dropped``. The count is one cycle later, which the ports do
+       not show.
+     - sign-off timing of the ECO database
+   * - R30
+     - The plan, the microarchitecture notes and the integration notes spoke of four counters, and the interface had
+       no row for 0x090.
+     - minor
+     - The documents name the fifth counter and the release that has it.
+     - none (documents)
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

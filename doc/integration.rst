@@ -376,7 +376,7 @@ the specification (Feed arbiter plan, Resets), and the bus responses around a re
      - alone it
      - first access after it
    * - ``rst_core_n``
-     - clears the core's state and the four counters, empties and holds both MAC FIFOs and the egress FIFO, and keeps
+     - clears the core's state and the counters, empties and holds both MAC FIFOs and the egress FIFO, and keeps
        the configuration, which is sent to the core again
      - a counter read gets ERROR at the first and second ``hclk`` edges after ``rst_core_n`` rises and is served from
        the third. Each port takes its first start word from the third edge of its own clock.

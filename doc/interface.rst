@@ -151,6 +151,19 @@ Registers are 32 bits wide at word addresses. Fields not listed read as zero and
      - read
      - 0
      - copies discarded without delivery
+   * - 0x090
+     - ``COUNT_FIBER_LATE``
+     - read
+     - 0
+     - fiber copies dropped at their header because a copy of the same channel and sequence number has already
+       ended good (release 1.2 on)
+
+``COUNT_FIBER_LATE`` counts a fiber copy when its header's bitmap lookup finds its sequence number inside the
+channel's window with the bit set, which means that an earlier copy's good end word has entered the egress FIFO. The
+header is judged before the copy's own end word, so a copy that later fails its CRC is counted, and a copy that also
+finds no room at the egress is counted too. Each such copy is also counted in ``COUNT_DROPPED``. A fiber copy dropped
+for another reason alone (an unmapped feed, a number behind the window, or no room at the egress) is counted in
+``COUNT_DROPPED`` only. Release 1.1 has no ``COUNT_FIBER_LATE``, and there 0x090 is not in the map.
 
 Bus behaviour
 -------------

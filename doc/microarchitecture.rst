@@ -55,7 +55,7 @@ Units
      - 64x64 two-clock SRAM FIFO, flop sideband, credits, egress port registers
    * - ``event_counters``
      - core
-     - the four 32-bit counters and the core side of the counter read handshake
+     - the 32-bit counters (four in release 1.1, five from release 1.2) and the core side of the counter read handshake
    * - ``ahb_regs``
      - ``hclk``, core
      - AHB-Lite subordinate, configuration registers, configuration transfer to the core, counter read handshake
@@ -246,6 +246,10 @@ Event inputs of ``event_counters``, each an increment in one core cycle:
    * - ``merger_received``, ``merger_dropped``
      - 1
      - ``merger``
+   * - ``merger_fiber_late`` (release 1.2)
+     - 1
+     - ``merger``, registered from the fiber copy engine's ``late``: a header dropped while the bitmap's ``op_duplicate``
+       shows its bit set inside the window
    * - ``rebuilt_count``
      - 4
      - ``erasure_solver`` or ``block_tracker`` (number of slots, at the end of a solve)

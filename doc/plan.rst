@@ -91,7 +91,7 @@ What each reset does alone:
      - effect
    * - ``rst_core_n``
      - Clears the block tracker, syndrome touched flops (128), bitmap valid flops (1,024), window state, merger,
-       solver and the four counters. Both MAC FIFOs and the egress FIFO are emptied and held. Words already in the
+       solver and the counters. Both MAC FIFOs and the egress FIFO are emptied and held. Words already in the
        egress FIFO are discarded, so a copy that was being delivered has no end word. The credit count is kept. AHB
        counter reads get an ERROR response. The configuration registers keep their values and are sent to the core
        again when both sides are out of reset.
@@ -400,7 +400,8 @@ A decoder must treat a ``dec_start`` of a source whose previous copy has no end 
 Counters
 --------
 
-The four counters are 32 bits wide, wrap, and are cleared by the core reset only.
+The counters are 32 bits wide, wrap, and are cleared by the core reset only. Release 1.1 has the first four,
+and release 1.2 adds the fiber-late counter as an ECO.
 
 .. list-table::
    :header-rows: 1
@@ -416,6 +417,9 @@ The four counters are 32 bits wide, wrap, and are cleared by the core reset only
    * - dropped
      - copies discarded without delivery: invalid radio packets, duplicate slots, radio packets of a busy region,
        late data slots, copies dropped at the header, and fiber packets that were cut or dropped for lack of room
+   * - fiber late
+     - fiber copies dropped at the header whose bitmap lookup found their number inside the window with its bit set,
+       with or without room at the egress. They are counted as dropped too.
 
 Latency
 -------
