@@ -21,7 +21,11 @@ define eco_run
 	fi
 endef
 
-.PHONY: eco-$(ECO_NAME) eco-$(ECO_NAME)-source eco-$(ECO_NAME)-views eco-$(ECO_NAME)-signoff
+# The ECO's rules are made only in the main build, since the sub-makes below point BUILD into the ECO's folder,
+# where the main flow's rules name the same files.
+ifeq ($(BUILD),build/flow)
+
+.PHONY: eco-$(ECO_NAME) eco-$(ECO_NAME)-source eco-$(ECO_NAME)-views
 
 # release 1.1's database, the patched copy, the ECO database and its views, then its sign-off and the own checks
 eco-$(ECO_NAME): eco-$(ECO_NAME)-views
@@ -92,3 +96,5 @@ eco-$(ECO_NAME)-views: $(BUILD)/views.checked $(ECO_DIR)/synth/synth.v $(ECO_BUI
 	else \
 		echo "eco: $(DESIGN).lef differs from release 1.1's"; diff $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef | head -20; exit 1; \
 	fi
+
+endif
