@@ -13,8 +13,9 @@ keep = ["pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*"]
 reason = "the ECO adds the counter's cells in free sites, so the fill of their rows is placed again around them; every other cell keeps its place"
 
-# bounds from the change's synthesis: the ECO logic maps to 245 cells (36 registers), as the patched RTL's
-# synthesis adds 36 registers; the timing repair and the scan stitch may add buffers, and nothing is removed or moved
+# bounds from synthesis of the patched RTL, which gives 75,380 cells and 10,483 registers against the released
+# 75,026 and 10,446 (354 and 37 more); the ECO logic maps to 258 cells with those 37 registers, and the timing
+# repair may add buffers; nothing is removed or moved, and about two nets are rerouted for each new cell
 [[goal]]
 figure = "cells_added"
 max = 400
