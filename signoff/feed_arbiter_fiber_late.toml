@@ -10,8 +10,7 @@ gds = "build/eco/fiber_late/flow/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the ECO adds the counter's cells in free sites, so the fill of their rows is placed again around them; every other cell keeps its place"
+reason = "the ECO adds the counter's cells in free sites and keeps every released cell where it is; the fill is placed again around the new cells"
 
 # bounds from synthesis of the patched RTL, which gives 75,380 cells and 10,483 registers against the released
 # 75,026 and 10,446 (354 and 37 more); the ECO logic maps to 258 cells with those 37 registers, and the timing

@@ -18,7 +18,7 @@ module fiber_late_eco (
     input  wire        c2_mapped_n,
 
     input  wire        core_reset,
-    input  wire        transfer_core_reset_n,
+    input  wire        transfer_core_reset,
     input  wire        request_sync_n,
     input  wire        request_seen_n,
     input  wire        capture_high_n,
@@ -67,14 +67,12 @@ module fiber_late_eco (
     end
 
     // read capture of the fifth counter
-    wire transfer_core_reset;
     wire request_new;
     wire take_low;
     wire take_high;
     reg  select_held;
     reg  counter_select;
 
-    assign transfer_core_reset = ~transfer_core_reset_n;
     assign request_new = request_sync_n ^ request_seen_n;
 
     always @(posedge core_clk) begin

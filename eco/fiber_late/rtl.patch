@@ -1,7 +1,7 @@
-Only in b: design.json
-diff -ru a/rtl/ahb_regs.v b/rtl/ahb_regs.v
+Only in c: design.json
+diff -ru a/rtl/ahb_regs.v c/rtl/ahb_regs.v
 --- a/rtl/ahb_regs.v	2026-12-24 03:53:42.517478600 +0000
-+++ b/rtl/ahb_regs.v	2026-12-24 03:53:48.021288623 +0000
++++ c/rtl/ahb_regs.v	2026-12-24 06:34:44.823097404 +0000
 @@ -25,7 +25,7 @@
      output reg  [19:0]  config_block_timeout,
  
@@ -36,9 +36,9 @@ diff -ru a/rtl/ahb_regs.v b/rtl/ahb_regs.v
              end
          end
      end
-diff -ru a/rtl/event_counters.v b/rtl/event_counters.v
+diff -ru a/rtl/event_counters.v c/rtl/event_counters.v
 --- a/rtl/event_counters.v	2026-12-24 03:53:42.517734008 +0000
-+++ b/rtl/event_counters.v	2026-12-24 03:53:48.020624209 +0000
++++ c/rtl/event_counters.v	2026-12-24 06:34:45.027291716 +0000
 @@ -7,37 +7,39 @@
      input  wire        ingress_dropped,
      input  wire        merger_received,
@@ -105,9 +105,22 @@ diff -ru a/rtl/event_counters.v b/rtl/event_counters.v
              read_value <= 32'd0;
              read_ack <= 1'b0;
          end else begin
-diff -ru a/rtl/feed_arbiter.v b/rtl/feed_arbiter.v
+@@ -85,10 +87,10 @@
+             capture_high <= request_new;
+             if (request_new) begin
+                 select_held <= read_select;
+-                read_value[15:0] <= low[16*read_select +: 16];
++                read_value[15:0] <= read_select[2] ? low[79:64] : low[16*read_select[1:0] +: 16];
+             end
+             if (capture_high) begin
+-                read_value[31:16] <= high[16*select_held +: 16];
++                read_value[31:16] <= select_held[2] ? high[79:64] : high[16*select_held[1:0] +: 16];
+                 read_ack <= ~read_ack;
+             end
+         end
+diff -ru a/rtl/feed_arbiter.v c/rtl/feed_arbiter.v
 --- a/rtl/feed_arbiter.v	2026-12-24 03:53:42.517768083 +0000
-+++ b/rtl/feed_arbiter.v	2026-12-24 03:53:50.605281834 +0000
++++ c/rtl/feed_arbiter.v	2026-12-24 06:34:44.823544913 +0000
 @@ -244,7 +244,7 @@
      wire [255:0] config_channel_feed;
      wire [19:0]  config_block_timeout;
@@ -141,9 +154,9 @@ diff -ru a/rtl/feed_arbiter.v b/rtl/feed_arbiter.v
          .config_channel_enable (config_channel_enable),
          .config_channel_feed   (config_channel_feed),
          .egress_write          (egress_write),
-diff -ru a/rtl/merger.v b/rtl/merger.v
+diff -ru a/rtl/merger.v c/rtl/merger.v
 --- a/rtl/merger.v	2026-12-24 03:53:42.517915362 +0000
-+++ b/rtl/merger.v	2026-12-24 04:13:52.712299013 +0000
++++ c/rtl/merger.v	2026-12-24 06:34:44.823706646 +0000
 @@ -38,6 +38,7 @@
  
      output reg          merger_received,
@@ -209,9 +222,9 @@ diff -ru a/rtl/merger.v b/rtl/merger.v
              dropped_pending <= dropped_total - {3'd0, (dropped_total != 4'd0)};
          end
      end
-diff -ru a/rtl/merger_bitmap.v b/rtl/merger_bitmap.v
+diff -ru a/rtl/merger_bitmap.v c/rtl/merger_bitmap.v
 --- a/rtl/merger_bitmap.v	2026-12-24 03:53:42.518046234 +0000
-+++ b/rtl/merger_bitmap.v	2026-12-24 03:53:42.651650906 +0000
++++ c/rtl/merger_bitmap.v	2026-12-24 06:34:44.823826072 +0000
 @@ -13,6 +13,7 @@
  
      output wire [2:0]  op_done,
@@ -228,9 +241,9 @@ diff -ru a/rtl/merger_bitmap.v b/rtl/merger_bitmap.v
  
      // window state write
      always @(posedge clk_core) begin
-diff -ru a/rtl/merger_fiber_copy.v b/rtl/merger_fiber_copy.v
+diff -ru a/rtl/merger_fiber_copy.v c/rtl/merger_fiber_copy.v
 --- a/rtl/merger_fiber_copy.v	2026-12-24 03:53:42.518124213 +0000
-+++ b/rtl/merger_fiber_copy.v	2026-12-24 03:53:42.652296821 +0000
++++ c/rtl/merger_fiber_copy.v	2026-12-24 06:34:44.823909589 +0000
 @@ -24,6 +24,7 @@
      input  wire         op_grant,
      input  wire         op_done,
@@ -256,4 +269,4 @@ diff -ru a/rtl/merger_fiber_copy.v b/rtl/merger_fiber_copy.v
 +    assign late = header_drop & s3_granted & op_done & op_duplicate;
  
  endmodule
-Only in b: synth
+Only in c: synth

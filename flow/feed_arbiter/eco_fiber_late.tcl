@@ -119,11 +119,12 @@ for {set bit 2} {$bit < 12} {incr bit} {
     dict set inputs "haddr\[$bit\]" [port_net "haddr\[$bit\]"]
 }
 
-# resets come from buffer trees, and each new pin takes the copy nearest its cell once the cells are placed
+# Resets come from the synchronizers' last stages through buffer trees, and each new pin takes the copy nearest
+# its cell once the cells are placed. The QN of a last stage is the active-high reset.
 set trees [dict create \
-    core_reset            [$block findNet core_reset] \
-    transfer_core_reset_n [$block findNet u_reset_sync_transfer_core.reset_n] \
-    transfer_hclk_reset   [$block findNet transfer_hclk_reset]]
+    core_reset          [pin_net {u_reset_sync_core.released$_DFF_PN0_} QN] \
+    transfer_core_reset [pin_net {u_reset_sync_transfer_core.released$_DFF_PN0_} QN] \
+    transfer_hclk_reset [pin_net {u_reset_sync_transfer_hclk.released$_DFF_PN0_} QN]]
 
 # new registers take the names that synthesis of the changed RTL gives them
 set registers {
