@@ -87,10 +87,11 @@ $(ECO_BUILD)/eco.odb: $(ECO_DIR)/eco_eco.hash
 $(ECO_BUILD)/final.odb: $(ECO_DIR)/eco_finish.hash
 	$(call eco_run,finish,env $(ECO_ENV) $(OPENROAD) flow/$(DESIGN)/finish.tcl)
 
-# GDS and views by the main rules on the ECO's folder; the abstract must keep release 1.1's pins and outline
+# GDS and views by the main rules on the ECO's folder, where the database comes from the rules above and not from
+# the main flow's finish stage, whose hash is therefore taken as old; the abstract must keep release 1.1's pins and
+# outline
 eco-$(ECO_NAME)-views: $(BUILD)/views.checked $(ECO_DIR)/synth/synth.v $(ECO_BUILD)/final.odb
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" -o $(CURDIR)/$(ECO_BUILD)/final.odb \
-		-o $(ECO_BUILD)/final.odb views
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" -o $(ECO_BUILD)/finish.hash views
 	python3 -B scripts/compare_abstract.py $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
 
 endif
