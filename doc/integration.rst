@@ -580,3 +580,22 @@ The items below are open after run S6. Those with a pending row stand in the sig
    * - ``mutant_survivors``
      - three mutants survive, 29 of 30 and 18 of 20 caught (run S6); each is proved equivalent by ``make formal``
      - none at the pins
+
+Release 1.2
+-----------
+
+Release 1.2 adds one read-only register, ``COUNT_FIBER_LATE`` at 0x090 (the interface, Register map), as an ECO on
+the routed database of release 1.1. Pins, pin order, outline, macros and the placement of every cell of release 1.1
+are unchanged, and so are the supply grid and the ports' budgets. The 37 new registers are scan flops in the existing
+16 chains: chain 13 has one more flop, chain 14 has 13 more and chain 15 has 23 more (650 to 674 flops a chain).
+
+Every hand-off view is written again from the ECO's database by ``make eco-fiber_late``. The netlist, the SPEF, the
+Liberty view of each corner and the SDC of each mode change. The SDC changes only in the registers named as
+``-reference_pin`` of the port budgets, whose values stay the specification's, and in the order of its lines. The
+abstract keeps release 1.1's macro, size, pins and layers line for line, and only its obstructions, which follow the
+cells and wires inside the block, change. The SRAM power list is unchanged. One SPEF serves every corner, as in
+release 1.1, because one set of extraction rules serves the slow and the fast corner.
+
+Release 1.2 is not signed off. Sign-off's equivalence check leaves 66 registers of logic that the ECO did not
+touch undecided against the patched RTL's synthesis, while its comparison with the patched RTL passes; the run
+record (Functional ECO 1) gives the figures.

@@ -103,4 +103,11 @@ counts a drop for a packet that takes a region freed in the last 255 cycles pass
 frees the region long before the turnovers that these seeds meet, and no run reached that case. No seed gave a
 turnover whose packets were all held, so the replay of held packets has run only in its stored branch. A turnover
 whose held packets show nothing at the egress (parity slots only) would stay open, and a counter read would then
-fail with a case-timing error. It was not met. Coverage and mutants of ``signoff`` were not run on this bench.
+fail with a case-timing error. It was not met. Sign-off's bench, coverage and mutants checks passed on this bench in
+CI on commit 25d1551.
+
+The ECO of release 1.2 was run the same way in a copy with ``eco/fiber_late/rtl.patch`` and
+``eco/fiber_late/bench.patch`` applied (the RTL patch as of commit 25d1551, which differs from the final one only in
+how a counter select of 5 to 7 reads, which no bus access can set): the twelve runs passed with the default seeds and
+all 240 seeded runs passed. The patched bench on the released RTL fails every run at its first read of 0x090, which
+answers ERROR there.

@@ -371,3 +371,46 @@ something are linked.
      - 0 (85 of 425 windows)
      - 82,503, 10,884
      - :doc:`route_s5`
+   * - F1
+     - a7306d1 with the ECO patch of d8fcaee
+     - functional ECO on run S6's routed database: the fiber-late counter, the timing ECO stage's repair, finish
+     - +21.0
+     - 0
+     - FF +3.2
+     - 0
+     - 0
+     - 82,767, 10,920
+     - :doc:`eco_fiber_late`
+   * - S8
+     - a7306d1 with the ECO patch of f524061
+     - sign-off of F1 (SIGNOFF FAIL: equiv, rtl, crossings, frozen; the ECO took the raw transfer reset)
+     - +21.0
+     - 0
+     - FF +3.2
+     - 0
+     - 0
+     - 82,767, 10,920
+     - :doc:`eco_fiber_late`
+   * - F2
+     - a7306d1 with the ECO patch of 77252f1
+     - functional ECO again on run S6's routed database, with the transfer reset taken from its synchronizer
+     - +19.9
+     - 0
+     - FF +3.2
+     - 0
+     - 0
+     - 82,765, 10,919
+     - :doc:`eco_fiber_late`
+   * - S9
+     - a7306d1 with the ECO patch of e41101a
+     - sign-off of F2 (SIGNOFF FAIL: equiv, 66 registers undecided in untouched solver logic; every own check passes)
+     - +19.9
+     - 0
+     - FF +3.2
+     - 0
+     - 0
+     - 82,765, 10,919
+     - :doc:`eco_fiber_late`
+
+The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
+1.1 in one make call (run S7) in :doc:`release_s7`.

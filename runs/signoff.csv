@@ -16,3 +16,20 @@ feed_arbiter,setup_slack_ns,0.020996
 feed_arbiter,synth_cells,75009
 feed_arbiter,timed_endpoints,67299
 feed_arbiter,wire_length_um,535862
+feed_arbiter_fiber_late,bench_ingress_gbps,49.997
+feed_arbiter_fiber_late,bench_lost_packets,0
+feed_arbiter_fiber_late,bench_passthrough_latency_ns,16.592
+feed_arbiter_fiber_late,bench_rebuild_latency_ns,27.112
+feed_arbiter_fiber_late,cell_area_um2,10919.4
+feed_arbiter_fiber_late,core_area_um2,37635.1
+feed_arbiter_fiber_late,die_area_um2,39366
+feed_arbiter_fiber_late,excepted_endpoints,2696
+feed_arbiter_fiber_late,exceptions,41
+feed_arbiter_fiber_late,hold_slack_ns,0.003192
+feed_arbiter_fiber_late,max_delays_ns,1.853
+feed_arbiter_fiber_late,period_ns,0.853
+feed_arbiter_fiber_late,power_mw,151.788
+feed_arbiter_fiber_late,setup_slack_ns,0.01992
+feed_arbiter_fiber_late,synth_cells,74599
+feed_arbiter_fiber_late,timed_endpoints,67521
+feed_arbiter_fiber_late,wire_length_um,540336
