@@ -153,5 +153,15 @@ Not checked
 
 The bench sees a late fiber copy meet a read capture only from the ports, so it checks each such read as either
 before or after the increment, not the exact cycle. A duplicate fiber header that also finds no room is stated as
-counted (review row R26), but the bench takes its count as free. The equiv check was also run once more with
-``patience = 4``, which is recorded below if it ended before this record.
+counted (review row R26), but the bench takes its count as free. The equiv miss was probed twice more with ``signoff run --only equiv`` on the same build and a copy of the
+configuration with ``patience`` set: at 4 and at 16 the check left 22 registers undecided (``link_valid``,
+``link_invalid`` and 20 assembly bits) instead of 66, so more time alone does not settle it. The committed
+configuration has no ``patience``.
+
+Release 1.2
+-----------
+
+``signoff run signoff/feed_arbiter_fiber_late.toml --release`` ran once on the build of runs F2 and S9, with the
+pending list of commit 7da83a1, and ended ``SIGNOFF FAIL feed_arbiter_fiber_late (not signed off): 29 passed;
+failed: equiv; not applicable: antenna, rebuilt, levels, faults``. Every check but equiv passed again, the record
+check among them (19 of 19 figures within 2% of run S9's).

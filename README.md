@@ -4,7 +4,9 @@ The feed arbiter is one slice of the receive ASIC of a long-haul trading network
 market-data feed from two 25GbE MACs, rebuilds radio packets lost on the microwave route from four Reed-Solomon
 parity slots per block of eight, and delivers the first good copy of every packet to the market-data decoders on
 their own clock. It is one flat ASAP7 block, `feed_arbiter`, with six clocks (`clk_core` at 1171.875 MHz), three
-modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 82,000 cells.
+modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 82,000 cells. Release 1.2 adds one
+register, the count of fiber copies that lost the race (`COUNT_FIBER_LATE`), as an ECO on release 1.1's routed
+database.
 
 ![routed feed arbiter, run S6 (RTL of commit a7306d1)](runs/images/route_s5.png)
 
@@ -14,35 +16,39 @@ R7 from a clean clone on commit 67060ce) ended `SIGNOFF PASS feed_arbiter: 28 pa
 the clock check at 340.6 ps of core insertion against the specification's 350 ps. `signoff run --release` on the
 same build then ended `SIGNOFF PASS feed_arbiter: 29 passed` (Release 1.1, below).
 
+**Release 1.2 is not signed off.** Its ECO (runs F2 and S9, `make eco-fiber_late`) passed every check but one and
+every own check; sign-off's equivalence check left 66 registers of logic that the ECO did not touch undecided
+against the patched RTL's synthesis, while the comparison with the patched RTL passed (Release, below).
+
 ## Targets and results
 
-Figures come from the run named in each row. Run S6 is `make signoff` of commit 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the ECO stage E7; runs R6, E5 and S4 are `make signoff` of commit 1b4d0c1, runs R5, E4 and S3 that of commit 7f48532, all on the RTL of commit a7306d1; run B2 is the bench on commit a7306d1, and run P11 placed the frozen RTL of commit 7c2964c. Runs are listed in `runs/index.rst`.
+Figures come from the run named in each row. Release 1.2's column comes from the ECO build F2 and its sign-off run S9 (commit e41101a), `make eco-fiber_late SIGNOFF_FLAGS=--record` on run S6's build folder. Run S6 is `make signoff` of commit 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the ECO stage E7; runs R6, E5 and S4 are `make signoff` of commit 1b4d0c1, runs R5, E4 and S3 that of commit 7f48532, all on the RTL of commit a7306d1; run B2 is the bench on commit a7306d1, and run P11 placed the frozen RTL of commit 7c2964c. Runs are listed in `runs/index.rst`.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s | bench run `workload`, run S6 |
-| lost packets under the workload | 0 | 0 | bench run `workload`, run S6 |
-| rebuild latency | at most 45.944 ns (48 core + 5 `clk_dec` cycles) | 27.112 ns | bench run `latency`, run S6 |
-| pass-through latency, every copy of every run that prints it | at most 18.648 ns (16 core + 5 `clk_dec` cycles) | 18.432 ns (`short_fiber`), 16.592 ns (`workload`), 14.072 ns (`latency`) | run S6 (figures of run B2) |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20; the 3 survivors proved equivalent by `make formal` | run S6; `make formal` on commit 99f2b7d |
-| line and branch coverage | 90% each | 98.6% lines, 98.7% branches | run B2, run S6 and CI |
-| cells | about 50,000 (ceiling 100,000) | 75,009 at synthesis, 82,503 in the final database | run S6 |
-| setup, every mode and corner | 0 | +21.0 ps (func and capture, SS) | run S6 |
-| hold, every mode and corner | 0 | +6.0 ps (capture, FF) | run S6 |
-| slew and capacitance | Liberty's limits | none over (worst slew 293.8 ps against 320) | run S6 (run S5: 25 pins of one net at up to 335 ps at FF) |
-| routing | no overflow, no violation | 0 overflow; the router left 0 markers after the ECO stage; sign-off's routing and DRC (85 of 425 windows) pass | runs R7, E7 and S6 |
-| clock insertion delay | at most 350 ps | 340.6 ps (`clk_core` at SS, bank 2's SRAM write clock, from the block pin, extracted) | `make check-clocks` in run S6 (352.2 ps in S4) |
-| clock skew per domain | at most 80 ps | 69.5 ps (`clk_core` at SS); `clk_dec` 56.4 ps | `make check-clocks` in run S6 |
-| SLVT share | at most 28% | 6.8% of cells | `make check-vt` in run S6 |
-| starting utilization | 52% | outline derived at 52% from the frozen RTL; 56.1% in the final database | runs P11 and S6 |
-| scan chains | 16, balanced within 10% | 16 chains of 650 to 651 flops shift 851 random bits intact on the final netlist | `make check-scan` in run S6 |
-| OCC pulses | exactly two per trigger, none in shift | 2 per trigger at both OCCs, none in shift, on the final netlist | `make check-occ` in run S6 |
-| capture clocking | every fast-domain register below its OCC | every fast-domain clock pin below its OCC output, on the final netlist | `make check-capture-trace` in run S6 |
-| clock-domain crossings | every crossing listed with its scheme | all listed and held | run S6 |
-| RTL against the final netlist | proved equal | 10,525 of 10,655 registers and all 2,196 macro inputs proved, 130 registers over 64 random runs with no difference | run S6 |
-| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63%, at 151.7 mW | run S6 |
-| die area (frozen outline) | at most 39,366 um2 | 39,366 um2 (243.00 x 162.00 um) | run S6 |
-| sign-off (`signoff run`) | SIGNOFF PASS in all three modes | SIGNOFF PASS, 28 passed | run S6, `make signoff` of commit 09671cd |
+| target | limit | release 1.1 | release 1.2 (runs F2, S9) | source |
+|---|---|---|---|---|
+| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s | 49.997 Gb/s | bench run `workload`, run S6 |
+| lost packets under the workload | 0 | 0 | 0 | bench run `workload`, run S6 |
+| rebuild latency | at most 45.944 ns (48 core + 5 `clk_dec` cycles) | 27.112 ns | 27.112 ns | bench run `latency`, run S6 |
+| pass-through latency, every copy of every run that prints it | at most 18.648 ns (16 core + 5 `clk_dec` cycles) | 18.432 ns (`short_fiber`), 16.592 ns (`workload`), 14.072 ns (`latency`) | 18.432 ns (longest) | run S6 (figures of run B2) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20; the 3 survivors proved equivalent by `make formal` | 29 of 30 and 19 of 20 | run S6; `make formal` on commit 99f2b7d |
+| line and branch coverage | 90% each | 98.6% lines, 98.7% branches | 98.6% lines, 98.7% branches | run B2, run S6 and CI |
+| cells | about 50,000 (ceiling 100,000) | 75,009 at synthesis, 82,503 in the final database | 74,599 at synthesis of the patched RTL, 82,765 in the final database | run S6 |
+| setup, every mode and corner | 0 | +21.0 ps (func and capture, SS) | +19.9 ps (func and capture, SS) | run S6 |
+| hold, every mode and corner | 0 | +6.0 ps (capture, FF) | +3.2 ps (every mode, FF) | run S6 |
+| slew and capacitance | Liberty's limits | none over (worst slew 293.8 ps against 320) | none over (worst slew 289.7 ps) | run S6 (run S5: 25 pins of one net at up to 335 ps at FF) |
+| routing | no overflow, no violation | 0 overflow; the router left 0 markers after the ECO stage; sign-off's routing and DRC (85 of 425 windows) pass | 0 router markers after the ECO and timing ECO stages; routing and DRC pass | runs R7, E7 and S6 |
+| clock insertion delay | at most 350 ps | 340.6 ps (`clk_core` at SS, bank 2's SRAM write clock, from the block pin, extracted) | 337.7 ps (`clk_core` at SS) | `make check-clocks` in run S6 (352.2 ps in S4) |
+| clock skew per domain | at most 80 ps | 69.5 ps (`clk_core` at SS); `clk_dec` 56.4 ps | 66.6 ps (`clk_core` at SS); `clk_dec` 60.3 ps | `make check-clocks` in run S6 |
+| SLVT share | at most 28% | 6.8% of cells | 6.8% of cells | `make check-vt` in run S6 |
+| starting utilization | 52% | outline derived at 52% from the frozen RTL; 56.1% in the final database | 56.3% in the final database | runs P11 and S6 |
+| scan chains | 16, balanced within 10% | 16 chains of 650 to 651 flops shift 851 random bits intact on the final netlist | 16 chains of 650 to 674 flops (3.2% from the mean) shift 874 random bits intact | `make check-scan` in run S6 |
+| OCC pulses | exactly two per trigger, none in shift | 2 per trigger at both OCCs, none in shift, on the final netlist | 2 per trigger at both OCCs, none in shift | `make check-occ` in run S6 |
+| capture clocking | every fast-domain register below its OCC | every fast-domain clock pin below its OCC output, on the final netlist | every fast-domain clock pin below its OCC output | `make check-capture-trace` in run S6 |
+| clock-domain crossings | every crossing listed with its scheme | all listed and held | all listed and held | run S6 |
+| RTL against the final netlist | proved equal | 10,525 of 10,655 registers and all 2,196 macro inputs proved, 130 registers over 64 random runs with no difference | 10,565 of 10,695 registers and all 2,196 macro inputs proved, 130 registers over 64 random runs with no difference (against the patched RTL) | run S6 |
+| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63%, at 151.7 mW | VDD 1.69%, VSS 1.61%, at 151.8 mW | run S6 |
+| die area (frozen outline) | at most 39,366 um2 | 39,366 um2 (243.00 x 162.00 um) | 39,366 um2, pins and outline kept (frozen check) | run S6 |
+| sign-off (`signoff run`) | SIGNOFF PASS in all three modes | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 28 passed, failed: equiv (66 registers undecided, pending) | run S6, `make signoff` of commit 09671cd |
 
 ## RTL freeze
 
@@ -59,7 +65,9 @@ Two changes to the merger were made after freeze, each for a failing pass-throug
 | 6d4dd10, 1714522 | a one-word radio or rebuilt copy sends its header at once and ends on an all-zero word; a radio end set waits for fiber words and retries off their phase, and is asked for once the last read has been issued | a one-word radio copy took 93.8 ns, and under the workload 81 of 832 copies missed the limit (run B1) |
 | a7306d1 | an end set asks for the bitmap only while it can take effect | with short fiber packets at line rate while rebuilt slots drain, radio copies took up to 20.152 ns (run B2) |
 
-The RTL of commit a7306d1 is the one that the layouts of runs R4 to R7 implement.
+The RTL of commit a7306d1 is the one that the layouts of runs R4 to R7 implement. Release 1.2's RTL is that RTL with
+`eco/fiber_late/rtl.patch` applied, and its layout is release 1.1's with the ECO of `flow/feed_arbiter/eco_fiber_late.tcl`
+(review rows R24 to R30 cover the change).
 
 ## Status
 
@@ -77,6 +85,10 @@ shift, OCC pulses, capture clocking, four-state start and Vt share) passed on th
 design to its constraints (`signoff run --early`), to the floorplan and scan rules, and to the own checks that a
 placed design allows.
 
+Release 1.2 closed the fiber-late counter's review (rows R24 to R30), the RTL and bench patches, the ECO stage on the
+routed database with scan stitching and clocking from the nearest leaf buffer, its timing repair and views, and every
+sign-off check but equiv, with every own check passing on the ECO's database.
+
 Open:
 
 - Three mutants survive sign-off's mutants check, which still passes. `make formal` proves each equivalent, with the
@@ -87,16 +99,34 @@ Open:
   those buffers, now in the top row beside bank 1's clock pins; that point was not analysed further.
 - The pass-through margin in bench run `short_fiber` is 0.216 ns, less than a core cycle: one refused bitmap
   request at the worst alignment would break the limit (run B2).
-- With other stimulus seeds than the committed ones, some runs of `workload` and `short_fiber` stop on the bench's
-  check that a packet of block B + 4 arrives while B's region may or may not be free. This is a limit of the bench,
-  since a rebuilt copy dropped at its header leaves nothing at the ports; the design released the region in time in
-  every traced case (the plan, Region turnover). The bench then carries on with a guess and reports follow-on errors,
-  and its shortcut of more than 72 unseen words counts words of copies that may never appear.
+- Release 1.2 is not signed off: sign-off's equiv check leaves 66 registers undecided (pending row `equiv`), all in
+  erasure-solver and link-word logic that the ECO did not touch, because synthesis of the patched RTL maps that
+  logic anew. Its rtl check against the patched RTL passes.
+- The bench sees a late fiber copy meet a counter read only at the ports, so it checks such a read as before or after
+  the increment, not the exact capture cycle. A duplicate fiber header that also finds no room is counted by the
+  design, but the bench accepts either count there.
+- The bench now accepts either outcome where a packet of block B + 4 meets block B's region in doubt, and all twelve
+  runs pass over 20 other seeds each (`make bench-seeds`, outside CI; `runs/bench_seeds.rst`). A turnover whose held
+  packets show nothing at the egress would stop the bench; no seed met one, so the replay of held packets has run
+  only in its stored branch.
+- Run S7, `make signoff` of release 1.1 in one call from an empty build folder, had not ended when this was written
+  (its first attempt was killed by the machine running out of memory during detailed routing); its stages up to
+  global routing are byte for byte those of run S6 (`runs/release_s7.rst`).
 
-`runs/signoff.csv` holds the figures of run S6 and is written by `signoff run --record` (`make signoff
+`runs/signoff.csv` holds the figures of run S6 (`feed_arbiter`) and of run S9 (`feed_arbiter_fiber_late`), and is written by `signoff run --record` (`make signoff
 SIGNOFF_FLAGS=--record`).
 
 ## Release
+
+Release 1.2 is the fiber-late counter as an ECO on release 1.1, with the records of runs F2 and S9.
+`make eco-fiber_late SIGNOFF_FLAGS=--record` of commit e41101a ran on run S6's build folder, whose release 1.1 stages make found
+unchanged by content, and ended `SIGNOFF FAIL feed_arbiter_fiber_late (not signed off): 28 passed; failed: equiv`,
+with every own check passing. `signoff run signoff/feed_arbiter_fiber_late.toml --release` then ran once on that
+build with the pending list of commit 7da83a1, which adds the row `equiv`. The release run ended
+`SIGNOFF FAIL feed_arbiter_fiber_late (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt,
+levels, faults`. Release 1.2 is therefore not signed off. Its
+hand-off views are those that `make eco-fiber_late` builds in `build/eco/fiber_late/flow/views`, and
+`doc/integration.rst` (Release 1.2) says which of them changed.
 
 Release 1.1 is commit ab875b0 with the records of run S6: the build of runs R7 and S6 (see Status), then
 `signoff run signoff/feed_arbiter.toml --release` once on that build with the pending list of commit ab875b0, which
@@ -117,7 +147,9 @@ is therefore not signed off; its hand-off views are those that `make views` buil
 | `bash .ci/run` | the test command: bench, mutants and project checks of sign-off, the reference model's self-test, the flow through global placement, the floorplan and scan rules, the own checks on the placed design and `signoff run --early` |
 | `make place` | synthesis, floorplan, scan flops, power grid and global placement into `build/flow` |
 | `make route`, `make eco`, `make final`, `make views` | clock trees, routing, the ECO stage and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | every stage to GDS, then `signoff run signoff/feed_arbiter.toml` and the own checks |
+| `make signoff` | every stage to GDS, then `signoff run signoff/feed_arbiter.toml` and the own checks (release 1.1) |
+| `make eco-fiber_late` | release 1.1's database if it is missing, the patched copy and its synthesis, the ECO on the routed database, GDS and views, then `signoff run signoff/feed_arbiter_fiber_late.toml` and the own checks on the ECO (release 1.2) |
+| `make bench-seeds` | the twelve bench runs over 20 other stimulus seeds each (not in CI) |
 | `make check-own` | the project's own checks on the final database (`CHECK_STAGE=place` on the placed one) |
 | `make model` | the Murphi models of the merger (needs the Debian package `rumur`; not in CI) |
 | `make formal`, `make formal-selftest` | the equivalence proofs of the surviving mutants, and a planted mutant that the same miter must refute (SymbiYosys with Yices; not in CI) |
@@ -134,6 +166,7 @@ SymbiYosys with Yices for `make formal`, and the ASAP7 platform of OpenROAD-flow
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | SDC for `func`, `shift`, `capture` and the merged flow constraints |
 | `flow/`, `mk/`, `Makefile` | the Tcl flow library and its stages, driven by make |
+| `eco/` | the RTL and bench patches of the fiber-late ECO and its logic, written against the released netlist |
 | `scripts/` | the own checks and the generator of the RTL's constant tables |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the plan (specification with floorplan and clocking), the interface, the microarchitecture, the review table and the model checking |
