@@ -110,8 +110,8 @@ Open:
   packets show nothing at the egress would stop the bench; no seed met one, so the replay of held packets has run
   only in its stored branch.
 - Release 1.2's abstract is not byte for byte release 1.1's: its macro, size, pins and layers are equal line for line
-  (`scripts/compare_abstract.py`, run by `make eco-fiber_late`), but 1,500 or so of its obstruction rectangles
-  follow the new cells and wires. Every other view changes as well (`doc/integration.rst`, Release 1.2).
+  (`scripts/compare_abstract.py`, run by `make eco-fiber_late`), but 1,423 of its obstruction rectangles are gone and 1,620 are new, since they
+  follow the new cells and wires (run F2). Every other view changes as well (`doc/integration.rst`, Release 1.2).
 - Run S7, `make signoff` of release 1.1 in one call from an empty build folder, had not ended when this was written
   (its first attempt was killed by the machine running out of memory during detailed routing); its stages up to
   global routing are byte for byte those of run S6 (`runs/release_s7.rst`).
