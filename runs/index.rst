@@ -414,3 +414,27 @@ something are linked.
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells, area (um2)
+     - record
+   * - S7
+     - a7306d1 (commit f524061)
+     - make signoff in one call from an empty folder (SIGNOFF PASS, 29 passed; every own check passes; databases equal run S6's)
+     - +21.0
+     - 0
+     - FF +6.0
+     - 0
+     - 0
+     - 82,503, 10,884
+     - :doc:`release_s7`

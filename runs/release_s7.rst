@@ -19,4 +19,20 @@ ended, and each database and hash file up to there was byte for byte that of run
 The machine then got 40 GB of swap, and run S7 started again from an empty folder on commit f524061, whose
 release 1.1 stage inputs are those of commit ab875b0.
 
-RESULTS
+The second attempt ran to the end in one make call: every stage, the views, ``signoff run`` and the own checks.
+It ended ``SIGNOFF PASS feed_arbiter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with
+the record check within 2% of run S6's figures, and ``check-own: PASS 6 checks`` (core insertion 340.6 ps and skew
+69.5 ps at SS, 16 chains of 650 to 651 flops). Its routed, ECO and final databases are byte for byte those of run
+S6's build folder, on which the ECO of release 1.2 ran; only the GDS differs in its bytes.
+
+.. code-block:: text
+
+   route.odb      5dd89812b58efd4e   (sha256, first 16 digits; the same in both folders)
+   eco.odb        85485e20b05c7be3
+   final.odb      6d61777633b1b6de
+   route 4012.81 s 27637664 KB
+   eco 1340.04 s 31776348 KB
+   finish 171.02 s 4221768 KB
+
+The ECO target was not run again on this folder: its inputs there (release 1.1's final database, the ECO logic and
+the scripts) have the same content as in run S6's folder, where runs F2 and S9 were made.

@@ -14,7 +14,10 @@ database.
 SIGNOFF_FLAGS=--record` of commit 09671cd on the RTL of commit a7306d1, whose stages up to routing are those of run
 R7 from a clean clone on commit 67060ce) ended `SIGNOFF PASS feed_arbiter: 28 passed`, and all own checks passed,
 the clock check at 340.6 ps of core insertion against the specification's 350 ps. `signoff run --release` on the
-same build then ended `SIGNOFF PASS feed_arbiter: 29 passed` (Release 1.1, below).
+same build then ended `SIGNOFF PASS feed_arbiter: 29 passed` (Release 1.1, below). Run S7, `make signoff` of commit
+f524061 in one call from a clean clone and an empty build folder, rebuilt release 1.1's routed and final databases
+byte for byte and ended `SIGNOFF PASS feed_arbiter: 29 passed` within run S6's record, with every own check passing
+(`runs/release_s7.rst`; its first attempt was killed by the machine running out of memory in detailed routing).
 
 **Release 1.2 is not signed off.** Its ECO (runs F2 and S9, `make eco-fiber_late`) passed every check but one and
 every own check; sign-off's equivalence check left 66 registers of logic that the ECO did not touch undecided
@@ -112,9 +115,6 @@ Open:
 - Release 1.2's abstract is not byte for byte release 1.1's: its macro, size, pins and layers are equal line for line
   (`scripts/compare_abstract.py`, run by `make eco-fiber_late`), but 1,423 of its obstruction rectangles are gone and 1,620 are new, since they
   follow the new cells and wires (run F2). Every other view changes as well (`doc/integration.rst`, Release 1.2).
-- Run S7, `make signoff` of release 1.1 in one call from an empty build folder, had not ended when this was written
-  (its first attempt was killed by the machine running out of memory during detailed routing); its stages up to
-  global routing are byte for byte those of run S6 (`runs/release_s7.rst`).
 
 `runs/signoff.csv` holds the figures of run S6 (`feed_arbiter`) and of run S9 (`feed_arbiter_fiber_late`), and is written by `signoff run --record` (`make signoff
 SIGNOFF_FLAGS=--record`).
