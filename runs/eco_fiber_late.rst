@@ -89,7 +89,9 @@ solver's ``assembly`` registers, none of which the ECO touched. Synthesis of the
 again (74,599 cells in this run, against release 1.1's 75,026), and its ABC run builds the solver's GF(2^8) logic
 differently from the release 1.1 netlist that the ECO keeps. The rtl check, which compares the same final netlist
 with the patched RTL, passes: 10,565 of 10,695 registers proved and 0 differences in 64 random runs of 20,000
-cycles. The miss stands in the pending list as ``equiv``. The own checks all passed on the ECO's database.
+cycles. The miss stands in the pending list, since commit 7da83a1 as ``equiv`` and later
+as ``feed_arbiter_fiber_late:equiv``: the first key had no configuration and check prefix, so sign-off read it as
+an own row and the release run below still failed on equiv. The own checks all passed on the ECO's database.
 
 .. list-table::
    :header-rows: 1

@@ -102,7 +102,7 @@ Open:
   those buffers, now in the top row beside bank 1's clock pins; that point was not analysed further.
 - The pass-through margin in bench run `short_fiber` is 0.216 ns, less than a core cycle: one refused bitmap
   request at the worst alignment would break the limit (run B2).
-- Release 1.2 is not signed off: sign-off's equiv check leaves 66 registers undecided (pending row `equiv`), all in
+- Release 1.2 is not signed off: sign-off's equiv check leaves 66 registers undecided (pending row `feed_arbiter_fiber_late:equiv`), all in
   erasure-solver and link-word logic that the ECO did not touch, because synthesis of the patched RTL maps that
   logic anew. Its rtl check against the patched RTL passes.
 - The bench sees a late fiber copy meet a counter read only at the ports, so it checks such a read as before or after
@@ -125,9 +125,11 @@ Release 1.2 is the fiber-late counter as an ECO on release 1.1, with the records
 `make eco-fiber_late SIGNOFF_FLAGS=--record` of commit e41101a ran on run S6's build folder, whose release 1.1 stages make found
 unchanged by content, and ended `SIGNOFF FAIL feed_arbiter_fiber_late (not signed off): 28 passed; failed: equiv`,
 with every own check passing. `signoff run signoff/feed_arbiter_fiber_late.toml --release` then ran once on that
-build with the pending list of commit 7da83a1, which adds the row `equiv`. The release run ended
+build with the pending list of commit 7da83a1, which adds the row `equiv`. That row lacked the configuration and check
+prefix that sign-off matches, so it stood as an own row and did not cover the check. The release run ended
 `SIGNOFF FAIL feed_arbiter_fiber_late (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt,
-levels, faults`. Release 1.2 is therefore not signed off. Its
+levels, faults`. Release 1.2 is therefore not signed off. The row is now `feed_arbiter_fiber_late:equiv`, which
+scopes it to the ECO's configuration and leaves release 1.1's equiv check uncovered; no run has used it yet. Its
 hand-off views are those that `make eco-fiber_late` builds in `build/eco/fiber_late/flow/views`, and
 `doc/integration.rst` (Release 1.2) says which of them changed.
 
