@@ -596,6 +596,6 @@ abstract keeps release 1.1's macro, size, pins and layers line for line, and onl
 cells and wires inside the block, change. The SRAM power list is unchanged. One SPEF serves every corner, as in
 release 1.1, because one set of extraction rules serves the slow and the fast corner.
 
-Release 1.2 is not signed off. Sign-off's equivalence check leaves 66 registers of logic that the ECO did not
-touch undecided against the patched RTL's synthesis, while its comparison with the patched RTL passes; the run
-record (Functional ECO 1) gives the figures.
+Release 1.2 is not signed off. Sign-off's equivalence check leaves registers of logic that the ECO did not touch
+undecided against the patched RTL's synthesis (22 in run S10, the release's sign-off run; 66 in run S9), while its
+comparison with the patched RTL passes; the run record (Functional ECO 1) gives the figures.

@@ -1,5 +1,5 @@
-Functional ECO 1: the fiber-late counter (runs F1, S8, F2, S9)
-=============================================================
+Functional ECO 1: the fiber-late counter (runs F1, S8, F2, S9, F3, S10)
+=======================================================================
 
 The fiber-late counter (``COUNT_FIBER_LATE`` at 0x090) was added to release 1.1 as an ECO on its routed database.
 The RTL and bench changes are the patches ``eco/fiber_late/rtl.patch`` and ``eco/fiber_late/bench.patch``, which
@@ -12,9 +12,10 @@ reset tree, clocks each new register from the nearest leaf buffer of its own tre
 ahead of the nearest register of that tree, and routes the new nets and the released nets whose pins changed. The
 released timing ECO stage (``flow/feed_arbiter/eco.tcl``) and finish stage then run on the result unchanged.
 
-Both ECO builds started from run S6's build folder, whose stages make found unchanged by content, with the ECO's
-stages run in a private mount of a clean clone at the path of that build (stage hashes include the RTL's absolute
-paths).
+The first two ECO builds (F1, F2) started from run S6's build folder, whose stages make found unchanged by content,
+with the ECO's stages run in a private mount of a clean clone at the path of that build (stage hashes include the
+RTL's absolute paths). The third (F3) ran on the build folder of run S7, which is ``make signoff`` of release 1.1 in
+one call from a clean clone and an empty folder.
 
 Run F1 and its sign-off, run S8 (commit d8fcaee for the physical stages, f524061 for the sign-off)
 --------------------------------------------------------------------------------------------------
@@ -157,7 +158,11 @@ The bench sees a late fiber copy meet a read capture only from the ports, so it 
 before or after the increment, not the exact cycle. A duplicate fiber header that also finds no room is stated as
 counted (review row R26), but the bench takes its count as free. The equiv miss was probed twice more with ``signoff run --only equiv`` on the same build and a copy of the
 configuration with ``patience`` set: at 4 and at 16 the check left 22 registers undecided (``link_valid``,
-``link_invalid`` and 20 assembly bits) instead of 66, so more time alone does not settle it. The committed
+``link_invalid`` and 20 assembly bits) instead of 66, so more time alone does not settle it. A third probe at 64
+(379 s) left the same 22, and run S10 left them at the default patience too, so the count at the default depends
+on the machine's load within the check's time-out. A synthesis of release 1.1's own RTL from a copy at another path gave
+release 1.1's netlist byte for byte (75,026 cells), so the new mapping of the solver comes from the patch's logic
+in the one flat ABC run, not from the files' paths. The committed
 configuration has no ``patience``.
 
 Release 1.2
@@ -167,3 +172,41 @@ Release 1.2
 pending list of commit 7da83a1, and ended ``SIGNOFF FAIL feed_arbiter_fiber_late (not signed off): 29 passed;
 failed: equiv; not applicable: antenna, rebuilt, levels, faults``. Every check but equiv passed again, the record
 check among them (19 of 19 figures within 2% of run S9's).
+
+Run F3 and its sign-off, run S10 (commit 10c2712), on run S7's build folder
+---------------------------------------------------------------------------
+
+``make eco-fiber_late-views`` and then ``make eco-fiber_late SIGNOFF_FLAGS=--record`` ran on the build folder of
+run S7, in which make found every stage of release 1.1 unchanged by content. They made the patched copy and its
+synthesis, the ECO stage, the timing ECO stage, the finish stage, the GDS and the views again from those files. The
+ECO's routed, timing-ECO and final databases are byte for byte those of run F2; the GDS differs in its bytes, as
+run S7's did from run S6's. Of the views, the SPEF differs only in its date line and the functional SDC only in
+the order of four ``set_timing_derate`` lines of the macros; the abstract, netlists, Liberty views and the other
+SDCs are byte for byte run F2's.
+
+.. code-block:: text
+
+   route.odb      61c9ff9ea96931b0   (sha256, first 16 digits; the same in runs F2 and F3)
+   eco.odb        67ab3f26e7c232dc
+   final.odb      885f5d12a57603ed
+   eco_fiber_late 1115.37 s 29324220 KB
+   eco            1070.56 s 31220508 KB
+   finish          147.63 s  4234944 KB
+   eco: round 1, 0 violations after detailed routing
+   timing eco_1 SS: setup wns 19.9 ps, tns 0.0 ps; hold wns 9.0 ps, tns 0.0 ps
+   timing eco_1 FF: setup wns 292.8 ps, tns 0.0 ps; hold wns 3.2 ps, tns 0.0 ps
+   abstract: PASS macro, size, pins and layers (2879 lines) equal build/flow/views/feed_arbiter.lef
+
+Run S10, the sign-off with ``--record``, used the pending list of commit 10c2712, whose row
+``feed_arbiter_fiber_late:equiv`` sign-off matched. It ended ``SIGNOFF OPEN feed_arbiter_fiber_late (not signed
+off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record``, and ``check-own: PASS 6
+checks``. equiv left 22 registers undecided (``link_valid``, ``link_invalid`` and 20 assembly bits), the set of the
+patience probes above. Its 17 recorded figures equal run S9's in ``runs/signoff.csv`` to the last digit, so that
+file did not change: ``cells_added`` 262, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0,
+``nets_rerouted`` 477, setup +19.9 ps (SS), hold +3.2 ps (FF), 82,765 cells, 151.8 mW and 1.69% of static drop.
+
+``signoff run signoff/feed_arbiter_fiber_late.toml --release`` then ran once on this build. The release bars admit
+no open item, and it ended ``SIGNOFF FAIL feed_arbiter_fiber_late (not signed off): 29 passed; failed: equiv; not
+applicable: antenna, rebuilt, levels, faults``, with the record check 19 of 19 within 2% of run S10's figures.
+Release 1.2 is therefore still not signed off; this is its release run of record, since it follows the procedure of
+the release in full (release 1.1 rebuilt in one make call, then the ECO target and its sign-off on that folder).

@@ -411,6 +411,26 @@ something are linked.
      - 0
      - 82,765, 10,919
      - :doc:`eco_fiber_late`
+   * - F3
+     - a7306d1 with the ECO patch of 10c2712
+     - the ECO target's stages and views on run S7's build folder (databases equal run F2's byte for byte)
+     - +19.9
+     - 0
+     - FF +3.2
+     - 0
+     - 0
+     - 82,765, 10,919
+     - :doc:`eco_fiber_late`
+   * - S10
+     - a7306d1 with the ECO patch of 10c2712
+     - sign-off of F3 with --record (SIGNOFF OPEN: equiv, 22 registers undecided; every own check passes), then the release run (SIGNOFF FAIL: equiv, 29 passed)
+     - +19.9
+     - 0
+     - FF +3.2
+     - 0
+     - 0
+     - 82,765, 10,919
+     - :doc:`eco_fiber_late`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`.

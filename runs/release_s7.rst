@@ -34,5 +34,6 @@ S6's build folder, on which the ECO of release 1.2 ran; only the GDS differs in 
    eco 1340.04 s 31776348 KB
    finish 171.02 s 4221768 KB
 
-The ECO target was not run again on this folder: its inputs there (release 1.1's final database, the ECO logic and
-the scripts) have the same content as in run S6's folder, where runs F2 and S9 were made.
+The ECO target later ran on this folder, on commit 10c2712 (runs F3 and S10, :doc:`eco_fiber_late`): make found
+every release 1.1 stage here unchanged by content, and the ECO's databases came out byte for byte those of run F2,
+made on run S6's folder.

@@ -19,15 +19,17 @@ f524061 in one call from a clean clone and an empty build folder, rebuilt releas
 byte for byte and ended `SIGNOFF PASS feed_arbiter: 29 passed` within run S6's record, with every own check passing
 (`runs/release_s7.rst`; its first attempt was killed by the machine running out of memory in detailed routing).
 
-**Release 1.2 is not signed off.** Its ECO (runs F2 and S9, `make eco-fiber_late`) passed every check but one and
-every own check; sign-off's equivalence check left 66 registers of logic that the ECO did not touch undecided
-against the patched RTL's synthesis, while the comparison with the patched RTL passed (Release, below).
+**Release 1.2 is not signed off.** Its ECO (`make eco-fiber_late`, runs F3 and S10 on run S7's build folder, the
+same databases as runs F2 and S9 on run S6's) passed every check but one and every own check; sign-off's
+equivalence check left 22 registers of logic that the ECO did not touch undecided against the patched RTL's
+synthesis (66 in run S9), while the comparison with the patched RTL passed. Its release run ended `SIGNOFF FAIL`
+on that check alone (Release, below).
 
 ## Targets and results
 
-Figures come from the run named in each row. Release 1.2's column comes from the ECO build F2 and its sign-off run S9 (commit e41101a), `make eco-fiber_late SIGNOFF_FLAGS=--record` on run S6's build folder. Run S6 is `make signoff` of commit 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the ECO stage E7; runs R6, E5 and S4 are `make signoff` of commit 1b4d0c1, runs R5, E4 and S3 that of commit 7f48532, all on the RTL of commit a7306d1; run B2 is the bench on commit a7306d1, and run P11 placed the frozen RTL of commit 7c2964c. Runs are listed in `runs/index.rst`.
+Figures come from the run named in each row. Release 1.2's column comes from the ECO build F3 and its sign-off run S10 (commit 10c2712), `make eco-fiber_late SIGNOFF_FLAGS=--record` on run S7's build folder; runs F2 and S9 (commit e41101a, on run S6's build folder) made the same databases byte for byte and the same recorded figures. Run S6 is `make signoff` of commit 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the ECO stage E7; runs R6, E5 and S4 are `make signoff` of commit 1b4d0c1, runs R5, E4 and S3 that of commit 7f48532, all on the RTL of commit a7306d1; run B2 is the bench on commit a7306d1, and run P11 placed the frozen RTL of commit 7c2964c. Runs are listed in `runs/index.rst`.
 
-| target | limit | release 1.1 | release 1.2 (runs F2, S9) | source |
+| target | limit | release 1.1 | release 1.2 (runs F3, S10) | source |
 |---|---|---|---|---|
 | sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s | 49.997 Gb/s | bench run `workload`, run S6 |
 | lost packets under the workload | 0 | 0 | 0 | bench run `workload`, run S6 |
@@ -51,7 +53,7 @@ Figures come from the run named in each row. Release 1.2's column comes from the
 | RTL against the final netlist | proved equal | 10,525 of 10,655 registers and all 2,196 macro inputs proved, 130 registers over 64 random runs with no difference | 10,565 of 10,695 registers and all 2,196 macro inputs proved, 130 registers over 64 random runs with no difference (against the patched RTL) | run S6 |
 | static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63%, at 151.7 mW | VDD 1.69%, VSS 1.61%, at 151.8 mW | run S6 |
 | die area (frozen outline) | at most 39,366 um2 | 39,366 um2 (243.00 x 162.00 um) | 39,366 um2, pins and outline kept (frozen check) | run S6 |
-| sign-off (`signoff run`) | SIGNOFF PASS in all three modes | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 28 passed, failed: equiv (66 registers undecided, pending) | run S6, `make signoff` of commit 09671cd |
+| sign-off (`signoff run`) | SIGNOFF PASS in all three modes | SIGNOFF PASS, 28 passed | SIGNOFF OPEN in run S10 (28 passed, open: equiv, 22 registers undecided); the release run SIGNOFF FAIL, 29 passed, failed: equiv | run S6, `make signoff` of commit 09671cd |
 
 ## RTL freeze
 
@@ -102,9 +104,11 @@ Open:
   those buffers, now in the top row beside bank 1's clock pins; that point was not analysed further.
 - The pass-through margin in bench run `short_fiber` is 0.216 ns, less than a core cycle: one refused bitmap
   request at the worst alignment would break the limit (run B2).
-- Release 1.2 is not signed off: sign-off's equiv check leaves 66 registers undecided (pending row `feed_arbiter_fiber_late:equiv`), all in
-  erasure-solver and link-word logic that the ECO did not touch, because synthesis of the patched RTL maps that
-  logic anew. Its rtl check against the patched RTL passes.
+- Release 1.2 is not signed off: sign-off's equiv check leaves 22 registers undecided in run S10 (66 in run S9;
+  22 again at patience 4, 16 and 64; pending row `feed_arbiter_fiber_late:equiv`), all in erasure-solver and
+  link-word logic that the ECO did not touch, because synthesis of the patched RTL maps that logic anew. Its rtl
+  check against the patched RTL passes. A synthesis of release 1.1's RTL from a copy at another path gave release
+  1.1's netlist byte for byte, so the new mapping comes from the patch's logic itself, not from file paths.
 - The bench sees a late fiber copy meet a counter read only at the ports, so it checks such a read as before or after
   the increment, not the exact capture cycle. A duplicate fiber header that also finds no room is counted by the
   design, but the bench accepts either count there.
@@ -114,22 +118,26 @@ Open:
   only in its stored branch.
 - Release 1.2's abstract is not byte for byte release 1.1's: its macro, size, pins and layers are equal line for line
   (`scripts/compare_abstract.py`, run by `make eco-fiber_late`), but 1,423 of its obstruction rectangles are gone and 1,620 are new, since they
-  follow the new cells and wires (run F2). Every other view changes as well (`doc/integration.rst`, Release 1.2).
+  follow the new cells and wires (runs F2 and F3). Every other view changes as well (`doc/integration.rst`, Release 1.2).
 
-`runs/signoff.csv` holds the figures of run S6 (`feed_arbiter`) and of run S9 (`feed_arbiter_fiber_late`), and is written by `signoff run --record` (`make signoff
+`runs/signoff.csv` holds the figures of run S6 (`feed_arbiter`) and of runs S9 and S10 (`feed_arbiter_fiber_late`, equal to the last digit), and is written by `signoff run --record` (`make signoff
 SIGNOFF_FLAGS=--record`).
 
 ## Release
 
-Release 1.2 is the fiber-late counter as an ECO on release 1.1, with the records of runs F2 and S9.
-`make eco-fiber_late SIGNOFF_FLAGS=--record` of commit e41101a ran on run S6's build folder, whose release 1.1 stages make found
-unchanged by content, and ended `SIGNOFF FAIL feed_arbiter_fiber_late (not signed off): 28 passed; failed: equiv`,
-with every own check passing. `signoff run signoff/feed_arbiter_fiber_late.toml --release` then ran once on that
-build with the pending list of commit 7da83a1, which adds the row `equiv`. That row lacked the configuration and check
-prefix that sign-off matches, so it stood as an own row and did not cover the check. The release run ended
-`SIGNOFF FAIL feed_arbiter_fiber_late (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt,
-levels, faults`. Release 1.2 is therefore not signed off. The row is now `feed_arbiter_fiber_late:equiv`, which
-scopes it to the ECO's configuration and leaves release 1.1's equiv check uncovered; no run has used it yet. Its
+Release 1.2 is the fiber-late counter as an ECO on release 1.1: commit 10c2712, with the records of runs S7, F3 and
+S10 (`runs/eco_fiber_late.rst`). Run S7 is `make signoff` of release 1.1 in one call from a clean clone and an
+empty build folder (SIGNOFF PASS, above). `make eco-fiber_late SIGNOFF_FLAGS=--record` of commit 10c2712 then ran
+on that folder, where make found every release 1.1 stage unchanged by content, and rebuilt the ECO's databases byte
+for byte as run F2 had made them. Its sign-off (run S10) ended `SIGNOFF OPEN feed_arbiter_fiber_late (not signed
+off): 28 passed; open: equiv`, with every own check passing. `signoff run signoff/feed_arbiter_fiber_late.toml
+--release` then ran once on that build and ended `SIGNOFF FAIL feed_arbiter_fiber_late (not signed off): 29
+passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults`. Release 1.2 is therefore not signed off.
+
+An earlier release run of release 1.2, on the build of runs F2 and S9 (commit e41101a, run S6's folder) with the
+pending list of commit 7da83a1, ended with the same verdict and 29 passed; its pending row was keyed `equiv`, which
+sign-off read as an own row rather than as the ECO configuration's check. The row is now
+`feed_arbiter_fiber_late:equiv`, which run S10 matched, and which leaves release 1.1's equiv check uncovered. Its
 hand-off views are those that `make eco-fiber_late` builds in `build/eco/fiber_late/flow/views`, and
 `doc/integration.rst` (Release 1.2) says which of them changed.
 
