@@ -159,8 +159,8 @@ before or after the increment, not the exact cycle. A duplicate fiber header tha
 counted (review row R26), but the bench takes its count as free. The equiv miss was probed twice more with ``signoff run --only equiv`` on the same build and a copy of the
 configuration with ``patience`` set: at 4 and at 16 the check left 22 registers undecided (``link_valid``,
 ``link_invalid`` and 20 assembly bits) instead of 66, so more time alone does not settle it. A third probe at 64
-(379 s) left the same 22, and run S10 left them at the default patience too, so the count at the default depends
-on the machine's load within the check's time-out. A synthesis of release 1.1's own RTL from a copy at another path gave
+(379 s) left the same 22, and run S10 left them at the default patience too. Why run S9 left 66 at the default
+was not looked into; the check is bounded by time. A synthesis of release 1.1's own RTL from a copy at another path gave
 release 1.1's netlist byte for byte (75,026 cells), so the new mapping of the solver comes from the patch's logic
 in the one flat ABC run, not from the files' paths. The committed
 configuration has no ``patience``.
@@ -183,6 +183,7 @@ ECO's routed, timing-ECO and final databases are byte for byte those of run F2; 
 run S7's did from run S6's. Of the views, the SPEF differs only in its date line and the functional SDC only in
 the order of four ``set_timing_derate`` lines of the macros; the abstract, netlists, Liberty views and the other
 SDCs are byte for byte run F2's.
+The pictures of run F2 above therefore show run F3's database as well; no new picture was made.
 
 .. code-block:: text
 
