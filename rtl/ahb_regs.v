@@ -25,7 +25,7 @@ module ahb_regs (
     output reg  [19:0]  config_block_timeout,
 
     output reg          counter_request,
-    output reg  [1:0]   counter_select,
+    output reg  [2:0]   counter_select,
     input  wire [31:0]  counter_value,
     input  wire         counter_ack
 );
@@ -75,7 +75,7 @@ module ahb_regs (
     assign word_access = (hsize == 3'd2) & (haddr[1:0] == 2'd0);
     assign map_hit = (haddr[11:6] == 6'd0);
     assign timeout_hit = (haddr[11:2] == 10'h010);
-    assign counter_hit = (haddr[11:4] == 8'h08);
+    assign counter_hit = (haddr[11:4] == 8'h08) | (haddr[11:2] == 10'h024);
     assign access_error = ~word_access | ~(map_hit | timeout_hit | counter_hit) | (counter_hit & (hwrite | transfer_hclk_reset));
     assign access_index = map_hit ? {1'b0, haddr[5:2]} : TIMEOUT_INDEX;
 
@@ -202,13 +202,13 @@ module ahb_regs (
     always @(posedge hclk) begin
         if (transfer_hclk_reset) begin
             counter_request <= 1'b0;
-            counter_select <= 2'd0;
+            counter_select <= 3'd0;
             counter_ack_seen <= 1'b0;
         end else begin
             counter_ack_seen <= counter_ack_sync;
             if (counter_take) begin
                 counter_request <= ~counter_request;
-                counter_select <= haddr[3:2];
+                counter_select <= haddr[4:2];
             end
         end
     end

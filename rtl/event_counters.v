@@ -7,37 +7,39 @@ module event_counters (
     input  wire        ingress_dropped,
     input  wire        merger_received,
     input  wire        merger_dropped,
+    input  wire        merger_fiber_late,
     input  wire [3:0]  rebuilt_count,
     input  wire [3:0]  unrecoverable_count,
 
     input  wire        read_request,
-    input  wire [1:0]  read_select,
+    input  wire [2:0]  read_select,
     output reg  [31:0] read_value,
     output reg         read_ack
 );
 
-    // increments of one cycle, in the order received, rebuilt, unrecoverable, dropped
-    reg [15:0] step;
+    // increments of one cycle, in the order received, rebuilt, unrecoverable, dropped, fiber late
+    reg [19:0] step;
 
     always @(posedge clk) begin
         if (reset) begin
-            step <= 16'd0;
+            step <= 20'd0;
         end else begin
             step[3:0] <= {3'd0, ingress_received} + {3'd0, merger_received};
             step[7:4] <= rebuilt_count;
             step[11:8] <= unrecoverable_count;
             step[15:12] <= {3'd0, ingress_dropped} + {3'd0, merger_dropped};
+            step[19:16] <= {3'd0, merger_fiber_late};
         end
     end
 
     // each counter adds in two halves, and the low half's carry reaches the high half one cycle later
-    reg  [63:0] low;
-    reg  [63:0] high;
-    reg  [3:0]  low_carry;
+    reg  [79:0] low;
+    reg  [79:0] high;
+    reg  [4:0]  low_carry;
 
     genvar i;
     generate
-        for (i = 0; i < 4; i = i + 1) begin : g_counter
+        for (i = 0; i < 5; i = i + 1) begin : g_counter
             wire [16:0] low_sum;
 
             assign low_sum = {1'b0, low[16*i +: 16]} + {13'd0, step[4*i +: 4]};
@@ -61,7 +63,7 @@ module event_counters (
     wire       request_new;
     reg        request_seen;
     reg        capture_high;
-    reg  [1:0] select_held;
+    reg  [2:0] select_held;
 
     sync_2ff u_request_sync (
         .clk   (clk),
@@ -77,7 +79,7 @@ module event_counters (
         if (transfer_reset) begin
             request_seen <= 1'b0;
             capture_high <= 1'b0;
-            select_held <= 2'd0;
+            select_held <= 3'd0;
             read_value <= 32'd0;
             read_ack <= 1'b0;
         end else begin
@@ -85,10 +87,10 @@ module event_counters (
             capture_high <= request_new;
             if (request_new) begin
                 select_held <= read_select;
-                read_value[15:0] <= low[16*read_select +: 16];
+                read_value[15:0] <= read_select[2] ? low[79:64] : low[16*read_select[1:0] +: 16];
             end
             if (capture_high) begin
-                read_value[31:16] <= high[16*select_held +: 16];
+                read_value[31:16] <= select_held[2] ? high[79:64] : high[16*select_held[1:0] +: 16];
                 read_ack <= ~read_ack;
             end
         end

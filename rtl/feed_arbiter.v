@@ -244,7 +244,7 @@ module feed_arbiter #(
     wire [255:0] config_channel_feed;
     wire [19:0]  config_block_timeout;
     wire         counter_request;
-    wire [1:0]   counter_select;
+    wire [2:0]   counter_select;
     wire [31:0]  counter_value;
     wire         counter_ack;
 
@@ -279,6 +279,7 @@ module feed_arbiter #(
     wire       ingress_dropped;
     wire       merger_received;
     wire       merger_dropped;
+    wire       merger_fiber_late;
     wire [3:0] rebuilt_count;
     wire [3:0] unrecoverable_count;
 
@@ -290,6 +291,7 @@ module feed_arbiter #(
         .ingress_dropped     (ingress_dropped),
         .merger_received     (merger_received),
         .merger_dropped      (merger_dropped),
+        .merger_fiber_late   (merger_fiber_late),
         .rebuilt_count       (rebuilt_count),
         .unrecoverable_count (unrecoverable_count),
         .read_request        (counter_request),
@@ -585,6 +587,7 @@ module feed_arbiter #(
         .merger_read_data      (merger_read_data),
         .merger_received       (merger_received),
         .merger_dropped        (merger_dropped),
+        .merger_fiber_late     (merger_fiber_late),
         .config_channel_enable (config_channel_enable),
         .config_channel_feed   (config_channel_feed),
         .egress_write          (egress_write),

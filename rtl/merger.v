@@ -38,6 +38,7 @@ module merger (
 
     output reg          merger_received,
     output reg          merger_dropped,
+    output reg          merger_fiber_late,
 
     input  wire [15:0]  config_channel_enable,
     input  wire [255:0] config_channel_feed,
@@ -107,6 +108,7 @@ module merger (
     wire [2:0]  op_grant;
     wire [2:0]  op_done;
     wire        op_clear;
+    wire        op_duplicate;
     wire [2:0]  commit_enable;
 
     // egress candidates
@@ -121,6 +123,7 @@ module merger (
     wire [3:0]  fiber_candidate_channel;
     wire        fiber_received;
     wire        fiber_dropped;
+    wire        fiber_late;
 
     wire        radio_candidate_valid;
     wire        radio_candidate_plain;
@@ -172,6 +175,7 @@ module merger (
         .op_grant              (op_grant[0]),
         .op_done               (op_done[0]),
         .op_clear              (op_clear),
+        .op_duplicate          (op_duplicate),
         .commit_enable         (fiber_commit_enable),
         .room_two              (room_two),
         .egress_held           (egress_held),
@@ -185,7 +189,8 @@ module merger (
         .candidate_error       (fiber_candidate_error),
         .candidate_channel     (fiber_candidate_channel),
         .received              (fiber_received),
-        .dropped               (fiber_dropped)
+        .dropped               (fiber_dropped),
+        .late                  (fiber_late)
     );
 
     // radio copies
@@ -431,6 +436,7 @@ module merger (
         .op_grant      (op_grant),
         .op_done       (op_done),
         .op_clear      (op_clear),
+        .op_duplicate  (op_duplicate),
         .commit_enable (commit_enable)
     );
 
@@ -574,12 +580,14 @@ module merger (
         if (core_reset) begin
             merger_received <= 1'b0;
             merger_dropped <= 1'b0;
+            merger_fiber_late <= 1'b0;
             dropped_seen <= 4'd0;
             dropped_pending <= 4'd0;
         end else begin
             merger_received <= fiber_received;
             dropped_seen <= {radio_overflow, rebuilt_dropped, radio_dropped, fiber_dropped};
             merger_dropped <= (dropped_total != 4'd0);
+            merger_fiber_late <= fiber_late;
             dropped_pending <= dropped_total - {3'd0, (dropped_total != 4'd0)};
         end
     end

@@ -13,6 +13,7 @@ module merger_bitmap (
 
     output wire [2:0]  op_done,
     output wire        op_clear,
+    output wire        op_duplicate,
     input  wire [2:0]  commit_enable
 );
 
@@ -303,6 +304,7 @@ module merger_bitmap (
 
     assign op_done = {3{c2_valid}} & c2_grant;
     assign op_clear = c2_clear & c2_mapped;
+    assign op_duplicate = c2_started & ~c2_late & c2_in_window & c2_bit_set & c2_mapped;
 
     // window state write
     always @(posedge clk_core) begin

@@ -24,6 +24,7 @@ module merger_fiber_copy (
     input  wire         op_grant,
     input  wire         op_done,
     input  wire         op_clear,
+    input  wire         op_duplicate,
     output wire         commit_enable,
 
     input  wire         room_two,
@@ -39,7 +40,8 @@ module merger_fiber_copy (
     output wire [3:0]   candidate_channel,
 
     output wire         received,
-    output wire         dropped
+    output wire         dropped,
+    output wire         late
 );
 
     // header lookup on the word as it arrives
@@ -272,5 +274,6 @@ module merger_fiber_copy (
 
     assign received = s3_valid & s3_end & ~s3_error & (s3_start | packet_open);
     assign dropped = header_drop | continue_cut;
+    assign late = header_drop & s3_granted & op_done & op_duplicate;
 
 endmodule
