@@ -596,6 +596,66 @@ abstract keeps release 1.1's macro, size, pins and layers line for line, and onl
 cells and wires inside the block, change. The SRAM power list is unchanged. One SPEF serves every corner, as in
 release 1.1, because one set of extraction rules serves the slow and the fast corner.
 
-Release 1.2 is not signed off. Sign-off's equivalence check leaves registers of logic that the ECO did not touch
-undecided against the patched RTL's synthesis (22 in run S10, the release's sign-off run; 66 in run S9), while its
-comparison with the patched RTL passes; the run record (Functional ECO 1) gives the figures.
+Release 1.2 is not signed off. Sign-off's equivalence check leaves 22 registers of logic that the ECO did not touch
+undecided against the patched RTL's synthesis (runs S10 and S11), because its prover stops each SAT call at 50,000
+conflicts, and 66 when the prover runs past its time-out on a loaded machine (runs S9 and S12). ``make
+eco-fiber_late-cones`` proves all 66 next states equal (run Q1), and sign-off's comparison with the patched RTL
+passes. The run records (Functional ECO 1, and Release 1.2 equivalence) give the figures.
+
+Releases
+--------
+
+Each release is built by ``make`` from its own commit, from a clean clone and an empty build folder, and then judged
+once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a release off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit that builds it
+     - build and sign-off runs
+     - release run
+     - hand-off views
+   * - 1.0
+     - 1b8d6de
+     - S2 (``make signoff SIGNOFF_FLAGS=--record``)
+     - ``SIGNOFF FAIL``, 28 passed, failed: ir (VSS static drop 4.30%), with the pending list of commit 580a736
+     - ``make views`` from run E3's database
+   * - 1.1
+     - ab875b0 (f524061 rebuilds it with later records)
+     - R7 and S6, rebuilt byte for byte by S7 (``make signoff`` in one call)
+     - ``SIGNOFF PASS``, 29 passed, with the pending list of commit ab875b0
+     - ``make views`` from run E7's database
+   * - 1.2
+     - 10c2712
+     - S7, then F3 and S10 (``make eco-fiber_late SIGNOFF_FLAGS=--record`` on S7's folder)
+     - ``SIGNOFF FAIL``, 29 passed, failed: equiv
+     - ``build/eco/fiber_late/flow/views`` of ``make eco-fiber_late``
+
+Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit
+09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the
+ECO stage E7. Run S7 rebuilt its routed, ECO and final databases byte for byte in one make call (Release 1.1
+rebuilt in one call).
+
+Release 1.2 is release 1.1's routed database with the ECO of ``flow/feed_arbiter/eco_fiber_late.tcl``, and its RTL
+is release 1.1's with ``eco/fiber_late/rtl.patch``. An earlier release run of it, on the build of runs F2 and S9
+(commit e41101a) with the pending list of commit 7da83a1, ended with the same verdict. Its pending row was keyed
+``equiv``, which sign-off read as an own row, and the row is now ``feed_arbiter_fiber_late:equiv``.
+
+The RTL was frozen at commit 7c2964c, when the outline was fixed from its synthesized area at 52% utilization (the
+plan, Outline). Two changes to the merger followed, each for a failing pass-through figure and each reviewed (review
+rows R17 to R23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 6d4dd10, 1714522
+     - a one-word radio or rebuilt copy sends its header at once and ends on an all-zero word; a radio end set waits
+       for fiber words and retries off their phase, and is asked for once the last read has been issued
+     - a one-word radio copy took 93.8 ns, and under the workload 81 of 832 copies missed the limit (run B1)
+   * - a7306d1
+     - an end set asks for the bitmap only while it can take effect
+     - with short fiber packets at line rate while rebuilt slots drain, radio copies took up to 20.152 ns (run B2)

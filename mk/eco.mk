@@ -25,7 +25,7 @@ endef
 # where the main flow's rules name the same files.
 ifeq ($(BUILD),build/flow)
 
-.PHONY: eco-$(ECO_NAME) eco-$(ECO_NAME)-source eco-$(ECO_NAME)-views
+.PHONY: eco-$(ECO_NAME) eco-$(ECO_NAME)-source eco-$(ECO_NAME)-views eco-$(ECO_NAME)-cones eco-$(ECO_NAME)-cones-fault
 
 # release 1.1's database, the patched copy, the ECO database and its views, then its sign-off and the own checks
 eco-$(ECO_NAME): eco-$(ECO_NAME)-views
@@ -93,5 +93,24 @@ $(ECO_BUILD)/final.odb: $(ECO_DIR)/eco_finish.hash
 eco-$(ECO_NAME)-views: $(BUILD)/views.checked $(ECO_DIR)/synth/synth.v $(ECO_BUILD)/final.odb
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" -o $(ECO_BUILD)/finish.hash views
 	python3 -B scripts/compare_abstract.py $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
+
+# next states that sign-off's equiv check leaves undecided, proved by ABC's &cec without its conflict bound
+# (outside CI); a time-out or an undecided register fails
+CONES_ARGUMENTS = --gold $(ECO_DIR)/synth/synth.v --points eco/$(ECO_NAME)/undecided.txt --hold scan_en=0 \
+	--timeout 900 --jobs 8
+
+eco-$(ECO_NAME)-cones: $(ECO_DIR)/synth/synth.v $(ECO_BUILD)/final.odb
+	$(CHECK_PYTHON) scripts/prove_cones.py $(CONES_ARGUMENTS) --gate $(ECO_BUILD)/final.v --out $(ECO_DIR)/cones
+
+# the same proof must find the planted change in link_valid's cone
+eco-$(ECO_NAME)-cones-fault: $(ECO_DIR)/synth/synth.v $(ECO_BUILD)/final.odb
+	@$(CHECK_PYTHON) scripts/plant_fault.py cone-input $(ECO_BUILD)/final.v $(ECO_DIR)/cones_fault/final.v
+	@$(CHECK_PYTHON) scripts/prove_cones.py $(CONES_ARGUMENTS) --gate $(ECO_DIR)/cones_fault/final.v \
+		--out $(ECO_DIR)/cones_fault | tee $(ECO_DIR)/cones_fault/proof.txt; \
+	if grep -q "^link_valid .* differ$$" $(ECO_DIR)/cones_fault/proof.txt; then \
+		echo "eco-$(ECO_NAME)-cones-fault: failed on the planted change, as it must"; \
+	else \
+		echo "eco-$(ECO_NAME)-cones-fault: link_valid was not found to differ"; exit 1; \
+	fi
 
 endif

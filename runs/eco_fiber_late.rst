@@ -87,7 +87,7 @@ feed_arbiter_fiber_late (not signed off): 28 passed; failed: equiv``. Crossings,
 proves the ports, all 111 outputs, every register's clock and reset and all 2,196 macro inputs equal to the patched
 RTL's synthesis, but leaves 66 registers undecided: ``link_valid``, ``link_invalid`` and 64 bits of the erasure
 solver's ``assembly`` registers, none of which the ECO touched. Synthesis of the patched RTL maps the whole design
-again (74,599 cells in this run, against release 1.1's 75,026), and its ABC run builds the solver's GF(2^8) logic
+again (``synth_cells`` 74,599 in this run, against release 1.1's 75,009 in run S7), and its ABC run builds the solver's GF(2^8) logic
 differently from the release 1.1 netlist that the ECO keeps. The rtl check, which compares the same final netlist
 with the patched RTL, passes: 10,565 of 10,695 registers proved and 0 differences in 64 random runs of 20,000
 cycles. The miss stands in the pending list, since commit 7da83a1 as ``equiv`` and later
@@ -156,13 +156,13 @@ Not checked
 
 The bench sees a late fiber copy meet a read capture only from the ports, so it checks each such read as either
 before or after the increment, not the exact cycle. A duplicate fiber header that also finds no room is stated as
-counted (review row R26), but the bench takes its count as free. The equiv miss was probed twice more with ``signoff run --only equiv`` on the same build and a copy of the
-configuration with ``patience`` set: at 4 and at 16 the check left 22 registers undecided (``link_valid``,
-``link_invalid`` and 20 assembly bits) instead of 66, so more time alone does not settle it. A third probe at 64
-(379 s) left the same 22, and run S10 left them at the default patience too. Why run S9 left 66 at the default
-was not looked into; the check is bounded by time. A synthesis of release 1.1's own RTL from a copy at another path gave
-release 1.1's netlist byte for byte (75,026 cells), so the new mapping of the solver comes from the patch's logic
-in the one flat ABC run, not from the files' paths. The committed
+counted (review row R26), but the bench takes its count as free.
+
+The equiv miss was probed with ``signoff run --only equiv`` on the same build and copies of the configuration with
+``patience`` set to 4, 16 and 64, and each left the 22 registers undecided that run S10 left at the default. A
+synthesis of release 1.1's own RTL from a copy at another path gave release 1.1's netlist byte for byte, so the new
+mapping of the solver comes from the patch's logic in the one flat ABC run, not from the files' paths. The cause of
+the 22, the 66 of run S9, and the own proof of the 22 next states are in :doc:`eco_fiber_late_equiv`. The committed
 configuration has no ``patience``.
 
 Release 1.2

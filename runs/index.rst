@@ -431,6 +431,46 @@ something are linked.
      - 0
      - 82,765, 10,919
      - :doc:`eco_fiber_late`
+   * - S11
+     - a7306d1 with the ECO patch of 10c2712
+     - ``signoff run --only equiv`` of release 1.2 again on F3's build (22 registers undecided, the same as S10)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco_fiber_late_equiv`
+   * - S12
+     - a7306d1 with the ECO patch of 10c2712
+     - ``signoff run --only equiv`` with the reworded pending row (66 registers undecided, the ABC step past its time-out; the row matched)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco_fiber_late_equiv`
+   * - Q1
+     - a7306d1 with the ECO patch of 10c2712
+     - ``make eco-fiber_late-cones`` on F3's build (all 66 next states that equiv has left undecided proved equal)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco_fiber_late_equiv`
+   * - Q2
+     - a7306d1 with the ECO patch of 10c2712
+     - ``make eco-fiber_late-cones-fault`` (the planted change in ``link_valid``'s cone found)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco_fiber_late_equiv`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`.

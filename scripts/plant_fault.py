@@ -16,6 +16,7 @@ FAULTS = {
     "scan-enable-low": "one scan flop in the middle of chain 5 with its scan enable tied low",
     "raw-clock": "one core register clocked from the clk_core port instead of the OCC output",
     "slvt": "every RVT cell swapped for its SLVT twin",
+    "cone-input": "one input of an XNOR2 in the next-state cone of link_valid tied to its other input",
     "reset-dropped": "the synchronous reset of dec_valid removed from a copy of the egress RTL",
 }
 
@@ -81,6 +82,27 @@ def plant_netlist(fault, source, target):
             raise gate_netlist.CheckError("no solver register to reclock")
         text = rewire(text, victim.name, "CLK", text_name(netlist, port))
         detail = victim.name
+    elif fault == "cone-input":
+        flops = [instance for name, instance in netlist.instances.items()
+                 if re.sub(r"\$_[A-Z0-9_]+_$", "", name) == "link_valid"]
+        if len(flops) != 1:
+            raise gate_netlist.CheckError(f"{len(flops)} flops of link_valid, not one")
+        victim = None
+        stack = [flops[0].pins["D"]]
+        seen = set()
+        while stack and victim is None:
+            driver = netlist.drivers.get(stack.pop())
+            if driver is None or driver[0] == "port" or driver[0].name in seen:
+                continue
+            seen.add(driver[0].name)
+            if driver[0].master.name.startswith("XNOR2"):
+                victim = driver[0]
+            elif gate_netlist.kind_of(driver[0].master) in ("logic", "buffer", "inverter"):
+                stack += [net for pin, net in driver[0].pins.items() if driver[0].master.pins.get(pin) == "INPUT"]
+        if victim is None:
+            raise gate_netlist.CheckError("no XNOR2 in the cone of link_valid")
+        text = rewire(text, victim.name, "A", text_name(netlist, victim.pins["B"]))
+        detail = f"{victim.name}/A"
     else:
         raise gate_netlist.CheckError(f"fault {fault} does not apply to a netlist")
     open(target, "w").write(text)

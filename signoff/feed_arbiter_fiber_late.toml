@@ -12,9 +12,10 @@ start = "build/flow/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "the ECO adds the counter's cells in free sites and keeps every released cell where it is; the fill is placed again around the new cells"
 
-# bounds from synthesis of the patched RTL, which gives 75,380 cells and 10,483 registers against the released
-# 75,026 and 10,446 (354 and 37 more); the ECO logic maps to 258 cells with those 37 registers, and the timing
-# repair may add buffers; nothing is removed or moved, and about two nets are rerouted for each new cell
+# bounds from the ECO logic, which maps to 256 cells with 37 registers; the timing repair may add buffers, nothing
+# is removed or moved, and about two nets are rerouted for each new cell. Synthesis of the whole patched RTL cannot
+# bound the change, since it maps the design anew (synth_cells 74,599 in run S10 against release 1.1's 75,009 in
+# run S7)
 [[goal]]
 figure = "cells_added"
 max = 400
