@@ -43,7 +43,7 @@ $(BUILD)/checks.hash: $(BUILD)/place.odb
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ openroad -version; yosys -V; echo "$(RTL_FILES)"; sha256sum $(INPUTS_$*); } | sha256sum > $@.new
+	@{ openroad -version; yosys -V; echo "$(RTL_FILES:$(CURDIR)/%=%)"; sha256sum $(INPUTS_$*:$(CURDIR)/%=%); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # one stage: its log, its wall time, and the log's end when it fails
