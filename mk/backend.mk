@@ -91,14 +91,15 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.hash
 	$(call backend_run,view_$*,env VIEW_CORNER=$* $(OPENROAD) flow/timing_view.tcl)
 
 # every view read back once: the abstract and the Liberty views against the database, each mode's constraints
-# against the final netlist
+# against the final netlist, and the abstract's pins, size and layers against release 1.1's
 $(BUILD)/views.checked: $(BUILD)/final.odb $(BUILD)/final.gds $(VIEW_FILES) scripts/check_views.tcl \
-		scripts/check_view_constraints.tcl
+		scripts/check_view_constraints.tcl scripts/compare_abstract.py signoff/abstract_release_1.1.txt
 	$(call backend_run,check_views,$(OPENROAD) scripts/check_views.tcl)
 	$(call backend_run,check_views_func,env VIEW_MODE=func $(OPENROAD) scripts/check_view_constraints.tcl)
 	$(call backend_run,check_views_shift,env VIEW_MODE=shift $(OPENROAD) scripts/check_view_constraints.tcl)
 	$(call backend_run,check_views_capture,env VIEW_MODE=capture $(OPENROAD) scripts/check_view_constraints.tcl)
 	@grep -h "^files: \|^abstract: \|^liberty: \|^parasitics: \|^constraints: " $(BUILD)/logs/check_views*.log
+	python3 -B scripts/compare_abstract.py signoff/abstract_release_1.1.txt $(VIEWS)/$(DESIGN).lef
 	@touch $@
 
 # timing of every mode at SS and FF, and of the functional mode at TT, on a stage's database: seven
