@@ -13,6 +13,9 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 # timing-driven global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# spare cells before stitching, so that their flops join the chains
+source $::env(FLOW_DIR)/spare_cells.tcl
+
 # chains by placement, then buffering of the long and wide nets
 stitch_scan_chains $scan_chains [[ord::get_db] findMaster $lockup_latch]
 buffer_bare_ports BUFx4_ASAP7_75t_L

@@ -57,3 +57,52 @@ set scan_flop_map {
 # placement
 set place_density 0.62
 set clock_wire_layer M5
+
+# spare cells
+# Every cluster holds this kit of gates. The kit has no multiplexer cell, so AO22 with a spare inverter on the
+# select stands in for one.
+set spare_kit {
+    INVx1_ASAP7_75t_R    4
+    INVx2_ASAP7_75t_SL   2
+    NAND2x1_ASAP7_75t_R  2
+    NAND2x1_ASAP7_75t_SL 1
+    NAND3x1_ASAP7_75t_R  1
+    NOR2x1_ASAP7_75t_R   2
+    NOR2x1_ASAP7_75t_SL  1
+    NOR3x1_ASAP7_75t_R   1
+    AOI21x1_ASAP7_75t_R  2
+    AOI22x1_ASAP7_75t_R  1
+    OAI21x1_ASAP7_75t_R  2
+    OAI22x1_ASAP7_75t_R  1
+    XOR2x1_ASAP7_75t_R   1
+    XOR2x1_ASAP7_75t_SL  1
+    XNOR2x1_ASAP7_75t_R  1
+    AO22x1_ASAP7_75t_R   2
+    BUFx2_ASAP7_75t_R    1
+    BUFx4_ASAP7_75t_SL   1
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_clock_roots {
+    core u_occ_core.u_scan_mux.u_mux
+    dec  u_occ_dec.u_scan_mux.u_mux
+    hclk u_test_mux_hclk.u_mux
+    rxa  u_test_mux_rxa.u_mux
+    rxb  u_test_mux_rxb.u_mux
+}
+# unit: cell name patterns, clusters on its grid, spare flops of each clock domain in every cluster
+set spare_units {
+    merger      {{u_merger.*} 8 {core 4}}
+    bus         {{u_ahb_regs.* counter_*} 3 {hclk 4}}
+    counters    {{u_event_counters.*} 2 {core 4}}
+    egress      {{u_egress.*} 2 {core 2 dec 2}}
+    solver      {{u_erasure_solver.*} 2 {core 4}}
+    accumulator {{u_syndrome_accumulator.*} 2 {core 4}}
+    tracker     {{u_block_tracker.*} 1 {core 4}}
+    ingress     {{u_radio_ingress.*} 1 {core 4}}
+    banks       {{u_block_buffer.*} 1 {core 4}}
+    radio       {{u_rx_radio.*} 1 {core 2 rxa 2}}
+    fiber       {{u_rx_fiber.*} 1 {core 2 rxb 2}}
+}
+set spare_tie_fanout 16
+set spare_cell_share 0.01
+set spare_cluster_radius_um 8.0
