@@ -84,3 +84,34 @@ check-vt-fault:
 # the placed database has no clock tree yet, so its clocks miss both limits
 check-clocks-fault:
 	$(call expect_failure,$(CHECK_PYTHON) scripts/check_clocks.py $(CLOCKS_FAULT_ODB) --out $(CHECKS)/faults/clocks,check-clocks-fault)
+
+# spare cells on the placed design against the spare settings
+SPARES_ODB ?= $(BUILD)/place.odb
+
+# the spare cell script is an input of the placement stage
+INPUTS_place += flow/spare_cells.tcl
+
+.PHONY: check-spares check-spares-fault spares-image
+
+check-spares: $(SPARES_ODB)
+	@mkdir -p $(CHECKS)
+	@SPARES_ODB=$(SPARES_ODB) FLOW_THREADS=4 $(OPENROAD) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; \
+	status=$$?; \
+	grep "^spares: " $(CHECKS)/spares.log; \
+	grep -q "^spares: \(PASS\|FAIL\) " $(CHECKS)/spares.log || echo "spares: FAIL could not run, see $(CHECKS)/spares.log"; \
+	[ $$status -eq 0 ] && grep -q "^spares: PASS " $(CHECKS)/spares.log
+
+# settings that take one cluster off the merger's grid, against the placed design that has it
+check-spares-fault: $(SPARES_ODB)
+	@mkdir -p $(CHECKS)/faults
+	@printf '%s\n' 'set entry [dict get $$spare_units merger]' \
+		'dict set spare_units merger [lreplace $$entry 1 1 [expr {[lindex $$entry 1] - 1}]]' > $(CHECKS)/faults/spares_settings.tcl
+	$(call expect_failure,SPARES_SETTINGS=$(CHECKS)/faults/spares_settings.tcl $(MAKE) --no-print-directory check-spares CHECKS=$(CHECKS)/faults,check-spares-fault)
+
+# picture of the placed design with its spare clusters, build/flow/spares.png
+spares-image: $(BUILD)/place.odb
+	@mkdir -p $(BUILD)/logs
+	@QT_QPA_PLATFORM=offscreen FLOW_THREADS=4 $(OPENROAD) flow/spare_image.tcl > $(BUILD)/logs/spares_image.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/spares_image.log; exit 1; }
+	@grep "^image: " $(BUILD)/logs/spares_image.log
+	@test -s $(BUILD)/spares.png && echo "flow: $(BUILD)/spares.png"
