@@ -1208,3 +1208,235 @@ and M2 rails from the tall leg. All 64 points over 3% lay on that rail. Left out
 12.3 mV (1.76%), on the row below, with the grid rebuilt unchanged and sign-off's power figures (a probe, not a
 sign-off run). Since run S3 the lower leg has no row at the notch edge, which costs it one row of sites between its
 macros. Run S3 then dropped 1.23% on VSS (8.62 mV at bank 7) and 1.26% on VDD.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a later functional change can be made in the metal layers alone while the
+cells of the released layout stay where they are. Release 1.1 has none, and its one functional change, the
+fiber-late counter of release 1.2, needed new cells. The spares are placed with the design in clusters among the
+units where changes are expected, and do nothing until an ECO connects them.
+
+Count
+~~~~~
+
+The fiber-late counter added 262 cells, 37 of them registers (36 on ``clk_core`` and one on ``hclk``), in the logic
+between the merger and the bus registers. The legalizer put its cells up to 22 um from the points that their nets
+called for. Its 219 gates were mapped with the whole library, 118 of them AND, OR, AO or OA cells. The spare kit
+has inverting gates only, so each of these needs a spare inverter as well, and a wide OR a second gate. The same
+change made from spares would take about 390 cells.
+
+The spares are about 1% of the placed design's cells (about 80,000), which is room for two changes of that size.
+A larger change, such as a new unit or memory, cannot be made in metal in any case. The count is 744 spare cells
+(103.6 um2, 0.3 points of utilization) and 120 tie cells, in 24 clusters.
+
+Mix
+~~~
+
+Every cluster holds the same kit of 27 gates and four scan flops. The ASAP7 library has no multiplexer cell, so an
+AO22 with a spare inverter on the select stands in for one. The gates are RVT, with a fifth of them in SLVT for
+changes on paths with little slack: the fiber-late change first missed setup at SS by 138.6 ps, and synthesis put
+31% of its gates in SLVT. The flops are the LVT scan flop of the design's own registers. No spare is a ``dont_use``
+cell of the flow (no ``xp`` or ``x1p`` size), and the 144 SLVT spares add 0.2 points to the SLVT share.
+
+.. list-table:: Kit of a cluster
+   :header-rows: 1
+
+   * - function
+     - cells
+     - per cluster
+     - in all
+     - fiber-late change, as mapped
+   * - inverter
+     - 4 ``INVx1`` (R), 2 ``INVx2`` (SL)
+     - 6
+     - 144
+     - 10
+   * - NAND
+     - 2 ``NAND2x1`` (R), 1 ``NAND2x1`` (SL), 1 ``NAND3x1`` (R)
+     - 4
+     - 96
+     - 2 NAND, 43 AND
+   * - NOR
+     - 2 ``NOR2x1`` (R), 1 ``NOR2x1`` (SL), 1 ``NOR3x1`` (R)
+     - 4
+     - 96
+     - 38 NOR, 39 OR
+   * - AOI, OAI
+     - 2 ``AOI21x1``, 1 ``AOI22x1``, 2 ``OAI21x1``, 1 ``OAI22x1`` (R)
+     - 6
+     - 144
+     - 11 AOI or OAI, 36 AO or OA
+   * - XOR
+     - 1 ``XOR2x1`` (R), 1 ``XOR2x1`` (SL), 1 ``XNOR2x1`` (R)
+     - 3
+     - 72
+     - 23
+   * - multiplexer
+     - 2 ``AO22x1`` (R)
+     - 2
+     - 48
+     - none
+   * - buffer
+     - 1 ``BUFx2`` (R), 1 ``BUFx4`` (SL)
+     - 2
+     - 48
+     - 17
+   * - flop
+     - ``SDFHx1`` (L)
+     - 4
+     - 96
+     - 37
+
+.. list-table:: Spare flops by clock domain
+   :header-rows: 1
+
+   * - domain
+     - clusters with its flops
+     - spare flops
+     - fiber-late change
+   * - ``clk_core``
+     - every cluster but the bus registers'
+     - 76
+     - 36
+   * - ``hclk``
+     - bus registers
+     - 12
+     - 1
+   * - ``clk_dec``
+     - egress
+     - 4
+     - 0
+   * - ``clk_rxa``
+     - radio port FIFO
+     - 2
+     - 0
+   * - ``clk_rxb``
+     - fiber port FIFO
+     - 2
+     - 0
+
+Clusters
+~~~~~~~~
+
+The flow finds each unit on the placed database by its cell names, takes the box from the tenth to the ninetieth
+percentile of their positions in x and in y, and lays over it a grid of the unit's cluster count, with columns and
+rows in the box's proportions. Each grid point moves onto the nearest cell of the unit that lies at least 16 um from
+the clusters already placed, so that no cluster lands on a macro, in the notch or on another unit's cluster. The
+cells of a cluster must end within 8 um of its centre.
+
+Changes are most likely where the function is defined by rules that the interface exposes: the merger's copy rules,
+the register map and the counters. These units get the most clusters for their area. In the merger, eight clusters
+give a grid of about 29 by 31 um, so every merger cell has a cluster within about 22 um, the distance over which the
+fiber-late change spread its cells. Every cluster of a fast domain carries flops of the unit's own domain, and the
+units that cross into another domain carry flops of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - clusters
+     - flops in each cluster
+   * - merger
+     - ``u_merger``
+     - 8
+     - 4 ``clk_core``
+   * - bus registers
+     - ``u_ahb_regs``, ``counter_*``
+     - 3
+     - 4 ``hclk``
+   * - counters
+     - ``u_event_counters``
+     - 2
+     - 4 ``clk_core``
+   * - egress
+     - ``u_egress``
+     - 2
+     - 2 ``clk_core``, 2 ``clk_dec``
+   * - erasure solver
+     - ``u_erasure_solver``
+     - 2
+     - 4 ``clk_core``
+   * - syndrome accumulator
+     - ``u_syndrome_accumulator``
+     - 2
+     - 4 ``clk_core``
+   * - block tracker
+     - ``u_block_tracker``
+     - 1
+     - 4 ``clk_core``
+   * - radio ingress
+     - ``u_radio_ingress``
+     - 1
+     - 4 ``clk_core``
+   * - block buffer
+     - ``u_block_buffer``
+     - 1
+     - 4 ``clk_core``
+   * - radio port FIFO
+     - ``u_rx_radio``
+     - 1
+     - 2 ``clk_core``, 2 ``clk_rxa``
+   * - fiber port FIFO
+     - ``u_rx_fiber``
+     - 1
+     - 2 ``clk_core``, 2 ``clk_rxb``
+
+Connections
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - connection
+     - reason
+   * - gate inputs, flop ``D``
+     - ``TIELOx1`` (L) of the cluster, at most 16 pins to a tie cell
+     - constants are tie cells in this flow, and a net inside the cluster stays short
+   * - gate outputs
+     - open
+     - an ECO connects what it uses
+   * - flop ``CLK``
+     - the net below the domain's root: the OCC's scan multiplexer for ``clk_core`` and ``clk_dec``, the test clock
+       multiplexer for the other domains
+     - the net of the domain's ungated registers, so that the tree builder reaches the spare as a sink of its tree
+       and capture mode clocks it from the OCC output
+   * - flop ``SE``
+     - ``scan_en``, as every scan flop
+     -
+   * - flop ``SI``, ``QN``
+     - the chain of its own tree, stitched by placement
+     - scan membership, below
+
+Spare gates, their tie cells and the tie nets are ``dont_touch``, so that repair leaves them alone. The clock tree
+stage gives each tied pin of the design a tie cell of its own, because a tie cell shared across the die gave slews of
+tens of nanoseconds. A held tie cell is left as it is, so the spares need 120 tie cells (five a cluster for 64 tied
+pins) in place of the 1,536 that one a pin would take. Spare flops are not ``dont_touch``, since the tree builder
+must reconnect their clock pins, and odb refuses that on a held cell (ODB-0370).
+
+Spare flops are members of the scan chains, on their own tree. The chains are stitched after the spares are
+inserted, so they stay balanced, and the rule that every scan flop is in a chain holds without exception. A spare
+that an ECO takes into use is then already in a chain on the right tree, whereas the fiber-late change had to open
+three chains and route new scan nets for its 37 registers. In capture a spare flop loads its tied ``D``, and shift
+tests its scan path as that of any other flop.
+
+Insertion
+~~~~~~~~~
+
+The placement stage inserts the spares after global placement, because the clusters are found from the units'
+placed cells, and before scan stitching, so that their flops join the chains by position. Design repair passes over
+the held gates, and legalization places the spares with the rest of the design. Clock tree synthesis runs after
+placement and reaches the spare flops as ordinary sinks of their domain.
+
+An ECO that uses a spare clears ``dont_touch`` on the cell and on its tie net, since odb refuses to reconnect either
+(ODB-0370, ODB-0372), moves the input pins from the tie net to the new logic and connects the output. The cell does
+not move.
+
+Sign-off compares the final netlist with the synthesized netlist and with the RTL register by register, in
+functional mode, where the existing ``[[inserted]]`` entry holds ``scan_en`` at 0. A spare gate drives nothing, and a
+spare flop drives only the scan input of the next flop in its chain, which functional mode does not use. The spares
+therefore add no output, register input or clock that the comparison sees, and the configuration needs no new
+``[[allow]]`` or ``[[inserted]]`` entry. Note that a tie net must not carry the name of a cell, because the netlist
+reader of sign-off stops on a net and a cell of one name.
