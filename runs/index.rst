@@ -431,6 +431,16 @@ something are linked.
      - 0
      - 82,765, 10,919
      - :doc:`eco_fiber_late`
+   * - P12
+     - 8ce8474
+     - global placement with 744 spare cells in 24 clusters (clock tree stage once, outside CI)
+     - -27.9
+     - -97.3
+     -
+     -
+     -
+     - 71,763, 10,003.5
+     - :doc:`spares_place`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`.

@@ -1,0 +1,136 @@
+Placement with spare cells (run P12)
+====================================
+
+Run P12 places the release 2.0 RTL (commit 8ce8474, the fiber-late counter merged) with the spare cells of the
+plan (Spare cells), from an empty build folder. The placement stage inserts 24 clusters after global placement and
+before scan stitching. The same RTL placed without spares, with the flow of commit 8ce8474, is the reference.
+
+The first two attempts stopped. Stitching takes each flop's output net for the next scan input, and a spare flop
+had none:
+
+.. code-block:: text
+
+   [ERROR ODB-0440] Attempt to connect iterm spare_egress_1_29/SI to a null net
+
+Each spare flop now gets an output net. The next attempt placed but failed the placement checks on 1,536 supply
+pins (``spare_merger_7_15/VDD is not on VDD``), because ``global_connect`` passes over ``dont_touch`` cells. The
+spare script now connects the supplies before it holds the gates. A probe of sign-off's structure and equiv checks
+on that database then stopped in the netlist reader, on a cell and a net of one name (``scan_tie_low``, which the
+scan stage leaves on the placed database). The spare tie nets had the names of their tie cells too, so they are now
+named ``spare_UNIT_N_low_M``, and the spare check fails on such a pair. That last change moved no cell.
+
+.. code-block:: text
+
+   spares: 648 gates and 96 flops (core 76, hclk 12, dec 4, rxa 2, rxb 2) in 24 clusters, 120 tie cells
+   scan: 16 chains of 659 to 660 flops, 34 lockup latches
+   spares: unit merger        8 clusters over 116.5 x  61.3 um, every cell within  21.5 um of one (bound  37.1 um)
+   spares: unit bus           3 clusters over  28.4 x 126.9 um, every cell within  23.0 um of one (bound  41.5 um)
+   spares: 744 spare cells (648 gates, 96 flops, 103.6 um2) and 120 tie cells in 24 clusters, 1.04% of 71640 standard cells
+   spares: PASS 24 clusters hold the kit, their flops and tie cells, on build/flow/place.odb
+
+Every cell of a cluster ended within 2.8 um of its centre after legalization (the plan allows 8 um). Timing at
+placement did not move. The worst path in func and capture is still ``counter_select[0]`` on ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without spares
+     - with spares (P12)
+   * - cells (``make check-vt``)
+     - 70,901
+     - 71,763
+   * - cell area
+     - 9,894.2 um2
+     - 10,003.5 um2
+   * - utilization of the L core (``make check-floorplan``)
+     - 53.0%
+     - 53.3%
+   * - setup at SS, flow, func and capture (placement checks)
+     - -27.9 ps, TNS -97.3 ps
+     - -27.9 ps, TNS -97.3 ps
+   * - setup at SS, shift
+     - +586.0 ps
+     - +586.0 ps
+   * - scan chains
+     - 16 of 653 to 654 flops
+     - 16 of 659 to 660 flops
+   * - SLVT share
+     - 3.8%
+     - 4.0%
+
+.. figure:: images/spares_place.png
+
+   The 24 clusters of run P12 (highlighted) among the macros; ``make spares-image`` writes the picture.
+
+Checks
+------
+
+``make place`` from an empty folder, ``make check-floorplan check-spares``, ``make check-xprop check-occ check-scan
+check-capture-trace check-vt CHECK_STAGE=place`` and ``signoff run signoff/feed_arbiter.toml --early
+build/flow/place.odb --out build/ci/early`` all passed (early: ``SIGNOFF PARTIAL``, 5 passed). The scan check shifted
+860 random bits through every chain, and the capture check found 8,966 clock pins below OCC A and 129 below OCC B,
+the 76 and 4 spare flops among them.
+
+The spare check was seen to fail twice. ``make check-spares-fault`` runs it with settings that take one cluster off
+the merger's grid, against the placed design that has it:
+
+.. code-block:: text
+
+   spares: FAIL cluster merger_7 is not in the settings
+   check-spares-fault: failed on the planted fault, as it must
+
+A copy of the database with cluster ``merger_3`` deleted (odb refused until ``dont_touch`` was cleared on its cells
+and tie nets, ODB-0362 and ODB-0372) failed too:
+
+.. code-block:: text
+
+   spares: FAIL cluster merger_3 is missing
+   spares: FAIL unit merger has a cell 45.1 um from its nearest cluster, over 37.1 um
+
+Sign-off's structure and equiv checks were run on the placed database through a copy of the configuration under
+``build/ci`` whose database is a copy of P12's with the net ``scan_tie_low`` renamed, and so was the rtl check.
+All three passed with no new ``[[allow]]`` or ``[[inserted]]`` entry: ``structure`` 7 of 7 items, ``equiv`` 6 of 6
+and ``rtl`` 7 of 7, both with ``scan_en`` at 0. rtl left 130 of 34,410 compare points to 20,000 random cycles
+(``link_valid``, ``link_invalid`` and solver assembly bits), as on release 1.1.
+
+Clock tree stage
+----------------
+
+``make cts`` ran once on the placement before the tie nets were renamed, whose cells are in the same places, and the
+stage's script ran once on the reference placement. The tree reached every spare flop: the spare check passed on the
+clock tree database, tracing each flop's clock through the tree's buffers to its root, and the capture check found
+the same 8,966 and 129 clock pins below the OCCs. The 120 held tie cells were kept as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage, placement parasitics
+     - without spares
+     - with spares
+   * - setup at SS
+     - -13.1 ps, TNS -63.9 ps
+     - -6.3 ps, TNS -42.1 ps
+   * - hold at FF
+     - +4.8 ps
+     - +4.9 ps
+   * - ``clk_core`` below OCC A at SS: sinks, latest, skew
+     - 8,877, 356.1 ps, 72.1 ps
+     - 8,953, 365.3 ps, 82.1 ps
+   * - ``clk_dec`` below OCC B at SS: sinks, latest, skew
+     - 125, 267.5 ps, 61.5 ps
+     - 129, 280.8 ps, 78.0 ps
+   * - ``clk_core`` clock pins over 60 ps of slew
+     - 0
+     - 10 (61.0 ps)
+
+Not checked
+-----------
+
+The spares widen both fast trees at this stage: ``clk_core`` skew rose by 10.0 ps to 82.1 ps and ``clk_dec`` by
+16.5 ps, and ten core clock pins exceed the 60 ps slew limit by up to 1 ps. The specification's 80 ps is judged on
+the routed design, which was not built, and which sinks set the spread was not looked into. The placement stage's
+own end-of-stage report read -559.4 ps without spares and -711.0 ps with them, while a fresh session on each saved
+database reads -27.9 ps for both, as the placement checks do; the cause of the difference was not looked into.
+Routing, a metal-only ECO that uses a spare, sign-off's other checks and every stage after the clock trees were not
+run.
