@@ -200,6 +200,7 @@ dict for {unit entry} $spare_units {
         incr cluster_count
     }
 }
+
 # Supplies first, since global_connect passes over held cells. The tie cells and their nets are held too, or
 # the tree stage gives every tied pin a tie cell of its own.
 global_connect
