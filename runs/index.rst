@@ -471,6 +471,16 @@ something are linked.
      -
      -
      - :doc:`eco_fiber_late_equiv`
+   * - P30
+     - 8ce8474
+     - global placement with 744 spare cells in 24 clusters (clock tree stage once, outside CI)
+     - -27.9
+     - -97.3
+     -
+     -
+     -
+     - 71,763, 10,003.5
+     - :doc:`spares_place`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`.
