@@ -19,6 +19,24 @@ proc unit_points {patterns} {
     return $points
 }
 
+# positions of the unit's flops on one clock net, in dbu
+proc unit_flop_points {patterns net} {
+    set points {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![string match SDFH* [[$inst getMaster] getName]] || ![$inst isPlaced]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend points [$inst getLocation]
+                break
+            }
+        }
+    }
+    return $points
+}
+
 # the box from the tenth to the ninetieth percentile of the positions in x and in y
 proc unit_box {points} {
     set xs [lsort -integer [lmap point $points {lindex $point 0}]]
@@ -115,15 +133,33 @@ set anchors {}
 set spacing [dbu [expr {2 * $spare_cluster_radius_um}]]
 set tie_count 0
 set cluster_count 0
+set sinks [dict create]
+dict for {domain net} $clock_nets {
+    dict set sinks $domain [llength [$net getITerms]]
+}
 dict for {unit entry} $spare_units {
     lassign $entry patterns clusters flops
     set points [unit_points $patterns]
     set index 0
 
-    # Each grid point moves onto the nearest cell of its unit, so that no cluster lands on a macro or in the
+    # A cluster sits on a flop of its smallest clock tree where the unit has such flops, since spare flops far
+    # from their tree's sinks widened clk_core's skew at the tree stage from 72.1 to 82.1 ps and clk_dec's
+    # from 61.5 to 78.0 ps in run P30.
+    set domain ""
+    foreach candidate [dict keys $flops] {
+        if {$domain eq "" || [dict get $sinks $candidate] < [dict get $sinks $domain]} {
+            set domain $candidate
+        }
+    }
+    set anchor_points [unit_flop_points $patterns [dict get $clock_nets $domain]]
+    if {[llength $anchor_points] < $clusters} {
+        set anchor_points $points
+    }
+
+    # Each grid point moves onto the nearest such cell of its unit, so that no cluster lands on a macro or in the
     # notch, and clear of other units' clusters by twice the cluster radius.
     foreach point [grid_points [unit_box $points] $clusters] {
-        lassign [nearest_free_point $points {*}$point $anchors $spacing] x y
+        lassign [nearest_free_point $anchor_points {*}$point $anchors $spacing] x y
         lappend anchors [list $x $y]
         set prefix spare_${unit}_$index
 
