@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and who had only the requirements and the
-plan. Each finding was shown with a concrete case worked through the plan. R14 to R16 were found on the plan after that
+The plan was reviewed before design work by an independent review that had only the requirements and the plan.
+Each finding was shown with a concrete case worked through the plan. R14 to R16 were found on the plan after that
 review, and R17 and R18 by the testbench. The specification (:doc:`plan`) carries every fix below, and no requirement
-was eased. The fixes of R17 and R18 change the merger and what the egress port shows, and were reviewed the same way, which found
-R19 to R23. The fiber-late counter of release 1.2, an ECO on the released block, was reviewed by one more engineer who
-had only the requirements, the plan, the interface and the change, and who found R24 to R30.
+was eased. The fixes of R17 and R18 change the merger and what the egress port shows, and were reviewed the same way,
+which found R19 to R23. The fiber-late counter of release 1.2, an ECO on the released block, had one more such review
+with the requirements, the plan, the interface and the change, which found R24 to R30. The spare cells and the
+mapping of each unit on its own in release 2.0 had one more with the requirements, the plan and the change, which
+found R31 onward.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each

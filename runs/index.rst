@@ -481,6 +481,16 @@ something are linked.
      -
      - 71,763, 10,003.5
      - :doc:`spares_place`
+   * - P31
+     - 8ce8474
+     - clock tree stage, spare clusters anchored on their smallest tree (``clk_core`` skew 74.7 ps, ``clk_dec`` 71.4 ps at SS)
+     - -3.2
+     - -15.8
+     - FF +3.7
+     -
+     -
+     - 78,601, 10,656
+     - :doc:`spares_place`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`.

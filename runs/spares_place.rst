@@ -124,10 +124,51 @@ the same 8,966 and 129 clock pins below the OCCs. The 120 held tie cells were ke
      - 0
      - 10 (61.0 ps)
 
+Clusters anchored on their smallest tree (run P31)
+--------------------------------------------------
+
+The wider trees came from clusters whose grid points sat away from the sinks of their flops' trees, so that the tree
+builder ran branches out to them. Commit e114143 moves each cluster onto the unit's nearest flop of the cluster's
+smallest clock tree (``clk_dec`` in the egress, ``clk_rxa`` and ``clk_rxb`` in the ports, ``hclk`` in the bus
+registers, ``clk_core`` elsewhere) instead of onto its nearest cell. ``make place``, ``make check-floorplan
+check-spares`` and ``make cts`` then ran from an empty build folder.
+
+.. code-block:: text
+
+   spares: egress_0         at ( 205.5,   37.4) um, 27 gates, 4 flops (core 2, dec 2), 5 tie cells, within 2.5 um
+   spares: PASS 24 clusters hold the kit, their flops and tie cells, on build/flow/place.odb
+   timing cts SS: setup wns -3.2 ps, tns -15.8 ps; hold wns 21.4 ps, tns 0.0 ps
+   clock cts clk_core: u_occ_core.u_scan_mux.u_mux SS 8953 sinks, latency 283.2 to 357.9 ps, mean 303.3, skew 74.7 ps
+   clock cts clk_dec: u_occ_dec.u_scan_mux.u_mux SS 129 sinks, latency 200.6 to 272.0 ps, mean 230.1, skew 71.4 ps
+   clock cts clk_core: u_occ_core.u_scan_mux.u_mux slew at most 60.2 ps, 3 pins over 60 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage, SS
+     - without spares
+     - P30
+     - P31
+   * - ``clk_core`` skew, latest sink
+     - 72.1 ps, 356.1 ps
+     - 82.1 ps, 365.3 ps
+     - 74.7 ps, 357.9 ps
+   * - ``clk_dec`` skew, latest sink
+     - 61.5 ps, 267.5 ps
+     - 78.0 ps, 280.8 ps
+     - 71.4 ps, 272.0 ps
+   * - setup at SS
+     - -13.1 ps
+     - -6.3 ps
+     - -3.2 ps
+
+Anchoring took back 7.4 ps of ``clk_core`` skew and 6.6 ps of ``clk_dec`` skew, but the spares still cost 2.6 and
+9.9 ps at this stage. Both trees stay under the specification's 80 ps here, and the routed figures decide.
+
 Not checked
 -----------
 
-The spares widen both fast trees at this stage: ``clk_core`` skew rose by 10.0 ps to 82.1 ps and ``clk_dec`` by
+In run P30 the spares widened both fast trees at this stage: ``clk_core`` skew rose by 10.0 ps to 82.1 ps and ``clk_dec`` by
 16.5 ps, and ten core clock pins exceed the 60 ps slew limit by up to 1 ps. The specification's 80 ps is judged on
 the routed design, which was not built, and which sinks set the spread was not looked into. The placement stage's
 own end-of-stage report read -559.4 ps without spares and -711.0 ps with them, while a fresh session on each saved
