@@ -33,8 +33,8 @@ yosys proc
 memory_collect
 memory_map
 
-# generic synthesis
-synth -top $design -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# generic synthesis, one module at a time
+synth -top $design -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 opt -purge
@@ -52,13 +52,35 @@ set constr [open $out/abc.constr w]
 puts $constr "set_driving_cell $abc_driver"
 puts $constr "set_load $abc_load_ff"
 close $constr
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
-    -constr $out/abc.constr -D $clock_period_ps
 
+# The kit's script maps at the shortest delay that each run reaches and ignores -D. Mapped one module at a
+# time, every small unit then took SLVT and upsized cells on all its paths (a third of the cells were SLVT), so
+# the mapper and the sizing steps get the core period as their target.
+set handle [open $::env(FLOW_HOME)/scripts/abc_speed.script]
+set abc_script [regsub -all -line {^(&nf|upsize -c|dnsize -c)$} [read $handle] "\\1 -D $clock_period_ps"]
+close $handle
+set handle [open $out/abc.script w]
+puts -nonewline $handle $abc_script
+close $handle
+abc -script $out/abc.script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr
+
+opt_clean -purge
+
+# ABC and Yosys number new cells and nets with counters that run across modules, so every module's private
+# names are enumerated on their own before flattening; an edit in one unit then renames nothing in another
+yosys rename -enumerate -pattern cell_% t:*
+yosys rename -enumerate -pattern net_% w:*
+flatten -noscopeinfo
 splitnets
 opt_clean -purge
+
+# ties and feedthrough buffers of the flat design
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+yosys rename -enumerate -pattern tie_% t:TIE*
+yosys rename -enumerate -pattern feedthrough_% t:BUF*
+yosys rename -enumerate -pattern net_% w:*
+select -assert-none w:$* c:$*
 
 tee -o $out/synth_check.rpt check
 tee -o $out/synth_stat.rpt stat {*}$lib_args
