@@ -12,6 +12,10 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
+set abc_delay_ps $clock_period_ps
+
+# module name patterns mapped inside their parent instead of as units of their own
+set merged_units {}
 
 # floorplan
 set site asap7sc7p5t

@@ -33,6 +33,14 @@ yosys proc
 memory_collect
 memory_map
 
+# modules named in the settings are mapped inside their parent, for paths that cross them combinationally
+setattr -mod -set keep_hierarchy 1 *
+foreach pattern $merged_units {
+    setattr -mod -unset keep_hierarchy $pattern
+}
+flatten -noscopeinfo
+setattr -mod -unset keep_hierarchy *
+
 # generic synthesis, one module at a time
 synth -top $design -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -55,9 +63,9 @@ close $constr
 
 # The kit's script maps at the shortest delay that each run reaches and ignores -D. Mapped one module at a
 # time, every small unit then took SLVT and upsized cells on all its paths (a third of the cells were SLVT), so
-# the mapper and the sizing steps get the core period as their target.
+# the mapper and the sizing steps get a delay target, the core period unless the settings give another.
 set handle [open $::env(FLOW_HOME)/scripts/abc_speed.script]
-set abc_script [regsub -all -line {^(&nf|upsize -c|dnsize -c)$} [read $handle] "\\1 -D $clock_period_ps"]
+set abc_script [regsub -all -line {^(&nf|upsize -c|dnsize -c)$} [read $handle] "\\1 -D $abc_delay_ps"]
 close $handle
 set handle [open $out/abc.script w]
 puts -nonewline $handle $abc_script
