@@ -431,6 +431,86 @@ something are linked.
      - 0
      - 82,765, 10,919
      - :doc:`eco_fiber_late`
+   * - P12
+     - 8ce8474
+     - global placement, flat mapping (release 2.0 synthesis)
+     - -27.9
+     - -97.3
+     -
+     -
+     -
+     - 70,901, 9,894
+     - :doc:`synth_units`
+   * - P13
+     - 8ce8474
+     - global placement, every unit mapped alone at its shortest delay (33.3% SLVT)
+     - -166.0
+     - -2,549.3
+     -
+     -
+     -
+     - 74,729, 10,386
+     - :doc:`synth_units`
+   * - P14
+     - 8ce8474
+     - global placement, every unit mapped alone, ABC target 853 ps
+     - -413.4
+     - -24,387.8
+     -
+     -
+     -
+     - 75,830, 10,361
+     - :doc:`synth_units`
+   * - P15
+     - 8ce8474
+     - global placement, merger mapped with its submodules, ABC target 853 ps
+     - -274.4
+     - -12,563.4
+     -
+     -
+     -
+     - 75,791, 10,312
+     - :doc:`synth_units`
+   * - P16
+     - 8ce8474
+     - global placement, five core units mapped in the top, ABC target 853 ps
+     - -147.7
+     - -9,582.2
+     -
+     -
+     -
+     - 75,543, 10,295
+     - :doc:`synth_units`
+   * - P17
+     - 8ce8474
+     - global placement, every unit mapped alone, ABC target 600 ps
+     - -347.7
+     - -10,333.4
+     -
+     -
+     -
+     - 75,553, 10,330
+     - :doc:`synth_units`
+   * - P18
+     - 8ce8474
+     - global placement, merger mapped with its submodules, ABC target 600 ps
+     - -255.3
+     - -6,507.1
+     -
+     -
+     -
+     - 75,651, 10,310
+     - :doc:`synth_units`
+   * - P19
+     - 8ce8474
+     - global placement, five core units mapped in the top, ABC target 600 ps
+     - -64.3
+     - -4,995.5
+     -
+     -
+     -
+     - 75,215, 10,266
+     - :doc:`synth_units`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`.
