@@ -182,6 +182,15 @@ entries of the sign-off configuration that name ``counter_request``, ``counter_a
 ``counter_value`` and ``u_*.u_write_pointer_sync.d`` no longer name a register, and the fiber-late ECO script
 names release 1.1's registers with the old suffixes.
 
+Checks
+------
+
+On run P14's build (``build/flow``), ``make place`` and ``make check-floorplan`` pass (16 chains of 654 to 655
+flops, 10,468 scan flops stitched, utilization 54.5%), and so do ``make check-xprop check-occ check-scan
+check-capture-trace check-vt CHECK_STAGE=place`` (SLVT 1.7% of 75,830 cells) and ``signoff run
+signoff/feed_arbiter.toml --early build/flow/place.odb`` (SIGNOFF PARTIAL, lock, placement, constrained, sdc and
+exceptions passed).
+
 Not checked
 -----------
 
