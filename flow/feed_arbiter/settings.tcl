@@ -17,6 +17,9 @@ set abc_delay_ps $clock_period_ps
 # module name patterns mapped inside their parent instead of as units of their own
 set merged_units {}
 
+# units mapped at ABC's shortest delay instead of the target, by the instance path that ends each module name
+set delay_units {}
+
 # floorplan
 set site asap7sc7p5t
 set target_utilization 0.52

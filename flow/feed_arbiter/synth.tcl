@@ -65,12 +65,27 @@ close $constr
 # time, every small unit then took SLVT and upsized cells on all its paths (a third of the cells were SLVT), so
 # the mapper and the sizing steps get a delay target, the core period unless the settings give another.
 set handle [open $::env(FLOW_HOME)/scripts/abc_speed.script]
-set abc_script [regsub -all -line {^(&nf|upsize -c|dnsize -c)$} [read $handle] "\\1 -D $abc_delay_ps"]
+set speed_script [read $handle]
 close $handle
+set abc_script [regsub -all -line {^(&nf|upsize -c|dnsize -c)$} $speed_script "\\1 -D $abc_delay_ps"]
 set handle [open $out/abc.script w]
 puts -nonewline $handle $abc_script
 close $handle
-abc -script $out/abc.script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr
+
+# units on paths across several units at their own shortest delay
+set target_modules *
+if {[llength $delay_units]} {
+    foreach pattern $delay_units {
+        select -assert-any $pattern
+    }
+    select -set delay_modules {*}$delay_units
+    set handle [open $out/abc_speed.script w]
+    puts -nonewline $handle $speed_script
+    close $handle
+    abc -script $out/abc_speed.script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr @delay_modules
+    set target_modules {* @delay_modules %d}
+}
+abc -script $out/abc.script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr {*}$target_modules
 
 opt_clean -purge
 
