@@ -87,14 +87,14 @@ reason = "no register of the map has a field in bits 30 to 20, and writes to und
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_radio.u_write_pointer_sync.d", "u_rx_radio.read_gray", "u_rx_radio.read_count[*]",
-        "u_rx_fiber.u_write_pointer_sync.d", "u_rx_fiber.read_gray", "u_rx_fiber.read_count[*]",
-        "u_egress.u_write_pointer_sync.d", "u_egress.read_gray", "u_egress.read_count[*]"]
+from = ["u_rx_radio.write_gray", "u_rx_radio.write_count[*]", "u_rx_radio.read_gray", "u_rx_radio.read_count[*]",
+        "u_rx_fiber.write_gray", "u_rx_fiber.write_count[*]", "u_rx_fiber.read_gray", "u_rx_fiber.read_count[*]",
+        "u_egress.write_gray", "u_egress.write_count[*]", "u_egress.read_gray", "u_egress.read_count[*]"]
 reason = "Gray-coded FIFO pointers of the two port FIFOs and the egress FIFO; the top bit of each binary count equals the top bit of its Gray count, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.transfer_request", "u_ahb_regs.transfer_ack", "counter_request", "counter_ack"]
+from = ["u_ahb_regs.transfer_request", "u_ahb_regs.transfer_ack", "u_ahb_regs.counter_request", "u_event_counters.read_ack"]
 reason = "request and acknowledge levels of the four-phase handshakes that carry the configuration to clk_core and the counter reads back to hclk"
 
 [[crossing]]
@@ -104,7 +104,8 @@ reason = "FIFO words, read only behind a synchronized Gray write pointer that sh
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.channel_feed", "u_ahb_regs.channel_enable", "u_ahb_regs.block_timeout", "counter_select", "counter_value"]
+from = ["u_ahb_regs.channel_feed", "u_ahb_regs.channel_enable", "u_ahb_regs.block_timeout", "u_ahb_regs.counter_select",
+        "u_event_counters.read_value"]
 reason = "configuration, counter selection and counter value, held stable from the request to the acknowledge of their handshake and taken only when the synchronized request or acknowledge arrives"
 
 [[crossing]]
