@@ -14,11 +14,28 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
 set abc_delay_ps $clock_period_ps
 
-# module name patterns mapped inside their parent instead of as units of their own
-set merged_units {}
+# module name patterns mapped inside their parent instead of as units of their own. The merger's radio and
+# rebuilt copy engines, their channel maps and the rebuilt queue trade requests, grants and lookups with the
+# merger combinationally within one core cycle, so they are mapped in the merger, which keeps its prefix.
+set merged_units {
+    *.u_merger.u_radio
+    *.u_merger.u_radio.u_channel_map
+    *.u_merger.u_rebuilt
+    *.u_merger.u_rebuilt.u_channel_map
+    *.u_merger.u_rebuilt_queue
+}
 
-# units mapped at ABC's shortest delay instead of the target, by the instance path that ends each module name
-set delay_units {}
+# Units on the core paths that cross several units in one cycle are mapped at their own shortest delay, since
+# a unit mapped to the target spends the whole period on its own piece of such a path. The rest keep the target,
+# which holds SLVT at synthesis near 15% of cells.
+set delay_units {
+    *.u_radio_ingress
+    *.u_block_tracker
+    *.u_block_buffer
+    *.u_erasure_solver
+    *.u_merger
+    *.u_merger.u_bitmap
+}
 
 # floorplan
 set site asap7sc7p5t
