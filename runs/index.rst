@@ -511,6 +511,46 @@ something are linked.
      -
      - 75,215, 10,266
      - :doc:`synth_units`
+   * - P20
+     - 8ce8474
+     - global placement, cross-unit core units mapped at their shortest delay, the rest at 853 ps (15.7% SLVT)
+     - -209.8
+     - -3,504.9
+     -
+     -
+     -
+     - 74,989, 10,284
+     - :doc:`synth_units`
+   * - P21
+     - 8ce8474
+     - global placement, as P20 with the merger's copy engines and rebuilt queue mapped in the merger
+     - -45.2
+     - -1,483.9
+     -
+     -
+     -
+     - 74,653, 10,258
+     - :doc:`synth_units`
+   * - P22
+     - 8ce8474
+     - global placement, as P20 with the rebuilt queue alone mapped in the merger
+     - -228.0
+     - -2,989.5
+     -
+     -
+     -
+     - 75,019, 10,286
+     - :doc:`synth_units`
+   * - P23
+     - 8ce8474
+     - global placement, as P21 with the engines' channel maps mapped in the merger too (default)
+     - -50.0
+     - -591.1
+     -
+     -
+     -
+     - 75,294, 10,305
+     - :doc:`synth_units`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`.

@@ -195,5 +195,207 @@ Not checked
 -----------
 
 The crossings, equiv and rtl checks of sign-off need the final database, so they were not run on these netlists.
-No run went past placement. The settings keep every unit separate (P14), the mapping that ``make synth-units``
-was shown on; runs P15 to P19 set ``merged_units`` and ``abc_delay_ps`` in a copy of the settings.
+No run went past placement. Until run P23 the settings kept every unit separate (P14), the mapping that ``make
+synth-units`` was first shown on; runs P15 to P19 set ``merged_units`` and ``abc_delay_ps`` in a copy of the
+settings.
+
+Timing recovered at placement
+=============================
+
+Runs P20 to P23 look for a mapping that keeps each top-level unit on its own and still meets the flat mapping's
+timing at placement. Each run is ``make place`` in its own build folder, on the same RTL and with the same checks
+as runs P12 to P19. The settings gained ``delay_units``: the modules that it names are mapped by the kit's ABC
+script as it is, at their own shortest delay, and every other module at ``abc_delay_ps``. Module names end with
+their instance path, so the lists name instances (``*.u_merger``).
+
+Runs
+----
+
+Run P20 maps the nine modules on the failing paths of run P14 (radio ingress, block buffer, erasure solver, block
+tracker, merger, and the merger's rebuilt queue, radio and rebuilt copy engines and bitmap) at their shortest
+delay. Their mapping is then the same as in run P13, while the rest stays as in run P14. SLVT at synthesis drops
+to 15.7%, but the worst path is run P13's path again:
+
+.. code-block:: text
+
+   u_radio_ingress.ingress_write_slot[0] > u_block_buffer > u_erasure_solver > u_merger.u_rebuilt_queue
+     > u_merger.u_rebuilt > u_merger > u_merger.u_rebuilt.d_next_read[5]      arrival 1002.8 ps, slack -209.8 ps
+
+A shortest-delay mapping is still relaxed to the unit's own longest path, which in a large unit is close to the
+period (791.6 ps in ABC's model for the block tracker alone). The path's pieces are therefore built from slow
+cells, for example an ``OA211x2_ASAP7_75t_R`` of 72 ps in the rebuilt queue and an ``OR3x1_ASAP7_75t_R`` of
+50 ps in the rebuilt engine. SLVT does not limit this mapping, so the variant without SLVT in these units was
+not run, since it can only slow them. Mapping without ABC's area recovery, which would stop the relaxation, was
+tried on the block tracker alone. It crashed ABC (an assertion in ``&nf`` with ``-F 1 -A 0``) or, with ``-F 1``,
+gave a longer delay (851.8 ps), so it was dropped.
+
+The path enters and leaves the merger three times within one cycle. The rebuilt engine's read request goes to
+the merger's arbiter, and the grant comes back to the engine in the same cycle, which also holds for the radio
+engine. Run P21 therefore maps the radio and rebuilt copy engines and the rebuilt queue inside the merger, at
+the merger's shortest delay. That removed the group, and WNS rose to -45.2 ps. The worst path then crossed the
+radio engine's channel map, a small combinational lookup that still stood alone at the 853 ps target:
+
+.. code-block:: text
+
+   u_radio_ingress.ingress_write_data[57] > u_merger > u_merger.u_radio.u_channel_map > u_merger
+     > u_merger.radio_op_bit[3]      arrival 843.7 ps, slack -45.2 ps
+
+The channel map's six cells on this path take 272 ps, five of them RVT. Run P22 checks the narrower choice of
+mapping the rebuilt queue alone in the merger. It gains nothing (-228.0 ps on run P20's path), because the
+queue's outputs go to the rebuilt engine and not to the merger's own logic.
+
+Run P23 maps the two engines' channel maps in the merger as well. The radio ingress into the merger goes to
+-21.4 ps, and TNS rises to -591.1 ps. The worst path is now a loop of the block tracker through the radio ingress
+(six endpoints):
+
+.. code-block:: text
+
+   u_block_tracker.cancel_request_region[1] > u_radio_ingress > u_block_tracker.cancel_request_words[3]
+                                                                  arrival 853.1 ps, slack -50.0 ps
+
+Both units on it are mapped at their shortest delay already. The rest of the failing endpoints are the radio
+ingress into the block buffer (six, -22.0 ps), the radio ingress through the solver into the merger (twelve,
+-21.4 ps) and the fiber copy into the bitmap through the merger (twenty, -18.8 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mapped at the shortest delay
+     - mapped in the merger
+     - cells at synthesis
+     - SLVT at synthesis
+     - cells after placement, area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - place stage WNS, TNS (ps)
+   * - P12
+     - flat mapping
+     -
+     - 74,616
+     - 10.0%
+     - 70,901, 9,894.2
+     - -27.9
+     - -97.3
+     - -559.4, -5,689.5
+   * - P14
+     - none (853 ps target)
+     - none
+     - 79,082
+     - 6.7%
+     - 75,830, 10,360.7
+     - -413.4
+     - -24,387.8
+     - -761.1, -30,639.5
+   * - P19
+     - none (600 ps target, five core units in the top)
+     -
+     - 78,789
+     - 7.1%
+     - 75,215, 10,266.1
+     - -64.3
+     - -4,995.5
+     - -646.6, -11,132.0
+   * - P20
+     - nine modules on the failing paths
+     - none
+     - 79,082
+     - 15.7%
+     - 74,989, 10,284.0
+     - -209.8
+     - -3,504.9
+     - -720.9, -10,509.4
+   * - P21
+     - radio ingress, block buffer, solver, block tracker, merger, bitmap
+     - copy engines, rebuilt queue
+     - 78,823
+     - 15.3%
+     - 74,653, 10,258.2
+     - -45.2
+     - -1,483.9
+     - -741.2, -7,844.1
+   * - P22
+     - as P20, less the rebuilt queue
+     - rebuilt queue
+     - 78,989
+     - 15.0%
+     - 75,019, 10,286.4
+     - -228.0
+     - -2,989.5
+     - -724.1, -9,322.3
+   * - P23
+     - as P21
+     - as P21, and the engines' channel maps
+     - 79,467
+     - 15.1%
+     - 75,294, 10,305.0
+     - -50.0
+     - -591.1
+     - -728.3, -6,173.7
+
+SLVT counts the cells of ``synth.v`` without the macros. Runs P20 to P22 were run with the lists in a copy of
+the settings, and run P23 both that way and as the default, which gave the same ``synth.v`` byte for byte and the
+same figures.
+
+Default
+-------
+
+The settings now take run P23's lists, with the reason beside each. The merger keeps its prefix, so every
+top-level unit is still mapped on its own. Inside the merger, the copy engines, their channel maps and the
+rebuilt queue lose their own prefixes, so a change in any part of the merger renumbers all its cells. The 88
+registers that drive the engines' outputs are named after the merger's nets, as flat mapping did (for example
+``u_merger.radio_op_bit`` for ``u_merger.u_radio.op_bit``). No constraint or sign-off entry names them. Against
+flat mapping, run P23 still loses 22.1 ps of WNS and 493.8 ps of TNS, and uses 4,393 more cells after placement.
+
+``make synth-units`` passes on the default (28 units, only ``u_block_tracker`` changed, 4,113 against 4,147
+cells, and ``u_merger`` the same at 29,972).
+
+Crossing names
+--------------
+
+The crossing entries of the sign-off configuration now name the registers as unit mapping does:
+``u_ahb_regs.counter_request`` and ``u_event_counters.read_ack`` for the counter handshake,
+``u_ahb_regs.counter_select`` and ``u_event_counters.read_value`` for its held data, and ``write_gray`` with
+``write_count[*]`` of the two port FIFOs and the egress FIFO for the write pointers. Every name of the crossing
+entries was matched against the register names of run P23's ``synth.v`` and of run P12's flat-mapped one:
+
+.. code-block:: text
+
+   name                           P23   P12 (flat mapping)
+   u_rx_radio.write_gray            3     0
+   u_rx_radio.write_count[*]        4     3
+   u_rx_fiber.write_gray            3     0
+   u_rx_fiber.write_count[*]        4     3
+   u_egress.write_gray              6     0
+   u_egress.write_count[*]          7     0
+   u_ahb_regs.counter_request       1     0
+   u_event_counters.read_ack        1     0
+   u_ahb_regs.counter_select        3     0
+   u_event_counters.read_value     32     0
+
+Every other name of the crossing entries matches in both. In run P23's netlist no name matches nothing. The eight
+names with a count of zero in the last column name no register of a flat-mapped netlist, since flat mapping
+called these registers after their parent's nets.
+
+Checks on the default
+---------------------
+
+On the default's build (``build/flow``, the same figures as run P23), ``make check-floorplan`` passes (utilization
+54.3%, 16 chains of 654 to 655 flops, 10,468 of 10,468 scan flops stitched). ``make check-xprop check-occ
+check-scan check-capture-trace check-vt CHECK_STAGE=place`` passes, with SLVT at 9.4% of 75,294 cells after
+placement. ``signoff run signoff/feed_arbiter.toml --early build/flow/place.odb --out build/ci/early`` ends
+SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passed.
+
+Not checked
+-----------
+
+The crossings check needs the final database and was not run, so the new crossing names are checked by name
+against the synthesized netlists only. No run went past placement, and setup at placement still misses by 50.0
+ps against 27.9 ps for flat mapping. The fiber-late ECO script still names release 1.1's registers.
+
+The block tracker's loop was at -0.4 ps in run P22. Its mapping differs from run to run although ABC receives the
+same netlist of 5,395 gates in each (ABC's delay 722.4 ps in run P20, 727.8 ps in runs P21 and P23, 818.6 ps in
+run P22). A unit's mapping therefore depends also on what else the run maps, probably through the order in which
+the gates are handed to ABC. A change inside one unit leaves the others the same (``make synth-units``), but a
+change of ``delay_units`` or ``merged_units`` can move any unit's mapping, so part of the spread between runs P20
+to P23 is of that kind. The cause was not analysed.
