@@ -471,9 +471,6 @@ something are linked.
      -
      -
      - :doc:`eco_fiber_late_equiv`
-   * - P30
-     - 8ce8474
-     - global placement with 744 spare cells in 24 clusters (clock tree stage once, outside CI)
    * - P12
      - 8ce8474
      - global placement, flat mapping (release 2.0 synthesis)
@@ -482,18 +479,6 @@ something are linked.
      -
      -
      -
-     - 71,763, 10,003.5
-     - :doc:`spares_place`
-   * - P31
-     - 8ce8474
-     - clock tree stage, spare clusters anchored on their smallest tree (``clk_core`` skew 74.7 ps, ``clk_dec`` 71.4 ps at SS)
-     - -3.2
-     - -15.8
-     - FF +3.7
-     -
-     -
-     - 78,601, 10,656
-     - :doc:`spares_place`
      - 70,901, 9,894
      - :doc:`synth_units`
    * - P13
@@ -606,6 +591,26 @@ something are linked.
      -
      - 75,294, 10,305
      - :doc:`synth_units`
+   * - P30
+     - 8ce8474
+     - global placement with 744 spare cells in 24 clusters (clock tree stage once, outside CI)
+     - -27.9
+     - -97.3
+     -
+     -
+     -
+     - 71,763, 10,003.5
+     - :doc:`spares_place`
+   * - P31
+     - 8ce8474
+     - clock tree stage, spare clusters anchored on their smallest tree (``clk_core`` skew 74.7 ps, ``clk_dec`` 71.4 ps at SS)
+     - -3.2
+     - -15.8
+     - FF +3.7
+     -
+     -
+     - 78,601, 10,656
+     - :doc:`spares_place`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`.
