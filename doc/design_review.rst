@@ -263,6 +263,79 @@ case is exercised. It does not record a result.
      - minor
      - The documents name the fifth counter and the release that has it.
      - none (documents)
+   * - R31
+     - ECO 1 rebuilt from spares: its 34 counter registers sit at (28 to 54, 148 to 157) um, and within 22 um of
+       their centre lie three clusters with 8 core flops, 6 AO22 and 9 XOR or XNOR, against 36 core flops, 32
+       multiplexers and about 23 XOR gates needed. Giving each register a spare flop reaches 91.3 um. No cluster has
+       a TIEHI, so a NAND3 used as a NAND2 costs a spare inverter.
+     - minor
+     - Open. Clusters should follow where a change's registers go (more flops at the counters and the bus decode) and
+       hold a TIEHI. The count of 1% holds only for the die as a whole.
+     - none yet; a dry run that maps ECO 1's logic onto the spares of a placed database and reports distance and
+       slack is the test
+   * - R32
+     - Run P30 read ``clk_core`` skew of 82.1 ps at the tree stage, and the change that anchors clusters on their
+       tree's flops was given as the fix. A latency ranking of every sink shows no spare flop as the earliest or
+       latest sink in either run, and ``clk_dec``'s spread is set by ``u_reset_sync_credit.meta`` 60 um from the
+       egress. The skew moves with the tree builder's topology, not with the spares as sinks.
+     - minor (serious if the routed design repeated 82.1 ps)
+     - The routed figure decides, and the record states the ranking.
+     - ``make check-clocks`` in the release 2.0 build
+   * - R33
+     - With the default of run P23 the merger's copy engines, channel maps and rebuilt queue are mapped inside
+       ``u_merger``, one unit of 29,972 cells. A change anywhere in the merger, where ECO 1 landed and 8 clusters
+       lie, remaps all of it, which is the regrouping that left release 1.2's equivalence undecided.
+     - minor
+     - Open. Those modules are merged because the engines and the merger's arbiter exchange request and grant in one
+       cycle (run P21), and mapping them apart costs 160 ps at placement.
+     - ``make synth-units`` with a patch in ``u_merger.u_radio`` would show the extent; not yet run
+   * - R34
+     - ``make synth-units`` changes one constant inside the block tracker and no port. The top-level tie nets and the
+       ``feedthrough_N`` buffers are numbered across the flat design, so a new wire at the top can show many units
+       as changed, and ABC mapped the same block tracker input to 722.4, 727.8 and 818.6 ps in runs with other
+       settings.
+     - minor
+     - Open. More cases (a merger submodule, a new port from the merger to the counters) are needed before the
+       stability is claimed beyond the tracker case.
+     - ``make synth-units`` (one case)
+   * - R35
+     - Spares with unit mapping had not been placed together. The spare pattern ``counter_*`` matches nothing once
+       those registers carry their unit's name, and the spare check's reach margins are thin (block buffer 43.8
+       against 45.7 um).
+     - minor
+     - The release 2.0 build places both together.
+     - ``make check-spares`` in the release 2.0 build and in CI
+   * - R36
+     - Unit mapping keeps logic that flat mapping folded. In each OCC's ``scan_en`` synchronizer the reset by
+       ``~test_mode`` stays as four cells in the raw-clock control path, and 17 more flops and 4,393 more placed cells
+       are not analysed.
+     - minor
+     - None for function, which is unchanged; the extra cells are counted in the run records.
+     - sign-off's rtl and equiv checks in the release 2.0 build
+   * - R37
+     - ``u_ahb_regs.channel_feed`` is placed near its core loads, so the bus unit's box is 28.4 by 126.9 um and two of
+       its three clusters lie about 100 um from the bus decode and the read path.
+     - minor
+     - Open. The bus grid should be laid over the decode and read registers.
+     - none yet
+   * - R38
+     - ``accumulator_1`` at (44.1, 131.6) um lies in the 14 um pin channel between syndrome stores 2 and 3, which the
+       plan keeps for hold cells and the 64-bit buses.
+     - minor
+     - Open. Anchor points in a macro pin channel should be excluded.
+     - none yet
+   * - R39
+     - The spare check runs only on the placed database, while the tree stage, the repairs and the timing ECO may
+       resize, move or buffer the spare flops, which are not held.
+     - minor
+     - The spare check also runs on the final database in the release 2.0 build.
+     - ``make check-spares`` on the final database of the release 2.0 build
+   * - R40
+     - The plan called the kit inverting gates only, beside its AO22 and buffers, and did not describe the anchoring
+       of clusters. The crossing entries renamed for unit mapping were matched by name only.
+     - minor
+     - The plan is corrected. The crossings check on the final database judges the entries.
+     - sign-off's crossings check in the release 2.0 build
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

@@ -1223,7 +1223,7 @@ Count
 The fiber-late counter added 262 cells, 37 of them registers (36 on ``clk_core`` and one on ``hclk``), in the logic
 between the merger and the bus registers. The legalizer put its cells up to 22 um from the points that their nets
 called for. Its 219 gates were mapped with the whole library, 118 of them AND, OR, AO or OA cells. The spare kit
-has inverting gates only, so each of these needs a spare inverter as well, and a wide OR a second gate. The same
+has no AND or OR cell, so each of these needs a spare inverter as well, and a wide OR a second gate. The same
 change made from spares would take about 390 cells.
 
 The spares are about 1% of the placed design's cells (about 80,000), which is room for two changes of that size.

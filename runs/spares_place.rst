@@ -127,8 +127,8 @@ the same 8,966 and 129 clock pins below the OCCs. The 120 held tie cells were ke
 Clusters anchored on their smallest tree (run P31)
 --------------------------------------------------
 
-The wider trees came from clusters whose grid points sat away from the sinks of their flops' trees, so that the tree
-builder ran branches out to them. Commit e114143 moves each cluster onto the unit's nearest flop of the cluster's
+The wider trees were taken to come from clusters whose grid points sat away from the sinks of their flops' trees.
+Commit e114143 moves each cluster onto the unit's nearest flop of the cluster's
 smallest clock tree (``clk_dec`` in the egress, ``clk_rxa`` and ``clk_rxb`` in the ports, ``hclk`` in the bus
 registers, ``clk_core`` elsewhere) instead of onto its nearest cell. ``make place``, ``make check-floorplan
 check-spares`` and ``make cts`` then ran from an empty build folder.
@@ -162,8 +162,12 @@ check-spares`` and ``make cts`` then ran from an empty build folder.
      - -6.3 ps
      - -3.2 ps
 
-Anchoring took back 7.4 ps of ``clk_core`` skew and 6.6 ps of ``clk_dec`` skew, but the spares still cost 2.6 and
-9.9 ps at this stage. Both trees stay under the specification's 80 ps here, and the routed figures decide.
+The skew fell by 7.4 ps on ``clk_core`` and 6.6 ps on ``clk_dec``, and stays 2.6 and 9.9 ps above the design
+without spares. A ranking of every sink by latency on the databases of P30, P31 and the design without spares (review
+row R32) shows no spare flop as the earliest or the latest sink in any of them, and ``clk_dec``'s spread is set by
+``u_reset_sync_credit.meta``, 60 um from the egress. The anchoring is therefore not shown to be the cause of the
+gain, and the swing is more likely the tree builder's topology moving with any change of its sinks. Both trees stay
+under the specification's 80 ps here, and the routed figures decide.
 
 Not checked
 -----------

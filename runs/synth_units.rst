@@ -175,12 +175,14 @@ output took the name of the parent's net, so 4,558 of the 10,483 register names 
 ``counter_request`` becomes ``u_ahb_regs.counter_request``, and the write pointer that was named after its
 synchronizer's input (``u_rx_radio.u_write_pointer_sync.d``) is now ``u_rx_radio.write_gray`` and
 ``u_rx_radio.write_count``. Reset polarities are no longer folded across a boundary, so suffixes change as well
-(``u_reset_sync_*`` and the synchronizers' ``meta`` stages go from ``$_SDFF_PN0_`` to ``$_SDFF_PP0_``). The
+(the OCCs' ``scan_en`` synchronizers, whose first stage flat mapping gave the reset by ``~test_mode`` as
+``meta$_DFF_P_``, now keep that reset in both stages as ``$_SDFF_PP0_``, with four cells beside them; the reset
+synchronizers such as ``u_reset_sync_credit`` keep ``$_DFF_PN0_`` in both mappings). The
 constraints (``u_occ_core.*`` clock gates), the scan exclusions (``u_occ_*``, ``*reset_sync*``, 32 flops in both),
 the synchronizer pattern ``*sync*meta*`` (47 flops in both) and the clock tree roots match as before. The crossing
 entries of the sign-off configuration that name ``counter_request``, ``counter_ack``, ``counter_select``,
 ``counter_value`` and ``u_*.u_write_pointer_sync.d`` no longer name a register, and the fiber-late ECO script
-names release 1.1's registers with the old suffixes.
+named release 1.1's registers with the old suffixes and has left the repository with the fiber-late ECO targets.
 
 Checks
 ------
