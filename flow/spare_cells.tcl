@@ -142,9 +142,8 @@ dict for {unit entry} $spare_units {
     set points [unit_points $patterns]
     set index 0
 
-    # A cluster sits on a flop of its smallest clock tree where the unit has such flops, since spare flops far
-    # from their tree's sinks widened clk_core's skew at the tree stage from 72.1 to 82.1 ps and clk_dec's
-    # from 61.5 to 78.0 ps in run P30.
+    # A cluster sits on a flop of its smallest clock tree where the unit has such a flop clear of the other
+    # clusters, and on any of the unit's cells otherwise, so that its spare flops join their tree among its sinks.
     set domain ""
     foreach candidate [dict keys $flops] {
         if {$domain eq "" || [dict get $sinks $candidate] < [dict get $sinks $domain]} {
@@ -159,7 +158,10 @@ dict for {unit entry} $spare_units {
     # Each grid point moves onto the nearest such cell of its unit, so that no cluster lands on a macro or in the
     # notch, and clear of other units' clusters by twice the cluster radius.
     foreach point [grid_points [unit_box $points] $clusters] {
-        lassign [nearest_free_point $anchor_points {*}$point $anchors $spacing] x y
+        if {[catch {nearest_free_point $anchor_points {*}$point $anchors $spacing} anchor]} {
+            set anchor [nearest_free_point $points {*}$point $anchors $spacing]
+        }
+        lassign $anchor x y
         lappend anchors [list $x $y]
         set prefix spare_${unit}_$index
 
