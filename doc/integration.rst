@@ -602,6 +602,36 @@ conflicts, and 66 when the prover runs past its time-out on a loaded machine (ru
 eco-fiber_late-cones`` proves all 66 next states equal (run Q1), and sign-off's comparison with the patched RTL
 passes. The run records (Functional ECO 1, and Release 1.2 equivalence) give the figures.
 
+Release 2.0
+-----------
+
+Release 2.0 is a full build of the feed arbiter with the fiber-late counter in its RTL, spare cells in its layout,
+and synthesis that maps each unit on its own. The pins, their order, the outline, the macros' places, the six clocks,
+the three modes and the ports' budgets are those of release 1.1. The views' build compares the abstract's macro,
+size, pins and layers line for line with release 1.1's (``signoff/abstract_release_1.1.txt``), and only the
+obstructions, which follow the cells inside the block, differ. The register map is release 1.2's, with
+``COUNT_FIBER_LATE`` at 0x090.
+
+Every cell name now carries its unit's path (for example ``u_merger.cell_1234``), and registers that drive a unit's
+output are named inside their unit (``u_ahb_regs.counter_request`` rather than ``counter_request``). Constraints
+written against release 1.1's netlist that name such registers must follow. The scan chains stay 16, and each holds
+the spare flops of its own clock tree.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 744 spare cells in 24 clusters, 1% of its cells, for changes in the metal layers alone (the plan,
+Spare cells). Each cluster is named ``spare_UNIT_N`` after its unit (``merger``, ``bus``, ``counters``, ``egress``,
+``solver``, ``accumulator``, ``tracker``, ``ingress``, ``banks``, ``radio``, ``fiber``) and holds 27 gates and four
+scan flops. The gates' inputs lie on held tie-low nets, ``spare_UNIT_N_low_K``, and their outputs are open. The flops
+are clocked by their domain's tree (below the OCC for ``clk_core`` and ``clk_dec``), sit in the scan chains, and have
+their D input on the tie net.
+
+To use a spare in a metal-only change, clear ``dont_touch`` on the cell and on its tie net, disconnect the inputs
+that the change drives from the tie net, connect them and the output, and reroute only the touched nets. The flops
+are not held, since the tree builder must reach them, so only their D input and output need new wires. A change
+that needs a high constant takes a spare inverter on the tie net, since the clusters have no tie-high cell.
+
 Releases
 --------
 

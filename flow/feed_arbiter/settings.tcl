@@ -123,7 +123,7 @@ set spare_units {
     accumulator {{u_syndrome_accumulator.*} 2 {core 4}}
     tracker     {{u_block_tracker.*} 1 {core 4}}
     ingress     {{u_radio_ingress.*} 1 {core 4}}
-    banks       {{u_block_buffer.*} 1 {core 4}}
+    banks       {{u_block_buffer.*} 2 {core 4}}
     radio       {{u_rx_radio.*} 1 {core 2 rxa 2}}
     fiber       {{u_rx_fiber.*} 1 {core 2 rxb 2}}
 }
