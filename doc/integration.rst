@@ -620,7 +620,7 @@ the spare flops of its own clock tree.
 Spare cells
 ~~~~~~~~~~~
 
-The layout holds 744 spare cells in 24 clusters, 1% of its cells, for changes in the metal layers alone (the plan,
+The layout holds 775 spare cells in 25 clusters, 1% of its cells, for changes in the metal layers alone (the plan,
 Spare cells). Each cluster is named ``spare_UNIT_N`` after its unit (``merger``, ``bus``, ``counters``, ``egress``,
 ``solver``, ``accumulator``, ``tracker``, ``ingress``, ``banks``, ``radio``, ``fiber``) and holds 27 gates and four
 scan flops. The gates' inputs lie on held tie-low nets, ``spare_UNIT_N_low_K``, and their outputs are open. The flops

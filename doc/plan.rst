@@ -1226,9 +1226,10 @@ called for. Its 219 gates were mapped with the whole library, 118 of them AND, O
 has no AND or OR cell, so each of these needs a spare inverter as well, and a wide OR a second gate. The same
 change made from spares would take about 390 cells.
 
-The spares are about 1% of the placed design's cells (about 80,000), which is room for two changes of that size.
-A larger change, such as a new unit or memory, cannot be made in metal in any case. The count is 744 spare cells
-(103.6 um2, 0.3 points of utilization) and 120 tie cells, in 24 clusters.
+The spares are about 1% of the placed design's cells (about 80,000), which is room for two changes of that size
+as a count over the die, though not near one unit's registers (review row R31).
+A larger change, such as a new unit or memory, cannot be made in metal in any case. The count is 775 spare cells
+(about 108 um2, 0.3 points of utilization) and 125 tie cells, in 25 clusters.
 
 Mix
 ~~~
@@ -1237,7 +1238,7 @@ Every cluster holds the same kit of 27 gates and four scan flops. The ASAP7 libr
 AO22 with a spare inverter on the select stands in for one. The gates are RVT, with a fifth of them in SLVT for
 changes on paths with little slack: the fiber-late change first missed setup at SS by 138.6 ps, and synthesis put
 31% of its gates in SLVT. The flops are the LVT scan flop of the design's own registers. No spare is a ``dont_use``
-cell of the flow (no ``xp`` or ``x1p`` size), and the 144 SLVT spares add 0.2 points to the SLVT share.
+cell of the flow (no ``xp`` or ``x1p`` size), and the 150 SLVT spares add 0.2 points to the SLVT share.
 
 .. list-table:: Kit of a cluster
    :header-rows: 1
@@ -1250,42 +1251,42 @@ cell of the flow (no ``xp`` or ``x1p`` size), and the 144 SLVT spares add 0.2 po
    * - inverter
      - 4 ``INVx1`` (R), 2 ``INVx2`` (SL)
      - 6
-     - 144
+     - 150
      - 10
    * - NAND
      - 2 ``NAND2x1`` (R), 1 ``NAND2x1`` (SL), 1 ``NAND3x1`` (R)
      - 4
-     - 96
+     - 100
      - 2 NAND, 43 AND
    * - NOR
      - 2 ``NOR2x1`` (R), 1 ``NOR2x1`` (SL), 1 ``NOR3x1`` (R)
      - 4
-     - 96
+     - 100
      - 38 NOR, 39 OR
    * - AOI, OAI
      - 2 ``AOI21x1``, 1 ``AOI22x1``, 2 ``OAI21x1``, 1 ``OAI22x1`` (R)
      - 6
-     - 144
+     - 150
      - 11 AOI or OAI, 36 AO or OA
    * - XOR
      - 1 ``XOR2x1`` (R), 1 ``XOR2x1`` (SL), 1 ``XNOR2x1`` (R)
      - 3
-     - 72
+     - 75
      - 23
    * - multiplexer
      - 2 ``AO22x1`` (R)
      - 2
-     - 48
+     - 50
      - none
    * - buffer
      - 1 ``BUFx2`` (R), 1 ``BUFx4`` (SL)
      - 2
-     - 48
+     - 50
      - 17
    * - flop
      - ``SDFHx1`` (L)
      - 4
-     - 96
+     - 100
      - 37
 
 .. list-table:: Spare flops by clock domain
@@ -1297,7 +1298,7 @@ cell of the flow (no ``xp`` or ``x1p`` size), and the 144 SLVT spares add 0.2 po
      - fiber-late change
    * - ``clk_core``
      - every cluster but the bus registers'
-     - 76
+     - 80
      - 36
    * - ``hclk``
      - bus registers
@@ -1375,7 +1376,7 @@ units that cross into another domain carry flops of both.
      - 4 ``clk_core``
    * - block buffer
      - ``u_block_buffer``
-     - 1
+     - 2
      - 4 ``clk_core``
    * - radio port FIFO
      - ``u_rx_radio``
@@ -1415,8 +1416,8 @@ Connections
 
 Spare gates, their tie cells and the tie nets are ``dont_touch``, so that repair leaves them alone. The clock tree
 stage gives each tied pin of the design a tie cell of its own, because a tie cell shared across the die gave slews of
-tens of nanoseconds. A held tie cell is left as it is, so the spares need 120 tie cells (five a cluster for 64 tied
-pins) in place of the 1,536 that one a pin would take. Spare flops are not ``dont_touch``, since the tree builder
+tens of nanoseconds. A held tie cell is left as it is, so the spares need 125 tie cells (five a cluster for 64 tied
+pins) in place of the 1,600 that one a pin would take. Spare flops are not ``dont_touch``, since the tree builder
 must reconnect their clock pins, and odb refuses that on a held cell (ODB-0370).
 
 Spare flops are members of the scan chains, on their own tree. The chains are stitched after the spares are
