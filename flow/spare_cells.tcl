@@ -143,7 +143,8 @@ dict for {unit entry} $spare_units {
     set index 0
 
     # A cluster sits on a flop of its smallest clock tree where the unit has such a flop clear of the other
-    # clusters, and on any of the unit's cells otherwise, so that its spare flops join their tree among its sinks.
+    # clusters and within twice the cluster radius of the grid point, and on the nearest of the unit's cells
+    # otherwise, so that its spare flops join their tree among its sinks and the grid still covers the unit.
     set domain ""
     foreach candidate [dict keys $flops] {
         if {$domain eq "" || [dict get $sinks $candidate] < [dict get $sinks $domain]} {
@@ -158,7 +159,8 @@ dict for {unit entry} $spare_units {
     # Each grid point moves onto the nearest such cell of its unit, so that no cluster lands on a macro or in the
     # notch, and clear of other units' clusters by twice the cluster radius.
     foreach point [grid_points [unit_box $points] $clusters] {
-        if {[catch {nearest_free_point $anchor_points {*}$point $anchors $spacing} anchor]} {
+        if {[catch {nearest_free_point $anchor_points {*}$point $anchors $spacing} anchor]
+                || hypot([lindex $anchor 0] - [lindex $point 0], [lindex $anchor 1] - [lindex $point 1]) > $spacing} {
             set anchor [nearest_free_point $points {*}$point $anchors $spacing]
         }
         lassign $anchor x y
