@@ -1324,9 +1324,10 @@ The flow finds each unit on the placed database by its cell names, takes the box
 percentile of their positions in x and in y, and lays over it a grid of the unit's cluster count, with columns and
 rows in the box's proportions. Each grid point moves onto the nearest flop of the unit that the cluster's smallest
 clock tree clocks (``clk_dec`` in the egress, ``clk_rxa`` and ``clk_rxb`` in the port FIFOs, ``hclk`` in the bus
-registers, ``clk_core`` elsewhere) and that lies at least 16 um from the clusters already placed. No cluster then
-lands on a macro, in the notch or on another unit's cluster, and its spare flops join their tree where its sinks
-already are, which keeps the fast trees' skew close to that of the design without spares. The
+registers, ``clk_core`` elsewhere) and that lies at least 16 um from the clusters already placed, if such a flop
+lies within 16 um of the grid point, and onto the unit's nearest such cell otherwise. No cluster then lands on a
+macro, in the notch or on another unit's cluster, its spare flops join their tree among its sinks, and the grid
+still covers the unit. The
 cells of a cluster must end within 8 um of its centre.
 
 Changes are most likely where the function is defined by rules that the interface exposes: the merger's copy rules,
