@@ -611,6 +611,16 @@ something are linked.
      -
      - 78,601, 10,656
      - :doc:`spares_place`
+   * - P32
+     - 0a1c176
+     - clock tree stage, unit mapping of P23 with 775 spare cells (``clk_core`` skew 71.2 ps, ``clk_dec`` 34.2 ps at SS); placement -49.4 ps
+     - +0.6
+     - 0
+     - FF +4.8
+     -
+     -
+     - 84,217, 11,156
+     - :doc:`spares_place`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`.

@@ -169,6 +169,34 @@ row R32) shows no spare flop as the earliest or the latest sink in any of them, 
 gain, and the swing is more likely the tree builder's topology moving with any change of its sinks. Both trees stay
 under the specification's 80 ps here, and the routed figures decide.
 
+With unit mapping (run P32)
+---------------------------
+
+Run P32 is ``make place``, ``make check-floorplan check-spares`` and ``make cts`` of commit 0a1c176, the release 2.0
+candidate with the unit mapping of run P23 and the spares, from an empty build folder. Two placements before it
+stopped. In the first, every ``clk_rxa`` flop of the radio port lay within 16 um of another cluster, and the spare
+stage found no anchor for the radio cluster, so a cluster now falls back to the unit's cells. In the second, the spare
+check failed, since the block buffer's one cluster, anchored on a flop far from its grid point, left a cell in the
+middle of the unit 61.0 um away against a bound of 54.9 um. A cluster now takes a flop of its tree only within twice
+the cluster radius of its grid point, and the block buffer has two clusters (775 spare cells and 125 tie cells in 25
+clusters).
+
+.. code-block:: text
+
+   spares: unit merger        8 clusters over 116.6 x  60.2 um, every cell within  28.7 um of one (bound  37.0 um)
+   spares: unit banks         2 clusters over  54.4 x  55.6 um, every cell within  31.8 um of one (bound  46.6 um)
+   spares: 775 spare cells (675 gates, 100 flops, 107.9 um2) and 125 tie cells in 25 clusters, 1.02% of 76069 standard cells
+   spares: PASS 25 clusters hold the kit, their flops and tie cells, on build/flow/place.odb
+   timing func: setup wns -49.4 ps, tns -587.0 ps
+   timing cts SS: setup wns 0.6 ps, tns 0.0 ps; hold wns 16.2 ps, tns 0.0 ps
+   timing cts FF: setup wns 285.6 ps, tns 0.0 ps; hold wns 4.8 ps, tns 0.0 ps
+   clock cts clk_core: u_occ_core.u_scan_mux.u_mux SS 8974 sinks, latency 288.7 to 359.9 ps, mean 314.3, skew 71.2 ps
+   clock cts clk_dec: u_occ_dec.u_scan_mux.u_mux SS 129 sinks, latency 234.3 to 268.6 ps, mean 246.7, skew 34.2 ps
+
+Under unit mapping the merger's cells spread further than under flat mapping, where only its registers carried its
+name, and the farthest merger cell in the middle of the unit lies 28.7 um from a cluster, beyond the 22 um of the
+fiber-late change.
+
 Not checked
 -----------
 
