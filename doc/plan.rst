@@ -1332,8 +1332,8 @@ cells of a cluster must end within 8 um of its centre.
 
 Changes are most likely where the function is defined by rules that the interface exposes: the merger's copy rules,
 the register map and the counters. These units get the most clusters for their area. In the merger, eight clusters
-give a grid of about 29 by 31 um, so every merger cell has a cluster within about 22 um, the distance over which the
-fiber-late change spread its cells. Every cluster of a fast domain carries flops of the unit's own domain, and the
+give a grid of about 29 by 31 um. Every merger cell in the middle of the unit then lies within 28.7 um of a cluster
+(run P32), a little beyond the 22 um over which the fiber-late change spread its cells. Every cluster of a fast domain carries flops of the unit's own domain, and the
 units that cross into another domain carry flops of both.
 
 .. list-table::
