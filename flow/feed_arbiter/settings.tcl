@@ -27,8 +27,11 @@ set merged_units {
 
 # Units on the core paths that cross several units in one cycle are mapped at their own shortest delay, since
 # a unit mapped to the target spends the whole period on its own piece of such a path. The rest keep the target,
-# which holds SLVT at synthesis near 15% of cells.
+# which holds SLVT at synthesis near 15% of cells. The port FIFOs join them because their read multiplexers carry
+# seven to nine hold buffers a path, and setup through them missed by up to 48.9 ps at global routing (run R9).
 set delay_units {
+    *.u_rx_radio
+    *.u_rx_fiber
     *.u_radio_ingress
     *.u_block_tracker
     *.u_block_buffer
