@@ -661,6 +661,11 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
      - S7, then F3 and S10 (``make eco-fiber_late SIGNOFF_FLAGS=--record`` on S7's folder)
      - ``SIGNOFF FAIL``, 29 passed, failed: equiv
      - ``build/eco/fiber_late/flow/views`` of ``make eco-fiber_late``
+   * - 2.0
+     - e8d3c3e
+     - R10 (``make signoff``), running when this table was written
+     - none yet
+     - ``make views`` from run R10's database
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit
 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the
@@ -668,7 +673,8 @@ ECO stage E7. Run S7 rebuilt its routed, ECO and final databases byte for byte i
 rebuilt in one call).
 
 Release 1.2 is release 1.1's routed database with the ECO of ``flow/feed_arbiter/eco_fiber_late.tcl``, and its RTL
-is release 1.1's with ``eco/fiber_late/rtl.patch``. An earlier release run of it, on the build of runs F2 and S9
+is release 1.1's with ``eco/fiber_late/rtl.patch``. Both files, the ECO's make targets and its sign-off configuration
+are in commits 10c2712 and 21916b0 and left the repository with release 2.0, whose RTL holds the counter. An earlier release run of it, on the build of runs F2 and S9
 (commit e41101a) with the pending list of commit 7da83a1, ended with the same verdict. Its pending row was keyed
 ``equiv``, which sign-off read as an own row, and the row is now ``feed_arbiter_fiber_late:equiv``.
 

@@ -1,6 +1,7 @@
-# picture of the placed design with the spare clusters highlighted, flops in a colour of their own
+# picture of a stage's database with the spare clusters highlighted, flops in a colour of their own
 source $::env(FLOW_DIR)/common.tcl
-load_stage place
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+load_stage $stage
 set gates {}
 set flops {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -14,7 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "image: [llength $gates] spare gates and tie cells, [llength $flops] spare flops"
 
-set image_commands [string map [list FILE $flow_build/spares.png GATES [list $gates] FLOPS [list $flops]] {
+set image_commands [string map [list FILE $flow_build/spares_$stage.png GATES [list $gates] FLOPS [list $flops]] {
     gui::fit
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true

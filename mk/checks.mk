@@ -109,9 +109,11 @@ check-spares-fault: $(SPARES_ODB)
 	$(call expect_failure,SPARES_SETTINGS=$(CHECKS)/faults/spares_settings.tcl $(MAKE) --no-print-directory check-spares CHECKS=$(CHECKS)/faults,check-spares-fault)
 
 # picture of the placed design with its spare clusters, build/flow/spares.png
-spares-image: $(BUILD)/place.odb
+SPARES_IMAGE_STAGE ?= place
+
+spares-image: $(BUILD)/$(SPARES_IMAGE_STAGE).odb
 	@mkdir -p $(BUILD)/logs
-	@QT_QPA_PLATFORM=offscreen FLOW_THREADS=4 $(OPENROAD) flow/spare_image.tcl > $(BUILD)/logs/spares_image.log 2>&1 \
+	@IMAGE_STAGE=$(SPARES_IMAGE_STAGE) QT_QPA_PLATFORM=offscreen FLOW_THREADS=4 $(OPENROAD) flow/spare_image.tcl > $(BUILD)/logs/spares_image.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/spares_image.log; exit 1; }
 	@grep "^image: " $(BUILD)/logs/spares_image.log
 	@test -s $(BUILD)/spares.png && echo "flow: $(BUILD)/spares.png"

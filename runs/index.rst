@@ -621,6 +621,36 @@ something are linked.
      -
      - 84,217, 11,156
      - :doc:`spares_place`
+   * - R8, E8, S13
+     - 6f0123b
+     - ``make signoff``, flat mapping with spares: SIGNOFF FAIL on ``record`` alone (28 passed, figures of release 1.1 recorded)
+     - +18.2
+     - 0
+     - FF +3.8
+     - 0
+     - 0
+     - 82,975, 10,982
+     - :doc:`release_2_0`
+   * - R9
+     - 0a1c176
+     - ``make signoff``, unit mapping with spares: stopped at the global routing floor (port FIFO read paths)
+     - -48.9
+     - -165.6
+     - FF +13.1
+     - 0
+     -
+     -
+     - :doc:`release_2_0`
+   * - R10
+     - e8d3c3e
+     - ``make signoff``, the port FIFOs mapped for delay (running when recorded)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_2_0`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`.

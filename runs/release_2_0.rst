@@ -1,0 +1,104 @@
+Release 2.0 builds (runs R8, E8, S13, R9, R10)
+==============================================
+
+Release 2.0 puts the fiber-late counter into the RTL, adds spare cells at placement (:doc:`spares_place`), and maps
+each unit on its own in synthesis (:doc:`synth_units`). Each build below is ``make signoff`` in one call from a
+clean clone and an empty build folder. Stage hashes name their inputs relative to the checkout since commit
+1285bee, so a clone at another path reuses a build folder.
+
+Flat mapping with spares (runs R8, E8, S13)
+-------------------------------------------
+
+Commit 6f0123b has the spares but still maps the design in one flat ABC run. It was built first, to take the spares
+through routing, the ECO stage and sign-off while unit mapping was still judged at placement.
+
+.. code-block:: text
+
+   timing grt SS: setup wns 12.6 ps, tns 0.0 ps; hold wns 25.8 ps, tns 0.0 ps
+   flow: route done, route 3138.75 s 28213632 KB
+   route: 0 violations after detailed routing, 0 antenna violations
+   eco: round 1, 26 violations after detailed routing
+   timing final SS: setup wns 18.2 ps, tns 0.0 ps; hold wns 20.1 ps, tns 0.0 ps
+   timing final FF: setup wns 281.1 ps, tns 0.0 ps; hold wns 3.8 ps, tns 0.0 ps
+   clock final clk_core: u_occ_core.u_scan_mux.u_mux SS 8953 sinks, latency 262.0 to 332.4 ps, mean 283.9, skew 70.3 ps
+   clock final clk_dec: u_occ_dec.u_scan_mux.u_mux SS 129 sinks, latency 178.6 to 233.8 ps, mean 215.1, skew 55.2 ps
+   abstract: PASS macro, size, pins and layers (2879 lines) equal signoff/abstract_release_1.1.txt
+   spares: PASS 24 clusters hold the kit, their flops and tie cells, on build/flow/final.odb
+   SIGNOFF FAIL feed_arbiter (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Global routing took 23 minutes against 84 in run S7. Its repair met 1,195 setup and 5,038 hold endpoints and
+inserted 4,182 hold buffers, where run S7's met 607 and 5,147 and inserted 31 before it gave up on the hold margin.
+Why the two repairs differ this much was not looked into. The ECO stage's router left
+26 markers (14 shorts, 9 end-of-line keep-outs and 3 cut spacings, most on clock nets), and sign-off's routing and
+DRC checks then found none on the final database (``router_violations`` 0, ``drc_violations`` 0). Every check but
+``record`` passed: crossings, equiv and rtl with the spares in the netlist, LVS, both rails' static drop, and the
+clocks. ``record`` compares with the figures that ``runs/signoff.csv`` holds for release 1.1, and failed on the count
+of excepted endpoints (2,696 against 2,692). The spare check passed on the final database too, so the tree stage and
+the repairs left every spare in place (review row R39).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run S6)
+     - run S13
+   * - setup, SS
+     - +21.0 ps
+     - +18.2 ps
+   * - hold, FF
+     - +6.0 ps
+     - +3.8 ps
+   * - ``clk_core`` skew at SS, final stage report
+     - 69.5 ps
+     - 70.3 ps
+   * - static drop, worst rail
+     - 1.71%
+     - 2.02%
+   * - cells in the final database
+     - 82,503
+     - 82,975
+   * - power
+     - 151.7 mW
+     - 151.8 mW
+   * - mutants caught, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+
+.. figure:: images/spares_r8.png
+
+   Run R8's final database with the 24 spare clusters highlighted (``make spares-image SPARES_IMAGE_STAGE=final``).
+
+The make call of this build was stopped by mistake after sign-off's gatesim check, with a command meant for another
+build. The sign-off run went on to its verdict, whose lines and report are those above, but make did not start the
+own checks, so ``make check-own`` ran afterwards on the same folder. The hold margin shrank by 2.2 ps and the
+setup margin by 2.8 ps against release 1.1, and the static drop rose by 0.31 points, which was not analysed.
+
+Unit mapping with spares (run R9)
+---------------------------------
+
+Commit 0a1c176 maps each unit on its own with the settings of run P23, and places the spares (run P32). Global
+routing ended below the stage's floor, so the stage kept ``grt_rejected.odb`` and stopped:
+
+.. code-block:: text
+
+   timing global SS: setup wns -49.2 ps, tns -4741.0 ps; hold wns 14.4 ps, tns 0.0 ps
+   timing grt SS: setup wns -48.9 ps, tns -165.6 ps; hold wns 15.3 ps, tns 0.0 ps
+   Error: route.tcl, 93 route: setup -48.9 ps against -25.0, hold 13.1 ps against -2.0; grt_rejected.odb kept
+
+Every failing path after repair runs inside the fiber port FIFO, from ``u_rx_fiber.read_count[0]`` or ``[1]`` through
+the read multiplexer to ``u_rx_fiber.word_data``, and each carries seven to nine hold buffers (``hold*``) besides an
+``INVx4`` select driver of 119 ps. In run S13 the same paths met, since flat mapping built a faster multiplexer. The
+port FIFOs were mapped at the core period as units off the paths that cross several units. Commit e8d3c3e maps
+``u_rx_radio`` and ``u_rx_fiber`` at their own shortest delay, with the units of the cross-unit paths.
+
+Unit mapping with the port FIFOs mapped for delay (run R10)
+-----------------------------------------------------------
+
+Run R10 is ``make signoff`` of commit e8d3c3e in a new empty folder. It was still running when this record was
+written; its stages are kept in the build folder, and release 2.0's figures will come from it.
+
+Not checked
+-----------
+
+Run R9's hold buffers were not traced to the mode or clock pair that asked for them. Release 2.0 has no sign-off
+run yet with unit mapping, so its equiv, rtl, crossings (with the renamed entries) and timing are open.

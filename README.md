@@ -4,7 +4,7 @@ The feed arbiter is one slice of the receive ASIC of a long-haul trading network
 market-data feed from two 25GbE MACs, rebuilds radio packets lost on the microwave route from four Reed-Solomon
 parity slots per block of eight, and delivers the first good copy of every packet to the market-data decoders on
 their own clock. It is one flat ASAP7 block, `feed_arbiter`, with six clocks (`clk_core` at 1171.875 MHz), three
-modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 82,000 cells.
+modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 83,000 cells.
 
 <img src="runs/images/route_s5.png" width="480" alt="routed feed arbiter, run S6">
 
@@ -13,13 +13,20 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 82,00
 | release | built by | figures from | verdict |
 |---|---|---|---|
 | 1.1 | commit ab875b0 (`make signoff`) | run S6, `make signoff` of commit 09671cd; rebuilt byte for byte by run S7 (commit f524061) | **signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run, every own check passes |
-| 1.2 | commit 10c2712 (`make signoff`, then `make eco-fiber_late`) | runs F3 and S10 on run S7's build folder | **not signed off**: `SIGNOFF FAIL`, 29 passed, failed: equiv |
+| 1.2 | commit 10c2712 (`make signoff`, then `make eco-fiber_late`); commit 21916b0 adds its own equivalence proof | runs F3 and S10 on run S7's build folder | **not signed off**: `SIGNOFF FAIL`, 29 passed, failed: equiv |
+| 2.0 | commit e8d3c3e (`make signoff`) | run R10, still running at this commit | **not signed off**: no sign-off run of its unit mapping yet |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
 50,000 conflicts (66 when the prover runs past its time-out on a loaded machine). An own proof shows all 66 equal
-(`make eco-fiber_late-cones`, run Q1), and the check against the patched RTL passes. The release procedure, release 1.0 and the RTL's history are in `doc/integration.rst`
-(Releases).
+(`make eco-fiber_late-cones` of commit 21916b0, run Q1), and the check against the patched RTL passes.
+
+Release 2.0 has the counter in its RTL, 775 spare cells in 25 clusters for metal-only changes, and synthesis that
+maps each unit on its own, with the same pins, outline, macros, clocks and modes as release 1.1. Its first full
+build with unit mapping (run R9) stopped at the global routing floor, 48.9 ps short on the fiber port's read
+multiplexer, and commit e8d3c3e maps the port FIFOs for delay. The same spares with flat mapping (run S13) passed
+every sign-off check but `record`, which compares with release 1.1's recorded figures. The release procedure and the
+RTL's history are in `doc/integration.rst` (Releases, Release 2.0).
 
 ## Targets and results
 
@@ -46,18 +53,23 @@ names its run in `runs/index.rst`, and each run's record is in `runs/`.
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the review table, the RTL, the reference model, the twelve-run
-testbench, coverage and mutants, the flow from RTL to GDS and hand-off views, sign-off of release 1.1, and the
-release 1.2 ECO with every check but equiv.
+testbench, coverage and mutants, the flow from RTL to GDS and hand-off views, sign-off of release 1.1, the release 1.2
+ECO with every check but equiv, and for release 2.0 the counter in the RTL, the spare cells with their check in CI,
+unit mapping with its stability target, and the comparison of the abstract with release 1.1's.
 
 Open:
 
-- Release 1.2's equiv check (pending row `feed_arbiter_fiber_late:equiv`, a fault of the command's bound; run Q1
-  stands in).
+- Release 2.0 is not built to sign-off with unit mapping (run R10 was running at this commit). Unit mapping places
+  22 ps behind flat mapping (run P23), and the merger's copy engines are mapped inside the merger for timing, so a
+  merger change remaps the whole merger (review rows R33 and R34).
+- The spares serve a change of ECO 1's size only as a count over the die, not near the counters or the bus decode
+  (review rows R31, R37 and R38).
+- Release 1.2's equiv check (pending row `feed_arbiter_fiber_late:equiv` at commit 21916b0, a fault of the command's
+  bound; run Q1 stands in).
 - Three mutants survive sign-off's mutants check, which still passes; `make formal` proves each equivalent.
 - Small margins in release 1.1: core clock insertion 9.4 ps, core skew 10.5 ps, pass-through 0.216 ns.
 - The bench checks a late fiber copy meeting a counter read only as before or after the increment, accepts either
   count for a duplicate fiber header that finds no room, and has not run the replay branch of held packets.
-- Release 1.2's abstract keeps release 1.1's pins, size and layers, but its obstructions differ.
 
 ## Using the repository
 
@@ -67,10 +79,10 @@ the flow through global placement, the floorplan and scan rules, the own checks 
 
 | command | what it does |
 |---|---|
-| `make place` | synthesis, floorplan, scan flops, power grid and global placement into `build/flow` |
+| `make place` | synthesis, floorplan, scan flops, power grid, global placement and the spare cells into `build/flow` |
 | `make signoff` | every stage to GDS and the views, `signoff run signoff/feed_arbiter.toml` and the own checks |
-| `make eco-fiber_late` | the release 1.2 ECO on release 1.1's database, its views and its sign-off |
-| `make eco-fiber_late-cones` | the own proof of the registers that release 1.2's equiv check leaves undecided |
+| `make check-spares`, `make spares-image` | the spare cells' count, mix and spread on a database, and their picture |
+| `make synth-units` | a synthesis with one unit changed, compared unit by unit with the build's own |
 | `make bench-seeds`, `make formal`, `make model` | the bench over 20 other seeds, the mutant proofs, the Murphi models |
 
 Required tools: `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed off), Yosys with
