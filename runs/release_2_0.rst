@@ -48,9 +48,9 @@ the repairs left every spare in place (review row R39).
    * - hold, FF
      - +6.0 ps
      - +3.8 ps
-   * - ``clk_core`` skew at SS, final stage report
-     - 69.5 ps
-     - 70.3 ps
+   * - ``clk_core`` skew and insertion at SS (``make check-clocks``)
+     - 69.5 ps, 340.6 ps
+     - 69.2 ps, 339.3 ps
    * - static drop, worst rail
      - 1.71%
      - 2.02%
@@ -70,7 +70,16 @@ the repairs left every spare in place (review row R39).
 
 The make call of this build was stopped by mistake after sign-off's gatesim check, with a command meant for another
 build. The sign-off run went on to its verdict, whose lines and report are those above, but make did not start the
-own checks, so ``make check-own`` ran afterwards on the same folder. The hold margin shrank by 2.2 ps and the
+own checks, so ``make check-own`` ran afterwards on the same folder. Every own check passed:
+
+.. code-block:: text
+
+   scan: PASS 16 chains shift 860 random bits intact, 659 to 660 flops (0.1% from the mean) on build/checks/final.v
+   capture_trace: PASS every fast-domain clock pin hangs from its OCC output (u_occ_core 8966, u_occ_dec 129; ...)
+   clocks: PASS worst skew 69.2 ps (SS clk_core, limit 80), worst insertion 339.3 ps (SS clk_core, limit 350), ...
+   check-own: PASS 6 checks
+
+The core clock's margins are 10.8 ps of skew and 10.7 ps of insertion, against 10.5 and 9.4 ps in release 1.1. The hold margin shrank by 2.2 ps and the
 setup margin by 2.8 ps against release 1.1, and the static drop rose by 0.31 points, which was not analysed.
 
 Unit mapping with spares (run R9)
