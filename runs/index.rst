@@ -643,13 +643,13 @@ something are linked.
      - :doc:`release_2_0`
    * - R10
      - e8d3c3e
-     - ``make signoff``, the port FIFOs mapped for delay (running when recorded)
+     - ``make signoff``, the port FIFOs mapped for delay: global routing passed (detailed routing running when recorded)
+     - +14.7
+     - 0
+     - FF +10.6
+     - 0
      -
-     -
-     -
-     -
-     -
-     -
+     - 89,151, 11,516
      - :doc:`release_2_0`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release

@@ -103,8 +103,20 @@ port FIFOs were mapped at the core period as units off the paths that cross seve
 Unit mapping with the port FIFOs mapped for delay (run R10)
 -----------------------------------------------------------
 
-Run R10 is ``make signoff`` of commit e8d3c3e in a new empty folder. It was still running when this record was
-written; its stages are kept in the build folder, and release 2.0's figures will come from it.
+Run R10 is ``make signoff`` of commit e8d3c3e in a new empty folder. Global routing passed its floor with margin:
+
+.. code-block:: text
+
+   timing cts SS: setup wns 0.1 ps, tns 0.0 ps; hold wns 21.6 ps, tns 0.0 ps
+   flow: grt done, grt 2756.18 s 3696192 KB
+   timing grt SS: setup wns 14.7 ps, tns 0.0 ps; hold wns 22.2 ps, tns 0.0 ps
+   timing grt FF: setup wns 295.0 ps, tns 0.0 ps; hold wns 10.6 ps, tns 0.0 ps
+   area grt: 89151 cells, 11516 um2 of cells, 6414 um2 of macros, utilization 58.2%, SLVT 11.2% of cells
+
+Mapping the port FIFOs for delay took back the 48.9 ps of run R9, and setup at this stage is 2.1 ps better than run
+R8's flat mapping. The unit mapping costs 6,178 cells (89,151 against 82,973) and 534 um2 of cell area at this
+stage, and doubles the SLVT share (11.2% against 5.2%, within the 28% limit). Detailed routing had started when this
+record was written; its stages are kept in the build folder, and release 2.0's figures will come from this run.
 
 Not checked
 -----------

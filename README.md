@@ -14,7 +14,7 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 83,00
 |---|---|---|---|
 | 1.1 | commit ab875b0 (`make signoff`) | run S6, `make signoff` of commit 09671cd; rebuilt byte for byte by run S7 (commit f524061) | **signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run, every own check passes |
 | 1.2 | commit 10c2712 (`make signoff`, then `make eco-fiber_late`); commit 21916b0 adds its own equivalence proof | runs F3 and S10 on run S7's build folder | **not signed off**: `SIGNOFF FAIL`, 29 passed, failed: equiv |
-| 2.0 | commit e8d3c3e (`make signoff`) | run R10, still running at this commit | **not signed off**: no sign-off run of its unit mapping yet |
+| 2.0 | commit e8d3c3e (`make signoff`) | run R10, routing at this commit | **not signed off**: no sign-off run of its unit mapping yet |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -24,7 +24,8 @@ Its equiv check leaves 22 registers that the ECO did not touch undecided, since 
 Release 2.0 has the counter in its RTL, 775 spare cells in 25 clusters for metal-only changes, and synthesis that
 maps each unit on its own, with the same pins, outline, macros, clocks and modes as release 1.1. Its first full
 build with unit mapping (run R9) stopped at the global routing floor, 48.9 ps short on the fiber port's read
-multiplexer, and commit e8d3c3e maps the port FIFOs for delay. The same spares with flat mapping (run S13) passed
+multiplexer, and commit e8d3c3e maps the port FIFOs for delay. Its build (run R10) passed global routing at
++14.7 ps of setup and +10.6 ps of hold, and was routing at this commit. The same spares with flat mapping (run S13) passed
 every sign-off check but `record`, which compares with release 1.1's recorded figures. The release procedure and the
 RTL's history are in `doc/integration.rst` (Releases, Release 2.0).
 
