@@ -31,7 +31,7 @@ INPUTS_floorplan := $(BUILD)/synth.v $(LIBRARY) flow/$(DESIGN)/floorplan.tcl
 INPUTS_scan := $(BUILD)/floorplan.odb $(LIBRARY) flow/$(DESIGN)/scan.tcl
 INPUTS_pdn := $(BUILD)/scan.odb $(LIBRARY) flow/$(DESIGN)/pdn.tcl
 INPUTS_place := $(BUILD)/pdn.odb $(LIBRARY) flow/scan_chains.tcl flow/$(DESIGN)/place.tcl \
-	constraints/$(DESIGN)_flow.sdc /opt/signoff/sdc.tcl
+	constraints/$(DESIGN)_flow.sdc /opt/signoff/sdc.tcl flow/spare_cells.tcl
 INPUTS_checks := $(BUILD)/place.odb $(LIBRARY) flow/checks.tcl /opt/signoff/sdc.tcl \
 	$(foreach mode,flow $(MODES),constraints/$(DESIGN)_$(mode).sdc)
 

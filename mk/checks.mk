@@ -88,9 +88,6 @@ check-clocks-fault:
 # spare cells on the placed design against the spare settings
 SPARES_ODB ?= $(BUILD)/place.odb
 
-# the spare cell script is an input of the placement stage
-INPUTS_place += flow/spare_cells.tcl
-
 .PHONY: check-spares check-spares-fault spares-image
 
 check-spares: $(SPARES_ODB)
@@ -108,7 +105,7 @@ check-spares-fault: $(SPARES_ODB)
 		'dict set spare_units merger [lreplace $$entry 1 1 [expr {[lindex $$entry 1] - 1}]]' > $(CHECKS)/faults/spares_settings.tcl
 	$(call expect_failure,SPARES_SETTINGS=$(CHECKS)/faults/spares_settings.tcl $(MAKE) --no-print-directory check-spares CHECKS=$(CHECKS)/faults,check-spares-fault)
 
-# picture of the placed design with its spare clusters, build/flow/spares.png
+# picture of a stage's database with its spare clusters, build/flow/spares_STAGE.png
 SPARES_IMAGE_STAGE ?= place
 
 spares-image: $(BUILD)/$(SPARES_IMAGE_STAGE).odb
@@ -116,4 +113,4 @@ spares-image: $(BUILD)/$(SPARES_IMAGE_STAGE).odb
 	@IMAGE_STAGE=$(SPARES_IMAGE_STAGE) QT_QPA_PLATFORM=offscreen FLOW_THREADS=4 $(OPENROAD) flow/spare_image.tcl > $(BUILD)/logs/spares_image.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/spares_image.log; exit 1; }
 	@grep "^image: " $(BUILD)/logs/spares_image.log
-	@test -s $(BUILD)/spares.png && echo "flow: $(BUILD)/spares.png"
+	@test -s $(BUILD)/spares_$(SPARES_IMAGE_STAGE).png && echo "flow: $(BUILD)/spares_$(SPARES_IMAGE_STAGE).png"

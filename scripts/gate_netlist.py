@@ -269,6 +269,11 @@ class Netlist:
         return self.resolve(port)
 
 
+def register_name(instance):
+    """The RTL register of a flop instance, without the cell type suffix that synthesis appends."""
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
+
+
 def kind_of(master):
     """Role of a cell on a clock or scan path."""
     name = master.name

@@ -84,7 +84,7 @@ def plant_netlist(fault, source, target):
         detail = victim.name
     elif fault == "cone-input":
         flops = [instance for name, instance in netlist.instances.items()
-                 if re.sub(r"\$_[A-Z0-9_]+_$", "", name) == "link_valid"]
+                 if gate_netlist.register_name(name) == "link_valid"]
         if len(flops) != 1:
             raise gate_netlist.CheckError(f"{len(flops)} flops of link_valid, not one")
         victim = None

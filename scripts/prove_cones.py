@@ -18,14 +18,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_netlist  # noqa: E402
-from gate_netlist import CheckError  # noqa: E402
+from gate_netlist import CheckError, register_name  # noqa: E402
 
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE")
 FLAVOURS = ("LVT", "RVT", "SLVT")
-
-
-def register_name(instance):
-    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
 
 
 def liberty_copies(directory):
