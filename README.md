@@ -63,6 +63,8 @@ Open:
 - Release 2.0 is not built to sign-off with unit mapping (run R10 was running at this commit). Unit mapping places
   22 ps behind flat mapping (run P23), and the merger's copy engines are mapped inside the merger for timing, so a
   merger change remaps the whole merger (review rows R33 and R34).
+- Sign-off's `record` check compares with release 1.1's figures until release 2.0's sign-off records its own
+  (pending row `feed_arbiter:record`; run S13 differed in excepted endpoints, 2,696 against 2,692).
 - The spares serve a change of ECO 1's size only as a count over the die, not near the counters or the bus decode
   (review rows R31, R37 and R38).
 - Release 1.2's equiv check (pending row `feed_arbiter_fiber_late:equiv` at commit 21916b0, a fault of the command's
