@@ -88,7 +88,7 @@ check-clocks-fault:
 # spare cells on the placed design against the spare settings
 SPARES_ODB ?= $(BUILD)/place.odb
 
-.PHONY: check-spares check-spares-fault spares-image
+.PHONY: check-spares check-spares-fault spares-fit spares-fit-fault spares-image
 
 check-spares: $(SPARES_ODB)
 	@mkdir -p $(CHECKS)
@@ -104,6 +104,22 @@ check-spares-fault: $(SPARES_ODB)
 	@printf '%s\n' 'set entry [dict get $$spare_units merger]' \
 		'dict set spare_units merger [lreplace $$entry 1 1 [expr {[lindex $$entry 1] - 1}]]' > $(CHECKS)/faults/spares_settings.tcl
 	$(call expect_failure,SPARES_SETTINGS=$(CHECKS)/faults/spares_settings.tcl $(MAKE) --no-print-directory check-spares CHECKS=$(CHECKS)/faults,check-spares-fault)
+
+# ECO 1's registers and their own gates mapped onto the nearest spares of their class, a measurement without a bound
+SPARES_FIT_TARGETS ?=
+
+spares-fit: $(SPARES_ODB)
+	@mkdir -p $(CHECKS)
+	@SPARES_ODB=$(SPARES_ODB) SPARES_FIT_TARGETS='$(SPARES_FIT_TARGETS)' FLOW_THREADS=2 $(OPENROAD) scripts/spare_fit.tcl \
+		> $(CHECKS)/spares_fit.log 2>&1; \
+	status=$$?; \
+	grep "^spares-fit: " $(CHECKS)/spares_fit.log; \
+	grep -q "^spares-fit: \(measured\|FAIL\)" $(CHECKS)/spares_fit.log || echo "spares-fit: FAIL could not run, see $(CHECKS)/spares_fit.log"; \
+	[ $$status -eq 0 ] && grep -q "^spares-fit: measured, " $(CHECKS)/spares_fit.log
+
+# a register name that the database does not hold
+spares-fit-fault: $(SPARES_ODB)
+	$(call expect_failure,$(MAKE) --no-print-directory spares-fit SPARES_FIT_TARGETS='^u_event_counters.fiber_late_count' CHECKS=$(CHECKS)/faults,spares-fit-fault)
 
 # picture of a stage's database with its spare clusters, build/flow/spares_STAGE.png
 SPARES_IMAGE_STAGE ?= place

@@ -207,3 +207,97 @@ own end-of-stage report read -559.4 ps without spares and -711.0 ps with them, w
 database reads -27.9 ps for both, as the placement checks do; the cause of the difference was not looked into.
 Routing, a metal-only ECO that uses a spare, sign-off's other checks and every stage after the clock trees were not
 run.
+
+ECO 1 mapped onto the spares (run P42)
+--------------------------------------
+
+Run P42 is ``make spares-fit`` on a copy of the placed database of the release 2.0 build of commit 6a83738
+(``build/flow/place.odb`` of that build, SHA-256 beginning ``e2afaeb4``, with 775 spare cells in 25 clusters). The
+script takes the 37 registers that ECO 1 added to release 1.1, by their release 2.0 names (``merger_fiber_late`` in
+the merger, ``step[16]``, ``low[79:64]``, ``low_carry[4]``, ``high[79:64]`` and ``select_held[2]`` in the event
+counters, ``counter_select[2]`` in the bus registers), and the gates whose every load is one of those registers or
+another such gate. Each cell is mapped to a spare of its class, a register to a spare flop of its own clock domain,
+and an AND, OR, AO or OA gate whose type the kit lacks asks for a spare inverter at its place as well. In each class
+a maximum matching first gives as many cells as possible a spare of their own within 22 um, and the other cells then
+take the nearest free spare. Distances are straight lines between cell centres.
+
+.. code-block:: text
+
+   spares-fit: cells placed over (25.0 to 139.5, 43.1 to 153.8) um
+   spares-fit: 37 registers match, 103 gates feed them alone, 63 inverters added after AND, OR, AO and OA gates, 12 gates wider than every spare of their class
+   spares-fit: farthest u_event_counters.cell_534                 67.3 um (NAND/NOR)
+   spares-fit: measured, no bound on distance: 203 cells of ECO 1 on 775 spares, 102 within 22 um, worst 67.3 um, median 21.9 um, 0 without a spare of their class; slack not computed
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - needed
+     - spares in the die
+     - within 22 um
+     - worst (um)
+     - median (um)
+   * - flop, ``clk_core``
+     - 36
+     - 80
+     - 9
+     - 59.5
+     - 28.6
+   * - flop, ``hclk``
+     - 1
+     - 12
+     - 0
+     - 31.2
+     - 31.2
+   * - inverter or buffer
+     - 67
+     - 200
+     - 37
+     - 50.6
+     - 18.1
+   * - NAND, NOR (AND, OR)
+     - 81
+     - 200
+     - 38
+     - 67.3
+     - 23.3
+   * - AOI, OAI, AO, OA
+     - 9
+     - 200
+     - 9
+     - 16.9
+     - 12.4
+   * - XOR, XNOR
+     - 9
+     - 75
+     - 9
+     - 21.1
+     - 14.8
+
+Half of the cells (102 of 203) find a spare of their class within the 22 um over which release 1.2 legalized ECO 1's
+cells. The XOR and AO or OA gates all do, the registers do not. Only 9 of the 36 core registers have a spare flop
+within 22 um and the farthest goes 59.5 um, and the nearest ``hclk`` spare flop lies 31.2 um from
+``counter_select[2]``. Of the 81 NAND and NOR gates, most of them AND or OR gates, 38 fit within 22 um, and the carry
+logic near the top of ``high`` goes 67.3 um. Placement spreads the counter's cells over 115 by 111 um, while the
+counters' two clusters hold 8 core flops and 16 NAND or NOR spares, so the other cells take spares of other units'
+clusters. ECO 1 could therefore not be rebuilt within 22 um of its cells from the spares as placed, as review row R31
+found.
+
+The script was seen to fail. ``make spares-fit-fault`` gives it a register name that the database does not hold:
+
+.. code-block:: text
+
+   spares-fit: FAIL could not run: no register matches ^u_event_counters.fiber_late_count
+   spares-fit-fault: failed on the planted fault, as it must
+
+With the registers of ``u_occ_core`` as the target it failed on a class that has no spare in the die (``spares-fit:
+FAIL no spare of class flop port clk_core (5 needed) in the die``), on the scan stage's database on ``no spare
+cells``, and on a truncated copy of the database on ``no design read``.
+
+Slack was not computed. No spare was connected and no wire was estimated, so the run says nothing about timing. The
+count follows release 2.0's synthesis of the counter inside the event counters, not ECO 1's 262 cells mapped on their
+own. The read multiplexer of the fifth counter and the decode of 0x090 share gates with the other counters' read path
+here, so they are outside the cone, and so are the merger's gates of the fiber-late event that also feed other merger
+logic. The 12 gates wider than any spare of their class (OR4, OR5, AND4) would each take a second spare, and gates are
+matched by class rather than by exact function (the kit has no OA211 in any form), so both are left out of the
+count. Tie cells, the TIEHI of row R31 among them, hold buffers and routing were not looked at.

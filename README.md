@@ -85,6 +85,7 @@ the flow through global placement, the floorplan and scan rules, the own checks 
 | `make place` | synthesis, floorplan, scan flops, power grid, global placement and the spare cells into `build/flow` |
 | `make signoff` | every stage to GDS and the views, `signoff run signoff/feed_arbiter.toml` and the own checks |
 | `make check-spares`, `make spares-image` | the spare cells' count, mix and spread on a database, and their picture |
+| `make spares-fit` | ECO 1's registers and their own gates mapped onto the nearest spares of their class, with distances |
 | `make synth-units` | a synthesis with one unit changed, compared unit by unit with the build's own |
 | `make bench-seeds`, `make formal`, `make model` | the bench over 20 other seeds, the mutant proofs, the Murphi models |
 
