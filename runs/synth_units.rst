@@ -401,3 +401,124 @@ run P22). A unit's mapping therefore depends also on what else the run maps, pro
 the gates are handed to ABC. A change inside one unit leaves the others the same (``make synth-units``), but a
 change of ``delay_units`` or ``merged_units`` can move any unit's mapping, so part of the spread between runs P20
 to P23 is of that kind. The cause was not analysed.
+
+Changes in the merger
+=====================
+
+Runs P40 and P41 are ``make synth-units`` on commit 6a83738 with its default settings, each against a base
+synthesis of the same commit in the same build folder. The base has 79,467 cells, with ``u_merger`` at 29,972, as
+in run P23. Both cases pass.
+
+Radio copy engine (run P40)
+---------------------------
+
+``tests/cases/synth_units_merger_radio.patch`` changes one condition in ``merger_bank_copy``, the module of
+``u_merger.u_radio``. A header taken from the bypass goes to the bitmap check without waiting for
+``check_allowed``. The rebuilt engine is the same module, but its ``copy_bypass`` is tied low, so the edited branch
+is unreachable there.
+
+.. code-block:: text
+
+   make synth-units UNITS_PATCH=tests/cases/synth_units_merger_radio.patch UNITS_CHANGED=u_merger
+
+   unit                            cells    cells  outcome
+   top                               127      127  same
+   u_event_counters                 1206     1206  same
+   u_merger                        29972    29687  differs (18705 lines)
+   units: PASS 28 units, only u_merger changed
+
+The script's count is the lines found in one netlist and not in the other, here 9,495 lines of the base and 9,210
+of the patched netlist. To see where they lie, each unit's lines were normalized as the script does (cell type,
+name and sorted pins), grouped by the instance path in the cell's name, and matched exactly. The merged group is
+the module that holds the merger's own logic with its copy engines, their channel maps and the rebuilt queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells in base
+     - P40 cells, identical
+     - P41 cells, identical
+   * - ``u_merger``, merged group
+     - 9,495
+     - 9,210, 0
+     - 9,260, 1
+   * - ``u_merger.u_bitmap``
+     - 16,615
+     - 16,615, 16,615
+     - 16,615, 16,615
+   * - ``u_merger.u_fiber`` with its channel map
+     - 1,516
+     - 1,516, 1,516
+     - 1,516, 1,516
+   * - ``u_merger.u_radio_queue``
+     - 2,346
+     - 2,346, 2,346
+     - 2,346, 2,346
+   * - ``u_event_counters``
+     - 1,206
+     - 1,206, 1,206
+     - 1,206, 38
+
+The change in the radio engine reached every cell of the merged group, 31.7% of the merger's cells, and none of
+the three submodules that are mapped on their own. The group lost 285 cells for one removed term, and its counts by
+cell type differ by 1,941 cells summed over 119 types, so ABC mapped the group anew and did not merely renumber
+it. The group's 1,222 flops keep their RTL names, but each differs in at least one pin, because the nets between
+them are numbered too.
+
+New port from the merger to the counters (run P41)
+--------------------------------------------------
+
+``tests/cases/synth_units_merger_port.patch`` adds the merger output ``merger_rebuilt_sent``, a flop set when the
+egress takes a rebuilt copy's last word. It is wired at the top to a new input of the event counters and ORed into
+the fiber-late increment.
+
+.. code-block:: text
+
+   make synth-units UNITS_PATCH=tests/cases/synth_units_merger_port.patch \
+       UNITS_CHANGED="u_merger u_event_counters"
+
+   unit                            cells    cells  outcome
+   top                               127      127  same
+   u_event_counters                 1206     1206  differs (2336 lines)
+   u_merger                        29972    29737  differs (18753 lines)
+   units: PASS 28 units, only u_merger, u_event_counters changed
+
+No third unit changed. The top, which holds the two tie cells and the 105 feedthrough buffers, is the same. The new
+net is driven by a flop and drives a gate, so it takes neither a buffer nor a tie, and it keeps its RTL name. In
+the merger the merged group differs again in all but one cell, one flop larger and 235 cells smaller, and the
+submodules are identical. In the counters the OR term was absorbed without a new cell, yet 1,168 of the 1,206
+cells differ, 216 of the 218 flops among them. Only the request synchronizer, a module of its own, and 32 cells of
+the counters' own module kept every name and net.
+
+A unit is therefore stable against a change in another unit, including a new port between two units, but not
+within itself. Every cell of a mapped module can change names or nets for a one-term edit, and only submodules
+mapped on their own are spared.
+
+Stale patched copy
+------------------
+
+The first attempt at run P41 compared run P40's netlist again. The patched copy depends on the time of
+``UNITS_PATCH``, and the port patch was older than the copy made for run P40, so the copy was not patched again
+and the synthesis saw unchanged inputs. The log has neither the patch line nor a synthesis, and the script caught
+it only because the counters were the same:
+
+.. code-block:: text
+
+       79467 1.61E+04 cells
+       79182  1.6E+04 cells
+   u_merger                        29972    29687  differs (18705 lines)
+   units: FAIL u_event_counters was patched but is the same
+   make: *** [mk/synth_units.mk:15: synth-units] Error 1
+
+Run P41 is the second attempt, made after ``build/synth_units`` was removed. ``mk/synth_units.mk`` was not changed.
+Until it is, that folder must be removed before a case with another patch is run.
+
+Not checked
+-----------
+
+No equivalence check was run between the base and the patched netlists, and neither case was placed. A new port
+that passes straight through a unit, or a new constant, would add a feedthrough buffer or a tie in the top, and
+that case was not run. Each case ran once, so the repeatability of ABC's mapping of the merged group was not
+measured. The block tracker case was not run again on this commit. Every synthesis ran with Yosys limited to two
+threads (``YOSYS_MAX_THREADS=2``), and the base has the same cell count as run P23.
