@@ -269,10 +269,13 @@ case is exercised. It does not record a result.
        multiplexers and about 23 XOR gates needed. Giving each register a spare flop reaches 91.3 um. No cluster has
        a TIEHI, so a NAND3 used as a NAND2 costs a spare inverter.
      - minor
-     - Open. Clusters should follow where a change's registers go (more flops at the counters and the bus decode) and
-       hold a TIEHI. The count of 1% holds only for the die as a whole.
-     - none yet; a dry run that maps ECO 1's logic onto the spares of a placed database and reports distance and
-       slack is the test
+     - Open. Run P42 maps ECO 1's 37 registers and the 103 gates that only they use, with 63 inverters for the AND,
+       OR, AO and OA gates, onto the release 2.0 placement (commit 6a83738). Of the 203 cells, 102 have a spare of
+       their class within 22 um, with a median of 21.9 um and a worst of 67.3 um. Only 9 of the 36 core registers
+       have a spare flop within 22 um (worst 59.5 um), the ``hclk`` register's nearest is 31.2 um away, and 38 of 81
+       NAND and NOR gates fit. Clusters should follow where a change's registers go (more flops at the counters and
+       the bus decode) and hold a TIEHI. The count of 1% holds only for the die as a whole.
+     - ``make spares-fit`` (run P42, distance only, slack not computed)
    * - R32
      - Run P30 read ``clk_core`` skew of 82.1 ps at the tree stage, and the change that anchors clusters on their
        tree's flops was given as the fix. A latency ranking of every sink shows no spare flop as the earliest or
@@ -282,22 +285,29 @@ case is exercised. It does not record a result.
      - The routed figure decides, and the record states the ranking.
      - ``make check-clocks`` in the release 2.0 build
    * - R33
-     - With the default of run P23 the merger's copy engines, channel maps and rebuilt queue are mapped inside
-       ``u_merger``, one unit of 29,972 cells. A change anywhere in the merger, where ECO 1 landed and 8 clusters
-       lie, remaps all of it, which is the regrouping that left release 1.2's equivalence undecided.
+     - With the default of run P23 the merger's copy engines, channel maps and rebuilt queue are mapped in one
+       module with the merger's own logic. One removed term in ``u_merger.u_radio`` (run P40) changed every cell of
+       that module, 9,495 of the merger's 29,972 with its 1,222 flops, and the module lost 285 cells. The bitmap,
+       the fiber copy and the radio queue, mapped on their own inside the merger, stayed identical. A change in the
+       merged module therefore remaps all of it, which is the regrouping that left release 1.2's equivalence
+       undecided.
      - minor
      - Open. Those modules are merged because the engines and the merger's arbiter exchange request and grant in one
-       cycle (run P21), and mapping them apart costs 160 ps at placement.
-     - ``make synth-units`` with a patch in ``u_merger.u_radio`` would show the extent; not yet run
+       cycle (run P21), and mapping them apart costs 160 ps at placement. Whether equivalence decides the merged
+       module across such a change has not been run.
+     - ``make synth-units UNITS_PATCH=tests/cases/synth_units_merger_radio.patch UNITS_CHANGED=u_merger`` (run P40)
    * - R34
      - ``make synth-units`` changes one constant inside the block tracker and no port. The top-level tie nets and the
        ``feedthrough_N`` buffers are numbered across the flat design, so a new wire at the top can show many units
        as changed, and ABC mapped the same block tracker input to 722.4, 727.8 and 818.6 ps in runs with other
        settings.
      - minor
-     - Open. More cases (a merger submodule, a new port from the merger to the counters) are needed before the
-       stability is claimed beyond the tracker case.
-     - ``make synth-units`` (one case)
+     - Closed for changes between units. A condition in the radio engine (run P40) and a new port from the merger to
+       the counters wired at the top (run P41) changed only the units named. The top's ties and 105 feedthrough
+       buffers stayed the same, because the new net is driven by a flop and keeps its RTL name. Within a unit there
+       is no stability: one OR term changed 1,168 of the counters' 1,206 cells. A port that passes straight through
+       a unit or is tied to a constant, and ABC's spread under other settings, were not tested.
+     - ``make synth-units`` with the block tracker, merger radio and merger port patches (runs P40, P41)
    * - R35
      - Spares with unit mapping had not been placed together. The spare pattern ``counter_*`` matches nothing once
        those registers carry their unit's name, and the spare check's reach margins are thin (block buffer 43.8

@@ -16,7 +16,8 @@ synth-units: $(UNITS_DIR)/synth/synth.v $(UNITS_BASE)
 		$(addprefix --changed ,$(UNITS_CHANGED)) | tee $(UNITS_DIR)/units.txt; \
 	exit $${PIPESTATUS[0]}
 
-$(UNITS_SOURCE)/files.txt: $(UNITS_PATCH) $(RTL_FILES) design.json
+# copied and patched on every call, since a patch file older than the last copy would otherwise be skipped
+$(UNITS_SOURCE)/files.txt: $(UNITS_PATCH) $(RTL_FILES) design.json FORCE
 	@rm -rf $(UNITS_SOURCE) && mkdir -p $(UNITS_SOURCE)
 	@cp -r rtl $(UNITS_SOURCE)/
 	@patch -s -p1 -d $(UNITS_SOURCE) < $(UNITS_PATCH)

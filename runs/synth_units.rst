@@ -511,8 +511,18 @@ it only because the counters were the same:
    units: FAIL u_event_counters was patched but is the same
    make: *** [mk/synth_units.mk:15: synth-units] Error 1
 
-Run P41 is the second attempt, made after ``build/synth_units`` was removed. ``mk/synth_units.mk`` was not changed.
-Until it is, that folder must be removed before a case with another patch is run.
+Run P41 is the second attempt, made after ``build/synth_units`` was removed. The rule now copies and patches the
+sources on every call, so a case follows another without removing the folder (run P43 below).
+
+Run P43 repeats the block tracker case on the same folder right after run P41, with the rule that copies the
+sources on every call:
+
+.. code-block:: text
+
+   units: build/synth_units/source patched with tests/cases/synth_units_block_tracker.patch
+   u_block_tracker                  4113     4147  differs (8260 lines)
+   u_merger                        29972    29972  same
+   units: PASS 28 units, only u_block_tracker changed
 
 Not checked
 -----------
