@@ -3,19 +3,19 @@ feed_arbiter,bench_ingress_gbps,49.997
 feed_arbiter,bench_lost_packets,0
 feed_arbiter,bench_passthrough_latency_ns,16.592
 feed_arbiter,bench_rebuild_latency_ns,27.112
-feed_arbiter,cell_area_um2,10884
+feed_arbiter,cell_area_um2,11516.7
 feed_arbiter,core_area_um2,37635.1
 feed_arbiter,die_area_um2,39366
-feed_arbiter,excepted_endpoints,2692
+feed_arbiter,excepted_endpoints,2696
 feed_arbiter,exceptions,41
-feed_arbiter,hold_slack_ns,0.006021
+feed_arbiter,hold_slack_ns,0.003275
 feed_arbiter,max_delays_ns,1.853
 feed_arbiter,period_ns,0.853
-feed_arbiter,power_mw,151.701
-feed_arbiter,setup_slack_ns,0.020996
-feed_arbiter,synth_cells,75009
-feed_arbiter,timed_endpoints,67299
-feed_arbiter,wire_length_um,535862
+feed_arbiter,power_mw,152.573
+feed_arbiter,setup_slack_ns,0.019503
+feed_arbiter,synth_cells,79450
+feed_arbiter,timed_endpoints,67923
+feed_arbiter,wire_length_um,554358
 feed_arbiter_fiber_late,bench_ingress_gbps,49.997
 feed_arbiter_fiber_late,bench_lost_packets,0
 feed_arbiter_fiber_late,bench_passthrough_latency_ns,16.592
