@@ -283,7 +283,7 @@ case is exercised. It does not record a result.
        egress. The skew moves with the tree builder's topology, not with the spares as sinks.
      - minor (serious if the routed design repeated 82.1 ps)
      - The routed figure decides, and the record states the ranking.
-     - ``make check-clocks`` in the release 2.0 build
+     - ``make check-clocks`` in run R11: 60.8 ps of ``clk_core`` skew at SS after routing
    * - R33
      - With the default of run P23 the merger's copy engines, channel maps and rebuilt queue are mapped in one
        module with the merger's own logic. One removed term in ``u_merger.u_radio`` (run P40) changed every cell of
@@ -314,14 +314,14 @@ case is exercised. It does not record a result.
        against 45.7 um).
      - minor
      - The release 2.0 build places both together.
-     - ``make check-spares`` in the release 2.0 build and in CI
+     - ``make check-spares`` in CI and in run R11 (placed and final databases), passed
    * - R36
      - Unit mapping keeps logic that flat mapping folded. In each OCC's ``scan_en`` synchronizer the reset by
        ``~test_mode`` stays as four cells in the raw-clock control path, and 17 more flops and 4,393 more placed cells
        are not analysed.
      - minor
      - None for function, which is unchanged; the extra cells are counted in the run records.
-     - sign-off's rtl and equiv checks in the release 2.0 build
+     - sign-off's rtl and equiv checks in run R11, passed
    * - R37
      - ``u_ahb_regs.channel_feed`` is placed near its core loads, so the bus unit's box is 28.4 by 126.9 um and two of
        its three clusters lie about 100 um from the bus decode and the read path.
@@ -339,13 +339,13 @@ case is exercised. It does not record a result.
        resize, move or buffer the spare flops, which are not held.
      - minor
      - The spare check also runs on the final database in the release 2.0 build.
-     - ``make check-spares`` on the final database of the release 2.0 build
+     - ``make check-spares`` on run R11's final database, passed
    * - R40
      - The plan called the kit inverting gates only, beside its AO22 and buffers, and did not describe the anchoring
        of clusters. The crossing entries renamed for unit mapping were matched by name only.
      - minor
      - The plan is corrected. The crossings check on the final database judges the entries.
-     - sign-off's crossings check in the release 2.0 build
+     - sign-off's crossings check in run R11, passed
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

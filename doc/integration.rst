@@ -617,6 +617,33 @@ output are named inside their unit (``u_ahb_regs.counter_request`` rather than `
 written against release 1.1's netlist that name such registers must follow. The scan chains stay 16, and each holds
 the spare flops of its own clock tree.
 
+Release 2.0 was built by ``make signoff`` of commit 6a83738 in one call (run R11), its figures were recorded by run
+S14, and run S15 is its release run. Against release 1.1 the setup margin is 1.5 ps smaller and the hold margin
+2.7 ps smaller, both on paths of the bitmap unit. The core clock is earlier and tighter, which leaves more room for
+the chip's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run S6)
+     - release 2.0 (run R11)
+   * - setup at SS, hold at FF
+     - +21.0 ps, +6.0 ps
+     - +19.5 ps, +3.3 ps
+   * - ``clk_core`` insertion and skew at SS
+     - 340.6 ps, 69.5 ps
+     - 329.8 ps, 60.8 ps
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 1.71%, 1.63%
+     - 1.65%, 1.46%
+   * - power
+     - 151.7 mW
+     - 152.6 mW
+   * - cells in the final database, SLVT share
+     - 82,503, 6.8%
+     - 89,154, 11.2%
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -662,10 +689,10 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
      - ``SIGNOFF FAIL``, 29 passed, failed: equiv
      - ``build/eco/fiber_late/flow/views`` of ``make eco-fiber_late``
    * - 2.0
-     - e8d3c3e
-     - R10 (``make signoff``), running when this table was written
-     - none yet
-     - ``make views`` from run R10's database
+     - 6a83738 (d2576ee adds its recorded figures)
+     - R11 (``make signoff`` in one call), then S14 (``signoff run --record``)
+     - ``SIGNOFF PASS``, 29 passed, with the pending list of commit d2576ee
+     - ``make views`` from run R11's database
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit
 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the

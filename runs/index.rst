@@ -643,7 +643,7 @@ something are linked.
      - :doc:`release_2_0`
    * - R10
      - e8d3c3e
-     - ``make signoff``, the port FIFOs mapped for delay: global routing passed (detailed routing running when recorded)
+     - ``make signoff``, the port FIFOs mapped for delay: global routing passed; stopped in detailed routing
      - +14.7
      - 0
      - FF +10.6
@@ -651,9 +651,31 @@ something are linked.
      -
      - 89,151, 11,516
      - :doc:`release_2_0`
+   * - R11, S14
+     - 6a83738
+     - ``make signoff`` of release 2.0 in one call: SIGNOFF OPEN on ``record`` alone (28 passed, release 1.1's figures
+       recorded); S14 recorded release 2.0's figures
+     - +19.5
+     - 0
+     - FF +3.3
+     - 0
+     - 0
+     - 89,154, 11,517
+     - :doc:`release_2_0`
+   * - S15
+     - 6a83738
+     - ``signoff run --release`` on run R11's folder, pending list of commit d2576ee: SIGNOFF PASS, 29 passed
+     - +19.5
+     - 0
+     - FF +3.3
+     - 0
+     - 0
+     - 89,154, 11,517
+     - :doc:`release_2_0`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
-1.1 in one make call (run S7) in :doc:`release_s7`.
+1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)
+are recorded in :doc:`synth_units`, and the spare fit of ECO 1 (run P42) in :doc:`spares_place`.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
-Release 2.0 builds (runs R8, E8, S13, R9, R10)
-==============================================
+Release 2.0 builds (runs R8 to R11, E8, S13 to S15)
+===================================================
 
 Release 2.0 puts the fiber-late counter into the RTL, adds spare cells at placement (:doc:`spares_place`), and maps
 each unit on its own in synthesis (:doc:`synth_units`). Each build below is ``make signoff`` in one call from a
@@ -115,11 +115,120 @@ Run R10 is ``make signoff`` of commit e8d3c3e in a new empty folder. Global rout
 
 Mapping the port FIFOs for delay took back the 48.9 ps of run R9, and setup at this stage is 2.1 ps better than run
 R8's flat mapping. The unit mapping costs 6,178 cells (89,151 against 82,973) and 534 um2 of cell area at this
-stage, and doubles the SLVT share (11.2% against 5.2%, within the 28% limit). Detailed routing had started when this
-record was written; its stages are kept in the build folder, and release 2.0's figures will come from this run.
+stage, and doubles the SLVT share (11.2% against 5.2%, within the 28% limit). The run was stopped in detailed
+routing, and its build folder was lost.
+
+Release 2.0 (runs R11, S14 and S15)
+-----------------------------------
+
+Run R11 is ``make signoff`` of commit 6a83738 in one call, from a clean clone and an empty build folder. Its flow
+inputs are those of commit e8d3c3e, and every figure up to global routing equals run R10's. The build took 2 h 48 min
+to the sign-off verdict on eight threads (global routing 32 min, detailed routing 68 min at 29.9 GB, the ECO stage
+22 min at 32.3 GB).
+
+.. code-block:: text
+
+   timing grt SS: setup wns 14.7 ps, tns 0.0 ps; hold wns 22.2 ps, tns 0.0 ps
+   timing route SS: setup wns 19.5 ps, tns 0.0 ps; hold wns 13.9 ps, tns 0.0 ps
+   timing route FF: setup wns 300.2 ps, tns 0.0 ps; hold wns 7.0 ps, tns 0.0 ps
+   eco: double-spacing rule taken off 195 clock nets
+   eco: loads of u_block_buffer.net_3129 (64) split behind two BUFx4_ASAP7_75t_R
+   eco: round 1, 0 violations after detailed routing
+   timing final SS: setup wns 19.5 ps, tns 0.0 ps; hold wns 13.8 ps, tns 0.0 ps
+   timing final FF: setup wns 299.0 ps, tns 0.0 ps; hold wns 3.3 ps, tns 0.0 ps
+   abstract: PASS macro, size, pins and layers (2879 lines) equal signoff/abstract_release_1.1.txt
+   PASS  equiv        6 of 6 items passed, 265 s
+   PASS  lvs          7 of 7 items passed, 364 s
+   PASS  crossings    10 of 10 items passed, 486 s
+   OPEN  record       15 of 19 items passed, 0 s
+   SIGNOFF OPEN feed_arbiter (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   clocks: PASS worst skew 60.8 ps (SS clk_core, limit 80), worst insertion 329.8 ps (SS clk_core, limit 350), ...
+   check-own: PASS 6 checks
+
+Every check passed but ``record``, which still compared with release 1.1's figures: synthesized cells (79,450
+against 75,009), cell area (11,517 against 10,884 um2), wire length (554,360 against 535,860 um) and excepted
+endpoints (2,696 against 2,692). Equivalence now compares a unit-mapped netlist with the RTL and decides every point
+in 265 s. The crossings check passed with the entries renamed for unit mapping (review row R40). After this run,
+``make check-spares SPARES_ODB=build/flow/final.odb`` passed (25 clusters, 0.88% of 87,967 standard cells), so the
+tree, the repairs and the ECO stage left every spare in its cluster (review row R39).
+
+Run S14 is ``signoff run signoff/feed_arbiter.toml --record`` on run R11's folder, which wrote release 2.0's figures
+into ``runs/signoff.csv`` and ended SIGNOFF FAIL on one item, the ``record`` pending row under which nothing failed
+any more. Run S15 is ``signoff run signoff/feed_arbiter.toml --release`` on the same folder at commit d2576ee, which
+removes that row:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS feed_arbiter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 2.0 is signed off by run S15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run S6)
+     - release 2.0 (run R11)
+   * - setup, SS
+     - +21.0 ps
+     - +19.5 ps
+   * - hold, FF
+     - +6.0 ps
+     - +3.3 ps
+   * - ``clk_core`` skew and insertion at SS (``make check-clocks``)
+     - 69.5 ps, 340.6 ps
+     - 60.8 ps, 329.8 ps
+   * - static drop, VDD and VSS
+     - 1.71%, 1.63%
+     - 1.65%, 1.46%
+   * - cells, synthesized and in the final database
+     - 75,009, 82,503
+     - 79,450, 89,154
+   * - cell area
+     - 10,884 um2
+     - 11,517 um2
+   * - SLVT share
+     - 6.8%
+     - 11.2%
+   * - power
+     - 151.7 mW
+     - 152.6 mW
+   * - scan chains
+     - 650 to 651 flops
+     - 660 to 661 flops
+   * - mutants caught, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+
+The core clock's margins grew, to 19.2 ps of skew and 20.2 ps of insertion (release 1.1: 10.5 and 9.4 ps). Two
+margins shrank:
+
+- Setup, by 1.5 ps. The worst path runs inside the bitmap unit, from ``u_merger.u_bitmap.c1_channel[2]`` to
+  ``c2_bit_set``, and the same figure stood after detailed routing, so the ECO stage did not move it. The bitmap is
+  mapped for delay as its own unit, and release 1.1 mapped it with the rest of the design. Why its path is 1.5 ps
+  slower was not analysed.
+- Hold, by 2.7 ps. The worst path is the write data of bitmap SRAM 0 at FF
+  (``u_merger.u_bitmap.writeback_word[0][41]`` to ``g_macro[0].u_bitmap.u_macro/wd_in[41]``), in every mode. FF hold
+  was +7.0 ps after detailed routing and +3.3 ps after the ECO stage, which took the double-spacing rule off 195
+  clock nets and routed them again. The path at +7.0 ps was not read, so it is not shown that this SRAM input was the
+  one that moved.
+
+The pass-through margin is unchanged at 0.216 ns. The short_fiber run of sign-off's bench in run S14 printed
+18.432 ns, as in run B2, and sign-off's own figure stays 16.592 ns. The build used 6,651 more cells than release 1.1 (unit mapping
+and the spares), and the SLVT share is 4.4 points higher, within its 28% limit.
+
+.. figure:: images/route_r11.png
+
+   Run R11 after detailed routing (``make backend-image``).
+
+.. figure:: images/spares_r11.png
+
+   Run R11's final database with the 25 spare clusters highlighted (``make spares-image SPARES_IMAGE_STAGE=final``).
 
 Not checked
 -----------
 
-Run R9's hold buffers were not traced to the mode or clock pair that asked for them. Release 2.0 has no sign-off
-run yet with unit mapping, so its equiv, rtl, crossings (with the renamed entries) and timing are open.
+Run R9's hold buffers were not traced to the mode or clock pair that asked for them. Run R8's 26 ECO-stage markers
+were not traced either, and run R11's ECO stage left none. The slowest path of run R11 was not compared path for path
+with release 1.1's.

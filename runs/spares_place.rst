@@ -211,7 +211,7 @@ run.
 ECO 1 mapped onto the spares (run P42)
 --------------------------------------
 
-Run P42 is ``make spares-fit`` on a copy of the placed database of the release 2.0 build of commit 6a83738
+Run P42 is ``make spares-fit`` on a copy of the placed database of run R11, the release 2.0 build of commit 6a83738
 (``build/flow/place.odb`` of that build, SHA-256 beginning ``e2afaeb4``, with 775 spare cells in 25 clusters). The
 script takes the 37 registers that ECO 1 added to release 1.1, by their release 2.0 names (``merger_fiber_late`` in
 the merger, ``step[16]``, ``low[79:64]``, ``low_carry[4]``, ``high[79:64]`` and ``select_held[2]`` in the event

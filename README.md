@@ -4,9 +4,9 @@ The feed arbiter is one slice of the receive ASIC of a long-haul trading network
 market-data feed from two 25GbE MACs, rebuilds radio packets lost on the microwave route from four Reed-Solomon
 parity slots per block of eight, and delivers the first good copy of every packet to the market-data decoders on
 their own clock. It is one flat ASAP7 block, `feed_arbiter`, with six clocks (`clk_core` at 1171.875 MHz), three
-modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 83,000 cells.
+modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 89,000 cells.
 
-<img src="runs/images/route_s5.png" width="480" alt="routed feed arbiter, run S6">
+<img src="runs/images/route_r11.png" width="480" alt="routed feed arbiter, release 2.0, run R11">
 
 ## Releases
 
@@ -14,7 +14,7 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 83,00
 |---|---|---|---|
 | 1.1 | commit ab875b0 (`make signoff`) | run S6, `make signoff` of commit 09671cd; rebuilt byte for byte by run S7 (commit f524061) | **signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run, every own check passes |
 | 1.2 | commit 10c2712 (`make signoff`, then `make eco-fiber_late`); commit 21916b0 adds its own equivalence proof | runs F3 and S10 on run S7's build folder | **not signed off**: `SIGNOFF FAIL`, 29 passed, failed: equiv |
-| 2.0 | commit e8d3c3e (`make signoff`) | run R10, routing at this commit | **not signed off**: no sign-off run of its unit mapping yet |
+| 2.0 | commit 6a83738 (`make signoff`) | run R11, `make signoff` in one call; figures recorded by run S14 (commit d2576ee) | **signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S15, commit d2576ee), every own check passes |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -22,55 +22,54 @@ Its equiv check leaves 22 registers that the ECO did not touch undecided, since 
 (`make eco-fiber_late-cones` of commit 21916b0, run Q1), and the check against the patched RTL passes.
 
 Release 2.0 has the counter in its RTL, 775 spare cells in 25 clusters for metal-only changes, and synthesis that
-maps each unit on its own, with the same pins, outline, macros, clocks and modes as release 1.1. Its first full
-build with unit mapping (run R9) stopped at the global routing floor, 48.9 ps short on the fiber port's read
-multiplexer, and commit e8d3c3e maps the port FIFOs for delay. Its build (run R10) passed global routing at
-+14.7 ps of setup and +10.6 ps of hold, and was routing at this commit. The same spares with flat mapping (run S13) passed
-every sign-off check but `record`, which compares with release 1.1's recorded figures. The release procedure and the
-RTL's history are in `doc/integration.rst` (Releases, Release 2.0).
+maps each unit on its own, with the same pins, outline, macros, clocks and modes as release 1.1. Its build (run R11)
+passed every own check and every sign-off check but `record`, which still held release 1.1's figures. With release
+2.0's figures recorded (run S14), the release run passed (run S15), with 19.5 ps of setup and 3.3 ps of hold. The release procedure,
+the spare cells and the RTL's history are in `doc/integration.rst` (Releases, Release 2.0), and the builds that led
+to release 2.0 in `runs/release_2_0.rst`.
 
 ## Targets and results
 
-| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) |
-|---|---|---|---|
-| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost |
-| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns |
-| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
-| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% |
-| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 |
-| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) |
-| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) |
-| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps |
-| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% |
-| SLVT share | at most 28% | 6.8% | 6.8% |
-| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) |
-| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept |
-| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) |
+| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) |
+|---|---|---|---|---|
+| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost |
+| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns |
+| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% |
+| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 |
+| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) |
+| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) |
+| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps |
+| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% |
+| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% |
+| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops |
+| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept |
+| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) |
 
-OCC pulses, capture clocking, crossings, routing, DRC, LVS and the rtl comparison pass in both releases. Every figure
+OCC pulses, capture clocking, crossings, routing, DRC, LVS and the rtl comparison pass in every release. Every figure
 names its run in `runs/index.rst`, and each run's record is in `runs/`.
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the review table, the RTL, the reference model, the twelve-run
 testbench, coverage and mutants, the flow from RTL to GDS and hand-off views, sign-off of release 1.1, the release 1.2
-ECO with every check but equiv, and for release 2.0 the counter in the RTL, the spare cells with their check in CI,
-unit mapping with its stability target, and the comparison of the abstract with release 1.1's.
+ECO with every check but equiv, and release 2.0: the counter in the RTL, spare cells with their check in CI, unit mapping with
+its stability runs, the abstract compared with release 1.1's, and sign-off (run S15).
 
 Open:
 
-- Release 2.0 is not built to sign-off with unit mapping (run R10 was running at this commit). Unit mapping places
-  22 ps behind flat mapping (run P23), and the merger's copy engines are mapped inside the merger for timing, so a
-  merger change remaps the whole merger (review rows R33 and R34).
-- Sign-off's `record` check compares with release 1.1's figures until release 2.0's sign-off records its own
-  (pending row `feed_arbiter:record`; run S13 differed in excepted endpoints, 2,696 against 2,692).
-- The spares serve a change of ECO 1's size only as a count over the die, not near the counters or the bus decode
-  (review rows R31, R37 and R38).
+- The spares serve a change of ECO 1's size only as a count over the die. Mapped onto release 2.0's placement, 102 of
+  ECO 1's 203 cells find a spare of their class within 22 um, and 9 of its 36 core registers do (`make spares-fit`,
+  run P42; review rows R31, R37 and R38).
+- A change inside the merger remaps the merger's engines, channel maps and rebuilt queue together, 9,495 cells
+  (run P40), since they are mapped as one unit for timing (review row R33). Units other than the changed one stay
+  the same (runs P40, P41, P43).
+- Release 2.0's margins: hold 2.7 ps and setup 1.5 ps below release 1.1's, both in the bitmap unit, not analysed.
+  Pass-through stays at 0.216 ns (runs B2 and S14).
 - Release 1.2's equiv check (pending row `feed_arbiter_fiber_late:equiv` at commit 21916b0, a fault of the command's
   bound; run Q1 stands in).
 - Three mutants survive sign-off's mutants check, which still passes; `make formal` proves each equivalent.
-- Small margins in release 1.1: core clock insertion 9.4 ps, core skew 10.5 ps, pass-through 0.216 ns.
 - The bench checks a late fiber copy meeting a counter read only as before or after the increment, accepts either
   count for a duplicate fiber header that finds no room, and has not run the replay branch of held packets.
 
@@ -81,7 +80,7 @@ the flow through global placement, the floorplan and scan rules, the own checks 
 `signoff run --early`.
 
 | command | what it does |
-|---|---|
+|---|---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, global placement and the spare cells into `build/flow` |
 | `make signoff` | every stage to GDS and the views, `signoff run signoff/feed_arbiter.toml` and the own checks |
 | `make check-spares`, `make spares-image` | the spare cells' count, mix and spread on a database, and their picture |
