@@ -210,9 +210,13 @@ margins shrank:
   slower was not analysed.
 - Hold, by 2.7 ps. The worst path is the write data of bitmap SRAM 0 at FF
   (``u_merger.u_bitmap.writeback_word[0][41]`` to ``g_macro[0].u_bitmap.u_macro/wd_in[41]``), in every mode. FF hold
-  was +7.0 ps after detailed routing and +3.3 ps after the ECO stage, which took the double-spacing rule off 195
-  clock nets and routed them again. The path at +7.0 ps was not read, so it is not shown that this SRAM input was the
-  one that moved.
+  was +7.0 ps after detailed routing and +3.3 ps after the ECO stage. Timing this path at FF on both databases,
+  with the func constraints and each stage's extraction, gave +12.8 ps after routing and +3.3 ps after the ECO
+  stage. The launch side and the data path are the same to 0.1 ps. The SRAM's clock pin arrives 9.6 ps later,
+  because the wire from ``clkbuf_5_30_0_core_clock_regs`` to ``clkbuf_macro_10`` takes 16.8 ps instead of 7.9 ps
+  and the slew at the buffer's input rises from 35 to 59 ps. Neither buffer moved. The clock net's wiring changed in
+  the ECO stage, which took the double-spacing rule off 195 clock nets before it routed (its capacitance went from
+  23.3 to 24.3 fF). Which segment the router changed was not read.
 
 The pass-through margin is unchanged at 0.216 ns. The short_fiber run of sign-off's bench in run S14 printed
 18.432 ns, as in run B2, and sign-off's own figure stays 16.592 ns. The build used 6,651 more cells than release 1.1 (unit mapping

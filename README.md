@@ -65,7 +65,8 @@ Open:
 - A change inside the merger remaps the merger's engines, channel maps and rebuilt queue together, 9,495 cells
   (run P40), since they are mapped as one unit for timing (review row R33). Units other than the changed one stay
   the same (runs P40, P41, P43).
-- Release 2.0's margins: hold 2.7 ps and setup 1.5 ps below release 1.1's, both in the bitmap unit, not analysed.
+- Release 2.0's margins: hold 2.7 ps below release 1.1's, on a bitmap SRAM's write data, after the ECO stage's
+  router rewired a clock net to that SRAM's clock buffer; setup 1.5 ps below, in the bitmap unit, not analysed.
   Pass-through stays at 0.216 ns (runs B2 and S14).
 - Release 1.2's equiv check (pending row `feed_arbiter_fiber_late:equiv` at commit 21916b0, a fault of the command's
   bound; run Q1 stands in).
