@@ -659,6 +659,11 @@ that the change drives from the tie net, connect them and the output, and rerout
 are not held, since the tree builder must reach them, so only their D input and output need new wires. A change
 that needs a high constant takes a spare inverter on the tie net, since the clusters have no tie-high cell.
 
+The clusters are spread for changes anywhere in the die, not gathered where a change is likely. ``make spares-fit``
+maps a change's registers and gates onto the nearest free spares of their class and reports the distances. For
+ECO 1, 102 of its 203 cells find a spare within 22 um and 9 of its 36 core registers do, with the farthest at
+67.3 um (run P42), so a change of that size near the counters needs longer wires than release 1.2's ECO had.
+
 Releases
 --------
 
