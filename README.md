@@ -24,9 +24,9 @@ Its equiv check leaves 22 registers that the ECO did not touch undecided, since 
 Release 2.0 has the counter in its RTL, 775 spare cells in 25 clusters for metal-only changes, and synthesis that
 maps each unit on its own, with the same pins, outline, macros, clocks and modes as release 1.1. Its build (run R11)
 passed every own check and every sign-off check but `record`, which still held release 1.1's figures. With release
-2.0's figures recorded (run S14), the release run passed (run S15), with 19.5 ps of setup and 3.3 ps of hold. The release procedure,
-the spare cells and the RTL's history are in `doc/integration.rst` (Releases, Release 2.0), and the builds that led
-to release 2.0 in `runs/release_2_0.rst`.
+2.0's figures recorded (run S14), the release run passed (run S15), with 19.5 ps of setup and 3.3 ps of hold.
+The release procedure, the spare cells and the RTL's history are in `doc/integration.rst` (Releases, Release 2.0),
+and the builds that led to release 2.0 in `runs/release_2_0.rst`.
 
 ## Targets and results
 
@@ -54,8 +54,8 @@ names its run in `runs/index.rst`, and each run's record is in `runs/`.
 
 Closed: the specification and interface (`doc/`), the review table, the RTL, the reference model, the twelve-run
 testbench, coverage and mutants, the flow from RTL to GDS and hand-off views, sign-off of release 1.1, the release 1.2
-ECO with every check but equiv, and release 2.0: the counter in the RTL, spare cells with their check in CI, unit mapping with
-its stability runs, the abstract compared with release 1.1's, and sign-off (run S15).
+ECO with every check but equiv, and release 2.0: the counter in the RTL, spare cells with their check in CI, unit
+mapping with its stability runs, the abstract compared with release 1.1's, and sign-off (run S15).
 
 Open:
 
@@ -81,7 +81,7 @@ the flow through global placement, the floorplan and scan rules, the own checks 
 `signoff run --early`.
 
 | command | what it does |
-|---|---|---|
+|---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, global placement and the spare cells into `build/flow` |
 | `make signoff` | every stage to GDS and the views, `signoff run signoff/feed_arbiter.toml` and the own checks |
 | `make check-spares`, `make spares-image` | the spare cells' count, mix and spread on a database, and their picture |
