@@ -146,7 +146,7 @@ to the sign-off verdict on eight threads (global routing 32 min, detailed routin
    check-own: PASS 6 checks
 
 Every check passed but ``record``, which still compared with release 1.1's figures: synthesized cells (79,450
-against 75,009), cell area (11,517 against 10,884 um2), wire length (554,360 against 535,860 um) and excepted
+against 75,009), cell area (11,517 against 10,884 um2), wire length (554,358 against 535,862 um) and excepted
 endpoints (2,696 against 2,692). Equivalence now compares a unit-mapped netlist with the RTL and decides every point
 in 265 s. The crossings check passed with the entries renamed for unit mapping (review row R40). After this run,
 ``make check-spares SPARES_ODB=build/flow/final.odb`` passed (25 clusters, 0.88% of 87,967 standard cells), so the
@@ -210,8 +210,8 @@ margins shrank:
   slower was not analysed.
 - Hold, by 2.7 ps. The worst path is the write data of bitmap SRAM 0 at FF
   (``u_merger.u_bitmap.writeback_word[0][41]`` to ``g_macro[0].u_bitmap.u_macro/wd_in[41]``), in every mode. FF hold
-  was +7.0 ps after detailed routing and +3.3 ps after the ECO stage. Timing this path at FF on both databases,
-  with the func constraints and each stage's extraction, gave +12.8 ps after routing and +3.3 ps after the ECO
+  was +7.0 ps after detailed routing and +3.3 ps after the ECO stage. Timing this path at FF on both databases in
+  a ``report_checks`` session outside the flow, with the func constraints and each stage's extraction, gave +12.8 ps after routing and +3.3 ps after the ECO
   stage. The launch side and the data path are the same to 0.1 ps. The SRAM's clock pin arrives 9.6 ps later,
   because the wire from ``clkbuf_5_30_0_core_clock_regs`` to ``clkbuf_macro_10`` takes 16.8 ps instead of 7.9 ps
   and the slew at the buffer's input rises from 35 to 59 ps. Neither buffer moved. The clock net's wiring changed in
