@@ -17,7 +17,7 @@ synth-units: $(UNITS_DIR)/synth/synth.v $(UNITS_BASE)
 	exit $${PIPESTATUS[0]}
 
 # copied and patched on every call, since a patch file older than the last copy would otherwise be skipped
-$(UNITS_SOURCE)/files.txt: $(UNITS_PATCH) $(RTL_FILES) design.json FORCE
+$(UNITS_SOURCE)/files.txt: $(UNITS_PATCH) FORCE
 	@rm -rf $(UNITS_SOURCE) && mkdir -p $(UNITS_SOURCE)
 	@cp -r rtl $(UNITS_SOURCE)/
 	@patch -s -p1 -d $(UNITS_SOURCE) < $(UNITS_PATCH)
