@@ -70,7 +70,8 @@ Open:
   Pass-through stays at 0.216 ns (runs B2 and S14).
 - Release 1.2's equiv check (pending row `feed_arbiter_fiber_late:equiv` at commit 21916b0, a fault of the command's
   bound; run Q1 stands in).
-- Three mutants survive sign-off's mutants check, which still passes; `make formal` proves each equivalent.
+- Two mutants survive sign-off's mutants check in release 2.0 (three in release 1.1), which still passes;
+  `make formal` proves each equivalent.
 - The bench checks a late fiber copy meeting a counter read only as before or after the increment, accepts either
   count for a duplicate fiber header that finds no room, and has not run the replay branch of held packets.
 
