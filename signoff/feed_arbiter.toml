@@ -87,10 +87,10 @@ reason = "no register of the map has a field in bits 30 to 20, and writes to und
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_radio.write_gray", "u_rx_radio.write_count[*]", "u_rx_radio.read_gray", "u_rx_radio.read_count[*]",
-        "u_rx_fiber.write_gray", "u_rx_fiber.write_count[*]", "u_rx_fiber.read_gray", "u_rx_fiber.read_count[*]",
-        "u_egress.write_gray", "u_egress.write_count[*]", "u_egress.read_gray", "u_egress.read_count[*]"]
-reason = "Gray-coded FIFO pointers of the two port FIFOs and the egress FIFO; the top bit of each binary count equals the top bit of its Gray count, and synthesis keeps one register for both"
+from = ["u_rx_radio.write_gray", "u_rx_radio.write_count[3]", "u_rx_radio.read_gray", "u_rx_radio.read_count[3]",
+        "u_rx_fiber.write_gray", "u_rx_fiber.write_count[3]", "u_rx_fiber.read_gray", "u_rx_fiber.read_count[3]",
+        "u_egress.write_gray", "u_egress.write_count[6]", "u_egress.read_gray", "u_egress.read_count[6]"]
+reason = "Gray-coded FIFO pointers of the two port FIFOs and the egress FIFO; the top bit of each binary count equals the top bit of its Gray count, and synthesis keeps one register for both, so only that bit of each binary count is named"
 
 [[crossing]]
 scheme = "synchroniser"
