@@ -150,7 +150,7 @@ Registers are 32 bits wide at word addresses. Fields not listed read as zero and
      - ``COUNT_DROPPED``
      - read
      - 0
-     - copies discarded without delivery
+     - copies discarded without delivery; from release 2.1 on, those that ``COUNT_FIBER_LATE`` counts are left out
    * - 0x090
      - ``COUNT_FIBER_LATE``
      - read
@@ -161,9 +161,17 @@ Registers are 32 bits wide at word addresses. Fields not listed read as zero and
 ``COUNT_FIBER_LATE`` counts a fiber copy when its header's bitmap lookup finds its sequence number inside the
 channel's window with the bit set, which means that an earlier copy's good end word has entered the egress FIFO. The
 header is judged before the copy's own end word, so a copy that later fails its CRC is counted, and a copy that also
-finds no room at the egress is counted too. Each such copy is also counted in ``COUNT_DROPPED``. A fiber copy dropped
-for another reason alone (an unmapped feed, a number behind the window, or no room at the egress) is counted in
-``COUNT_DROPPED`` only. Release 1.1 has no ``COUNT_FIBER_LATE``, and there 0x090 is not in the map.
+finds no room at the egress is counted too. The rest of a late copy is discarded with its header.
+
+From release 2.1 on, every copy discarded without delivery is counted in exactly one of the two counters. A copy
+that ``COUNT_FIBER_LATE`` counts is not counted in ``COUNT_DROPPED``, whatever else happens to it, and
+``COUNT_DROPPED`` counts every other discarded copy: a fiber copy dropped for another reason (an unmapped feed, a
+number behind the window, or no room at the egress), a fiber copy cut at the egress, and every discarded radio and
+rebuilt copy. Drops of several copies in one cycle are each counted, also when one of them is a late fiber copy.
+
+In releases 1.2 and 2.0 a late fiber copy is counted in both ``COUNT_FIBER_LATE`` and ``COUNT_DROPPED``. Software
+that reads both counters gets the same total of discarded copies from ``COUNT_DROPPED`` alone there, and from the
+sum of the two from release 2.1 on. Release 1.1 has no ``COUNT_FIBER_LATE``, and there 0x090 is not in the map.
 
 Bus behaviour
 -------------
