@@ -18,6 +18,7 @@ FAULTS = {
     "slvt": "every RVT cell swapped for its SLVT twin",
     "cone-input": "one input of an XNOR2 in the next-state cone of link_valid tied to its other input",
     "reset-dropped": "the synchronous reset of dec_valid removed from a copy of the egress RTL",
+    "eco-patch-input": "the late input of the spare gate that an ECO wired to dropped_seen[0] tied to its drop input",
 }
 
 
@@ -103,6 +104,17 @@ def plant_netlist(fault, source, target):
             raise gate_netlist.CheckError("no XNOR2 in the cone of link_valid")
         text = rewire(text, victim.name, "A", text_name(netlist, victim.pins["B"]))
         detail = f"{victim.name}/A"
+    elif fault == "eco-patch-input":
+        flops = [instance for name, instance in netlist.instances.items()
+                 if gate_netlist.register_name(name) == "u_merger.dropped_seen[0]"]
+        if len(flops) != 1:
+            raise gate_netlist.CheckError(f"{len(flops)} flops of u_merger.dropped_seen[0], not one")
+        driver = netlist.drivers.get(netlist.resolve(flops[0].pins["D"]))
+        if driver is None or driver[0] == "port" or not driver[0].name.startswith("spare_"):
+            raise gate_netlist.CheckError("u_merger.dropped_seen[0] is not driven by a spare gate")
+        victim = driver[0]
+        text = rewire(text, victim.name, "B", text_name(netlist, victim.pins["A"]))
+        detail = f"{victim.name}/B"
     else:
         raise gate_netlist.CheckError(f"fault {fault} does not apply to a netlist")
     open(target, "w").write(text)
