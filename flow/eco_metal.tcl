@@ -135,6 +135,9 @@ proc encode_wire {net text} {
                 error "eco: point ( $values ) in the wiring of [$net getName] is not read"
             }
             set index [expr {$end + 1}]
+        } elseif {$token eq "TAPER"} {
+            # the default width, which is every wire's width once the rule is gone
+            incr index
         } elseif {$token eq "RECT"} {
             lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x0 y0 x1 y1
             $encoder addRect $x0 $y0 $x1 $y1
@@ -341,6 +344,14 @@ if {$step eq "edit"} {
     }
     puts "eco: [llength $touched] nets routed, $held signal and clock nets held with their wires"
 
+    # The router holds the LEF's rules but not the deck's corner-to-corner spacing (M2.S.6, M3.S.6), which its
+    # wiring broke twice against held wires in run M1. The changed nets are routed at twice the spacing, and the
+    # finish step writes their wiring back without the rule.
+    create_ndr -name eco_spacing -spacing *2
+    foreach name $touched {
+        assign_ndr -ndr eco_spacing -net $name
+    }
+
     # the change stays below M5, so that only the masks of M1 to M4 and V1 to V3 change
     set_routing_layers -signal M1-M4
     global_route -congestion_report_file $reports/eco_metal_congestion.rpt -verbose
@@ -382,7 +393,8 @@ if {$step eq "edit"} {
     set routed [def_wiring $flow_build/eco_routed.def $touched]
     set written [def_wiring $flow_build/final.def $touched]
     foreach name $touched {
-        if {[regexp -all -inline {\S+} [dict get $routed $name]] ne [regexp -all -inline {\S+} [dict get $written $name]]} {
+        set expected [lsearch -all -inline -not -exact [regexp -all -inline {\S+} [dict get $routed $name]] TAPER]
+        if {$expected ne [regexp -all -inline {\S+} [dict get $written $name]]} {
             error "eco: the wiring of $name in final.def differs from the router's"
         }
     }
