@@ -98,6 +98,41 @@ proc release_net {net} {
 }
 
 
+# a pin's shapes on one layer, in the die's coordinates
+proc pin_boxes {term layer_name} {
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    set bbox [$inst getBBox]
+    set origin_x [$bbox xMin]
+    set origin_y [$bbox yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set boxes {}
+    foreach pin [[$term getMTerm] getMPins] {
+        foreach box [$pin getGeometry] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} {
+                continue
+            }
+            set xs [list [$box xMin] [$box xMax]]
+            set ys [list [$box yMin] [$box yMax]]
+            if {$orient in {MY R180}} {
+                set xs [lmap x $xs {expr {$width - $x}}]
+            }
+            if {$orient in {MX R180}} {
+                set ys [lmap y $ys {expr {$height - $y}}]
+            }
+            if {$orient ni {R0 MX MY R180}} {
+                error "eco: [$inst getName] has orientation $orient"
+            }
+            lappend boxes [list [expr {$origin_x + [tcl::mathfunc::min {*}$xs]}] \
+                [expr {$origin_y + [tcl::mathfunc::min {*}$ys]}] [expr {$origin_x + [tcl::mathfunc::max {*}$xs]}] \
+                [expr {$origin_y + [tcl::mathfunc::max {*}$ys]}]]
+        }
+    }
+    return $boxes
+}
+
 # wire of a net from its DEF routing statement, with the encoder that the DEF reader uses
 proc encode_wire {net text} {
     set tech [[ord::get_db] getTech]
@@ -237,6 +272,7 @@ if {$step eq "edit"} {
 
     # each gate on the nearest free spare of its class to the first register it drives
     set touched [dict create]
+    set freed [dict create]
     set used {}
     set spare_outputs {}
     dict for {gate spec} $patch_gates {
@@ -271,7 +307,7 @@ if {$step eq "edit"} {
                 $tie setDoNotTouch 0
                 $term disconnect
                 $tie setDoNotTouch 1
-                dict set touched [$tie getName] $tie
+                dict lappend freed [$tie getName] $term
             }
             $term connect $net
             dict set touched [$net getName] $net
@@ -294,6 +330,63 @@ if {$step eq "edit"} {
                 [join $load /] [distance_um $spare [$term getInst]] [$old getName]]
         }
         $spare setDoNotTouch 1
+    }
+
+    # A tie net keeps its released wiring less the vias and wires that touch the pins that left it. Rerouted in
+    # run M2, its new wire end came within 20 nm of a held via's corner on M2, which the router does not check
+    # against held wiring.
+    set base_wiring [def_wiring $::env(ECO_BASE_BUILD)/final.def [dict keys $freed]]
+    dict for {name terms} $freed {
+        set boxes [dict create M1 {} M2 {}]
+        foreach term $terms {
+            foreach layer {M1 M2} {
+                dict lappend boxes $layer {*}[pin_boxes $term $layer]
+            }
+        }
+        set kept {}
+        set removed 0
+        foreach element [split [string map {" NEW " "\n"} [string range [dict get $base_wiring $name] 7 end]] "\n"] {
+            set element [string trim $element]
+            set rects {}
+            if {[regexp {^M[12] \( (\d+) (\d+) \) VIA12$} $element -> x y]} {
+                set rects [list [list M1 $x $y $x $y]]
+            } elseif {[regexp {^(M[12]) \( (\d+) (\d+)( \d+)? \) \( (\S+) (\S+)( \d+)? \)$} $element -> layer x0 y0 e0 x1 y1 e1]} {
+                set x1 [expr {$x1 eq "*" ? $x0 : $x1}]
+                set y1 [expr {$y1 eq "*" ? $y0 : $y1}]
+                set e0 [expr {$e0 eq "" ? 9 : [string trim $e0]}]
+                set e1 [expr {$e1 eq "" ? 9 : [string trim $e1]}]
+                if {$y0 == $y1} {
+                    set rects [list [list $layer [expr {min($x0, $x1) - ($x0 < $x1 ? $e0 : $e1)}] [expr {$y0 - 9}] \
+                        [expr {max($x0, $x1) + ($x0 < $x1 ? $e1 : $e0)}] [expr {$y0 + 9}]]]
+                } else {
+                    set rects [list [list $layer [expr {$x0 - 9}] [expr {min($y0, $y1) - ($y0 < $y1 ? $e0 : $e1)}] \
+                        [expr {$x0 + 9}] [expr {max($y0, $y1) + ($y0 < $y1 ? $e1 : $e0)}]]]
+                }
+            }
+            set on_pin 0
+            foreach rect $rects {
+                lassign $rect layer ax0 ay0 ax1 ay1
+                foreach box [dict get $boxes $layer] {
+                    lassign $box bx0 by0 bx1 by1
+                    if {$ax0 <= $bx1 && $ax1 >= $bx0 && $ay0 <= $by1 && $ay1 >= $by0} {
+                        set on_pin 1
+                    }
+                }
+            }
+            if {$on_pin} {
+                incr removed
+                lappend lines "eco: $name loses $element"
+            } else {
+                lappend kept $element
+            }
+        }
+        if {$removed < [llength $terms]} {
+            error "eco: only $removed elements of $name touch the [llength $terms] pins that left it"
+        }
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        encode_wire $net "ROUTED [join $kept { NEW }]"
+        lappend lines "eco: $name keeps its wiring less $removed elements on the pins that left it"
     }
 
     # the touched nets lose their wires, and their old layers are kept for the record
@@ -344,8 +437,8 @@ if {$step eq "edit"} {
     }
     puts "eco: [llength $touched] nets routed, $held signal and clock nets held with their wires"
 
-    # The router holds the LEF's rules but not the deck's corner-to-corner spacing (M2.S.6, M3.S.6), which its
-    # wiring broke twice against held wires in run M1. The changed nets are routed at twice the spacing, and the
+    # The router keeps the LEF's corner-to-corner spacing between wires that it owns but not against the held
+    # wiring, and in run M1 a new wire broke it on M3. The changed nets are routed at twice the spacing, and the
     # finish step writes their wiring back without the rule.
     create_ndr -name eco_spacing -spacing *2
     foreach name $touched {

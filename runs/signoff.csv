@@ -16,6 +16,23 @@ feed_arbiter,setup_slack_ns,0.019503
 feed_arbiter,synth_cells,79450
 feed_arbiter,timed_endpoints,67923
 feed_arbiter,wire_length_um,554358
+feed_arbiter_dropped_once,bench_ingress_gbps,49.997
+feed_arbiter_dropped_once,bench_lost_packets,0
+feed_arbiter_dropped_once,bench_passthrough_latency_ns,16.592
+feed_arbiter_dropped_once,bench_rebuild_latency_ns,27.112
+feed_arbiter_dropped_once,cell_area_um2,11516.7
+feed_arbiter_dropped_once,core_area_um2,37635.1
+feed_arbiter_dropped_once,die_area_um2,39366
+feed_arbiter_dropped_once,excepted_endpoints,2696
+feed_arbiter_dropped_once,exceptions,41
+feed_arbiter_dropped_once,hold_slack_ns,0.003275
+feed_arbiter_dropped_once,max_delays_ns,1.853
+feed_arbiter_dropped_once,period_ns,0.853
+feed_arbiter_dropped_once,power_mw,152.574
+feed_arbiter_dropped_once,setup_slack_ns,0.019503
+feed_arbiter_dropped_once,synth_cells,79389
+feed_arbiter_dropped_once,timed_endpoints,67923
+feed_arbiter_dropped_once,wire_length_um,554402
 feed_arbiter_fiber_late,bench_ingress_gbps,49.997
 feed_arbiter_fiber_late,bench_lost_packets,0
 feed_arbiter_fiber_late,bench_passthrough_latency_ns,16.592
