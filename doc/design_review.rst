@@ -8,7 +8,7 @@ was eased. The fixes of R17 and R18 change the merger and what the egress port s
 which found R19 to R23. The fiber-late counter of release 1.2, an ECO on the released block, had one more such review
 with the requirements, the plan, the interface and the change, which found R24 to R30. The spare cells and the
 mapping of each unit on its own in release 2.0 had one more with the requirements, the plan and the change, which
-found R31 onward.
+found R31 to R40. R41 onward came up while the metal-only change of release 2.1 was built and tested.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -346,6 +346,60 @@ case is exercised. It does not record a result.
      - minor
      - The plan is corrected. The crossings check on the final database judges the entries.
      - sign-off's crossings check in run R11, passed
+   * - R41
+     - A fiber copy dropped at its header as late was counted in ``COUNT_FIBER_LATE`` and in ``COUNT_DROPPED``, so
+       software that added the two counted it twice. The bench accepted it, because it expected the late copies
+       inside the drop count too.
+     - minor
+     - Release 2.1 counts such a copy as late alone (the interface, Register map). The bench checks each counter and
+       their sum, and fails on release 2.0's RTL.
+     - ``review``, ``workload`` and 8 other bench runs in run B3 and in sign-off's bench check (runs S17 to S20)
+   * - R42
+     - A late fiber header drop and a drop of another engine in the same core cycle must each be counted once. The
+       fiber engine's header drop and cut never meet, since one needs a start word and the other a word that is
+       not, and the merger sums the four engines' drops of a cycle.
+     - minor
+     - None needed. The bench meets 16 late fiber copies with three rebuilt header drops and expects exact counts. A
+       probe outside the bench saw one pair in the same cycle at seed 0 and at each of seeds 1 to 20, but the bench
+       cannot tell whether they still meet after a change of timing.
+     - ``review`` in run B3 (probe) and sign-off's bench check (run S17)
+   * - R43
+     - The synchronizer crossing entry named every bit of the binary FIFO counts, whose reason covers only the top
+       bit that synthesis shares with the Gray count. A lower bit reaching the other domain would have passed as a
+       synchronized crossing.
+     - minor
+     - The entry names only the top bit of each count.
+     - sign-off's crossings check on release 2.0's build (run S16) and on the ECO (runs S17 to S20), passed
+   * - R44
+     - The patch is drop XOR late instead of drop AND NOT late, which is right only while the late flag implies the
+       drop in the same cycle.
+     - minor
+     - Both flags come from the same header drop in the fiber engine, and the proof covers the whole cone.
+     - ``make eco-dropped_once-cones`` and sign-off's equiv check (runs M1 to M3, S17 to S20), and the cones fault,
+       which differs
+   * - R45
+     - A router session on the released database rewrites every net that it owns and moves neighbours. With the
+       held nets as special wiring it crashed writing access points, and with those removed it finished but left the
+       held nets without wires.
+     - serious (a release without wiring)
+     - The route step runs in a scratch database read from DEF, and the finish step writes only the changed nets'
+       wiring into the edited database and checks it against the router's.
+     - sign-off's frozen check (4 nets rerouted, 11 layers unchanged) and extraction of 89,432 nets in runs M1 to
+       M3
+   * - R46
+     - The router keeps the LEF's corner-to-corner spacing only between wires that it owns, so new wires came
+       within 20 nm of held wires' corners, on M2 and M3 in run M1 and on M2 in run M2, where the rerouted tie net
+       ended just before a held via.
+     - minor
+     - The signal nets are routed at twice the spacing (run M2), and the tie net keeps its released wiring less the
+       elements on the freed pins (run M3). The trimming judges only VIA12 elements and two-point M1 and M2 wires.
+     - sign-off's routing and drc checks: failed in runs S17 and S18, passed in run S20
+   * - R47
+     - The spare XOR2 is 40.7 um from the AND2 that drives the drop, and that AND2 now drives the wire to it.
+     - minor
+     - None needed. The path through the spare keeps 133.7 ps of setup at SS and 73.8 ps of hold at FF in the flow's
+       constraints, and sign-off's worst paths lie elsewhere.
+     - the finish step's timing report (run M3) and sign-off's slack check (run S20)
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

@@ -664,6 +664,23 @@ maps a change's registers and gates onto the nearest free spares of their class 
 ECO 1, 102 of its 203 cells find a spare within 22 um and 9 of its 36 core registers do, with the farthest at
 67.3 um (run P42), so a change of that size near the counters needs longer wires than release 1.2's ECO had.
 
+Release 2.1
+-----------
+
+Release 2.1 changes one counter's meaning for software. ``COUNT_DROPPED`` no longer counts the fiber copies that
+``COUNT_FIBER_LATE`` counts, so every copy discarded without delivery is in exactly one of the two (the interface,
+Register map). Software that wants release 2.0's figure adds the two counters. The register map, the addresses and
+every other counter are unchanged.
+
+The change is made in the metal layers of release 2.0's final database, from the spare XOR2 ``spare_merger_4_20``.
+Every cell, its place and orientation, the fill, the clock tree and its wires, the pins, their order and the outline
+are release 2.0's, which sign-off's frozen check confirms against release 2.0's final database. Four nets are routed
+again, all on M1 to M4, so the masks of M1, M2, M3, M4, V1, V2 and V3 change and those of V4 to V9 and M5 to M9 do
+not. The abstract's macro, size, pins and layers equal release 1.1's and 2.0's line for line, and its obstructions
+equal release 2.0's. The netlist, the SPEF and the Liberty and SDC views are written again from the ECO's database by
+``make eco-dropped_once``. The spare cell becomes a functional cell named ``spare_merger_4_20`` in the netlist, with
+its output net ``eco_dropped_once``.
+
 Releases
 --------
 
@@ -698,6 +715,11 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
      - R11 (``make signoff`` in one call), then S14 (``signoff run --record``)
      - ``SIGNOFF PASS``, 29 passed, with the pending list of commit d2576ee
      - ``make views`` from run R11's database
+   * - 2.1
+     - 54e5b67 (``make signoff``, then ``make eco-dropped_once``)
+     - R11, then M3 and S20 (``make eco-dropped_once`` on R11's folder); S18 recorded the figures on run M2
+     - ``SIGNOFF PASS``, 30 passed (run S21), with the pending list of commit 54e5b67
+     - ``build/eco/dropped_once/flow/views`` of ``make eco-dropped_once``
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit
 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the

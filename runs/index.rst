@@ -672,10 +672,77 @@ something are linked.
      - 0
      - 89,154, 11,517
      - :doc:`release_2_0`
+   * - S16
+     - 6a83738
+     - ``signoff run --only crossings`` on run R11's folder with the FIFO count entries narrowed to their top bits:
+       10 of 10 items passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco_dropped_once`
+   * - B3
+     - 6a83738 with the ECO 2 patches of eb4e85b
+     - the release 2.1 bench on release 2.0's RTL (10 of 12 runs fail on the counters) and on the patched RTL (12 of
+       12 pass at seed 0, 240 of 240 at seeds 1 to 20), outside the flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco_dropped_once`
+   * - M1, S17
+     - 6a83738 with the ECO 2 patches, stage of 7492b65
+     - ``make eco-dropped_once`` on run R11's folder: one spare XOR2, 4 nets rerouted; SIGNOFF FAIL on routing and
+       drc (one corner spacing each on M2 and M3) and record, 27 passed, every own check passes
+     - +19.5
+     - 0
+     - FF +3.3
+     - 0
+     - 2
+     - 89,154, 11,517
+     - :doc:`eco_dropped_once`
+   * - M2, S18
+     - 6a83738 with the ECO 2 patches, stage of 479c7ae
+     - the stage again with the changed nets at twice the spacing, and ``signoff run --record``: SIGNOFF FAIL on
+       routing and drc (one M2 corner spacing at the rerouted tie net), 27 passed, figures recorded
+     - +19.5
+     - 0
+     - FF +3.3
+     - 0
+     - 1
+     - 89,154, 11,517
+     - :doc:`eco_dropped_once`
+   * - M3, S20
+     - 6a83738 with the ECO 2 patches, stage of 54e5b67
+     - the stage again with the tie net trimmed instead of rerouted, and ``signoff run``: SIGNOFF PASS, 30 passed,
+       every own check passes
+     - +19.5
+     - 0
+     - FF +3.3
+     - 0
+     - 0
+     - 89,154, 11,517
+     - :doc:`eco_dropped_once`
+   * - S21
+     - 6a83738 with the ECO 2 patches, stage of 54e5b67
+     - ``signoff run --release`` on run M3's folder, pending list of commit 54e5b67: SIGNOFF PASS, 30
+       passed
+     - +19.5
+     - 0
+     - FF +3.3
+     - 0
+     - 0
+     - 89,154, 11,517
+     - :doc:`eco_dropped_once`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)
-are recorded in :doc:`synth_units`, and the spare fit of ECO 1 (run P42) in :doc:`spares_place`.
+are recorded in :doc:`synth_units`, and the spare fit of ECO 1 (run P42) in :doc:`spares_place`. The cone proofs of
+release 2.1 and their faults are part of runs M1 to M3.
 
 .. list-table::
    :header-rows: 1

@@ -15,6 +15,7 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 89,00
 | 1.1 | commit ab875b0 (`make signoff`) | run S6, `make signoff` of commit 09671cd; rebuilt byte for byte by run S7 (commit f524061) | **signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run, every own check passes |
 | 1.2 | commit 10c2712 (`make signoff`, then `make eco-fiber_late`); commit 21916b0 adds its own equivalence proof | runs F3 and S10 on run S7's build folder | **not signed off**: `SIGNOFF FAIL`, 29 passed, failed: equiv |
 | 2.0 | commit 6a83738 (`make signoff`) | run R11, `make signoff` in one call; figures recorded by run S14 (commit d2576ee) | **signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S15, commit d2576ee), every own check passes |
+| 2.1 | commit 54e5b67 (`make signoff`, then `make eco-dropped_once`) | run M3 on run R11's build, sign-off run S20; figures recorded by run S18 | **signed off**: `SIGNOFF PASS feed_arbiter_dropped_once: 30 passed` in the release run (run S21, commit 54e5b67), every own check passes |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -28,24 +29,29 @@ passed every own check and every sign-off check but `record`, which still held r
 The release procedure, the spare cells and the RTL's history are in `doc/integration.rst` (Releases, Release 2.0),
 and the builds that led to release 2.0 in `runs/release_2_0.rst`.
 
+Release 2.1 counts each discarded copy once: a fiber copy that `COUNT_FIBER_LATE` counts is no longer counted in
+`COUNT_DROPPED` too. It is a metal-only ECO on release 2.0's final database. One spare XOR2 is wired in, four nets are
+routed again on M1 to M4, every other wire, cell, fill cell and clock net stays as released, and sign-off's frozen
+check confirms it. Pins and abstract are release 2.0's. Its release run passed (run S21). The record is `runs/eco_dropped_once.rst`.
+
 ## Targets and results
 
-| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) |
-|---|---|---|---|---|
-| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost |
-| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns |
-| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% |
-| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 |
-| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) |
-| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) |
-| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps |
-| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% |
-| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% |
-| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops |
-| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept |
-| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) |
+| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) |
+|---|---|---|---|---|---|
+| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost |
+| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |
+| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 |
+| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% |
+| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) |
+| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) |
+| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) |
+| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps |
+| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% |
+| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% |
+| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops |
+| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept |
+| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) |
 
 OCC pulses, capture clocking, crossings, routing, DRC, LVS and the rtl comparison pass in every release. Every figure
 names its run in `runs/index.rst`, and each run's record is in `runs/`.
@@ -54,8 +60,9 @@ names its run in `runs/index.rst`, and each run's record is in `runs/`.
 
 Closed: the specification and interface (`doc/`), the review table, the RTL, the reference model, the twelve-run
 testbench, coverage and mutants, the flow from RTL to GDS and hand-off views, sign-off of release 1.1, the release 1.2
-ECO with every check but equiv, and release 2.0: the counter in the RTL, spare cells with their check in CI, unit
-mapping with its stability runs, the abstract compared with release 1.1's, and sign-off (run S15).
+ECO with every check but equiv, release 2.0: the counter in the RTL, spare cells with their check in CI, unit
+mapping with its stability runs, the abstract compared with release 1.1's, and sign-off (run S15), and release 2.1:
+the metal-only ECO from one spare cell, with frozen cells, clock tree and upper layers, and sign-off (run S21).
 
 Open:
 
@@ -70,14 +77,27 @@ Open:
   Pass-through stays at 0.216 ns (runs B2 and S14).
 - Release 1.2's equiv check (pending row `feed_arbiter_fiber_late:equiv` at commit 21916b0, a fault of the command's
   bound; run Q1 stands in).
-- Two mutants survive sign-off's mutants check in release 2.0 (three in release 1.1), which still passes;
-  `make formal` proves each equivalent.
+- Two mutants survive sign-off's mutants check in release 2.0, and three in releases 1.1 and 2.1, where the
+  check's own proof of `d_cut` stayed undecided (run S20). The check passes in each, and `make formal` proves each
+  survivor equivalent.
+- Release 2.1's bench meets a late fiber copy with a rebuilt copy's header drop in one cycle, which a probe outside
+  the bench saw at seed 0 and seeds 1 to 20 (run B3), but the bench cannot see whether they still meet after a change
+  of timing (review row R42).
+- The router of the metal-only stage does not keep the corner-to-corner spacing against held wiring (review row
+  R46). Release 2.1 avoids it by keeping the tie net's wiring and routing its signal nets at twice the spacing, and
+  sign-off's routing and drc checks judge every such change. The stage was written for this change. Its tie-net
+  trimming judges only VIA12 elements and two-point M1 and M2 wires against the freed pins and keeps every other
+  element unjudged, so another change could leave a tie wire on a freed pin, which sign-off's routing and LVS
+  checks would then report.
+- Release 2.1's core clock insertion is 0.1 ps above release 2.0's, from the new wires' coupling to clock nets
+  (runs M3, S20). Every other margin is unchanged.
 - The bench checks a late fiber copy meeting a counter read only as before or after the increment, accepts either
   count for a duplicate fiber header that finds no room, and has not run the replay branch of held packets.
 
 ## Using the repository
 
 The test command is `bash .ci/run`: sign-off's bench, coverage and mutants checks, the reference model's self-test,
+release 2.1's model self-test and bench on the patched copy,
 the flow through global placement, the floorplan and scan rules, the own checks on the placed design and
 `signoff run --early`.
 
@@ -87,6 +107,7 @@ the flow through global placement, the floorplan and scan rules, the own checks 
 | `make signoff` | every stage to GDS and the views, `signoff run signoff/feed_arbiter.toml` and the own checks |
 | `make check-spares`, `make spares-image` | the spare cells' count, mix and spread on a database, and their picture |
 | `make spares-fit` | ECO 1's registers and their own gates mapped onto the nearest spares of their class, with distances |
+| `make eco-dropped_once` | release 2.1: the patched copy, its synthesis, the changed registers, the metal-only stage on release 2.0's final database, GDS, views, the cone proof, sign-off of `signoff/feed_arbiter_dropped_once.toml` and the own checks |
 | `make synth-units` | a synthesis with one unit changed, compared unit by unit with the build's own |
 | `make bench-seeds`, `make formal`, `make model` | the bench over 20 other seeds, the mutant proofs, the Murphi models |
 
