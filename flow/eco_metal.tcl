@@ -4,7 +4,6 @@
 source $::env(FLOW_DIR)/backend.tcl
 set step $::env(ECO_STEP)
 
-
 # the database keeps bus brackets in instance names escaped
 proc inst_named {name} {
     set inst [[ord::get_db_block] findInst [string map {\[ \\[ \] \\]} $name]]
@@ -89,14 +88,6 @@ proc hold_net {net} {
     $net setSpecial
     $net clearGuides
 }
-
-proc release_net {net} {
-    foreach special [$net getSWires] {
-        odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-}
-
 
 # a pin's shapes on one layer, in the die's coordinates
 proc pin_boxes {term layer_name} {
@@ -465,7 +456,8 @@ if {$step eq "edit"} {
     close $handle
 
     set new_layers [dict create]
-    dict for {name wiring} [def_wiring $flow_build/eco_routed.def $touched] {
+    set routed [def_wiring $flow_build/eco_routed.def $touched]
+    dict for {name wiring} $routed {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             error "eco: $name still has a wire in the edited database"
@@ -483,7 +475,6 @@ if {$step eq "edit"} {
     # views for the stream, the netlist and the abstract, as the finish stage writes them; the DEF must give the
     # changed nets the router's wiring
     write_def $flow_build/final.def
-    set routed [def_wiring $flow_build/eco_routed.def $touched]
     set written [def_wiring $flow_build/final.def $touched]
     foreach name $touched {
         set expected [lsearch -all -inline -not -exact [regexp -all -inline {\S+} [dict get $routed $name]] TAPER]

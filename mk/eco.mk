@@ -126,7 +126,7 @@ CONES_ARGUMENTS = --gold $(ECO_BUILD)/synth.v --points $(ECO_DIR)/changes.txt --
 eco-$(ECO_NAME)-cones: $(ECO_BUILD)/final.odb $(ECO_DIR)/changes.txt
 	$(CHECK_PYTHON) scripts/prove_cones.py $(CONES_ARGUMENTS) --gate $(ECO_BUILD)/final.v --out $(ECO_DIR)/cones
 
-# the same proof on the ECO's netlist with the patch's inputs swapped, which must differ
+# the same proof on the ECO's netlist with the patch's late input tied to its drop input, which must differ
 eco-$(ECO_NAME)-cones-fault: $(ECO_BUILD)/final.odb $(ECO_DIR)/changes.txt
 	@mkdir -p $(ECO_DIR)/cones_fault
 	@$(CHECK_PYTHON) scripts/plant_fault.py eco-patch-input $(ECO_BUILD)/final.v $(ECO_DIR)/cones_fault/final.v
