@@ -217,5 +217,8 @@ mutants instead of 19, because its own proof of ``d_cut`` stayed undecided this 
 mutant is the same, the check still passes, and ``make formal`` proves it equivalent (pending row
 ``mutant_survivors``).
 
+The frozen layers name V4 to V9 and M5 to M9 but not the kit's Pad routing layer, so the frozen check does not hold
+Pad. Neither release has a wire on it (``wire_length_Pad_um`` 0 in runs S15 and S20).
+
 Not run on the ECO: ``make bench-seeds`` over the patched RTL (run B3 ran the 240 seeded runs outside the flow),
 ``make formal`` and ``make spares-fit``.

@@ -89,6 +89,7 @@ Open:
   trimming judges only VIA12 elements and two-point M1 and M2 wires against the freed pins and keeps every other
   element unjudged, so another change could leave a tie wire on a freed pin, which sign-off's routing and LVS
   checks would then report.
+- Release 2.1's frozen layers leave out the kit's Pad routing layer, which holds no wire in either release.
 - Release 2.1's core clock insertion is 0.1 ps above release 2.0's, from the new wires' coupling to clock nets
   (runs M3, S20). Every other margin is unchanged.
 - The bench checks a late fiber copy meeting a counter read only as before or after the increment, accepts either
