@@ -383,6 +383,8 @@ class Merger:
         self.base = [0] * CHANNELS
         self.valid = [[False] * WINDOW_WORDS for _ in range(CHANNELS)]
         self.bitmap = [[0] * WINDOW_WORDS for _ in range(CHANNELS)]
+        self.dropped = 0
+        self.late = 0
 
     def channel(self, feed):
         for index, (enable, identifier) in enumerate(self.channel_map):
@@ -395,12 +397,13 @@ class Merger:
 
     def bit_set(self, channel, seq):
         """Header check: True when the copy is dropped (late or already delivered)."""
-        if not self.started[channel]:
-            return False
-        distance = self._distance(channel, seq)
-        if distance >= 1 << 25:
+        if self.started[channel] and self._distance(channel, seq) >= 1 << 25:
             return True
-        if distance >= WINDOW_WORDS:
+        return self.duplicate(channel, seq)
+
+    def duplicate(self, channel, seq):
+        """The number lies inside the window and has ended good."""
+        if not self.started[channel] or self._distance(channel, seq) >= WINDOW_WORDS:
             return False
         address = (seq >> 6) % WINDOW_WORDS
         return self.valid[channel][address] and bool((self.bitmap[channel][address] >> (seq & 63)) & 1)
@@ -411,6 +414,22 @@ class Merger:
         if channel is None:
             return False, None
         return not self.bit_set(channel, seq), channel
+
+    def fiber_header(self, feed, seq, room=True):
+        """A fiber copy's header; returns (forward, channel). A copy dropped because its number has ended good is
+        counted as late and not as dropped, even where the egress has no room for it either."""
+        forward, channel = self.header(feed, seq)
+        if channel is not None and self.duplicate(channel, seq):
+            self.late += 1
+            return False, channel
+        if not (forward and room):
+            self.dropped += 1
+            return False, channel
+        return True, channel
+
+    def fiber_cut(self):
+        """A forwarded fiber copy that the egress cuts for lack of room."""
+        self.dropped += 1
 
     def end_good(self, channel, seq):
         """A forwarded copy ends good at the port; returns True when it ends good at the egress."""
@@ -727,6 +746,21 @@ def self_test(directory):
     expect(merger.end_good(0, 1000) and not merger.end_good(0, 1000), "second good copy")
     expect(merger.end_good(0, 1000 + 4096) and merger.bit_set(0, 1000), "jump of 4096 leaves 1000 late")
     expect(merger.end_good(0, 1000 + 4096 + 4096 - 64), "word reused after the window moved")
+
+    merger = Merger()
+    merger.channel_map[2] = (True, 0xA222)
+    expect(merger.fiber_header(0xA222, 500) == (True, 2) and merger.end_good(2, 500), "first fiber copy")
+    expect(merger.fiber_header(0xA222, 500) == (False, 2), "late fiber copy forwarded")
+    expect(merger.fiber_header(0xA222, 500, room=False) == (False, 2), "late fiber copy without room forwarded")
+    expect(merger.fiber_header(0x5555, 500) == (False, None), "unmapped fiber copy forwarded")
+    expect(merger.fiber_header(0xA222, 501, room=False) == (False, 2), "fiber copy without room forwarded")
+    expect(merger.fiber_header(0xA222, 500 - 4096 + (1 << 32)) == (False, 2),
+           "fiber copy behind the window forwarded")
+    expect(merger.fiber_header(0xA222, 502) == (True, 2), "new fiber copy dropped")
+    merger.fiber_cut()
+    expect(merger.late == 2, "late fiber copies counted {} times, expected 2".format(merger.late))
+    expect(merger.dropped == 4, "dropped fiber copies counted {} times, expected 4, late copies left out".format(
+        merger.dropped))
 
     for name, (build, _) in VECTORS.items():
         path = directory / name

@@ -272,8 +272,10 @@ module merger_fiber_copy (
         end
     end
 
+    // A late header drop is counted in COUNT_FIBER_LATE alone, and every other header drop or cut in COUNT_DROPPED.
+    // A header drop and a cut never meet in one cycle, since one needs a start word and the other a word that is not.
     assign received = s3_valid & s3_end & ~s3_error & (s3_start | packet_open);
-    assign dropped = header_drop | continue_cut;
     assign late = header_drop & s3_granted & op_done & op_duplicate;
+    assign dropped = (header_drop & ~late) | continue_cut;
 
 endmodule
