@@ -224,6 +224,14 @@ those of run E2, with extracted parasitics at SS.
 Each OCC's five control registers are clocked from the raw clock through one buffer beside the clock pin, which
 also drives the OCC's clock gate.
 
+In functional mode each fast clock reaches its tree through the OCC's clock gate, which is held open while
+``test_mode`` is low, and in shift every functional clock gate is held open by ``scan_en`` on its test enable. The
+kit's Liberty view of the ICG cells puts a condition on the falling arc from ``CLK`` to ``GCLK`` under which OpenSTA
+passes no rising edge through a gate held open. With that view the registers of ``clk_core`` and ``clk_dec`` are
+unclocked in ``func``, and the reports still look clean. The flow (``open_gate_view`` in ``flow/platform.tcl``) and
+sign-off read a copy of the view without that condition, and the block must be timed at the top level with such a
+copy as well.
+
 The specification limits insertion delay to 350 ps from the block pin and skew to 80 ps in each domain. The project's
 own clock check on run S6, which counts SRAM clock pins too, found at most 69.5 ps of skew and 340.6 ps of insertion
 (both ``clk_core`` at SS, the insertion at bank 2's SRAM write clock; ``clk_dec`` 56.4 ps and 268.4 ps, ``clk_rxa``
@@ -394,8 +402,8 @@ the specification (Feed arbiter plan, Resets), and the bus responses around a re
    * - ``hresetn``
      - returns the registers to their reset values, which are then sent to the core, and abandons a counter read in
        flight
-     - a transfer from the third ``hclk`` edge after ``hresetn`` rises. While ``hresetn`` is low nothing is taken,
-       and ``hreadyout`` is high with ``hresp`` low.
+     - a transfer from the third ``hclk`` edge after ``hresetn`` rises. From the first ``hclk`` edge after
+       ``hresetn`` falls until it rises, nothing is taken, and ``hreadyout`` is high with ``hresp`` low.
 
 A packet whose start word comes before its port has left reset is discarded whole, with the words that follow it up
 to the next start.

@@ -90,11 +90,9 @@ credit. The cases below are told apart by the source and the length field of the
      - the header and payload words, the last one with ``dec_end``
    * - radio or rebuilt, 8 bytes or less
      - the header without ``dec_end``, then one all-zero word with ``dec_end`` and ``dec_empty`` 0
-   * - radio, slot cut short while a stored word is in hand
-     - the words sent, the last of them a data word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0, fewer words
-       than the header length gives
-   * - radio, slot cut short after every stored word has left
-     - the words sent, then one all-zero word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0
+   * - radio, slot cut short before all of the copy's words were stored
+     - the header and any number of the stored words after it, ending on the last word sent or on one all-zero word
+       more, with ``dec_end``, ``dec_error`` and ``dec_empty`` 0
    * - fiber, cut because the egress FIFO has no room
      - the words sent, then the next packet word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0. The rest of the
        packet is discarded.
@@ -130,12 +128,13 @@ Registers are 32 bits wide at word addresses. Fields not listed read as zero and
      - ``BLOCK_TIMEOUT``
      - read, write
      - 4096
-     - bits 19:0, core cycles without a good packet after which an open block closes (0 disables)
+     - bits 19:0, core cycles after which an open block closes when no stored packet of it has ended good
+       (0 disables). A new value applies at once to open blocks, counted from their last good stored packet.
    * - 0x080
      - ``COUNT_RECEIVED``
      - read
      - 0
-     - packets that ended good at either port
+     - fiber packets, and stored radio packets, that ended good
    * - 0x084
      - ``COUNT_REBUILT``
      - read
@@ -167,7 +166,10 @@ From release 2.1 on, every copy discarded without delivery is counted in exactly
 that ``COUNT_FIBER_LATE`` counts is not counted in ``COUNT_DROPPED``, whatever else happens to it, and
 ``COUNT_DROPPED`` counts every other discarded copy: a fiber copy dropped for another reason (an unmapped feed, a
 number behind the window, or no room at the egress), a fiber copy cut at the egress, and every discarded radio and
-rebuilt copy. Drops of several copies in one cycle are each counted, also when one of them is a late fiber copy.
+rebuilt copy. Copies that ``rst_dec_n`` cuts are counted in neither (Feed arbiter plan, Resets). A radio packet
+dropped as invalid, duplicate, busy or a late data slot is counted at its link word, whatever its end. A fiber copy
+cut by ``rst_rxb_n`` is delivered with its end word and is not counted. Drops of several copies in one cycle are each
+counted, also when one of them is a late fiber copy.
 
 In releases 1.2 and 2.0 a late fiber copy is counted in both ``COUNT_FIBER_LATE`` and ``COUNT_DROPPED``. Software
 that reads both counters gets the same total of discarded copies from ``COUNT_DROPPED`` alone there, and from the
@@ -188,11 +190,13 @@ answers with an ERROR response (two cycles: ``hresp`` high with ``hreadyout`` lo
 
 Configuration registers are read with no wait state. A write completes with no wait state unless the previous
 configuration transfer to the core is still in flight, in which case ``hreadyout`` stays low until it completes.
-A counter read holds ``hreadyout`` low while the core captures the counter and returns it, which takes at most 16
-``hclk`` cycles.
+A configuration write while the core is in reset, as seen in the ``hclk`` domain, completes with no wait state, and
+the core receives it with the configuration after the reset. A counter read holds ``hreadyout`` low while the core
+captures the counter and returns it, which takes at most 16 ``hclk`` cycles. A counter read in flight when
+``rst_core_n`` falls ends with ERROR, or with the value captured before the fall.
 
-While ``hresetn`` is low nothing is taken, and ``hreadyout`` is high with ``hresp`` low. A transfer may be taken at the
-third ``hclk`` edge after ``hresetn`` rises.
+From the first ``hclk`` edge after ``hresetn`` falls until it rises, nothing is taken, and ``hreadyout`` is high with
+``hresp`` low. A transfer may be taken at the third ``hclk`` edge after ``hresetn`` rises.
 
 Where requests meet
 -------------------
@@ -205,8 +209,9 @@ Where requests meet
      - outcome
    * - a configuration register
      - an AHB write, and a header checked in the core at the same time
-     - the header sees the old or the new map; the order is free. Every header that starts after the transfer has
-       completed sees the new map.
+     - the header sees the old or the new map; the order is free. Every header sampled at its port one ``hclk``
+       cycle plus one ``clk_core`` cycle or more after the ``hclk`` edge that ends the write's data phase sees the
+       new map, and so does every rebuilt copy of a block closed by a packet that ends that late.
    * - a counter
      - increments from several units in one cycle
      - every increment is counted

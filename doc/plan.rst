@@ -98,7 +98,10 @@ What each reset does alone:
    * - ``rst_dec_n``
      - Clears the credit count to zero and empties the egress FIFO. The merger treats every copy that it was
        delivering as cut: its remaining words are discarded, no bitmap bit is set, and the slots and fiber packet
-       concerned are finished. Copies that start after the egress FIFO leaves reset are delivered normally.
+       concerned are finished. Copies that it cuts are not counted. A copy whose end word was already written keeps
+       its bitmap bit, although its words are discarded, so a later copy of that number ends with ``dec_error`` or
+       is dropped at its header. A fiber packet whose header arrives while the egress FIFO is held is dropped and
+       counted. Copies that start after the egress FIFO leaves reset are delivered normally.
    * - ``rst_rxa_n``
      - Empties the radio FIFO. A radio packet that was being received is cut short and becomes an erasure. After the
        reset, the port discards words until the next packet start.
@@ -127,8 +130,9 @@ changes lasting state on a field whose packet has not yet ended good.
 Radio link format
 -----------------
 
-A radio packet is exactly 33 words: a link word followed by a 256-byte slot (32 words). A radio packet of any other
-length is bad.
+A radio packet is exactly 33 words: a link word followed by a 256-byte slot (32 words), with ``empty`` 0 on its end
+word. A radio packet of any other length is bad. A packet whose 33rd word does not carry ``end`` is bad from that
+word.
 
 .. list-table:: Link word
    :header-rows: 1
@@ -227,8 +231,8 @@ A valid radio packet of block B and slot s is stored or dropped as follows (r = 
 * Region free, and B later than the last block that the region held (or the region never held one): the region's 32
   syndrome touched flops and its slot states are cleared, and the region becomes pending with B. The packet is stored.
 * Region pending with B: the packet is stored.
-* Region pending with another block B': B' and its words are discarded, as in the free case, and the packet is stored
-  in the region as pending with B. No block of B' was ever opened, so nothing is lost.
+* Region pending with another block B', earlier or later: B' and its words are discarded, as in the free case, and
+  the packet is stored in the region as pending with B. No block of B' was ever opened, so nothing is lost.
 * Region open with B and slot s not yet received good: the packet is stored.
 * Region open with B and slot s already received good: the packet is dropped and counted.
 * Region open or closed with a block earlier than B: the region is still held by an older block, so the packet is
@@ -252,7 +256,8 @@ An open block closes when any of these happens:
   then;
 * its slot 11 ends good;
 * a valid radio packet of a later block ends good (whether or not it was stored);
-* no packet of the block has ended good for BLOCK_TIMEOUT core cycles (a value of 0 disables the timeout).
+* no stored packet of the block has ended good for BLOCK_TIMEOUT core cycles (a value of 0 disables the timeout).
+  The timeout waits for a stored packet of the block that is arriving.
 
 At close the erasure set E is every slot not received good. With \|E| = 0 nothing is rebuilt. With 1 to 4 erasures the
 solver rebuilds every erased data slot. With 5 or more the block is unrecoverable and its erased data slots are counted
@@ -346,9 +351,9 @@ copy's words were stored, every word goes out and the held last word carries ``d
 one word (a length of 8 or less) sends its header at once, without ``dec_end``, and ends on one all-zero word with
 ``dec_empty`` 0 when the slot's result is known, so that the header does not wait for the end of the slot. A rebuilt
 copy of one word ends on an all-zero word too. If the slot is cut short before all of the copy's
-words were stored, the word in hand goes out with ``dec_end``, ``dec_error`` and ``dec_empty`` 0, and if every stored
-word has already left, one all-zero word carries the end. A stored slot that finds the 32-entry radio queue full is
-dropped and counted, which needs more waiting copies than the banks hold slots.
+words were stored, the copy sends its header and any number of the stored words after it, then ends on the last word
+sent or on one all-zero word, with ``dec_end``, ``dec_error`` and ``dec_empty`` 0. A stored slot that finds the
+32-entry radio queue full is dropped and counted, which needs more waiting copies than the banks hold slots.
 
 Fiber copies
 ~~~~~~~~~~~~
@@ -416,10 +421,12 @@ and release 1.2 adds the fiber-late counter as an ECO.
      - erased data slots of blocks closed with five or more erasures
    * - dropped
      - copies discarded without delivery: invalid radio packets, duplicate slots, radio packets of a busy region,
-       late data slots, copies dropped at the header, and fiber packets that were cut or dropped for lack of room
+       late data slots, copies dropped at the header, and fiber packets that were cut or dropped for lack of room.
+       These four kinds of radio packet are counted at their link word, whatever their end. A fiber copy cut by
+       ``rst_rxb_n`` is delivered with its end word and is not counted.
    * - fiber late
      - fiber copies dropped at the header whose bitmap lookup found their number inside the window with its bit set,
-       with or without room at the egress. They are counted as dropped too.
+       with or without room at the egress. They are not counted as dropped.
 
 Latency
 -------
@@ -719,19 +726,20 @@ Clocks and test
 Each fast domain has an on-chip clock controller (``occ``) at the root of its tree, OCC A for ``clk_core`` and OCC B
 for ``clk_dec``. It contains:
 
-* a multiplexer on ``test_mode``, which passes the raw clock while ``test_mode`` is low. This is the functional path,
-  and it has no clock gate in it, because the timer passes no edge through a gate whose enable is a constant.
-* a multiplexer on ``scan_en``, which passes ``tclk`` while ``scan_en`` is high.
-* an ICG cell on the raw clock, which passes exactly two raw clock pulses after each fall of ``scan_en``.
+* an ICG cell on the raw clock, enabled by the two-cycle window or by ``test_mode`` low. While ``test_mode`` is low
+  the cell is held open and passes the raw clock, which is the functional path. In test mode it passes exactly two
+  raw clock pulses after each fall of ``scan_en``.
+* a multiplexer on ``scan_en`` behind the ICG cell, which passes ``tclk`` while ``scan_en`` is high and the ICG cell's
+  output while it is low.
 * control registers on the raw clock: a two-stage synchronizer of ``scan_en`` and a two-cycle window that enables the
-  ICG cell.
+  ICG cell. They are cleared while ``test_mode`` is low.
 
 In capture the synchronizer takes the fall of ``scan_en`` at the first raw edge after it and passes it on at the
 second. The window opens at the third edge, so the ICG cell passes the fourth and fifth edges, and closes until
-``scan_en`` has risen and fallen again. The window is held at its start value while the synchronized ``scan_en`` is
-high, so it needs no reset. ``tclk`` must be low whenever ``scan_en`` changes, and ``scan_en`` stays low for at least
-10 ns (one ``tclk`` period) per capture, which covers both OCCs. The slow capture pulse of ``tclk`` may come at any
-time in that window. During shift each OCC gives ``tclk`` pulses only.
+``scan_en`` has risen and fallen again. The window stays closed while the synchronized ``scan_en`` is high.
+``tclk`` must be low whenever ``scan_en`` changes, and ``scan_en`` stays low for at least 10 ns (one ``tclk`` period)
+per capture, which covers both OCCs. The slow capture pulse of ``tclk`` may come at any time in that window. During
+shift each OCC gives ``tclk`` pulses only.
 
 ``clk_rxa``, ``clk_rxb`` and ``hclk`` each pass a test clock multiplexer that selects ``tclk`` while ``test_mode`` is
 high. ``test_mode`` changes only while the clocks are stopped.

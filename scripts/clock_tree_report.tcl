@@ -8,8 +8,9 @@ foreach lib [concat [corner_libs $corner $vt_list] [macro_libs $macro_masters]] 
     read_liberty $lib
 }
 
-# the five functional clocks at their pins, with the OCC multiplexers on the pulse gates; test_mode stays free
-# because the timer passes no edge through a pulse gate whose enable is a constant
+# the five functional clocks at their pins, with the OCC multiplexers on the pulse gates and test_mode free. A pulse
+# gate held open by a low test_mode passes the clock too, because corner_libs reads the ICG view without the
+# condition on its falling arc.
 create_clock -name clk_core -period 853 [get_ports clk_core]
 create_clock -name clk_dec -period 1000 [get_ports clk_dec]
 create_clock -name clk_rxa -period 2560 [get_ports clk_rxa]
