@@ -5,6 +5,8 @@ source /opt/signoff/sdc.tcl
 # capture mode: the clock controllers pass their fast pulses, the test clock multiplexers pass tclk
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# Held here, the fall of scan_en that starts a capture has no path in this mode. Its bounds into the OCC domains
+# stand in the flow constraints and are measured on the routed database by make check-scan-enable.
 
 # clk_core: the launch and capture pulses start at the pulse gate's output, which every core register is clocked
 # from; the raw clock stays on the controller's own registers

@@ -107,3 +107,17 @@ set_max_delay 853 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_max_delay 853 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# Scan enable into the clock controllers' domains. A capture starts at the fall of scan_en, which each
+# controller's synchronizer takes at a raw edge, and the first pulse comes three raw edges later. The virtual
+# clock scan_en_edge launches scan_en at the pin with no external delay, so that the bounds time the path inside
+# the block: the crossings' bound into the synchronizers' first stage, and two periods of the domain's clock into
+# its registers and clock gates, scan enable pins included. The same wires are timed against tclk for shift, so
+# the virtual launch has no other capture and no hold check.
+create_clock -name scan_en_edge -period 10000
+set_input_delay 0 -clock scan_en_edge -add_delay [get_ports scan_en]
+set_max_delay 1706 -ignore_clock_latency -from [get_clocks scan_en_edge] -to [get_clocks clk_core]
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks scan_en_edge] -to [get_clocks clk_dec]
+set_max_delay 853 -ignore_clock_latency -from [get_clocks scan_en_edge] -to [get_pins u_occ_*.u_scan_en_sync.meta*/D]
+set_false_path -from [get_clocks scan_en_edge] -to [get_clocks {tclk clk_rxa clk_rxb hclk}]
+set_false_path -hold -from [get_clocks scan_en_edge]

@@ -355,6 +355,13 @@ and the slow capture pulse of ``tclk`` for the other three domains may come at a
 no further pulse until ``scan_en`` has risen and fallen again. ``dec_credit`` must be held steady around a capture,
 because its register then takes OCC B's pulses while its budget is given against ``clk_dec``.
 
+Inside the block, the fall of ``scan_en`` must reach every scan enable pin of the two OCC domains before the launch
+pulse, or a register takes scan data at that pulse. The paths from the pin into each OCC's synchronizer and into
+the registers and clock gates of each OCC domain are bounded as the specification derives (Feed arbiter plan,
+Crossings). ``make check-scan-enable`` reports the worst path of each of these four groups on the routed database at
+SS with extracted parasitics, and fails when one is over its bound or has no endpoint. The top level needs no timing
+of ``scan_en`` beyond its budget against ``tclk``.
+
 The project's OCC check on the final netlist of run S2 saw exactly two pulses per trigger at both OCCs, at the fourth
 and fifth raw edges, and none during shift. The clock controllers and the capture clock definitions are described in
 the specification (Feed arbiter plan, Clocks and test).

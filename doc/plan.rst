@@ -808,10 +808,15 @@ Every path between two of the asynchronous clocks, and every path from one of th
 synchronizer, is bounded by ``set_max_delay -ignore_clock_latency`` of 0.853 ns, the shortest period of the block, with
 its hold check cut by ``set_false_path -hold``. The bound keeps the bits of a Gray pointer within one period of each
 other, and keeps FIFO entries and handshake data settled before the synchronized pointer or request lets the reader
-take them. The paths from ``scan_en`` into the OCC synchronizers take the same bound. In ``capture`` the paths from
-``scan_en`` to the registers of the two OCC domains are bounded by two periods of the domain's clock (1.706 ns and
-2.0 ns), because the first pulse comes no earlier than the third raw edge after the synchronizer has taken the fall.
-No crossing uses a clock group or a full false path.
+take them. The paths from the ``scan_en`` pin into the first stage of each OCC's synchronizer take the same bound.
+The paths from the pin to the registers and clock gates of the two OCC domains, their scan enable pins included, are
+bounded by two periods of the domain's clock (1.706 ns and 2.0 ns), because the first pulse comes no earlier than the
+third raw edge after the synchronizer has taken the fall of ``scan_en``. These bounds count from the pin without its
+input delay and without clock latency, and include the endpoint's setup time. Leaving out the latency is pessimistic,
+since the domain's registers are clocked later than the OCC's own. The ``capture`` constraints hold ``scan_en`` at 0,
+so the bounds are set in the flow constraints, where the virtual clock ``scan_en_edge`` launches ``scan_en`` at the
+pin and is timed into these endpoints only, and ``make check-scan-enable`` measures them on the routed database at
+SS. No crossing uses a clock group or a full false path.
 
 Clock trees
 ~~~~~~~~~~~

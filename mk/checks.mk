@@ -10,10 +10,14 @@ TRACE_NETLIST ?= $(CHECK_ODB)
 VT_DESIGN ?= $(CHECK_ODB)
 CLOCKS_ODB ?= $(CHECK_ODB)
 CLOCKS_FAULT_ODB ?= $(BUILD)/place.odb
+SCAN_ENABLE_ODB ?= $(CHECK_ODB)
+SCAN_ENABLE_SPEF ?= $(BUILD)/$(CHECK_STAGE).spef
+# multiplies every scan-enable bound; a knob for planting a fault, never set in a real check
+SCAN_ENABLE_BOUND_SCALE ?= 1
 
 XPROP_ARGS ?=
 
-OWN_CHECKS := check-xprop check-occ check-scan check-capture-trace check-vt check-clocks
+OWN_CHECKS := check-xprop check-occ check-scan check-capture-trace check-vt check-clocks check-scan-enable
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
 
@@ -48,6 +52,16 @@ check-vt:
 check-clocks:
 	@$(CHECK_PYTHON) scripts/check_clocks.py $(CLOCKS_ODB) --out $(CHECKS)/clocks
 
+check-scan-enable:
+	@mkdir -p $(CHECKS)/scan_enable
+	@SCAN_ENABLE_ODB=$(SCAN_ENABLE_ODB) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) SCAN_ENABLE_OUT=$(CHECKS)/scan_enable \
+		SCAN_ENABLE_BOUND_SCALE=$(SCAN_ENABLE_BOUND_SCALE) FLOW_THREADS=2 \
+		$(OPENROAD) scripts/check_scan_enable.tcl > $(CHECKS)/scan_enable.log 2>&1; \
+	status=$$?; \
+	grep "^scan-enable: " $(CHECKS)/scan_enable.log || echo "scan-enable: FAIL could not run, see $(CHECKS)/scan_enable.log"; \
+	[ $$status -eq 0 ] && [ $$(grep -c "^scan-enable: group .* endpoints.*, worst " $(CHECKS)/scan_enable.log) -eq 4 ] \
+		&& grep -q "^scan-enable: PASS " $(CHECKS)/scan_enable.log
+
 # each check on a copy with one planted fault: the target passes only when the check fails
 define expect_failure
 	@if $(1); then echo "$(2): the check passed a faulty input"; exit 1; else echo "$(2): failed on the planted fault, as it must"; fi
@@ -80,6 +94,10 @@ check-capture-trace-fault:
 check-vt-fault:
 	@$(CHECK_PYTHON) scripts/plant_fault.py slvt $(VT_DESIGN) $(CHECKS)/faults/slvt.v
 	$(call expect_failure,$(MAKE) --no-print-directory check-vt VT_DESIGN=$(CHECKS)/faults/slvt.v CHECKS=$(CHECKS)/faults,check-vt-fault)
+
+# bounds a twentieth of the specification's, which no buffered scan_en net meets
+check-scan-enable-fault:
+	$(call expect_failure,$(MAKE) --no-print-directory check-scan-enable SCAN_ENABLE_BOUND_SCALE=0.05 CHECKS=$(CHECKS)/faults,check-scan-enable-fault)
 
 # the placed database has no clock tree yet, so its clocks miss both limits
 check-clocks-fault:
