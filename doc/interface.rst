@@ -100,6 +100,11 @@ credit. The cases below are told apart by the source and the length field of the
        packet is discarded.
    * - fiber, cut by ``rst_rxb_n``
      - the words sent, then one all-zero word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0
+   * - fiber, cut short by the next start word
+     - the words sent, then one all-zero word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0, ahead of the next
+       copy's header. When the start word follows the packet's last word through the core with no free cycle
+       between them, which a wait for a bitmap lookup can cause, that last word carries ``dec_end``, ``dec_error``
+       and ``dec_empty`` 0 instead.
    * - any source, delivered when ``rst_core_n`` is asserted
      - the words that had left the egress FIFO, with no end word
 
@@ -168,6 +173,8 @@ that ``COUNT_FIBER_LATE`` counts is not counted in ``COUNT_DROPPED``, whatever e
 ``COUNT_DROPPED`` counts every other discarded copy: a fiber copy dropped for another reason (an unmapped feed, a
 number behind the window, or no room at the egress), a fiber copy cut at the egress, and every discarded radio and
 rebuilt copy. Drops of several copies in one cycle are each counted, also when one of them is a late fiber copy.
+A fiber copy that its port cuts short, by the next start word or by ``rst_rxb_n``, is delivered as a bad copy and is
+counted in neither ``COUNT_RECEIVED`` nor ``COUNT_DROPPED``.
 
 In releases 1.2 and 2.0 a late fiber copy is counted in both ``COUNT_FIBER_LATE`` and ``COUNT_DROPPED``. Software
 that reads both counters gets the same total of discarded copies from ``COUNT_DROPPED`` alone there, and from the

@@ -180,7 +180,8 @@ Ingress to merger
      - slot word ``rx_slot_word_index`` of the slot last started is written to its bank in this cycle. It can be
        read from the next cycle on. Word 0 gives both ``rx_slot_start`` and ``rx_slot_word``.
    * - ``rx_slot_end``, ``rx_slot_good``
-     - the slot last started has ended, good or bad (bad includes cut short and too long)
+     - the slot last started has ended, good or bad (bad includes cut short and too long). A slot that ends on its
+       header word gives ``rx_slot_end`` in the cycle of its ``rx_slot_start``.
 
 Exactly one ``rx_slot_end`` follows each ``rx_slot_start``, and at most one data slot is being stored at a time.
 
@@ -310,8 +311,9 @@ The latency limits of :doc:`plan` are met with these budgets in core cycles, whi
 A radio header that follows a stored slot without a gap also waits for the previous copy's bitmap set (:doc:`plan`,
 Radio copy after a radio copy). The radio engine asks for that set as soon as the slot has ended good and the read of
 the copy's last word was issued in an earlier cycle, because the bank returns that word before the bitmap's result. It
-does not ask while a fiber word enters the fiber pipeline, so that the set's result never meets a fiber word at egress
-admission. ``merger_fiber_copy`` shows this as ``word_entering``: the fiber ``word_valid``, or a held fiber stream whose
+does not ask while a fiber word enters the fiber pipeline, so that the set's result meets no fiber word at egress
+admission other than the end word of a fiber copy cut by a start word, which cannot be announced in time.
+``merger_fiber_copy`` shows this as ``word_entering``: the fiber ``word_valid``, or a held fiber stream whose
 cut word has not yet been injected. Nor does it ask while ``room_two`` (two free egress entries after this cycle's
 write) is low. It asks again four cycles after a refused request. The rebuilt engine asks for its end set only while
 ``room_rebuilt`` (fewer than two words queued) holds, because only then can its end word be admitted, and a set that

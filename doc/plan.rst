@@ -334,7 +334,9 @@ The set at the end of a copy takes effect only in the cycle in which its end wor
 cycle goes first. Fiber words come every three core cycles, so a radio copy does not ask for its set in a cycle in
 which a fiber word enters the fiber pipeline, because that word would reach the egress in the cycle of the set's
 result. The end word that ``rst_rxb_n`` adds to a fiber copy counts as such a word from the cycle in which the held
-stream reaches the core until the word enters the pipeline. A radio copy also does not ask while the egress FIFO has
+stream reaches the core until the word enters the pipeline. The end word of a fiber copy cut by a start word is not
+announced this way, because its start word reaches the core one cycle too late, so a radio set whose result meets it
+is refused. A radio copy also does not ask while the egress FIFO has
 fewer than two free entries, and a rebuilt copy asks only while rebuilt words may be admitted (see Egress admission).
 A set that could not take effect is thus kept off the bitmap port, where every request takes a slot from the live
 copies. A set that is refused all the same is asked again four cycles after the previous request, off the phase of
@@ -357,6 +359,12 @@ Fiber words wait only in the 8-entry fiber FIFO. A fiber copy that cannot be for
 fewer than two free entries for its next word) is cut: one word with ``dec_end`` and ``dec_error`` is written into the
 entry kept for it, the rest of the packet is discarded, and the packet is counted as dropped. A fiber packet whose
 header arrives while the egress FIFO has fewer than two free entries is dropped whole and counted.
+
+A start word inside a fiber packet cuts the packet short, and the copy being delivered ends before the next copy's
+header. The merger sees the start word one cycle before its header decision. If no word of the cut packet is decided
+in that cycle, one all-zero word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0 ends the copy in it. Otherwise
+the word decided in that cycle carries the end, with ``dec_empty`` 0. The start word is then decided in the next cycle
+like any other header, so the next copy is neither delayed nor lost.
 
 Egress admission
 ~~~~~~~~~~~~~~~~
@@ -620,7 +628,9 @@ or more before. Its result comes about 11 core cycles after the sample of that w
 two MAC words (6 core cycles) after it. In bench run ``workload`` the worst such header reached the egress FIFO
 12.71 ns after its link word and the egress port 16.51 ns after it, and the worst copy of the run took 16.59 ns. A
 refused set adds four core cycles (3.4 ns), which the worst case of this path cannot take. The rules under Radio copies
-keep fiber words and a nearly full egress FIFO from refusing it, and no radio set was refused in that run.
+keep fiber words and a nearly full egress FIFO from refusing it, and no radio set was refused in that run. The one
+exception is the end word of a fiber packet cut short by a start word (see Fiber copies), which can refuse a set
+that is asked for in the cycle before that start word reaches the core.
 
 The set and the header's check also wait for bitmap grants. The bitmap takes an operation at most every other cycle,
 fiber first, then radio, then rebuilt. A fiber word brings at most one operation (at a start or end word), and fiber

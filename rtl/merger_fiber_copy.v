@@ -213,21 +213,27 @@ module merger_fiber_copy (
             s3_end <= s2_end;
             s3_error <= s2_error;
             s3_granted <= s2_granted;
-            s3_data <= s2_data;
+            // zero in a cycle without a word, which gives a cut's end word its data
+            s3_data <= s2_valid ? s2_data : 64'd0;
             s3_empty <= s2_empty;
             s3_channel <= s2_channel;
         end
     end
 
     // copy decision and egress word
-    reg  active;
-    reg  packet_open;
-    wire result_clear;
-    wire header_forward;
-    wire header_drop;
-    wire continue_word;
-    wire continue_cut;
-    wire held_cut;
+    reg        active;
+    reg        packet_open;
+    reg  [3:0] active_channel;
+    wire       result_clear;
+    wire       header_forward;
+    wire       header_drop;
+    wire       continue_word;
+    wire       continue_cut;
+    wire       held_cut;
+    wire       next_start;
+    wire       start_cut;
+    wire       word_cut;
+    wire       cut_word;
 
     assign result_clear = s3_granted & op_done & op_clear;
     assign header_forward = s3_valid & s3_start & result_clear & room_two & ~egress_held;
@@ -236,15 +242,23 @@ module merger_fiber_copy (
     assign continue_cut = continue_word & ~room_two;
     assign held_cut = s3_cut & active & ~egress_held;
 
-    assign candidate_plain = continue_word | held_cut;
+    // A start word cuts the open packet short, and its copy must end before the next header. The start is seen one
+    // stage ahead, so the copy ends on the word in hand when the start follows it at once, and otherwise on an
+    // all-zero word in the free cycle ahead of the start.
+    assign next_start = s2_valid & s2_start;
+    assign start_cut = next_start & ~s3_valid & ~s3_cut & active & ~egress_held;
+    assign word_cut = next_start & s3_valid & ~s3_end;
+    assign cut_word = held_cut | start_cut;
+
+    assign candidate_plain = continue_word | cut_word;
     assign candidate_valid = header_forward | candidate_plain;
     assign candidate_clear = (s3_valid & s3_start & s3_granted & op_done & room_two & ~egress_held) | candidate_plain;
-    assign candidate_data = held_cut ? 64'd0 : s3_data;
-    assign candidate_empty = (s3_end & ~held_cut & ~continue_cut) ? s3_empty : 3'd0;
+    assign candidate_data = s3_data;
+    assign candidate_empty = (s3_end & ~cut_word & ~continue_cut) ? s3_empty : 3'd0;
     assign candidate_start = header_forward;
-    assign candidate_end = s3_end | continue_cut | held_cut;
-    assign candidate_error = continue_cut | held_cut | (s3_end & (s3_error | ~result_clear));
-    assign candidate_channel = s3_channel;
+    assign candidate_end = s3_end | continue_cut | cut_word | word_cut;
+    assign candidate_error = continue_cut | cut_word | word_cut | (s3_end & (s3_error | ~result_clear));
+    assign candidate_channel = cut_word ? active_channel : s3_channel;
 
     // a good end sets the bit only when its word is written. The bitmap applies its own result, so the enable
     // leaves it out and stays short.
@@ -272,8 +286,17 @@ module merger_fiber_copy (
         end
     end
 
-    // A late header drop is counted in COUNT_FIBER_LATE alone, and every other header drop or cut in COUNT_DROPPED.
-    // A header drop and a cut never meet in one cycle, since one needs a start word and the other a word that is not.
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            active_channel <= 4'd0;
+        end else if (s3_valid & s3_start) begin
+            active_channel <= s3_channel;
+        end
+    end
+
+    // A late header drop is counted in COUNT_FIBER_LATE alone, and every other header drop or cut for lack of room in
+    // COUNT_DROPPED. A header drop and such a cut never meet in one cycle, since one needs a start word and the other a
+    // word that is not. A copy cut at the port is delivered bad and counted in neither.
     assign received = s3_valid & s3_end & ~s3_error & (s3_start | packet_open);
     assign late = header_drop & s3_granted & op_done & op_duplicate;
     assign dropped = (header_drop & ~late) | continue_cut;

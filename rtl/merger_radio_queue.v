@@ -45,9 +45,10 @@ module merger_radio_queue (
                 latest_words <= 6'd0;
             end
 
+            // a slot can end on its own header word
             if (rx_slot_start) begin
-                latest_ended <= 1'b0;
-                latest_good <= 1'b0;
+                latest_ended <= rx_slot_end;
+                latest_good <= rx_slot_end & rx_slot_good;
             end else if (rx_slot_end) begin
                 latest_ended <= 1'b1;
                 latest_good <= rx_slot_good;

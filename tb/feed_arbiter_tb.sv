@@ -1901,14 +1901,9 @@ module feed_arbiter_tb;
             return;
         end
         if (dec_start) begin
-            // a fiber copy that its port cut short may end without an end word, as the decoder rule allows
             if (current_copy[source] >= 0) begin
                 id = current_copy[source];
-                if (offer_source[id] == FIBER && offer_may_cut[id] && offer_port_done[id]) begin
-                    if (offer_epoch[id] == epoch) drop_maybe++;
-                end else if (!offer_may_miss[id]) begin
-                    fail(G_EGRESS, $sformatf("%s has no end word", offer_name(id)));
-                end
+                if (!offer_may_miss[id]) fail(G_EGRESS, $sformatf("%s has no end word", offer_name(id)));
                 resolve(id, CUT);
             end
             id = match_copy(source, dec_data);
@@ -1943,10 +1938,12 @@ module feed_arbiter_tb;
         end
         truncated_end = dec_end && dec_error && (full < 0 || index + 1 < full);
 
-        // a radio slot cut after every stored word left ends its copy with one all-zero word, and so does every
-        // radio or rebuilt copy of one word
+        // a radio slot cut after every stored word left ends its copy with one all-zero word, and so do every
+        // radio or rebuilt copy of one word and a fiber copy whose packet was cut after its last word left
         spare_end = source != FIBER && full == 1;
         filler_end = dec_end && dec_error && source == RADIO && offer_may_cut[id] && index >= offer_sampled[id];
+        if (source == FIBER && offer_may_cut[id] && offer_port_done[id] && index >= offer_port_words[id])
+            filler_end = dec_end && dec_error;
         if (spare_end && index == 1) filler_end = dec_end;
         if (filler_end && (dec_data != 64'h0 || dec_empty != 3'd0))
             fail(G_EGRESS, $sformatf("%s end word %h with dec_empty %0d, expected zero and 0", offer_name(id),
@@ -3956,7 +3953,117 @@ module feed_arbiter_tb;
             settle();
         end
         late_meets_rebuilt_drop(16'd230);
+        copy_end_cases();
         quiet("review");
+    endtask
+
+    // copies whose packet ends early get their end word without waiting for the next copy of their source
+
+    function automatic int offer_of(int source, int first, logic [63:0] header);
+        for (int id = first; id < offer_count; id++)
+            if (offer_source[id] == source && offer_word[id][0] == header) return id;
+        return -1;
+    endfunction
+
+    function automatic void copy_ended(int source, int first, logic [63:0] header, string label);
+        int id;
+        id = offer_of(source, first, header);
+        if (id < 0) fail(G_CASE, $sformatf("%s: the copy never reached its port", label));
+        else if (offer_state[id] != ENDED || current_copy[source] == id)
+            fail(G_EGRESS, $sformatf("%s: %s has no end word after its packet ended", label, offer_name(id)));
+        else pass(G_EGRESS);
+    endfunction
+
+    task automatic copy_end_cases();
+        int b;
+        int first;
+        int offers;
+        int id;
+        int cut;
+        int next;
+        int twin;
+        int unmapped;
+        int dropped_before;
+        int late_before;
+        run_limit_us = run_limit_us + 20;
+        settle();
+
+        // data slot 1 ends on its header word, then a parity slot and nothing more on radio, with the copy engine
+        // idle: a copy of several words and one of one word
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 2; k++) begin
+            first = packets_with_lengths(-1, 256, k == 0 ? 200 : 8, 256, 256, 256, 256, 256, 256);
+            b = new_block_of(16'(240 + k), first);
+            offers = offer_count;
+            radio_slot(b, 1, K_SHORT, 2);
+            radio_slot(b, 8, K_GOOD);
+            wait_radio();
+            #60;
+            copy_ended(RADIO, offers, packet_word[first + 1][0], "data slot ending on its header");
+        end
+
+        // the same slot queued behind three copies while the decoder returns no credit
+        first = packets_with_lengths(-1, 256, 256, 256, 100, 256, 256, 256, 256);
+        b = new_block_of(16'd242, first);
+        offers = offer_count;
+        decoder_manual = 1'b1;
+        credit_backlog = 0;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 4; s++) radio_slot(b, s, s == 3 ? K_SHORT : K_GOOD, s == 3 ? 2 : -1);
+        radio_slot(b, 8, K_GOOD);
+        wait_radio();
+        decoder_resume();
+        settle();
+        copy_ended(RADIO, offers, packet_word[first + 3][0], "queued data slot ending on its header");
+
+        // mapped fiber packets cut short by the start word of an unmapped packet, then nothing more on fiber
+        id = counter_read(A_DROPPED, 0, 32'h7FFF_FFFF);
+        ahb_wait(id);
+        dropped_before = int'(ahb_value[id]);
+        id = counter_read(A_FIBER_LATE, 0, 32'h7FFF_FFFF);
+        ahb_wait(id);
+        late_before = int'(ahb_value[id]);
+        passthrough_every = 1'b1;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+            cut = new_packet(4, 256);
+            unmapped = new_packet(5, 8);
+            packet_word[unmapped][0][63:48] = 16'h5555;
+            offers = offer_count;
+            fiber_packet(cut, K_CUT, k == 0 ? 1 : 3 + 5 * k);
+            fiber_packet(unmapped);
+            wait_ports();
+            #60;
+            copy_ended(FIBER, offers, packet_word[cut][0], "fiber packet cut by an unmapped start");
+        end
+
+        // cut short by a late copy, then by a copy that is forwarded
+        twin = new_packet(4, 64);
+        fiber_packet(twin);
+        settle();
+        cut = new_packet(4, 256);
+        offers = offer_count;
+        fiber_packet(cut, K_CUT, 7);
+        fiber_packet(twin);
+        wait_ports();
+        #60;
+        copy_ended(FIBER, offers, packet_word[cut][0], "fiber packet cut by a late copy");
+        cut = new_packet(4, 256);
+        next = new_packet(4, 100);
+        offers = offer_count;
+        fiber_packet(cut, K_CUT, 12);
+        fiber_packet(next);
+        wait_ports();
+        #60;
+        copy_ended(FIBER, offers, packet_word[cut][0], "fiber packet cut by a forwarded copy");
+        copy_ended(FIBER, offers, packet_word[next][0], "fiber copy after a cut");
+
+        // a copy cut at its port is delivered bad and counted in neither counter
+        id = counter_read(A_DROPPED, dropped_before + 4, dropped_before + 4);
+        ahb_wait(id);
+        id = counter_read(A_FIBER_LATE, late_before + 1, late_before + 1);
+        ahb_wait(id);
+        passthrough_every = 1'b0;
     endtask
 
     // window and bitmap
