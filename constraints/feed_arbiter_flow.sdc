@@ -86,7 +86,8 @@ set_input_delay {*}$capture -min 0 -add_delay [get_ports rxb_*]
 set_input_delay {*}$capture -max 1600 -add_delay [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set_input_delay {*}$capture -min 0 -add_delay [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 
-# resets are asynchronous to every clock and reach only the reset synchronizers, which need a bound but no hold check
+# resets are asynchronous to every clock and reach only the data inputs of the reset synchronizers' first
+# stages, through the gates that combine them. These paths need a bound but no hold check.
 set_max_delay 853 -ignore_clock_latency -from [get_ports {rst_core_n rst_dec_n rst_rxa_n rst_rxb_n hresetn}]
 set_false_path -hold -from [get_ports {rst_core_n rst_dec_n rst_rxa_n rst_rxb_n hresetn}]
 

@@ -66,7 +66,8 @@ set_output_delay {*}$outside -min 0 [get_ports {hrdata* hreadyout hresp}]
 # scan inputs are held low in functional mode, and scan_out is forced low by test_mode
 set_case_analysis 0 [get_ports scan_in*]
 
-# resets are asynchronous to every clock and reach only the reset synchronizers, which need a bound but no hold check
+# resets are asynchronous to every clock and reach only the data inputs of the reset synchronizers' first
+# stages, through the gates that combine them. These paths need a bound but no hold check.
 set_max_delay 853 -ignore_clock_latency -from [get_ports {rst_core_n rst_dec_n rst_rxa_n rst_rxb_n hresetn}]
 set_false_path -hold -from [get_ports {rst_core_n rst_dec_n rst_rxa_n rst_rxb_n hresetn}]
 

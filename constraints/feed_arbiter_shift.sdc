@@ -59,6 +59,7 @@ set_max_delay 1000 -ignore_clock_latency -to [get_ports {dec_data* dec_empty* de
 set_false_path -hold -from [get_ports dec_credit]
 set_false_path -hold -to [get_ports {dec_data* dec_empty* dec_start dec_end dec_error dec_valid dec_channel* dec_source*}]
 
-# resets are asynchronous to every clock and reach only the reset synchronizers, which need a bound but no hold check
+# resets are asynchronous to every clock and reach only the data inputs of the reset synchronizers' first
+# stages, through the gates that combine them. These paths need a bound but no hold check.
 set_max_delay 853 -ignore_clock_latency -from [get_ports {rst_core_n rst_dec_n rst_rxa_n rst_rxb_n hresetn}]
 set_false_path -hold -from [get_ports {rst_core_n rst_dec_n rst_rxa_n rst_rxb_n hresetn}]

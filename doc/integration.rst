@@ -362,9 +362,11 @@ the specification (Feed arbiter plan, Clocks and test).
 Resets
 ------
 
-The five resets are active low and asynchronous to every clock. Each is released through a two-stage synchronizer
-in every domain that it resets, so the top level may drive it from any clock or none. A domain leaves reset at the
-third rising edge of its clock after its reset rises, and input presented at the first or second edge is ignored.
+The five resets are active low and asynchronous to every clock. Each is sampled by a two-stage synchronizer in
+every domain that it resets, so the top level may drive it from any clock or none, as long as the clocks run and the
+reset stays low for the minimum time that the specification gives. A domain enters reset at the third rising edge of
+its clock after its reset falls and leaves it at the third rising edge after its reset rises, and input presented at
+the first or second edge after the rise is ignored.
 A crossing is held on both sides while either of its domains is in reset. What each reset does alone is given in
 the specification (Feed arbiter plan, Resets), and the bus responses around a reset in the interface description
 (Feed arbiter interface, Bus behaviour).
@@ -377,9 +379,10 @@ the specification (Feed arbiter plan, Resets), and the bus responses around a re
      - first access after it
    * - ``rst_core_n``
      - clears the core's state and the counters, empties and holds both MAC FIFOs and the egress FIFO, and keeps
-       the configuration, which is sent to the core again
+       the configuration and the core's copy of it, which is sent to the core again
      - a counter read gets ERROR at the first and second ``hclk`` edges after ``rst_core_n`` rises and is served from
-       the third. Each port takes its first start word from the third edge of its own clock.
+       the third. Each port takes its first start word from the third edge of its own clock, and its header is
+       checked against the kept map.
    * - ``rst_dec_n``
      - clears the credit count and empties the egress FIFO, and cuts every copy that was being delivered
      - credits count from the third ``clk_dec`` edge after ``rst_dec_n`` rises, and the decoder returns its whole
@@ -394,8 +397,8 @@ the specification (Feed arbiter plan, Resets), and the bus responses around a re
    * - ``hresetn``
      - returns the registers to their reset values, which are then sent to the core, and abandons a counter read in
        flight
-     - a transfer from the third ``hclk`` edge after ``hresetn`` rises. While ``hresetn`` is low nothing is taken,
-       and ``hreadyout`` is high with ``hresp`` low.
+     - a transfer from the third ``hclk`` edge after ``hresetn`` rises. From the third edge after ``hresetn`` falls
+       until it rises nothing is taken, and ``hreadyout`` is high with ``hresp`` low.
 
 A packet whose start word comes before its port has left reset is discarded whole, with the words that follow it up
 to the next start.

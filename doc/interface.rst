@@ -183,15 +183,19 @@ answers with an ERROR response (two cycles: ``hresp`` high with ``hreadyout`` lo
 * an access whose ``hsize`` is not a word (2) or whose ``haddr[1:0]`` is not zero,
 * a write to a counter,
 * a counter read while the core is in reset, as seen in the ``hclk`` domain. That view follows ``rst_core_n`` through
-  a two-stage synchronizer, so a read taken at the first or second ``hclk`` edge after ``rst_core_n`` rises gets ERROR and a read
-  from the third edge on is served.
+  a two-stage synchronizer, so it enters reset at the third ``hclk`` edge after ``rst_core_n`` falls and leaves it at
+  the third edge after ``rst_core_n`` rises. A read taken at the first or second edge after the rise gets ERROR, and a
+  read from the third edge on is served. A read that is still waiting for its value when the view enters reset
+  gets ERROR.
 
 Configuration registers are read with no wait state. A write completes with no wait state unless the previous
 configuration transfer to the core is still in flight, in which case ``hreadyout`` stays low until it completes.
 A counter read holds ``hreadyout`` low while the core captures the counter and returns it, which takes at most 16
 ``hclk`` cycles.
 
-While ``hresetn`` is low nothing is taken, and ``hreadyout`` is high with ``hresp`` low. A transfer may be taken at the
+The subordinate enters reset at the third ``hclk`` edge after ``hresetn`` falls. From then until ``hresetn`` rises,
+nothing is taken and ``hreadyout`` is high with ``hresp`` low. A transfer taken at the first or second edge after the
+fall may complete or be abandoned, and the reset values replace whatever it wrote. A transfer may be taken at the
 third ``hclk`` edge after ``hresetn`` rises.
 
 Where requests meet

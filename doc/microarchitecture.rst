@@ -99,12 +99,13 @@ Wrappers
      - two-stage synchronizer, reset to 0
    * - ``reset_sync``
      - ``clk``, ``reset_n`` (asynchronous), ``reset`` (synchronous, active high)
-     - two-stage reset synchronizer
+     - two-stage reset synchronizer, asserted and released at rising edges of ``clk``
 
 Resets
 ------
 
-The top level creates these resets, each a ``reset_sync`` of the listed inputs ANDed together:
+The top level creates these resets, each a ``reset_sync`` of the listed inputs ANDed together, except
+``copy_reset``, which is asserted only while both of its inputs are low:
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +142,10 @@ The top level creates these resets, each a ``reset_sync`` of the listed inputs A
      - ``hclk``, core
      - ``hresetn``, ``rst_core_n``
      - configuration transfer and counter read handshake
+   * - ``copy_reset``
+     - core
+     - ``hresetn``, ``rst_core_n``
+     - ``ahb_regs`` core copy of the configuration
 
 Stream from an rx_port
 ----------------------

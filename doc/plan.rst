@@ -54,11 +54,16 @@ Resets
 ------
 
 The five resets (``rst_core_n``, ``rst_dec_n``, ``rst_rxa_n``, ``rst_rxb_n``, ``hresetn``) are active low and
-asynchronous to every clock. Each is synchronized into its own domain by a two-stage reset synchronizer. Every
-functional register has a synchronous reset, so that any register can take an ASAP7 scan flop.
+asynchronous to every clock. Each is sampled in every domain that it resets by a two-stage reset synchronizer with no
+asynchronous clear, so a domain's reset changes only at a rising edge of its clock, both when it asserts and when it
+releases. Registers that a reset does not clear may therefore take it as data, because all their bits see one value
+in each cycle. Every functional register has a synchronous reset, so that any register can take an ASAP7 scan flop.
 
-A domain's logic leaves reset at the third rising edge of its clock after the reset input rises. That is the first
-edge at which its registers take new values. Input presented at the first or second edge is ignored.
+A domain's logic enters reset at the third rising edge of its clock after the reset input falls, and works normally
+at the first and second. It leaves reset at the third rising edge of its clock after the reset input rises. That is
+the first edge at which its registers take new values. Input presented at the first or second edge is ignored.
+Each reset must stay low for at least 5 ns, longer than one period of ``hclk``, the slowest functional clock, so that
+every synchronizer that it reaches samples it low. The clocks must run while a reset is low.
 
 Each crossing is held in reset on both sides while either of its domains is in reset. The held side takes the
 combined reset (both reset inputs ANDed) through its own synchronizer. The domains and their partners are:
@@ -93,8 +98,9 @@ What each reset does alone:
      - Clears the block tracker, syndrome touched flops (128), bitmap valid flops (1,024), window state, merger,
        solver and the counters. Both MAC FIFOs and the egress FIFO are emptied and held. Words already in the
        egress FIFO are discarded, so a copy that was being delivered has no end word. The credit count is kept. AHB
-       counter reads get an ERROR response. The configuration registers keep their values and are sent to the core
-       again when both sides are out of reset.
+       counter reads get an ERROR response. The configuration registers and the core's copy of them keep their
+       values, so every header is checked against the kept map, from the first start word that a port takes after
+       the reset. The registers are sent to the core again when both sides are out of reset.
    * - ``rst_dec_n``
      - Clears the credit count to zero and empties the egress FIFO. The merger treats every copy that it was
        delivering as cut: its remaining words are discarded, no bitmap bit is set, and the slots and fiber packet
@@ -108,6 +114,8 @@ What each reset does alone:
    * - ``hresetn``
      - Returns the registers to their reset values, which are then sent to the core. Until the core has them,
        headers are checked against the old map. A counter read in flight is abandoned.
+
+While ``hresetn`` and ``rst_core_n`` are both low, the core's copy of the configuration takes the reset values too.
 
 A packet is never taken in part. A packet whose start word comes before its port has left reset is discarded whole,
 as are the words that follow it up to the next start.
@@ -450,8 +458,11 @@ Registers
 ---------
 
 The register map, access rules and error responses are in :doc:`interface`. The channel map and the block timeout live
-in the ``hclk`` domain and are copied to the core by a handshake after every write and after either reset. A counter
-read is a handshake into the core, which captures the counter and returns it.
+in the ``hclk`` domain and are copied to the core by a handshake after every write and after either reset. The hclk
+side holds the registers stable from the request to the acknowledge. A reset of either side stops the core taking a
+copy at the third ``clk_core`` edge after the fall, and the hclk side can change a register at the third ``hclk`` edge
+at the earliest, so the copy never takes a register while it changes. A counter read is a handshake into the core,
+which captures the counter and returns it.
 
 Latency budgets
 ---------------

@@ -17,7 +17,7 @@ module ahb_regs (
     output reg          hresp,
 
     input  wire         core_clk,
-    input  wire         core_reset,
+    input  wire         copy_reset,
     input  wire         transfer_core_reset,
     input  wire         test_enable,
     output reg  [15:0]  config_channel_enable,
@@ -243,8 +243,9 @@ module ahb_regs (
 
     assign transfer_ack = transfer_ack_toggle;
 
-    // core copy, kept through an hclk reset until the next transfer
-    assign copy_enable = capture | core_reset;
+    // the core copy is kept through a reset of either domain alone, so that headers taken after a core reset are
+    // checked against it at once
+    assign copy_enable = capture | copy_reset;
 
     clock_gate u_copy_gate (
         .clk         (core_clk),
@@ -254,7 +255,7 @@ module ahb_regs (
     );
 
     always @(posedge copy_clk) begin
-        if (core_reset) begin
+        if (copy_reset) begin
             config_channel_enable <= 16'd0;
             config_channel_feed <= 256'd0;
             config_block_timeout <= TIMEOUT_RESET;

@@ -104,6 +104,7 @@ module feed_arbiter #(
 
     // resets, each crossing held while either of its domains is in reset
     wire core_reset;
+    wire copy_reset;
     wire rxa_write_reset;
     wire rxa_read_reset;
     wire rxb_write_reset;
@@ -119,6 +120,13 @@ module feed_arbiter #(
         .clk     (core_clock),
         .reset_n (rst_core_n),
         .reset   (core_reset)
+    );
+
+    // the core's copy of the configuration is cleared only while hresetn and rst_core_n are both low
+    reset_sync u_reset_sync_copy (
+        .clk     (core_clock),
+        .reset_n (hresetn | rst_core_n),
+        .reset   (copy_reset)
     );
 
     reset_sync u_reset_sync_rxa_write (
@@ -263,7 +271,7 @@ module feed_arbiter #(
         .hreadyout             (hreadyout),
         .hresp                 (hresp),
         .core_clk              (core_clock),
-        .core_reset            (core_reset),
+        .copy_reset            (copy_reset),
         .transfer_core_reset   (transfer_core_reset),
         .test_enable           (scan_en),
         .config_channel_enable (config_channel_enable),

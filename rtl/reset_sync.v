@@ -7,15 +7,11 @@ module reset_sync (
     reg meta;
     reg released;
 
-    // the raw reset asserts asynchronously and is released through two stages
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            meta <= 1'b0;
-            released <= 1'b0;
-        end else begin
-            meta <= 1'b1;
-            released <= meta;
-        end
+    // The raw reset is sampled like any other asynchronous input, so the output asserts and releases at a rising
+    // edge. Registers of this clock that it does not reset take it as data, and must see one value in each cycle.
+    always @(posedge clk) begin
+        meta <= reset_n;
+        released <= meta;
     end
 
     assign reset = ~released;

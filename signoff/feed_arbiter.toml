@@ -111,7 +111,7 @@ reason = "configuration, counter selection and counter value, held stable from t
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_dec_n", "rst_rxa_n", "rst_rxb_n", "hresetn"]
-reason = "each reset asserts asynchronously and is released through a two-flop reset synchronizer in every domain that it resets"
+reason = "each reset is sampled, with no asynchronous clear, by a two-flop reset synchronizer in every domain that it resets, so that it asserts and releases at an edge of that domain's clock"
 
 [[crossing]]
 scheme = "other"

@@ -55,6 +55,7 @@ module feed_arbiter_tb;
     localparam int EXP_ANY = 2;
     localparam int EXP_AUTO = 3;
     localparam int EXP_PROBE = 4;
+    localparam int EXP_WAIT_ERROR = 5;
 
     localparam int G_EGRESS = 0;
     localparam int G_CREDIT = 1;
@@ -1052,6 +1053,9 @@ module feed_arbiter_tb;
     int fiber_offers [$];
     int rebuilt_offers [$];
     bit unresolved [int];
+    // feed and number of every copy that an egress reset caught: its end word may have entered the FIFO and set
+    // its bit before the FIFO was emptied, so a later twin may be dropped as late
+    bit caught_by_reset [logic [47:0]];
     int epoch = 0;
     int good_count [longint];
     int must_good [longint];
@@ -1174,7 +1178,7 @@ module feed_arbiter_tb;
         offer_port_empty[id] = 3'd0;
         offer_must_drop[id] = 1'b0;
         offer_strict[id] = 1'b0;
-        offer_may_miss[id] = $realtime < may_miss_until;
+        offer_may_miss[id] = $realtime < may_miss_until || caught_by_reset.exists(header[63:16]);
         offer_may_cut[id] = 1'b0;
         offer_room[id] = source == FIBER && (starving || $realtime < room_until);
         offer_late_sure[id] = 1'b0;
@@ -1707,6 +1711,7 @@ module feed_arbiter_tb;
     int return_due [$];
     int dec_cycle = 0;
     int dec_edges = 0;
+    int dec_low_edges = 0;
     int dec_hold_edges = 0;
     int credits_total = 0;
     int credits_before = 0;
@@ -1719,14 +1724,19 @@ module feed_arbiter_tb;
 
     always @(posedge clk_dec) begin
         dec_edge_time = $realtime;
+        // the credit count clears at the third edge after rst_dec_n falls, and words may leave before it
         if (!rst_dec_n) begin
             dec_edges = 0;
-            credits_total = 0;
-            credits_before = 0;
-            words_total = 0;
+            if (dec_low_edges < 3) dec_low_edges++;
+            if (dec_low_edges >= 3) begin
+                credits_total = 0;
+                credits_before = 0;
+                words_total = 0;
+            end
             if (!decoder_manual) credit_backlog = decoder_capacity;
             return_due.delete();
         end else begin
+            dec_low_edges = 0;
             if (dec_edges < 3) dec_edges++;
             credits_before = credits_total;
             if (dec_edges == 3 && dec_credit) credits_total++;
@@ -2053,6 +2063,8 @@ module feed_arbiter_tb;
     int h_low_edges = 0;
     int h_core_edges = 0;
     int h_core_at_edge = 0;
+    int h_core_low_edges = 0;
+    int h_core_low_at_edge = 0;
     int h_edges_at_edge = 0;
     int h_cycle = 0;
     int last_config_write = -1000;
@@ -2070,6 +2082,9 @@ module feed_arbiter_tb;
         end
         if (!rst_core_n) h_core_edges = 0;
         else if (h_core_edges < 1000) h_core_edges++;
+        if (rst_core_n) h_core_low_edges = 0;
+        else if (h_core_low_edges < 1000) h_core_low_edges++;
+        h_core_low_at_edge = h_core_low_edges;
         if (h_core_edges == 1 || h_edges == 1) last_config_reset = h_cycle;
         h_core_at_edge = h_core_edges;
         h_edges_at_edge = h_edges;
@@ -2092,6 +2107,11 @@ module feed_arbiter_tb;
         if (data_expect == EXP_ERROR) begin
             if (!next_resp || !data_error_cycle || data_waits != 1)
                 fail(G_AHB, $sformatf("transfer %0d to %h: expected a two-cycle ERROR response (resp %0d, waits %0d)",
+                                      id, request.addr, next_resp, data_waits));
+            else pass(G_AHB);
+        end else if (data_expect == EXP_WAIT_ERROR) begin
+            if (!next_resp || !data_error_cycle || data_waits < 2)
+                fail(G_AHB, $sformatf("transfer %0d to %h: expected ERROR after a wait state (resp %0d, waits %0d)",
                                       id, request.addr, next_resp, data_waits));
             else pass(G_AHB);
         end else if (data_expect == EXP_OKAY) begin
@@ -2142,6 +2162,8 @@ module feed_arbiter_tb;
             data_expect = EXP_OKAY;
             if (counter && !request.write && h_core_at_edge <= 2) data_expect = EXP_ERROR;
             if (counter && !request.write && h_core_at_edge == 3) data_expect = EXP_ANY;
+            if (counter && !request.write && (h_core_low_at_edge == 1 || h_core_low_at_edge == 2))
+                data_expect = EXP_WAIT_ERROR;
         end
         if (counter && !request.write) data_max_wait = 16;
         else if (request.write && config_register &&
@@ -2187,7 +2209,7 @@ module feed_arbiter_tb;
         next_resp = hresp;
         next_rdata = hrdata;
         if (checks_on && !data_valid &&
-            (h_edges_at_edge == 3 || h_low_edges >= 2 || hresetn && h_edges_at_edge < 3)) begin
+            (h_edges_at_edge == 3 || h_low_edges >= 3 || hresetn && h_edges_at_edge < 3)) begin
             if (!hreadyout || hresp)
                 fail(G_AHB, $sformatf("idle bus shows hreadyout %0d hresp %0d", hreadyout, hresp));
         end
@@ -2505,15 +2527,20 @@ module feed_arbiter_tb;
         shared_maybe = 0;
         fiber_received = 0;
         fiber_received_maybe = 0;
-        for (int i = 0; i < 16; i++) core_map_old[i] = 32'h0;
-        map_settling = 1'b1;
+        caught_by_reset.delete();
     endfunction
 
     function automatic void dec_reset_begins();
-        foreach (unresolved[j]) excuse(j);
+        foreach (unresolved[j]) begin
+            excuse(j);
+            caught_by_reset[offer_word[j][0][63:16]] = 1'b1;
+        end
         /*verilator unroll_disable*/
         for (int s = 0; s < 3; s++) begin
-            if (current_copy[s] >= 0) excuse(current_copy[s]);
+            if (current_copy[s] >= 0) begin
+                excuse(current_copy[s]);
+                caught_by_reset[offer_word[current_copy[s]][0][63:16]] = 1'b1;
+            end
         end
         may_miss_until = 1.0e12;
     endfunction
@@ -3135,6 +3162,20 @@ module feed_arbiter_tb;
         #1300;
         expect_words(words_before, held, "credits held through an idle core reset");
         decoder_resume();
+
+        // a counter read taken at the first hclk edge after rst_core_n falls waits until the bus view of the core
+        // enters reset at the third edge, and then gets ERROR
+        ahb_sync();
+        at_negedge(D_HCLK);
+        id = ahb_push(A_RECEIVED, 1'b0, 32'h0, EXP_AUTO);
+        at_negedge(D_HCLK);
+        rst_core_n = 1'b0;
+        core_reset_begins();
+        ahb_wait(id);
+        if (!ahb_error_seen[id]) fail(G_RESET, "counter read at the first hclk edge after rst_core_n fell got OKAY");
+        at_negedge(D_RXA);
+        rst_core_n = 1'b1;
+        may_miss_until = -1.0;
         quiet("reset_core");
     endtask
 
@@ -3146,6 +3187,98 @@ module feed_arbiter_tb;
         radio_block(b, 12'h000);
     endtask
 
+    // A reset of the egress FIFO pulled low while words stream out: the egress keeps sending at the first and
+    // second clk_dec edges after the fall and stops at the third, since its synchronizers assert at clock edges.
+    task automatic egress_entry_edge(bit core);
+        bit sent [4];
+        int streak;
+        string reset_name;
+        reset_name = core ? "rst_core_n" : "rst_dec_n";
+        decoder_manual = 1'b1;
+        credit_backlog = 0;
+        starving = 1'b1;
+        #400;
+        credit_backlog = 48;
+        streak = 0;
+        while (streak < 8) begin
+            @(negedge clk_dec);
+            streak = dec_valid ? streak + 1 : 0;
+        end
+        #0.0002;
+        if (core) begin
+            rst_core_n = 1'b0;
+            core_reset_begins();
+            clear_port(0);
+            clear_port(1);
+            traffic_run = 1'b0;
+        end else begin
+            rst_dec_n = 1'b0;
+            dec_reset_begins();
+        end
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+            @(negedge clk_dec);
+            sent[k] = dec_valid;
+        end
+        if (!sent[0] || !sent[1] || sent[2] || sent[3])
+            fail(G_RESET, $sformatf("dec_valid after the first four clk_dec edges after %s fell: %0d%0d%0d%0d, %s",
+                                    reset_name, sent[0], sent[1], sent[2], sent[3], "expected 1100"));
+        else pass(G_RESET);
+        #16;
+        if (core) begin
+            at_negedge(D_RXA);
+            rst_core_n = 1'b1;
+            may_miss_until = -1.0;
+        end else begin
+            at_negedge(D_DEC);
+            rst_dec_n = 1'b1;
+            may_miss_until = $realtime + 30.0;
+        end
+        decoder_resume();
+        starving = 1'b0;
+        room_until = $realtime + 400.0;
+    endtask
+
+    // rst_core_n alone, with the map programmed and traffic idle: a mapped fiber packet and a radio block whose start
+    // words are sampled at the third edge after the rise are checked against the kept map
+
+    task automatic test_reset_core_map();
+        real length;
+        int b;
+        int first;
+        run_limit_us = int'($realtime / 1000.0) + 30;
+        traffic_run = 1'b1;
+        fiber_fill = 100;
+        fork
+            fiber_feeder();
+        join_none
+        egress_entry_edge(1'b1);
+        while (!fiber_done) @(negedge clk_rxb);
+        clear_port(1);
+        quiet("egress entry after the core reset");
+
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 8; k++) begin
+            length = k == 0 ? 5.0 : (k == 1 ? 200.0 : 5.0 + 0.001 * real'(rnd(195001)));
+            first = new_packet(rnd(16), 40);
+            b = new_block(16'(900 + k));
+            at_negedge(k % 2 == 0 ? D_RXB : D_RXA);
+            rst_core_n = 1'b0;
+            core_reset_begins();
+            #(length);
+            at_negedge(D_RXA);
+            align_third_edge(0);
+            align_third_edge(1);
+            radio_block(b, 12'h000);
+            fiber_packet(first);
+            rst_core_n = 1'b1;
+            may_miss_until = -1.0;
+            settle();
+            check_counter(A_DROPPED, 0, 0);
+            quiet($sformatf("core reset of %0.3f ns", length));
+        end
+    endtask
+
     // egress reset alone
 
     task automatic test_reset_dec();
@@ -3154,6 +3287,8 @@ module feed_arbiter_tb;
         fiber_fill = 100;
         traffic_start(5, 16'd500);
         #1500;
+        egress_entry_edge(1'b0);
+        #1200;
 
         // credits from the third clk_dec edge count
         decoder_manual = 1'b1;
@@ -4172,7 +4307,10 @@ module feed_arbiter_tb;
             "workload": test_workload();
             "latency": test_latency();
             "short_fiber": test_short_fiber();
-            "reset_core": test_reset_core();
+            "reset_core": begin
+                test_reset_core();
+                test_reset_core_map();
+            end
             "reset_dec": test_reset_dec();
             "reset_rxa": test_reset_rxa();
             "reset_rxb": test_reset_rxb();
