@@ -169,6 +169,9 @@ that ``COUNT_FIBER_LATE`` counts is not counted in ``COUNT_DROPPED``, whatever e
 number behind the window, or no room at the egress), a fiber copy cut at the egress, and every discarded radio and
 rebuilt copy. Drops of several copies in one cycle are each counted, also when one of them is a late fiber copy.
 
+A radio packet that the block rules of :doc:`plan` drop is counted in ``COUNT_DROPPED``, except a late parity
+slot. Among them is every copy of a parity slot that follows a bad copy of it in the same block.
+
 In releases 1.2 and 2.0 a late fiber copy is counted in both ``COUNT_FIBER_LATE`` and ``COUNT_DROPPED``. Software
 that reads both counters gets the same total of discarded copies from ``COUNT_DROPPED`` alone there, and from the
 sum of the two from release 2.1 on. Release 1.1 has no ``COUNT_FIBER_LATE``, and there 0x090 is not in the map.

@@ -174,11 +174,13 @@ Ingress to merger
    * - signal
      - meaning
    * - ``rx_slot_start``, ``rx_slot_region``, ``rx_slot_index``, ``rx_slot_header[63:0]``
-     - the header word (slot word 0) of a stored data slot is written to its bank in this cycle. Its value is given
-       for the header bypass.
+     - the header word (slot word 0) of a stored data slot is given in this cycle, for the header bypass, and
+       written as ``rx_slot_word`` gives.
    * - ``rx_slot_word``, ``rx_slot_word_index[4:0]``
-     - slot word ``rx_slot_word_index`` of the slot last started is written to its bank in this cycle. It can be
-       read from the next cycle on. Word 0 gives both ``rx_slot_start`` and ``rx_slot_word``.
+     - slot word ``rx_slot_word_index`` of the slot last started is written to its bank at the end of the next
+       cycle, one cycle after the old word at its address has been read back. A read requested from the next cycle
+       on finds it, because the block buffer registers the request. Word 0 gives both ``rx_slot_start`` and
+       ``rx_slot_word``.
    * - ``rx_slot_end``, ``rx_slot_good``
      - the slot last started has ended, good or bad (bad includes cut short and too long)
 

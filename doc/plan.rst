@@ -231,6 +231,8 @@ A valid radio packet of block B and slot s is stored or dropped as follows (r = 
   in the region as pending with B. No block of B' was ever opened, so nothing is lost.
 * Region open with B and slot s not yet received good: the packet is stored.
 * Region open with B and slot s already received good: the packet is dropped and counted.
+* Region pending or open with B and slot s a parity slot kept erased (see below): the packet is dropped and counted.
+  This rule goes before the two that store the packet.
 * Region open or closed with a block earlier than B: the region is still held by an older block, so the packet is
   dropped and counted.
 * Anything else (a block earlier than the region's, a closed block, or B not later than the last block that a free
@@ -241,10 +243,15 @@ Storing a packet means writing its 32 slot words into bank s at region r (data s
 word into the region's syndromes. When a stored packet ends:
 
 * good: slot s becomes received. A pending region becomes open. The region's timeout restarts.
-* bad or cut short, data slot: the slot's stored words are read back from bank s and accumulated again, which leaves
-  the syndromes as if the slot had not arrived. The slot is erased.
-* bad or cut short, parity slot: no cancel is needed, because its value is solved as an erasure and discarded. The slot
-  is erased.
+* bad or cut short, data slot: the slot's stored words are accumulated again, which leaves the syndromes as if the
+  slot had not arrived. The slot is erased. This cancel reads the words back from bank s. A copy of the slot that is
+  stored before the cancel has started takes it over: each of its words reads the old word at its address back
+  before overwriting it and accumulates both together. A cancel that has started runs ahead of the new copy's
+  writes. If the new copy ends bad as well, one cancel covers every word that either copy left in bank s.
+* bad or cut short after at least one slot word, parity slot: its words stay in the syndromes, because no bank holds
+  them. The slot is kept erased until the block is closed, so the solve puts those words into the slot's own value,
+  which is discarded.
+* cut short before its first slot word: nothing was accumulated. The slot is erased, and a later copy is stored.
 
 An open block closes when any of these happens:
 

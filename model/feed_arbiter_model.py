@@ -243,6 +243,7 @@ class Region:
         self.block = 0
         self.held = False
         self.good = [False] * SLOTS
+        self.spoiled = [False] * SLOTS
 
 
 class Close:
@@ -295,9 +296,9 @@ class BlockTracker:
             else:
                 decision = None
         elif region.state == PENDING:
-            decision = STORE
+            decision = DUPLICATE if region.block == block and region.spoiled[slot] else STORE
         elif region.state == OPEN and region.block == block:
-            decision = DUPLICATE if region.good[slot] else STORE
+            decision = DUPLICATE if region.good[slot] or region.spoiled[slot] else STORE
         elif block_later(block, region.block):
             decision = BUSY
         if decision is None:
@@ -307,13 +308,15 @@ class BlockTracker:
             region.block = block
             region.held = True
             region.good = [False] * SLOTS
+            region.spoiled = [False] * SLOTS
         if decision in (DUPLICATE, BUSY, LATE_DATA):
             self.dropped += 1
         self.current = (valid, block, slot, decision)
         return decision
 
-    def end(self, good):
-        """The packet that link() started ends; returns the blocks it closes."""
+    def end(self, good, words=SLOT_WORDS):
+        """The packet that link() started ends after `words` slot words; returns the blocks it closes. A stored
+        parity slot that ends bad after at least one word stays erased for the rest of its block."""
         if self.current is None:
             return []
         _, block, slot, decision = self.current
@@ -328,6 +331,8 @@ class BlockTracker:
             return closes
         index = block % REGIONS
         region = self.regions[index]
+        if not good and slot >= DATA_SLOTS and words > 0:
+            region.spoiled[slot] = True
         if good:
             self.received += 1
             region.good[slot] = True
@@ -538,6 +543,13 @@ def block_script():
     events.append((OP_TIMEOUT, 0))
     packet(106, 8, good=False)
     packet(110, 3)
+    for slot in [0, 2, 3, 4, 6, 7]:
+        packet(111, slot)
+    packet(111, 8, good=False)
+    packet(111, 8)
+    packet(111, 9)
+    packet(111, 11)
+    packet(111, 10)
     for slot in range(SLOTS):
         packet(0xFFFE + slot // 6, slot, good=(slot % 5 != 2))
     events.append((OP_RESET,))
@@ -741,6 +753,30 @@ def self_test(directory):
         closes += tracker.end(True)
     expect(len(closes) == 1 and closes[0].block == 48 and len(closes[0].erasures) == 5, "later block close")
     expect(tracker.unrecoverable == 1, "unrecoverable count")
+
+    tracker = BlockTracker()
+    for s in [0, 2, 3, 4, 6, 7]:
+        tracker.link(link_word(52, s))
+        tracker.end(True)
+    tracker.link(link_word(52, 8))
+    tracker.end(False)
+    expect(tracker.link(link_word(52, 8)) == DUPLICATE, "parity slot stored again after a bad copy")
+    tracker.end(True)
+    tracker.link(link_word(52, 9))
+    tracker.end(True)
+    tracker.link(link_word(52, 11))
+    closes = tracker.end(True)
+    expect(len(closes) == 1 and closes[0].erasures == [1, 5, 8, 10] and closes[0].reason == CLOSE_EIGHTH,
+           "parity slot kept erased")
+    expect(tracker.link(link_word(53, 8)) == STORE, "parity slot of the next block not stored")
+    tracker.end(False, 0)
+    expect(tracker.link(link_word(53, 8)) == STORE, "parity slot cut before its first word kept erased")
+    tracker.end(True)
+    tracker.link(link_word(53, 1))
+    tracker.end(False)
+    expect(tracker.link(link_word(53, 1)) == STORE, "data slot not stored again after a bad copy")
+    tracker.end(True)
+    expect(tracker.dropped == 1 and tracker.received == 10, "counters with slots sent again")
 
     merger = Merger()
     expect(merger.end_good(0, 1000) and not merger.end_good(0, 1000), "second good copy")

@@ -23,6 +23,8 @@ module block_tracker (
     input  wire        cancel_active,
     input  wire [1:0]  cancel_region,
     input  wire [2:0]  cancel_slot,
+    output reg         cancel_handoff,
+    output reg  [5:0]  cancel_handoff_words,
     output reg         region_clear,
     output reg  [1:0]  region_clear_region,
 
@@ -54,6 +56,7 @@ module block_tracker (
     reg  [13:0] block [0:3];
     reg  [3:0]  held;
     reg  [11:0] received [0:3];
+    reg  [3:0]  spoiled [0:3];
     reg  [3:0]  good_count [0:3];
     reg  [7:0]  cancel_pending [0:3];
     reg  [5:0]  cancel_words [0:31];
@@ -120,13 +123,14 @@ module block_tracker (
     wire        region_later;
     wire        data_slot;
     wire        slot_received;
+    wire        slot_spoiled;
     wire        end_cancels_slot;
-    wire        cancel_running;
-    wire        cancel_busy;
+    wire        end_spoils_slot;
     wire        same_block;
     wire        region_busy;
     wire        take;
     wire        keep;
+    wire        handoff;
     wire        drop_counted;
 
     // the packet being received
@@ -135,13 +139,20 @@ module block_tracker (
     reg  [1:0]  current_region;
     reg  [3:0]  current_slot;
     reg  [3:0]  current_later;
+    reg  [5:0]  current_handed;
     wire        current_data;
     wire        end_good;
+    wire        end_bad;
     wire        end_cancel;
+    wire        end_spoil;
+    wire [5:0]  end_words;
 
     assign current_data = ~current_slot[3];
     assign end_good = packet_end & current_valid & packet_good;
-    assign end_cancel = packet_end & current_valid & ~packet_good & current_stored & current_data & (packet_words != 6'd0);
+    assign end_bad = packet_end & current_valid & ~packet_good & current_stored;
+    assign end_words = (packet_words > current_handed) ? packet_words : current_handed;
+    assign end_cancel = end_bad & current_data & (end_words != 6'd0);
+    assign end_spoil = end_bad & ~current_data & (packet_words != 6'd0);
 
     assign region = link_block[1:0];
     assign region_state = state[region];
@@ -149,19 +160,26 @@ module block_tracker (
     assign region_later = later[region];
     assign data_slot = ~link_slot[3];
     assign slot_received = received[region][link_slot];
+    assign slot_spoiled = link_slot[3] & spoiled[region][link_slot[1:0]];
     assign end_cancels_slot = end_cancel & (current_region == region) & (current_slot == link_slot);
+    assign end_spoils_slot = end_spoil & (current_region == region) & (current_slot == link_slot);
 
-    // a slot whose earlier copy is still being cancelled is not stored again, because
-    // the new copy would overwrite the words that the cancel reads back
-    assign cancel_running = cancel_active & (cancel_region == region) & (cancel_slot == link_slot[2:0]);
-    assign cancel_busy = data_slot & (cancel_pending[region][link_slot[2:0]] | cancel_running | end_cancels_slot);
-
+    // a parity slot whose words reached the syndromes without a good end stays erased, since no bank holds them
     assign take = ((region_state == FREE) & (~held[region] | region_later)) | ((region_state == PENDING) & ~region_equal);
-    assign keep = region_equal & ~cancel_busy & ((region_state == PENDING) | ((region_state == OPEN) & ~slot_received));
+    assign keep = region_equal & ~slot_spoiled & ~end_spoils_slot
+                & ((region_state == PENDING) | ((region_state == OPEN) & ~slot_received));
     assign link_store = take | keep;
     assign same_block = region_equal & ((region_state == PENDING) | (region_state == OPEN));
     assign region_busy = region_later & ((region_state == OPEN) | (region_state == CLOSED));
     assign drop_counted = ~link_store & (data_slot | same_block | region_busy);
+
+    // a data slot stored again takes over the cancel of its earlier copy that the ingress has not started: each
+    // of its words reads the old word back before overwriting it
+    wire [5:0]  cancel_handoff_words_next;
+
+    assign handoff = link_valid & ~link_alone & keep & data_slot
+                   & (cancel_pending[region][link_slot[2:0]] | end_cancels_slot);
+    assign cancel_handoff_words_next = end_cancels_slot ? end_words : cancel_words[{region, link_slot[2:0]}];
 
     always @(posedge clk) begin
         if (reset) begin
@@ -172,6 +190,9 @@ module block_tracker (
             current_region <= 2'd0;
             current_slot <= 4'd0;
             current_later <= 4'd0;
+            current_handed <= 6'd0;
+            cancel_handoff <= 1'b0;
+            cancel_handoff_words <= 6'd0;
             ingress_received <= 1'b0;
             ingress_dropped <= 1'b0;
         end else begin
@@ -183,9 +204,12 @@ module block_tracker (
                 current_region <= region;
                 current_slot <= link_slot;
                 current_later <= later & ~({4{link_store}} & (4'd1 << region));
+                current_handed <= handoff ? cancel_handoff_words_next : 6'd0;
             end else if (packet_end | link_invalid) begin
                 current_valid <= 1'b0;
             end
+            cancel_handoff <= handoff;
+            cancel_handoff_words <= cancel_handoff_words_next;
             ingress_received <= end_good & current_stored;
             ingress_dropped <= link_invalid | (link_valid & drop_counted);
         end
@@ -328,7 +352,7 @@ module block_tracker (
                 if (reset) begin
                     cancel_words[n] <= 6'd0;
                 end else if (end_cancel && ({current_region, current_slot[2:0]} == n)) begin
-                    cancel_words[n] <= packet_words;
+                    cancel_words[n] <= end_words;
                 end
             end
         end
@@ -351,12 +375,17 @@ module block_tracker (
             wire [5:0] rebuilt_here;
             wire [7:0] cancel_set;
             wire [7:0] cancel_taken;
+            wire [7:0] cancel_handed;
+            wire [3:0] spoil_set;
 
             assign take_here = link_valid & take & (region == k);
             assign start_here = rx_slot_start & (rx_slot_region == k);
             assign finish_here = slot_finish & (slot_finish_region == k);
             assign rebuilt_here = (rebuild_start && (rebuild_region == k)) ? rebuilt_total : 6'd0;
-            assign cancel_set = (end_cancel && (current_region == k)) ? (8'd1 << current_slot[2:0]) : 8'd0;
+            assign cancel_set = (end_cancel && (current_region == k) && !(handoff && end_cancels_slot))
+                              ? (8'd1 << current_slot[2:0]) : 8'd0;
+            assign cancel_handed = (handoff && (region == k)) ? (8'd1 << link_slot[2:0]) : 8'd0;
+            assign spoil_set = (end_spoil && (current_region == k)) ? (4'd1 << current_slot[1:0]) : 4'd0;
             assign cancel_taken = (cancel_take && (cancel_request_region == k)) ? (8'd1 << cancel_request_slot) : 8'd0;
 
             always @(posedge clk) begin
@@ -365,6 +394,7 @@ module block_tracker (
                     block[k] <= 14'd0;
                     held[k] <= 1'b0;
                     received[k] <= 12'd0;
+                    spoiled[k] <= 4'd0;
                     good_count[k] <= 4'd0;
                     cancel_pending[k] <= 8'd0;
                     idle_time[k] <= 20'd0;
@@ -375,6 +405,7 @@ module block_tracker (
                     block[k] <= link_block[15:2];
                     held[k] <= 1'b1;
                     received[k] <= 12'd0;
+                    spoiled[k] <= 4'd0;
                     good_count[k] <= 4'd0;
                     cancel_pending[k] <= 8'd0;
                     idle_time[k] <= 20'd0;
@@ -386,7 +417,8 @@ module block_tracker (
                     end else if (state[k] == OPEN && idle_time[k] != 20'hfffff) begin
                         idle_time[k] <= idle_time[k] + 20'd1;
                     end
-                    cancel_pending[k] <= (cancel_pending[k] | cancel_set) & ~cancel_taken;
+                    cancel_pending[k] <= (cancel_pending[k] | cancel_set) & ~cancel_taken & ~cancel_handed;
+                    spoiled[k] <= spoiled[k] | spoil_set;
                     if (close_now[k]) begin
                         state[k] <= CLOSED;
                         close_waiting[k] <= 1'b1;

@@ -319,6 +319,8 @@ module feed_arbiter #(
     wire        cancel_active;
     wire [1:0]  cancel_region;
     wire [2:0]  cancel_slot;
+    wire        cancel_handoff;
+    wire [5:0]  cancel_handoff_words;
     wire        region_clear;
     wire [1:0]  region_clear_region;
     wire        ingress_write;
@@ -372,6 +374,8 @@ module feed_arbiter #(
         .cancel_active         (cancel_active),
         .cancel_region         (cancel_region),
         .cancel_slot           (cancel_slot),
+        .cancel_handoff        (cancel_handoff),
+        .cancel_handoff_words  (cancel_handoff_words),
         .region_clear          (region_clear),
         .region_clear_region   (region_clear_region),
         .ingress_write         (ingress_write),
@@ -433,6 +437,8 @@ module feed_arbiter #(
         .cancel_active         (cancel_active),
         .cancel_region         (cancel_region),
         .cancel_slot           (cancel_slot),
+        .cancel_handoff        (cancel_handoff),
+        .cancel_handoff_words  (cancel_handoff_words),
         .region_clear          (region_clear),
         .region_clear_region   (region_clear_region),
         .rx_slot_start         (rx_slot_start),

@@ -29,13 +29,15 @@ module radio_ingress (
     output wire        cancel_active,
     output reg  [1:0]  cancel_region,
     output reg  [2:0]  cancel_slot,
+    input  wire        cancel_handoff,
+    input  wire [5:0]  cancel_handoff_words,
     input  wire        region_clear,
     input  wire [1:0]  region_clear_region,
 
-    output wire        ingress_write,
-    output wire [2:0]  ingress_write_slot,
-    output wire [6:0]  ingress_write_address,
-    output wire [63:0] ingress_write_data,
+    output reg         ingress_write,
+    output reg  [2:0]  ingress_write_slot,
+    output reg  [6:0]  ingress_write_address,
+    output reg  [63:0] ingress_write_data,
     output wire        cancel_read,
     output wire [2:0]  cancel_read_slot,
     output wire [6:0]  cancel_read_address,
@@ -173,16 +175,57 @@ module radio_ingress (
     assign store_word = stage_word & packet_store;
     assign data_slot = ~packet_slot[3];
 
-    assign ingress_write = store_word & data_slot;
-    assign ingress_write_slot = packet_slot[2:0];
-    assign ingress_write_address = {packet_region, stage_word_index};
-    assign ingress_write_data = stage_data;
+    // words that an earlier copy of this slot left for cancelling, taken over from the block tracker
+    reg  [5:0] owed_words;
+    wire [5:0] owed_now;
 
-    assign rx_slot_start = ingress_write & (stage_word_index == 5'd0);
+    assign owed_now = cancel_handoff ? cancel_handoff_words : owed_words;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            owed_words <= 6'd0;
+        end else if (link_valid) begin
+            owed_words <= 6'd0;
+        end else if (cancel_handoff) begin
+            owed_words <= cancel_handoff_words;
+        end
+    end
+
+    // Each word of a stored data slot is written to its bank one cycle after the stage, and the old word at its
+    // address is read one word ahead, from the previous word's arrival (the link word's for word 0). The merger
+    // reads a word no earlier than two cycles after the stage, so it still finds it written. Words arrive at least
+    // two core cycles apart, which keeps the read ahead of the write and the old word in hand for the update.
+    wire       ahead_first;
+    wire       ahead_next;
+    wire       ahead_read;
+    wire [2:0] ahead_slot;
+    wire [6:0] ahead_address;
+
+    assign ahead_first = start_word & ~word_data[19];
+    assign ahead_next = slot_word & ~ends_here & packet_store & data_slot & (word_count < owed_now);
+    assign ahead_read = ahead_first | ahead_next;
+    assign ahead_slot = ahead_first ? word_data[18:16] : packet_slot[2:0];
+    assign ahead_address = ahead_first ? {word_data[1:0], 5'd0} : {packet_region, word_count[4:0]};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            ingress_write <= 1'b0;
+            ingress_write_slot <= 3'd0;
+            ingress_write_address <= 7'd0;
+            ingress_write_data <= 64'd0;
+        end else begin
+            ingress_write <= store_word & data_slot;
+            ingress_write_slot <= packet_slot[2:0];
+            ingress_write_address <= {packet_region, stage_word_index};
+            ingress_write_data <= stage_data;
+        end
+    end
+
+    assign rx_slot_start = store_word & data_slot & (stage_word_index == 5'd0);
     assign rx_slot_region = packet_region;
     assign rx_slot_index = packet_slot[2:0];
     assign rx_slot_header = stage_data;
-    assign rx_slot_word = ingress_write;
+    assign rx_slot_word = store_word & data_slot;
     assign rx_slot_word_index = stage_word_index;
     assign rx_slot_end = packet_end & packet_store & data_slot & (packet_words != 6'd0);
     assign rx_slot_good = packet_good;
@@ -192,30 +235,44 @@ module radio_ingress (
     reg  [5:0] cancel_words;
     reg  [5:0] cancel_next;
     reg  [3:0] flight_valid;
+    reg  [3:0] flight_ahead;
     reg  [4:0] flight_word [0:3];
     reg  [4:0] queue_word [0:3];
     reg [63:0] queue_data [0:3];
     reg  [1:0] queue_head;
     reg  [1:0] queue_tail;
     reg  [2:0] queue_count;
+    reg [63:0] old_word;
     wire       cancel_flush;
+    wire       cancel_issue;
     wire       queue_push;
     wire       queue_pop;
     wire [2:0] flight_count;
     wire       cancel_finished;
+    wire       offer_handed;
+    wire       merge_valid;
 
     assign cancel_flush = cancel_busy & region_clear & (region_clear_region == cancel_region);
     assign flight_count = {2'd0, flight_valid[0]} + {2'd0, flight_valid[1]} + {2'd0, flight_valid[2]} + {2'd0, flight_valid[3]};
-    assign cancel_read = cancel_busy & ~cancel_flush & (cancel_next != cancel_words) & ((queue_count + flight_count) < 3'd4);
-    assign cancel_read_slot = cancel_slot;
-    assign cancel_read_address = {cancel_region, cancel_next[4:0]};
+    assign cancel_issue = cancel_busy & ~cancel_flush & ~ahead_read & (cancel_next != cancel_words)
+                        & ((queue_count + flight_count) < 3'd4);
+    assign cancel_read = cancel_issue | ahead_read;
+    assign cancel_read_slot = ahead_read ? ahead_slot : cancel_slot;
+    assign cancel_read_address = ahead_read ? ahead_address : {cancel_region, cancel_next[4:0]};
     assign queue_push = cancel_read_valid & flight_valid[3];
-    assign queue_pop = (queue_count != 3'd0) & ~store_word & ~cancel_flush;
+    assign queue_pop = (queue_count != 3'd0) & ~merge_valid & ~cancel_flush;
     assign cancel_finished = cancel_busy & (cancel_next == cancel_words) & (flight_valid == 4'd0) & (queue_count == 3'd0);
     assign cancel_active = cancel_busy;
 
-    // an offer for the region that is taken in this cycle is stale
-    assign cancel_take = ~cancel_busy & cancel_request & ~(region_clear & (region_clear_region == cancel_request_region));
+    // An offer for the region that is taken in this cycle is stale. An offer for the slot of the link word in hand,
+    // or of the packet that has just taken over its cancel, is left to that packet.
+    wire [4:0] offer_index;
+
+    assign offer_index = {cancel_request_region, cancel_request_slot};
+    assign offer_handed = (link_valid & ~link_slot[3] & ({link_block[1:0], link_slot[2:0]} == offer_index))
+                        | (cancel_handoff & ({packet_region, packet_slot[2:0]} == offer_index));
+    assign cancel_take = ~cancel_busy & cancel_request & ~(region_clear & (region_clear_region == cancel_request_region))
+                       & ~offer_handed;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -232,7 +289,7 @@ module radio_ingress (
             cancel_next <= 6'd0;
         end else if (cancel_flush | cancel_finished) begin
             cancel_busy <= 1'b0;
-        end else if (cancel_read) begin
+        end else if (cancel_issue) begin
             cancel_next <= cancel_next + 6'd1;
         end
     end
@@ -241,16 +298,22 @@ module radio_ingress (
     always @(posedge clk) begin
         if (reset) begin
             flight_valid <= 4'd0;
+            flight_ahead <= 4'd0;
             flight_word[0] <= 5'd0;
             flight_word[1] <= 5'd0;
             flight_word[2] <= 5'd0;
             flight_word[3] <= 5'd0;
+            old_word <= 64'd0;
         end else begin
-            flight_valid <= cancel_flush ? 4'd0 : {flight_valid[2:0], cancel_read};
+            flight_valid <= cancel_flush ? 4'd0 : {flight_valid[2:0], cancel_issue};
+            flight_ahead <= {flight_ahead[2:0], ahead_read};
             flight_word[0] <= cancel_next[4:0];
             flight_word[1] <= flight_word[0];
             flight_word[2] <= flight_word[1];
             flight_word[3] <= flight_word[2];
+            if (cancel_read_valid && flight_ahead[3]) begin
+                old_word <= cancel_read_data;
+            end
         end
     end
 
@@ -285,11 +348,61 @@ module radio_ingress (
         end
     end
 
+    // Stored words reach the accumulator two cycles after the stage, when the old word read ahead is in hand. A
+    // word below the count taken over is accumulated together with the old word, which cancels that word.
+    reg        hold_valid;
+    reg  [1:0] hold_region;
+    reg  [4:0] hold_word;
+    reg  [3:0] hold_slot;
+    reg [63:0] hold_data;
+    reg        hold_cancels;
+    reg        merge_stored;
+    reg  [1:0] merge_region;
+    reg  [4:0] merge_word;
+    reg  [3:0] merge_slot;
+    reg [63:0] merge_data;
+    reg        merge_cancels;
+    wire       hold_live;
+
+    // a take of the region drops its words still on the way, as the accumulator drops those inside
+    assign hold_live = hold_valid & ~(region_clear & (region_clear_region == hold_region));
+    assign merge_valid = merge_stored & ~(region_clear & (region_clear_region == merge_region));
+
+    always @(posedge clk) begin
+        if (reset) begin
+            hold_valid <= 1'b0;
+            hold_region <= 2'd0;
+            hold_word <= 5'd0;
+            hold_slot <= 4'd0;
+            hold_data <= 64'd0;
+            hold_cancels <= 1'b0;
+            merge_stored <= 1'b0;
+            merge_region <= 2'd0;
+            merge_word <= 5'd0;
+            merge_slot <= 4'd0;
+            merge_data <= 64'd0;
+            merge_cancels <= 1'b0;
+        end else begin
+            hold_valid <= store_word;
+            hold_region <= packet_region;
+            hold_word <= stage_word_index;
+            hold_slot <= packet_slot;
+            hold_data <= stage_data;
+            hold_cancels <= data_slot & ({1'b0, stage_word_index} < owed_now);
+            merge_stored <= hold_live;
+            merge_region <= hold_region;
+            merge_word <= hold_word;
+            merge_slot <= hold_slot;
+            merge_data <= hold_data;
+            merge_cancels <= hold_cancels;
+        end
+    end
+
     // accumulator port, the word being received first
-    assign update_valid = store_word | queue_pop;
-    assign update_region = store_word ? packet_region : cancel_region;
-    assign update_word = store_word ? stage_word_index : queue_word[queue_head];
-    assign update_slot = store_word ? packet_slot : {1'b0, cancel_slot};
-    assign update_data = store_word ? stage_data : queue_data[queue_head];
+    assign update_valid = merge_valid | queue_pop;
+    assign update_region = merge_valid ? merge_region : cancel_region;
+    assign update_word = merge_valid ? merge_word : queue_word[queue_head];
+    assign update_slot = merge_valid ? merge_slot : {1'b0, cancel_slot};
+    assign update_data = merge_valid ? (merge_data ^ (merge_cancels ? old_word : 64'd0)) : queue_data[queue_head];
 
 endmodule

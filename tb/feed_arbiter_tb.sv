@@ -49,6 +49,7 @@ module feed_arbiter_tb;
     localparam int K_CUT = 6;
     localparam int K_LOST = 7;
     localparam int K_ABORT = 8;
+    localparam int K_IDLE = 9;
 
     localparam int EXP_OKAY = 0;
     localparam int EXP_ERROR = 1;
@@ -579,6 +580,10 @@ module feed_arbiter_tb;
             for (int w = 0; w < 33; w++) rxa_queue.push_back(idle_beat());
             return;
         end
+        if (frame.kind == 4'(K_IDLE)) begin
+            for (int w = 0; w < int'(frame.argument); w++) rxa_queue.push_back(idle_beat());
+            return;
+        end
         if (slot >= 8 && !block_parity_done[b]) block_encode(b);
         link = frame.has_link ? frame.link : make_link(block_number[b], frame.slot);
         words = frame.kind == 4'(K_SHORT) || frame.kind == 4'(K_CUT) || frame.kind == 4'(K_ABORT) ?
@@ -835,6 +840,7 @@ module feed_arbiter_tb;
     logic [15:0] region_block [4];
     bit region_held [4];
     logic [11:0] region_good [4];
+    logic [11:0] region_spoiled [4];
     int region_generation [4];
     int region_outstanding [4];
     int region_seen_generation [4];
@@ -873,6 +879,7 @@ module feed_arbiter_tb;
     logic [63:0] turnover_link [4][TURNOVER_PACKETS];
     bit turnover_ended [4][TURNOVER_PACKETS];
     bit turnover_good [4][TURNOVER_PACKETS];
+    bit turnover_any_word [4][TURNOVER_PACKETS];
     int turnover_offer [4][TURNOVER_PACKETS];
     logic [63:0] turnover_words [4][TURNOVER_PACKETS][32];
     int turnover_later_count [4];
@@ -888,6 +895,7 @@ module feed_arbiter_tb;
             region_block[r] = '0;
             region_held[r] = 1'b0;
             region_good[r] = '0;
+            region_spoiled[r] = '0;
             region_outstanding[r] = 0;
             region_generation[r]++;
             region_last_good[r] = $realtime;
@@ -921,9 +929,9 @@ module feed_arbiter_tb;
         if (state == R_FREE) begin
             if (!region_held[r] || block_later(block, region_block[r])) return STORE;
         end else if (state == R_PENDING) begin
-            return STORE;
+            return region_block[r] == block && region_spoiled[r][slot] ? DUPLICATE : STORE;
         end else if (state == R_OPEN && region_block[r] == block) begin
-            return region_good[r][slot] ? DUPLICATE : STORE;
+            return region_good[r][slot] || region_spoiled[r][slot] ? DUPLICATE : STORE;
         end else if (block_later(block, region_block[r])) begin
             return BUSY;
         end
@@ -949,6 +957,7 @@ module feed_arbiter_tb;
             region_block[r] = block;
             region_held[r] = 1'b1;
             region_good[r] = '0;
+            region_spoiled[r] = '0;
             region_generation[r]++;
             region_outstanding[r] = 0;
         end
@@ -988,17 +997,19 @@ module feed_arbiter_tb;
         foreach (order[p]) blk_close(order[p], CLOSE_LATER);
     endfunction
 
-    function automatic void blk_end(bit good);
+    // a stored parity slot that ends bad after a slot word stays erased for the rest of its block
+    function automatic void blk_end(bit good, bit any_word = 1'b1);
         if (!current_open) return;
         current_open = 1'b0;
         if (good) blk_close_earlier(current_block);
-        blk_slot_end(good);
+        blk_slot_end(good, any_word);
     endfunction
 
-    function automatic void blk_slot_end(bit good);
+    function automatic void blk_slot_end(bit good, bit any_word);
         int r;
         if (current_decision != STORE) return;
         r = int'(current_block[1:0]);
+        if (!good && any_word && current_slot >= 8) region_spoiled[r][current_slot] = 1'b1;
         if (good) begin
             model_received++;
             region_good[r][current_slot] = 1'b1;
@@ -1261,6 +1272,8 @@ module feed_arbiter_tb;
             r = int'(close.region);
             closes_seen++;
             region_close_time[r] = $realtime;
+            if (trace) $display("%0.3f close of block %0d, reason %0d, erasures %h", $realtime, close.block, close.reason,
+                                close.mask);
             if (ones(close.mask) > 4) begin
                 unrecoverable_closes++;
                 continue;
@@ -1449,7 +1462,7 @@ module feed_arbiter_tb;
                         for (int w = 0; w < 32; w++) region_words[r][slot][w] = turnover_words[r][i][w];
                     end
                     current_open = 1'b0;
-                    blk_slot_end(turnover_good[r][i]);
+                    blk_slot_end(turnover_good[r][i], turnover_any_word[r][i]);
                 end else begin
                     live = 1'b1;
                     radio_decision = decision;
@@ -1612,10 +1625,11 @@ module feed_arbiter_tb;
         if (radio_decision == UNDECIDED && turnover_open[r] && turnover_count[r] > 0) begin
             turnover_ended[r][turnover_count[r] - 1] = 1'b1;
             turnover_good[r][turnover_count[r] - 1] = good;
+            turnover_any_word[r][turnover_count[r] - 1] = radio_words > 1;
             for (int w = 0; w < 32; w++) turnover_words[r][turnover_count[r] - 1][w] = radio_slot_words[w];
             if (good) blk_close_earlier(radio_link[15:0]);
         end
-        blk_end(good);
+        blk_end(good, radio_words > 1);
     endfunction
 
     always @(posedge clk_rxa) begin
@@ -3959,6 +3973,146 @@ module feed_arbiter_tb;
         quiet("review");
     endtask
 
+    // slots sent again
+
+    // the rest of a block whose slot 0 was sent before: data slots 1 to 7 and parity slots 8 and 9 good, with
+    // slot 3 lost on request, so that its rebuilt words show any copy of slot 0 left in the syndromes
+    task automatic resend_rest(int b, bit lose_three);
+        /*verilator unroll_disable*/
+        for (int s = 1; s < 8; s++) radio_slot(b, s, s == 3 && lose_three ? K_LOST : K_GOOD);
+        radio_slot(b, 8, K_GOOD);
+        radio_slot(b, 9, K_GOOD);
+    endtask
+
+    task automatic test_resend();
+        int b;
+        int handles [$];
+        run_limit_us = 120;
+
+        // parity slot 8 ends bad and comes again good: that copy is dropped, and slots 1 and 5 are rebuilt
+        b = new_block(16'd300);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 8; s++) if (s != 1 && s != 5) radio_slot(b, s, K_GOOD);
+        radio_slot(b, 8, K_CRC, 31, 64'h0);
+        radio_slot(b, 8, K_IDLE, 40);
+        radio_slot(b, 8, K_GOOD);
+        radio_slot(b, 9, K_GOOD);
+        radio_slot(b, 11, K_GOOD);
+        radio_slot(b, 10, K_GOOD);
+        settle();
+        fiber_copies(b);
+        settle();
+
+        // parity slot 8 cut short by its own next copy, then parity slot 9 ends bad and comes again at once
+        b = new_block(16'd301);
+        /*verilator unroll_disable*/
+        for (int s = 0; s < 8; s++) if (s != 1 && s != 5) radio_slot(b, s, K_GOOD);
+        radio_slot(b, 8, K_CUT, 12);
+        radio_slot(b, 8, K_GOOD);
+        radio_slot(b, 9, K_CRC, 5, 64'h0100);
+        radio_slot(b, 9, K_GOOD);
+        radio_slot(b, 10, K_GOOD);
+        radio_slot(b, 11, K_GOOD);
+        settle();
+        fiber_copies(b);
+        settle();
+
+        // data slot 0 ends bad and comes again after 0 to 7 idle MAC words
+        /*verilator unroll_disable*/
+        for (int gap = 0; gap < 8; gap++) begin
+            b = new_block(16'(304 + gap));
+            radio_slot(b, 0, K_CRC, 31, 64'h0);
+            if (gap > 0) radio_slot(b, 0, K_IDLE, gap);
+            radio_slot(b, 0, K_GOOD);
+            resend_rest(b, 1'b1);
+            handles.push_back(b);
+            if (gap % 4 == 3) settle();
+        end
+        settle();
+
+        // data slot 0 cut short by its own next copy after 1 and 20 words, with the bad copy's words corrupted
+        b = new_block(16'd312);
+        handles.push_back(b);
+        radio_slot(b, 0, K_CUT, 2);
+        radio_slot(b, 0, K_GOOD);
+        resend_rest(b, 1'b1);
+        b = new_block(16'd313);
+        handles.push_back(b);
+        radio_slot(b, 0, K_CRC, 4, 64'hFFFF);
+        radio_slot(b, 0, K_CUT, 21);
+        radio_slot(b, 0, K_GOOD);
+        resend_rest(b, 1'b1);
+
+        // three copies in a row: bad, cut after 2 words once the first cancel runs, then good at once
+        b = new_block(16'd314);
+        handles.push_back(b);
+        radio_slot(b, 0, K_CRC, 2, 64'h1);
+        radio_slot(b, 0, K_IDLE, 2);
+        radio_slot(b, 0, K_CUT, 3);
+        radio_slot(b, 0, K_GOOD);
+        resend_rest(b, 1'b1);
+
+        // slot 1 ends bad and its cancel runs while slot 0 is cut after one word by slot 1's next copy
+        b = new_block(16'd315);
+        handles.push_back(b);
+        radio_slot(b, 1, K_CRC, 9, 64'h10);
+        radio_slot(b, 0, K_CUT, 2);
+        radio_slot(b, 1, K_GOOD);
+        radio_slot(b, 0, K_GOOD);
+        /*verilator unroll_disable*/
+        for (int s = 2; s < 8; s++) radio_slot(b, s, s == 3 ? K_LOST : K_GOOD);
+        radio_slot(b, 8, K_GOOD);
+        radio_slot(b, 9, K_GOOD);
+        settle();
+
+        // the copy sent again is cut too, and no good copy follows: slot 0 is rebuilt
+        b = new_block(16'd316);
+        handles.push_back(b);
+        radio_slot(b, 0, K_CRC, 0, 64'hFF00);
+        radio_slot(b, 0, K_CUT, 11);
+        resend_rest(b, 1'b0);
+        b = new_block(16'd317);
+        handles.push_back(b);
+        radio_slot(b, 0, K_CRC, 7, 64'h1);
+        radio_slot(b, 0, K_CRC, 30, 64'h2);
+        radio_slot(b, 0, K_CUT, 4);
+        radio_slot(b, 0, K_IDLE, 1);
+        radio_slot(b, 0, K_CUT, 33);
+        resend_rest(b, 1'b0);
+        settle();
+
+        // random runs of bad, cut and short copies of one data slot after 0 to 3 idle MAC words, in half of the
+        // blocks followed by a good copy
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 16; k++) begin
+            int slot;
+            int copies;
+            int roll;
+            b = new_block(16'(320 + k));
+            handles.push_back(b);
+            slot = k % 7 < 3 ? k % 7 : k % 7 + 1;
+            copies = 1 + rnd(4);
+            /*verilator unroll_disable*/
+            for (int c = 0; c < copies; c++) begin
+                if (c > 0 && rnd(4) != 0) radio_slot(b, slot, K_IDLE, rnd(4));
+                roll = rnd(4);
+                if (roll == 0) radio_slot(b, slot, K_CRC);
+                else if (roll == 1) radio_slot(b, slot, K_CUT, 2 + rnd(32));
+                else if (roll == 2) radio_slot(b, slot, K_SHORT, 2 + rnd(31));
+                else radio_slot(b, slot, K_CRC, rnd(32), 64'h0);
+            end
+            if (rnd(2) == 0) radio_slot(b, slot, K_GOOD);
+            /*verilator unroll_disable*/
+            for (int s = 0; s < 8; s++) if (s != slot) radio_slot(b, s, s == 3 ? K_LOST : K_GOOD);
+            radio_slot(b, 8, K_GOOD);
+            radio_slot(b, 9, K_GOOD);
+            if (k % 4 == 3) settle();
+        end
+        foreach (handles[k]) fiber_copies(handles[k]);
+        settle();
+        quiet("resend");
+    endtask
+
     // window and bitmap
 
     task automatic test_window();
@@ -4186,7 +4340,10 @@ module feed_arbiter_tb;
                 test_blocks();
                 test_solver(127);
             end
-            "review": test_review();
+            "review": begin
+                test_review();
+                test_resend();
+            end
             "window": test_window();
             "credits": test_credits();
             default: fail(G_CASE, $sformatf("unknown test %s", test_name));
