@@ -192,20 +192,31 @@ module radio_ingress (
     end
 
     // Each word of a stored data slot is written to its bank one cycle after the stage, and the old word at its
-    // address is read one word ahead, from the previous word's arrival (the link word's for word 0). The merger
-    // reads a word no earlier than two cycles after the stage, so it still finds it written. Words arrive at least
-    // two core cycles apart, which keeps the read ahead of the write and the old word in hand for the update.
+    // address is read one word ahead: word 0 at the link word's arrival, any other word at the previous word's
+    // stage. The merger reads a word no earlier than two cycles after the stage, so it still finds it written.
+    // Words arrive at least two core cycles apart, which keeps the read ahead of the write and the old word in hand
+    // for the update.
+    reg        ahead_wanted;
+    reg  [4:0] ahead_word;
     wire       ahead_first;
-    wire       ahead_next;
     wire       ahead_read;
     wire [2:0] ahead_slot;
     wire [6:0] ahead_address;
 
+    always @(posedge clk) begin
+        if (reset) begin
+            ahead_wanted <= 1'b0;
+            ahead_word <= 5'd0;
+        end else begin
+            ahead_wanted <= slot_word & ~ends_here & packet_store & data_slot & (word_count < owed_now);
+            ahead_word <= word_count[4:0];
+        end
+    end
+
     assign ahead_first = start_word & ~word_data[19];
-    assign ahead_next = slot_word & ~ends_here & packet_store & data_slot & (word_count < owed_now);
-    assign ahead_read = ahead_first | ahead_next;
+    assign ahead_read = ahead_first | ahead_wanted;
     assign ahead_slot = ahead_first ? word_data[18:16] : packet_slot[2:0];
-    assign ahead_address = ahead_first ? {word_data[1:0], 5'd0} : {packet_region, word_count[4:0]};
+    assign ahead_address = ahead_first ? {word_data[1:0], 5'd0} : {packet_region, ahead_word};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -249,12 +260,14 @@ module radio_ingress (
     wire       queue_pop;
     wire [2:0] flight_count;
     wire       cancel_finished;
-    wire       offer_handed;
+    reg        took_link_slot;
+    reg        took_handed_slot;
+    wire       cancel_abort;
     wire       merge_valid;
 
     assign cancel_flush = cancel_busy & region_clear & (region_clear_region == cancel_region);
     assign flight_count = {2'd0, flight_valid[0]} + {2'd0, flight_valid[1]} + {2'd0, flight_valid[2]} + {2'd0, flight_valid[3]};
-    assign cancel_issue = cancel_busy & ~cancel_flush & ~ahead_read & (cancel_next != cancel_words)
+    assign cancel_issue = cancel_busy & ~cancel_flush & ~ahead_read & ~cancel_abort & (cancel_next != cancel_words)
                         & ((queue_count + flight_count) < 3'd4);
     assign cancel_read = cancel_issue | ahead_read;
     assign cancel_read_slot = ahead_read ? ahead_slot : cancel_slot;
@@ -264,15 +277,26 @@ module radio_ingress (
     assign cancel_finished = cancel_busy & (cancel_next == cancel_words) & (flight_valid == 4'd0) & (queue_count == 3'd0);
     assign cancel_active = cancel_busy;
 
-    // An offer for the region that is taken in this cycle is stale. An offer for the slot of the link word in hand,
-    // or of the packet that has just taken over its cancel, is left to that packet.
+    // an offer for the region that is taken in this cycle is stale
+    assign cancel_take = ~cancel_busy & cancel_request & ~(region_clear & (region_clear_region == cancel_request_region));
+
+    // A cancel taken for the slot of the link word in hand, or of the packet that has just taken its cancel over,
+    // is left to that packet, and dropped in its first cycle before any read. The offer in the link word's cycle
+    // and the next one can still name that slot.
     wire [4:0] offer_index;
 
     assign offer_index = {cancel_request_region, cancel_request_slot};
-    assign offer_handed = (link_valid & ~link_slot[3] & ({link_block[1:0], link_slot[2:0]} == offer_index))
-                        | (cancel_handoff & ({packet_region, packet_slot[2:0]} == offer_index));
-    assign cancel_take = ~cancel_busy & cancel_request & ~(region_clear & (region_clear_region == cancel_request_region))
-                       & ~offer_handed;
+    assign cancel_abort = (took_link_slot & cancel_handoff) | took_handed_slot;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            took_link_slot <= 1'b0;
+            took_handed_slot <= 1'b0;
+        end else begin
+            took_link_slot <= cancel_take & link_valid & ~link_slot[3] & ({link_block[1:0], link_slot[2:0]} == offer_index);
+            took_handed_slot <= cancel_take & cancel_handoff & ({packet_region, packet_slot[2:0]} == offer_index);
+        end
+    end
 
     always @(posedge clk) begin
         if (reset) begin
@@ -287,7 +311,7 @@ module radio_ingress (
             cancel_slot <= cancel_request_slot;
             cancel_words <= cancel_request_words;
             cancel_next <= 6'd0;
-        end else if (cancel_flush | cancel_finished) begin
+        end else if (cancel_flush | cancel_finished | cancel_abort) begin
             cancel_busy <= 1'b0;
         end else if (cancel_issue) begin
             cancel_next <= cancel_next + 6'd1;
@@ -348,7 +372,7 @@ module radio_ingress (
         end
     end
 
-    // Stored words reach the accumulator two cycles after the stage, when the old word read ahead is in hand. A
+    // Stored words reach the accumulator three cycles after the stage, when the old word read ahead is in hand. A
     // word below the count taken over is accumulated together with the old word, which cancels that word.
     reg        hold_valid;
     reg  [1:0] hold_region;
@@ -356,6 +380,12 @@ module radio_ingress (
     reg  [3:0] hold_slot;
     reg [63:0] hold_data;
     reg        hold_cancels;
+    reg        wait_valid;
+    reg  [1:0] wait_region;
+    reg  [4:0] wait_word;
+    reg  [3:0] wait_slot;
+    reg [63:0] wait_data;
+    reg        wait_cancels;
     reg        merge_stored;
     reg  [1:0] merge_region;
     reg  [4:0] merge_word;
@@ -363,9 +393,11 @@ module radio_ingress (
     reg [63:0] merge_data;
     reg        merge_cancels;
     wire       hold_live;
+    wire       wait_live;
 
     // a take of the region drops its words still on the way, as the accumulator drops those inside
     assign hold_live = hold_valid & ~(region_clear & (region_clear_region == hold_region));
+    assign wait_live = wait_valid & ~(region_clear & (region_clear_region == wait_region));
     assign merge_valid = merge_stored & ~(region_clear & (region_clear_region == merge_region));
 
     always @(posedge clk) begin
@@ -376,6 +408,12 @@ module radio_ingress (
             hold_slot <= 4'd0;
             hold_data <= 64'd0;
             hold_cancels <= 1'b0;
+            wait_valid <= 1'b0;
+            wait_region <= 2'd0;
+            wait_word <= 5'd0;
+            wait_slot <= 4'd0;
+            wait_data <= 64'd0;
+            wait_cancels <= 1'b0;
             merge_stored <= 1'b0;
             merge_region <= 2'd0;
             merge_word <= 5'd0;
@@ -389,12 +427,18 @@ module radio_ingress (
             hold_slot <= packet_slot;
             hold_data <= stage_data;
             hold_cancels <= data_slot & ({1'b0, stage_word_index} < owed_now);
-            merge_stored <= hold_live;
-            merge_region <= hold_region;
-            merge_word <= hold_word;
-            merge_slot <= hold_slot;
-            merge_data <= hold_data;
-            merge_cancels <= hold_cancels;
+            wait_valid <= hold_live;
+            wait_region <= hold_region;
+            wait_word <= hold_word;
+            wait_slot <= hold_slot;
+            wait_data <= hold_data;
+            wait_cancels <= hold_cancels;
+            merge_stored <= wait_live;
+            merge_region <= wait_region;
+            merge_word <= wait_word;
+            merge_slot <= wait_slot;
+            merge_data <= wait_data;
+            merge_cancels <= wait_cancels;
         end
     end
 
