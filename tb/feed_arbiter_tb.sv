@@ -4213,6 +4213,7 @@ module feed_arbiter_tb;
         id = counter_read(A_FIBER_LATE, late_before + 1, late_before + 1);
         ahb_wait(id);
         passthrough_every = 1'b0;
+    endtask
 
     // slots sent again
 
