@@ -106,4 +106,6 @@ flow-clean:
 
 FORCE:
 
-include $(wildcard mk/*.mk)
+# The metal-only stage of release 2.1 (mk/eco.mk, eco/dropped_once) runs at commit eff4728 on release 2.0's
+# database. This RTL already holds its change, so the stage is not part of the build.
+include $(filter-out mk/eco.mk,$(wildcard mk/*.mk))
