@@ -24,13 +24,49 @@ estimate_parasitics -placement
 
 # unclocked registers, unconstrained endpoints, generated clocks without a master path, loops
 check_setup -verbose -no_clock -unconstrained_endpoints -generated_clocks -loops > $reports/check_setup_$mode.rpt
+# An asynchronous input with no input delay has no arrival, so check_setup lists the synchronizer stage that it
+# reaches as unconstrained even where set_max_delay bounds the path. Such an endpoint passes only with a bounded
+# path from an input port; any other endpoint in the list fails.
+proc bounded_from_port {name} {
+    set pins [::unchecked_get_pins -quiet $name]
+    if {![llength $pins]} {
+        return 0
+    }
+    foreach path [find_timing_paths -to $pins -path_delay max -unique_paths_to_endpoint] {
+        set start [get_property $path startpoint]
+        if {[llength [::unchecked_get_ports -quiet [get_full_name $start]]] && [get_property $path slack] < 1e30} {
+            return 1
+        }
+    }
+    return 0
+}
 set handle [open $reports/check_setup_$mode.rpt]
+set unconstrained_list 0
+set bounded {}
 foreach line [split [read $handle] "\n"] {
+    if {[string match "*unconstrained endpoint*" $line]} {
+        set unconstrained_list 1
+        set listed_line $line
+        continue
+    }
+    if {$unconstrained_list && [string match "  *" $line]} {
+        set name [string trim $line]
+        if {[bounded_from_port $name]} {
+            lappend bounded $name
+        } else {
+            lappend failures "$mode: unconstrained endpoint $name"
+        }
+        continue
+    }
+    set unconstrained_list 0
     if {[string match Warning* $line] || [string match Error* $line]} {
         lappend failures "$mode: $line"
     }
 }
 close $handle
+if {[llength $bounded]} {
+    puts "checks $mode: [llength $bounded] endpoints from asynchronous inputs are timed by set_max_delay alone"
+}
 
 # slack at the slow corner
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
