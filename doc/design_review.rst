@@ -8,7 +8,8 @@ was eased. The fixes of R17 and R18 change the merger and what the egress port s
 which found R19 to R23. The fiber-late counter of release 1.2, an ECO on the released block, had one more such review
 with the requirements, the plan, the interface and the change, which found R24 to R30. The spare cells and the
 mapping of each unit on its own in release 2.0 had one more with the requirements, the plan and the change, which
-found R31 to R40. R41 onward came up while the metal-only change of release 2.1 was built and tested.
+found R31 to R40. R41 to R47 came up while the metal-only change of release 2.1 was built and tested, and R48 with
+fiber packets of channels that radio does not carry, after release 2.1.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -142,8 +143,8 @@ case is exercised. It does not record a result.
        them waits about 128 x 0.147 ns, some 19 ns, and misses the pass-through limit, which has no exemption for
        contention.
      - serious
-     - Live fiber and radio words go first, and rebuilt words are admitted only while fewer than two words are queued,
-       as counted from the write side.
+     - Live fiber and radio words go first, and rebuilt words are admitted only in every other core cycle, so that at
+       most five words in six cycles are written and a run of writes ahead of a header is at most five long (R48).
      - ``latency``, with the pass-through measured while a rebuilt block drains
    * - R17
      - A radio packet of 8 bytes or less is one egress word, which is both its header and its last word. R1 holds the
@@ -178,9 +179,10 @@ case is exercised. It does not record a result.
        so a radio copy's end set and the next radio header's check each waited several cycles for a grant. In bench
        run ``short_fiber`` the worst radio copy took 20.152 ns against the 18.648 ns limit.
      - serious
-     - An end set asks only while it can take effect: a rebuilt set while rebuilt words may be admitted, a radio set
-       while the egress FIFO has two free entries and no fiber word enters the fiber pipeline. Rebuilt operations
-       then take only bitmap slots that no live copy asks for, and the worst copy of ``short_fiber`` takes 18.432 ns.
+     - An end set asks only while it can take effect: a rebuilt set for a result cycle in the rebuilt turn, a radio
+       set while the egress FIFO has two free entries and no fiber word enters the fiber pipeline. Rebuilt operations
+       also keep out of the cycles around each radio slot's end (R48), and the worst copy of ``short_fiber`` takes
+       18.432 ns.
      - ``short_fiber`` (every copy held to the limit)
    * - R20
      - ``rst_rxb_n`` falls during a fiber copy. The word that ends the copy is injected in a cycle in which the fiber
@@ -400,6 +402,21 @@ case is exercised. It does not record a result.
      - None needed. The path through the spare keeps 133.7 ps of setup at SS and 73.8 ps of hold at FF in the flow's
        constraints, and sign-off's worst paths lie elsewhere.
      - the finish step's timing report (run M3) and sign-off's slack check (run S20)
+   * - R48
+     - Radio blocks at line rate lose data slots 1 and 5 and parity slots 9 and 10, while fiber sends 256-byte packets
+       of channels 8 to 15 back to back. Rebuilt words were admitted only while the write side counted fewer than two
+       words, and with live words at about 0.55 of the core cycles and the read pointer crossing back late, that count
+       never fell below two. The regions stayed closed and every packet from block 5 on was dropped as busy. A 25GbE
+       load (three idle words between fiber frames) dropped 40 of 100 radio packets.
+     - serious
+     - Rebuilt words take every other core cycle that live words leave free, at least one word per six cycles at
+       both ports' line rate, and a block's region is free within about 2,000 cycles of its close (plan, Region
+       turnover). Rebuilt bitmap operations wait from slot word 30 of each stored radio data slot until 16 cycles
+       after its end, since a rebuilt operation between the slot's set and the next header's check costs that check a
+       cycle, and the radio-after-radio path has less than one to spare. The write side's limit of 16 words holds
+       rebuilt words back only while the decoder holds its credits.
+     - ``blocks`` (line rate and 25GbE cases, no packet dropped as busy), ``workload`` (fiber's own packets on
+       channels 8 to 15, busy drops counted as lost), ``short_fiber`` (every copy held to the limit)
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

@@ -335,10 +335,12 @@ cycle goes first. Fiber words come every three core cycles, so a radio copy does
 which a fiber word enters the fiber pipeline, because that word would reach the egress in the cycle of the set's
 result. The end word that ``rst_rxb_n`` adds to a fiber copy counts as such a word from the cycle in which the held
 stream reaches the core until the word enters the pipeline. A radio copy also does not ask while the egress FIFO has
-fewer than two free entries, and a rebuilt copy asks only while rebuilt words may be admitted (see Egress admission).
-A set that could not take effect is thus kept off the bitmap port, where every request takes a slot from the live
-copies. A set that is refused all the same is asked again four cycles after the previous request, off the phase of
-the fiber words. The last egress word of a radio copy is held until the slot's last word brings the MAC's result, and
+fewer than two free entries. A rebuilt copy asks only for a result cycle in the rebuilt turn (see Egress admission),
+and not while a fiber word enters the fiber pipeline, a radio word is offered or the write side counts 16 words or
+more. Live words keep their three-cycle rhythm, so a word of either port in the cycle of the ask would most likely
+take the result cycle as well. A set that could not take effect is thus kept off the bitmap port, where every request
+takes a slot from the live copies. A radio set that is refused all the same is asked again four cycles after the
+previous request, off the phase of the fiber words, and a rebuilt set at its next chance. The last egress word of a radio copy is held until the slot's last word brings the MAC's result, and
 carries ``dec_empty`` from the header length whether the copy ends good or bad.
 
 Every stored slot's copy is delivered unless it is dropped at its header. If the slot ends bad after all of the
@@ -362,8 +364,16 @@ Egress admission
 ~~~~~~~~~~~~~~~~
 
 One word enters the egress FIFO per core cycle at most. Fiber words go first, then radio words, then rebuilt words.
-Rebuilt words are admitted only while the egress FIFO holds fewer than two words, as seen from its write side. This
-keeps the queue that a live header can meet within the pass-through budget while a rebuilt block drains.
+Rebuilt words are admitted only in every other core cycle (the rebuilt turn, kept by a register that toggles from the
+core reset on), and only while the egress FIFO holds fewer than 16 words as seen from its write side. The turn keeps
+the queue that a live header can meet within the pass-through budget (see Egress queue) and leaves rebuilt words a
+share of the cycles at any live load (see Region turnover). The limit of 16 words matters only when the decoder holds
+its credits, and then keeps 48 entries for live words.
+
+Rebuilt bitmap operations (the header check and the end set of a rebuilt copy) wait from slot word 30 of each radio
+data slot that is stored until 16 core cycles after its last word (see Radio copy after a radio copy). On the rebuild
+path the first rebuilt header is checked about 20 core cycles after the close, when the window of the closing slot
+has ended, and its word waits at most one cycle for the rebuilt turn, which the rebuild margin of 18 cycles covers.
 
 Egress
 ------
@@ -601,14 +611,20 @@ Egress queue
 
 The table counts an empty egress FIFO. The read side presents at most one word per ``clk_dec`` cycle, so a word written
 one core cycle after the word ahead of it leaves up to 1.0 - 0.853 = 0.147 ns later than it would from an empty FIFO,
-and a run of n such words delays the next word by up to n x 0.147 ns. A rebuilt word enters only while the write side
-counts fewer than two words. That count never reads low, because the read pointer reaches the write side late, and a
-word stays in it for about six core cycles (the read side's three ``clk_dec`` cycles to the read, and the pointer's way
-back). Each port adds at most one word in three cycles. A radio header that meets a fiber word in its own cycle is
-admitted one cycle later, and the four cycles before it then hold at most that fiber word, one fiber word three cycles
-earlier and two rebuilt words. With the header taken from the write pipeline, the radio pass-through is then at most 14
-core cycles, 5 ``clk_dec`` cycles and 4 x 0.147 ns, 17.53 ns in all. Without the rule, 18 rebuilt words written on
-consecutive cycles would use the whole 2.56 ns margin.
+and a run of n such words delays the next word by up to n x 0.147 ns. Each port adds at most one word in three core
+cycles, and rebuilt words take at most every other cycle. Six consecutive core cycles therefore hold at most five
+writes: two fiber words, two radio words and the one cycle left over, which is a rebuilt turn only in every other
+such span. A run of consecutive writes is at most five words long (fiber, radio, rebuilt, fiber, radio), and the live
+word at its end leaves at most 4 x 0.147 = 0.588 ns later than from an empty FIFO. The queue does not grow over
+longer spans, because five words in six core cycles are 5.0 ns of reads in 5.118 ns. A radio header that meets a
+fiber word in its own cycle is admitted one cycle later. With the header taken from the write pipeline, the radio
+pass-through is then at most 14 core cycles, 5 ``clk_dec`` cycles and 0.588 ns, 17.53 ns in all. Rebuilt words
+admitted in every free cycle would fill all six cycles at both ports' line rate, and the queue would then grow by
+0.147 ns per core cycle until the write side's limit.
+
+The write side's count is the words queued plus those read during the read pointer's way back, about eight core
+cycles, so with prompt credits it stays well below 16. In bench runs ``short_fiber``, ``workload`` and ``blocks`` it
+reached at most 7.
 
 Radio copy after a radio copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -627,34 +643,45 @@ fiber first, then radio, then rebuilt. A fiber word brings at most one operation
 words reach the core every three cycles. The set does not ask while a fiber word enters the pipeline, so it loses at
 most the cycle after the previous operation. The check can lose that cycle, a fiber operation and the cycle after it,
 three cycles in all. A rebuilt operation takes a cycle only when no live copy asks for one, but it blocks the cycle
-after it, so it can cost a radio request one more cycle. A rebuilt end set asks only while rebuilt words can be
-admitted. Before that rule a refused rebuilt set was asked again every four cycles while live words kept the egress
-queue at two words or more, and its retries took the slots that the radio set and check needed.
+after it, so it could cost a radio request one more cycle. Rebuilt operations therefore wait from slot word 30 of a
+stored radio data slot until 16 core cycles after the slot's last word reaches the merger. The window opens three
+cycles before that word, so that a fiber operation that a rebuilt one has pushed back is done before the set asks,
+and it covers the set's result (about seven cycles after the last word reaches the merger) and the next header's
+check with its three cycles of waiting for grants. It closes for at most 19 of the 99 cycles of a slot, and
+rebuilt words themselves do not wait for it.
 
 Bench run ``short_fiber`` loads this path with fiber packets of 8 to 24 bytes at line rate while rebuilt slots drain.
-Before the rebuilt rule its worst copy took 20.152 ns. With it the worst copy takes 18.432 ns, and the set waits at
-most one cycle for its grant and the check at most three. The same held over 50 stimulus seeds of that run (local runs
-of the bench, not kept), in which a rebuilt operation blocked a radio request once in each of 2 runs and no copy was
-late. The margin of 0.216 ns is less than one core cycle, so a cycle lost to a rebuilt operation at the worst
-alignment would miss the limit.
+Its worst copy takes 18.432 ns, and the set waits at most one cycle for its grant and the check at most three. The
+same worst copy held over stimuli 1 to 40 of that run. The margin of 0.216 ns is less than one core cycle, so a cycle
+lost to a rebuilt operation at the worst alignment would miss the limit, which is why rebuilt operations keep out of
+the window above.
 
 Region turnover
 ~~~~~~~~~~~~~~~
 
 At line rate a radio block arrives every 12 x 33 x 3 = 1,188 core cycles, and block B + 4 reuses the region of block B.
 The region of B must therefore be free within three block times (3,564 core cycles) of its close. Its radio copies
-leave as their slots arrive, and its rebuilt copies leave after the solve, at about two words per six-cycle round trip
-of the write side's count whenever no live copy holds that count. With full-length packets, one live copy of each of the
-eight data slots holds the count for 8 x 32 x 3 = 768 cycles of a block time. The other 420 cycles give about
-420 / 6 x 2 = 140 rebuilt words, so four lost data slots (128 words) drain within one of the three block times. These
-rates rest on the pointer round trip above and are estimates. Fiber traffic is left out, and it holds the count as
-well. Over 1,240 region turnovers in 66 local runs with other stimulus seeds (50 of ``short_fiber`` and 16 of
-``workload``, not kept), the longest time from a block's close to its region's release was 2,322 core cycles, within
-the 3,564 above, and no link word was dropped as busy.
+leave as their slots arrive, and its rebuilt copies leave after the solve, in the order of solve, in the rebuilt turns
+that live words leave free. Both ports together write at most two words in three core cycles, 0.67 of the cycles,
+against a read side that takes 0.853 words per core cycle. While both ports deliver words, one cycle in three is
+free, and every other such cycle is a rebuilt turn, which gives one rebuilt word per six core cycles. While only one
+port does, two cycles in three are free, which gives one per three cycles.
+
+A block rebuilt from k received data slots (k is 4 to 7) keeps the radio port delivering for at most
+k x 32 x 3 = 96k cycles of its block time. With fiber at line rate throughout, its block time gives the rebuilt copies
+at least 96k / 6 + (1,188 - 96k) / 3 = 396 - 16k words, 284 or more, while it needs 32 x (8 - k), at most 128. The
+rebuilt copies therefore never fall more than one block behind. When B closes, at most the 128 words of B - 1 wait
+ahead of its own 128, and 256 words at one per six cycles take 1,536 cycles. Each copy adds its header check and the
+alignment of its end set, and the radio window above holds rebuilt operations for at most 19 cycles per slot, about
+40 cycles per copy or 320 for the eight. With the solve ahead of them (140 cycles and its stalls at ``SOLVER_COLUMNS`` 2), the region
+of B is free within about 2,000 cycles of its close, within the 3,564 above. Bench run ``blocks`` sends blocks at line
+rate that lose data slots 1 and 5 and parity slots 9 and 10, with 256-byte fiber packets of channels 8 to 15 at line
+rate, and again at a 25GbE MAC's load (three idle words between fiber frames, one data and one parity slot lost),
+and run ``workload`` keeps fiber's own packets on channels 8 to 15. No packet is dropped as busy in either.
 
 A rebuilt copy that is dropped at its header leaves no word at the egress, and a forwarded rebuilt copy can wait for
-admission without bound while live words hold the write side's count, so the ports cannot show when the last copy of
-a block has finished. In 6 of those 66 runs the last rebuilt copy of block B was dropped at its header because its
+admission without bound while the decoder holds its credits, so the ports cannot show when the last copy of a block
+has finished. In 6 of those 66 runs the last rebuilt copy of block B was dropped at its header because its
 fiber copy had ended good first, and the design released B's region 1,485 to 2,645 cycles before the first link word
 of block B + 4. The bench cannot see such a drop, so it refuses to predict whether that packet is stored and stops.
 This is a limit of the bench, not of the design; the interface (Where requests meet) states the outcome.

@@ -75,7 +75,19 @@ module merger (
             room_rebuilt <= 1'b0;
         end else begin
             room_two <= egress_take ? (room_ahead >= 7'd3) : (room_ahead >= 7'd2);
-            room_rebuilt <= egress_take ? (room_ahead >= 7'd64) : (room_ahead >= 7'd63);
+            room_rebuilt <= egress_take ? (room_ahead >= 7'd50) : (room_ahead >= 7'd49);
+        end
+    end
+
+    // Rebuilt words may take every other cycle only. With both ports at line rate the egress is then written in at
+    // most five cycles of six, which its read side drains, and the turn is known ahead for the rebuilt end set.
+    reg        rebuilt_turn;
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            rebuilt_turn <= 1'b0;
+        end else begin
+            rebuilt_turn <= ~rebuilt_turn;
         end
     end
 
@@ -343,8 +355,34 @@ module merger (
     wire        rebuilt_dropped;
     wire [1:0]  rebuilt_dropped_region;
 
-    // A rebuilt copy has no CRC and always ends good. Its end set asks only while rebuilt words may be admitted,
-    // because a refused set would take bitmap slots from the live copies in every retry.
+    // Rebuilt bitmap operations wait from the last words of a radio data slot until 16 cycles after its end. Each
+    // operation blocks the bitmap for the next cycle, and in that window the slot's set and the next header's check
+    // have less than a cycle of the pass-through limit to spare.
+    reg  [4:0]  radio_guard;
+    wire        rebuilt_op_allowed;
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            radio_guard <= 5'd0;
+        end else if (rx_slot_end | (rx_slot_word & (rx_slot_word_index == 5'd30))) begin
+            radio_guard <= 5'd16;
+        end else if (radio_guard != 5'd0) begin
+            radio_guard <= radio_guard - 5'd1;
+        end
+    end
+
+    assign rebuilt_op_allowed = (radio_guard == 5'd0);
+
+    // A rebuilt copy has no CRC and always ends good. Its end set asks only for a result cycle in which a rebuilt
+    // word may be admitted, because a refused set would take bitmap slots from the live copies in every retry. The
+    // result comes three cycles after the ask, in the other turn, and live words keep a three-cycle rhythm, so a
+    // fiber word entering or a radio word offered in the cycle of the ask holds it back too. The radio offer is
+    // taken without the words that wait for a bitmap result, to keep that result off this path.
+    wire        rebuilt_commit_wait;
+
+    assign rebuilt_commit_wait = rebuilt_turn | fiber_word_entering | radio_candidate_plain | ~room_rebuilt
+                               | ~rebuilt_op_allowed;
+
     merger_bank_copy u_rebuilt (
         .clk_core              (clk_core),
         .core_reset            (core_reset),
@@ -380,7 +418,7 @@ module merger (
         .op_done               (op_done[2]),
         .op_clear              (op_clear),
         .commit_enable         (commit_enable[2]),
-        .commit_wait           (~room_rebuilt),
+        .commit_wait           (rebuilt_commit_wait),
         .egress_held           (egress_held),
         .candidate_valid       (rebuilt_candidate_valid),
         .candidate_plain       (rebuilt_candidate_plain_unused),
@@ -426,7 +464,7 @@ module merger (
     merger_bitmap u_bitmap (
         .clk_core      (clk_core),
         .core_reset    (core_reset),
-        .op_request    ({rebuilt_op_request, radio_op_request, fiber_op_request}),
+        .op_request    ({rebuilt_op_request & rebuilt_op_allowed, radio_op_request, fiber_op_request}),
         .op_read       ({rebuilt_op_read, radio_op_read, fiber_op_read}),
         .op_commit     ({rebuilt_op_commit, radio_op_commit, fiber_op_commit}),
         .op_channel    ({rebuilt_op_channel, radio_op_channel, fiber_op_channel}),
@@ -440,19 +478,20 @@ module merger (
         .commit_enable (commit_enable)
     );
 
-    // egress admission, fiber first, then radio, then rebuilt while fewer than two words are queued
+    // egress admission, fiber first, then radio, then rebuilt in its turn while fewer than 16 words are queued
     wire fiber_taken;
+    wire rebuilt_admit;
 
     assign fiber_taken = fiber_candidate_valid;
     assign egress_take = fiber_taken | radio_taken | rebuilt_taken;
     assign radio_taken = radio_candidate_valid & ~fiber_candidate_valid & room_two & ~egress_held;
-    assign rebuilt_taken = rebuilt_candidate_valid & ~fiber_candidate_valid & ~radio_candidate_valid & room_rebuilt
-                         & ~egress_held;
+    assign rebuilt_admit = rebuilt_turn & room_rebuilt & ~egress_held;
+    assign rebuilt_taken = rebuilt_candidate_valid & ~fiber_candidate_valid & ~radio_candidate_valid & rebuilt_admit;
 
     // a test-and-set takes effect only together with the write of its end word
     assign commit_enable[0] = fiber_commit_enable;
     assign commit_enable[1] = ~fiber_candidate_plain & room_two & ~egress_held;
-    assign commit_enable[2] = ~fiber_candidate_plain & ~radio_candidate_plain & room_rebuilt & ~egress_held;
+    assign commit_enable[2] = ~fiber_candidate_plain & ~radio_candidate_plain & rebuilt_admit;
 
     // The data word is chosen twice, as if the bitmap result of this cycle were clear and as if it were not, and the
     // result selects between them last. Only the source of that result can change its offer with it.

@@ -881,6 +881,7 @@ module feed_arbiter_tb;
     int turnovers_opened = 0;
     int turnovers_stored = 0;
     int turnovers_held = 0;
+    int busy_data_slots = 0;
 
     function automatic void blk_reset();
         for (int r = 0; r < 4; r++) begin
@@ -901,6 +902,7 @@ module feed_arbiter_tb;
         model_rebuilt = 0;
         model_unrecoverable = 0;
         model_dropped = 0;
+        busy_data_slots = 0;
         current_open = 1'b0;
         close_queue.delete();
     endfunction
@@ -953,6 +955,7 @@ module feed_arbiter_tb;
             region_outstanding[r] = 0;
         end
         if (decision == DUPLICATE || decision == BUSY || decision == LATE_DATA) model_dropped++;
+        if (decision == BUSY && slot < 8) busy_data_slots++;
         current_open = 1'b1;
         current_block = block;
         current_slot = slot;
@@ -1415,6 +1418,7 @@ module feed_arbiter_tb;
         /*verilator unroll_disable*/
         for (int i = 0; i < first && i < turnover_count[r]; i++) begin
             model_dropped++;
+            if (turnover_link[r][i][19:16] < 4'd8) busy_data_slots++;
             turnover_refuse(turnover_offer[r][i]);
             if (!turnover_ended[r][i]) begin
                 live = 1'b1;
@@ -2578,6 +2582,8 @@ module feed_arbiter_tb;
     int erasure_max = 4;
     int fiber_length_low = 0;
     int fiber_length_high = -1;
+    bit own_channels = 1'b0;
+    int copy_every = 1;
 
     function automatic logic [11:0] random_erasures(int most);
         logic [11:0] mask;
@@ -2608,15 +2614,23 @@ module feed_arbiter_tb;
 
     task automatic radio_feeder(int blocks, logic [15:0] first_block, bit copies);
         int b;
+        int first;
         real ready;
         radio_done = 1'b0;
         /*verilator unroll_disable*/
         for (int i = 0; i < blocks; i++) begin
             while (port_backlog(0) > 120) @(negedge clk_rxa);
-            b = new_block(first_block + 16'(i));
+            if (own_channels) begin
+                first = packet_count;
+                /*verilator unroll_disable*/
+                for (int s = 0; s < 8; s++) void'(new_packet(rnd(8), random_length()));
+                b = new_block_of(first_block + 16'(i), first);
+            end else begin
+                b = new_block(first_block + 16'(i));
+            end
             radio_random_block(b, random_erasures(erasure_max));
             ready = $realtime + real'(port_backlog(0)) * 2.56 + fiber_delay;
-            if (copies) begin
+            if (copies && i % copy_every == 0) begin
                 for (int s = 0; s < 8; s++) begin
                     fiber_copy_queue.push_back(block_packet[b][s]);
                     fiber_copy_ready.push_back(ready);
@@ -2638,8 +2652,9 @@ module feed_arbiter_tb;
                 void'(fiber_copy_ready.pop_front());
                 fiber_packet(id);
             end else if (traffic_run && rnd(100) < fiber_fill) begin
-                id = new_packet(rnd(16), fiber_length_high < 0 ? random_length()
-                                         : fiber_length_low + rnd(fiber_length_high - fiber_length_low + 1));
+                id = new_packet(own_channels ? 8 + rnd(8) : rnd(16),
+                                fiber_length_high < 0 ? random_length()
+                                : fiber_length_low + rnd(fiber_length_high - fiber_length_low + 1));
                 fiber_packet(id, rnd(100) < fiber_error_percent ? K_CRC : K_GOOD);
             end else if (!traffic_run || fiber_fill < 100) begin
                 rxb_queue.push_back(idle_beat());
@@ -2903,7 +2918,7 @@ module feed_arbiter_tb;
         else pass(G_CREDIT);
     endtask
 
-    // sustained line rate on both ports
+    // sustained line rate on both ports, radio on channels 0 to 7 and fiber's own packets on channels 8 to 15
 
     task automatic test_workload();
         int blocks;
@@ -2911,6 +2926,8 @@ module feed_arbiter_tb;
         real stop;
         run_limit_us = 300;
         passthrough_every = 1'b1;
+        own_channels = 1'b1;
+        copy_every = 4;
         if (!$value$plusargs("blocks=%d", blocks)) blocks = 40;
         traffic_start(blocks, 16'hFFFC);
         while (radio_taken_words == 0) @(posedge clk_rxa);
@@ -2946,6 +2963,66 @@ module feed_arbiter_tb;
         $display("short_fiber: %0d blocks, fiber packets of %0d to %0d bytes", blocks, fiber_length_low,
                  fiber_length_high);
         $display("FIGURE passthrough_latency_ns %0.3f", worst_passthrough);
+    endtask
+
+    // radio blocks with lost slots while fiber packets of channels 8 to 15, which radio does not carry, run near
+    // line rate. The rebuilt copies must drain in time for every region to take its next block.
+
+    task automatic own_fiber_feeder(int idle_words);
+        fiber_done = 1'b0;
+        while (traffic_run) begin
+            @(negedge clk_rxb);
+            if (rxb_frames.size() > 0 || rxb_queue.size() > 4) continue;
+            /*verilator unroll_disable*/
+            for (int j = 0; j < idle_words; j++) rxb_queue.push_back(idle_beat());
+            expand_fiber(make_frame(K_GOOD, new_packet(8 + rnd(8), 256), 0, -1, 64'h0));
+        end
+        fiber_done = 1'b1;
+    endtask
+
+    task automatic drain_case(string label, int blocks, logic [15:0] first_block, logic [11:0] lost, int idle_words);
+        int b;
+        int first;
+        int dropped_before;
+        int held_before;
+        real begin_time;
+        dropped_before = model_dropped + drop_sure;
+        held_before = turnovers_held;
+        traffic_run = 1'b1;
+        fork
+            own_fiber_feeder(idle_words);
+        join_none
+        begin_time = $realtime;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < blocks; i++) begin
+            while (port_backlog(0) > 120) @(negedge clk_rxa);
+            first = packet_count;
+            /*verilator unroll_disable*/
+            for (int s = 0; s < 8; s++) void'(new_packet(s, 256));
+            b = new_block_of(first_block + 16'(i), first);
+            /*verilator unroll_disable*/
+            for (int s = 0; s < 12; s++) radio_slot(b, s, lost[s] ? K_LOST : K_GOOD);
+        end
+        while (port_backlog(0) > 0) @(negedge clk_rxa);
+        traffic_run = 1'b0;
+        while (!fiber_done) @(negedge clk_rxb);
+        quiet(label);
+        $display("%s: %0d blocks in %0.1f ns, %0d packets dropped, %0d turnovers held, worst pass-through %0.3f ns",
+                 label, blocks, $realtime - begin_time, model_dropped + drop_sure - dropped_before,
+                 turnovers_held - held_before, worst_passthrough);
+        if (model_dropped + drop_sure != dropped_before)
+            fail(G_CASE, $sformatf("%s: %0d packets dropped as busy", label,
+                                   model_dropped + drop_sure - dropped_before));
+        if (turnovers_held != held_before)
+            fail(G_CASE, $sformatf("%s: %0d regions held past their turnover", label, turnovers_held - held_before));
+    endtask
+
+    task automatic test_rebuilt_drain();
+        run_limit_us = int'($realtime / 1000.0) + 60;
+        passthrough_every = 1'b1;
+        decoder_delay = 2;
+        drain_case("line rate", 12, 16'd400, 12'h622, 0);
+        drain_case("25GbE", 14, 16'd420, 12'h408, 3);
     endtask
 
     // latency
@@ -4172,6 +4249,7 @@ module feed_arbiter_tb;
             "workload": test_workload();
             "latency": test_latency();
             "short_fiber": test_short_fiber();
+            "rebuilt_drain": test_rebuilt_drain();
             "reset_core": test_reset_core();
             "reset_dec": test_reset_dec();
             "reset_rxa": test_reset_rxa();
@@ -4185,6 +4263,7 @@ module feed_arbiter_tb;
             "blocks": begin
                 test_blocks();
                 test_solver(127);
+                test_rebuilt_drain();
             end
             "review": test_review();
             "window": test_window();
@@ -4199,6 +4278,8 @@ module feed_arbiter_tb;
         int lost;
         finished = 1'b1;
         lost = lost_packets();
+        // at line rate every region turns over in time, so a data slot dropped as busy is lost
+        if (test_name == "workload") lost += busy_data_slots;
         if (lost != 0) fail(G_EGRESS, $sformatf("%0d packets lost", lost));
         if (test_name == "workload") $display("FIGURE lost_packets %0d", lost);
         /*verilator unroll_disable*/
