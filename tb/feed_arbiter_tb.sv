@@ -1761,6 +1761,14 @@ module feed_arbiter_tb;
         end
         if (!(rst_dec_n && rst_core_n)) begin
             if (dec_hold_edges < 10) dec_hold_edges++;
+            // A held egress FIFO discards the copies in delivery. The next word of each source must be a start word.
+            if (dec_hold_edges == 3) begin
+                /*verilator unroll_disable*/
+                for (int s = 0; s < 3; s++) begin
+                    if (current_copy[s] >= 0) resolve(current_copy[s], CUT);
+                    current_copy[s] = -1;
+                end
+            end
         end else begin
             dec_hold_edges = 0;
         end
@@ -3250,6 +3258,19 @@ module feed_arbiter_tb;
         #1300;
         expect_words(words_before, held, "credits held through an idle core reset");
         decoder_resume();
+        settle();
+        quiet("idle core reset");
+
+        // core reset in a gap of a fiber copy in delivery
+        fiber_packet(new_packet(12, 256), K_CUT, 6);
+        #200;
+        if (current_copy[FIBER] < 0 || current_index[FIBER] != 6)
+            fail(G_RESET, "the six words of the fiber copy cut by the port were not all delivered before the reset");
+        pulse_core_reset(30.0);
+        #200;
+        fiber_packet(new_packet(12, 64));
+        settle();
+        quiet("core reset in a fiber copy");
 
         // a counter read taken at the first hclk edge after rst_core_n falls waits until the bus view of the core
         // enters reset at the third edge, and then gets ERROR
