@@ -4661,12 +4661,30 @@ module feed_arbiter_tb;
         quiet("credits");
     endtask
 
+    // Open case, outside the sign-off runs: rst_dec_n in a gap of a fiber copy in delivery. The rest of the
+    // packet must be discarded, but the fiber engine keeps the copy open and sends it without a start word.
+    task automatic test_dec_reset_fiber_gap();
+        fiber_packet(new_packet(12, 256), K_CUT, 6);
+        #200;
+        if (current_copy[FIBER] < 0 || current_index[FIBER] != 6)
+            fail(G_RESET, "the six words of the fiber copy cut by the port were not all delivered before the reset");
+        pulse_dec_reset(30.0);
+        #200;
+        rxb_queue.push_back(word_beat(64'h1234_5678_9abc_def0, 1'b0, 1'b0, 1'b0, 3'd0));
+        rxb_queue.push_back(word_beat(64'h1111_2222_3333_4444, 1'b0, 1'b1, 1'b0, 3'd0));
+        #200;
+        fiber_packet(new_packet(12, 64));
+        settle();
+        quiet("dec reset in a fiber copy");
+    endtask
+
     task automatic run_test();
         case (test_name)
             "workload": test_workload();
             "latency": test_latency();
             "short_fiber": test_short_fiber();
             "rebuilt_drain": test_rebuilt_drain();
+            "dec_reset_fiber_gap": test_dec_reset_fiber_gap();
             "reset_core": begin
                 test_reset_core();
                 test_reset_core_map();
