@@ -8,8 +8,9 @@ was eased. The fixes of R17 and R18 change the merger and what the egress port s
 which found R19 to R23. The fiber-late counter of release 1.2, an ECO on the released block, had one more such review
 with the requirements, the plan, the interface and the change, which found R24 to R30. The spare cells and the
 mapping of each unit on its own in release 2.0 had one more with the requirements, the plan and the change, which
-found R31 to R40. R41 to R47 came up while the metal-only change of release 2.1 was built and tested, and R48 with
-fiber packets of channels that radio does not carry, after release 2.1.
+found R31 to R40. R41 to R47 came up while the metal-only change of release 2.1 was built and tested. R48 to R55
+were found in release 2.1 by directed cases at legal input and by reading its RTL and constraints, and their fixes
+make release 2.2. R56 was found while a mutant of release 2.2 was studied, and is open.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -417,6 +418,81 @@ case is exercised. It does not record a result.
        rebuilt words back only while the decoder holds its credits.
      - ``blocks`` (line rate and 25GbE cases, no packet dropped as busy), ``workload`` (fiber's own packets on
        channels 8 to 15, busy drops counted as lost), ``short_fiber`` (every copy held to the limit)
+   * - R49
+     - A parity slot ends with ``rxa_error`` and comes again good, 40 words later, while slots 1 and 5 are lost. The
+       bad copy's words stay in the syndromes, since parity words are not kept in the banks and cannot be cancelled,
+       and the good copy is accumulated on top of them and takes the slot out of the erasure set. Every rebuilt word
+       of slots 1 and 5 is wrong, and a mapped feed leaves as a good copy with wrong data.
+     - serious
+     - A parity slot that ends bad, or is cut short after a slot word, stays erased until its block closes, and a
+       later copy of it is dropped and counted. The solve puts the bad words into that slot's discarded value.
+     - ``review`` (a bad and a cut parity slot sent again, each block losing slot 3 so that its rebuilt words show
+       the syndromes)
+   * - R50
+     - Data slot 0 ends bad and is sent again in the next MAC word. The cancel of the bad copy is still pending, and
+       the new copy was refused because it would overwrite the words that the cancel reads back, so it was dropped
+       and slot 0 came only from the rebuild.
+     - serious
+     - The new copy is always stored. A cancel not yet started passes to the new copy, and the ingress reads each old
+       word one word ahead of its overwrite and accumulates it with the new word. A running cancel reads at least one
+       word every two cycles and keeps ahead of the new copy's writes, which come at most one every two cycles. This
+       rests on a rate argument and simulation, not on a proof, and the case in which the cancel engine drops a job
+       that it has just taken is reached only at core periods of 1.1 ns and more.
+     - ``review`` (slot 0 sent again after 0 to 7 idle words, cut by its own next copy, three copies in a row, 16
+       blocks of random bad and cut copies)
+   * - R51
+     - A data slot's link word is followed by its header word with ``rxa_end``. The start and the end of the slot
+       reach the radio queue in one cycle, the start clears the end, and the header leaves without ``dec_end``. No
+       other radio word leaves until another data slot is stored.
+     - serious
+     - The queue keeps an end that comes with the start, and the copy ends as a cut slot does.
+     - ``review`` (a slot ending on its header with the copy engine idle and queued behind three copies)
+   * - R52
+     - A mapped fiber packet is cut short by the start word of an unmapped one. Only a held stream injected an end
+       word, so the cut copy stayed open until the next forwarded fiber copy, without bound.
+     - serious
+     - The fiber engine ends the cut copy before the next packet's header: the word still in hand carries the end,
+       or one all-zero word with ``dec_end``, ``dec_error`` and ``dec_empty`` 0 follows. The first form is not reached
+       by the bench. A radio end set whose result meets the injected word is refused and asked again four cycles
+       later, which the radio-after-radio path cannot absorb in that coincidence.
+     - ``review`` (packets of 1 to 18 words cut by an unmapped, a late and a forwarded start word)
+   * - R53
+     - The map is programmed and ``rst_core_n`` alone pulses low. The core's copy of the configuration was cleared
+       and came back only with the transfer after the reset, so a mapped packet at the third port edge after the rise
+       was dropped as unmapped.
+     - serious
+     - The core's copy is cleared only while ``hresetn`` and ``rst_core_n`` are both low, so either reset alone keeps
+       it, and headers are checked against it from the first start word.
+     - ``reset_core`` (eight pulses of 5 to 200 ns, a fiber packet and a radio block at the third edge after the
+       rise)
+   * - R54
+     - ``rst_core_n`` falls just before a ``clk_dec`` edge while words go out to the decoder. The synchronizer's
+       output rose at once, and it reaches the credit count, which only ``rst_dec_n`` resets, so its bits could take
+       a mix of old and new values. The same held for the copy engines through ``egress_held`` and for the AHB
+       state through the transfer reset.
+     - serious
+     - Each synchronizer samples its reset like any asynchronous input, so every output changes only at an edge of
+       its clock. A domain enters reset at the third edge after the fall, and a reset must stay low for 5 ns. The
+       reset pins now reach the synchronizers' data inputs, bounded by set_max_delay.
+     - ``reset_core`` and ``reset_dec`` (the egress sends at the first two ``clk_dec`` edges after the fall and stops
+       at the third), ``reset_core`` (a counter read at the first ``hclk`` edge after the fall waits, then gets
+       ERROR), the placement checks
+   * - R55
+     - The plan bounds the paths from ``scan_en`` into the clock controllers' domains, but no constraint applied the
+       bounds, so a scan enable pin still high at the launch pulse would go unseen.
+     - serious
+     - The flow constraints bound them from the pin (853 ps into each synchronizer, two periods of the domain's
+       clock into its registers), and an own check measures them on the routed database.
+     - ``make check-scan-enable`` (run R12) and its fault target
+   * - R56
+     - Six words of a fiber copy have left, the MAC pauses, and ``rst_dec_n`` pulses for 30 ns in the gap. The fiber
+       engine clears its open copy only when a word meets the held egress, so the copy stays open, and the packet's
+       last two words leave after the hold without a start word. The copy can even end good and set its bitmap bit,
+       where the plan discards the rest of such a packet.
+     - serious
+     - Open in release 2.2, found after its RTL was laid out. The engine must end the copy while the egress FIFO is
+       held. The radio and rebuilt copy engines were not checked for the same gap.
+     - ``make bench-open`` (case ``dec_reset_fiber_gap``)
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

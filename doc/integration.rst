@@ -699,6 +699,47 @@ equal release 2.0's. The netlist, the SPEF and the Liberty and SDC views are wri
 ``make eco-dropped_once``. The spare cell becomes a functional cell named ``spare_merger_4_20`` in the netlist, with
 its output net ``eco_dropped_once``.
 
+Release 2.2
+-----------
+
+Release 2.2 is a full build of the feed arbiter with release 2.1's counting in its RTL and eight repairs of release
+2.1 (review rows R48 to R55). Pins, outline, macros, clocks, modes, the register map and the counters' meanings are
+those of release 2.1. What the top level and software see differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subject
+     - release 2.2
+   * - reset entry
+     - A domain enters reset at the third edge of its clock after its reset falls, and each reset must stay low for at
+       least 5 ns (Resets above). The first two edges after the fall still run the domain.
+   * - ``rst_core_n`` alone
+     - The core's copy of the configuration is kept, so the first packets after the reset are checked against the
+       programmed map.
+   * - egress
+     - Every copy ends with an end word. A fiber copy cut short by the next start word at its port now gets one (the
+       interface, Egress stream), and so does a radio slot that ends on its header word.
+   * - rebuilt words
+     - They take every other core cycle that live words leave free, so a block's region is free within about 2,000
+       core cycles of its close with fiber at line rate on its own channels.
+   * - parity slots
+     - A parity slot that ends bad stays erased until its block closes, and a later copy of it is dropped and counted
+       in ``COUNT_DROPPED``.
+   * - data slots
+     - A data slot sent again right after a bad copy is stored.
+   * - ``scan_en``
+     - Its paths inside the block are bounded from the pin and checked on the routed database (Test above).
+
+Its layout (run R12) passes every check of the sign-off command, with +13.9 ps of setup at SS and +2.4 ps of hold at
+FF, but its clock trees miss the specification's limits: ``clk_core`` insertion 366.0 ps and skew 82.9 ps at SS,
+against 350 and 80 ps and release 2.0's 329.8 and 60.8 ps. Release 2.2 is therefore not signed off, and its views
+serve early integration only. A top level balanced to them sees about 36 ps more core insertion than with release
+2.0.
+
+The metal-only stage of release 2.1 is not needed on this layout. Its script, patches and sign-off configuration stay
+in the repository and run at commit eff4728.
+
 Releases
 --------
 
@@ -738,6 +779,11 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
      - R11, then M3 and S20 (``make eco-dropped_once`` on R11's folder); S18 recorded the figures on run M2
      - ``SIGNOFF PASS``, 30 passed (run S21), with the pending list of commit 54e5b67
      - ``build/eco/dropped_once/flow/views`` of ``make eco-dropped_once``
+   * - 2.2
+     - 8cf6d39 (later commits add its records)
+     - R12 and S22 (``make signoff SIGNOFF_FLAGS=--record`` in one call)
+     - not run as a release: ``make check-clocks`` fails, so it is not signed off
+     - ``make views`` from run R12's database
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit
 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the

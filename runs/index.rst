@@ -738,6 +738,28 @@ something are linked.
      - 0
      - 89,154, 11,517
      - :doc:`eco_dropped_once`
+   * - B4
+     - 35e3d61 and 8cf6d39
+     - the bench of 8cf6d39 on release 2.1's RTL (6 of 12 runs fail, ``lost_packets`` 125) and on release 2.2's RTL
+       (12 of 12 pass), outside the flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_2_2`
+   * - R12, S22
+     - 8cf6d39
+     - ``make signoff SIGNOFF_FLAGS=--record`` of release 2.2 in one call: SIGNOFF PASS, 28 passed, figures recorded;
+       own checks pass but ``check-clocks`` (``clk_core`` insertion 366.0 ps, skew 82.9 ps)
+     - +13.9
+     - 0
+     - FF +2.4
+     - 0
+     - 0
+     - 92,426, 11,871
+     - :doc:`release_2_2`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

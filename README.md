@@ -4,18 +4,19 @@ The feed arbiter is one slice of the receive ASIC of a long-haul trading network
 market-data feed from two 25GbE MACs, rebuilds radio packets lost on the microwave route from four Reed-Solomon
 parity slots per block of eight, and delivers the first good copy of every packet to the market-data decoders on
 their own clock. It is one flat ASAP7 block, `feed_arbiter`, with six clocks (`clk_core` at 1171.875 MHz), three
-modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 89,000 cells.
+modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,000 cells.
 
-<img src="runs/images/route_r11.png" width="480" alt="routed feed arbiter, release 2.0, run R11">
+<img src="runs/images/route_r12.png" width="480" alt="routed feed arbiter, release 2.2, run R12">
 
 ## Releases
 
 | release | built by | figures from | verdict |
-|---|---|---|---|
+|---|---|---|---|---|
 | 1.1 | commit ab875b0 (`make signoff`) | run S6, `make signoff` of commit 09671cd; rebuilt byte for byte by run S7 (commit f524061) | **signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run, every own check passes |
 | 1.2 | commit 10c2712 (`make signoff`, then `make eco-fiber_late`); commit 21916b0 adds its own equivalence proof | runs F3 and S10 on run S7's build folder | **not signed off**: `SIGNOFF FAIL`, 29 passed, failed: equiv |
 | 2.0 | commit 6a83738 (`make signoff`) | run R11, `make signoff` in one call; figures recorded by run S14 (commit d2576ee) | **signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S15, commit d2576ee), every own check passes |
 | 2.1 | commit 54e5b67 (`make signoff`, then `make eco-dropped_once`) | run M3 on run R11's build, sign-off run S20; figures recorded by run S18 | **signed off**: `SIGNOFF PASS feed_arbiter_dropped_once: 30 passed` in the release run (run S21, commit 54e5b67), every own check passes |
+| 2.2 | commit 8cf6d39 (`make signoff`) | run R12, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S22 | **not signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in its sign-off run S22, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 366.0 ps, skew 82.9 ps); every other own check passes |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -34,24 +35,34 @@ Release 2.1 counts each discarded copy once: a fiber copy that `COUNT_FIBER_LATE
 routed again on M1 to M4, every other wire, cell, fill cell and clock net stays as released, and sign-off's frozen
 check confirms it. Pins and abstract are release 2.0's. Its release run passed (run S21). The record is `runs/eco_dropped_once.rst`.
 
+Release 2.2 is a new layout of release 2.1's function with eight repairs, each with a bench case that fails on
+release 2.1's RTL and passes on release 2.2's (run B4): rebuilt words take every other free egress cycle, so regions
+turn over with fiber near line rate on its own channels; a parity slot that ends bad stays erased; a data slot sent
+again at once is stored; every copy gets its end word; the core keeps its map through `rst_core_n` alone; reset
+synchronizers change only at clock edges; and the `scan_en` bounds are applied and checked. Pins, outline, macros,
+clocks, modes and registers are release 2.1's. Its layout misses the clock insertion and skew limits (below), so it
+is not signed off. The record is `runs/release_2_2.rst`, and what changes for the top level is in
+`doc/integration.rst` (Release 2.2). The metal-only stage of release 2.1 runs at commit eff4728 and is not part of
+this build.
+
 ## Targets and results
 
-| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) |
-|---|---|---|---|---|---|
-| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost |
-| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |
-| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 |
-| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% |
-| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) |
-| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) |
-| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) |
-| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps |
-| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% |
-| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% |
-| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops |
-| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept |
-| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) |
+| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (run R12) |
+|---|---|---|---|---|---|---|
+| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost (fiber's own channels added) |
+| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |
+| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns | 18.432 ns (`workload` 17.672 ns) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.9%, 98.9% |
+| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) | 81,448, 92,426 |
+| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) | +13.9 ps (SS) |
+| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) | +2.4 ps (FF) |
+| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps | **366.0 ps, 82.9 ps**: misses both (`make check-clocks`) |
+| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% | VDD 1.72%, VSS 1.66% |
+| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% |
+| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops | 682 to 683 flops |
+| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept | 39,366 um2, pins and outline kept |
+| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S22); own clock check fails |
 
 OCC pulses, capture clocking, crossings, routing, DRC, LVS and the rtl comparison pass in every release. Every figure
 names its run in `runs/index.rst`, and each run's record is in `runs/`.
@@ -62,19 +73,32 @@ Closed: the specification and interface (`doc/`), the review table, the RTL, the
 testbench, coverage and mutants, the flow from RTL to GDS and hand-off views, sign-off of release 1.1, the release 1.2
 ECO with every check but equiv, release 2.0: the counter in the RTL, spare cells with their check in CI, unit
 mapping with its stability runs, the abstract compared with release 1.1's, and sign-off (run S15), and release 2.1:
-the metal-only ECO from one spare cell, with frozen cells, clock tree and upper layers, and sign-off (run S21).
+the metal-only ECO from one spare cell, with frozen cells, clock tree and upper layers, and sign-off (run S21), and
+release 2.2's RTL: the eight repairs with their bench cases (run B4), the bench over seeds 1 to 5 (60 runs, all
+pass), `make formal` on its survivors, and its layout through GDS and views (run R12).
 
 Open:
 
+- Release 2.2's clock trees miss the specification's limits: `clk_core` insertion 366.0 ps and skew 82.9 ps at SS
+  (limits 350 and 80 ps), `clk_rxa` and `clk_rxb` insertion 351.0 and 350.1 ps (`make check-clocks` on run R12's
+  final database). Release 2.0's were 329.8 and 60.8 ps. The cause was not looked into, and a new run from the clock
+  tree stage is needed (pending row `clock_tree`).
+- `rst_dec_n` in a gap of a fiber copy in delivery leaves the fiber engine's copy open, and the packet's later words
+  leave without a start word and may set its bitmap bit (review row R56, `make bench-open`). The radio and rebuilt
+  copy engines were not checked for the same case. It is in release 2.2's RTL and has no fix yet.
+- The rebuilt admission of release 2.2 keeps the pass-through limit with 0.216 ns to spare in `short_fiber`, which
+  rests on simulation of 40 stimuli and not on a proof (review row R48). A fiber copy cut by a start word can refuse a
+  radio end set in the cycle of its injected end word, which the radio-after-radio path cannot absorb (R52), and the
+  bench does not reach the form in which the cut packet's last word carries the end.
+- The data-slot resend of release 2.2 rests on a rate argument (a running cancel reads faster than the new copy
+  writes), and the cancel engine drops a job that it has just taken only at core periods of 1.1 ns and more in the
+  bench (review row R50).
 - The spares serve a change of ECO 1's size only as a count over the die. Mapped onto release 2.0's placement, 102 of
   ECO 1's 203 cells find a spare of their class within 22 um, and 9 of its 36 core registers do (`make spares-fit`,
   run P42; review rows R31, R37 and R38).
 - A change inside the merger remaps the merger's engines, channel maps and rebuilt queue together, 9,495 cells
   (run P40), since they are mapped as one unit for timing (review row R33). Units other than the changed one stay
   the same (runs P40, P41, P43).
-- Release 2.0's margins: hold 2.7 ps below release 1.1's, on a bitmap SRAM's write data, after the ECO stage's
-  router rewired a clock net to that SRAM's clock buffer; setup 1.5 ps below, in the bitmap unit, not analysed.
-  Pass-through stays at 0.216 ns (runs B2 and S14).
 - Release 1.2's equiv check (pending row `feed_arbiter_fiber_late:equiv` at commit 21916b0, a fault of the command's
   bound; run Q1 stands in).
 - Two mutants survive sign-off's mutants check in release 2.0, and three in releases 1.1 and 2.1, where the
@@ -98,9 +122,8 @@ Open:
 ## Using the repository
 
 The test command is `bash .ci/run`: sign-off's bench, coverage and mutants checks, the reference model's self-test,
-release 2.1's model self-test and bench on the patched copy,
-the flow through global placement, the floorplan and scan rules, the own checks on the placed design and
-`signoff run --early`.
+the flow through global placement, the floorplan and scan rules, the own checks on the placed design (the `scan_en`
+bounds among them) and `signoff run --early`.
 
 | command | what it does |
 |---|---|
@@ -108,9 +131,11 @@ the flow through global placement, the floorplan and scan rules, the own checks 
 | `make signoff` | every stage to GDS and the views, `signoff run signoff/feed_arbiter.toml` and the own checks |
 | `make check-spares`, `make spares-image` | the spare cells' count, mix and spread on a database, and their picture |
 | `make spares-fit` | ECO 1's registers and their own gates mapped onto the nearest spares of their class, with distances |
-| `make eco-dropped_once` | release 2.1: the patched copy, its synthesis, the changed registers, the metal-only stage on release 2.0's final database, GDS, views, the cone proof, sign-off of `signoff/feed_arbiter_dropped_once.toml` and the own checks |
+| `make eco-dropped_once` (at commit eff4728) | release 2.1: the patched copy, its synthesis, the changed registers, the metal-only stage on release 2.0's final database, GDS, views, the cone proof, sign-off of `signoff/feed_arbiter_dropped_once.toml` and the own checks. Its script, patches and configuration stay in `flow/`, `eco/` and `signoff/`, outside the build, since this RTL holds the change |
+| `make check-scan-enable` | the `scan_en` paths into the two OCC domains against their bounds, on the routed database (the placed one in CI) |
 | `make synth-units` | a synthesis with one unit changed, compared unit by unit with the build's own |
 | `make bench-seeds`, `make formal`, `make model` | the bench over 20 other seeds, the mutant proofs, the Murphi models |
+| `make bench-open` | the bench's open cases, which the RTL still fails (review row R56), outside the sign-off runs and CI |
 
 Required tools: `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed off), Yosys with
 `read_slang`, OpenROAD with OpenSTA, Verilator, Icarus Verilog, Python 3, KLayout's Python module for the pictures,
