@@ -782,7 +782,8 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
    * - 2.2
      - 8cf6d39 (later commits add its records)
      - R12 and S22 (``make signoff SIGNOFF_FLAGS=--record`` in one call)
-     - not run as a release: ``make check-clocks`` fails, so it is not signed off
+     - ``SIGNOFF PASS``, 29 passed (run S23), with the pending list of commit f41d7d6, but ``make check-clocks``
+       fails, so it is not signed off
      - ``make views`` from run R12's database
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit

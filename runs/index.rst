@@ -760,6 +760,17 @@ something are linked.
      - 0
      - 92,426, 11,871
      - :doc:`release_2_2`
+   * - S23
+     - 8cf6d39
+     - ``signoff run --release`` on run R12's folder, pending list of commit f41d7d6: SIGNOFF PASS, 29 passed (the
+       own row ``clock_tree`` is not the command's to judge)
+     - +13.9
+     - 0
+     - FF +2.4
+     - 0
+     - 0
+     - 92,426, 11,871
+     - :doc:`release_2_2`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

@@ -1,5 +1,5 @@
-Release 2.2 repairs and build (runs B4, R12, S22)
-=================================================
+Release 2.2 repairs and build (runs B4, R12, S22, S23)
+======================================================
 
 Release 2.2 is release 2.1's RTL, with its counting no longer a patch, and eight repairs: rebuilt words starved by
 fiber at line rate (review row R48), a parity slot that ends bad and comes again (R49), a data slot sent again at
@@ -157,8 +157,8 @@ repeated.
 
    Run R12 after detailed routing, without the power grid.
 
-Sign-off (run S22)
-------------------
+Sign-off (runs S22 and S23)
+---------------------------
 
 Run S22 is the sign-off run inside run R12 (``signoff run --record``), which wrote release 2.2's figures to
 ``runs/signoff.csv``. Every check of the command passed. The own checks that ``make signoff`` runs after it passed
@@ -192,3 +192,14 @@ While that case was written, the open fault of review row R56 was found.
 
 The ``scan_en`` bounds (review row R55) hold with 294.9 ps to spare into ``clk_core``, 904.3 ps into ``clk_dec`` and
 585.3 and 571.1 ps into the two synchronizers.
+
+Run S23 is ``signoff run --release`` on run R12's folder with the pending list of commit f41d7d6, whose own row
+``clock_tree`` holds the clock misses. The command does not judge the project's own rows, and passed:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS feed_arbiter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 2.2 is still not signed off, since the specification's insertion and skew limits are measured by the
+project's clock check, which fails.
