@@ -101,7 +101,7 @@ Layout (run R12)
 ----------------
 
 Run R12 is ``make signoff SIGNOFF_FLAGS=--record`` of commit 8cf6d39 in one call, from an empty build folder, with
-the flow's settings of release 2.0 unchanged. Synthesis gave 81,448 cells against release 2.0's 79,450, and the
+the flow's settings of release 2.0 unchanged. Synthesis gave 81,431 cells (sign-off's ``synth_cells``) against release 2.0's 79,450, and the
 clock tree stage 9,329 sinks of ``clk_core`` against 8,953. Global routing took 38 minutes and detailed routing 57,
 against 23 and about 52 for release 2.0.
 
