@@ -10,7 +10,8 @@ with the requirements, the plan, the interface and the change, which found R24 t
 mapping of each unit on its own in release 2.0 had one more with the requirements, the plan and the change, which
 found R31 to R40. R41 to R47 came up while the metal-only change of release 2.1 was built and tested. R48 to R55
 were found in release 2.1 by directed cases at legal input and by reading its RTL and constraints, and their fixes
-make release 2.2. R56 was found while a mutant of release 2.2 was studied, and is open.
+make release 2.2. R56 was found while a mutant of release 2.2 was studied, after that release was laid out, and
+its fix is in the RTL of the next release.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -490,9 +491,11 @@ case is exercised. It does not record a result.
        last two words leave after the hold without a start word. The copy can even end good and set its bitmap bit,
        where the plan discards the rest of such a packet.
      - serious
-     - Open in release 2.2, found after its RTL was laid out. The engine must end the copy while the egress FIFO is
-       held. The radio and rebuilt copy engines were not checked for the same gap.
-     - ``make bench-open`` (case ``dec_reset_fiber_gap``)
+     - The fiber engine ends its open copy in every cycle in which the egress FIFO is held, with or without a word,
+       so the rest of the packet is discarded. The radio and rebuilt copy engines end a copy in delivery on the hold
+       alone, also while they wait for a word, and need no change. Release 2.2 still has the fault.
+     - ``reset_dec`` (a fiber copy paused by its port, a radio copy waiting for its slot's words, and a rebuilt
+       copy waiting for room at a stalled egress, each with ``rst_dec_n`` in the gap)
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

@@ -264,6 +264,8 @@ module merger_fiber_copy (
     // leaves it out and stays short.
     assign commit_enable = s3_valid & s3_end & (s3_start | active) & room_two & ~egress_held;
 
+    // A held egress ends the open copy also in a cycle without a word, so the rest of its packet is discarded and
+    // never leaves without its start word.
     always @(posedge clk_core) begin
         if (core_reset) begin
             active <= 1'b0;
@@ -271,7 +273,7 @@ module merger_fiber_copy (
             active <= header_forward & ~s3_end;
         end else if (s3_valid & active) begin
             active <= ~egress_held & ~s3_end & room_two;
-        end else if (s3_cut) begin
+        end else if (s3_cut | egress_held) begin
             active <= 1'b0;
         end
     end

@@ -3262,10 +3262,7 @@ module feed_arbiter_tb;
         quiet("idle core reset");
 
         // core reset in a gap of a fiber copy in delivery
-        fiber_packet(new_packet(12, 256), K_CUT, 6);
-        #200;
-        if (current_copy[FIBER] < 0 || current_index[FIBER] != 6)
-            fail(G_RESET, "the six words of the fiber copy cut by the port were not all delivered before the reset");
+        fiber_copy_gap();
         pulse_core_reset(30.0);
         #200;
         fiber_packet(new_packet(12, 64));
@@ -3424,6 +3421,89 @@ module feed_arbiter_tb;
         room_until = $realtime + 400.0;
         traffic_wait();
         quiet("reset_dec");
+
+        run_limit_us = int'($realtime / 1000.0) + 30;
+        dec_reset_fiber_gap();
+        dec_reset_radio_gap();
+        dec_reset_rebuilt_gap();
+    endtask
+
+    // six words of a fiber copy leave, and its port pauses before the rest
+    task automatic fiber_copy_gap();
+        fiber_packet(new_packet(12, 256), K_CUT, 6);
+        #200;
+        if (current_copy[FIBER] < 0 || current_index[FIBER] != 6)
+            fail(G_RESET, "the six words of the fiber copy cut by the port were not all delivered before the reset");
+    endtask
+
+    // rst_dec_n in a gap of a fiber copy in delivery. The rest of the packet arrives after the hold and is
+    // discarded, with no word sent without its start word.
+    task automatic dec_reset_fiber_gap();
+        fiber_copy_gap();
+        pulse_dec_reset(30.0);
+        #200;
+        rxb_queue.push_back(word_beat(64'h1234_5678_9abc_def0, 1'b0, 1'b0, 1'b0, 3'd0));
+        rxb_queue.push_back(word_beat(64'h1111_2222_3333_4444, 1'b0, 1'b1, 1'b0, 3'd0));
+        #200;
+        fiber_packet(new_packet(12, 64));
+        settle();
+        quiet("dec reset in a fiber copy");
+    endtask
+
+    // rst_dec_n while the radio copy of a slot waits for words that its port has not sent yet. The slot ends good
+    // after the hold, and its fiber copy is then delivered.
+    task automatic dec_reset_radio_gap();
+        int b;
+        int id;
+        b = new_block_of(16'd520, packets_with_lengths(-1, 256, 256, 256, 256, 256, 256, 256, 256));
+        id = block_packet[b][0];
+        radio_slot(b, 0, K_CUT, 12);
+        #300;
+        if (current_copy[RADIO] < 0 || current_index[RADIO] != 11)
+            fail(G_RESET, "the eleven stored words of the radio slot were not all delivered before the reset");
+        pulse_dec_reset(30.0);
+        #200;
+        /*verilator unroll_disable*/
+        for (int w = 12; w < 33; w++)
+            rxa_queue.push_back(word_beat(packet_word[id][w - 1], 1'b0, w == 32, 1'b0, 3'd0));
+        /*verilator unroll_disable*/
+        for (int s = 1; s < 12; s++) radio_slot(b, s, K_GOOD);
+        settle();
+        fiber_copies(b);
+        settle();
+        quiet("dec reset in a radio slot");
+    endtask
+
+    // rst_dec_n while a rebuilt copy waits for room at a stalled egress. The decoder returns one credit at a time
+    // until the first rebuilt word arrives and then none, so the egress FIFO stays too full for the rebuilt copy.
+    task automatic dec_reset_rebuilt_gap();
+        int b;
+        int words_before;
+        real start;
+        b = new_block_of(16'd521, packets_with_lengths(-1, 256, 256, 256, 256, 8, 8, 8, 8));
+        decoder_manual = 1'b1;
+        credit_backlog = 0;
+        starving = 1'b1;
+        #400;
+        radio_block(b, 12'h00F);
+        start = $realtime;
+        while (current_copy[REBUILT] < 0 && $realtime - start < 20000.0) begin
+            if (credit_backlog == 0 && credits_total == words_total) credit_backlog = 1;
+            @(negedge clk_dec);
+        end
+        #400;
+        words_before = words_total;
+        #200;
+        if (current_copy[REBUILT] < 0 || words_total != words_before)
+            fail(G_RESET, "the egress did not stall inside a rebuilt copy before the reset");
+        pulse_dec_reset(30.0);
+        decoder_resume();
+        starving = 1'b0;
+        room_until = $realtime + 400.0;
+        settle();
+        fiber_copies(b);
+        settle();
+        quiet("dec reset in a rebuilt copy");
     endtask
 
     // radio port reset alone
@@ -4661,30 +4741,12 @@ module feed_arbiter_tb;
         quiet("credits");
     endtask
 
-    // Open case, outside the sign-off runs: rst_dec_n in a gap of a fiber copy in delivery. The rest of the
-    // packet must be discarded, but the fiber engine keeps the copy open and sends it without a start word.
-    task automatic test_dec_reset_fiber_gap();
-        fiber_packet(new_packet(12, 256), K_CUT, 6);
-        #200;
-        if (current_copy[FIBER] < 0 || current_index[FIBER] != 6)
-            fail(G_RESET, "the six words of the fiber copy cut by the port were not all delivered before the reset");
-        pulse_dec_reset(30.0);
-        #200;
-        rxb_queue.push_back(word_beat(64'h1234_5678_9abc_def0, 1'b0, 1'b0, 1'b0, 3'd0));
-        rxb_queue.push_back(word_beat(64'h1111_2222_3333_4444, 1'b0, 1'b1, 1'b0, 3'd0));
-        #200;
-        fiber_packet(new_packet(12, 64));
-        settle();
-        quiet("dec reset in a fiber copy");
-    endtask
-
     task automatic run_test();
         case (test_name)
             "workload": test_workload();
             "latency": test_latency();
             "short_fiber": test_short_fiber();
             "rebuilt_drain": test_rebuilt_drain();
-            "dec_reset_fiber_gap": test_dec_reset_fiber_gap();
             "reset_core": begin
                 test_reset_core();
                 test_reset_core_map();

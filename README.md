@@ -84,8 +84,9 @@ Open:
   final database). Release 2.0's were 329.8 and 60.8 ps. The cause was not looked into, and a new run from the clock
   tree stage is needed (pending row `clock_tree`).
 - `rst_dec_n` in a gap of a fiber copy in delivery leaves the fiber engine's copy open, and the packet's later words
-  leave without a start word and may set its bitmap bit (review row R56, `make bench-open`). The radio and rebuilt
-  copy engines were not checked for the same case. It is in release 2.2's RTL and has no fix yet.
+  leave without a start word and may set its bitmap bit (review row R56). It is in release 2.2's RTL. The RTL after
+  release 2.2 ends the copy while the egress is held, and the radio and rebuilt copy engines were checked for the
+  same case (run `reset_dec`).
 - The rebuilt admission of release 2.2 keeps the pass-through limit with 0.216 ns to spare in `short_fiber`, which
   rests on simulation of 40 stimuli and not on a proof (review row R48). A fiber copy cut by a start word can refuse a
   radio end set in the cycle of its injected end word, which the radio-after-radio path cannot absorb (R52), and the
@@ -135,7 +136,6 @@ bounds among them) and `signoff run --early`.
 | `make check-scan-enable` | the `scan_en` paths into the two OCC domains against their bounds, on the routed database (the placed one in CI) |
 | `make synth-units` | a synthesis with one unit changed, compared unit by unit with the build's own |
 | `make bench-seeds`, `make formal`, `make model` | the bench over 20 other seeds, the mutant proofs, the Murphi models |
-| `make bench-open` | the bench's open cases, which the RTL still fails (review row R56), outside the sign-off runs and CI |
 
 Required tools: `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed off), Yosys with
 `read_slang`, OpenROAD with OpenSTA, Verilator, Icarus Verilog, Python 3, KLayout's Python module for the pictures,
