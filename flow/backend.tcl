@@ -234,7 +234,8 @@ proc drive_trunk_at_root {inst_name master_name} {
 # register tree's root. For clk_core that pad (one BUFx16f, 27 ps at SS at the tree stage) delays every register
 # and every SRAM, while the gated registers already lie inside the register tree's spread: without it, core
 # insertion fell from 366.3 to 350.2 ps and skew from 68.6 to 67.0 ps at the tree stage, with setup and hold
-# unchanged after repair. Each such delay buffer is taken out and its loads joined to its input net.
+# unchanged after repair. Each such delay buffer is taken out and its loads joined to its input net, and so is
+# the register tree's root buffer where it drives only the first branch buffer beside it (25 ps at SS in run R12).
 proc remove_register_tree_delay {clock_name} {
     set block [ord::get_db_block]
     set removed 0
@@ -268,6 +269,77 @@ proc remove_register_tree_delay {clock_name} {
     }
     if {!$removed} {
         puts "clock: no delay buffer above the register tree of $clock_name"
+    }
+
+    # the register tree's own root buffer, when it only repeats the clock into the first branch buffer
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_regs_*_$clock_name [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        set loads [lmap term [$output getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set name [$inst getName]
+        odb::dbInst_destroy $inst
+        [lindex $loads 0] connect $input
+        odb::dbNet_destroy $output
+        puts "clock: $name taken out above the register tree of $clock_name"
+    }
+}
+
+# The tree builder can leave a last-level branch buffer far from the leaf buffers that it drives. In run R12 one
+# clk_core branch sat 68 um south of its leaves, which lie between two SRAM columns, and its long output wire made
+# them the latest registers of the domain. Such a buffer moves to the middle of its leaves before legalization.
+proc center_branch_buffers {distance_um} {
+    set block [ord::get_db_block]
+    set limit [dbu $distance_um]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        set branch 1
+        foreach term [$output getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set load [$term getInst]
+            if {![string match BUF* [[$load getMaster] getName]]} {
+                continue
+            }
+            if {![string match clkbuf_leaf_* [$load getName]]} {
+                set branch 0
+                break
+            }
+            lassign [term_center $term] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {!$branch || [llength $xs] < 2} {
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+        set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+        lassign [$inst getLocation] inst_x inst_y
+        set master [$inst getMaster]
+        set inst_x [expr {$inst_x + [$master getWidth] / 2}]
+        set inst_y [expr {$inst_y + [$master getHeight] / 2}]
+        set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+        if {$distance <= $limit} {
+            continue
+        }
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        puts [format "clock: %s moved %.1f um to the middle of its %d loads" [$inst getName] [um $distance] [llength $xs]]
     }
 }
 

@@ -68,12 +68,22 @@ foreach pin $sinks {
     if {[string match u_occ_* $name]} {
         set group ${group}_occ_control
     }
+    # Only the sink's own clock counts. The free test_mode reaches the test multiplexers' select pins as an
+    # unclocked data arrival, which is 100 ps and more later than the clock.
     set arrival ""
+    set clock_name [get_name [lindex $clocks 0]]
     foreach vertex [$pin vertices] {
-        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-        if {$path ne "NULL"} {
-            set arrival [expr {[$path arrival] * 1e12}]
+        set iterator [$vertex path_iterator rise max]
+        while {[$iterator has_next]} {
+            set path [$iterator next]
+            if {[regexp {\s(\S+) \^ \(clock prop\)} [$path tag] -> path_clock] && $path_clock eq $clock_name} {
+                set value [expr {[$path arrival] * 1e12}]
+                if {$arrival eq "" || $value > $arrival} {
+                    set arrival $value
+                }
+            }
         }
+        $iterator finish
     }
     if {$arrival eq ""} {
         incr unclocked
