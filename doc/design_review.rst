@@ -11,7 +11,7 @@ mapping of each unit on its own in release 2.0 had one more with the requirement
 found R31 to R40. R41 to R47 came up while the metal-only change of release 2.1 was built and tested. R48 to R55
 were found in release 2.1 by directed cases at legal input and by reading its RTL and constraints, and their fixes
 make release 2.2. R56 was found while a mutant of release 2.2 was studied, after that release was laid out, and
-its fix is in the RTL of the next release.
+R57 and R58 while its clock trees were studied. Their fixes make release 2.3.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -496,6 +496,23 @@ case is exercised. It does not record a result.
        alone, also while they wait for a word, and need no change. Release 2.2 still has the fault.
      - ``reset_dec`` (a fiber copy paused by its port, a radio copy waiting for its slot's words, and a rebuilt
        copy waiting for room at a stalled egress, each with ``rst_dec_n`` in the gap)
+   * - R57
+     - The clock tree builder left a last-level branch buffer of ``clk_core`` 68 um south of the leaf buffers that it
+       drives, which lie between two block buffer SRAM columns. Its long output wire made those registers and SRAMs
+       the latest of the domain, and the root buffer of the register tree only repeated the clock into the first
+       branch buffer 7 um away. Release 2.2's core insertion was 366.0 ps and its skew 82.9 ps at SS.
+     - serious
+     - After the tree is built, a last-level branch buffer more than 20 um from the middle of its leaves moves there
+       before legalization, and a register tree root buffer that drives only one buffer is taken out.
+     - ``make check-clocks`` (run R13), tree-stage probes on release 2.2's placement (run T2)
+   * - R58
+     - The project's clock check took the latest arrival of any kind at each clock pin. With ``test_mode`` free, the
+       test multiplexers pass it from their select pins as an unclocked data arrival, so the check read the insertion
+       of ``clk_rxa``, ``clk_rxb`` and ``hclk`` 87 to 139 ps later than their clocks arrive, and reported misses that
+       were not there.
+     - minor
+     - The check takes only the paths of the clock pin's own clock.
+     - ``make check-clocks`` on release 2.2's final database (run T2) and its fault target
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

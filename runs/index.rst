@@ -771,6 +771,28 @@ something are linked.
      - 0
      - 92,426, 11,871
      - :doc:`release_2_2`
+   * - B5
+     - 14f6ae1 and 58a79f2
+     - the bench of 58a79f2 with release 2.2's fiber engine (``reset_dec`` fails, 2 errors) and the repaired one (12
+       of 12 pass), then sign-off's bench and mutants checks on the repaired RTL, outside the flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_2_3`
+   * - T2
+     - 8cf6d39
+     - tree stage, four probes on run R12's placement (branch buffers moved to their leaves, the register tree's root
+       buffer), and the corrected clock check on run R12's final database
+     - +0.6 (probe C)
+     - 0
+     - FF +4.7 (probe C)
+     -
+     -
+     - 85,835, 11,385 (probe C)
+     - :doc:`release_2_3`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

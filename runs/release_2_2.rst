@@ -146,11 +146,10 @@ check-clocks``, the same script that ``make signoff`` runs after sign-off) reads
      - 92,426, 11.5%
 
 The specification's limits are 350 ps of insertion and 80 ps of skew, so release 2.2's layout misses both on
-``clk_core`` and misses insertion on ``clk_rxa`` and ``clk_rxb`` by 1.0 and 0.1 ps. The latest ``clk_core`` sink is
-a block buffer bank's write clock. The repairs added about 380 clock sinks and 3,300 cells, but why every tree, the
-MAC clocks' too, arrives 15 to 35 ps later than in release 2.0 was not looked into. The clock tree stage must be run
-again with a fix, which takes the rest of the flow (about two and a half hours) with it, and this build was not
-repeated.
+``clk_core``. The latest ``clk_core`` sink is a block buffer bank's write clock. The insertion misses on ``clk_rxa``
+and ``clk_rxb`` that the check reported are a fault of the check (review row R58): their clocks arrive at 223.8 and
+211.3 ps, and the corrected check reads only the three ``clk_core`` misses on this database. The cause of those is
+a misplaced branch buffer of the tree (R57). Both are recorded with release 2.3 (run T2).
 
 .. figure:: images/route_r12.png
    :width: 480
