@@ -503,7 +503,10 @@ case is exercised. It does not record a result.
        branch buffer 7 um away. Release 2.2's core insertion was 366.0 ps and its skew 82.9 ps at SS.
      - serious
      - After the tree is built, a last-level branch buffer more than 20 um from the middle of its leaves moves there
-       before legalization, and a register tree root buffer that drives only one buffer is taken out.
+       before legalization, and a register tree root buffer that drives only one buffer is taken out. This took
+       release 2.3's tree stage to a skew of 59.7 ps, but after routing its core insertion is 355.1 ps and its skew
+       84.5 ps: one leaf buffer in the channel between two bank SRAMs clocks three registers on the far side of one
+       of them, and its routed wire is 17 ps slower than the tree stage's estimate. Open.
      - ``make check-clocks`` (run R13), tree-stage probes on release 2.2's placement (run T2)
    * - R58
      - The project's clock check took the latest arrival of any kind at each clock pin. With ``test_mode`` free, the

@@ -740,6 +740,31 @@ serve early integration only. A top level balanced to them sees about 36 ps more
 The metal-only stage of release 2.1 is not needed on this layout. Its script, patches and sign-off configuration stay
 in the repository and run at commit eff4728.
 
+Release 2.3
+-----------
+
+Release 2.3 is a full build of release 2.2's function with one repair and a rebuilt clock tree. Pins, outline,
+macros, clocks, modes, the register map and the counters' meanings are those of release 2.2. What the top level and
+software see differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subject
+     - release 2.3
+   * - ``rst_dec_n`` in a gap of a fiber copy
+     - The fiber engine ends the copy while the egress FIFO is held, so the rest of its packet is discarded at the
+       port and the decoder sees no word of it after the hold (review row R56). Release 2.2 could send those words
+       without a start word.
+   * - clock insertion
+     - ``clk_core`` reaches its registers and SRAMs at most 355.1 ps after the pin at SS, with 84.5 ps of skew (run
+       R13), against release 2.2's 366.0 and 82.9 ps. A top level balanced to release 2.2's views sees about 11 ps
+       less core insertion.
+
+Its layout (run R13) passes every check of the sign-off command, with +24.6 ps of setup at SS and +3.3 ps of hold at
+FF, but its core clock tree misses the specification's limits by 5.1 ps of insertion and 4.5 ps of skew. Release
+2.3 is therefore not signed off, and its views serve early integration only.
+
 Releases
 --------
 
@@ -785,6 +810,12 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
      - ``SIGNOFF PASS``, 29 passed (run S23), with the pending list of commit f41d7d6, but ``make check-clocks``
        fails, so it is not signed off
      - ``make views`` from run R12's database
+   * - 2.3
+     - 14b6d41 (later commits add its records)
+     - R13 and S24 (``make signoff SIGNOFF_FLAGS=--record`` in one call)
+     - ``SIGNOFF PASS``, 29 passed (run S25), with the pending list of commit de02e39, but ``make check-clocks``
+       fails, so it is not signed off
+     - ``make views`` from run R13's database
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit
 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the

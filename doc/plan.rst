@@ -894,11 +894,14 @@ The clock cells count toward the 28% SLVT limit.
 
 As built (run S5), every ``clk_core`` register and SRAM waits 155 ps at SS before the register tree's root (tree
 stage, placement parasitics; 176 ps in run S4): the port buffer, the OCC's clock gate and scan multiplexer beside the
-pin, and a 72 um trunk to the middle of the core, which one BUFx16f beside the multiplexer drives. The tree builder's delay buffer above the register tree, which matched the register
-tree's mean latency to that of the tree of clock gates, is taken out, since the gated registers lie inside the
-register tree's spread without it. The SRAM clock buffers stand beside the macros' clock pins and take their clock
-from the net of the nearest leaf buffer; they remain the latest core sinks (run S5: 340.6 ps at SS, bank 2's write
-clock).
+pin, and a 72 um trunk to the middle of the core, which one BUFx16f beside the multiplexer drives. The tree builder's
+delay buffer above the register tree, which matched the register tree's mean latency to that of the tree of clock
+gates, is taken out, since the gated registers lie inside the register tree's spread without it, and so is the
+register tree's root buffer where it only repeats the clock into the first branch buffer. A last-level branch buffer
+that the builder leaves more than 20 um from the middle of its leaves moves there. The SRAM clock buffers stand
+beside the macros' clock pins and take their clock from the net of the nearest leaf buffer. In release 2.3 (run R13)
+the latest core sinks are three erasure-solver registers whose leaf buffer stands on the far side of a block buffer
+SRAM, at 355.1 ps at SS, which misses the limit.
 
 Scan
 ~~~~

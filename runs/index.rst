@@ -793,6 +793,28 @@ something are linked.
      -
      - 85,835, 11,385 (probe C)
      - :doc:`release_2_3`
+   * - R13, S24
+     - 14b6d41
+     - ``make signoff SIGNOFF_FLAGS=--record`` of release 2.3 in one call: SIGNOFF PASS, 28 passed, figures recorded;
+       own checks pass but ``check-clocks`` (``clk_core`` insertion 355.1 ps, skew 84.5 ps)
+     - +24.6
+     - 0
+     - FF +3.3
+     - 0
+     - 0
+     - 91,578, 11,826
+     - :doc:`release_2_3`
+   * - S25
+     - 14b6d41
+     - ``signoff run --release`` on run R13's folder, pending list of commit de02e39: SIGNOFF PASS, 29 passed (the
+       own row ``clock_tree`` is not the command's to judge)
+     - +24.6
+     - 0
+     - FF +3.3
+     - 0
+     - 0
+     - 91,578, 11,826
+     - :doc:`release_2_3`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

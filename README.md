@@ -6,17 +6,18 @@ parity slots per block of eight, and delivers the first good copy of every packe
 their own clock. It is one flat ASAP7 block, `feed_arbiter`, with six clocks (`clk_core` at 1171.875 MHz), three
 modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,000 cells.
 
-<img src="runs/images/route_r12.png" width="480" alt="routed feed arbiter, release 2.2, run R12">
+<img src="runs/images/route_r13.png" width="480" alt="routed feed arbiter, release 2.3, run R13">
 
 ## Releases
 
 | release | built by | figures from | verdict |
-|---|---|---|---|---|
+|---|---|---|---|
 | 1.1 | commit ab875b0 (`make signoff`) | run S6, `make signoff` of commit 09671cd; rebuilt byte for byte by run S7 (commit f524061) | **signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run, every own check passes |
 | 1.2 | commit 10c2712 (`make signoff`, then `make eco-fiber_late`); commit 21916b0 adds its own equivalence proof | runs F3 and S10 on run S7's build folder | **not signed off**: `SIGNOFF FAIL`, 29 passed, failed: equiv |
 | 2.0 | commit 6a83738 (`make signoff`) | run R11, `make signoff` in one call; figures recorded by run S14 (commit d2576ee) | **signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S15, commit d2576ee), every own check passes |
 | 2.1 | commit 54e5b67 (`make signoff`, then `make eco-dropped_once`) | run M3 on run R11's build, sign-off run S20; figures recorded by run S18 | **signed off**: `SIGNOFF PASS feed_arbiter_dropped_once: 30 passed` in the release run (run S21, commit 54e5b67), every own check passes |
 | 2.2 | commit 8cf6d39 (`make signoff`) | run R12, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S22 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S23, pending list of commit f41d7d6) and 28 passed in run S22, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 366.0 ps, skew 82.9 ps); every other own check passes |
+| 2.3 | commit 14b6d41 (`make signoff`) | run R13, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S24 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S25, pending list of commit de02e39) and 28 passed in run S24, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 355.1 ps, skew 84.5 ps); every other own check passes |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -45,24 +46,33 @@ is not signed off. The record is `runs/release_2_2.rst`, and what changes for th
 `doc/integration.rst` (Release 2.2). The metal-only stage of release 2.1 runs at commit eff4728 and is not part of
 this build.
 
+Release 2.3 is release 2.2's function with one more repair: `rst_dec_n` in a gap of a fiber copy now ends the copy,
+so the rest of its packet is discarded (review row R56, run B5). Its layout is new, with two fixes of the clock tree
+stage (R57), and the project's clock check now reads only each pin's own clock (R58), which showed that release
+2.2's MAC clocks were well inside the limits. The tree stage met the insertion and skew limits on its own estimate,
+but after routing one leaf buffer between two bank SRAMs leaves `clk_core` 5.1 ps over the insertion limit and
+4.5 ps over the skew limit, so release 2.3 is not signed off either. Pins, outline, macros, clocks, modes and
+registers are release 2.2's. The record is `runs/release_2_3.rst`, and what changes for the top level is in
+`doc/integration.rst` (Release 2.3).
+
 ## Targets and results
 
-| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) |
-|---|---|---|---|---|---|---|
-| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost (fiber's own channels added) |
-| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |
-| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns | 18.432 ns (`workload` 17.672 ns) |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.8%, 98.8% |
-| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) | 81,431, 92,426 |
-| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) | +13.9 ps (SS) |
-| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) | +2.4 ps (FF) |
-| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps | **366.0 ps, 82.9 ps**: misses both (`make check-clocks`) |
-| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% | VDD 1.72%, VSS 1.66% |
-| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% |
-| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops | 682 to 683 flops |
-| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept | 39,366 um2, pins and outline kept |
-| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails |
+| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) | release 2.3 (runs R13, S24) |
+|---|---|---|---|---|---|---|---|
+| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost (fiber's own channels added) | 49.997 Gb/s, 0 lost |
+| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |
+| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
+| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.8%, 98.8% | 98.8%, 98.8% |
+| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) | 81,431, 92,426 | 81,535, 91,578 |
+| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) | +13.9 ps (SS) | +24.6 ps (SS) |
+| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) | +2.4 ps (FF) | +3.3 ps (FF) |
+| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps | **366.0 ps, 82.9 ps**: misses both (`make check-clocks`) | **355.1 ps, 84.5 ps**: misses both (`make check-clocks`) |
+| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% | VDD 1.72%, VSS 1.66% | VDD 1.62%, VSS 1.79% |
+| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% | 11.9% |
+| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops | 682 to 683 flops | 682 to 683 flops |
+| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept |
+| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails | PASS (run S25); own clock check fails |
 
 OCC pulses, capture clocking, crossings, routing, DRC, LVS and the rtl comparison pass in every release. Every figure
 names its run in `runs/index.rst`, and each run's record is in `runs/`.
@@ -75,18 +85,21 @@ ECO with every check but equiv, release 2.0: the counter in the RTL, spare cells
 mapping with its stability runs, the abstract compared with release 1.1's, and sign-off (run S15), and release 2.1:
 the metal-only ECO from one spare cell, with frozen cells, clock tree and upper layers, and sign-off (run S21), and
 release 2.2's RTL: the eight repairs with their bench cases (run B4), the bench over seeds 1 to 5 (60 runs, all
-pass), `make formal` on its survivors, and its layout through GDS and views (run R12).
+pass), `make formal` on its survivors, and its layout through GDS and views (run R12), and release 2.3's RTL: the
+repair of review row R56 with three `reset_dec` cases (run B5), the bench over seeds 1 to 20 (240 runs, all pass),
+the tree stage's fixes and the corrected clock check (run T2), and its layout through GDS and views (run R13).
 
 Open:
 
-- Release 2.2's clock trees miss the specification's limits: `clk_core` insertion 366.0 ps and skew 82.9 ps at SS
-  (limits 350 and 80 ps), `clk_rxa` and `clk_rxb` insertion 351.0 and 350.1 ps (`make check-clocks` on run R12's
-  final database). Release 2.0's were 329.8 and 60.8 ps. The cause was not looked into, and a new run from the clock
-  tree stage is needed (pending row `clock_tree`).
-- `rst_dec_n` in a gap of a fiber copy in delivery leaves the fiber engine's copy open, and the packet's later words
-  leave without a start word and may set its bitmap bit (review row R56). It is in release 2.2's RTL. The RTL after
-  release 2.2 ends the copy while the egress is held, and the radio and rebuilt copy engines were checked for the
-  same case (run `reset_dec`).
+- Release 2.3's `clk_core` tree misses the specification's limits: insertion 355.1 ps and skew 84.5 ps at SS
+  (limits 350 and 80 ps; `make check-clocks` on run R13's final database). The tree stage met both on its estimate
+  (342.2 and 59.7 ps), but after routing the leaf buffer `clkbuf_leaf_152_core_clock_regs`, in the channel between
+  block buffer banks 0 and 1, clocks three erasure-solver registers on the far side of bank 0, 17 ps later than
+  estimated (review row R57, pending row `clock_tree`). The next build should keep a leaf's sinks on one side of an
+  SRAM and measure the tree on extracted parasitics before the ECO stage. Release 2.2 missed by more (366.0 and
+  82.9 ps); its MAC clocks, reported as misses then, were a fault of the check (R58).
+- Release 2.2 still has the fault of review row R56 (`rst_dec_n` in a gap of a fiber copy leaves the copy open);
+  release 2.3 mends it.
 - The rebuilt admission of release 2.2 keeps the pass-through limit with 0.216 ns to spare in `short_fiber`, which
   rests on simulation of 40 stimuli and not on a proof (review row R48). A fiber copy cut by a start word can refuse a
   radio end set in the cycle of its injected end word, which the radio-after-radio path cannot absorb (R52), and the
@@ -101,9 +114,10 @@ Open:
   (run P40), since they are mapped as one unit for timing (review row R33). Units other than the changed one stay
   the same (runs P40, P41, P43).
 - Release 1.2's equiv check (pending row `feed_arbiter_fiber_late:equiv` at commit 21916b0, a fault of the command's
-  bound; run Q1 stands in).
-- Two mutants survive sign-off's mutants check in release 2.0, and three in releases 1.1 and 2.1, where the
-  check's own proof of `d_cut` stayed undecided (run S20). The check passes in each, and `make formal` proves each
+  bound; run Q1 stands in). It was not tried again with the command's current version, since that needs release
+  1.1's build and ECO again (about four hours).
+- Two mutants survive sign-off's mutants check in releases 2.0 and 2.3 (run S24), and three in releases 1.1, 2.1
+  and 2.2, where the check's own proof of `d_cut` stayed undecided (runs S20, S22). The check passes in each, and `make formal` proves each
   survivor equivalent.
 - Release 2.1's bench meets a late fiber copy with a rebuilt copy's header drop in one cycle, which a probe outside
   the bench saw at seed 0 and seeds 1 to 20 (run B3), but the bench cannot see whether they still meet after a change
