@@ -100,8 +100,8 @@ Layout (run R13)
 
 Run R13 is ``make signoff SIGNOFF_FLAGS=--record`` of commit 14b6d41 in one call, from the build folder of run R12,
 whose stage hashes made every stage run again. Synthesis, placement and the tree stage took 2.5, 4 and 7 minutes,
-global routing 48 and detailed routing 75, against 38 and 57 in run R12: the CI run and ``make bench-seeds`` shared
-the machine during the first 20 minutes of global routing. At the tree stage the moves of probe C came again on the
+global routing 48 and detailed routing 75, against 38 and 57 in run R12. The CI run and ``make bench-seeds`` shared
+the machine until about 10 minutes into global routing; why detailed routing took longer was not looked into. At the tree stage the moves of probe C came again on the
 new placement (``clkbuf_5_26_0`` 60.9 um, ``clkbuf_5_27_0`` 39.7 um, ``clkbuf_5_31_0`` 31.0 um, ``clkbuf_5_11_0``
 21.2 um, ``clkbuf_1_0__f_bus_clock`` 24.8 um), and the register tree's root buffer was taken out.
 
@@ -147,7 +147,6 @@ A fix was not tried in this build. Hanging the three registers on the leaf buffe
 bank 4 clock at about 347.5 ps and the skew at about 77 ps, too close to the limits to trust without a run. The
 tree stage should keep a leaf's sinks on one side of an SRAM, and the flow should measure the tree on extracted
 parasitics before the ECO stage, so that such a leaf is mended by ECO on the routed database.
-
 
 .. figure:: images/route_r13.png
    :width: 480
