@@ -899,9 +899,14 @@ delay buffer above the register tree, which matched the register tree's mean lat
 gates, is taken out, since the gated registers lie inside the register tree's spread without it, and so is the
 register tree's root buffer where it only repeats the clock into the first branch buffer. A last-level branch buffer
 that the builder leaves more than 20 um from the middle of its leaves moves there. The SRAM clock buffers stand
-beside the macros' clock pins and take their clock from the net of the nearest leaf buffer. In release 2.3 (run R13)
-the latest core sinks are three erasure-solver registers whose leaf buffer stands on the far side of a block buffer
-SRAM, at 355.1 ps at SS, which misses the limit.
+beside the macros' clock pins and take their clock from the net of the nearest leaf buffer.
+
+Routing can leave a few sinks well behind the estimate of the tree stage, where a leaf's net crosses an SRAM. The ECO
+stage therefore measures every clock pin at SS on the extracted wires, as ``make check-clocks`` does, and hangs each
+sink later than 338 ps, or than its domain's earliest sink plus 70 ps, on the nearest net of the same tree (below the
+same clock gate) that reaches a load within 15 um of it early enough. An SRAM's clock pins move with their buffer,
+whose input is hung instead. The nets above a late sink are never chosen, and the stage measures again after each
+round of rerouting.
 
 Scan
 ~~~~

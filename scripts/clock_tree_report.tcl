@@ -51,6 +51,34 @@ foreach macro [find_macros] {
     }
 }
 
+# Only the pin's own clock counts. The free test_mode reaches the test multiplexers' select pins as an
+# unclocked data arrival, which is 100 ps and more later than the clock.
+proc clock_arrival {pin clock_name} {
+    set arrival ""
+    foreach vertex [$pin vertices] {
+        set iterator [$vertex path_iterator rise max]
+        while {[$iterator has_next]} {
+            set path [$iterator next]
+            if {[regexp {\s(\S+) \^ \(clock prop\)} [$path tag] -> path_clock] && $path_clock eq $clock_name} {
+                set value [expr {[$path arrival] * 1e12}]
+                if {$arrival eq "" || $value > $arrival} {
+                    set arrival $value
+                }
+            }
+        }
+        $iterator finish
+    }
+    return $arrival
+}
+
+# With CLOCKS_ARRIVALS set, every sink and the input of every buffer or clock gate above it are listed with their
+# arrival, for the ECO stage's clock mend.
+set listing ""
+if {[info exists ::env(CLOCKS_ARRIVALS)]} {
+    set listing [open $::env(CLOCKS_ARRIVALS).tmp w]
+}
+set listed [dict create]
+
 # late rising arrival at each sink; the OCC control registers on the raw clocks are a group of their own
 sta::find_timing_cmd 1
 set unclocked 0
@@ -68,26 +96,41 @@ foreach pin $sinks {
     if {[string match u_occ_* $name]} {
         set group ${group}_occ_control
     }
-    # Only the sink's own clock counts. The free test_mode reaches the test multiplexers' select pins as an
-    # unclocked data arrival, which is 100 ps and more later than the clock.
-    set arrival ""
     set clock_name [get_name [lindex $clocks 0]]
-    foreach vertex [$pin vertices] {
-        set iterator [$vertex path_iterator rise max]
-        while {[$iterator has_next]} {
-            set path [$iterator next]
-            if {[regexp {\s(\S+) \^ \(clock prop\)} [$path tag] -> path_clock] && $path_clock eq $clock_name} {
-                set value [expr {[$path arrival] * 1e12}]
-                if {$arrival eq "" || $value > $arrival} {
-                    set arrival $value
-                }
-            }
-        }
-        $iterator finish
-    }
+    set arrival [clock_arrival $pin $clock_name]
     if {$arrival eq ""} {
         incr unclocked
         continue
+    }
+    if {$listing ne ""} {
+        puts $listing [format "sink %s %s %.2f" $group $name $arrival]
+        set net [get_nets -quiet -of_objects $pin]
+        while {$net ne ""} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {[llength $driver] != 1} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {[string match BUF* $master]} {
+                set input [get_pins [get_full_name $cell]/A]
+            } elseif {[string match ICG* $master]} {
+                set input [get_pins [get_full_name $cell]/CLK]
+            } else {
+                break
+            }
+            set input_name [get_full_name $input]
+            if {[dict exists $listed $input_name]} {
+                break
+            }
+            dict set listed $input_name 1
+            set value [clock_arrival $input $clock_name]
+            if {$value eq ""} {
+                break
+            }
+            puts $listing [format "input %s %s %.2f" $group $input_name $value]
+            set net [get_nets -quiet -of_objects $input]
+        }
     }
     if {![info exists latest($group)] || $arrival > $latest($group)} {
         set latest($group) $arrival
@@ -105,3 +148,7 @@ foreach group [lsort [array names count]] {
         $latest($group) [expr {$latest($group) - $earliest($group)}] $latest_pin($group) $earliest_pin($group)]
 }
 puts "clocks: $corner unclocked $unclocked of [llength $sinks]"
+if {$listing ne ""} {
+    close $listing
+    file rename -force $::env(CLOCKS_ARRIVALS).tmp $::env(CLOCKS_ARRIVALS)
+}

@@ -141,6 +141,163 @@ proc route_changed_nets {arguments} {
     detailed_route {*}$arguments
 }
 
+# Routing can leave a few clock sinks well behind the rest: in run R13 three registers on a leaf buffer in the
+# channel between two bank SRAMs read 354.5 ps at SS against 337.9 ps at the tree stage, because the leaf's net
+# crossed a bank. The own clock check's session measures every sink and tree pin on the saved database and its
+# extracted wires at SS, and a sink later than the insertion limit less a margin, or than the earliest sink of its
+# clock plus the skew limit less a margin, is hung on a nearby net of the same tree whose loads are reached earlier.
+# A macro clock pin moves with its buffer, whose input is hung instead. Only nets below the same clock gate qualify.
+proc mend_late_clock_sinks {odb spef} {
+    global flow_build reports
+    set insertion_target 338.0
+    set skew_target 70.0
+    set reach_um 15.0
+    set wire_ps_per_um 0.5
+    set block [ord::get_db_block]
+
+    set listing $flow_build/eco_clock_arrivals.txt
+    file delete -force $listing
+    set environment [list CLOCKS_ODB=$odb CLOCKS_CORNER=SS CLOCKS_SPEF=$spef CLOCKS_ARRIVALS=$listing]
+    if {[catch {exec env {*}$environment [info nameofexecutable] -exit -no_splash \
+            [file normalize $::env(FLOW_DIR)/../scripts/clock_tree_report.tcl] > $reports/eco_clock_arrivals.log 2>@1}]
+        || ![file exists $listing]} {
+        error "eco: clock arrivals at SS could not be measured, see $reports/eco_clock_arrivals.log"
+    }
+
+    # arrivals by pin, and the earliest sink of each clock
+    set instances [dict create]
+    foreach inst [$block getInsts] {
+        dict set instances [string map {\\ {}} [$inst getName]] $inst
+    }
+    set arrival [dict create]
+    set late {}
+    set handle [open $listing]
+    while {[gets $handle line] >= 0} {
+        lassign $line kind group name value
+        set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+        set term_name [string range $name [expr {[string last / $name] + 1}] end]
+        if {![dict exists $instances $inst_name]} {
+            error "eco: clock pin $name is not in the database"
+        }
+        set term [[dict get $instances $inst_name] findITerm $term_name]
+        dict set arrival $term $value
+        if {$kind eq "sink" && ![string match *_occ_control $group]} {
+            lappend late [list $term $group $value]
+            if {![info exists earliest($group)] || $value < $earliest($group)} {
+                set earliest($group) $value
+            }
+        }
+    }
+    close $handle
+
+    # loads of every clock net with a measured arrival, by net
+    set net_loads [dict create]
+    dict for {term value} $arrival {
+        dict lappend net_loads [$term getNet] $term
+    }
+
+    # the pins to move, and every net above a late sink, which can't help another late sink
+    set moving [dict create]
+    set late_nets [dict create]
+    foreach item [lsort -real -decreasing -index 2 $late] {
+        lassign $item term group value
+        set limit [expr {min($insertion_target, $earliest($group) + $skew_target)}]
+        if {$value <= $limit} {
+            continue
+        }
+        set offset 0.0
+        set driver [[$term getNet] getFirstOutput]
+        if {[[[$term getInst] getMaster] isBlock] && $driver ne "NULL" && [string match clkbuf_macro_* [[$driver getInst] getName]]} {
+            set input [[$driver getInst] findITerm A]
+            if {![dict exists $arrival $input]} {
+                error "eco: no arrival was measured at [[$driver getInst] getName]/A"
+            }
+            set offset [expr {$value - [dict get $arrival $input]}]
+            set term $input
+        }
+        if {![dict exists $moving $term]} {
+            dict set moving $term [list $group $value $limit $offset]
+        }
+        set net [$term getNet]
+        while {$net ne "NULL" && ![dict exists $late_nets $net]} {
+            dict set late_nets $net 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+
+    set moved 0
+    set emptied {}
+    dict for {term details} $moving {
+        lassign $details group value limit offset
+        set net [$term getNet]
+        set gate_root [clock_root_net $net 0]
+        lassign [term_center $term] x y
+
+        # the nearest net of the same tree that reaches the pin in time, by the arrival at its nearest load
+        set best ""
+        dict for {candidate loads} $net_loads {
+            if {[dict exists $late_nets $candidate] || [$candidate getFirstOutput] eq "NULL"} {
+                continue
+            }
+            set candidate_driver [[$candidate getFirstOutput] getInst]
+            if {![string match BUF* [[$candidate_driver getMaster] getName]] || [string match clkbuf_macro_* [$candidate_driver getName]]
+                || [llength [$candidate getITerms]] > 32 || [clock_root_net $candidate 0] ne $gate_root} {
+                continue
+            }
+            foreach load $loads {
+                lassign [term_center $load] load_x load_y
+                set distance [expr {[um [expr {abs($load_x - $x) + abs($load_y - $y)}]]}]
+                if {$distance > $reach_um} {
+                    continue
+                }
+                set estimate [expr {[dict get $arrival $load] + $wire_ps_per_um * $distance + $offset}]
+                if {$estimate > $limit - 8.0 || $estimate < $earliest($group) + 5.0} {
+                    continue
+                }
+                if {$best eq "" || $distance < [lindex $best 1]} {
+                    set best [list $candidate $distance $estimate]
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco: clock pin %s/%s of %s at %.1f ps has no earlier net within %.0f um" \
+                [[$term getInst] getName] [[$term getMTerm] getName] $group $value $reach_um]
+            continue
+        }
+        lassign $best candidate distance estimate
+        foreach changed [list $net $candidate] {
+            if {[$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+        }
+        $term disconnect
+        $term connect $candidate
+        puts [format "eco: clock pin %s/%s of %s at %.1f ps moved from %s to %s (%.1f um, about %.1f ps)" \
+            [[$term getInst] getName] [[$term getMTerm] getName] $group $value [$net getName] [$candidate getName] $distance $estimate]
+        incr moved
+        if {[llength [$net getITerms]] == 1} {
+            lappend emptied $net
+        }
+    }
+
+    # a buffer left with no load goes, with its net
+    foreach net $emptied {
+        set buffer [[$net getFirstOutput] getInst]
+        set input_net [[$buffer findITerm A] getNet]
+        if {[$input_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$input_net getWire]
+        }
+        puts "eco: [$buffer getName] drives nothing now and is removed"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    return $moved
+}
+
 # The tree's root nets carry a double-spacing rule. A new router session judges their routed wires by it: run E3's
 # first round began with 864 markers on wiring it had mostly not touched, 649 of them M1 and M2 spacing, and its
 # reroute ended with 647 spacing markers, nearly all between those nets' pin wires and the rails. The ECO routes by
@@ -162,10 +319,17 @@ set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -
 # cell that changed, and extracts again.
 set round 0
 set rerouted 0
-while {([violations] || $round == 0) && $round < 2} {
+set clock_moves 0
+while {([violations] || $clock_moves || $round == 0) && $round < 3} {
     incr round
     set before [placements]
     global_route -start_incremental
+    if {$rerouted} {
+        set clock_moves [mend_late_clock_sinks $flow_build/eco.odb $flow_build/eco.spef]
+    } else {
+        set clock_moves [mend_late_clock_sinks $flow_build/route.odb $flow_build/route.spef]
+    }
+    lappend lines "eco: round $round, $clock_moves clock pins hung on earlier nets"
 
     # The tree stage puts each macro's clock buffer beside its macro's clock pins, since a long wire on the buffer's
     # output made the SRAM clock pins the latest core sinks by 27 ps at SS (run R4). Repair and legalization can
@@ -222,7 +386,7 @@ while {([violations] || $round == 0) && $round < 2} {
     puts "eco: round $round, $changed cells added, resized or moved, wires of $touched nets removed"
 
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-    if {!$changed} {
+    if {!$changed && !$clock_moves} {
         break
     }
     route_changed_nets $route_arguments
