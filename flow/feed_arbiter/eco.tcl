@@ -230,7 +230,6 @@ proc mend_late_clock_sinks {odb spef} {
     }
 
     set moved 0
-    set emptied {}
     dict for {term details} $moving {
         lassign $details group value limit offset
         set net [$term getNet]
@@ -263,6 +262,12 @@ proc mend_late_clock_sinks {odb spef} {
                 }
             }
         }
+        # a buffer is never left without a load
+        if {[llength [$net getITerms]] <= 2} {
+            puts [format "eco: clock pin %s/%s of %s at %.1f ps is the last load of %s and stays" \
+                [[$term getInst] getName] [[$term getMTerm] getName] $group $value [$net getName]]
+            continue
+        }
         if {$best eq ""} {
             puts [format "eco: clock pin %s/%s of %s at %.1f ps has no earlier net within %.0f um" \
                 [[$term getInst] getName] [[$term getMTerm] getName] $group $value $reach_um]
@@ -279,21 +284,6 @@ proc mend_late_clock_sinks {odb spef} {
         puts [format "eco: clock pin %s/%s of %s at %.1f ps moved from %s to %s (%.1f um, about %.1f ps)" \
             [[$term getInst] getName] [[$term getMTerm] getName] $group $value [$net getName] [$candidate getName] $distance $estimate]
         incr moved
-        if {[llength [$net getITerms]] == 1} {
-            lappend emptied $net
-        }
-    }
-
-    # a buffer left with no load goes, with its net
-    foreach net $emptied {
-        set buffer [[$net getFirstOutput] getInst]
-        set input_net [[$buffer findITerm A] getNet]
-        if {[$input_net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$input_net getWire]
-        }
-        puts "eco: [$buffer getName] drives nothing now and is removed"
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
     }
     return $moved
 }
