@@ -3011,17 +3011,60 @@ module feed_arbiter_tb;
         $display("FIGURE passthrough_latency_ns %0.3f", worst_passthrough);
     endtask
 
+    // Radio blocks at line rate in which two data and two parity slots end bad, so two data slots are rebuilt in
+    // every block, while fiber packets of one to three words of its own channels follow each other without a gap.
+    // Radio headers that follow a stored slot then meet rebuilt words that drain beside both ports.
+
+    task automatic bad_slot_case(int blocks, logic [15:0] first_block);
+        int b;
+        int first;
+        int probes_before;
+        real worst_before;
+        logic [11:0] bad;
+        run_limit_us = int'($realtime / 1000.0) + 60;
+        probes_before = passthrough_probes;
+        worst_before = worst_passthrough;
+        worst_passthrough = 0.0;
+        traffic_run = 1'b1;
+        fork
+            own_fiber_feeder(0, 1, 24);
+        join_none
+
+        /*verilator unroll_disable*/
+        for (int i = 0; i < blocks; i++) begin
+            while (port_backlog(0) > 120) @(negedge clk_rxa);
+            first = packet_count;
+            /*verilator unroll_disable*/
+            for (int s = 0; s < 8; s++) void'(new_packet(rnd(8), 256));
+            b = new_block_of(first_block + 16'(i), first);
+            bad = '0;
+            while (ones({4'd0, bad[7:0]}) < 2) bad[rnd(8)] = 1'b1;
+            while (ones({bad[11:8], 8'd0}) < 2) bad[8 + rnd(4)] = 1'b1;
+            radio_block(b, bad);
+        end
+
+        while (port_backlog(0) > 0) @(negedge clk_rxa);
+        traffic_run = 1'b0;
+        while (!fiber_done) @(negedge clk_rxb);
+        quiet("bad slots");
+        $display("bad slots: %0d blocks, %0d pass-through probes, worst pass-through %0.3f ns", blocks,
+                 passthrough_probes - probes_before, worst_passthrough);
+        if (worst_before > worst_passthrough) worst_passthrough = worst_before;
+    endtask
+
     // radio blocks with lost slots while fiber packets of channels 8 to 15, which radio does not carry, run near
     // line rate. The rebuilt copies must drain in time for every region to take its next block.
 
-    task automatic own_fiber_feeder(int idle_words);
+    task automatic own_fiber_feeder(int idle_words, int length_low = 256, int length_high = 256);
+        int length;
         fiber_done = 1'b0;
         while (traffic_run) begin
             @(negedge clk_rxb);
             if (rxb_frames.size() > 0 || rxb_queue.size() > 4) continue;
             /*verilator unroll_disable*/
             for (int j = 0; j < idle_words; j++) rxb_queue.push_back(idle_beat());
-            expand_fiber(make_frame(K_GOOD, new_packet(8 + rnd(8), 256), 0, -1, 64'h0));
+            length = length_high > length_low ? length_low + rnd(length_high - length_low + 1) : length_low;
+            expand_fiber(make_frame(K_GOOD, new_packet(8 + rnd(8), length), 0, -1, 64'h0));
         end
         fiber_done = 1'b1;
     endtask
@@ -3141,6 +3184,8 @@ module feed_arbiter_tb;
         settle();
         fiber_packet(new_packet(rnd(16), 8));
         settle(100.0);
+
+        bad_slot_case(12, 16'd30);
 
         quiet("latency");
         if (rebuild_probes < 4 || passthrough_probes < 12)
