@@ -145,9 +145,10 @@ case is exercised. It does not record a result.
        them waits about 128 x 0.147 ns, some 19 ns, and misses the pass-through limit, which has no exemption for
        contention.
      - serious
-     - Live fiber and radio words go first, and rebuilt words are admitted only in every other core cycle, so that at
-       most five words in six cycles are written and a run of writes ahead of a header is at most five long (R48).
-     - ``latency``, with the pass-through measured while a rebuilt block drains
+     - Live fiber and radio words go first, and rebuilt words are admitted only while the write side's queue level
+       is 2 or less, so that they add at most 0.5 ns to the queue ahead of any live header (plan, Egress queue).
+     - ``latency``, with the pass-through measured while a rebuilt block drains, and while two rebuilt slots of every
+       block drain beside back-to-back fiber packets of one to three words
    * - R17
      - A radio packet of 8 bytes or less is one egress word, which is both its header and its last word. R1 holds the
        last word until the slot's CRC result, which comes with the slot's 32nd word, so the copy leaves about 94 ns
@@ -181,7 +182,7 @@ case is exercised. It does not record a result.
        so a radio copy's end set and the next radio header's check each waited several cycles for a grant. In bench
        run ``short_fiber`` the worst radio copy took 20.152 ns against the 18.648 ns limit.
      - serious
-     - An end set asks only while it can take effect: a rebuilt set for a result cycle in the rebuilt turn, a radio
+     - An end set asks only while it can take effect: a rebuilt set while the queue level is 2 or less, a radio
        set while the egress FIFO has two free entries and no fiber word enters the fiber pipeline. Rebuilt operations
        also keep out of the cycles around each radio slot's end (R48), and the worst copy of ``short_fiber`` takes
        18.432 ns.
@@ -411,12 +412,12 @@ case is exercised. It does not record a result.
        never fell below two. The regions stayed closed and every packet from block 5 on was dropped as busy. A 25GbE
        load (three idle words between fiber frames) dropped 40 of 100 radio packets.
      - serious
-     - Rebuilt words take every other core cycle that live words leave free, at least one word per six cycles at
-       both ports' line rate, and a block's region is free within about 2,000 cycles of its close (plan, Region
-       turnover). Rebuilt bitmap operations wait from slot word 30 of each stored radio data slot until 16 cycles
-       after its end, since a rebuilt operation between the slot's set and the next header's check costs that check a
-       cycle, and the radio-after-radio path has less than one to spare. The write side's limit of 16 words holds
-       rebuilt words back only while the decoder holds its credits.
+     - Rebuilt words take the core cycles that live words leave free while the queue level is 2 or less, at least one
+       word per six cycles at both ports' line rate, and a block's region is free within about 2,000 cycles of its close
+       (plan, Region turnover). Rebuilt bitmap operations wait from slot word 30 of each stored radio data slot until 16
+       cycles after its end, since a rebuilt operation between the slot's set and the next header's check costs that
+       check a cycle, and the radio-after-radio path has less than one to spare. The write side's limit of 16 words
+       holds rebuilt words back only while the decoder holds its credits.
      - ``blocks`` (line rate and 25GbE cases, no packet dropped as busy), ``workload`` (fiber's own packets on
        channels 8 to 15, busy drops counted as lost), ``short_fiber`` (every copy held to the limit)
    * - R49

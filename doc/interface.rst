@@ -248,8 +248,8 @@ Where requests meet
      - the write-back register merges the pending set into the read, so no set is lost
    * - the egress FIFO
      - fiber, radio and rebuilt words in one cycle
-     - fiber first, then radio, then rebuilt (only in every other core cycle, and while fewer than 16 words are
-       queued)
+     - fiber first, then radio, then rebuilt (only at a queue level of 2 or less, see :doc:`plan`, Egress admission,
+       and while fewer than 16 words are queued)
    * - one sequence number
      - two good copies
      - the copy whose end reaches the bitmap first ends good, the other ends with ``dec_error`` or is dropped at its

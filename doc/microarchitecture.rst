@@ -323,8 +323,8 @@ admission other than the end word of a fiber copy cut by a start word, which can
 ``merger_fiber_copy`` shows this as ``word_entering``: the fiber ``word_valid``, or a held fiber stream whose
 cut word has not yet been injected. Nor does it ask while ``room_two`` (two free egress entries after this cycle's
 write) is low. It asks again four cycles after a refused request. The rebuilt engine asks for its end set only while
-the result cycle falls in the rebuilt turn (``rebuilt_turn``, which toggles every core cycle), with
-``room_rebuilt`` (fewer than 16 words queued) holding and neither a fiber word entering nor a radio word offered in the
-cycle of the ask, because only then is its end word likely to be admitted, and a set that asks in vain takes a bitmap
-slot from the radio set and the radio header check. Every rebuilt bitmap request is also held back while
-``radio_guard`` runs, from slot word 30 of a stored radio data slot until 16 cycles after its last word.
+``queue_low`` (queue level 2 or less) and ``room_rebuilt`` (fewer than 16 words queued) hold and neither a fiber word
+enters nor a radio word is offered in the cycle of the ask, because only then is its end word likely to be admitted,
+and a set that asks in vain takes a bitmap slot from the radio set and the radio header check. Every rebuilt bitmap
+request is also held back while ``radio_guard`` runs, from slot word 30 of a stored radio data slot until 16 cycles
+after its last word.

@@ -357,13 +357,15 @@ result. The end word that ``rst_rxb_n`` adds to a fiber copy counts as such a wo
 stream reaches the core until the word enters the pipeline. The end word of a fiber copy cut by a start word is not
 announced this way, because its start word reaches the core one cycle too late, so a radio set whose result meets it
 is refused. A radio copy also does not ask while the egress FIFO has
-fewer than two free entries. A rebuilt copy asks only for a result cycle in the rebuilt turn (see Egress admission),
-and not while a fiber word enters the fiber pipeline, a radio word is offered or the write side counts 16 words or
-more. Live words keep their three-cycle rhythm, so a word of either port in the cycle of the ask would most likely
-take the result cycle as well. A set that could not take effect is thus kept off the bitmap port, where every request
-takes a slot from the live copies. A radio set that is refused all the same is asked again four cycles after the
-previous request, off the phase of the fiber words, and a rebuilt set at its next chance. The last egress word of a radio copy is held until the slot's last word brings the MAC's result, and
-carries ``dec_empty`` from the header length whether the copy ends good or bad.
+fewer than two free entries. A rebuilt copy asks only while the queue level is 2 or less (see Egress admission), and not
+while a fiber word enters the fiber pipeline, a radio word is offered or the write side counts 16 words or more. The
+level is still 2 or less in the result cycle, three cycles later, if at most two of the three cycles from the ask on
+write a word. Live words keep their three-cycle rhythm, so a word of either port in the cycle of the ask would most
+likely take the result cycle as well. A set that could not take effect is thus kept off the bitmap port, where every
+request takes a slot from the live copies. A radio set that is refused all the same is asked again four cycles after the
+previous request, off the phase of the fiber words, and a rebuilt set at its next chance. The last egress word of a
+radio copy is held until the slot's last word brings the MAC's result, and carries ``dec_empty`` from the header length
+whether the copy ends good or bad.
 
 Every stored slot's copy is delivered unless it is dropped at its header. If the slot ends bad after all of the
 copy's words were stored, every word goes out and the held last word carries ``dec_end`` and ``dec_error``. A copy of
@@ -392,16 +394,18 @@ Egress admission
 ~~~~~~~~~~~~~~~~
 
 One word enters the egress FIFO per core cycle at most. Fiber words go first, then radio words, then rebuilt words.
-Rebuilt words are admitted only in every other core cycle (the rebuilt turn, kept by a register that toggles from the
-core reset on), and only while the egress FIFO holds fewer than 16 words as seen from its write side. The turn keeps
-the queue that a live header can meet within the pass-through budget (see Egress queue) and leaves rebuilt words a
-share of the cycles at any live load (see Region turnover). The limit of 16 words matters only when the decoder holds
-its credits, and then keeps 48 entries for live words.
+Rebuilt words are admitted only while the queue level is 2 or less and the egress FIFO holds fewer than 16 words as
+seen from its write side. The queue level is kept on the write side in sixths of a word. Each word written adds 6 and
+each core cycle takes off 5, down to zero, so the level is the queue of a read side that takes five words in six core
+cycles, slower than the true 0.853 words per cycle. The level bounds the queue that rebuilt words leave ahead of a
+live header (see Egress queue) and still gives rebuilt words a share of the cycles at any live load (see Region
+turnover). The limit of 16 words matters only when the decoder holds its credits, and then keeps 48 entries for live
+words.
 
 Rebuilt bitmap operations (the header check and the end set of a rebuilt copy) wait from slot word 30 of each radio
 data slot that is stored until 16 core cycles after its last word (see Radio copy after a radio copy). On the rebuild
 path the first rebuilt header is checked about 20 core cycles after the close, when the window of the closing slot
-has ended, and its word waits at most one cycle for the rebuilt turn, which the rebuild margin of 18 cycles covers.
+has ended. Without contention the queue level is then zero, so its word does not wait for admission.
 
 Egress
 ------
@@ -642,22 +646,30 @@ estimate until timing at the slow corner confirms it.
 Egress queue
 ~~~~~~~~~~~~
 
-The table counts an empty egress FIFO. The read side presents at most one word per ``clk_dec`` cycle, so a word written
-one core cycle after the word ahead of it leaves up to 1.0 - 0.853 = 0.147 ns later than it would from an empty FIFO,
-and a run of n such words delays the next word by up to n x 0.147 ns. Each port adds at most one word in three core
-cycles, and rebuilt words take at most every other cycle. Six consecutive core cycles therefore hold at most five
-writes: two fiber words, two radio words and the one cycle left over, which is a rebuilt turn only in every other
-such span. A run of consecutive writes is at most five words long (fiber, radio, rebuilt, fiber, radio), and the live
-word at its end leaves at most 4 x 0.147 = 0.588 ns later than from an empty FIFO. The queue does not grow over
-longer spans, because five words in six core cycles are 5.0 ns of reads in 5.118 ns. A radio header that meets a
-fiber word in its own cycle is admitted one cycle later. With the header taken from the write pipeline, the radio
-pass-through is then at most 14 core cycles, 5 ``clk_dec`` cycles and 0.588 ns, 17.53 ns in all. Rebuilt words
-admitted in every free cycle would fill all six cycles at both ports' line rate, and the queue would then grow by
-0.147 ns per core cycle until the write side's limit.
+The table counts an empty egress FIFO. While the decoder returns its credits, the read side presents one word per
+``clk_dec`` cycle as long as words wait. A word written in core cycle t then leaves later than from an empty FIFO by at
+most n x 1.0 - c x 0.853 ns, the largest over the spans of c core cycles that end at t, where n is the number of words
+written in the span. The queue level at t is the largest 6n - 5c over the same spans, in sixths of a word, and 5/6 is
+less than 0.853. A word therefore meets a delay of at most the level divided by 6, in ns. The level stops at 127 (21
+words), far above the levels used here.
+
+Let p be the level that the live words alone would give. A rebuilt word is admitted only at a level of 2 or less,
+which it raises to 3 at most, and it takes a cycle that no live word takes. In every other cycle the level and p
+change alike, except that p stops at zero first. The level therefore never exceeds p + 3, and rebuilt words add at
+most 0.5 ns to the delay of any live word, at any mix of traffic on the two ports.
+
+Fiber words are never held, and each port's words reach the core at one in three core cycles. A radio header that
+meets no held radio word has at most one fiber word in the cycle before it, so p is at most 1 and the level at most 4.
+A radio header that meets a fiber word in its own cycle is admitted one cycle later. With the header taken from the
+write pipeline, this radio pass-through is then at most 14 core cycles, 5 ``clk_dec`` cycles and 0.667 ns, 17.61 ns
+in all. The radio engine holds a slot's last word until the MAC's result, and the next header until the previous
+copy's set and the header's check. It then writes them, and the words stored in the meantime, in consecutive cycles
+that fiber words leave free. Each word of such a run adds 1/6 ns, so the fiber path's margin of 6 core cycles
+(5.12 ns) covers a run of 27 words besides the 0.5 ns of rebuilt words. The radio header that follows a held word is
+treated below.
 
 The write side's count is the words queued plus those read during the read pointer's way back, about eight core
-cycles, so with prompt credits it stays well below 16. In bench runs ``short_fiber``, ``workload`` and ``blocks`` it
-reached at most 7.
+cycles, so with prompt credits it stays well below 16.
 
 Radio copy after a radio copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -691,16 +703,25 @@ same worst copy held over stimuli 1 to 40 of that run. The margin of 0.216 ns is
 lost to a rebuilt operation at the worst alignment would miss the limit, which is why rebuilt operations keep out of
 the window above.
 
+Bench run ``latency`` ends with radio blocks at line rate in which two data and two parity slots of every block end
+bad, so that two data slots of each block are rebuilt, beside back-to-back fiber packets of one to three words of
+channels 8 to 15. Over seeds 0 to 20 its worst copy takes 18.392 ns. The 0.5 ns that rebuilt words may add (see
+Egress queue) is more than the margin that this path leaves, so for this path the limit rests on these runs and not
+on the bound.
+
 Region turnover
 ~~~~~~~~~~~~~~~
 
 At line rate a radio block arrives every 12 x 33 x 3 = 1,188 core cycles, and block B + 4 reuses the region of block B.
 The region of B must therefore be free within three block times (3,564 core cycles) of its close. Its radio copies
-leave as their slots arrive, and its rebuilt copies leave after the solve, in the order of solve, in the rebuilt turns
-that live words leave free. Both ports together write at most two words in three core cycles, 0.67 of the cycles,
-against a read side that takes 0.853 words per core cycle. While both ports deliver words, one cycle in three is
-free, and every other such cycle is a rebuilt turn, which gives one rebuilt word per six core cycles. While only one
-port does, two cycles in three are free, which gives one per three cycles.
+leave as their slots arrive, and its rebuilt copies leave after the solve, in the order of solve, in the cycles that
+live words leave free while the queue level allows (see Egress admission). Both ports together write at most two
+words in three core cycles, 0.67 of the cycles, against a read side that takes 0.853 words per core cycle. While both
+ports deliver words, one cycle in three is free. A free cycle that takes a rebuilt word leaves the level at 3 or less,
+and the next two live words at 5 or less. The next free cycle takes a rebuilt word or brings the level to zero, two
+live words later it is 2 or less, and the free cycle after them takes a rebuilt word. At least every other free cycle
+thus takes one, which gives one rebuilt word per six core cycles. While only one port delivers, two cycles in three
+are free, and the same count gives at least one per three cycles.
 
 A block rebuilt from k received data slots (k is 4 to 7) keeps the radio port delivering for at most
 k x 32 x 3 = 96k cycles of its block time. With fiber at line rate throughout, its block time gives the rebuilt copies

@@ -79,15 +79,24 @@ module merger (
         end
     end
 
-    // Rebuilt words may take every other cycle only. With both ports at line rate the egress is then written in at
-    // most five cycles of six, which its read side drains, and the turn is known ahead for the rebuilt end set.
-    reg        rebuilt_turn;
+    // Queue level in sixths of a word: six for each word taken and five off in every cycle, as for a read side of
+    // five words in six core cycles. It is never below the delay that the queue adds to the next word, and rebuilt
+    // words are admitted only while it is two or less. It stops at its top, 21 words.
+    reg  [6:0] queue_level;
+    reg        queue_low;
+    wire [6:0] level_up;
+    wire [6:0] level_down;
+
+    assign level_up = queue_level + {6'd0, ~&queue_level};
+    assign level_down = (queue_level > 7'd5) ? (queue_level - 7'd5) : 7'd0;
 
     always @(posedge clk_core) begin
         if (core_reset) begin
-            rebuilt_turn <= 1'b0;
+            queue_level <= 7'd0;
+            queue_low <= 1'b1;
         end else begin
-            rebuilt_turn <= ~rebuilt_turn;
+            queue_level <= egress_take ? level_up : level_down;
+            queue_low <= egress_take ? (queue_level <= 7'd1) : (queue_level <= 7'd7);
         end
     end
 
@@ -373,14 +382,15 @@ module merger (
 
     assign rebuilt_op_allowed = (radio_guard == 5'd0);
 
-    // A rebuilt copy has no CRC and always ends good. Its end set asks only for a result cycle in which a rebuilt
-    // word may be admitted, because a refused set would take bitmap slots from the live copies in every retry. The
-    // result comes three cycles after the ask, in the other turn, and live words keep a three-cycle rhythm, so a
-    // fiber word entering or a radio word offered in the cycle of the ask holds it back too. The radio offer is
-    // taken without the words that wait for a bitmap result, to keep that result off this path.
+    // A rebuilt copy has no CRC and always ends good. Its end set asks only when a rebuilt word is likely to be
+    // admitted in the result cycle, because a refused set would take bitmap slots from the live copies in every
+    // retry. The result comes three cycles after the ask, and a level of two or less stays so if at most two of the
+    // three cycles from the ask on write a word. Live words keep a three-cycle rhythm, so a fiber word entering or a
+    // radio word offered in the cycle of the ask holds it back too. The radio offer is taken without the words that
+    // wait for a bitmap result, to keep that result off this path.
     wire        rebuilt_commit_wait;
 
-    assign rebuilt_commit_wait = rebuilt_turn | fiber_word_entering | radio_candidate_plain | ~room_rebuilt
+    assign rebuilt_commit_wait = ~queue_low | fiber_word_entering | radio_candidate_plain | ~room_rebuilt
                                | ~rebuilt_op_allowed;
 
     merger_bank_copy u_rebuilt (
@@ -478,14 +488,14 @@ module merger (
         .commit_enable (commit_enable)
     );
 
-    // egress admission, fiber first, then radio, then rebuilt in its turn while fewer than 16 words are queued
+    // egress admission, fiber first, then radio, then rebuilt at a low queue level while fewer than 16 words are queued
     wire fiber_taken;
     wire rebuilt_admit;
 
     assign fiber_taken = fiber_candidate_valid;
     assign egress_take = fiber_taken | radio_taken | rebuilt_taken;
     assign radio_taken = radio_candidate_valid & ~fiber_candidate_valid & room_two & ~egress_held;
-    assign rebuilt_admit = rebuilt_turn & room_rebuilt & ~egress_held;
+    assign rebuilt_admit = queue_low & room_rebuilt & ~egress_held;
     assign rebuilt_taken = rebuilt_candidate_valid & ~fiber_candidate_valid & ~radio_candidate_valid & rebuilt_admit;
 
     // a test-and-set takes effect only together with the write of its end word
