@@ -8,6 +8,7 @@
     "rtl/clock_mux.v",
     "rtl/sync_2ff.v",
     "rtl/reset_sync.v",
+    "rtl/crossing_reset.v",
     "rtl/gf_mul.v",
     "rtl/gf_inv.v",
     "rtl/occ.v",

@@ -65,7 +65,7 @@ Units
    * - wrappers
      -
      - ``sram_128x64_2p``, ``sram_256x64_1p``, ``sram_64x64_2c``, ``clock_gate``, ``clock_mux``, ``sync_2ff``,
-       ``reset_sync``
+       ``reset_sync``, ``crossing_reset``
 
 Wrappers
 --------
@@ -100,12 +100,22 @@ Wrappers
    * - ``reset_sync``
      - ``clk``, ``reset_n`` (asynchronous), ``reset`` (synchronous, active high)
      - two-stage reset synchronizer, asserted and released at rising edges of ``clk``
+   * - ``crossing_reset``
+     - ``clk``, ``reset_n`` (asynchronous), ``partner_stopped``, ``partner_cleared`` (asynchronous), ``stop``,
+       ``clear``, ``stopped``, ``cleared``
+     - one side of a crossing's reset: ``stop`` asserts as a ``reset_sync`` output does and releases at the later
+       of that and the cycle after ``partner_cleared`` is seen through two stages. ``clear`` is ``stop`` while
+       ``partner_stopped`` is seen. ``stopped`` and ``cleared`` are registered copies for the partner, and
+       ``cleared`` holds while ``partner_stopped`` is seen.
 
 Resets
 ------
 
 The top level creates these resets, each a ``reset_sync`` of the listed inputs ANDed together, except
-``copy_reset``, which is asserted only while both of its inputs are low:
+``copy_reset``, which is asserted only while both of its inputs are low. The core side of each crossing and both
+sides of the egress FIFO use a ``crossing_reset`` instead: the unit stops transfers with the ``_reset`` signal and
+clears the state that the other side reads with the matching ``_clear`` signal. The core sides of the port FIFOs and
+of the configuration transfer take the slow side's ``_reset`` as both partner inputs.
 
 .. list-table::
    :header-rows: 1

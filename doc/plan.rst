@@ -65,8 +65,32 @@ the first edge at which its registers take new values. Input presented at the fi
 Each reset must stay low for at least 5 ns, longer than one period of ``hclk``, the slowest functional clock, so that
 every synchronizer that it reaches samples it low. The clocks must run while a reset is low.
 
-Each crossing is held in reset on both sides while either of its domains is in reset. The held side takes the
-combined reset (both reset inputs ANDed) through its own synchronizer. The domains and their partners are:
+Each crossing is held in reset on both sides while either of its domains is in reset. Each side takes the combined
+reset (both reset inputs ANDed) through its own synchronizer, so the two sides enter and leave reset up to three
+periods of the slower clock apart. A side in reset takes no transfer. The state that the other side reads (FIFO
+pointers, request and acknowledge toggles, the counter value) is cleared only once the other side has stopped
+taking transfers, and a side that clears it late keeps it unchanged until then. A side leaves reset only when the
+state of the other side that it reads has been cleared.
+
+For the port FIFOs and for the configuration transfer and counter reads, the order follows from the periods. The
+``clk_rxa``, ``clk_rxb`` or ``hclk`` side clears its state at its third edge after the fall, at least 5.12 ns after
+the fall, and the core side has stopped by its own third edge, at most 2.56 ns after the fall. The slow side
+therefore clears at once and leaves reset at its third edge after the rise, as a domain does. Its reset output
+changes after its second edge, and the core side sees it through a two-stage synchronizer within three core cycles,
+clears its state at the next edge and leaves reset at the edge after that, or at its own third edge after the rise
+if that is later. That is at most 4.27 ns after the slow side's second edge after the fall. Because a reset stays
+low for more than one period of the slow clock, the slow side's third edge after the rise comes at least two of its
+periods (5.12 ns) after that second edge. The core side has therefore cleared its state at least 1.7 ns before the
+slow side first samples it, and has left reset before the slow side leaves.
+
+The egress FIFO's two clocks are too close for such an order, so each of its sides passes its own reset state to the
+other through a two-stage synchronizer. A side clears its pointers when it sees the other side in reset, and keeps
+its cleared flag until the other side has left reset. A side leaves reset at its third edge after the rise, or, after
+a pulse shorter than 10 ns, once it has seen the other side's cleared flag, at most 12 ns after the fall. The words
+that the decoder side sends at its first and second edges after the fall are words of their copies with their own
+sideband, since the core side's pointer and sideband entries do not change until the decoder side has stopped.
+
+The domains and their partners are:
 
 .. list-table::
    :header-rows: 1

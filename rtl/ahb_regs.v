@@ -19,6 +19,7 @@ module ahb_regs (
     input  wire         core_clk,
     input  wire         copy_reset,
     input  wire         transfer_core_reset,
+    input  wire         transfer_core_clear,
     input  wire         test_enable,
     output reg  [15:0]  config_channel_enable,
     output reg  [255:0] config_channel_feed,
@@ -223,19 +224,19 @@ module ahb_regs (
 
     sync_2ff u_transfer_request_sync (
         .clk   (core_clk),
-        .reset (transfer_core_reset),
+        .reset (transfer_core_clear),
         .d     (transfer_request),
         .q     (request_sync)
     );
 
-    assign capture = request_sync ^ request_seen;
+    assign capture = (request_sync ^ request_seen) & ~transfer_core_reset;
 
     // the ack leaves with the captured copy, so the hclk side sees it only after the capture
     always @(posedge core_clk) begin
-        if (transfer_core_reset) begin
+        if (transfer_core_clear) begin
             request_seen <= 1'b0;
             transfer_ack_toggle <= 1'b0;
-        end else begin
+        end else if (!transfer_core_reset) begin
             request_seen <= request_sync;
             transfer_ack_toggle <= transfer_ack_toggle ^ capture;
         end

@@ -1,6 +1,7 @@
 module egress (
     input  wire        clk_core,
     input  wire        egress_write_reset,
+    input  wire        egress_write_clear,
     input  wire        egress_write,
     input  wire [63:0] egress_data,
     input  wire [2:0]  egress_empty,
@@ -14,6 +15,7 @@ module egress (
 
     input  wire        clk_dec,
     input  wire        egress_read_reset,
+    input  wire        egress_read_clear,
     input  wire        credit_reset,
     input  wire        scan_en,
     input  wire        dec_credit,
@@ -53,7 +55,7 @@ module egress (
     assign sideband_in = {egress_empty, egress_start, egress_end, egress_error, egress_channel, egress_source};
 
     always @(posedge clk_core) begin
-        if (egress_write_reset) begin
+        if (egress_write_clear) begin
             write_count <= 7'd0;
             write_gray <= 7'd0;
         end else begin
@@ -66,7 +68,7 @@ module egress (
         .WIDTH (7)
     ) u_read_pointer_sync (
         .clk   (clk_core),
-        .reset (egress_write_reset),
+        .reset (egress_write_clear),
         .d     (read_gray),
         .q     (read_gray_sync)
     );
@@ -84,11 +86,17 @@ module egress (
     assign free_taken = 7'd63 - queued;
 
     always @(posedge clk_core) begin
-        if (egress_write_reset) begin
+        if (egress_write_clear) begin
             read_count_seen <= 7'd0;
-            egress_free <= 7'd0;
         end else begin
             read_count_seen <= read_count_sync;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (egress_write_reset) begin
+            egress_free <= 7'd0;
+        end else begin
             egress_free <= accept ? free_taken : free_kept;
         end
     end
@@ -116,7 +124,7 @@ module egress (
             wire                      entry_clk;
             reg  [SIDEBAND_WIDTH-1:0] entry;
 
-            assign entry_enable = (accept & (write_count[5:0] == i)) | egress_write_reset;
+            assign entry_enable = accept & (write_count[5:0] == i);
 
             clock_gate u_entry_gate (
                 .clk         (clk_core),
@@ -125,12 +133,9 @@ module egress (
                 .gated_clk   (entry_clk)
             );
 
+            // read only after being written, so the entries carry no reset
             always @(posedge entry_clk) begin
-                if (egress_write_reset) begin
-                    entry <= {SIDEBAND_WIDTH{1'b0}};
-                end else begin
-                    entry <= sideband_in;
-                end
+                entry <= sideband_in;
             end
 
             assign sideband[i] = entry;
@@ -148,7 +153,7 @@ module egress (
         .WIDTH (7)
     ) u_write_pointer_sync (
         .clk   (clk_dec),
-        .reset (egress_read_reset),
+        .reset (egress_read_clear),
         .d     (write_gray),
         .q     (write_gray_sync)
     );
@@ -180,18 +185,22 @@ module egress (
     end
 
     always @(posedge clk_dec) begin
-        if (egress_read_reset) begin
+        if (egress_read_clear) begin
             read_count <= 7'd0;
             read_gray <= 7'd0;
-            read_pending <= 1'b0;
             read_slot <= 6'd0;
+        end else if (send) begin
+            read_count <= read_count_next;
+            read_gray <= read_count_next ^ {1'b0, read_count_next[6:1]};
+            read_slot <= read_count[5:0];
+        end
+    end
+
+    always @(posedge clk_dec) begin
+        if (egress_read_reset) begin
+            read_pending <= 1'b0;
         end else begin
             read_pending <= send;
-            if (send) begin
-                read_count <= read_count_next;
-                read_gray <= read_count_next ^ {1'b0, read_count_next[6:1]};
-                read_slot <= read_count[5:0];
-            end
         end
     end
 

@@ -2,6 +2,7 @@ module event_counters (
     input  wire        clk,
     input  wire        reset,
     input  wire        transfer_reset,
+    input  wire        transfer_clear,
 
     input  wire        ingress_received,
     input  wire        ingress_dropped,
@@ -67,26 +68,35 @@ module event_counters (
 
     sync_2ff u_request_sync (
         .clk   (clk),
-        .reset (transfer_reset),
+        .reset (transfer_clear),
         .d     (read_request),
         .q     (request_sync)
     );
 
-    assign request_new = request_sync ^ request_seen;
+    assign request_new = (request_sync ^ request_seen) & ~transfer_reset;
 
     // the low half is taken at the request and the high half one cycle later, when it holds the low half's carry
     always @(posedge clk) begin
         if (transfer_reset) begin
-            request_seen <= 1'b0;
             capture_high <= 1'b0;
             select_held <= 3'd0;
-            read_value <= 32'd0;
-            read_ack <= 1'b0;
         end else begin
-            request_seen <= request_sync;
             capture_high <= request_new;
             if (request_new) begin
                 select_held <= read_select;
+            end
+        end
+    end
+
+    // the value and acknowledgement are read in hclk, so they hold until the bus side has stopped too
+    always @(posedge clk) begin
+        if (transfer_clear) begin
+            request_seen <= 1'b0;
+            read_value <= 32'd0;
+            read_ack <= 1'b0;
+        end else if (!transfer_reset) begin
+            request_seen <= request_sync;
+            if (request_new) begin
                 read_value[15:0] <= read_select[2] ? low[79:64] : low[16*read_select[1:0] +: 16];
             end
             if (capture_high) begin

@@ -102,7 +102,10 @@ module feed_arbiter #(
         .clk_out (bus_clock)
     );
 
-    // resets, each crossing held while either of its domains is in reset
+    // resets, each crossing held while either of its domains is in reset. The core side of a crossing with a slower
+    // clock clears its shared state only after the slower side has entered reset, and leaves reset only after it
+    // has seen that side cleared. The egress clocks are too close for that order to follow from their periods, so
+    // both of its sides wait for each other.
     wire core_reset;
     wire copy_reset;
     wire rxa_write_reset;
@@ -115,6 +118,15 @@ module feed_arbiter #(
     wire register_reset;
     wire transfer_hclk_reset;
     wire transfer_core_reset;
+    wire rxa_read_clear;
+    wire rxb_read_clear;
+    wire egress_write_clear;
+    wire egress_write_stopped;
+    wire egress_write_cleared;
+    wire egress_read_clear;
+    wire egress_read_stopped;
+    wire egress_read_cleared;
+    wire transfer_core_clear;
 
     reset_sync u_reset_sync_core (
         .clk     (core_clock),
@@ -135,10 +147,15 @@ module feed_arbiter #(
         .reset   (rxa_write_reset)
     );
 
-    reset_sync u_reset_sync_rxa_read (
-        .clk     (core_clock),
-        .reset_n (rst_rxa_n & rst_core_n),
-        .reset   (rxa_read_reset)
+    crossing_reset u_reset_sync_rxa_read (
+        .clk             (core_clock),
+        .reset_n         (rst_rxa_n & rst_core_n),
+        .partner_stopped (rxa_write_reset),
+        .partner_cleared (rxa_write_reset),
+        .stop            (rxa_read_reset),
+        .clear           (rxa_read_clear),
+        .stopped         (),
+        .cleared         ()
     );
 
     reset_sync u_reset_sync_rxb_write (
@@ -147,22 +164,37 @@ module feed_arbiter #(
         .reset   (rxb_write_reset)
     );
 
-    reset_sync u_reset_sync_rxb_read (
-        .clk     (core_clock),
-        .reset_n (rst_rxb_n & rst_core_n),
-        .reset   (rxb_read_reset)
+    crossing_reset u_reset_sync_rxb_read (
+        .clk             (core_clock),
+        .reset_n         (rst_rxb_n & rst_core_n),
+        .partner_stopped (rxb_write_reset),
+        .partner_cleared (rxb_write_reset),
+        .stop            (rxb_read_reset),
+        .clear           (rxb_read_clear),
+        .stopped         (),
+        .cleared         ()
     );
 
-    reset_sync u_reset_sync_egress_write (
-        .clk     (core_clock),
-        .reset_n (rst_core_n & rst_dec_n),
-        .reset   (egress_write_reset)
+    crossing_reset u_reset_sync_egress_write (
+        .clk             (core_clock),
+        .reset_n         (rst_core_n & rst_dec_n),
+        .partner_stopped (egress_read_stopped),
+        .partner_cleared (egress_read_cleared),
+        .stop            (egress_write_reset),
+        .clear           (egress_write_clear),
+        .stopped         (egress_write_stopped),
+        .cleared         (egress_write_cleared)
     );
 
-    reset_sync u_reset_sync_egress_read (
-        .clk     (dec_clock),
-        .reset_n (rst_core_n & rst_dec_n),
-        .reset   (egress_read_reset)
+    crossing_reset u_reset_sync_egress_read (
+        .clk             (dec_clock),
+        .reset_n         (rst_core_n & rst_dec_n),
+        .partner_stopped (egress_write_stopped),
+        .partner_cleared (egress_write_cleared),
+        .stop            (egress_read_reset),
+        .clear           (egress_read_clear),
+        .stopped         (egress_read_stopped),
+        .cleared         (egress_read_cleared)
     );
 
     reset_sync u_reset_sync_credit (
@@ -183,10 +215,15 @@ module feed_arbiter #(
         .reset   (transfer_hclk_reset)
     );
 
-    reset_sync u_reset_sync_transfer_core (
-        .clk     (core_clock),
-        .reset_n (hresetn & rst_core_n),
-        .reset   (transfer_core_reset)
+    crossing_reset u_reset_sync_transfer_core (
+        .clk             (core_clock),
+        .reset_n         (hresetn & rst_core_n),
+        .partner_stopped (transfer_hclk_reset),
+        .partner_cleared (transfer_hclk_reset),
+        .stop            (transfer_core_reset),
+        .clear           (transfer_core_clear),
+        .stopped         (),
+        .cleared         ()
     );
 
     // ports
@@ -217,6 +254,7 @@ module feed_arbiter #(
         .mac_valid   (rxa_valid),
         .core_clk    (core_clock),
         .read_reset  (rxa_read_reset),
+        .read_clear  (rxa_read_clear),
         .word_valid  (radio_valid),
         .word_data   (radio_data),
         .word_empty  (radio_empty),
@@ -238,6 +276,7 @@ module feed_arbiter #(
         .mac_valid   (rxb_valid),
         .core_clk    (core_clock),
         .read_reset  (rxb_read_reset),
+        .read_clear  (rxb_read_clear),
         .word_valid  (fiber_valid),
         .word_data   (fiber_data),
         .word_empty  (fiber_empty),
@@ -273,6 +312,7 @@ module feed_arbiter #(
         .core_clk              (core_clock),
         .copy_reset            (copy_reset),
         .transfer_core_reset   (transfer_core_reset),
+        .transfer_core_clear   (transfer_core_clear),
         .test_enable           (scan_en),
         .config_channel_enable (config_channel_enable),
         .config_channel_feed   (config_channel_feed),
@@ -295,6 +335,7 @@ module feed_arbiter #(
         .clk                 (core_clock),
         .reset               (core_reset),
         .transfer_reset      (transfer_core_reset),
+        .transfer_clear      (transfer_core_clear),
         .ingress_received    (ingress_received),
         .ingress_dropped     (ingress_dropped),
         .merger_received     (merger_received),
@@ -619,6 +660,7 @@ module feed_arbiter #(
     egress u_egress (
         .clk_core           (core_clock),
         .egress_write_reset (egress_write_reset),
+        .egress_write_clear (egress_write_clear),
         .egress_write       (egress_write),
         .egress_data        (egress_data),
         .egress_empty       (egress_empty),
@@ -631,6 +673,7 @@ module feed_arbiter #(
         .egress_held        (egress_held),
         .clk_dec            (dec_clock),
         .egress_read_reset  (egress_read_reset),
+        .egress_read_clear  (egress_read_clear),
         .credit_reset       (credit_reset),
         .scan_en            (scan_en),
         .dec_credit         (dec_credit),

@@ -11,6 +11,7 @@ module rx_port (
 
     input  wire        core_clk,
     input  wire        read_reset,
+    input  wire        read_clear,
     output reg         word_valid,
     output reg  [63:0] word_data,
     output reg  [2:0]  word_empty,
@@ -104,17 +105,17 @@ module rx_port (
         .WIDTH (4)
     ) u_write_pointer_sync (
         .clk   (core_clk),
-        .reset (read_reset),
+        .reset (read_clear),
         .d     (write_gray),
         .q     (write_gray_sync)
     );
 
-    assign fifo_empty = (read_gray == write_gray_sync);
+    assign fifo_empty = (read_gray == write_gray_sync) | read_reset;
     assign read_count_next = read_count + 4'd1;
     assign read_word = entry[read_count[2:0]];
 
     always @(posedge core_clk) begin
-        if (read_reset) begin
+        if (read_clear) begin
             read_count <= 4'd0;
             read_gray <= 4'd0;
         end else if (!fifo_empty) begin
