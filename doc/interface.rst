@@ -224,7 +224,9 @@ Where requests meet
      - an AHB write, and a header checked in the core at the same time
      - the header sees the old or the new map; the order is free. Every header sampled at its port one ``hclk``
        cycle plus one ``clk_core`` cycle or more after the ``hclk`` edge that ends the write's data phase sees the
-       new map, and so does every rebuilt copy of a block closed by a packet that ends that late.
+       new map, and so does every rebuilt copy of a block closed by a packet that ends that late. For a write that
+       completes while the core is in reset, as seen in the ``hclk`` domain, the bound counts from the third
+       ``hclk`` edge after ``rst_core_n`` rises instead.
    * - a counter
      - increments from several units in one cycle
      - every increment is counted
