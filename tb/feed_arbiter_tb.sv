@@ -3390,6 +3390,162 @@ module feed_arbiter_tb;
         room_until = $realtime + 400.0;
     endtask
 
+    // A reset of the egress crossing alone, low 15 to 40 ns, while copies leave the egress. The fall is placed
+    // shortly before a clk_core edge that follows a clk_dec edge closely, at a different distance each time, so
+    // that the core side takes the reset up to a clk_dec cycle before the decoder side. Every word presented at the
+    // edges in between must belong to its copy with its own sideband.
+    task automatic egress_split_resets(bit core, int count);
+        real length;
+        real lead;
+        real next_core;
+        real last_dec;
+        logic [15:0] number;
+        run_limit_us = int'($realtime / 1000.0) + 30;
+        number = core ? 16'd800 : 16'd840;
+        traffic_run = 1'b1;
+        fiber_fill = 100;
+        fork
+            fiber_feeder();
+        join_none
+        /*verilator unroll_disable*/
+        for (int k = 0; k < count; k++) begin
+            if (port_backlog(0) < 40) begin
+                radio_block(new_block(number), 12'h000);
+                number++;
+            end
+            #(150.0 + real'(rnd(200)));
+            while (!dec_valid) @(negedge clk_dec);
+            lead = 0.0498 + 0.04 * real'(k % 5);
+            forever begin
+                @(posedge clk_core);
+                next_core = $realtime + core_period;
+                last_dec = dec_edge_time;
+                while (last_dec + 1.0 < next_core) last_dec += 1.0;
+                if (next_core - last_dec > lead + 0.01 && next_core - last_dec < 0.3) break;
+            end
+            #(next_core - lead - $realtime);
+            length = 15.0 + 0.001 * real'(rnd(25001));
+            if (core) begin
+                rst_core_n = 1'b0;
+                core_reset_begins();
+                clear_port(0);
+                #(length);
+                at_negedge(D_RXA);
+                rst_core_n = 1'b1;
+                may_miss_until = -1.0;
+            end else begin
+                rst_dec_n = 1'b0;
+                dec_reset_begins();
+                #(length);
+                at_negedge(D_DEC);
+                rst_dec_n = 1'b1;
+                may_miss_until = $realtime + 30.0;
+            end
+        end
+        traffic_run = 1'b0;
+        while (!fiber_done) @(negedge clk_rxb);
+        wait_radio();
+        settle();
+        quiet(core ? "rst_core_n at many phases of the egress" : "rst_dec_n at many phases of the egress");
+    endtask
+
+    // A counter read is taken with four more packets counted, and rst_core_n falls about one hclk cycle later for 5
+    // to 40 ns. The read ends with ERROR or with the count that a read just before it returned.
+    task automatic counter_read_split(int count);
+        int id;
+        int first;
+        logic [31:0] count_before;
+        run_limit_us = int'($realtime / 1000.0) + 30;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < count; k++) begin
+            pulse_core_reset(30.0);
+            map_settles(400.0);
+            first = packet_count;
+            /*verilator unroll_disable*/
+            for (int i = 0; i < 4; i++) begin
+                void'(new_packet(8 + i, 8 + rnd(40)));
+                fiber_packet(first + i);
+            end
+            settle();
+            ahb_sync();
+            id = ahb_push(A_RECEIVED, 1'b0, 32'h0, EXP_OKAY);
+            ahb_wait(id);
+            count_before = ahb_value[id];
+            id = ahb_push(A_RECEIVED, 1'b0, 32'h0, EXP_ANY);
+            while (!(data_valid && data_id == id)) @(negedge hclk);
+            #(0.0005 * real'(k * 397 % 2000));
+            rst_core_n = 1'b0;
+            core_reset_begins();
+            #(5.0 + 0.001 * real'(rnd(35001)));
+            at_negedge(D_RXA);
+            rst_core_n = 1'b1;
+            may_miss_until = -1.0;
+            ahb_wait(id);
+            if (!ahb_error_seen[id] && ahb_value[id] != count_before)
+                fail(G_RESET, $sformatf("counter read cut by rst_core_n ended OKAY with %0d, expected ERROR or %0d",
+                                        ahb_value[id], count_before));
+            else pass(G_RESET);
+            map_settles(400.0);
+            settle();
+            quiet("counter read cut by rst_core_n");
+        end
+    endtask
+
+    // Resets of 5.0 to 5.5 ns, the shortest allowed, of one domain alone while both ports carry packets. Each falls
+    // just after a MAC clock edge, so that the port side takes it almost three of its periods after the fall, later
+    // than the core side's third edge after the rise. A crossing side that leaves reset before its partner has
+    // entered it would take stale words or counts, which the scoreboard reports.
+    task automatic short_resets(int domain, int count);
+        real length;
+        logic [15:0] number;
+        run_limit_us = int'($realtime / 1000.0) + 40;
+        number = domain == D_CORE ? 16'd860 : (domain == D_RXA ? 16'd900 : 16'd940);
+        traffic_run = 1'b1;
+        fiber_fill = 100;
+        fork
+            fiber_feeder();
+        join_none
+        /*verilator unroll_disable*/
+        for (int k = 0; k < count; k++) begin
+            #(100.0 + real'(rnd(200)));
+            while (!(radio_open && radio_words > 2 && radio_words < 30)) begin
+                if (port_backlog(0) < 40) begin
+                    radio_block(new_block(number), 12'h000);
+                    number++;
+                end
+                @(negedge clk_rxa);
+            end
+            if (domain == D_RXB || domain == D_CORE && k % 2 == 1) @(posedge clk_rxb);
+            else @(posedge clk_rxa);
+            #(0.0002 + 0.0005 * real'(rnd(400)));
+            length = 5.0 + 0.0005 * real'(rnd(1001));
+            if (domain == D_CORE) begin
+                rst_core_n = 1'b0;
+                core_reset_begins();
+                #(length);
+                rst_core_n = 1'b1;
+                may_miss_until = -1.0;
+            end else if (domain == D_RXA) begin
+                rst_rxa_n = 1'b0;
+                #(length);
+                rst_rxa_n = 1'b1;
+            end else begin
+                rst_rxb_n = 1'b0;
+                #(length);
+                rst_rxb_n = 1'b1;
+            end
+        end
+        traffic_run = 1'b0;
+        while (!fiber_done) @(negedge clk_rxb);
+        wait_radio();
+        settle();
+        if (domain == D_CORE) map_settles(400.0);
+        settle();
+        if (domain == D_CORE) quiet("resets of 5.0 to 5.5 ns of rst_core_n");
+        else if (domain == D_RXA) quiet("resets of 5.0 to 5.5 ns of rst_rxa_n");
+        else quiet("resets of 5.0 to 5.5 ns of rst_rxb_n");
+    endtask
+
     // rst_core_n alone, with the map programmed and traffic idle: a mapped fiber packet and a radio block whose start
     // words are sampled at the third edge after the rise are checked against the kept map
 
@@ -3471,6 +3627,7 @@ module feed_arbiter_tb;
         dec_reset_fiber_gap();
         dec_reset_radio_gap();
         dec_reset_rebuilt_gap();
+        egress_split_resets(1'b0, 16);
     endtask
 
     // six words of a fiber copy leave, and its port pauses before the rest
@@ -3604,6 +3761,7 @@ module feed_arbiter_tb;
         /*verilator unroll_disable*/
         for (int k = 0; k < 4; k++) fiber_copies(k == 0 ? a : (k == 1 ? b : (k == 2 ? c : d)));
         quiet("reset_rxa");
+        short_resets(D_RXA, 24);
     endtask
 
     // fiber port reset alone
@@ -3672,6 +3830,7 @@ module feed_arbiter_tb;
         fiber_packet(first + 2);
         fiber_packet(first + 4);
         quiet("reset_rxb");
+        short_resets(D_RXB, 24);
     endtask
 
     // AHB reset alone
@@ -4795,6 +4954,9 @@ module feed_arbiter_tb;
             "reset_core": begin
                 test_reset_core();
                 test_reset_core_map();
+                egress_split_resets(1'b1, 16);
+                counter_read_split(4);
+                short_resets(D_CORE, 24);
             end
             "reset_dec": test_reset_dec();
             "reset_rxa": test_reset_rxa();
