@@ -3515,8 +3515,16 @@ module feed_arbiter_tb;
                 end
                 @(negedge clk_rxa);
             end
-            if (domain == D_RXB || domain == D_CORE && k % 2 == 1) @(posedge clk_rxb);
-            else @(posedge clk_rxa);
+            // The fiber edges around the fall carry no word. A word that the port took at the edge just before the
+            // fall may still be in the fiber FIFO when the core side stops, and the scoreboard counts it as taken.
+            if (domain != D_RXA) begin
+                @(posedge clk_rxb);
+                #0.1;
+                rxb_queue.push_front(idle_beat());
+                rxb_queue.push_front(idle_beat());
+                @(posedge clk_rxb);
+            end
+            if (domain == D_RXA || domain == D_CORE && k % 2 == 0) @(posedge clk_rxa);
             #(0.0002 + 0.0005 * real'(rnd(400)));
             length = 5.0 + 0.0005 * real'(rnd(1001));
             if (domain == D_CORE) begin
