@@ -115,7 +115,8 @@ The top level creates these resets, each a ``reset_sync`` of the listed inputs A
 ``copy_reset``, which is asserted only while both of its inputs are low. The core side of each crossing and both
 sides of the egress FIFO use a ``crossing_reset`` instead: the unit stops transfers with the ``_reset`` signal and
 clears the state that the other side reads with the matching ``_clear`` signal. The core sides of the port FIFOs and
-of the configuration transfer take the slow side's ``_reset`` as both partner inputs.
+of the configuration transfer take the slow side's ``_reset`` as ``partner_stopped`` and a copy of it registered
+in the slow clock as ``partner_cleared``.
 
 .. list-table::
    :header-rows: 1

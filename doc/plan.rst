@@ -76,12 +76,16 @@ For the port FIFOs and for the configuration transfer and counter reads, the ord
 ``clk_rxa``, ``clk_rxb`` or ``hclk`` side clears its state at its third edge after the fall, at least 5.12 ns after
 the fall, and the core side has stopped by its own third edge, at most 2.56 ns after the fall. The slow side
 therefore clears at once and leaves reset at its third edge after the rise, as a domain does. Its reset output
-changes after its second edge, and the core side sees it through a two-stage synchronizer within three core cycles,
-clears its state at the next edge and leaves reset at the edge after that, or at its own third edge after the rise
-if that is later. That is at most 4.27 ns after the slow side's second edge after the fall. Because a reset stays
-low for more than one period of the slow clock, the slow side's third edge after the rise comes at least two of its
-periods (5.12 ns) after that second edge. The core side has therefore cleared its state at least 1.7 ns before the
-slow side first samples it, and has left reset before the slow side leaves.
+changes after its second edge, and the core side sees it through a two-stage synchronizer within three core cycles
+and clears its state at the next edge, at most 3.41 ns after that second edge. Because a reset stays low for more
+than one period of the slow clock, the slow side's third edge after the rise comes at least two of its periods
+(5.12 ns) after its second edge after the fall, so the core side's state is cleared at least 1.7 ns before the slow
+side first samples it. A flag registered in the slow clock one edge after its reset output tells the core side that
+the slow side's registers are cleared. The core side leaves reset two edges after it sees that flag, at most 4.27 ns
+after the slow side's third edge after the fall, or at its own third edge after the rise if that is later. After a
+short pulse this can be up to 1.7 ns after the slow side leaves (0.27 ns for ``hclk``). A port's words wait in its
+FIFO meanwhile, and a request or transfer that the ``hclk`` side starts at its third edge after the rise reaches the
+core side's synchronizer later than that.
 
 The egress FIFO's two clocks are too close for such an order, so each of its sides passes its own reset state to the
 other through a two-stage synchronizer. A side clears its pointers when it sees the other side in reset, and keeps

@@ -127,6 +127,9 @@ module feed_arbiter #(
     wire egress_read_stopped;
     wire egress_read_cleared;
     wire transfer_core_clear;
+    reg  rxa_write_cleared;
+    reg  rxb_write_cleared;
+    reg  transfer_hclk_cleared;
 
     reset_sync u_reset_sync_core (
         .clk     (core_clock),
@@ -147,11 +150,16 @@ module feed_arbiter #(
         .reset   (rxa_write_reset)
     );
 
+    // a slow side's registers take its reset one edge after the synchronizer output asserts
+    always @(posedge rxa_clock) begin
+        rxa_write_cleared <= rxa_write_reset;
+    end
+
     crossing_reset u_reset_sync_rxa_read (
         .clk             (core_clock),
         .reset_n         (rst_rxa_n & rst_core_n),
         .partner_stopped (rxa_write_reset),
-        .partner_cleared (rxa_write_reset),
+        .partner_cleared (rxa_write_cleared),
         .stop            (rxa_read_reset),
         .clear           (rxa_read_clear),
         .stopped         (),
@@ -164,11 +172,15 @@ module feed_arbiter #(
         .reset   (rxb_write_reset)
     );
 
+    always @(posedge rxb_clock) begin
+        rxb_write_cleared <= rxb_write_reset;
+    end
+
     crossing_reset u_reset_sync_rxb_read (
         .clk             (core_clock),
         .reset_n         (rst_rxb_n & rst_core_n),
         .partner_stopped (rxb_write_reset),
-        .partner_cleared (rxb_write_reset),
+        .partner_cleared (rxb_write_cleared),
         .stop            (rxb_read_reset),
         .clear           (rxb_read_clear),
         .stopped         (),
@@ -215,11 +227,15 @@ module feed_arbiter #(
         .reset   (transfer_hclk_reset)
     );
 
+    always @(posedge bus_clock) begin
+        transfer_hclk_cleared <= transfer_hclk_reset;
+    end
+
     crossing_reset u_reset_sync_transfer_core (
         .clk             (core_clock),
         .reset_n         (hresetn & rst_core_n),
         .partner_stopped (transfer_hclk_reset),
-        .partner_cleared (transfer_hclk_reset),
+        .partner_cleared (transfer_hclk_cleared),
         .stop            (transfer_core_reset),
         .clear           (transfer_core_clear),
         .stopped         (),
