@@ -11,7 +11,8 @@ mapping of each unit on its own in release 2.0 had one more with the requirement
 found R31 to R40. R41 to R47 came up while the metal-only change of release 2.1 was built and tested. R48 to R55
 were found in release 2.1 by directed cases at legal input and by reading its RTL and constraints, and their fixes
 make release 2.2. R56 was found while a mutant of release 2.2 was studied, after that release was laid out, and
-R57 and R58 while its clock trees were studied. Their fixes make release 2.3.
+R57 and R58 while its clock trees were studied. Their fixes make release 2.3. R59 to R61 were found in release 2.3
+by directed cases at legal input, and their fixes, with the ECO stage's clock mend for R57, make release 2.4.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -517,6 +518,39 @@ case is exercised. It does not record a result.
      - minor
      - The check takes only the paths of the clock pin's own clock.
      - ``make check-clocks`` on release 2.2's final database (run T2) and its fault target
+   * - R59
+     - Radio blocks at line rate lose two data and two parity slots each, while fiber packets of one to three words
+       run back to back on other channels. While the radio engine holds a slot's last word, fiber and rebuilt words
+       fill five core cycles of six, and the radio engine then writes its held word, the next header and two more
+       words in consecutive cycles. Radio headers met a queue of about two words and left the egress 18.66 to
+       19.51 ns after their link word, over the pass-through limit. The plan's bound of five writes in six cycles
+       assumed that radio words come at most one in three cycles over short spans.
+     - serious
+     - Rebuilt words are admitted by a queue level kept on the egress write side (six for each word written, five
+       off in every core cycle), only while it is 2 or less, in place of every other core cycle. Rebuilt words then
+       add at most 0.5 ns to any live word, and still take one cycle in six at both ports' line rate.
+     - ``latency`` (radio blocks with bad data and parity slots beside back-to-back short fiber packets)
+   * - R60
+     - The two sides of a crossing took the combined reset at their own third edges, up to three periods of the
+       slower clock apart, while the design assumed they took it together. The egress FIFO's core side cleared the
+       sideband entries while the ``clk_dec`` side still read them, which sent words with a zero sideband; a counter
+       read cut by ``rst_core_n`` ended OKAY with 0; and after a 5 ns pulse a port FIFO's core side left reset before
+       its MAC side entered it and read stale entries.
+     - serious
+     - Each core side of a crossing, and both sides of the egress FIFO, stop transfers at their own third edge but
+       clear the state that the other side reads only once that side is seen in reset, and leave reset only after
+       that side's state is cleared. The egress sideband entries have no reset, since they are read only after they
+       are written. The 5 ns minimum pulse stands.
+     - ``reset_core``, ``reset_dec``, ``reset_rxa`` and ``reset_rxb`` (resets of one input at many phases beside
+       copies in delivery, a counter read cut by ``rst_core_n``, and pulses of 5.0 to 5.5 ns inside packets)
+   * - R61
+     - A configuration write that completes while the core is in reset reaches the headers later than the
+       interface's bound, which counts from the end of the write's data phase: headers at the third and fourth
+       ``clk_rxb`` edge after ``rst_core_n`` rises met the old map.
+     - minor
+     - The interface counts the bound for such a write from the third ``hclk`` edge after ``rst_core_n`` rises. The
+       design is unchanged by this row.
+     - no bench case
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.
