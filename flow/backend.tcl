@@ -243,28 +243,17 @@ proc remove_register_tree_delay {clock_name} {
         if {![string match delaybuf_*_$clock_name [$inst getName]]} {
             continue
         }
-        set output [[$inst findITerm Y] getNet]
-        set loads {}
         set feeds_registers 0
-        foreach term [$output getITerms] {
-            if {[$term isInputSignal]} {
-                lappend loads $term
-                if {[string match clkbuf_regs_*_$clock_name [[$term getInst] getName]]} {
-                    set feeds_registers 1
-                }
+        foreach term [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$term isInputSignal] && [string match clkbuf_regs_*_$clock_name [[$term getInst] getName]]} {
+                set feeds_registers 1
             }
         }
         if {!$feeds_registers} {
             continue
         }
-        set input [[$inst findITerm A] getNet]
-        set name [$inst getName]
-        odb::dbInst_destroy $inst
-        foreach term $loads {
-            $term connect $input
-        }
-        odb::dbNet_destroy $output
-        puts "clock: $name taken out above the register tree of $clock_name"
+        puts "clock: [$inst getName] taken out above the register tree of $clock_name"
+        take_out_buffer $inst
         incr removed
     }
     if {!$removed} {
@@ -281,13 +270,76 @@ proc remove_register_tree_delay {clock_name} {
         if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
             continue
         }
-        set input [[$inst findITerm A] getNet]
-        set name [$inst getName]
-        odb::dbInst_destroy $inst
-        [lindex $loads 0] connect $input
-        odb::dbNet_destroy $output
-        puts "clock: $name taken out above the register tree of $clock_name"
+        puts "clock: [$inst getName] taken out above the register tree of $clock_name"
+        take_out_buffer $inst
     }
+}
+
+# a clock buffer leaves the tree, and its loads join its input net
+proc take_out_buffer {inst} {
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    set loads [lmap term [$output getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    odb::dbInst_destroy $inst
+    foreach term $loads {
+        $term connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+# The tree builder puts two levels of buffers below a clock gate of a dozen registers, such as each egress sideband
+# entry's, and three below the core's configuration copy gate, with a lone buffer on the gate's output. In release
+# 2.4's first tree stage those gates' registers were the latest of clk_core, up to 363.4 ps at SS on the estimate
+# against 347.4 ps for the rest. Below a gate with few sinks the buffers are taken out, and the gate drives its
+# sinks itself. A larger gate loses its lone output buffer and becomes an x4 gate, which drives the next level.
+proc shorten_gated_trees {sink_limit} {
+    set block [ord::get_db_block]
+    set flattened 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set buffers {}
+        set sinks 0
+        set nets [list $output]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set load [$term getInst]
+                set load_output [$load findITerm Y]
+                if {[string match BUF* [[$load getMaster] getName]] && [$load_output getNet] ne "NULL"} {
+                    lappend buffers $load
+                    lappend nets [$load_output getNet]
+                } else {
+                    incr sinks
+                }
+            }
+        }
+        if {$buffers eq {}} {
+            continue
+        }
+        if {$sinks <= $sink_limit} {
+            foreach buffer $buffers {
+                take_out_buffer $buffer
+            }
+            incr flattened
+            continue
+        }
+        set loads [lmap term [$output getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $loads] == 1 && [lsearch -exact $buffers [[lindex $loads 0] getInst]] >= 0} {
+            puts "clock: [[[lindex $loads 0] getInst] getName] taken out below [$inst getName], now an x4 gate"
+            take_out_buffer [[lindex $loads 0] getInst]
+            $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} [[$inst getMaster] getName] ICGx4]]
+        }
+    }
+    puts "clock: buffers taken out below $flattened clock gates of at most $sink_limit sinks"
 }
 
 # The tree builder can leave a last-level branch buffer far from the leaf buffers that it drives. In run R12 one
