@@ -147,10 +147,8 @@ proc route_changed_nets {arguments} {
 # extracted wires at SS, and a sink later than the insertion limit less a margin, or than the earliest sink of its
 # clock plus the skew limit less a margin, is hung on a nearby net of the same tree whose loads are reached earlier.
 # A macro clock pin moves with its buffer, whose input is hung instead. Only nets below the same clock gate qualify.
-proc mend_late_clock_sinks {odb spef} {
+proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}} {
     global flow_build reports
-    set insertion_target 338.0
-    set skew_target 70.0
     set reach_um 15.0
     set wire_ps_per_um 0.5
     set block [ord::get_db_block]
@@ -196,7 +194,8 @@ proc mend_late_clock_sinks {odb spef} {
         dict lappend net_loads [$term getNet] $term
     }
 
-    # the pins to move, and every net above a late sink, which can't help another late sink
+    # The pins to move, and every net above a late sink, which can't help another late sink. A sink whose own
+    # pin finds no earlier net can move with its clock gate, whose clock pin is then hung instead.
     set moving [dict create]
     set late_nets [dict create]
     foreach item [lsort -real -decreasing -index 2 $late] {
@@ -215,62 +214,86 @@ proc mend_late_clock_sinks {odb spef} {
             set offset [expr {$value - [dict get $arrival $input]}]
             set term $input
         }
+        set options [list [list $term $offset]]
+        set gate [[clock_root_net [$term getNet] 0] getFirstOutput]
+        if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+            set gate_input [[$gate getInst] findITerm CLK]
+            if {![dict exists $arrival $gate_input]} {
+                error "eco: no arrival was measured at [[$gate getInst] getName]/CLK"
+            }
+            lappend options [list $gate_input [expr {$value - [dict get $arrival $gate_input]}]]
+        }
         if {![dict exists $moving $term]} {
-            dict set moving $term [list $group $value $limit $offset]
+            dict set moving $term [list $group $value $limit $options]
         }
         set net [$term getNet]
         while {$net ne "NULL" && ![dict exists $late_nets $net]} {
             dict set late_nets $net 1
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            if {$driver eq "NULL"} {
                 break
             }
-            set net [[[$driver getInst] findITerm A] getNet]
+            set cell [$driver getInst]
+            if {[string match BUF* [[$cell getMaster] getName]]} {
+                set net [[$cell findITerm A] getNet]
+            } elseif {[string match ICG* [[$cell getMaster] getName]]} {
+                set net [[$cell findITerm CLK] getNet]
+            } else {
+                break
+            }
         }
     }
 
     set moved 0
-    dict for {term details} $moving {
-        lassign $details group value limit offset
-        set net [$term getNet]
-        set gate_root [clock_root_net $net 0]
-        lassign [term_center $term] x y
-
-        # the nearest net of the same tree that reaches the pin in time, by the arrival at its nearest load
+    set handled [dict create]
+    dict for {sink details} $moving {
+        lassign $details group value limit options
         set best ""
-        dict for {candidate loads} $net_loads {
-            if {[dict exists $late_nets $candidate] || [$candidate getFirstOutput] eq "NULL"} {
-                continue
+        foreach option $options {
+            lassign $option term offset
+            if {[dict exists $handled $term]} {
+                set best handled
+                break
             }
-            set candidate_driver [[$candidate getFirstOutput] getInst]
-            if {![string match BUF* [[$candidate_driver getMaster] getName]] || [string match clkbuf_macro_* [$candidate_driver getName]]
-                || [llength [$candidate getITerms]] > 32 || [clock_root_net $candidate 0] ne $gate_root} {
-                continue
-            }
-            foreach load $loads {
-                lassign [term_center $load] load_x load_y
-                set distance [expr {[um [expr {abs($load_x - $x) + abs($load_y - $y)}]]}]
-                if {$distance > $reach_um} {
+            set net [$term getNet]
+            set gate_root [clock_root_net $net 0]
+            lassign [term_center $term] x y
+
+            # the nearest net of the same tree that reaches the pin in time, by the arrival at its nearest load
+            dict for {candidate loads} $net_loads {
+                if {[dict exists $late_nets $candidate] || [$candidate getFirstOutput] eq "NULL"} {
                     continue
                 }
-                set estimate [expr {[dict get $arrival $load] + $wire_ps_per_um * $distance + $offset}]
-                if {$estimate > $limit - 8.0 || $estimate < $earliest($group) + 5.0} {
+                set candidate_driver [[$candidate getFirstOutput] getInst]
+                if {![string match BUF* [[$candidate_driver getMaster] getName]] || [string match clkbuf_macro_* [$candidate_driver getName]]
+                    || [llength [$candidate getITerms]] > 32 || [clock_root_net $candidate 0] ne $gate_root} {
                     continue
                 }
-                if {$best eq "" || $distance < [lindex $best 1]} {
-                    set best [list $candidate $distance $estimate]
+                foreach load $loads {
+                    lassign [term_center $load] load_x load_y
+                    set distance [expr {[um [expr {abs($load_x - $x) + abs($load_y - $y)}]]}]
+                    if {$distance > $reach_um} {
+                        continue
+                    }
+                    set estimate [expr {[dict get $arrival $load] + $wire_ps_per_um * $distance + $offset}]
+                    if {$estimate > $limit - 8.0 || $estimate < $earliest($group) + 5.0} {
+                        continue
+                    }
+                    if {$best eq "" || $distance < [lindex $best 1]} {
+                        set best [list $candidate $distance $estimate]
+                    }
                 }
+            }
+            if {$best ne ""} {
+                break
             }
         }
-        # a buffer is never left without a load
-        if {[llength [$net getITerms]] <= 2} {
-            puts [format "eco: clock pin %s/%s of %s at %.1f ps is the last load of %s and stays" \
-                [[$term getInst] getName] [[$term getMTerm] getName] $group $value [$net getName]]
+        if {$best eq "handled"} {
             continue
         }
         if {$best eq ""} {
             puts [format "eco: clock pin %s/%s of %s at %.1f ps has no earlier net within %.0f um" \
-                [[$term getInst] getName] [[$term getMTerm] getName] $group $value $reach_um]
+                [[$sink getInst] getName] [[$sink getMTerm] getName] $group $value $reach_um]
             continue
         }
         lassign $best candidate distance estimate
@@ -281,9 +304,26 @@ proc mend_late_clock_sinks {odb spef} {
         }
         $term disconnect
         $term connect $candidate
+        dict set handled $term 1
         puts [format "eco: clock pin %s/%s of %s at %.1f ps moved from %s to %s (%.1f um, about %.1f ps)" \
             [[$term getInst] getName] [[$term getMTerm] getName] $group $value [$net getName] [$candidate getName] $distance $estimate]
         incr moved
+
+        # a buffer left without a load goes, with its net
+        while {[llength [$net getITerms]] == 1} {
+            set buffer [[$net getFirstOutput] getInst]
+            if {![string match BUF* [[$buffer getMaster] getName]]} {
+                break
+            }
+            set input_net [[$buffer findITerm A] getNet]
+            if {[$input_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$input_net getWire]
+            }
+            puts "eco: [$buffer getName] drives nothing now and is removed"
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            set net $input_net
+        }
     }
     return $moved
 }
