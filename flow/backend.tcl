@@ -291,7 +291,8 @@ proc take_out_buffer {inst} {
 # entry's, and three below the core's configuration copy gate, with a lone buffer on the gate's output. In release
 # 2.4's first tree stage those gates' registers were the latest of clk_core, up to 363.4 ps at SS on the estimate
 # against 347.4 ps for the rest. Below a gate with few sinks the buffers are taken out, and the gate drives its
-# sinks itself. A larger gate loses its lone output buffer and becomes an x4 gate, which drives the next level.
+# sinks itself as an x4 gate, since an x2 gate left 505 clock pins over 60 ps of slew at SS. A larger gate loses its
+# lone output buffer and becomes an x4 gate too, which drives the next level.
 proc shorten_gated_trees {sink_limit} {
     set block [ord::get_db_block]
     set flattened 0
@@ -329,6 +330,7 @@ proc shorten_gated_trees {sink_limit} {
             foreach buffer $buffers {
                 take_out_buffer $buffer
             }
+            $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} [[$inst getMaster] getName] ICGx4]]
             incr flattened
             continue
         }
