@@ -2070,6 +2070,7 @@ module feed_arbiter_tb;
     bit ahb_done [MAX_AHB];
     bit ahb_error_seen [MAX_AHB];
     logic [31:0] ahb_value [MAX_AHB];
+    real ahb_end_time [MAX_AHB];
     bit address_valid = 1'b0;
     ahb_request_t address_phase;
     bit data_valid = 1'b0;
@@ -2093,9 +2094,11 @@ module feed_arbiter_tb;
     int last_config_write = -1000;
     int last_config_reset = -1000;
     int ahb_transfers = 0;
+    real h_edge_time = 0.0;
 
     always @(posedge hclk) begin
         h_cycle++;
+        h_edge_time = $realtime;
         if (!hresetn) begin
             h_edges = 0;
             if (h_low_edges < 10) h_low_edges++;
@@ -2126,6 +2129,7 @@ module feed_arbiter_tb;
         ahb_done[id] = 1'b1;
         ahb_error_seen[id] = next_resp;
         ahb_value[id] = next_rdata;
+        ahb_end_time[id] = h_edge_time;
         ahb_transfers++;
         if (data_expect == EXP_ERROR) begin
             if (!next_resp || !data_error_cycle || data_waits != 1)
@@ -3594,6 +3598,139 @@ module feed_arbiter_tb;
         end
     endtask
 
+    // A map write that ends while the bus side of the transfer is in reset reaches the core only after that side
+    // leaves reset, so the bound counts from its third hclk edge after the rise. One single-word fiber packet of the
+    // newly mapped feed is sampled at every clk_rxb edge after the rise, and a header that misses the new map is
+    // dropped at the merger.
+
+    int map_old_edge = 0;
+    real map_old_ns = -1.0e9;
+    int map_new_edge = 1000;
+    real map_new_ns = 1.0e9;
+
+    task automatic map_write_in_core_reset(int count);
+        real fall;
+        real fall_third;
+        real rise;
+        real written;
+        real third_hclk;
+        real bound;
+        real rxb_edge [20];
+        int channel;
+        int id;
+        int first_offer;
+        int packet;
+        int position;
+        int old_first;
+        int old_last;
+        int new_first;
+        bit short_pulse;
+        logic [15:0] feed;
+        run_limit_us = int'($realtime / 1000.0) + 40;
+
+        /*verilator unroll_disable*/
+        for (int k = 0; k < count; k++) begin
+            channel = rnd(16);
+            feed = 16'hB000 + 16'(k);
+            short_pulse = k % 3 == 0;
+
+            // fall at any phase of hclk, with no transfer in flight
+            #40;
+            at_negedge(D_HCLK);
+            #(0.0005 * real'(rnd(8000)));
+            fall = $realtime;
+            rst_core_n = 1'b0;
+            core_reset_begins();
+
+            // address phase at the second hclk edge after the fall or later, so that the data phase ends while the
+            // bus side of the transfer is in reset
+            @(posedge hclk);
+            fall_third = $realtime + 8.0;
+            repeat (short_pulse ? 0 : rnd(4)) @(posedge hclk);
+            #0.0002;
+            id = ahb_count % MAX_AHB;
+            config_write(12'(4 * channel), {1'b1, 15'h0, feed}, 1'b0);
+
+            // a short pulse rises before the write ends, the others 0 to 100 ns after it
+            written = 0.0;
+            if (short_pulse) begin
+                #(fall + 5.0 + 0.0005 * real'(rnd(6000)) - $realtime);
+            end else begin
+                do at_negedge(D_HCLK);
+                while (!(data_valid && data_id == id && next_ready));
+                written = $realtime - 0.0002 + 2.0;
+                if (k % 3 == 1) #(written + 0.0002 + 0.0005 * real'(rnd(8000)) - $realtime);
+                else #(written + 0.0002 + 0.0005 * real'(rnd(200000)) - $realtime);
+            end
+            rst_core_n = 1'b1;
+            may_miss_until = -1.0;
+            rise = $realtime;
+            first_offer = offer_count;
+            /*verilator unroll_disable*/
+            for (int p = 0; p < 18; p++) begin
+                packet = new_packet(channel, 8);
+                packet_word[packet][0][63:48] = feed;
+                fiber_packet(packet);
+            end
+            third_hclk = 0.0;
+            fork
+                begin
+                    repeat (3) @(posedge hclk);
+                    third_hclk = $realtime;
+                end
+                begin
+                    /*verilator unroll_disable*/
+                    for (int e = 0; e < 20; e++) begin
+                        @(posedge clk_rxb);
+                        rxb_edge[e] = $realtime;
+                    end
+                end
+            join
+            ahb_wait(id);
+            if (short_pulse) written = ahb_end_time[id];
+            if (ahb_end_time[id] - written > 0.001 || written - ahb_end_time[id] > 0.001 ||
+                written < fall_third - 1.0 || written > third_hclk - 1.0)
+                fail(G_CASE, $sformatf("map write ended at %0.4f ns, outside the bus side reset from %0.4f to %0.4f ns",
+                                       ahb_end_time[id], fall_third, third_hclk));
+            settle();
+
+            // headers at or after the bound must have met the new map
+            bound = third_hclk + 4.0 + core_period;
+            old_first = 0;
+            old_last = 0;
+            new_first = 0;
+            /*verilator unroll_disable*/
+            for (int j = first_offer; j < offer_count; j++) begin
+                if (offer_source[j] != FIBER) continue;
+                position = 0;
+                for (int e = 0; e < 20; e++) if (rxb_edge[e] == offer_reference[j]) position = e + 1;
+                if (offer_state[j] == ACTIVE || offer_state[j] == ENDED) begin
+                    if (new_first == 0) new_first = position;
+                    if (position < map_new_edge) map_new_edge = position;
+                    if (offer_reference[j] - third_hclk < map_new_ns) map_new_ns = offer_reference[j] - third_hclk;
+                end else begin
+                    if (old_first == 0) old_first = position;
+                    old_last = position;
+                    if (position > map_old_edge) map_old_edge = position;
+                    if (offer_reference[j] - third_hclk > map_old_ns) map_old_ns = offer_reference[j] - third_hclk;
+                    if (offer_reference[j] >= bound)
+                        fail(G_RESET, $sformatf("header at clk_rxb edge %0d (hclk edge 3 %0.3f ns) met the old map",
+                                                position, offer_reference[j] - third_hclk));
+                end
+            end
+            $display("MAP BOUND pulse %0.3f ns, rise at write %0.3f ns, hclk edge 3 at rise + %0.3f ns", rise - fall,
+                     rise - written, third_hclk - rise);
+            $display("MAP BOUND old map at clk_rxb edges %0d to %0d, new map from edge %0d", old_first, old_last,
+                     new_first);
+            quiet($sformatf("map write in a core reset of %0.3f ns", rise - fall));
+            config_write(12'(4 * channel), {1'b1, 15'h0, feed_of[channel]});
+            ahb_sync();
+        end
+        $display("MAP BOUND latest on the old map: clk_rxb edge %0d, hclk edge 3 %0.3f ns", map_old_edge, map_old_ns);
+        $display("MAP BOUND earliest on the new map: clk_rxb edge %0d, hclk edge 3 %0.3f ns", map_new_edge,
+                 map_new_ns);
+    endtask
+
     // egress reset alone
 
     task automatic test_reset_dec();
@@ -4965,6 +5102,7 @@ module feed_arbiter_tb;
                 egress_split_resets(1'b1, 16);
                 counter_read_split(4);
                 short_resets(D_CORE, 24);
+                map_write_in_core_reset(12);
             end
             "reset_dec": test_reset_dec();
             "reset_rxa": test_reset_rxa();
