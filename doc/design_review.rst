@@ -550,7 +550,8 @@ case is exercised. It does not record a result.
      - minor
      - The interface counts the bound for such a write from the third ``hclk`` edge after ``rst_core_n`` rises. The
        design is unchanged by this row.
-     - no bench case
+     - ``reset_core`` (a map write made while the core is in reset, with fiber headers of the new feed at every
+       ``clk_rxb`` edge from the third to about the eighteenth after the rise)
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.
