@@ -956,8 +956,8 @@ sink later than 338 ps, or than its domain's earliest sink plus 70 ps, on the ne
 same clock gate) that reaches a load within 15 um of it early enough. An SRAM's clock pins move with their buffer,
 whose input is hung instead, and a gated sink that finds no such net moves with its clock gate. The nets above a late
 sink are never chosen, a buffer left without a load is removed, and the stage measures again after each round of
-rerouting. Below a clock gate of at most 16 sinks the tree stage takes the builder's buffers out, so that the gate
-drives its registers itself as an x4 gate, and a larger gate loses a lone buffer on its output and becomes an x4
+rerouting. Below a clk_core clock gate of at most 16 sinks the tree stage takes the builder's buffers out, so that the
+gate drives its registers itself as an x4 gate, and a larger gate loses a lone buffer on its output and becomes an x4
 gate too.
 
 Scan

@@ -37,7 +37,7 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASA
     -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_buffer BUFx8_ASAP7_75t_SL \
     -sink_clustering_size 20 -sink_clustering_max_diameter 30 -distance_between_buffers 80 -repair_clock_nets \
     -delay_buffer_derate 0
-shorten_gated_trees 16
+shorten_gated_trees 16 u_occ_core.u_scan_mux.u_mux
 center_branch_buffers 20
 leaf_stray_sinks BUFx8_ASAP7_75t_SL
 attach_macro_clocks $detached BUFx16f_ASAP7_75t_SL
