@@ -508,8 +508,12 @@ case is exercised. It does not record a result.
        before legalization, and a register tree root buffer that drives only one buffer is taken out. This took
        release 2.3's tree stage to a skew of 59.7 ps, but after routing its core insertion is 355.1 ps and its skew
        84.5 ps: one leaf buffer in the channel between two bank SRAMs clocks three registers on the far side of one
-       of them, and its routed wire is 17 ps slower than the tree stage's estimate. Open.
-     - ``make check-clocks`` (run R13), tree-stage probes on release 2.2's placement (run T2)
+       of them, and its routed wire is 17 ps slower than the tree stage's estimate. The ECO stage therefore measures
+       every clock pin on the extracted wires and hangs a late sink, or its SRAM buffer or clock gate, on a nearby
+       earlier net of its tree; on release 2.3's routed database that gave 330.6 ps and 64.1 ps. The tree stage also
+       takes out the builder's buffers below small ``clk_core`` clock gates. Open until a release is built with them.
+     - ``make check-clocks`` (runs R13 and T3), tree-stage probes on release 2.2's and 2.4's placements (runs T2 and
+       T4)
    * - R58
      - The project's clock check took the latest arrival of any kind at each clock pin. With ``test_mode`` free, the
        test multiplexers pass it from their select pins as an unclocked data arrival, so the check read the insertion

@@ -765,6 +765,33 @@ Its layout (run R13) passes every check of the sign-off command, with +24.6 ps o
 FF, but its core clock tree misses the specification's limits by 5.1 ps of insertion and 4.5 ps of skew. Release
 2.3 is therefore not signed off, and its views serve early integration only.
 
+Release 2.4
+-----------
+
+Release 2.4 is a full build of release 2.3's function with two repairs and a clock mend in the ECO stage. Pins,
+outline, macros, clocks, modes, the register map and the counters' meanings are those of release 2.3. What the top
+level and software see differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subject
+     - release 2.4
+   * - rebuilt copies
+     - Rebuilt words are admitted while the egress queue level is low, so radio and fiber copies keep the
+       pass-through limit while rebuilt copies drain (review row R59).
+   * - resets
+     - The two sides of every crossing clear what the other side reads only once that side has stopped, so no word
+       leaves with a wrong sideband, a counter read cut by ``rst_core_n`` ends with ERROR or the value captured before
+       the fall, and a 5 ns pulse empties a port FIFO (review row R60). After a pulse shorter than 10 ns the egress
+       port can leave reset up to 12 ns after the fall instead of at its third ``clk_dec`` edge after the rise.
+   * - map written while the core is in reset
+     - Headers see the new map from one ``hclk`` cycle plus one ``clk_core`` cycle after the third ``hclk`` edge after
+       ``rst_core_n`` rises (review row R61). The design behaves as release 2.3 did; the interface now says so.
+
+Release 2.4 is not laid out yet, so it has no hand-off views. Its first layout (run R14) was refused at global
+routing.
+
 Releases
 --------
 
@@ -816,6 +843,11 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
      - ``SIGNOFF PASS``, 29 passed (run S25), with the pending list of commit de02e39, but ``make check-clocks``
        fails, so it is not signed off
      - ``make views`` from run R13's database
+   * - 2.4
+     - e2d1635 (RTL), ca5640d (flow)
+     - R14 (``make signoff SIGNOFF_FLAGS=--record``), refused at global routing
+     - not run
+     - none
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit
 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the

@@ -815,6 +815,60 @@ something are linked.
      - 0
      - 91,578, 11,826
      - :doc:`release_2_3`
+   * - B6
+     - 172f3b9 and e2d1635
+     - the new ``latency`` and reset cases on release 2.3's RTL (fail) and on the repaired RTL (pass), then
+       ``make bench-seeds`` of e2d1635 (240 of 240 pass), outside the flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_2_4`
+   * - T3
+     - 14b6d41
+     - the ECO stage of commit d850eb4 on run R13's routed database: 8 clock pins moved, ``make check-clocks``
+       passes (``clk_core`` 330.6 ps, skew 64.1 ps at SS)
+     - +25.3
+     - 0
+     - FF +7.2
+     -
+     -
+     - 91,582, 11,827
+     - :doc:`release_2_4`
+   * - T4
+     - e2d1635
+     - tree stage of release 2.4 on its placement, three versions of the gated trees (293.3 to 354.9 ps, skew 61.6
+       ps at SS on the estimate for the last)
+     - 0.0
+     - 0
+     - FF +3.3
+     -
+     -
+     - 86,196, 11,364
+     - :doc:`release_2_4`
+   * - T5
+     - 14b6d41
+     - the ECO stage's clock mend alone on run R13's routed database with a 325 ps target (36 pins moved, gates
+       among them), not routed
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_2_4`
+   * - R14
+     - e2d1635 (flow of 5dda2a4)
+     - ``make signoff SIGNOFF_FLAGS=--record``, refused at global routing: setup -187.3 ps after 5,568 hold buffers
+     - -187.3
+     - -2,194.7
+     - FF +8.3
+     - 0
+     -
+     -
+     - :doc:`release_2_4`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

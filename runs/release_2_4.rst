@@ -1,0 +1,185 @@
+Release 2.4 repairs and builds (runs B6, T3, T4, T5, R14)
+=========================================================
+
+Release 2.4 is release 2.3's RTL with two repairs, the rebuilt words' egress admission (review row R59) and the
+reset of every clock crossing (R60), laid out again with a clock mend in the ECO stage (R57). The interface's bound
+for a map write made while the core is in reset is corrected (R61). Pins, outline, macros, clocks and modes are
+release 2.3's.
+
+Bench before and after (run B6)
+-------------------------------
+
+Run B6 is the bench outside the flow, each new case once on release 2.3's RTL and once on the repaired RTL, at the
+core period of the sign-off bench (0.853 ns).
+
+The ``latency`` run now ends with twelve radio blocks at line rate whose data slots are 256-byte packets of channels
+0 to 7, with two data slots and two parity slots of every block ending with ``rxa_error``, beside back-to-back fiber
+packets of one to three words on channels 8 to 15 and prompt credits. With release 2.3's admission (a rebuilt word in
+every other free core cycle) radio copies that follow a stored slot miss the pass-through limit of 18.648 ns:
+
+.. code-block:: text
+
+   ERROR 20237.124 ns [latency] pass-through latency 18.712 ns of radio copy 1976 (feed a333 seq 262258)
+   ERROR 22349.124 ns [latency] pass-through latency 18.712 ns of radio copy 2415 (feed a777 seq 524400)
+   BENCH FAIL 2 errors
+
+Seeds 0, 3, 4 and 14 of 0 to 20 failed, the worst at 19.672 ns. With the queue level the case passes at every one of
+those seeds, with a worst copy of 17.232 ns at seed 0 and 18.392 ns over seeds 0 to 20. In ``blocks`` at seed 0 the
+worst pass-through fell from 17.312 to 16.792 ns, no region was held and nothing was dropped as busy.
+
+Three reset cases were added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - runs
+     - release 2.3's RTL
+     - repaired RTL
+   * - ``egress_split_resets``: 16 pulses of ``rst_core_n`` or ``rst_dec_n`` alone, 15 to 40 ns, each falling just
+       before a ``clk_core`` edge at one of five distances behind a ``clk_dec`` edge, with copies in delivery
+     - ``reset_core``, ``reset_dec``
+     - FAIL, 16 and 7 errors (``word 12 on channel 0, expected 11``, ``word of source 0 outside a copy``)
+     - PASS
+   * - ``counter_read_split``: a read of ``COUNT_RECEIVED`` with ``rst_core_n`` falling about one ``hclk`` cycle
+       later, low 5 to 40 ns
+     - ``reset_core``
+     - FAIL, 4 of 4 (``ended OKAY with 0, expected ERROR or 3``)
+     - PASS
+   * - ``short_resets``: 24 pulses of 5.0 to 5.5 ns per input inside radio packets, each falling just after a MAC
+       clock edge
+     - ``reset_core``, ``reset_rxa``, ``reset_rxb``
+     - FAIL, 9, 22 and 13 errors (``unexpected copy of source 0``, a fiber word from before the reset)
+     - PASS
+
+A first version of the repair let the core side of a port FIFO leave reset once the MAC side's reset was seen,
+before that side's registers were cleared, and ``reset_core`` at seed 6 caught it (a fiber word from before the
+reset). The core side now waits for a flag that the MAC side registers one edge after its reset. The fiber words
+sampled at the edges around a short fall are kept idle in ``short_resets``: a word taken at the edge before the
+fall can still be in the FIFO when the core side stops, and the bench's fiber scoreboard counts it as delivered
+where the FIFO is emptied.
+
+The bench of the merged RTL (commit e2d1635) passed all 36 runs at seeds 0 to 2 and all 240 runs of ``make
+bench-seeds`` (seeds 1 to 20). The case of review row R61, added afterwards (commit 011fcf3), checks 312 map writes
+made while the core is in reset: the last header that met the old map was sampled 0.094 ns before the third
+``hclk`` edge after the rise, 4.95 ns ahead of the bound, and a copy of the case that checks the bound from the end
+of the write's data phase failed with 13 errors. ``reset_core`` passed at seeds 0 to 5 and ``make bench-seeds``
+passed all 240 runs on that commit's branch. ``.ci/run`` on a clean clone of commit 404812e with an empty home
+folder passed 7 of 7 checks in 1,672 s.
+
+Clock mend on release 2.3's routed database (run T3)
+----------------------------------------------------
+
+Release 2.3's tree met the limits on the tree stage's estimate and missed them after routing, and routing moves
+most sinks the other way: on run R13, 9,342 ``clk_core`` sinks read 13 ps earlier (median) on extracted wires than on
+the tree stage's estimate, and only 68 read later, by up to 16.6 ps. Only 13 sinks were above 340 ps. The ECO stage
+now measures the tree itself, with the project's clock check session (SS, one corner, ``route.spef``), and hangs each
+sink later than 338 ps, or than the earliest sink of its clock plus 70 ps, on the nearest net of the same tree whose
+load within 15 um arrives early enough. An SRAM's clock pins move with their buffer. The nets above a late sink are
+not chosen, since a load there slows that sink further.
+
+Run T3 is that ECO stage (commit d850eb4) on run R13's ``route.odb`` and ``route.spef``, in a folder of its own. The
+measurement took 40 s. Round 1 moved eight pins; round 2 measured again and moved none:
+
+.. code-block:: text
+
+   eco: clock pin u_erasure_solver.rebuild_write_data\[39\]$_SDFFE_PP0P_/CLK of clk_core at 354.4 ps moved from
+        clknet_leaf_152_core_clock_regs to clknet_leaf_141_core_clock_regs (0.9 um, about 318.5 ps)
+   eco: clock pin clkbuf_macro_4/A of clk_core at 347.6 ps moved from clknet_5_15_0_core_clock_regs to
+        clknet_5_13_0_core_clock_regs (8.6 um, about 323.7 ps)
+   eco: clock pin clkbuf_macro_1/A of clk_core at 343.6 ps has no earlier net within 15 um
+   eco: round 1, 10 cells added, resized or moved, wires of 7 nets removed
+   timing eco_1 SS: setup wns 25.3 ps, tns 0.0 ps; hold wns 26.6 ps, tns 0.0 ps
+   timing eco_1 FF: setup wns 303.7 ps, tns 0.0 ps; hold wns 7.2 ps, tns 0.0 ps
+
+The other moves took the two other erasure-solver registers to ``clknet_leaf_151_core_clock_regs`` and three spare
+flops to ``clknet_5_13_0_core_clock_regs``, and one to ``clknet_leaf_153_core_clock_regs``. ``make check-clocks`` on
+the ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - ``clk_core`` at SS, insertion and skew
+     - latest sink
+   * - run R13, final
+     - 355.1 ps, 84.5 ps
+     - ``u_erasure_solver.rebuild_write_data[39]``
+   * - run T3, ECO
+     - 330.6 ps, 64.1 ps
+     - bank 1's ``rclk``
+
+The SRAM buffers of banks 1 and 0 found no earlier net within 15 um, and still arrived 13 ps earlier than before,
+after the branch net that feeds them lost bank 4's buffer and its leaf lost the wire around bank 0. How much each move
+contributed was not measured. The other domains did not change. The stage took
+24.8 minutes against 28.7 in run R13. A pin that is the last load of its buffer is left in place (commit ac33543),
+which would not have changed run T3.
+
+Tree stage on release 2.4's placement (runs T4 and T5)
+------------------------------------------------------
+
+The build of commit e2d1635 was started with ``make signoff SIGNOFF_FLAGS=--record`` and stopped by hand after its
+tree stage, which was then changed and run again on the same placement, three times in all. Each tree was measured
+at SS with one corner loaded and the clock wires estimated on M5 (run T4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - ``clk_core``, registers and SRAMs
+     - latest sinks
+   * - first start (flow of release 2.3 with the ECO mend)
+     - 293.3 to 363.4 ps, skew 70.2 ps
+     - the egress sideband entries, 12 registers below each of 64 clock gates with two buffer levels under each gate
+   * - buffers below gates of at most 16 sinks taken out (probe)
+     - 293.3 to 362.2 ps, skew 69.0 ps
+     - the configuration copy gate's 293 registers, with three buffer levels under the gate
+   * - and the copy gate's lone output buffer taken out, the gate made x4 (second start)
+     - 293.3 to 354.9 ps, skew 61.6 ps
+     - the copy gate's registers; 505 ``clk_core`` clock pins over 60 ps of slew at SS in the flow's report
+   * - and the gates without buffers made x4 too (third start, run R14)
+     - 293.3 to 354.9 ps, skew 61.6 ps
+     - the copy gate's registers; clock slew at most 56.7 ps
+
+Release 2.3's tree stage read 282.5 to 342.2 ps on its own placement. The copy gate stands at (49.9, 63.7) um, and its
+clock pin is fed through the gate tree's root buffer at (142.7, 40.8) um and its branch at (185.2, 44.0) um, which the
+builder placed near the 64 sideband gates in the southeast corner, so the gate's clock arrives at 258 ps. That is
+left to the ECO stage, which can hang a gate's clock pin on an earlier net of the tree. Setup and hold after the
+tree stage's repair did not change between the starts (0.0 ps at SS, hold +3.3 ps at FF).
+
+Run T5 called the ECO mend alone on run R13's routed database, with the insertion target lowered to 325 ps to reach
+the gated sinks there. It moved 36 pins, among them the clock pins of egress sideband gates from the builder's delay
+buffers to a leaf net of the gate tree, and removed the three delay buffers left without a load:
+
+.. code-block:: text
+
+   eco: clock pin u_egress.g_sideband\[52\].u_entry_gate.u_icg/CLK of clk_core at 327.9 ps moved from
+        delaynet_1_clk_core to clknet_leaf_14_core_clock (6.6 um, about 311.0 ps)
+   eco: delaybuf_1_clk_core drives nothing now and is removed
+
+The run did not route; a removed buffer is rerouted by the ECO stage as a repair's would be.
+
+Global routing refused (run R14)
+--------------------------------
+
+Run R14 is the third start, ``make signoff SIGNOFF_FLAGS=--record`` of commit 5dda2a4 from the placement of commit
+e2d1635 (both commits leave synthesis and placement unchanged). Its tree stage also shortened the clock gates of
+the MAC clocks' FIFO entries, since the rule then held for every gate. Global routing's repair refused the result:
+
+.. code-block:: text
+
+   timing global SS: setup wns -40.8 ps, tns -4350.3 ps; hold wns 11.8 ps, tns 0.0 ps
+   timing global FF: setup wns 288.5 ps, tns 0.0 ps; hold wns -29.3 ps, tns -2237.0 ps
+   [INFO RSZ-0046] Found 5435 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5568 hold buffers.
+   timing grt SS: setup wns -187.3 ps, tns -2194.7 ps; hold wns 18.8 ps, tns 0.0 ps
+   Error: route.tcl, 93 route: setup -187.3 ps against -25.0, hold 8.3 ps against -2.0; grt_rejected.odb kept
+
+Setup repair had reached +15.6 ps before the hold repair, whose 5,568 buffers were legalized with 6% more wire
+length and moves of up to 19.1 um. The worst path runs from ``u_rx_radio.read_count[0]`` through the radio FIFO's
+read multiplexer into ``u_rx_radio.word_data[4]``, through eleven hold buffers that sit on the multiplexer's data
+inputs from the entries. The refused database holds 12,248 hold buffers in all, the most before the bitmap (1,275),
+the configuration registers (994), the egress sideband entries (660) and the two port FIFOs' entries (566 and 562)
+and read registers (342 and 312). Which modes and paths asked for the entries' buffers was not traced, and release
+2.3's counts were not kept to compare. The next start takes the shortening back to ``clk_core``'s gates (commit
+ca5640d), which leaves the MAC clocks' trees as release 2.3 built them.

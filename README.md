@@ -18,6 +18,7 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,00
 | 2.1 | commit 54e5b67 (`make signoff`, then `make eco-dropped_once`) | run M3 on run R11's build, sign-off run S20; figures recorded by run S18 | **signed off**: `SIGNOFF PASS feed_arbiter_dropped_once: 30 passed` in the release run (run S21, commit 54e5b67), every own check passes |
 | 2.2 | commit 8cf6d39 (`make signoff`) | run R12, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S22 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S23, pending list of commit f41d7d6) and 28 passed in run S22, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 366.0 ps, skew 82.9 ps); every other own check passes |
 | 2.3 | commit 14b6d41 (`make signoff`) | run R13, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S24 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S25, pending list of commit de02e39) and 28 passed in run S24, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 355.1 ps, skew 84.5 ps); every other own check passes |
+| 2.4 | RTL of commit e2d1635, flow of commit ca5640d (`make signoff`) | run R14 (flow of commit 5dda2a4) | **not laid out**: run R14 was refused at global routing (setup -187.3 ps after hold repair); the next run of `make signoff` builds it |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -55,6 +56,16 @@ but after routing one leaf buffer between two bank SRAMs leaves `clk_core` 5.1 p
 registers are release 2.2's. The record is `runs/release_2_3.rst`, and what changes for the top level is in
 `doc/integration.rst` (Release 2.3).
 
+Release 2.4 is release 2.3's function with two repairs, each with bench cases that fail on release 2.3's RTL and
+pass on release 2.4's (run B6): rebuilt words are admitted by a queue level on the egress write side, so radio
+copies keep the pass-through limit while rebuilt copies drain (review row R59), and both sides of every clock
+crossing clear what the other side reads only once that side has stopped, and leave reset only once it is cleared
+(R60). The interface now bounds when a map write made while the core is in reset reaches the headers (R61). The
+flow measures the clock trees on extracted wires in the ECO stage and hangs late sinks on earlier nets, which took
+release 2.3's routed database to 330.6 ps of insertion and 64.1 ps of skew (run T3), and the tree stage takes the
+builder's buffers out below small `clk_core` clock gates (run T4). Its first layout, run R14, was refused at
+global routing, and release 2.4 is not laid out at this commit. The record is `runs/release_2_4.rst`.
+
 ## Targets and results
 
 | target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) | release 2.3 (runs R13, S24) |
@@ -87,23 +98,35 @@ the metal-only ECO from one spare cell, with frozen cells, clock tree and upper 
 release 2.2's RTL: the eight repairs with their bench cases (run B4), the bench over seeds 1 to 5 (60 runs, all
 pass), `make formal` on its survivors, and its layout through GDS and views (run R12), and release 2.3's RTL: the
 repair of review row R56 with three `reset_dec` cases (run B5), the bench over seeds 1 to 20 (240 runs, all pass),
-the tree stage's fixes and the corrected clock check (run T2), and its layout through GDS and views (run R13).
+the tree stage's fixes and the corrected clock check (run T2), and its layout through GDS and views (run R13), and
+release 2.4's RTL: the repairs of review rows R59 and R60 with their bench cases (run B6), the bench over seeds 1 to
+20 (240 runs, all pass), the interface's map bound with its case (R61), and the clock mend of the ECO stage on
+release 2.3's routed database (runs T3 and T5).
 
 Open:
 
-- Release 2.3's `clk_core` tree misses the specification's limits: insertion 355.1 ps and skew 84.5 ps at SS
-  (limits 350 and 80 ps; `make check-clocks` on run R13's final database). The tree stage met both on its estimate
-  (342.2 and 59.7 ps), but after routing the leaf buffer `clkbuf_leaf_152_core_clock_regs`, in the channel between
-  block buffer banks 0 and 1, clocks three erasure-solver registers on the far side of bank 0, 17 ps later than
-  estimated (review row R57, pending row `clock_tree`). The next build should keep a leaf's sinks on one side of an
-  SRAM and measure the tree on extracted parasitics before the ECO stage. Release 2.2 missed by more (366.0 and
-  82.9 ps); its MAC clocks, reported as misses then, were a fault of the check (R58).
+- Release 2.4 is not laid out. Its first layout, run R14, was refused at global routing: after 5,568 hold buffers
+  setup read -187.3 ps on the radio FIFO's read path, whose multiplexer carries hold buffers for the paths from the
+  entries (run R14). The flow now leaves the MAC clocks' gated trees as release 2.3 built them; whether that alone
+  lets global routing pass is not known. Release 2.3's `clk_core` tree still misses the specification's limits
+  (355.1 ps and 84.5 ps at SS, run R13, pending row `clock_tree`); the ECO stage's clock mend took that routed
+  database to 330.6 and 64.1 ps (run T3), but no release has been built through it.
 - Release 2.2 still has the fault of review row R56 (`rst_dec_n` in a gap of a fiber copy leaves the copy open);
   release 2.3 mends it.
-- The rebuilt admission of release 2.2 keeps the pass-through limit with 0.216 ns to spare in `short_fiber`, which
-  rests on simulation of 40 stimuli and not on a proof (review row R48). A fiber copy cut by a start word can refuse a
-  radio end set in the cycle of its injected end word, which the radio-after-radio path cannot absorb (R52), and the
-  bench does not reach the form in which the cut packet's last word carries the end.
+- The rebuilt admission keeps the pass-through limit for a radio header that follows a stored slot only by
+  simulation: rebuilt words add up to 0.5 ns ahead of a live word, more than that path's margin, and the worst such
+  copy in `latency`'s case of bad slots beside short fiber packets was 18.392 ns over seeds 0 to 20 (run B6; review
+  rows R48 and R59). The length of the radio engine's back-to-back runs is not derived, the bound for a radio header
+  with no held word assumes fiber words one in three cycles (a fiber copy cut by a start word writes two in
+  consecutive cycles), and the queue level's stop at 127 is argued, not shown. A fiber copy cut by a start word can
+  refuse a radio end set in the cycle of its injected end word (R52), and the bench does not reach the form in which
+  the cut packet's last word carries the end.
+- The crossing resets of release 2.4 are derived for one pulse at a time. A reset that rises and falls again before
+  the other side of a crossing has seen the release (high for less than about three periods of the slower clock) can
+  let a side leave reset early; neither the documents nor the bench cover it. The egress sides' release after a
+  short pulse (at most 12 ns after the fall) is derived by hand and not measured. `short_resets` keeps the fiber
+  port idle at the edges around each fall, since the bench's fiber scoreboard counts a word taken at the edge before
+  the fall as delivered where the design empties the FIFO (review row R60).
 - The data-slot resend of release 2.2 rests on a rate argument (a running cancel reads faster than the new copy
   writes), and the cancel engine drops a job that it has just taken only at core periods of 1.1 ns and more in the
   bench (review row R50).
@@ -115,7 +138,7 @@ Open:
   the same (runs P40, P41, P43).
 - Release 1.2's equiv check (pending row `feed_arbiter_fiber_late:equiv` at commit 21916b0, a fault of the command's
   bound; run Q1 stands in). It was not tried again with the command's current version, since that needs release
-  1.1's build and ECO again (about four hours).
+  1.1's build and ECO again (about four hours), and the machine ran release 2.4's layout instead.
 - Two mutants survive sign-off's mutants check in releases 2.0 and 2.3 (run S24), and three in releases 1.1, 2.1
   and 2.2, where the check's own proof of `d_cut` stayed undecided (runs S20, S22). The check passes in each, and `make formal` proves each
   survivor equivalent.
