@@ -789,8 +789,8 @@ level and software see differently:
      - Headers see the new map from one ``hclk`` cycle plus one ``clk_core`` cycle after the third ``hclk`` edge after
        ``rst_core_n`` rises (review row R61). The design behaves as release 2.3 did; the interface now says so.
 
-Release 2.4 is not laid out yet, so it has no hand-off views. Its first layout (run R14) was refused at global
-routing.
+Release 2.4 is not laid out yet, so it has no hand-off views. Its two layouts (runs R14 and R15) were refused at
+global routing.
 
 Releases
 --------
@@ -845,7 +845,7 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
      - ``make views`` from run R13's database
    * - 2.4
      - e2d1635 (RTL), ca5640d (flow)
-     - R14 (``make signoff SIGNOFF_FLAGS=--record``), refused at global routing
+     - R14 and R15 (``make signoff SIGNOFF_FLAGS=--record``), refused at global routing
      - not run
      - none
 

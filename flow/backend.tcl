@@ -292,10 +292,8 @@ proc take_out_buffer {inst} {
 # 2.4's first tree stage those gates' registers were the latest of clk_core, up to 363.4 ps at SS on the estimate
 # against 347.4 ps for the rest. Below a gate with few sinks the buffers are taken out, and the gate drives its
 # sinks itself as an x4 gate, since an x2 gate left 505 clock pins over 60 ps of slew at SS. A larger gate loses its
-# lone output buffer and becomes an x4 gate too, which drives the next level. Only the gates of one tree change:
-# on the MAC clocks' FIFO entry gates the same change clocked the entries 20 ps earlier, and the hold buffers that
-# global routing's repair then put on the capture-mode paths from the entries into the core left setup at -187 ps
-# on the core paths that share them (run R14's third start).
+# lone output buffer and becomes an x4 gate too, which drives the next level. Only the gates of the named tree
+# change, so that the other clocks' trees stay as the builder balanced them.
 proc shorten_gated_trees {sink_limit root_name} {
     set block [ord::get_db_block]
     set flattened 0

@@ -869,6 +869,17 @@ something are linked.
      -
      -
      - :doc:`release_2_4`
+   * - R15
+     - e2d1635 (flow of ca5640d)
+     - ``make signoff SIGNOFF_FLAGS=--record``, refused at global routing: setup -150.6 ps after 5,278 hold buffers
+       asked for by ``tclk`` paths from the port FIFOs' entries into the core
+     - -150.6
+     - -1,889.1
+     - FF +11.4
+     - 0
+     -
+     -
+     - :doc:`release_2_4`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

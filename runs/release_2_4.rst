@@ -1,5 +1,5 @@
-Release 2.4 repairs and builds (runs B6, T3, T4, T5, R14)
-=========================================================
+Release 2.4 repairs and builds (runs B6, T3, T4, T5, R14, R15)
+==============================================================
 
 Release 2.4 is release 2.3's RTL with two repairs, the rebuilt words' egress admission (review row R59) and the
 reset of every clock crossing (R60), laid out again with a clock mend in the ECO stage (R57). The interface's bound
@@ -183,3 +183,40 @@ the configuration registers (994), the egress sideband entries (660) and the two
 and read registers (342 and 312). Which modes and paths asked for the entries' buffers was not traced, and release
 2.3's counts were not kept to compare. The next start takes the shortening back to ``clk_core``'s gates (commit
 ca5640d), which leaves the MAC clocks' trees as release 2.3 built them.
+
+Global routing refused again (run R15)
+--------------------------------------
+
+Run R15 is ``make signoff SIGNOFF_FLAGS=--record`` of commit ca5640d, from run R14's placement, with only the
+``clk_core`` gates shortened (the copy gate alone among the larger gates). Global routing's repair refused it too:
+
+.. code-block:: text
+
+   timing global FF: setup wns 288.5 ps, tns 0.0 ps; hold wns -16.4 ps, tns -912.2 ps
+   [INFO RSZ-0046] Found 5418 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5278 hold buffers.
+   timing grt SS: setup wns -150.6 ps, tns -1889.1 ps; hold wns 29.0 ps, tns 0.0 ps
+
+The worst path is again ``u_rx_radio.read_count[0]`` into ``u_rx_radio.word_data[29]`` through the read
+multiplexer, with eight hold buffers on it. An OpenSTA session on the refused database with the flow's constraints
+(FF, placement parasitics) names the hold path that asked for them:
+
+.. code-block:: text
+
+   Startpoint: u_rx_radio.entry[455]$_DFF_P_ (rising edge-triggered flip-flop clocked by tclk)
+   Endpoint: u_rx_radio.word_data[29]$_DFFE_PN_ (rising edge-triggered flip-flop clocked by tclk)
+   166.95 ^ u_rx_radio.entry[455]$_DFF_P_/CLK
+   270.87 ^ u_rx_radio.word_data[29]$_DFFE_PN_/CLK
+   63.33   slack (MET)
+
+The flow's constraints leave ``scan_en`` and ``test_mode`` free, so ``tclk`` clocks every tree at once, and a port
+FIFO's entries (through the ``clk_rxa`` test multiplexer) are clocked about 104 ps at FF before the core registers
+that read them. Hold repair pads the entries' paths into the read registers by that much, and the multiplexer
+segment it pads is shared with the core's setup path from the read pointer. In sign-off's modes such a path does not
+exist: in shift mode the flops take their scan input, and in capture mode the core registers take ``clk_core``'s
+OCC pulses, not ``tclk``. Release 2.3's layout met setup with the same structure (+15.3 ps after global routing),
+and this placement's core tree came about 10 ps later at the tree stage (earliest sink 293.3 against 282.5 ps),
+which adds to that skew. Whether the two repairs' RTL changed these paths was not looked into. The next layout
+needs the flow to keep hold repair off the ``tclk`` paths between the MAC trees and the core tree, with a written
+proof, since that is an exception inside one clock, or a test clock that reaches the MAC trees about as late as the
+core tree. Neither was tried, since a further build takes about four hours.

@@ -18,7 +18,7 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,00
 | 2.1 | commit 54e5b67 (`make signoff`, then `make eco-dropped_once`) | run M3 on run R11's build, sign-off run S20; figures recorded by run S18 | **signed off**: `SIGNOFF PASS feed_arbiter_dropped_once: 30 passed` in the release run (run S21, commit 54e5b67), every own check passes |
 | 2.2 | commit 8cf6d39 (`make signoff`) | run R12, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S22 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S23, pending list of commit f41d7d6) and 28 passed in run S22, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 366.0 ps, skew 82.9 ps); every other own check passes |
 | 2.3 | commit 14b6d41 (`make signoff`) | run R13, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S24 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S25, pending list of commit de02e39) and 28 passed in run S24, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 355.1 ps, skew 84.5 ps); every other own check passes |
-| 2.4 | RTL of commit e2d1635, flow of commit ca5640d (`make signoff`) | run R14 (flow of commit 5dda2a4) | **not laid out**: run R14 was refused at global routing (setup -187.3 ps after hold repair); the next run of `make signoff` builds it |
+| 2.4 | RTL of commit e2d1635, flow of commit ca5640d (`make signoff`) | runs R14 (flow of commit 5dda2a4) and R15 | **not laid out**: runs R14 and R15 were refused at global routing (setup -187.3 and -150.6 ps after hold repair) |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -63,8 +63,8 @@ crossing clear what the other side reads only once that side has stopped, and le
 (R60). The interface now bounds when a map write made while the core is in reset reaches the headers (R61). The
 flow measures the clock trees on extracted wires in the ECO stage and hangs late sinks on earlier nets, which took
 release 2.3's routed database to 330.6 ps of insertion and 64.1 ps of skew (run T3), and the tree stage takes the
-builder's buffers out below small `clk_core` clock gates (run T4). Its first layout, run R14, was refused at
-global routing, and release 2.4 is not laid out at this commit. The record is `runs/release_2_4.rst`.
+builder's buffers out below small `clk_core` clock gates (run T4). Its two layouts, runs R14 and R15, were refused
+at global routing, and release 2.4 is not laid out at this commit. The record is `runs/release_2_4.rst`.
 
 ## Targets and results
 
@@ -105,12 +105,15 @@ release 2.3's routed database (runs T3 and T5).
 
 Open:
 
-- Release 2.4 is not laid out. Its first layout, run R14, was refused at global routing: after 5,568 hold buffers
-  setup read -187.3 ps on the radio FIFO's read path, whose multiplexer carries hold buffers for the paths from the
-  entries (run R14). The flow now leaves the MAC clocks' gated trees as release 2.3 built them; whether that alone
-  lets global routing pass is not known. Release 2.3's `clk_core` tree still misses the specification's limits
-  (355.1 ps and 84.5 ps at SS, run R13, pending row `clock_tree`); the ECO stage's clock mend took that routed
-  database to 330.6 and 64.1 ps (run T3), but no release has been built through it.
+- Release 2.4 is not laid out. Runs R14 and R15 were refused at global routing, with setup at -187.3 and
+  -150.6 ps after 5,568 and 5,278 hold buffers. The flow's constraints leave `scan_en` and `test_mode` free, so
+  `tclk` clocks the port FIFOs' entries about 104 ps at FF before the core registers that read them, and hold repair
+  pads those paths on the read multiplexers that the core's setup paths from the read pointers share (run R15). Such
+  a path exists in no sign-off mode. The next build needs the flow to keep hold repair off the `tclk` paths between
+  the MAC trees and the core tree (an exception inside one clock, which needs a written proof) or a test clock that
+  reaches the MAC trees about as late as the core tree. Release 2.3's `clk_core` tree still misses the
+  specification's limits (355.1 ps and 84.5 ps at SS, run R13, pending row `clock_tree`); the ECO stage's clock mend
+  took that routed database to 330.6 and 64.1 ps (run T3), but no release has been built through it.
 - Release 2.2 still has the fault of review row R56 (`rst_dec_n` in a gap of a fiber copy leaves the copy open);
   release 2.3 mends it.
 - The rebuilt admission keeps the pass-through limit for a radio header that follows a stored slot only by
