@@ -872,7 +872,7 @@ something are linked.
    * - R15
      - e2d1635 (flow of ca5640d)
      - ``make signoff SIGNOFF_FLAGS=--record``, refused at global routing: setup -150.6 ps after 5,278 hold buffers
-       asked for by ``tclk`` paths from the port FIFOs' entries into the core
+       asked for by shift-mode ``tclk`` paths from the port FIFOs' entries into the core
      - -150.6
      - -1,889.1
      - FF +11.4

@@ -212,11 +212,13 @@ multiplexer, with eight hold buffers on it. An OpenSTA session on the refused da
 The flow's constraints leave ``scan_en`` and ``test_mode`` free, so ``tclk`` clocks every tree at once, and a port
 FIFO's entries (through the ``clk_rxa`` test multiplexer) are clocked about 104 ps at FF before the core registers
 that read them. Hold repair pads the entries' paths into the read registers by that much, and the multiplexer
-segment it pads is shared with the core's setup path from the read pointer. In sign-off's modes such a path does not
-exist: in shift mode the flops take their scan input, and in capture mode the core registers take ``clk_core``'s
-OCC pulses, not ``tclk``. Release 2.3's layout met setup with the same structure (+15.3 ps after global routing),
-and this placement's core tree came about 10 ps later at the tree stage (earliest sink 293.3 against 282.5 ps),
-which adds to that skew. Whether the two repairs' RTL changed these paths was not looked into. The next layout
-needs the flow to keep hold repair off the ``tclk`` paths between the MAC trees and the core tree, with a written
-proof, since that is an exception inside one clock, or a test clock that reaches the MAC trees about as late as the
-core tree. Neither was tried, since a further build takes about four hours.
+segment that it pads is shared with the core's setup path from the read pointer. The same session with shift mode's
+case analysis (``test_mode`` and ``scan_en`` at 1) still times the hold at the read register's D pin against
+``tclk`` (64.0 ps of slack there): the scan enable's case analysis does not switch that check off, so sign-off's
+shift mode presumably asks for the same padding, which was not checked in a sign-off run. With ``scan_en`` at 0
+the path is timed only against ``clk_core`` (138.1 ps). Release 2.3's layout met setup with the same structure (+15.3 ps after global
+routing), and this placement's core tree came about 10 ps later at the tree stage (earliest sink 293.3 against 282.5
+ps), which adds to that skew. Whether the two repairs' RTL changed these paths was not looked into. The next layout
+needs a test clock that reaches the MAC trees about as late as the core tree in shift mode, or hold buffers placed on
+the entries' own outputs rather than on the shared multiplexer segment; an exception would not serve, since shift
+mode times the path. Neither was tried, since a further build takes about four hours.
