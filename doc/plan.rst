@@ -958,7 +958,9 @@ whose input is hung instead, and a gated sink that finds no such net moves with 
 sink are never chosen, a buffer left without a load is removed, and the stage measures again after each round of
 rerouting. Below a clk_core clock gate of at most 16 sinks the tree stage takes the builder's buffers out, so that the
 gate drives its registers itself as an x4 gate, and a larger gate loses a lone buffer on its output and becomes an x4
-gate too.
+gate too. In the test modes ``tclk`` reaches the ``clk_rxa``, ``clk_rxb`` and ``hclk`` trees through three, three
+and five buffers on their test multiplexers' ``tclk`` inputs, so that those trees are clocked near the core tree and
+hold repair does not pad the port FIFOs' read paths, which the core's setup paths share.
 
 Scan
 ~~~~

@@ -880,6 +880,17 @@ something are linked.
      -
      -
      - :doc:`release_2_4`
+   * - T6
+     - e2d1635 (flow of cb25f34 with the test clock delayed)
+     - tree stage and global routing on run R14's placement, ``tclk`` delayed into the MAC and bus trees: accepted,
+       4,259 hold buffers
+     - +11.3
+     - 0
+     - FF +8.7
+     - 0
+     -
+     -
+     - :doc:`release_2_4`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

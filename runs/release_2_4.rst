@@ -1,5 +1,5 @@
-Release 2.4 repairs and builds (runs B6, T3, T4, T5, R14, R15)
-==============================================================
+Release 2.4 repairs and builds (runs B6, T3, T4, T5, R14, R15, T6)
+==================================================================
 
 Release 2.4 is release 2.3's RTL with two repairs, the rebuilt words' egress admission (review row R59) and the
 reset of every clock crossing (R60), laid out again with a clock mend in the ECO stage (R57). The interface's bound
@@ -222,3 +222,23 @@ ps), which adds to that skew. Whether the two repairs' RTL changed these paths w
 needs a test clock that reaches the MAC trees about as late as the core tree in shift mode, or hold buffers placed on
 the entries' own outputs rather than on the shared multiplexer segment; an exception would not serve, since shift
 mode times the path. Neither was tried, since a further build takes about four hours.
+
+Test clock delayed into the MAC and bus trees (run T6)
+------------------------------------------------------
+
+Run T6 is the tree stage and global routing of commit cb25f34's flow with three ``BUFx2`` on ``tclk``'s input of
+the ``clk_rxa`` and ``clk_rxb`` test multiplexers and five on the ``hclk`` multiplexer's, on run R14's placement, in
+a folder of its own. The MAC trees' ``tclk`` arrival moved next to the core tree's (SS, flow report):
+
+.. code-block:: text
+
+   clock cts tclk: u_occ_core.u_scan_mux.u_mux SS 9361 sinks, latency 310.2 to 392.4 ps, mean 336.7, skew 82.1 ps
+   clock cts tclk: u_test_mux_rxa.u_mux SS 588 sinks, latency 348.0 to 375.0 ps, mean 351.9, skew 27.1 ps
+   clock cts tclk: u_test_mux_hclk.u_mux SS 366 sinks, latency 328.0 to 370.3 ps, mean 341.3, skew 42.3 ps
+   [INFO RSZ-0032] Inserted 4259 hold buffers.
+   timing grt SS: setup wns 11.3 ps, tns 0.0 ps; hold wns 20.0 ps, tns 0.0 ps
+   timing grt FF: setup wns 288.5 ps, tns 0.0 ps; hold wns 8.7 ps, tns 0.0 ps
+
+Global routing accepted it, with 1,019 fewer hold buffers than run R15. The change is in the flow from the next commit
+on. Detailed routing, the ECO stage, the views and sign-off were not run on it, so its effect on the shift and capture
+modes' port budgets and on sign-off's clock checks is not known.

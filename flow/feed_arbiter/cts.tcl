@@ -49,6 +49,19 @@ foreach root {u_occ_core.u_scan_mux.u_mux u_occ_dec.u_scan_mux.u_mux} {
     drive_trunk_at_root $root BUFx16f_ASAP7_75t_SL
 }
 remove_register_tree_delay clk_core
+
+# In shift mode tclk reached the MAC and bus trees through their test multiplexers about 100 ps before the core
+# tree, and hold repair then padded the port FIFOs' read paths, which the core's setup paths share (runs R14 and
+# R15). Buffers on the multiplexers' tclk inputs bring those trees closer to the core tree; the functional clocks
+# do not pass them.
+foreach {mux count} {u_test_mux_rxa.u_mux 3 u_test_mux_rxb.u_mux 3 u_test_mux_hclk.u_mux 5} {
+    set tag [string map {. _} $mux]
+    for {set k 0} {$k < $count} {incr k} {
+        set pin [get_pins $mux/B1]
+        insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name test_delay_${k}_$tag -net_name test_delay_net_${k}_$tag
+    }
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }

@@ -107,12 +107,12 @@ Open:
 
 - Release 2.4 is not laid out. Runs R14 and R15 were refused at global routing, with setup at -187.3 and -150.6 ps
   after 5,568 and 5,278 hold buffers. In shift mode `tclk` clocks the port FIFOs' entries about 104 ps at FF before
-  the core registers that read them, and the D pins' hold is timed there even with `scan_en` at 1, so hold
-  repair pads those paths on the read multiplexers that the core's setup paths from the read pointers share (run
-  R15). The next build needs a test clock that reaches the MAC trees about as late as the core tree, or hold buffers
-  on the entries' own outputs. Release 2.3's `clk_core` tree still misses the specification's limits (355.1 ps and
-  84.5 ps at SS, run R13, pending row `clock_tree`); the ECO stage's clock mend took that routed database to 330.6
-  and 64.1 ps (run T3), but no release has been built through it.
+  the core registers that read them, and the D pins' hold is timed there even with `scan_en` at 1, so hold repair
+  pads those paths on the read multiplexers that the core's setup paths from the read pointers share (run R15). The
+  flow now delays `tclk` into the MAC and bus trees' test multiplexers, with which global routing passed with +11.3
+  ps of setup (run T6); the rest of the layout was not run with it. Release 2.3's `clk_core` tree still misses the
+  specification's limits (355.1 ps and 84.5 ps at SS, run R13, pending row `clock_tree`); the ECO stage's clock mend
+  took that routed database to 330.6 and 64.1 ps (run T3), but no release has been built through it.
 - Release 2.2 still has the fault of review row R56 (`rst_dec_n` in a gap of a fiber copy leaves the copy open);
   release 2.3 mends it.
 - The rebuilt admission keeps the pass-through limit for a radio header that follows a stored slot only by
