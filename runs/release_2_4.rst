@@ -223,6 +223,12 @@ needs a test clock that reaches the MAC trees about as late as the core tree in 
 the entries' own outputs rather than on the shared multiplexer segment; an exception would not serve, since shift
 mode times the path. Neither was tried, since a further build takes about four hours.
 
+.. figure:: images/grt_r15.png
+   :width: 480
+
+   Run R15's database as refused after global routing: placement with the repair's buffers, without the power grid.
+   It has no detailed wires.
+
 Test clock delayed into the MAC and bus trees (run T6)
 ------------------------------------------------------
 
