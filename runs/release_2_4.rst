@@ -115,6 +115,11 @@ contributed was not measured. The other domains did not change. The stage took
 24.8 minutes against 28.7 in run R13. A pin that is the last load of its buffer is left in place (commit ac33543),
 which would not have changed run T3.
 
+.. figure:: images/eco_t3.png
+   :width: 480
+
+   Run T3's ECO database on run R13's routing, without the power grid.
+
 Tree stage on release 2.4's placement (runs T4 and T5)
 ------------------------------------------------------
 
@@ -248,3 +253,8 @@ a folder of its own. The MAC trees' ``tclk`` arrival moved next to the core tree
 Global routing accepted it, with 1,019 fewer hold buffers than run R15. The change is in the flow from the next commit
 on. Detailed routing, the ECO stage, the views and sign-off were not run on it, so its effect on the shift and capture
 modes' port budgets and on sign-off's clock checks is not known.
+
+.. figure:: images/grt_t6.png
+   :width: 480
+
+   Run T6's database after global routing and its repair, without the power grid. It has no detailed wires.
