@@ -311,7 +311,11 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
 
         # a buffer left without a load goes, with its net
         while {[llength [$net getITerms]] == 1} {
-            set buffer [[$net getFirstOutput] getInst]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set buffer [$driver getInst]
             if {![string match BUF* [[$buffer getMaster] getName]]} {
                 break
             }
