@@ -146,10 +146,14 @@ proc route_changed_nets {arguments} {
 # crossed a bank. The own clock check's session measures every sink and tree pin on the saved database and its
 # extracted wires at SS, and a sink later than the insertion limit less a margin, or than the earliest sink of its
 # clock plus the skew limit less a margin, is hung on a nearby net of the same tree whose loads are reached earlier.
-# A macro clock pin moves with its buffer, whose input is hung instead. Only nets below the same clock gate qualify.
+# A macro clock pin moves with its buffer, whose input is hung instead. Only nets below the same clock gate qualify,
+# and only leaf nets, at most four new pins each a round: in run R16's first ECO start, pins hung on the nets between
+# a clock gate's first and leaf buffers delayed every leaf below them by about 12 ps, and the gate's registers went
+# from 339.8 to 352.1 ps.
 proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}} {
     global flow_build reports
     set reach_um 15.0
+    set net_capacity 4
     set wire_ps_per_um 0.5
     set block [ord::get_db_block]
 
@@ -190,9 +194,20 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
 
     # loads of every clock net with a measured arrival, by net
     set net_loads [dict create]
+    set upper_nets [dict create]
     dict for {term value} $arrival {
         dict lappend net_loads [$term getNet] $term
     }
+    set handle [open $listing]
+    while {[gets $handle line] >= 0} {
+        lassign $line kind group name value
+        if {$kind eq "input"} {
+            set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+            set term_name [string range $name [expr {[string last / $name] + 1}] end]
+            dict set upper_nets [[[dict get $instances $inst_name] findITerm $term_name] getNet] 1
+        }
+    }
+    close $handle
 
     # The pins to move, and every net above a late sink, which can't help another late sink. A sink whose own
     # pin finds no earlier net can move with its clock gate, whose clock pin is then hung instead.
@@ -246,6 +261,7 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
 
     set moved 0
     set handled [dict create]
+    set added [dict create]
     dict for {sink details} $moving {
         lassign $details group value limit options
         set best ""
@@ -261,7 +277,9 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
 
             # the nearest net of the same tree that reaches the pin in time, by the arrival at its nearest load
             dict for {candidate loads} $net_loads {
-                if {[dict exists $late_nets $candidate] || [$candidate getFirstOutput] eq "NULL"} {
+                if {[dict exists $late_nets $candidate] || [dict exists $upper_nets $candidate]
+                    || ([dict exists $added $candidate] && [dict get $added $candidate] >= $net_capacity)
+                    || [$candidate getFirstOutput] eq "NULL"} {
                     continue
                 }
                 set candidate_driver [[$candidate getFirstOutput] getInst]
@@ -305,6 +323,7 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
         $term disconnect
         $term connect $candidate
         dict set handled $term 1
+        dict incr added $candidate
         puts [format "eco: clock pin %s/%s of %s at %.1f ps moved from %s to %s (%.1f um, about %.1f ps)" \
             [[$term getInst] getName] [[$term getMTerm] getName] $group $value [$net getName] [$candidate getName] $distance $estimate]
         incr moved
