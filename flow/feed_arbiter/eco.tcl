@@ -4,6 +4,13 @@ set_wire_parasitics
 read_corner_spef $flow_build/route.spef
 read_built_constraints $::env(FLOW_SDC)
 read_corner_spef $flow_build/route.spef
+
+# The flow's constraints budget the test inputs against tclk's mean arrival in capture mode, where tclk reaches only
+# the MAC and bus trees, on the ground that it came earlier than shift mode's mean over every tree. The tree stage's
+# delay buffers on tclk into those trees turned that round: run R16's sign-off missed hold in shift mode at SS by
+# 6.8 ps from scan_in[15] into the first register of its chain, a port FIFO entry. The ECO therefore also repairs
+# the test inputs' hold against shift mode's reference, the mean arrival over every tree, as its constraints give it.
+set_input_delay {*}[at_mean_arrival tclk] -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_dont_use $dont_use
 set_placement_padding -global -left 1 -right 1
 set_route_layers
