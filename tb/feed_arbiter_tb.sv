@@ -4877,6 +4877,20 @@ module feed_arbiter_tb;
             radio_slot(b, 9, K_GOOD);
             if (k % 4 == 3) settle();
         end
+        settle();
+
+        // In each region, slot 1 ends bad, and while its cancel runs a copy of slot 0 ends bad after two words and
+        // comes again at once. The good copy takes over slot 0's cancel that still waits, and slot 3 is rebuilt.
+        /*verilator unroll_disable*/
+        for (int r = 0; r < 4; r++) begin
+            b = new_block(16'(336 + r));
+            handles.push_back(b);
+            radio_slot(b, 1, K_CRC, 31, 64'h0);
+            radio_slot(b, 0, K_SHORT, 3);
+            radio_slot(b, 0, K_GOOD);
+            resend_rest(b, 1'b1);
+        end
+        settle();
         foreach (handles[k]) fiber_copies(handles[k]);
         settle();
         quiet("resend");
