@@ -12,7 +12,8 @@ found R31 to R40. R41 to R47 came up while the metal-only change of release 2.1 
 were found in release 2.1 by directed cases at legal input and by reading its RTL and constraints, and their fixes
 make release 2.2. R56 was found while a mutant of release 2.2 was studied, after that release was laid out, and
 R57 and R58 while its clock trees were studied. Their fixes make release 2.3. R59 to R61 were found in release 2.3
-by directed cases at legal input, and their fixes, with the ECO stage's clock mend for R57, make release 2.4.
+by directed cases at legal input, and their fixes, with the ECO stage's clock mend for R57, make release 2.4. R62
+and R63 were found by sign-off on release 2.4's first routed database.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -511,9 +512,11 @@ case is exercised. It does not record a result.
        of them, and its routed wire is 17 ps slower than the tree stage's estimate. The ECO stage therefore measures
        every clock pin on the extracted wires and hangs a late sink, or its SRAM buffer or clock gate, on a nearby
        earlier net of its tree; on release 2.3's routed database that gave 330.6 ps and 64.1 ps. The tree stage also
-       takes out the builder's buffers below small ``clk_core`` clock gates. Open until a release is built with them.
-     - ``make check-clocks`` (runs R13 and T3), tree-stage probes on release 2.2's and 2.4's placements (runs T2 and
-       T4)
+       takes out the builder's buffers below small ``clk_core`` clock gates. The mend hangs sinks only on leaf nets,
+       at most four new pins a net in a round, since pins hung on the nets above a clock gate's leaf buffers
+       delayed every leaf below them by about 12 ps. Release 2.4's layout reads 339.9 ps and 66.7 ps at SS.
+     - ``make check-clocks`` (runs R13, T3 and R16), tree-stage probes on release 2.2's and 2.4's placements (runs
+       T2 and T4)
    * - R58
      - The project's clock check took the latest arrival of any kind at each clock pin. With ``test_mode`` free, the
        test multiplexers pass it from their select pins as an unclocked data arrival, so the check read the insertion
@@ -556,6 +559,24 @@ case is exercised. It does not record a result.
        design is unchanged by this row.
      - ``reset_core`` (a map write made while the core is in reset, with fiber headers of the new feed at every
        ``clk_rxb`` edge from the third to about the eighteenth after the rise)
+
+   * - R62
+     - In shift mode a scan input missed hold at SS by 6.8 ps into the first register of its chain, a port FIFO
+       entry. The flow budgets the test inputs against ``tclk``'s mean arrival in capture mode, where ``tclk``
+       reaches only the MAC and bus trees. That reference came earlier than shift mode's until ``tclk`` was
+       delayed into those trees to keep the port FIFOs' shift-mode hold off the core's read paths.
+     - serious
+     - The ECO stage also repairs the test inputs' hold against shift mode's reference, the mean arrival over every
+       tree.
+     - sign-off's ``slack`` check in shift mode (runs S26 and S27)
+   * - R63
+     - The crossing resets of R60 send their stopped and cleared levels to the other side's synchronizers, and clear
+       the pointer and request synchronizers. The sign-off configuration listed neither, so its crossings check
+       failed on release 2.4's netlist.
+     - minor
+     - The levels are listed as synchronizer crossings, and the clears under the pointer and request entries'
+       ``gated_by``.
+     - sign-off's ``crossings`` check (runs S26 and S27)
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

@@ -891,6 +891,30 @@ something are linked.
      -
      -
      - :doc:`release_2_4`
+   * - R16, S26
+     - e2d1635 (flow of a27ad96, ECO stage of da9b74b)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from run R14's placement: SIGNOFF FAIL, 26 passed, failed: crossings
+       (the crossing resets unlisted), slack (shift hold at SS -6.8 ps from ``scan_in[15]``); every own check passes
+       (``clk_core`` 339.9 ps, 66.7 ps)
+     - +9.4
+     - 0
+     - SS -6.8 (shift)
+     - 0
+     - 0
+     - 89,346, 11,602
+     - :doc:`release_2_4`
+   * - R16, S27
+     - e2d1635 (flow of 0f7eb00, sign-off configuration of 2021e67)
+     - the same make call again from run R16's routed database, with the ECO stage repairing the test inputs against
+       shift mode's reference: SIGNOFF PASS, 28 passed, figures recorded; every own check passes (``clk_core``
+       339.9 ps, 66.7 ps)
+     - +9.4
+     - 0
+     - SS +4.7 (shift)
+     - 0
+     - 0
+     - 89,348, 11,603
+     - :doc:`release_2_4`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

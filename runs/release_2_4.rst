@@ -258,3 +258,46 @@ modes' port budgets and on sign-off's clock checks is not known.
    :width: 480
 
    Run T6's database after global routing and its repair, without the power grid. It has no detailed wires.
+
+Layout of release 2.4 (runs R16, S26 and S27)
+----------------------------------------------
+
+Run R16 is ``make signoff SIGNOFF_FLAGS=--record`` with the flow of commit a27ad96, which holds run T6's change. Its
+tree stage and global routing ran again from run R14's placement and gave run T6's figures (setup +11.3 ps at SS, hold
++8.7 ps at FF, 4,259 hold buffers). The make call was cut after global routing by the end of a working period, and
+started again from the saved databases, whose inputs had not changed. Detailed routing took 84 minutes and 29.8 GB,
+and ended with no violations:
+
+.. code-block:: text
+
+   timing route SS: setup wns 9.4 ps, tns 0.0 ps; hold wns 3.4 ps, tns 0.0 ps
+   timing route FF: setup wns 300.7 ps, tns 0.0 ps; hold wns 3.5 ps, tns 0.0 ps
+   route: 0 violations after detailed routing, 0 antenna violations
+
+The ECO stage was started three times on this routed database.
+
+1. Commit 80b3294. The clock mend measured ``clk_core`` at 346.0 ps and 72.8 ps at SS, inside the limits, and moved
+   36 registers towards its own targets (338 ps, 70 ps). 29 of them were core-side configuration registers (``u_ahb_regs.config_*``) below the copy clock gate,
+   hung on the nets between the gate's first buffers and its leaf buffers. The added load delayed every leaf
+   below those nets, and the third round measured the gate's other registers at 352.1 ps. The stage was stopped in
+   its third round.
+2. Commit da9b74b hangs late sinks only on leaf nets, at most four new pins on a net in a round. The mend moved six
+   erasure-solver registers, and the own clock check then read 339.9 ps and 66.7 ps. Sign-off (run S26) failed two
+   checks. ``crossings`` found the crossing resets' stopped and cleared levels unlisted, and their clears inside the
+   pointer and request synchronizers. ``slack`` found hold in shift mode at SS 6.8 ps short, from ``scan_in[15]``
+   into ``u_rx_radio.entry[490]``, the head of its chain. The flow's constraints budget the test inputs against
+   capture mode's ``tclk`` reference, which the delay buffers of run T6 moved after shift mode's. Every other check
+   passed, and every own check passed.
+3. Commit 0f7eb00 repairs the test inputs' hold against shift mode's reference as well. The stage started at -6.2 ps
+   of hold at SS, as sign-off had measured, and inserted 11 hold buffers. Commit 9ad8236 lists the crossing resets in
+   the sign-off configuration; ``signoff run --only crossings`` on run S26's netlist passed 11 of 11.
+
+.. code-block:: text
+
+   timing eco_start SS: setup wns 9.4 ps, tns 0.0 ps; hold wns -6.2 ps, tns -7.9 ps
+   eco: round 1, 14 cells added, resized or moved, wires of 7 nets removed
+   eco: round 1, 0 violations after detailed routing
+   timing eco_1 SS: setup wns 9.4 ps, tns 0.0 ps; hold wns 5.4 ps, tns 0.0 ps
+   timing eco_1 FF: setup wns 300.8 ps, tns 0.0 ps; hold wns 7.5 ps, tns 0.0 ps
+   clocks: SS group clk_core sinks 9390 insertion 339.9 skew 66.7
+
