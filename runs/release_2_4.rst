@@ -1,5 +1,5 @@
-Release 2.4 repairs and builds (runs B6, T3, T4, T5, R14, R15, T6)
-==================================================================
+Release 2.4 repairs and builds (runs B6, T3, T4, T5, R14, R15, T6, R16, S26 to S28)
+===================================================================================
 
 Release 2.4 is release 2.3's RTL with two repairs, the rebuilt words' egress admission (review row R59) and the
 reset of every clock crossing (R60), laid out again with a clock mend in the ECO stage (R57). The interface's bound
@@ -277,10 +277,10 @@ and ended with no violations:
 The ECO stage was started three times on this routed database.
 
 1. Commit 80b3294. The clock mend measured ``clk_core`` at 346.0 ps and 72.8 ps at SS, inside the limits, and moved
-   36 registers towards its own targets (338 ps, 70 ps). 29 of them were core-side configuration registers (``u_ahb_regs.config_*``) below the copy clock gate,
-   hung on the nets between the gate's first buffers and its leaf buffers. The added load delayed every leaf
-   below those nets, and the third round measured the gate's other registers at 352.1 ps. The stage was stopped in
-   its third round.
+   36 registers towards its own targets (338 ps, 70 ps). 29 of them were configuration registers of the core
+   (``u_ahb_regs.config_*``) below the copy clock gate, hung on the nets between the gate's first buffers and its
+   leaf buffers. The added load delayed every leaf below those nets, and the third round measured the gate's other
+   registers at 352.1 ps. The stage was stopped in its third round.
 2. Commit da9b74b hangs late sinks only on leaf nets, at most four new pins on a net in a round. The mend moved six
    erasure-solver registers, and the own clock check then read 339.9 ps and 66.7 ps. Sign-off (run S26) failed two
    checks. ``crossings`` found the crossing resets' stopped and cleared levels unlisted, and their clears inside the
@@ -301,3 +301,56 @@ The ECO stage was started three times on this routed database.
    timing eco_1 FF: setup wns 300.8 ps, tns 0.0 ps; hold wns 7.5 ps, tns 0.0 ps
    clocks: SS group clk_core sinks 9390 insertion 339.9 skew 66.7
 
+Sign-off of that build (run S27) passed 28 checks, and every own check passed. Figures of runs S26 and S27 (sign-off
+and ``make check-own`` on the final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run S26
+     - run S27
+   * - setup, worst mode and corner
+     - +9.4 ps (func and capture, SS)
+     - +9.4 ps (func and capture, SS)
+   * - hold, worst mode and corner
+     - -6.8 ps (shift, SS)
+     - +4.7 ps (shift, SS)
+   * - hold in capture mode
+     - +3.5 ps (FF)
+     - +7.5 ps (FF)
+   * - ``clk_core`` insertion and skew at SS
+     - 339.9 ps, 66.7 ps
+     - 339.9 ps, 66.7 ps
+   * - crossings
+     - 6 of 10 items
+     - 11 of 11 items
+   * - mutants caught
+     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - cells, cell area
+     - 89,346, 11,602 um2
+     - 89,348, 11,603 um2
+   * - static IR drop
+     - 1.73%
+     - 1.73%
+
+Run S27's bench holds a new case in ``review`` for mutant 28 of run S26's draw (``block_tracker.v``, region 1's
+cancel takeover compared as if the region's bit 1 were set). A slot's copy ends bad while another slot's cancel
+runs and comes again good at once, so the good copy takes over a cancel that still waits. Emulated on a copy of the
+RTL, the mutant fails ``review`` at seeds 0 to 2 (a rebuilt copy missing), and the design passes them and the bench
+over seeds 1 to 20 (240 runs). Two survivors of the draw have no test and no proof: the egress FIFO's ``clk_dec``
+side cleared flag with its clear inverted, and ``transfer_hclk_cleared`` inverted. Each lets a core-side crossing
+reset stop waiting for the other side's cleared flag. Reasoning and a cycle model of the synchronizers, outside the
+project, found only a shift of one or two ``clk_core`` cycles in when the core side leaves reset after pulses of 5.0
+to 5.5 ns, or one more configuration copy taken while ``hclk``'s side is in reset. The documents give no bound that
+a port-level case could check against, so the bench does not see them (pending row ``mutant_survivors``).
+
+The flow's constraints still budget the test inputs against capture mode's reference, and their comment says that
+shift then keeps a margin, which no longer holds. The ECO stage mends it on the routed database. Global routing and
+detailed routing do not see those misses, which were 6.8 ps here.
+
+.. figure:: images/route_r16.png
+   :width: 480
+
+   Run R16's final database, release 2.4.

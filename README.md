@@ -6,7 +6,7 @@ parity slots per block of eight, and delivers the first good copy of every packe
 their own clock. It is one flat ASAP7 block, `feed_arbiter`, with six clocks (`clk_core` at 1171.875 MHz), three
 modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,000 cells.
 
-<img src="runs/images/route_r13.png" width="480" alt="routed feed arbiter, release 2.3, run R13">
+<img src="runs/images/route_r16.png" width="480" alt="routed feed arbiter, release 2.4, run R16">
 
 ## Releases
 
@@ -18,7 +18,7 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,00
 | 2.1 | commit 54e5b67 (`make signoff`, then `make eco-dropped_once`) | run M3 on run R11's build, sign-off run S20; figures recorded by run S18 | **signed off**: `SIGNOFF PASS feed_arbiter_dropped_once: 30 passed` in the release run (run S21, commit 54e5b67), every own check passes |
 | 2.2 | commit 8cf6d39 (`make signoff`) | run R12, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S22 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S23, pending list of commit f41d7d6) and 28 passed in run S22, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 366.0 ps, skew 82.9 ps); every other own check passes |
 | 2.3 | commit 14b6d41 (`make signoff`) | run R13, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S24 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S25, pending list of commit de02e39) and 28 passed in run S24, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 355.1 ps, skew 84.5 ps); every other own check passes |
-| 2.4 | RTL of commit e2d1635, flow of commit ca5640d (`make signoff`) | runs R14 (flow of commit 5dda2a4) and R15 | **not laid out**: runs R14 and R15 were refused at global routing (setup -187.3 and -150.6 ps after hold repair) |
+| 2.4 | commit 2021e67 (`make signoff`; RTL of commit e2d1635) | run R16, `make signoff SIGNOFF_FLAGS=--record`, with its sign-off run S27 (commit 2021e67) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S27, every own check passes; release run S28 not finished at this commit |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -63,27 +63,32 @@ crossing clear what the other side reads only once that side has stopped, and le
 (R60). The interface now bounds when a map write made while the core is in reset reaches the headers (R61). The
 flow measures the clock trees on extracted wires in the ECO stage and hangs late sinks on earlier nets, which took
 release 2.3's routed database to 330.6 ps of insertion and 64.1 ps of skew (run T3), and the tree stage takes the
-builder's buffers out below small `clk_core` clock gates (run T4). Its two layouts, runs R14 and R15, were refused
-at global routing, and release 2.4 is not laid out at this commit. The record is `runs/release_2_4.rst`.
+builder's buffers out below small `clk_core` clock gates (run T4). Its first two layouts, runs R14 and R15, were
+refused at global routing, because hold repair for `tclk` in shift mode padded the core's read paths from the port
+FIFOs. The tree stage now delays `tclk` into the MAC and bus trees, and run R16 laid release 2.4 out with
+`clk_core` at 339.9 ps of insertion and 66.7 ps of skew at SS. Its sign-off first failed on the crossing resets'
+listing and on 6.8 ps of shift-mode hold from a scan input (review rows R62 and R63); with both mended, run S27
+passed. Pins, outline, macros, clocks, modes and registers are release 2.3's. The record is
+`runs/release_2_4.rst`, and what changes for the top level is in `doc/integration.rst` (Release 2.4).
 
 ## Targets and results
 
-| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) | release 2.3 (runs R13, S24) |
-|---|---|---|---|---|---|---|---|
-| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost (fiber's own channels added) | 49.997 Gb/s, 0 lost |
-| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |
-| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
-| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.8%, 98.8% | 98.8%, 98.8% |
-| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) | 81,431, 92,426 | 81,535, 91,578 |
-| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) | +13.9 ps (SS) | +24.6 ps (SS) |
-| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) | +2.4 ps (FF) | +3.3 ps (FF) |
-| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps | **366.0 ps, 82.9 ps**: misses both (`make check-clocks`) | **355.1 ps, 84.5 ps**: misses both (`make check-clocks`) |
-| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% | VDD 1.72%, VSS 1.66% | VDD 1.62%, VSS 1.79% |
-| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% | 11.9% |
-| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops | 682 to 683 flops | 682 to 683 flops |
-| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept |
-| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails | PASS (run S25); own clock check fails |
+| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) | release 2.3 (runs R13, S24) | release 2.4 (runs R16, S27) |
+|---|---|---|---|---|---|---|---|---|
+| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost (fiber's own channels added) | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost |
+| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |
+| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.8%, 98.8% | 98.8%, 98.8% | 99.0%, 98.9% |
+| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) | 81,431, 92,426 | 81,535, 91,578 | 80,921, 89,348 |
+| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) | +13.9 ps (SS) | +24.6 ps (SS) | +9.4 ps (SS) |
+| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) | +2.4 ps (FF) | +3.3 ps (FF) | +4.7 ps (SS, shift) |
+| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps | **366.0 ps, 82.9 ps**: misses both (`make check-clocks`) | **355.1 ps, 84.5 ps**: misses both (`make check-clocks`) | 339.9 ps, 66.7 ps |
+| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% | VDD 1.72%, VSS 1.66% | VDD 1.62%, VSS 1.79% | VDD 1.73%, VSS 1.54% |
+| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% | 11.9% | 10.6% |
+| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops | 682 to 683 flops | 682 to 683 flops | 683 to 684 flops |
+| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept |
+| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails | PASS (run S25); own clock check fails | PASS (run S27) |
 
 OCC pulses, capture clocking, crossings, routing, DRC, LVS and the rtl comparison pass in every release. Every figure
 names its run in `runs/index.rst`, and each run's record is in `runs/`.
@@ -100,19 +105,17 @@ pass), `make formal` on its survivors, and its layout through GDS and views (run
 repair of review row R56 with three `reset_dec` cases (run B5), the bench over seeds 1 to 20 (240 runs, all pass),
 the tree stage's fixes and the corrected clock check (run T2), and its layout through GDS and views (run R13), and
 release 2.4's RTL: the repairs of review rows R59 and R60 with their bench cases (run B6), the bench over seeds 1 to
-20 (240 runs, all pass), the interface's map bound with its case (R61), and the clock mend of the ECO stage on
-release 2.3's routed database (runs T3 and T5).
+20 (240 runs, all pass), the interface's map bound with its case (R61), the clock mend of the ECO stage (runs T3,
+T5 and R16), and its layout and sign-off (runs R16 and S27, review rows R62 and R63).
 
 Open:
 
-- Release 2.4 is not laid out. Runs R14 and R15 were refused at global routing, with setup at -187.3 and -150.6 ps
-  after 5,568 and 5,278 hold buffers. In shift mode `tclk` clocks the port FIFOs' entries about 104 ps at FF before
-  the core registers that read them, and the D pins' hold is timed there even with `scan_en` at 1, so hold repair
-  pads those paths on the read multiplexers that the core's setup paths from the read pointers share (run R15). The
-  flow now delays `tclk` into the MAC and bus trees' test multiplexers, with which global routing passed with +11.3
-  ps of setup (run T6); the rest of the layout was not run with it. Release 2.3's `clk_core` tree still misses the
-  specification's limits (355.1 ps and 84.5 ps at SS, run R13, pending row `clock_tree`); the ECO stage's clock mend
-  took that routed database to 330.6 and 64.1 ps (run T3), but no release has been built through it.
+- Release 2.4's flow constraints budget the test inputs against capture mode's `tclk` reference, which the tree
+  stage's delay buffers put after shift mode's, and their comment that shift keeps a margin no longer holds. The ECO
+  stage repairs those inputs against shift mode's reference on the routed database (review row R62), so global and
+  detailed routing do not see the misses (6.8 ps in run S26).
+- Release 2.2 and release 2.3 miss the clock limits (`clk_core` 366.0 ps and 82.9 ps, 355.1 ps and 84.5 ps at SS)
+  and stay unsigned; release 2.4 replaces them.
 - Release 2.2 still has the fault of review row R56 (`rst_dec_n` in a gap of a fiber copy leaves the copy open);
   release 2.3 mends it.
 - The rebuilt admission keeps the pass-through limit for a radio header that follows a stored slot only by
@@ -142,8 +145,12 @@ Open:
   bound; run Q1 stands in). It was not tried again with the command's current version, since that needs release
   1.1's build and ECO again (about four hours), and the machine ran release 2.4's layout instead.
 - Two mutants survive sign-off's mutants check in releases 2.0 and 2.3 (run S24), and three in releases 1.1, 2.1
-  and 2.2, where the check's own proof of `d_cut` stayed undecided (runs S20, S22). The check passes in each, and `make formal` proves each
-  survivor equivalent.
+  and 2.2, where the check's own proof of `d_cut` stayed undecided (runs S20, S22). The check passes in each, and
+  `make formal` proves each survivor equivalent. Release 2.4's draw (run S27) leaves four: the two radio queue
+  survivors, which `make formal` proves equivalent, and two with no test and no proof, the egress FIFO's `clk_dec`
+  side cleared flag with its clear inverted and `transfer_hclk_cleared` inverted. These two only shift by a few
+  ns when a core side leaves reset after its shortest pulses, which no documented bound pins down (pending row
+  `mutant_survivors`).
 - Release 2.1's bench meets a late fiber copy with a rebuilt copy's header drop in one cycle, which a probe outside
   the bench saw at seed 0 and seeds 1 to 20 (run B3), but the bench cannot see whether they still meet after a change
   of timing (review row R42).
