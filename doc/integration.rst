@@ -855,7 +855,7 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
      - R16 and S27 (``make signoff SIGNOFF_FLAGS=--record``, started again after global routing and after its first
        sign-off, S26), whose stages up to placement are run R14's, reused by their inputs' content; R14 and R15
        were refused at global routing
-     - run S28, not finished at this commit
+     - ``SIGNOFF PASS``, 29 passed (run S28), with the pending list of commit 43dd4fb
      - ``make views`` from run R16's database
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit

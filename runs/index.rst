@@ -915,6 +915,16 @@ something are linked.
      - 0
      - 89,348, 11,603
      - :doc:`release_2_4`
+   * - S28
+     - 2021e67 (records of 43dd4fb)
+     - ``signoff run --release`` on run R16's folder, pending list of commit 43dd4fb: SIGNOFF PASS, 29 passed
+     - +9.4
+     - 0
+     - SS +4.7 (shift)
+     - 0
+     - 0
+     - 89,348, 11,603
+     - :doc:`release_2_4`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

@@ -346,6 +346,9 @@ project, found only a shift of one or two ``clk_core`` cycles in when the core s
 to 5.5 ns, or one more configuration copy taken while ``hclk``'s side is in reset. The documents give no bound that
 a port-level case could check against, so the bench does not see them (pending row ``mutant_survivors``).
 
+The release run (run S28, ``signoff run --release`` on this build with the pending list of commit 43dd4fb) ended
+``SIGNOFF PASS feed_arbiter: 29 passed``, with the recorded figures compared.
+
 The flow's constraints still budget the test inputs against capture mode's reference, and their comment says that
 shift then keeps a margin, which no longer holds. The ECO stage mends it on the routed database. Global routing and
 detailed routing do not see those misses, which were 6.8 ps here.

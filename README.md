@@ -18,7 +18,7 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,00
 | 2.1 | commit 54e5b67 (`make signoff`, then `make eco-dropped_once`) | run M3 on run R11's build, sign-off run S20; figures recorded by run S18 | **signed off**: `SIGNOFF PASS feed_arbiter_dropped_once: 30 passed` in the release run (run S21, commit 54e5b67), every own check passes |
 | 2.2 | commit 8cf6d39 (`make signoff`) | run R12, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S22 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S23, pending list of commit f41d7d6) and 28 passed in run S22, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 366.0 ps, skew 82.9 ps); every other own check passes |
 | 2.3 | commit 14b6d41 (`make signoff`) | run R13, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S24 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S25, pending list of commit de02e39) and 28 passed in run S24, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 355.1 ps, skew 84.5 ps); every other own check passes |
-| 2.4 | commit 2021e67 (`make signoff`; RTL of commit e2d1635) | run R16, `make signoff SIGNOFF_FLAGS=--record`, with its sign-off run S27 (commit 2021e67) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S27, every own check passes; release run S28 not finished at this commit |
+| 2.4 | commit 2021e67 (`make signoff`; RTL of commit e2d1635) | run R16, `make signoff SIGNOFF_FLAGS=--record`, with its sign-off run S27 (commit 2021e67) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S27, every own check passes; release run S28 (commit 43dd4fb): `SIGNOFF PASS feed_arbiter: 29 passed` |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
