@@ -173,12 +173,13 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
         error "eco: clock arrivals at SS could not be measured, see $reports/eco_clock_arrivals.log"
     }
 
-    # arrivals by pin, and the earliest sink of each clock
+    # arrivals by pin, the nets that feed tree pins, and the earliest sink of each clock
     set instances [dict create]
     foreach inst [$block getInsts] {
         dict set instances [string map {\\ {}} [$inst getName]] $inst
     }
     set arrival [dict create]
+    set upper_nets [dict create]
     set late {}
     set handle [open $listing]
     while {[gets $handle line] >= 0} {
@@ -190,6 +191,9 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
         }
         set term [[dict get $instances $inst_name] findITerm $term_name]
         dict set arrival $term $value
+        if {$kind eq "input"} {
+            dict set upper_nets [$term getNet] 1
+        }
         if {$kind eq "sink" && ![string match *_occ_control $group]} {
             lappend late [list $term $group $value]
             if {![info exists earliest($group)] || $value < $earliest($group)} {
@@ -201,20 +205,9 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
 
     # loads of every clock net with a measured arrival, by net
     set net_loads [dict create]
-    set upper_nets [dict create]
     dict for {term value} $arrival {
         dict lappend net_loads [$term getNet] $term
     }
-    set handle [open $listing]
-    while {[gets $handle line] >= 0} {
-        lassign $line kind group name value
-        if {$kind eq "input"} {
-            set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
-            set term_name [string range $name [expr {[string last / $name] + 1}] end]
-            dict set upper_nets [[[dict get $instances $inst_name] findITerm $term_name] getNet] 1
-        }
-    }
-    close $handle
 
     # The pins to move, and every net above a late sink, which can't help another late sink. A sink whose own
     # pin finds no earlier net can move with its clock gate, whose clock pin is then hung instead.
