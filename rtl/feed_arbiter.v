@@ -103,9 +103,9 @@ module feed_arbiter #(
     );
 
     // resets, each crossing held while either of its domains is in reset. The core side of a crossing with a slower
-    // clock clears its shared state only after the slower side has entered reset, and leaves reset only after it
-    // has seen that side cleared. The egress clocks are too close for that order to follow from their periods, so
-    // both of its sides wait for each other.
+    // clock clears its shared state only once the slower side is seen in reset, and leaves reset only when a request
+    // that it sends after its own reset has been released comes back through the slower side's clock, which has
+    // then taken the last pulse. Both sides of the egress crossing clear and wait for each other in that way.
     wire core_reset;
     wire copy_reset;
     wire rxa_write_reset;
@@ -122,14 +122,19 @@ module feed_arbiter #(
     wire rxb_read_clear;
     wire egress_write_clear;
     wire egress_write_stopped;
-    wire egress_write_cleared;
     wire egress_read_clear;
     wire egress_read_stopped;
-    wire egress_read_cleared;
     wire transfer_core_clear;
-    reg  rxa_write_cleared;
-    reg  rxb_write_cleared;
-    reg  transfer_hclk_cleared;
+    wire rxa_read_request;
+    wire rxa_write_answer;
+    wire rxb_read_request;
+    wire rxb_write_answer;
+    wire egress_write_request;
+    wire egress_write_answer;
+    wire egress_read_request;
+    wire egress_read_answer;
+    wire transfer_core_request;
+    wire transfer_hclk_answer;
 
     reset_sync u_reset_sync_core (
         .clk     (core_clock),
@@ -150,20 +155,27 @@ module feed_arbiter #(
         .reset   (rxa_write_reset)
     );
 
-    // a slow side's registers take its reset one edge after the synchronizer output asserts
-    always @(posedge rxa_clock) begin
-        rxa_write_cleared <= rxa_write_reset;
-    end
+    // the slow side answers the core side's request from its own clock; its registers have taken its reset by the
+    // edge at which the answer rises
+    sync_2ff u_reset_sync_rxa_answer (
+        .clk   (rxa_clock),
+        .reset (1'b0),
+        .d     (rxa_read_request),
+        .q     (rxa_write_answer)
+    );
 
     crossing_reset u_reset_sync_rxa_read (
         .clk             (core_clock),
         .reset_n         (rst_rxa_n & rst_core_n),
         .partner_stopped (rxa_write_reset),
-        .partner_cleared (rxa_write_cleared),
+        .partner_request (1'b0),
+        .partner_answer  (rxa_write_answer),
         .stop            (rxa_read_reset),
         .clear           (rxa_read_clear),
         .stopped         (),
-        .cleared         ()
+        .cleared         (),
+        .request         (rxa_read_request),
+        .answer          ()
     );
 
     reset_sync u_reset_sync_rxb_write (
@@ -172,41 +184,53 @@ module feed_arbiter #(
         .reset   (rxb_write_reset)
     );
 
-    always @(posedge rxb_clock) begin
-        rxb_write_cleared <= rxb_write_reset;
-    end
+    sync_2ff u_reset_sync_rxb_answer (
+        .clk   (rxb_clock),
+        .reset (1'b0),
+        .d     (rxb_read_request),
+        .q     (rxb_write_answer)
+    );
 
     crossing_reset u_reset_sync_rxb_read (
         .clk             (core_clock),
         .reset_n         (rst_rxb_n & rst_core_n),
         .partner_stopped (rxb_write_reset),
-        .partner_cleared (rxb_write_cleared),
+        .partner_request (1'b0),
+        .partner_answer  (rxb_write_answer),
         .stop            (rxb_read_reset),
         .clear           (rxb_read_clear),
         .stopped         (),
-        .cleared         ()
+        .cleared         (),
+        .request         (rxb_read_request),
+        .answer          ()
     );
 
     crossing_reset u_reset_sync_egress_write (
         .clk             (core_clock),
         .reset_n         (rst_core_n & rst_dec_n),
         .partner_stopped (egress_read_stopped),
-        .partner_cleared (egress_read_cleared),
+        .partner_request (egress_read_request),
+        .partner_answer  (egress_read_answer),
         .stop            (egress_write_reset),
         .clear           (egress_write_clear),
         .stopped         (egress_write_stopped),
-        .cleared         (egress_write_cleared)
+        .cleared         (),
+        .request         (egress_write_request),
+        .answer          (egress_write_answer)
     );
 
     crossing_reset u_reset_sync_egress_read (
         .clk             (dec_clock),
         .reset_n         (rst_core_n & rst_dec_n),
         .partner_stopped (egress_write_stopped),
-        .partner_cleared (egress_write_cleared),
+        .partner_request (egress_write_request),
+        .partner_answer  (egress_write_answer),
         .stop            (egress_read_reset),
         .clear           (egress_read_clear),
         .stopped         (egress_read_stopped),
-        .cleared         (egress_read_cleared)
+        .cleared         (),
+        .request         (egress_read_request),
+        .answer          (egress_read_answer)
     );
 
     reset_sync u_reset_sync_credit (
@@ -227,19 +251,25 @@ module feed_arbiter #(
         .reset   (transfer_hclk_reset)
     );
 
-    always @(posedge bus_clock) begin
-        transfer_hclk_cleared <= transfer_hclk_reset;
-    end
+    sync_2ff u_reset_sync_transfer_answer (
+        .clk   (bus_clock),
+        .reset (1'b0),
+        .d     (transfer_core_request),
+        .q     (transfer_hclk_answer)
+    );
 
     crossing_reset u_reset_sync_transfer_core (
         .clk             (core_clock),
         .reset_n         (hresetn & rst_core_n),
         .partner_stopped (transfer_hclk_reset),
-        .partner_cleared (transfer_hclk_cleared),
+        .partner_request (1'b0),
+        .partner_answer  (transfer_hclk_answer),
         .stop            (transfer_core_reset),
         .clear           (transfer_core_clear),
         .stopped         (),
-        .cleared         ()
+        .cleared         (),
+        .request         (transfer_core_request),
+        .answer          ()
     );
 
     // ports

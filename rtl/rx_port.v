@@ -54,7 +54,7 @@ module rx_port (
     );
 
     assign full = (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
-    assign accept = mac_valid & ~full & (~dropping | mac_start);
+    assign accept = mac_valid & ~full & (~dropping | mac_start) & ~write_reset;
     assign write_count_next = write_count + 4'd1;
     assign mac_word = {mac_data, mac_empty, mac_start, mac_end, mac_error};
 

@@ -90,25 +90,26 @@ scheme = "synchroniser"
 from = ["u_rx_radio.write_gray", "u_rx_radio.write_count[3]", "u_rx_radio.read_gray", "u_rx_radio.read_count[3]",
         "u_rx_fiber.write_gray", "u_rx_fiber.write_count[3]", "u_rx_fiber.read_gray", "u_rx_fiber.read_count[3]",
         "u_egress.write_gray", "u_egress.write_count[6]", "u_egress.read_gray", "u_egress.read_count[6]"]
-gated_by = ["u_reset_sync_rxa_read.done", "u_reset_sync_rxa_read.stopped", "u_reset_sync_rxa_read.u_partner_sync.q[1]",
-            "u_reset_sync_rxb_read.done", "u_reset_sync_rxb_read.stopped", "u_reset_sync_rxb_read.u_partner_sync.q[1]",
-            "u_reset_sync_egress_write.done", "u_reset_sync_egress_write.stopped", "u_reset_sync_egress_write.u_partner_sync.q[1]",
-            "u_reset_sync_egress_read.done", "u_reset_sync_egress_read.stopped", "u_reset_sync_egress_read.u_partner_sync.q[1]"]
-reason = "Gray-coded FIFO pointers of the two port FIFOs and the egress FIFO; the top bit of each binary count equals the top bit of its Gray count, and synthesis keeps one register for both, so only that bit of each binary count is named. The core and decoder sides' pointer synchronizers are cleared by their crossing reset (its stop, done and synchronized partner-stopped registers, in the synchronizers' own domain)"
+gated_by = ["u_reset_sync_rxa_read.stopped", "u_reset_sync_rxa_read.request", "u_reset_sync_rxa_read.cleared", "u_reset_sync_rxa_read.u_partner_sync.q[2]", "u_reset_sync_rxa_read.u_partner_sync.q[1]",
+            "u_reset_sync_rxb_read.stopped", "u_reset_sync_rxb_read.request", "u_reset_sync_rxb_read.cleared", "u_reset_sync_rxb_read.u_partner_sync.q[2]", "u_reset_sync_rxb_read.u_partner_sync.q[1]",
+            "u_reset_sync_egress_write.stopped", "u_reset_sync_egress_write.request", "u_reset_sync_egress_write.cleared", "u_reset_sync_egress_write.u_partner_sync.q[2]", "u_reset_sync_egress_write.u_partner_sync.q[1]",
+            "u_reset_sync_egress_read.stopped", "u_reset_sync_egress_read.request", "u_reset_sync_egress_read.cleared", "u_reset_sync_egress_read.u_partner_sync.q[2]", "u_reset_sync_egress_read.u_partner_sync.q[1]"]
+reason = "Gray-coded FIFO pointers of the two port FIFOs and the egress FIFO; the top bit of each binary count equals the top bit of its Gray count, and synthesis keeps one register for both, so only that bit of each binary count is named. The core and decoder sides' pointer synchronizers are cleared by their crossing reset (its stopped, request and cleared registers and its synchronized partner-stopped and partner-answer levels, in the synchronizers' own domain)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.transfer_request", "u_ahb_regs.transfer_ack", "u_ahb_regs.counter_request", "u_event_counters.read_ack"]
-gated_by = ["u_reset_sync_transfer_core.done", "u_reset_sync_transfer_core.stopped", "u_reset_sync_transfer_core.u_partner_sync.q[1]"]
-reason = "request and acknowledge levels of the four-phase handshakes that carry the configuration to clk_core and the counter reads back to hclk. The core side's request synchronizers are cleared by the core side's crossing reset (its stop, done and synchronized partner-stopped registers, in clk_core)"
+gated_by = ["u_reset_sync_transfer_core.stopped", "u_reset_sync_transfer_core.request", "u_reset_sync_transfer_core.cleared", "u_reset_sync_transfer_core.u_partner_sync.q[2]", "u_reset_sync_transfer_core.u_partner_sync.q[1]"]
+reason = "request and acknowledge levels of the four-phase handshakes that carry the configuration to clk_core and the counter reads back to hclk. The core side's request synchronizers are cleared by the core side's crossing reset (its stopped, request and cleared registers and its synchronized partner-stopped and partner-answer levels, in clk_core)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rxa_write_cleared", "u_reset_sync_rxa_write.released", "rxb_write_cleared", "u_reset_sync_rxb_write.released",
-        "transfer_hclk_cleared", "u_reset_sync_transfer_hclk.released",
-        "u_reset_sync_egress_write.stopped", "u_reset_sync_egress_write.cleared",
-        "u_reset_sync_egress_read.stopped", "u_reset_sync_egress_read.cleared"]
-reason = "stopped and cleared levels of the crossing resets, each taken by the other side's two-flop synchronizer (u_partner_sync of its crossing reset, with no clear): a side clears what the other side reads only once that side is seen stopped, and leaves reset only once the other side is seen cleared"
+from = ["u_reset_sync_rxa_write.released", "u_reset_sync_rxa_answer.q", "u_reset_sync_rxa_read.request",
+        "u_reset_sync_rxb_write.released", "u_reset_sync_rxb_answer.q", "u_reset_sync_rxb_read.request",
+        "u_reset_sync_transfer_hclk.released", "u_reset_sync_transfer_answer.q", "u_reset_sync_transfer_core.request",
+        "u_reset_sync_egress_write.stopped", "u_reset_sync_egress_write.request", "u_reset_sync_egress_write.answer",
+        "u_reset_sync_egress_read.stopped", "u_reset_sync_egress_read.request", "u_reset_sync_egress_read.answer"]
+reason = "stopped, request and answer levels of the crossing resets, each taken by a two-flop synchronizer with no clear in the other side's clock (u_partner_sync of a crossing reset, or the answer synchronizer of a port or bus side): a side clears what the other side reads only once that side is seen stopped, and leaves reset only once its request, sent after its own reset was released, has come back as the other side's answer"
 
 [[crossing]]
 scheme = "qualified"
