@@ -1071,6 +1071,9 @@ module feed_arbiter_tb;
     // its bit before the FIFO was emptied, so a later twin may be dropped as late
     bit caught_by_reset [logic [47:0]];
     int epoch = 0;
+    // Epoch at the last clk_dec edge of an egress hold. A copy sampled in an earlier epoch was emptied with the FIFOs
+    // and must not start after that hold.
+    int held_epoch = 0;
     int good_count [longint];
     int must_good [longint];
     int lost_extra = 0;
@@ -1769,6 +1772,7 @@ module feed_arbiter_tb;
                     current_copy[s] = -1;
                 end
             end
+            if (dec_hold_edges >= 3) held_epoch = epoch;
         end else begin
             dec_hold_edges = 0;
         end
@@ -1948,6 +1952,9 @@ module feed_arbiter_tb;
                                          dec_channel));
                 current_copy[source] = -2;
             end else begin
+                if (offer_epoch[id] < held_epoch)
+                    fail(G_EGRESS, $sformatf("%s was sampled before a core reset and starts after the egress hold",
+                                             offer_name(id)));
                 current_copy[source] = id;
                 current_index[source] = 0;
                 offer_state[id] = ACTIVE;
@@ -2085,6 +2092,7 @@ module feed_arbiter_tb;
     logic [31:0] next_rdata = '0;
     int h_edges = 0;
     int h_low_edges = 0;
+    int h_fall_edges = 10;
     int h_core_edges = 0;
     int h_core_at_edge = 0;
     int h_core_low_edges = 0;
@@ -2102,6 +2110,7 @@ module feed_arbiter_tb;
         if (!hresetn) begin
             h_edges = 0;
             if (h_low_edges < 10) h_low_edges++;
+            if (h_low_edges == 1) h_fall_edges = 0;
         end else begin
             h_low_edges = 0;
             if (h_edges < 3) h_edges++;
@@ -2114,6 +2123,7 @@ module feed_arbiter_tb;
         if (h_core_edges == 1 || h_edges == 1) last_config_reset = h_cycle;
         h_core_at_edge = h_core_edges;
         h_edges_at_edge = h_edges;
+        if (h_fall_edges < 10) h_fall_edges++;
     end
 
     function automatic bit is_counter(logic [11:0] addr);
@@ -2231,12 +2241,14 @@ module feed_arbiter_tb;
             address_valid = 1'b0;
         end
 
-        // what the next edge will see
+        // What the next edge will see. A pulse of hresetn shorter than two hclk periods can rise before the
+        // subordinate enters reset at its third edge after the fall, and a transfer taken before then may still be
+        // waiting, so the bus is known idle after the rise only from that third edge.
         next_ready = hready;
         next_resp = hresp;
         next_rdata = hrdata;
         if (checks_on && !data_valid &&
-            (h_edges_at_edge == 3 || h_low_edges >= 3 || hresetn && h_edges_at_edge < 3)) begin
+            (h_edges_at_edge == 3 || h_low_edges >= 3 || hresetn && h_edges_at_edge < 3 && h_fall_edges >= 3)) begin
             if (!hreadyout || hresp)
                 fail(G_AHB, $sformatf("idle bus shows hreadyout %0d hresp %0d", hreadyout, hresp));
         end
@@ -2367,10 +2379,11 @@ module feed_arbiter_tb;
         join_none
     endtask
 
-    // hresetn returns every configuration register to its reset value
+    // hresetn returns every configuration register to its reset value. The core keeps the map that it had before
+    // the settling began until the reset values reach it, so a second pulse leaves that map as the old one.
     function automatic void config_reset();
         for (int i = 0; i < 16; i++) begin
-            core_map_old[i] = core_map[i];
+            if (!map_settling) core_map_old[i] = core_map[i];
             cfg_map[i] = 32'h0;
             core_map[i] = 32'h0;
         end
@@ -2599,25 +2612,92 @@ module feed_arbiter_tb;
         end
     endfunction
 
+    function automatic string reset_input(int domain);
+        case (domain)
+            D_CORE: return "rst_core_n";
+            D_DEC: return "rst_dec_n";
+            D_RXA: return "rst_rxa_n";
+            D_RXB: return "rst_rxb_n";
+            default: return "hresetn";
+        endcase
+    endfunction
+
+    // one reset input falls or rises, and the scoreboard is told what a fall discards
+    function automatic void set_reset(int domain, bit level);
+        case (domain)
+            D_CORE: rst_core_n = level;
+            D_DEC: rst_dec_n = level;
+            D_RXA: rst_rxa_n = level;
+            D_RXB: rst_rxb_n = level;
+            default: hresetn = level;
+        endcase
+        if (!level && domain == D_CORE) core_reset_begins();
+        if (!level && domain == D_DEC) dec_reset_begins();
+        if (!level && domain == D_HCLK) config_reset();
+        if (level && domain == D_CORE) may_miss_until = -1.0;
+        if (level && domain == D_DEC) may_miss_until = $realtime + 30.0;
+    endfunction
+
     task automatic pulse_core_reset(real length);
         at_negedge(D_RXA);
-        rst_core_n = 1'b0;
-        core_reset_begins();
+        set_reset(D_CORE, 1'b0);
         #(length);
         at_negedge(D_RXA);
-        rst_core_n = 1'b1;
-        may_miss_until = -1.0;
+        set_reset(D_CORE, 1'b1);
     endtask
 
     task automatic pulse_dec_reset(real length);
         at_negedge(D_DEC);
-        rst_dec_n = 1'b0;
-        dec_reset_begins();
+        set_reset(D_DEC, 1'b0);
         #(length);
         at_negedge(D_DEC);
-        rst_dec_n = 1'b1;
-        may_miss_until = $realtime + 30.0;
+        set_reset(D_DEC, 1'b1);
     endtask
+
+    // Two pulses of one reset. Through a pair of rst_rxa_n pulses the radio port presents a start word at every
+    // edge, each a one-word packet whose link names slot 15, so that a word taken in reset shows as a dropped
+    // packet or a stale word at the egress.
+    // A gap long enough for three MAC edges lets a port leave reset between the pulses, and a packet that it takes
+    // then may or may not reach the core before the second pulse empties its FIFO. The radio port is kept idle
+    // through such a gap, because a link word lost that way would leave the block model behind. The fiber copies
+    // taken in the gap are excused, and those that ended good may or may not be counted.
+    task automatic reset_pair(int domain, real first_low, real high, real second_low);
+        int first_offer;
+        set_reset(domain, 1'b0);
+        if (domain == D_RXA) begin
+            /*verilator unroll_disable*/
+            for (int i = 0; i < int'((first_low + high + second_low) / 2.56) + 8; i++)
+                rxa_queue.push_front(word_beat(make_link(16'(rnd(65536)), 4'd15), 1'b1, 1'b1, 1'b0, 3'd0));
+        end
+        #(first_low);
+        set_reset(domain, 1'b1);
+        first_offer = offer_count;
+        if (domain == D_RXA && high > 5.0) begin
+            /*verilator unroll_disable*/
+            for (int i = 0; i < int'(high / 2.56) + 2; i++) rxa_queue.push_front(idle_beat());
+        end
+        #(high);
+        set_reset(domain, 1'b0);
+        if (domain == D_RXB) begin
+            /*verilator unroll_disable*/
+            for (int j = first_offer; j < offer_count; j++) begin
+                if (offer_source[j] != FIBER) continue;
+                excuse(j);
+                if (offer_port_done[j] && offer_port_good[j] && !offer_room[j]) begin
+                    fiber_received--;
+                    fiber_received_maybe++;
+                end
+            end
+        end
+        #(second_low);
+        set_reset(domain, 1'b1);
+    endtask
+
+    // high time between the pulses of a pair, every third one shorter than one clk_core period
+    function automatic real pair_gap(int k);
+        if (k % 3 == 0) return 0.5 + 0.0005 * real'(rnd(701));
+        return 0.5 + 0.0005 * real'(rnd(19001));
+    endfunction
 
     // workload traffic: radio blocks, fiber copies of their packets after a delay, fiber packets of their own
 
@@ -2733,6 +2813,29 @@ module feed_arbiter_tb;
 
     task automatic traffic_wait();
         while (!radio_done || !fiber_done) #10;
+    endtask
+
+    // fiber packets of their own at line rate until traffic_run falls
+    task automatic fiber_line_rate();
+        traffic_run = 1'b1;
+        fiber_fill = 100;
+        fork
+            fiber_feeder();
+        join_none
+    endtask
+
+    // another radio block of good slots while the radio port has fewer beats left than given
+    function automatic logic [15:0] radio_top_up(logic [15:0] number, int beats);
+        if (port_backlog(0) >= beats) return number;
+        radio_block(new_block(number), 12'h000);
+        return number + 16'd1;
+    endfunction
+
+    task automatic traffic_drain();
+        traffic_run = 1'b0;
+        while (!fiber_done) @(negedge clk_rxb);
+        wait_radio();
+        settle();
     endtask
 
     // lost packets: packets that must reach the egress good and did not, and extra good copies
@@ -3406,17 +3509,10 @@ module feed_arbiter_tb;
         logic [15:0] number;
         run_limit_us = int'($realtime / 1000.0) + 30;
         number = core ? 16'd800 : 16'd840;
-        traffic_run = 1'b1;
-        fiber_fill = 100;
-        fork
-            fiber_feeder();
-        join_none
+        fiber_line_rate();
         /*verilator unroll_disable*/
         for (int k = 0; k < count; k++) begin
-            if (port_backlog(0) < 40) begin
-                radio_block(new_block(number), 12'h000);
-                number++;
-            end
+            number = radio_top_up(number, 40);
             #(150.0 + real'(rnd(200)));
             while (!dec_valid) @(negedge clk_dec);
             lead = 0.0498 + 0.04 * real'(k % 5);
@@ -3446,10 +3542,7 @@ module feed_arbiter_tb;
                 may_miss_until = $realtime + 30.0;
             end
         end
-        traffic_run = 1'b0;
-        while (!fiber_done) @(negedge clk_rxb);
-        wait_radio();
-        settle();
+        traffic_drain();
         quiet(core ? "rst_core_n at many phases of the egress" : "rst_dec_n at many phases of the egress");
     endtask
 
@@ -3498,25 +3591,20 @@ module feed_arbiter_tb;
     // Resets of 5.0 to 5.5 ns, the shortest allowed, of one domain alone while both ports carry packets. Each falls
     // just after a MAC clock edge, so that the port side takes it almost three of its periods after the fall, later
     // than the core side's third edge after the rise. A crossing side that leaves reset before its partner has
-    // entered it would take stale words or counts, which the scoreboard reports.
-    task automatic short_resets(int domain, int count);
+    // entered it would take stale words or counts, which the scoreboard reports. With pairs set, each reset is
+    // pulsed twice, so that a crossing meets the second pulse while its sides still leave the first.
+    task automatic short_resets(int domain, int count, bit pairs = 1'b0);
         real length;
+        real high;
         logic [15:0] number;
         run_limit_us = int'($realtime / 1000.0) + 40;
-        number = domain == D_CORE ? 16'd860 : (domain == D_RXA ? 16'd900 : 16'd940);
-        traffic_run = 1'b1;
-        fiber_fill = 100;
-        fork
-            fiber_feeder();
-        join_none
+        number = domain == D_CORE ? 16'd860 : (domain == D_RXA ? 16'd900 : (domain == D_RXB ? 16'd940 : 16'd980));
+        fiber_line_rate();
         /*verilator unroll_disable*/
         for (int k = 0; k < count; k++) begin
             #(100.0 + real'(rnd(200)));
             while (!(radio_open && radio_words > 2 && radio_words < 30)) begin
-                if (port_backlog(0) < 40) begin
-                    radio_block(new_block(number), 12'h000);
-                    number++;
-                end
+                number = radio_top_up(number, 40);
                 @(negedge clk_rxa);
             end
             // The fiber edges around the fall carry no word. A word that the port took at the edge just before the
@@ -3531,32 +3619,99 @@ module feed_arbiter_tb;
             if (domain == D_RXA || domain == D_CORE && k % 2 == 0) @(posedge clk_rxa);
             #(0.0002 + 0.0005 * real'(rnd(400)));
             length = 5.0 + 0.0005 * real'(rnd(1001));
-            if (domain == D_CORE) begin
-                rst_core_n = 1'b0;
-                core_reset_begins();
-                #(length);
-                rst_core_n = 1'b1;
-                may_miss_until = -1.0;
-            end else if (domain == D_RXA) begin
-                rst_rxa_n = 1'b0;
-                #(length);
-                rst_rxa_n = 1'b1;
+            if (pairs) begin
+                high = pair_gap(k);
+                reset_pair(domain, length, high, 5.0 + 0.0005 * real'(rnd(1001)));
             end else begin
-                rst_rxb_n = 1'b0;
+                set_reset(domain, 1'b0);
                 #(length);
-                rst_rxb_n = 1'b1;
+                set_reset(domain, 1'b1);
             end
         end
-        traffic_run = 1'b0;
-        while (!fiber_done) @(negedge clk_rxb);
-        wait_radio();
-        settle();
+        traffic_drain();
         if (domain == D_CORE) map_settles(400.0);
         settle();
-        if (domain == D_CORE) quiet("resets of 5.0 to 5.5 ns of rst_core_n");
-        else if (domain == D_RXA) quiet("resets of 5.0 to 5.5 ns of rst_rxa_n");
-        else quiet("resets of 5.0 to 5.5 ns of rst_rxb_n");
+        if (pairs) quiet($sformatf("pairs of resets of 5.0 to 5.5 ns of %s", reset_input(domain)));
+        else quiet($sformatf("resets of 5.0 to 5.5 ns of %s", reset_input(domain)));
     endtask
+
+    // The fiber port is idle until the first fall of a pair of pulses of rst_core_n or rst_rxb_n, and from then
+    // carries a one-word packet of a mapped channel and a new number at every clk_rxb edge, followed by packets of
+    // any length. The first fall comes between the edge that presents the first packet and the edge that samples
+    // it. Only the packets from the third clk_rxb edge after the last rise may reach the decoder.
+    task automatic single_word_pairs(int domain, int count);
+        real first_low;
+        real high;
+        real second_low;
+        int packets;
+        run_limit_us = int'($realtime / 1000.0) + 40;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < count; k++) begin
+            settle(40.0);
+            at_negedge(D_RXB);
+            first_low = 5.0 + 0.0005 * real'(rnd(1001));
+            high = pair_gap(k);
+            second_low = 5.0 + 0.0005 * real'(rnd(1001));
+            packets = int'((first_low + high + second_low) / 2.56) + 12;
+            /*verilator unroll_disable*/
+            for (int p = 0; p < packets; p++) fiber_packet(new_packet(rnd(16), 8));
+            @(negedge clk_rxb);
+            #(0.0002 + 0.0005 * real'(rnd(2500)));
+            reset_pair(domain, first_low, high, second_low);
+            /*verilator unroll_disable*/
+            for (int p = 0; p < 4; p++) fiber_packet(new_packet(rnd(16), random_length()));
+        end
+        settle();
+        quiet($sformatf("one-word fiber packets through pairs of %s", reset_input(domain)));
+    endtask
+
+    // Pairs of hresetn pulses while both ports carry packets, each pulse low 5.0 to 5.5 ns. The first falls during a
+    // counter read, during a map write of the value that the entry already holds, or with the bus idle. The
+    // transfers taken from the third hclk edge after the last rise read a counter that this traffic leaves unchanged
+    // and two registers at their reset values, and the map is written again once the core has the reset values.
+    task automatic bus_reset_pairs(int count);
+        real first_low;
+        real high;
+        int id;
+        int channel;
+        logic [15:0] number;
+        run_limit_us = int'($realtime / 1000.0) + 40;
+        number = 16'd1020;
+        fiber_line_rate();
+        /*verilator unroll_disable*/
+        for (int k = 0; k < count; k++) begin
+            number = radio_top_up(number, 400);
+            #(100.0 + real'(rnd(200)));
+
+            // transfer in flight
+            channel = rnd(16);
+            id = -1;
+            if (k % 3 == 0) id = ahb_push(A_RECEIVED, 1'b0, 32'h0, EXP_ANY);
+            if (k % 3 == 1) begin
+                id = ahb_count % MAX_AHB;
+                config_write(12'(4 * channel), {1'b1, 15'h0, feed_of[channel]}, 1'b0);
+            end
+            at_negedge(D_HCLK);
+            while (id >= 0 && !(data_valid && data_id == id)) at_negedge(D_HCLK);
+            #(0.0005 * real'(rnd(8000)));
+
+            first_low = 5.0 + 0.0005 * real'(rnd(1001));
+            high = pair_gap(k);
+            reset_pair(D_HCLK, first_low, high, 5.0 + 0.0005 * real'(rnd(1001)));
+
+            // first transfers after the pair
+            check_counter(A_UNRECOVERABLE, model_unrecoverable, model_unrecoverable);
+            ahb_expect(A_TIMEOUT, 32'd4096);
+            ahb_expect(12'(4 * channel), 32'h0);
+            map_settles(100.0);
+            #150;
+            map_all();
+            ahb_sync();
+        end
+        traffic_drain();
+        quiet("pairs of resets of 5.0 to 5.5 ns of hresetn");
+    endtask
+
 
     // rst_core_n alone, with the map programmed and traffic idle: a mapped fiber packet and a radio block whose start
     // words are sampled at the third edge after the rise are checked against the kept map
@@ -3566,11 +3721,7 @@ module feed_arbiter_tb;
         int b;
         int first;
         run_limit_us = int'($realtime / 1000.0) + 30;
-        traffic_run = 1'b1;
-        fiber_fill = 100;
-        fork
-            fiber_feeder();
-        join_none
+        fiber_line_rate();
         egress_entry_edge(1'b1);
         while (!fiber_done) @(negedge clk_rxb);
         clear_port(1);
@@ -5117,15 +5268,28 @@ module feed_arbiter_tb;
                 counter_read_split(4);
                 short_resets(D_CORE, 24);
                 map_write_in_core_reset(12);
+                single_word_pairs(D_CORE, 16);
+                short_resets(D_CORE, 24, 1'b1);
             end
-            "reset_dec": test_reset_dec();
-            "reset_rxa": test_reset_rxa();
-            "reset_rxb": test_reset_rxb();
+            "reset_dec": begin
+                test_reset_dec();
+                short_resets(D_DEC, 24, 1'b1);
+            end
+            "reset_rxa": begin
+                test_reset_rxa();
+                short_resets(D_RXA, 24, 1'b1);
+            end
+            "reset_rxb": begin
+                test_reset_rxb();
+                single_word_pairs(D_RXB, 16);
+                short_resets(D_RXB, 24, 1'b1);
+            end
             "reset_ahb": test_reset_ahb();
             "registers": test_registers();
             "ahb": begin
                 test_reset_ahb();
                 test_registers();
+                bus_reset_pairs(24);
             end
             "blocks": begin
                 test_blocks();
