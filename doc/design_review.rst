@@ -13,7 +13,8 @@ were found in release 2.1 by directed cases at legal input and by reading its RT
 make release 2.2. R56 was found while a mutant of release 2.2 was studied, after that release was laid out, and
 R57 and R58 while its clock trees were studied. Their fixes make release 2.3. R59 to R61 were found in release 2.3
 by directed cases at legal input, and their fixes, with the ECO stage's clock mend for R57, make release 2.4. R62
-and R63 were found by sign-off on release 2.4's first routed database.
+and R63 were found by sign-off on release 2.4's first routed database. R64 was found in release 2.4 by directed cases at legal input, and its fix
+makes release 2.5.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -577,6 +578,21 @@ case is exercised. It does not record a result.
      - The levels are listed as synchronizer crossings, and the clears under the pointer and request entries'
        ``gated_by``.
      - sign-off's ``crossings`` check (runs S26 and S27)
+   * - R64
+     - Two pulses of one reset with 0.5 to about 5 ns high between them let the core side of a crossing leave reset
+       before its other side had entered reset for the second pulse. The core side took the other side's cleared
+       flag, left high by the first pulse, as the cleared state for the second. The port FIFO's write pointer then
+       returned to 0 under a running read side, which read stale entries and start words sampled in reset, and
+       delivered them as good copies. The egress FIFO and the configuration transfer and counter reads share the
+       construction.
+     - serious
+     - A side leaves reset only when a request that it raises after its own reset has been released comes back as
+       the other side's answer. The slow side of a port or of the bus answers through a synchronizer in its own
+       clock, and an egress side answers only while its state is cleared or after it has left reset. A port's
+       write side takes no word while in reset. No time high between pulses is required.
+     - ``reset_core``, ``reset_rxa``, ``reset_rxb``, ``reset_dec`` and ``ahb`` (pairs of pulses of 5.0 to 5.5 ns of
+       each reset, 0.5 to 10 ns apart, with traffic on both ports, a one-word fiber packet at every ``clk_rxb`` edge,
+       map writes and counter reads)
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

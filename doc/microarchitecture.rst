@@ -101,12 +101,14 @@ Wrappers
      - ``clk``, ``reset_n`` (asynchronous), ``reset`` (synchronous, active high)
      - two-stage reset synchronizer, asserted and released at rising edges of ``clk``
    * - ``crossing_reset``
-     - ``clk``, ``reset_n`` (asynchronous), ``partner_stopped``, ``partner_cleared`` (asynchronous), ``stop``,
-       ``clear``, ``stopped``, ``cleared``
+     - ``clk``, ``reset_n`` (asynchronous), ``partner_stopped``, ``partner_request``, ``partner_answer``
+       (asynchronous), ``stop``, ``clear``, ``stopped``, ``cleared``, ``request``, ``answer``
      - one side of a crossing's reset: ``stop`` asserts as a ``reset_sync`` output does and releases at the later
-       of that and the cycle after ``partner_cleared`` is seen through two stages. ``clear`` is ``stop`` while
-       ``partner_stopped`` is seen. ``stopped`` and ``cleared`` are registered copies for the partner, and
-       ``cleared`` holds while ``partner_stopped`` is seen.
+       of that and the cycle after ``partner_answer`` is seen through two stages while ``request`` and ``cleared``
+       are high. ``request`` rises after the own reset releases, once ``partner_answer`` is seen low, and falls
+       when ``stop`` falls. ``clear`` is ``stop`` while ``partner_stopped`` is seen, and ``cleared`` holds from a
+       clear until ``stop`` falls. ``answer`` follows the synchronized ``partner_request`` while ``cleared`` is
+       high or ``stop`` is low.
 
 Resets
 ------
@@ -115,8 +117,8 @@ The top level creates these resets, each a ``reset_sync`` of the listed inputs A
 ``copy_reset``, which is asserted only while both of its inputs are low. The core side of each crossing and both
 sides of the egress FIFO use a ``crossing_reset`` instead: the unit stops transfers with the ``_reset`` signal and
 clears the state that the other side reads with the matching ``_clear`` signal. The core sides of the port FIFOs and
-of the configuration transfer take the slow side's ``_reset`` as ``partner_stopped`` and a copy of it registered
-in the slow clock as ``partner_cleared``.
+of the configuration transfer take the slow side's ``_reset`` as ``partner_stopped``, and their ``request`` passed
+back through a ``sync_2ff`` in the slow clock as ``partner_answer``.
 
 .. list-table::
    :header-rows: 1

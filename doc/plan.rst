@@ -67,32 +67,41 @@ every synchronizer that it reaches samples it low. The clocks must run while a r
 
 Each crossing is held in reset on both sides while either of its domains is in reset. Each side takes the combined
 reset (both reset inputs ANDed) through its own synchronizer, so the two sides enter and leave reset up to three
-periods of the slower clock apart. A side in reset takes no transfer. The state that the other side reads (FIFO
-pointers, request and acknowledge toggles, the counter value) is cleared only once the other side has stopped
-taking transfers, and a side that clears it late keeps it unchanged until then. A side leaves reset only when the
-state of the other side that it reads has been cleared.
+periods of the slower clock apart, and after two pulses close together one side can see one long pulse where the
+other sees two. No time high between two pulses is required. A side in reset takes no transfer. The state that the
+other side reads (FIFO pointers, request and acknowledge toggles, the counter value) is cleared only once the other
+side is seen stopped, and a side that clears it late keeps it unchanged until then. A side leaves reset only when
+it has seen the other side cleared after the last fall.
 
-For the port FIFOs and for the configuration transfer and counter reads, the order follows from the periods. The
-``clk_rxa``, ``clk_rxb`` or ``hclk`` side clears its state at its third edge after the fall, at least 5.12 ns after
-the fall, and the core side has stopped by its own third edge, at most 2.56 ns after the fall. The slow side
-therefore clears at once and leaves reset at its third edge after the rise, as a domain does. Its reset output
-changes after its second edge, and the core side sees it through a two-stage synchronizer within three core cycles
-and clears its state at the next edge, at most 3.41 ns after that second edge. Because a reset stays low for more
-than one period of the slow clock, the slow side's third edge after the rise comes at least two of its periods
-(5.12 ns) after its second edge after the fall, so the core side's state is cleared at least 1.7 ns before the slow
-side first samples it. A flag registered in the slow clock one edge after its reset output tells the core side that
-the slow side's registers are cleared. The core side leaves reset two edges after it sees that flag, at most 4.27 ns
-after the slow side's third edge after the fall, or at its own third edge after the rise if that is later. After a
-short pulse this can be up to 1.7 ns after the slow side leaves (0.27 ns for ``hclk``). A port's words wait in its
-FIFO meanwhile, and a request or transfer that the ``hclk`` side starts at its third edge after the rise reaches the
-core side's synchronizer later than that.
+For the port FIFOs and for the configuration transfer and counter reads, the ``clk_rxa``, ``clk_rxb`` or ``hclk``
+side behaves as any domain does. It clears its state at its third edge after the fall, at least 5.12 ns after the
+fall, and leaves reset at its third edge after the rise. The core side has stopped by its own third edge after the
+fall, at most 2.56 ns after it. The slow side's reset output changes after its second edge, and the core side sees
+it through a two-stage synchronizer within three core cycles and clears its state at the next edge, at most 3.41 ns
+after that second edge. Because a reset stays low for more than one period of the slow clock, the slow side's third
+edge after the rise comes at least two of its periods (5.12 ns) after its second edge after the fall, so the core
+side's state is cleared at least 1.7 ns before the slow side first samples it.
 
-The egress FIFO's two clocks are too close for such an order, so each of its sides passes its own reset state to the
-other through a two-stage synchronizer. A side clears its pointers when it sees the other side in reset, and keeps
-its cleared flag until the other side has left reset. A side leaves reset at its third edge after the rise, or, after
-a pulse shorter than 10 ns, once it has seen the other side's cleared flag, at most 12 ns after the fall. The words
-that the decoder side sends at its first and second edges after the fall are words of their copies with their own
-sideband, since the core side's pointer and sideband entries do not change until the decoder side has stopped.
+The core side leaves reset through a request and answer. Once its own synchronizer has released, it raises a request,
+which the slow side passes back through a two-stage synchronizer in its own clock as the answer, and it leaves reset
+at the edge after it sees the answer through its own two stages. The slow side sampled the last pulse low before the
+core side saw the rise, so by the edge at which the answer rises it has entered reset for that pulse and cleared its
+registers, however many pulses came before. A request rises only after the previous answer has been seen low. The
+core side therefore leaves reset at most 13.7 ns after the rise for a port and 18.0 ns for the bus side (three core
+periods to its own release, three slow periods through the slow side's stages, and four core periods back). When
+a pulse begins shortly after the core side has left reset, the wait for the previous answer can extend this to
+19.7 ns and 28.4 ns. A port takes at most six words in that time, which wait in its FIFO, and a request or transfer
+that the ``hclk`` side starts at its third edge after the rise is taken when the core side leaves.
+
+The egress FIFO's two clocks are too close for such an order, so each of its sides passes its stopped level, its
+request and its answer to the other through a two-stage synchronizer. A side clears its pointers while it is stopped
+and sees the other side stopped. A clear repeated in that time changes nothing, since a stopped side does not move
+its pointers. A side answers the other's request only while its state is cleared or after it has left reset, and
+leaves reset when its own request is answered and its state is cleared. The ``clk_core`` side leaves reset at most
+10.0 ns after the rise and the ``clk_dec`` side at most 10.4 ns after it, or 12.4 ns and 12.8 ns when a pulse
+begins shortly after the side has left reset. The words that the decoder side sends at its first and second edges
+after the fall are words of their copies with their own sideband, since the core side's pointer and sideband entries
+do not change until the decoder side has stopped.
 
 The domains and their partners are:
 

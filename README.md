@@ -126,12 +126,13 @@ Open:
   consecutive cycles), and the queue level's stop at 127 is argued, not shown. A fiber copy cut by a start word can
   refuse a radio end set in the cycle of its injected end word (R52), and the bench does not reach the form in which
   the cut packet's last word carries the end.
-- The crossing resets of release 2.4 are derived for one pulse at a time. A reset that rises and falls again before
-  the other side of a crossing has seen the release (high for less than about three periods of the slower clock) can
-  let a side leave reset early; neither the documents nor the bench cover it. The egress sides' release after a
-  short pulse (at most 12 ns after the fall) is derived by hand and not measured. `short_resets` keeps the fiber
-  port idle at the edges around each fall, since the bench's fiber scoreboard counts a word taken at the edge before
-  the fall as delivered where the design empties the FIFO (review row R60).
+- The crossing resets' release times are derived by hand and not measured: a port's core side leaves reset at most
+  13.7 ns after the rise (18.0 ns for the bus side, 10.0 and 10.4 ns for the egress sides), and up to 19.7, 28.4,
+  12.4 and 12.8 ns when a pulse begins shortly after the side has left reset (the plan, Resets). The bench's pairs of
+  pulses keep the radio port idle through a gap long enough for the port to leave reset between them, and excuse the
+  fiber copies taken in such a gap. `short_resets` keeps the fiber port idle at the edges around each fall, since
+  the bench's fiber scoreboard counts a word taken at the edge before the fall as delivered where the design empties
+  the FIFO (review row R60).
 - The data-slot resend of release 2.2 rests on a rate argument (a running cancel reads faster than the new copy
   writes), and the cancel engine drops a job that it has just taken only at core periods of 1.1 ns and more in the
   bench (review row R50).
