@@ -148,6 +148,43 @@ proc route_changed_nets {arguments} {
     detailed_route {*}$arguments
 }
 
+# A leaf whose earliest sink is more than the skew target plus 6 ps ahead of its clock's latest sink gets a slower
+# driver of the kinds the clock trees allow (LVT or SLVT): an SLVT buffer short by up to 5 ps becomes the LVT buffer
+# of its size, and one short by more an LVT BUFx4. On run R17's routed database, eight BUFx8 SLVT leaves of the
+# merger's bitmap read 251.8 to 255.2 ps at SS against a latest sink of 340.4 ps; the LVT BUFx8 added 5.4 ps and
+# the LVT BUFx4 15 ps (run T7). Each leaf is slowed once.
+proc slow_early_clock_leaves {net_loads arrival upper_nets sink_groups latest_name skew_target} {
+    upvar $latest_name latest
+    set library [ord::get_db]
+    set slowed [dict create]
+    dict for {net loads} $net_loads {
+        if {[dict exists $upper_nets $net] || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set buffer [[$net getFirstOutput] getInst]
+        set master [[$buffer getMaster] getName]
+        if {![string match BUF*_ASAP7_75t_SL $master] || [string match clkbuf_macro_* [$buffer getName]]} {
+            continue
+        }
+        set load [lindex $loads 0]
+        if {![dict exists $sink_groups $load]} {
+            continue
+        }
+        set group [dict get $sink_groups $load]
+        set first [tcl::mathfunc::min {*}[lmap load $loads {dict get $arrival $load}]]
+        set short [expr {$latest($group) - $skew_target - 6.0 - $first}]
+        if {$short <= 0.0} {
+            continue
+        }
+        set target [expr {$short <= 5.0 ? [string map {_SL _L} $master] : "BUFx4_ASAP7_75t_L"}]
+        $buffer swapMaster [$library findMaster $target]
+        dict set slowed $net $group
+        puts [format "eco: clock leaf %s of %s at %.1f ps, %.1f ps early, from %s to %s" \
+            [$buffer getName] $group $first $short $master $target]
+    }
+    return $slowed
+}
+
 # Routing can leave a few clock sinks well behind the rest: in run R13 three registers on a leaf buffer in the
 # channel between two bank SRAMs read 354.5 ps at SS against 337.9 ps at the tree stage, because the leaf's net
 # crossed a bank. The own clock check's session measures every sink and tree pin on the saved database and its
@@ -181,6 +218,7 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
     set arrival [dict create]
     set upper_nets [dict create]
     set late {}
+    set sink_groups [dict create]
     set handle [open $listing]
     while {[gets $handle line] >= 0} {
         lassign $line kind group name value
@@ -196,6 +234,7 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
         }
         if {$kind eq "sink" && ![string match *_occ_control $group]} {
             lappend late [list $term $group $value]
+            dict set sink_groups $term $group
             if {![info exists earliest($group)] || $value < $earliest($group)} {
                 set earliest($group) $value
             }
@@ -207,6 +246,25 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
     set net_loads [dict create]
     dict for {term value} $arrival {
         dict lappend net_loads [$term getNet] $term
+    }
+
+    # Early leaves are slowed before late sinks are placed, since the earliest sink sets the late sinks' limit.
+    foreach item $late {
+        lassign $item term group value
+        if {![info exists latest($group)] || $value > $latest($group)} {
+            set latest($group) $value
+        }
+    }
+    set slowed [slow_early_clock_leaves $net_loads $arrival $upper_nets $sink_groups latest $skew_target]
+    array unset earliest
+    foreach item $late {
+        lassign $item term group value
+        if {![dict exists $slowed [$term getNet]] && (![info exists earliest($group)] || $value < $earliest($group))} {
+            set earliest($group) $value
+        }
+    }
+    dict for {net group} $slowed {
+        set earliest($group) [expr {min($earliest($group), $latest($group) - $skew_target - 6.0)}]
     }
 
     # The pins to move, and every net above a late sink, which can't help another late sink. A sink whose own
@@ -277,7 +335,7 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
 
             # the nearest net of the same tree that reaches the pin in time, by the arrival at its nearest load
             dict for {candidate loads} $net_loads {
-                if {[dict exists $late_nets $candidate] || [dict exists $upper_nets $candidate]
+                if {[dict exists $late_nets $candidate] || [dict exists $upper_nets $candidate] || [dict exists $slowed $candidate]
                     || ([dict exists $added $candidate] && [dict get $added $candidate] >= $net_capacity)
                     || [$candidate getFirstOutput] eq "NULL"} {
                     continue
@@ -348,7 +406,7 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
             set net $input_net
         }
     }
-    return $moved
+    return [expr {$moved + [dict size $slowed]}]
 }
 
 # The tree's root nets carry a double-spacing rule. A new router session judges their routed wires by it: run E3's
@@ -382,7 +440,7 @@ while {([violations] || $clock_moves || $round == 0) && $round < 3} {
     } else {
         set clock_moves [mend_late_clock_sinks $flow_build/route.odb $flow_build/route.spef]
     }
-    lappend lines "eco: round $round, $clock_moves clock pins hung on earlier nets"
+    lappend lines "eco: round $round, $clock_moves clock pins hung on earlier nets or clock leaves slowed"
 
     # The tree stage puts each macro's clock buffer beside its macro's clock pins, since a long wire on the buffer's
     # output made the SRAM clock pins the latest core sinks by 27 ps at SS (run R4). Repair and legalization can
