@@ -147,10 +147,13 @@ Open:
   1.1's build and ECO again (about four hours), and the machine ran release 2.4's layout instead.
 - Two mutants survive sign-off's mutants check in releases 2.0 and 2.3 (run S24), and three in releases 1.1, 2.1
   and 2.2, where the check's own proof of `d_cut` stayed undecided (runs S20, S22). The check passes in each, and
-  `make formal` proves each survivor equivalent. Release 2.4's draw (run S27) leaves four: the two radio queue
-  survivors, which `make formal` proves equivalent, and two with no test and no proof, the egress FIFO's `clk_dec`
-  side cleared flag with its clear inverted and `transfer_hclk_cleared` inverted. These two only shift by a few
-  ns when a core side leaves reset after its shortest pulses, which no documented bound pins down (pending row
+  `make formal` proves each survivor equivalent. Release 2.5's draw leaves four: the radio queue's lost reset and the
+  rebuilt copy's `d_cut`, which `make formal` proves equivalent on release 2.5's RTL, and two with no test and no proof. One lets the egress FIFO's
+  `clk_dec` side raise its request before the `clk_core` side's previous answer has fallen, which can only shorten
+  that side's wait after a pulse that begins just as it leaves reset. The `clk_core` side has then taken the new
+  pulse and cleared its pointers long before, since both sides see a 5 ns pulse within three of their periods, so
+  no word at the ports changes. The other inverts `test_mode` at the A pin of a scan output's AND gate, whose B pin
+  the RTL ties low, so the output stays low. The check cuts kit cells out of its proofs (pending row
   `mutant_survivors`).
 - Release 2.1's bench meets a late fiber copy with a rebuilt copy's header drop in one cycle, which a probe outside
   the bench saw at seed 0 and seeds 1 to 20 (run B3), but the bench cannot see whether they still meet after a change
