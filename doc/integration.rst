@@ -799,6 +799,34 @@ level and software see differently:
 Its layout (run R16) passes every check of the sign-off command (run S27), with +9.4 ps of setup at SS and +4.7 ps
 of hold in shift mode at SS, and every own check, the clock limits included. Release 2.4 is signed off.
 
+Release 2.5
+-----------
+
+Release 2.5 is a full build of release 2.4's function with one repair of the crossing resets. Pins, outline, macros,
+clocks, modes, the register map and the counters' meanings are those of release 2.4. What the top level and software
+see differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subject
+     - release 2.5
+   * - resets
+     - Two pulses of one reset may come with any time high between them (review row R64). Each side of a crossing
+       leaves reset only when a request that it sends after its own reset has been released comes back as the other
+       side's answer. A port still takes its first start word from the third edge of its own clock after the last
+       rise, and a counter read is still served from the third ``hclk`` edge, but the core side of a port FIFO now
+       leaves reset up to 13.7 ns after the rise, where release 2.4's left at most 1.7 ns after the port's own
+       side, so the first words after a reset can reach the decoder up to about 4 ns later. The egress port leaves reset at most 10.4 ns after the rise, or 12.8 ns
+       when a pulse begins shortly after it has left reset.
+   * - clock insertion
+     - ``clk_core`` reaches its registers and SRAMs at most 340.5 ps after the pin at SS, with 75.6 ps of skew
+       (run R17). Seventeen leaf buffers of the earliest sinks, most of them in the merger's bitmap, are LVT (eight of
+       them BUFx4) to bring those sinks within the skew limit.
+
+Its layout (run R17) passes every own check, the clock limits included. Its sign-off run (S30) had not ended at
+this commit, so release 2.5 is not signed off here.
+
 Releases
 --------
 
@@ -857,6 +885,12 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
        were refused at global routing
      - ``SIGNOFF PASS``, 29 passed (run S28), with the pending list of commit 43dd4fb
      - ``make views`` from run R16's database
+   * - 2.5
+     - 418fd33 (RTL of 3b83a5a; later commits add its records)
+     - R17 and S30 (``make views``, started again at the ECO stage with its early-leaf rule, then ``signoff run
+       --record`` and ``make check-own``)
+     - not run yet
+     - ``make views`` from run R17's database
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit
 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the

@@ -925,6 +925,61 @@ something are linked.
      - 0
      - 89,348, 11,603
      - :doc:`release_2_4`
+   * - B7
+     - bc5c322 and 3b83a5a (bench of 82220c1)
+     - the pairs of short resets on the RTL before the repair (7 of 36 runs fail at seeds 0 to 2) and on the repaired
+       RTL (240 of 240 pass at seeds 0 to 19), ``make bench-seeds`` outside the flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_2_5`
+   * - S29
+     - 3b83a5a (bench of 82220c1)
+     - ``signoff run --only lock,design,bench,coverage,mutants``: 5 passed, mutants 27 of 30 and 19 of 20, coverage
+       98.9% and 98.9%
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_2_5`
+   * - R17
+     - 3b83a5a (ECO stage of bc5c322)
+     - ``make views`` from an empty folder, through detailed routing; the ECO stage's first start was stopped in its
+       third round with ``clk_core`` at 340.4 ps and about 88 ps of skew at SS
+     - +12.4
+     - 0
+     - FF -0.2
+     - 0
+     - 0
+     - 88,167, 11,522
+     - :doc:`release_2_5`
+   * - T7
+     - 3b83a5a
+     - leaf buffers of the earliest ``clk_core`` sinks swapped in an STA session on run R17's routed database:
+       skew 87.8 to 75.7 ps at SS
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_2_5`
+   * - R17, S30
+     - 3b83a5a (ECO stage of 418fd33, sign-off configuration of ae7a83a)
+     - ``make views`` again from run R17's routed database with the early-leaf rule, then ``signoff run --record`` and
+       ``make check-own``: every own check passes (``clk_core`` 340.5 ps, 75.6 ps); sign-off not ended at this commit
+     - +12.3 (flow)
+     - 0
+     - SS +2.5 (flow)
+     - 0
+     - 0
+     - 88,180, 11,522
+     - :doc:`release_2_5`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)
