@@ -972,10 +972,11 @@ something are linked.
    * - R17, S30
      - 3b83a5a (ECO stage of 418fd33, sign-off configuration of ae7a83a)
      - ``make views`` again from run R17's routed database with the early-leaf rule, then ``signoff run --record`` and
-       ``make check-own``: every own check passes (``clk_core`` 340.5 ps, 75.6 ps); sign-off not ended at this commit
-     - +12.3 (flow)
+       ``make check-own``: SIGNOFF PASS, 28 passed, figures recorded; every own check passes (``clk_core`` 340.5 ps,
+       75.6 ps)
+     - +12.3
      - 0
-     - SS +2.5 (flow)
+     - FF +3.2
      - 0
      - 0
      - 88,180, 11,522

@@ -1,5 +1,5 @@
-Release 2.5 repair and build (runs B7, S29, R17, T7, S30 and S31)
-==================================================================
+Release 2.5 repair and build (runs B7, S29, R17, T7 and S30)
+============================================================
 
 Release 2.5 is release 2.4's function with one repair: the crossing resets hold for any time high between two
 pulses of one reset (review row R64). The ECO stage also slows the earliest clock leaves. Pins, outline, macros,
@@ -124,7 +124,53 @@ of ``make signoff`` after its views. Every own check passed:
    clocks: PASS worst skew 75.6 ps (SS clk_core, limit 80), worst insertion 340.5 ps (SS clk_core, limit 350)
    check-own: PASS 7 checks
 
-Sign-off had not ended when this record was written.
+Sign-off ended ``SIGNOFF PASS feed_arbiter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`` and recorded its figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   setup/func/SS 0.012255 ns, u_merger.radio_op_request to u_merger.u_bitmap.c1_base_held[1]
+   hold/func/FF 0.003208 ns, u_erasure_solver.solved_data[245] to u_erasure_solver.rebuild_write_data[245] (SI)
+   drop/VDD 1.6399 % (at most 3), drop/VSS 1.5574 %
+   figures: synth_cells=81025 cell_area_um2=11522 power_mw=153.99
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.4 (runs R16, S27)
+     - release 2.5 (runs R17, S30)
+   * - setup, worst mode and corner
+     - +9.4 ps (SS)
+     - +12.3 ps (SS)
+   * - hold, worst mode and corner
+     - +4.7 ps (shift, SS)
+     - +3.2 ps (FF)
+   * - ``clk_core`` insertion and skew at SS
+     - 339.9 ps, 66.7 ps
+     - 340.5 ps, 75.6 ps
+   * - mutants caught
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.0%, 98.9%
+     - 98.9%, 98.9%
+   * - cells (``synth_cells``, final), cell area
+     - 80,921, 89,348, 11,603 um2
+     - 81,025, 88,180, 11,522 um2
+   * - static IR drop, VDD and VSS
+     - 1.73%, 1.54%
+     - 1.64%, 1.56%
+
+The mutants check left four survivors, as in run S29. The radio queue's lost reset and the rebuilt copy's ``d_cut``
+are proved equivalent by ``make formal``. Mutant 19 lets the egress FIFO's ``clk_dec`` side raise its request
+before the ``clk_core`` side's previous answer has fallen. That only shortens the ``clk_dec`` side's wait after a
+pulse that begins just as it leaves reset, when the ``clk_core`` side, which sees a 5 ns pulse within three of its
+periods, has long since stopped and cleared its pointers, so no port shows it. Mutant 26 inverts ``test_mode`` at
+the A pin of a scan output's AND2 cell whose B pin the RTL ties low. Neither has a test or a proof (pending row
+``mutant_survivors``).
+
+The release run (``signoff run --release``) has not been made.
 
 .. figure:: images/route_r17.png
    :width: 480

@@ -19,7 +19,7 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,00
 | 2.2 | commit 8cf6d39 (`make signoff`) | run R12, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S22 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S23, pending list of commit f41d7d6) and 28 passed in run S22, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 366.0 ps, skew 82.9 ps); every other own check passes |
 | 2.3 | commit 14b6d41 (`make signoff`) | run R13, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S24 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S25, pending list of commit de02e39) and 28 passed in run S24, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 355.1 ps, skew 84.5 ps); every other own check passes |
 | 2.4 | commit 2021e67 (`make signoff`; RTL of commit e2d1635) | run R16, `make signoff SIGNOFF_FLAGS=--record`, with its sign-off run S27 (commit 2021e67) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S27, every own check passes; release run S28 (commit 43dd4fb): `SIGNOFF PASS feed_arbiter: 29 passed` |
-| 2.5 | commit 418fd33 (`make views`; RTL of commit 3b83a5a) | run R17, `make views`, with its sign-off run S30 (`signoff run --record` and `make check-own`, commit ae7a83a) | **not yet judged**: sign-off run S30 had not ended at this commit; every own check passes (`make check-own` on run R17, `clk_core` 340.5 ps, 75.6 ps) |
+| 2.5 | commit 418fd33 (`make views`; RTL of commit 3b83a5a) | run R17, `make views`, with its sign-off run S30 (`signoff run --record` and `make check-own`, commit ae7a83a) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S30, every own check passes (`clk_core` 340.5 ps, 75.6 ps); no release run yet |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -84,22 +84,22 @@ skew after routing to 75.6 ps (runs T7 and R17). Pins, outline, macros, clocks, 
 
 ## Targets and results
 
-| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) | release 2.3 (runs R13, S24) | release 2.4 (runs R16, S27) |release 2.5 (runs R17, S29) |
+| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) | release 2.3 (runs R13, S24) | release 2.4 (runs R16, S27) | release 2.5 (runs R17, S30) |
 |---|---|---|---|---|---|---|---|---|---|
-| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost (fiber's own channels added) | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost |49.997 Gb/s, 0 lost (run S29) |
-| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |27.112 ns |
-| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) |18.432 ns (`workload` 17.672 ns) |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 27 of 30, 19 of 20 |27 of 30, 19 of 20 (run S29) |
-| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.8%, 98.8% | 98.8%, 98.8% | 99.0%, 98.9% |98.9%, 98.9% (run S29) |
-| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) | 81,431, 92,426 | 81,535, 91,578 | 80,921, 89,348 |81,042, 88,180 |
-| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) | +13.9 ps (SS) | +24.6 ps (SS) | +9.4 ps (SS) |+12.3 ps (SS, the flow's own timing; sign-off pending) |
-| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) | +2.4 ps (FF) | +3.3 ps (FF) | +4.7 ps (SS, shift) |+2.5 ps (SS, the flow's own timing; sign-off pending) |
-| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps | **366.0 ps, 82.9 ps**: misses both (`make check-clocks`) | **355.1 ps, 84.5 ps**: misses both (`make check-clocks`) | 339.9 ps, 66.7 ps |340.5 ps, 75.6 ps |
-| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% | VDD 1.72%, VSS 1.66% | VDD 1.62%, VSS 1.79% | VDD 1.73%, VSS 1.54% |sign-off pending |
-| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% | 11.9% | 10.6% |10.5% |
-| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops | 682 to 683 flops | 682 to 683 flops | 683 to 684 flops |683 flops each |
-| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept |39,366 um2, pins and outline kept |
-| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails | PASS (run S25); own clock check fails | PASS (runs S27, S28) |run S30 not ended at this commit |
+| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost (fiber's own channels added) | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost |
+| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |
+| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.8%, 98.8% | 98.8%, 98.8% | 99.0%, 98.9% | 98.9%, 98.9% |
+| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) | 81,431, 92,426 | 81,535, 91,578 | 80,921, 89,348 | 81,025, 88,180 |
+| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) | +13.9 ps (SS) | +24.6 ps (SS) | +9.4 ps (SS) | +12.3 ps (SS) |
+| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) | +2.4 ps (FF) | +3.3 ps (FF) | +4.7 ps (SS, shift) | +3.2 ps (FF) |
+| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps | **366.0 ps, 82.9 ps**: misses both (`make check-clocks`) | **355.1 ps, 84.5 ps**: misses both (`make check-clocks`) | 339.9 ps, 66.7 ps | 340.5 ps, 75.6 ps |
+| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% | VDD 1.72%, VSS 1.66% | VDD 1.62%, VSS 1.79% | VDD 1.73%, VSS 1.54% | VDD 1.64%, VSS 1.56% |
+| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% | 11.9% | 10.6% | 10.5% |
+| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops | 682 to 683 flops | 682 to 683 flops | 683 to 684 flops | 683 flops each |
+| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept |
+| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails | PASS (run S25); own clock check fails | PASS (runs S27, S28) | PASS (run S30) |
 
 OCC pulses, capture clocking, crossings, routing, DRC, LVS and the rtl comparison pass in every release. Every figure
 names its run in `runs/index.rst`, and each run's record is in `runs/`.
@@ -120,7 +120,7 @@ release 2.4's RTL: the repairs of review rows R59 and R60 with their bench cases
 T5 and R16), and its layout and sign-off (runs R16 and S27, review rows R62 and R63). Release 2.5's RTL: the repair of review
 row R64 with pairs of short resets in five bench runs (run B7), the bench over seeds 0 to 19 (240 runs, all pass),
 its function checks (run S29), `make formal` on its survivors, the ECO stage's early-leaf rule (run T7), and its
-layout through GDS and views with every own check passing (run R17).
+layout and sign-off (runs R17 and S30).
 
 Open:
 
@@ -131,7 +131,8 @@ Open:
 - Release 2.2 and release 2.3 miss the clock limits (`clk_core` 366.0 ps and 82.9 ps, 355.1 ps and 84.5 ps at SS)
   and stay unsigned; release 2.4 replaces them, and release 2.5 replaces release 2.4, whose crossing resets let a
   core side leave reset early after two close pulses (review row R64).
-- Release 2.5 is not yet judged by `signoff run --release`; its figures were recorded by run S30.
+- Release 2.5 is not yet judged by `signoff run --release`; run S30 recorded its figures and passed, and the release
+  run is the next step.
 - Release 2.2 still has the fault of review row R56 (`rst_dec_n` in a gap of a fiber copy leaves the copy open);
   release 2.3 mends it.
 - The rebuilt admission keeps the pass-through limit for a radio header that follows a stored slot only by
