@@ -137,6 +137,8 @@ set sinks [dict create]
 dict for {domain net} $clock_nets {
     dict set sinks $domain [llength [$net getITerms]]
 }
+# every placed standard cell, for grid points with no cell of their unit near
+set all_points [unit_points [list *]]
 dict for {unit entry} $spare_units {
     lassign $entry patterns clusters flops
     set points [unit_points $patterns]
@@ -157,11 +159,20 @@ dict for {unit entry} $spare_units {
     }
 
     # Each grid point moves onto the nearest such cell of its unit, so that no cluster lands on a macro or in the
-    # notch, and clear of other units' clusters by twice the cluster radius.
+    # notch, and clear of other units' clusters by twice the cluster radius. Where the unit has no cell that near,
+    # as when it lies in two lumps and the grid point falls between them, the point moves onto the nearest
+    # standard cell of any unit instead, since a move onto a far lump would leave the other lump uncovered.
     foreach point [grid_points [unit_box $points] $clusters] {
-        if {[catch {nearest_free_point $anchor_points {*}$point $anchors $spacing} anchor]
-                || hypot([lindex $anchor 0] - [lindex $point 0], [lindex $anchor 1] - [lindex $point 1]) > $spacing} {
-            set anchor [nearest_free_point $points {*}$point $anchors $spacing]
+        set anchor ""
+        foreach candidates [list $anchor_points $points] {
+            if {![catch {nearest_free_point $candidates {*}$point $anchors $spacing} found]
+                    && hypot([lindex $found 0] - [lindex $point 0], [lindex $found 1] - [lindex $point 1]) <= $spacing} {
+                set anchor $found
+                break
+            }
+        }
+        if {$anchor eq ""} {
+            set anchor [nearest_free_point $all_points {*}$point $anchors $spacing]
         }
         lassign $anchor x y
         lappend anchors [list $x $y]
