@@ -148,13 +148,12 @@ proc route_changed_nets {arguments} {
     detailed_route {*}$arguments
 }
 
-# A leaf whose earliest sink is more than the skew target plus 6 ps ahead of its clock's latest sink gets a slower
+# A leaf whose earliest sink is ahead of its clock's floor (the latest sink less the skew target and 6 ps) gets a slower
 # driver of the kinds the clock trees allow (LVT or SLVT): an SLVT buffer short by up to 5 ps becomes the LVT buffer
 # of its size, and one short by more an LVT BUFx4. On run R17's routed database, eight BUFx8 SLVT leaves of the
 # merger's bitmap read 251.8 to 255.2 ps at SS against a latest sink of 340.4 ps; the LVT BUFx8 added 5.4 ps and
 # the LVT BUFx4 15 ps (run T7). Each leaf is slowed once.
-proc slow_early_clock_leaves {net_loads arrival upper_nets sink_groups latest_name skew_target} {
-    upvar $latest_name latest
+proc slow_early_clock_leaves {net_loads arrival upper_nets sink_groups floors} {
     set library [ord::get_db]
     set slowed [dict create]
     dict for {net loads} $net_loads {
@@ -172,7 +171,7 @@ proc slow_early_clock_leaves {net_loads arrival upper_nets sink_groups latest_na
         }
         set group [dict get $sink_groups $load]
         set first [tcl::mathfunc::min {*}[lmap load $loads {dict get $arrival $load}]]
-        set short [expr {$latest($group) - $skew_target - 6.0 - $first}]
+        set short [expr {[dict get $floors $group] - $first}]
         if {$short <= 0.0} {
             continue
         }
@@ -210,7 +209,7 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
         error "eco: clock arrivals at SS could not be measured, see $reports/eco_clock_arrivals.log"
     }
 
-    # arrivals by pin, the nets that feed tree pins, and the earliest sink of each clock
+    # arrivals by pin, the nets that feed tree pins, and the latest sink of each clock
     set instances [dict create]
     foreach inst [$block getInsts] {
         dict set instances [string map {\\ {}} [$inst getName]] $inst
@@ -235,8 +234,8 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
         if {$kind eq "sink" && ![string match *_occ_control $group]} {
             lappend late [list $term $group $value]
             dict set sink_groups $term $group
-            if {![info exists earliest($group)] || $value < $earliest($group)} {
-                set earliest($group) $value
+            if {![info exists latest($group)] || $value > $latest($group)} {
+                set latest($group) $value
             }
         }
     }
@@ -248,15 +247,13 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
         dict lappend net_loads [$term getNet] $term
     }
 
-    # Early leaves are slowed before late sinks are placed, since the earliest sink sets the late sinks' limit.
-    foreach item $late {
-        lassign $item term group value
-        if {![info exists latest($group)] || $value > $latest($group)} {
-            set latest($group) $value
-        }
+    # Early leaves are slowed before late sinks are placed, since the earliest sink sets the late sinks' limit. A
+    # slowed leaf's sinks count at the floor, and the earliest sink of each clock is taken from the others.
+    set floors [dict create]
+    foreach group [array names latest] {
+        dict set floors $group [expr {$latest($group) - $skew_target - 6.0}]
     }
-    set slowed [slow_early_clock_leaves $net_loads $arrival $upper_nets $sink_groups latest $skew_target]
-    array unset earliest
+    set slowed [slow_early_clock_leaves $net_loads $arrival $upper_nets $sink_groups $floors]
     foreach item $late {
         lassign $item term group value
         if {![dict exists $slowed [$term getNet]] && (![info exists earliest($group)] || $value < $earliest($group))} {
@@ -264,7 +261,7 @@ proc mend_late_clock_sinks {odb spef {insertion_target 338.0} {skew_target 70.0}
         }
     }
     dict for {net group} $slowed {
-        set earliest($group) [expr {min($earliest($group), $latest($group) - $skew_target - 6.0)}]
+        set earliest($group) [expr {min($earliest($group), [dict get $floors $group])}]
     }
 
     # The pins to move, and every net above a late sink, which can't help another late sink. A sink whose own
