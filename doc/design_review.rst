@@ -13,8 +13,9 @@ were found in release 2.1 by directed cases at legal input and by reading its RT
 make release 2.2. R56 was found while a mutant of release 2.2 was studied, after that release was laid out, and
 R57 and R58 while its clock trees were studied. Their fixes make release 2.3. R59 to R61 were found in release 2.3
 by directed cases at legal input, and their fixes, with the ECO stage's clock mend for R57, make release 2.4. R62
-and R63 were found by sign-off on release 2.4's first routed database. R64 was found in release 2.4 by directed cases at legal input, and its fix
-makes release 2.5.
+and R63 were found by sign-off on release 2.4's first routed database. R64 was found in release 2.4 by directed
+cases at legal input, and its fix makes release 2.5. R65 was found by the test command on release 2.5's first
+placement, after that layout had been signed off.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -593,6 +594,16 @@ case is exercised. It does not record a result.
      - ``reset_core``, ``reset_rxa``, ``reset_rxb``, ``reset_dec`` and ``ahb`` (pairs of pulses of 5.0 to 5.5 ns of
        each reset, 0.5 to 10 ns apart, with traffic on both ports, a one-word fiber packet at every ``clk_rxb`` edge,
        map writes and counter reads)
+   * - R65
+     - The counters lie in two lumps of cells with a strand between them. The grid point of one spare cluster fell
+       between the lumps and, finding no cell of the unit within 16 um, moved onto the unit's nearest cell 32 um
+       away in the strand, which left one lump's cells 52.8 um from their nearest cluster against a bound of
+       47.1 um. The release build ran the spare check only as part of the test command, so the release was signed
+       off without it.
+     - minor
+     - A grid point with no cell of its unit within 16 um moves onto the nearest standard cell of any unit. The
+       spare check is one of the own checks that every release build runs.
+     - ``make check-spares`` on the placed database; ``make check-spares-fault``
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

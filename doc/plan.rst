@@ -1464,10 +1464,12 @@ percentile of their positions in x and in y, and lays over it a grid of the unit
 rows in the box's proportions. Each grid point moves onto the nearest flop of the unit that the cluster's smallest
 clock tree clocks (``clk_dec`` in the egress, ``clk_rxa`` and ``clk_rxb`` in the port FIFOs, ``hclk`` in the bus
 registers, ``clk_core`` elsewhere) and that lies at least 16 um from the clusters already placed, if such a flop
-lies within 16 um of the grid point, and onto the unit's nearest such cell otherwise. No cluster then lands on a
-macro, in the notch or on another unit's cluster, its spare flops join their tree among its sinks, and the grid
-still covers the unit. The
-cells of a cluster must end within 8 um of its centre.
+lies within 16 um of the grid point, onto the unit's nearest such cell if one lies that near, and onto the nearest
+standard cell of any unit otherwise. No cluster then lands on a macro, in the notch or on another unit's cluster,
+its spare flops mostly join their tree among its sinks, and the grid still covers the unit where the unit lies in
+lumps with the grid point between them: the counters lie in two lumps, and a move onto the unit's nearest cell,
+32 um away between the lumps, left one lump 52.8 um from its nearest cluster on release 2.5's first placement
+(run R17). The cells of a cluster must end within 8 um of its centre.
 
 Changes are most likely where the function is defined by rules that the interface exposes: the merger's copy rules,
 the register map and the counters. These units get the most clusters for their area. In the merger, eight clusters

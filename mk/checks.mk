@@ -17,7 +17,8 @@ SCAN_ENABLE_BOUND_SCALE ?= 1
 
 XPROP_ARGS ?=
 
-OWN_CHECKS := check-xprop check-occ check-scan check-capture-trace check-vt check-clocks check-scan-enable
+# check-spares reads the placed database, where the spares are inserted, whatever the stage of the others
+OWN_CHECKS := check-xprop check-occ check-scan check-capture-trace check-vt check-clocks check-scan-enable check-spares
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
 
