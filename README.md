@@ -131,8 +131,10 @@ Open:
 - Release 2.2 and release 2.3 miss the clock limits (`clk_core` 366.0 ps and 82.9 ps, 355.1 ps and 84.5 ps at SS)
   and stay unsigned; release 2.4 replaces them, and release 2.5 replaces release 2.4, whose crossing resets let a
   core side leave reset early after two close pulses (review row R64).
-- `make check-spares` fails on release 2.5's placement: a counters cell lies 52.8 um from its nearest spare cluster,
-  over the bound of 47.1 um (CI on commit b25967a; pending row `spares_counters`), so CI fails.
+- `make check-spares` fails on release 2.5's placement (run R17): a counters cell lies 52.8 um from its nearest
+  spare cluster, over the bound of 47.1 um (CI on commit b25967a; pending row `spares_counters`; review row R65).
+  Commit 16bc98c mends the spare placement, and `.ci/run` passes on that commit's placement (counters within 30.7 um);
+  release 2.5's layout has not yet been built again from it, so run R17 and its sign-off stand as recorded.
 - Release 2.5 is not yet judged by `signoff run --release`; run S30 recorded its figures and passed, and the release
   run is the next step.
 - Release 2.2 still has the fault of review row R56 (`rst_dec_n` in a gap of a fiber copy leaves the copy open);
