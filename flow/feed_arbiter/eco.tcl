@@ -10,7 +10,11 @@ read_corner_spef $flow_build/route.spef
 # delay buffers on tclk into those trees turned that round: run R16's sign-off missed hold in shift mode at SS by
 # 6.8 ps from scan_in[15] into the first register of its chain, a port FIFO entry. The ECO therefore also repairs
 # the test inputs' hold against shift mode's reference, the mean arrival over every tree, as its constraints give it.
-set_input_delay {*}[at_mean_arrival tclk] -min 0 [get_ports {scan_in* scan_en test_mode}]
+# The MAC and bus inputs, which shift mode also times against tclk, take the same reference: run R18's sign-off
+# missed hold in shift mode at SS by 8.8 ps from rxb_data[57] into a fiber FIFO entry. Their own clocks keep theirs.
+set shift_reference [at_mean_arrival tclk]
+set_input_delay {*}$shift_reference -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$shift_reference -min 0 -add_delay [get_ports {rxa_* rxb_* hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set_dont_use $dont_use
 set_placement_padding -global -left 1 -right 1
 set_route_layers
