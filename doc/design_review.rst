@@ -566,11 +566,13 @@ case is exercised. It does not record a result.
      - In shift mode a scan input missed hold at SS by 6.8 ps into the first register of its chain, a port FIFO
        entry. The flow budgets the test inputs against ``tclk``'s mean arrival in capture mode, where ``tclk``
        reaches only the MAC and bus trees. That reference came earlier than shift mode's until ``tclk`` was
-       delayed into those trees to keep the port FIFOs' shift-mode hold off the core's read paths.
+       delayed into those trees to keep the port FIFOs' shift-mode hold off the core's read paths. The MAC and bus
+       inputs, which shift mode also times against ``tclk``, share the cause: release 2.5's second layout missed
+       hold by 8.8 ps from ``rxb_data[57]`` into a fiber FIFO entry.
      - serious
-     - The ECO stage also repairs the test inputs' hold against shift mode's reference, the mean arrival over every
-       tree.
-     - sign-off's ``slack`` check in shift mode (runs S26 and S27)
+     - The ECO stage also repairs the hold of the test, MAC and bus inputs against shift mode's reference, the mean
+       arrival over every tree.
+     - sign-off's ``slack`` check in shift mode (runs S26, S27, S31 and the sign-off of release 2.5's layout)
    * - R63
      - The crossing resets of R60 send their stopped and cleared levels to the other side's synchronizers, and clear
        the pointer and request synchronizers. The sign-off configuration listed neither, so its crossings check

@@ -820,13 +820,15 @@ see differently:
        side, so the first words after a reset can reach the decoder up to about 4 ns later. The egress port leaves reset at most 10.4 ns after the rise, or 12.8 ns
        when a pulse begins shortly after it has left reset.
    * - clock insertion
-     - ``clk_core`` reaches its registers and SRAMs at most 340.5 ps after the pin at SS, with 75.6 ps of skew
-       (run R17). Seventeen leaf buffers of the earliest sinks, most of them in the merger's bitmap, are LVT (eight of
-       them BUFx4) to bring those sinks within the skew limit.
+     - ``clk_core`` reaches its registers and SRAMs at most 324.4 ps after the pin at SS, with 72.0 ps of skew
+       (run R18).
+   * - spare cells
+     - The 25 clusters hold the same kit. Where a grid point has no cell of its unit within 16 um, its cluster
+       sits on the nearest standard cell of any unit (review row R65): ``spare_counters_0`` lies between the
+       counters' two lumps of cells, at (44.4, 84.6) um.
 
-Its layout (run R17) passes every check of the sign-off command (run S30), with +12.3 ps of setup at SS and +3.2 ps
-of hold at FF, and every own check, the clock limits included. Release 2.5 is signed off. Its release run
-(``signoff run --release``) has not been made yet.
+Its first layout (run R17) passed the sign-off command (run S30) but failed the spare check, and the layout was built
+again from placement (run R18). That layout passes every check of the sign-off command (run S32), with +16.5 ps of setup at SS and +2.0 ps of hold in shift mode at SS, and every own check, the clock limits and the spare check included. Release 2.5 is signed off. Its release run (``signoff run --release``) has not been made yet.
 
 Releases
 --------
@@ -887,11 +889,11 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
      - ``SIGNOFF PASS``, 29 passed (run S28), with the pending list of commit 43dd4fb
      - ``make views`` from run R16's database
    * - 2.5
-     - 418fd33 (RTL of 3b83a5a; later commits add its records)
-     - R17 and S30 (``make views``, started again at the ECO stage with its early-leaf rule, then ``signoff run
-       --record`` and ``make check-own``)
-     - not run yet; run S30 passed 28 checks and recorded the figures
-     - ``make views`` from run R17's database
+     - 483fcb7 (RTL of 3b83a5a; later commits add its records)
+     - R18 and S32 (``make place`` and ``make views``, its ECO stage run again after sign-off run S31, then
+       ``signoff run --record`` and ``make check-own``); R17 and S30 were the first layout and its sign-off
+     - not run yet; run S32 passed 28 checks and recorded the figures
+     - ``make views`` from run R18's database
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit
 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the

@@ -981,6 +981,52 @@ something are linked.
      - 0
      - 88,180, 11,522
      - :doc:`release_2_5`
+   * - P44
+     - 3b83a5a (spare placement not committed)
+     - placement with the spare clusters' grid points moved by Lloyd's algorithm where that brought the farthest cell
+       nearer: the grid was kept for every unit, and the counters' cluster stayed in the strand (``make
+       check-spares`` fails, 52.8 um against 47.1)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_2_5`
+   * - R18
+     - 3b83a5a (placement of 16bc98c, ECO stage of 32a5334)
+     - ``make place`` and ``make views`` in run R17's folder, from placement on; CI of commit 16bc98c passes
+       (``check-spares``: counters within 30.7 um); ``clk_core`` 324.4 ps, 71.9 ps at SS after routing
+     - +16.5
+     - 0
+     - FF +2.8
+     - 0
+     - 0
+     - 87,319, 11,459
+     - :doc:`release_2_5`
+   * - S31
+     - 3b83a5a (run R18's build)
+     - ``signoff run --record`` and ``make check-own``: SIGNOFF FAIL, 27 passed, failed ``slack`` (hold in shift
+       mode at SS, -8.8 ps from ``rxb_data[57]``); every own check passes (8 checks, the spare check among them)
+     - +16.5
+     - 0
+     - shift SS -8.8
+     - 0
+     - 0
+     - 87,319, 11,459
+     - :doc:`release_2_5`
+   * - R18, S32
+     - 3b83a5a (ECO stage of 483fcb7)
+     - ``make views`` again from run R18's routed database with the MAC and bus inputs at shift mode's reference,
+       then ``signoff run --record`` and ``make check-own``: SIGNOFF PASS, 28 passed, figures recorded; every own
+       check passes (``clk_core`` 324.4 ps, 72.0 ps)
+     - +16.5
+     - 0
+     - shift SS +2.0
+     - 0
+     - 0
+     - 87,322, 11,459
+     - :doc:`release_2_5`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

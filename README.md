@@ -6,7 +6,7 @@ parity slots per block of eight, and delivers the first good copy of every packe
 their own clock. It is one flat ASAP7 block, `feed_arbiter`, with six clocks (`clk_core` at 1171.875 MHz), three
 modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,000 cells.
 
-<img src="runs/images/route_r17.png" width="480" alt="routed feed arbiter, release 2.5, run R17">
+<img src="runs/images/route_r18.png" width="480" alt="routed feed arbiter, release 2.5, run R18">
 
 ## Releases
 
@@ -19,7 +19,7 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,00
 | 2.2 | commit 8cf6d39 (`make signoff`) | run R12, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S22 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S23, pending list of commit f41d7d6) and 28 passed in run S22, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 366.0 ps, skew 82.9 ps); every other own check passes |
 | 2.3 | commit 14b6d41 (`make signoff`) | run R13, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S24 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S25, pending list of commit de02e39) and 28 passed in run S24, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 355.1 ps, skew 84.5 ps); every other own check passes |
 | 2.4 | commit 2021e67 (`make signoff`; RTL of commit e2d1635) | run R16, `make signoff SIGNOFF_FLAGS=--record`, with its sign-off run S27 (commit 2021e67) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S27, every own check passes; release run S28 (commit 43dd4fb): `SIGNOFF PASS feed_arbiter: 29 passed` |
-| 2.5 | commit 418fd33 (`make views`; RTL of commit 3b83a5a) | run R17, `make views`, with its sign-off run S30 (`signoff run --record` and `make check-own`, commit ae7a83a) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S30, every own check passes (`clk_core` 340.5 ps, 75.6 ps); no release run yet |
+| 2.5 | commit 483fcb7 (`make views`; RTL of commit 3b83a5a) | run R18, `make views` (its ECO stage run again after sign-off run S31), with its sign-off run S32 (`signoff run --record` and `make check-own`) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S32, every own check passes (`clk_core` 324.4 ps, 72.0 ps); no release run yet |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -76,30 +76,35 @@ Release 2.5 is release 2.4's function with one repair: two pulses of one reset c
 side of a crossing leave reset before its other side has entered reset for the second pulse (review row R64). Each
 side now leaves reset only when a request that it sends after its own reset has been released comes back as the
 other side's answer, and a port takes no word while in reset. The bench's reset and bus runs end with pairs of short
-pulses of each reset, which fail on release 2.4's RTL and pass on release 2.5's (run B7). Its layout is new (run R17),
-and the ECO stage now also gives the earliest clock leaves slower LVT drivers, which took `clk_core` from 87.8 ps of
-skew after routing to 75.6 ps (runs T7 and R17). Pins, outline, macros, clocks, modes and registers are release
+pulses of each reset, which fail on release 2.4's RTL and pass on release 2.5's (run B7). Its first layout (run
+R17, signed off by run S30) failed the spare check in CI, since one spare cluster of the counters had moved into the
+strand between the unit's two lumps of cells (review row R65); the spare placement was mended and the spare check
+joined the own checks. The layout was built again from placement (run R18). Its first sign-off (run S31) missed
+hold in shift mode by 8.8 ps from a fiber input, which the flow had repaired against capture mode's later `tclk`
+reference; the ECO stage now repairs the MAC and bus inputs against shift mode's reference too, as it did the test
+inputs (review row R62). The ECO stage also gives the earliest clock leaves slower LVT drivers where they run ahead
+of the skew limit (run T7); run R18 needed none. Pins, outline, macros, clocks, modes and registers are release
 2.4's. The record is `runs/release_2_5.rst`, and what changes for the top level is in `doc/integration.rst`
 (Release 2.5).
 
 ## Targets and results
 
-| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) | release 2.3 (runs R13, S24) | release 2.4 (runs R16, S27) | release 2.5 (runs R17, S30) |
+| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) | release 2.3 (runs R13, S24) | release 2.4 (runs R16, S27) | release 2.5 (runs R18, S32) |
 |---|---|---|---|---|---|---|---|---|---|
 | sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost (fiber's own channels added) | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost |
 | rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |
 | pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.8%, 98.8% | 98.8%, 98.8% | 99.0%, 98.9% | 98.9%, 98.9% |
-| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) | 81,431, 92,426 | 81,535, 91,578 | 80,921, 89,348 | 81,025, 88,180 |
-| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) | +13.9 ps (SS) | +24.6 ps (SS) | +9.4 ps (SS) | +12.3 ps (SS) |
-| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) | +2.4 ps (FF) | +3.3 ps (FF) | +4.7 ps (SS, shift) | +3.2 ps (FF) |
-| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps | **366.0 ps, 82.9 ps**: misses both (`make check-clocks`) | **355.1 ps, 84.5 ps**: misses both (`make check-clocks`) | 339.9 ps, 66.7 ps | 340.5 ps, 75.6 ps |
-| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% | VDD 1.72%, VSS 1.66% | VDD 1.62%, VSS 1.79% | VDD 1.73%, VSS 1.54% | VDD 1.64%, VSS 1.56% |
-| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% | 11.9% | 10.6% | 10.5% |
+| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) | 81,431, 92,426 | 81,535, 91,578 | 80,921, 89,348 | 81,025, 87,322 |
+| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) | +13.9 ps (SS) | +24.6 ps (SS) | +9.4 ps (SS) | +16.5 ps (SS) |
+| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) | +2.4 ps (FF) | +3.3 ps (FF) | +4.7 ps (SS, shift) | +2.0 ps (SS, shift) |
+| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps | **366.0 ps, 82.9 ps**: misses both (`make check-clocks`) | **355.1 ps, 84.5 ps**: misses both (`make check-clocks`) | 339.9 ps, 66.7 ps | 324.4 ps, 72.0 ps |
+| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% | VDD 1.72%, VSS 1.66% | VDD 1.62%, VSS 1.79% | VDD 1.73%, VSS 1.54% | VDD 1.66%, VSS 1.58% |
+| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% | 11.9% | 10.6% | 10.6% |
 | scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops | 682 to 683 flops | 682 to 683 flops | 683 to 684 flops | 683 flops each |
 | die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept |
-| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails | PASS (run S25); own clock check fails | PASS (runs S27, S28) | PASS (run S30) |
+| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails | PASS (run S25); own clock check fails | PASS (runs S27, S28) | PASS (run S32) |
 
 OCC pulses, capture clocking, crossings, routing, DRC, LVS and the rtl comparison pass in every release. Every figure
 names its run in `runs/index.rst`, and each run's record is in `runs/`.
@@ -120,23 +125,21 @@ release 2.4's RTL: the repairs of review rows R59 and R60 with their bench cases
 T5 and R16), and its layout and sign-off (runs R16 and S27, review rows R62 and R63). Release 2.5's RTL: the repair of review
 row R64 with pairs of short resets in five bench runs (run B7), the bench over seeds 0 to 19 (240 runs, all pass),
 its function checks (run S29), `make formal` on its survivors, the ECO stage's early-leaf rule (run T7), and its
-layout and sign-off (runs R17 and S30).
+layout and sign-off (runs R18 and S32), with the spare placement mended and the spare check among the own checks
+(review row R65), and the MAC and bus inputs' shift-mode hold repaired in the ECO stage.
 
 Open:
 
-- The flow constraints of releases 2.4 and 2.5 budget the test inputs against capture mode's `tclk` reference, which the tree
-  stage's delay buffers put after shift mode's, and their comment that shift keeps a margin no longer holds. The ECO
-  stage repairs those inputs against shift mode's reference on the routed database (review row R62), so global and
-  detailed routing do not see the misses (6.8 ps in run S26).
+- The flow constraints of releases 2.4 and 2.5 budget the test, MAC and bus inputs against capture mode's `tclk`
+  reference, which the tree stage's delay buffers put after shift mode's, and their comment that shift keeps a margin
+  no longer holds. The ECO stage repairs those inputs' hold against shift mode's reference on the routed database
+  (review row R62; the MAC and bus inputs since run S31), so global and detailed routing do not see the misses
+  (6.8 ps from `scan_in[15]` in run S26, 8.8 ps from `rxb_data[57]` in run S31).
 - Release 2.2 and release 2.3 miss the clock limits (`clk_core` 366.0 ps and 82.9 ps, 355.1 ps and 84.5 ps at SS)
   and stay unsigned; release 2.4 replaces them, and release 2.5 replaces release 2.4, whose crossing resets let a
   core side leave reset early after two close pulses (review row R64).
-- `make check-spares` fails on release 2.5's placement (run R17): a counters cell lies 52.8 um from its nearest
-  spare cluster, over the bound of 47.1 um (CI on commit b25967a; pending row `spares_counters`; review row R65).
-  Commit 16bc98c mends the spare placement, and `.ci/run` passes on that commit's placement (counters within 30.7 um);
-  release 2.5's layout has not yet been built again from it, so run R17 and its sign-off stand as recorded.
-- Release 2.5 is not yet judged by `signoff run --release`; run S30 recorded its figures and passed, and the release
-  run is the next step.
+- Release 2.5 is not yet judged by `signoff run --release`; run S32 recorded its figures, and the release run is the
+  next step.
 - Release 2.2 still has the fault of review row R56 (`rst_dec_n` in a gap of a fiber copy leaves the copy open);
   release 2.3 mends it.
 - The rebuilt admission keeps the pass-through limit for a radio header that follows a stored slot only by
@@ -168,14 +171,17 @@ Open:
   1.1's build and ECO again (about four hours), and the machine ran release 2.4's layout instead.
 - Two mutants survive sign-off's mutants check in releases 2.0 and 2.3 (run S24), and three in releases 1.1, 2.1
   and 2.2, where the check's own proof of `d_cut` stayed undecided (runs S20, S22). The check passes in each, and
-  `make formal` proves each survivor equivalent. Release 2.5's draw leaves four: the radio queue's lost reset and the
-  rebuilt copy's `d_cut`, which `make formal` proves equivalent on release 2.5's RTL, and two with no test and no proof. One lets the egress FIFO's
+  `make formal` proves each survivor equivalent. Release 2.5's runs S30 and S32 leave four each: two that `make
+  formal` proves equivalent on release 2.5's RTL (the radio queue's lost reset of `entry_words`, and in the control
+  draw the rebuilt copy's `d_cut` in run S30 or the queue's lost reset of `entry_region` in run S32), the inversion
+  of `test_mode` at a scan output's gate, which `make formal` proves harmless, and one with no test and no proof. It
+  lets the egress FIFO's
   `clk_dec` side raise its request before the `clk_core` side's previous answer has fallen, which can only shorten
   that side's wait after a pulse that begins just as it leaves reset. The `clk_core` side has then taken the new
   pulse and cleared its pointers long before, since both sides see a 5 ns pulse within three of their periods, so
-  no word at the ports changes. The other inverts `test_mode` at the A pin of a scan output's AND gate, whose B pin
-  the RTL ties low, so the output stays low. The check cuts kit cells out of its proofs (pending row
-  `mutant_survivors`).
+  no word at the ports changes (pending row `mutant_survivors`). The scan output's AND gate has its B pin tied low
+  in the RTL; the check cuts kit cells out of its proofs, and `make formal` proves all sixteen scan outputs low
+  with the gate's function from the kit's Liberty view and its A pins cut free (`formal/scan_out.tcl`).
 - Release 2.1's bench meets a late fiber copy with a rebuilt copy's header drop in one cycle, which a probe outside
   the bench saw at seed 0 and seeds 1 to 20 (run B3), but the bench cannot see whether they still meet after a change
   of timing (review row R42).
