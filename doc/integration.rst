@@ -828,7 +828,8 @@ see differently:
        counters' two lumps of cells, at (44.4, 84.6) um.
 
 Its first layout (run R17) passed the sign-off command (run S30) but failed the spare check, and the layout was built
-again from placement (run R18). That layout passes every check of the sign-off command (run S32), with +16.5 ps of setup at SS and +2.0 ps of hold in shift mode at SS, and every own check, the clock limits and the spare check included. Release 2.5 is signed off. Its release run (``signoff run --release``) has not been made yet.
+again from placement (run R18). That layout passes every check of the sign-off command (run S32), with +16.5 ps of setup at SS and +2.0 ps of hold in shift mode at SS, and every own check, the clock limits and the spare check included. Release 2.5 is signed off. Its release run (``signoff run --release``, run S33, commit acac8d2) passed
+29 checks, the recorded figures among them.
 
 Releases
 --------
@@ -892,7 +893,7 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
      - 483fcb7 (RTL of 3b83a5a; later commits add its records)
      - R18 and S32 (``make place`` and ``make views``, its ECO stage run again after sign-off run S31, then
        ``signoff run --record`` and ``make check-own``); R17 and S30 were the first layout and its sign-off
-     - not run yet; run S32 passed 28 checks and recorded the figures
+     - ``SIGNOFF PASS``, 29 passed (run S33), with the pending list of commit acac8d2
      - ``make views`` from run R18's database
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit

@@ -1027,6 +1027,16 @@ something are linked.
      - 0
      - 87,322, 11,459
      - :doc:`release_2_5`
+   * - S33
+     - 3b83a5a (records of acac8d2)
+     - ``signoff run --release`` on run R18's folder, pending list of commit acac8d2: SIGNOFF PASS, 29 passed
+     - +16.5
+     - 0
+     - shift SS +2.0
+     - 0
+     - 0
+     - 87,322, 11,459
+     - :doc:`release_2_5`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

@@ -1,5 +1,5 @@
-Release 2.5 repair and build (runs B7, S29, R17, T7, S30, P44, R18, S31 and S32)
-================================================================================
+Release 2.5 repair and build (runs B7, S29, R17, T7, S30, P44, R18, S31, S32 and S33)
+=====================================================================================
 
 Release 2.5 is release 2.4's function with one repair: the crossing resets hold for any time high between two
 pulses of one reset (review row R64). The ECO stage also slows the earliest clock leaves. Its first layout (run R17) failed the
@@ -348,7 +348,13 @@ with the AND2 cell's function from the kit's Liberty view, cuts the gates' A pin
 outputs low (``make formal``: 4 proofs pass; ``make formal-selftest`` refutes the same proof with the B pins freed).
 Mutant 19 still has no test and no proof.
 
-The release run (``signoff run --release``) has not been made.
+Release run (run S33)
+---------------------
+
+Run S33 is ``signoff run --release`` of commit acac8d2 on run R18's build, with its own output folder. It ended
+``SIGNOFF PASS feed_arbiter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its ``record``
+check passing 19 of 19 items against the figures that run S32 recorded (setup 0.016507 ns, hold 0.001952 ns).
+``.ci/run`` on a clean clone of the same commit passed 7 of 7 steps in 2,423 s.
 
 .. figure:: images/route_r18.png
    :width: 480

@@ -19,7 +19,7 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,00
 | 2.2 | commit 8cf6d39 (`make signoff`) | run R12, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S22 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S23, pending list of commit f41d7d6) and 28 passed in run S22, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 366.0 ps, skew 82.9 ps); every other own check passes |
 | 2.3 | commit 14b6d41 (`make signoff`) | run R13, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S24 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S25, pending list of commit de02e39) and 28 passed in run S24, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 355.1 ps, skew 84.5 ps); every other own check passes |
 | 2.4 | commit 2021e67 (`make signoff`; RTL of commit e2d1635) | run R16, `make signoff SIGNOFF_FLAGS=--record`, with its sign-off run S27 (commit 2021e67) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S27, every own check passes; release run S28 (commit 43dd4fb): `SIGNOFF PASS feed_arbiter: 29 passed` |
-| 2.5 | commit 483fcb7 (`make views`; RTL of commit 3b83a5a) | run R18, `make views` (its ECO stage run again after sign-off run S31), with its sign-off run S32 (`signoff run --record` and `make check-own`) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S32, every own check passes (`clk_core` 324.4 ps, 72.0 ps); no release run yet |
+| 2.5 | commit 483fcb7 (`make views`; RTL of commit 3b83a5a) | run R18, `make views` (its ECO stage run again after sign-off run S31), with its sign-off run S32 (`signoff run --record` and `make check-own`) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S32, every own check passes (`clk_core` 324.4 ps, 72.0 ps); release run S33 (commit acac8d2): `SIGNOFF PASS feed_arbiter: 29 passed` |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -104,7 +104,7 @@ of the skew limit (run T7); run R18 needed none. Pins, outline, macros, clocks, 
 | SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% | 11.9% | 10.6% | 10.6% |
 | scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops | 682 to 683 flops | 682 to 683 flops | 683 to 684 flops | 683 flops each |
 | die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept |
-| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails | PASS (run S25); own clock check fails | PASS (runs S27, S28) | PASS (run S32) |
+| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails | PASS (run S25); own clock check fails | PASS (runs S27, S28) | PASS (runs S32, S33) |
 
 OCC pulses, capture clocking, crossings, routing, DRC, LVS and the rtl comparison pass in every release. Every figure
 names its run in `runs/index.rst`, and each run's record is in `runs/`.
@@ -138,8 +138,6 @@ Open:
 - Release 2.2 and release 2.3 miss the clock limits (`clk_core` 366.0 ps and 82.9 ps, 355.1 ps and 84.5 ps at SS)
   and stay unsigned; release 2.4 replaces them, and release 2.5 replaces release 2.4, whose crossing resets let a
   core side leave reset early after two close pulses (review row R64).
-- Release 2.5 is not yet judged by `signoff run --release`; run S32 recorded its figures, and the release run is the
-  next step.
 - Release 2.2 still has the fault of review row R56 (`rst_dec_n` in a gap of a fiber copy leaves the copy open);
   release 2.3 mends it.
 - The rebuilt admission keeps the pass-through limit for a radio header that follows a stored slot only by
