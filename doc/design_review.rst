@@ -572,7 +572,7 @@ case is exercised. It does not record a result.
      - serious
      - The ECO stage also repairs the hold of the test, MAC and bus inputs against shift mode's reference, the mean
        arrival over every tree.
-     - sign-off's ``slack`` check in shift mode (runs S26, S27, S31 and the sign-off of release 2.5's layout)
+     - sign-off's ``slack`` check in shift mode (runs S26, S27, S31 and S32)
    * - R63
      - The crossing resets of R60 send their stopped and cleared levels to the other side's synchronizers, and clear
        the pointer and request synchronizers. The sign-off configuration listed neither, so its crossings check

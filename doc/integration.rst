@@ -827,9 +827,11 @@ see differently:
        sits on the nearest standard cell of any unit (review row R65): ``spare_counters_0`` lies between the
        counters' two lumps of cells, at (44.4, 84.6) um.
 
-Its first layout (run R17) passed the sign-off command (run S30) but failed the spare check, and the layout was built
-again from placement (run R18). That layout passes every check of the sign-off command (run S32), with +16.5 ps of setup at SS and +2.0 ps of hold in shift mode at SS, and every own check, the clock limits and the spare check included. Release 2.5 is signed off. Its release run (``signoff run --release``, run S33, commit acac8d2) passed
-29 checks, the recorded figures among them.
+Its first layout (run R17) passed the sign-off command (run S30) but failed the spare check, and the layout was
+built again from placement (run R18). That layout passes every check of the sign-off command (run S32), with +16.5
+ps of setup at SS and +2.0 ps of hold in shift mode at SS, and every own check, the clock limits and the spare check
+included. Release 2.5 is signed off. Its release run (``signoff run --release``, run S33, commit acac8d2) passed 29
+checks, the recorded figures among them.
 
 Releases
 --------
