@@ -1338,7 +1338,10 @@ The macro straps are the only M5 over a macro, which cuts the core straps at its
 because the block buffer's banks are stacked edge to edge, and overlapping halos left the lowest stripes of each upper
 bank without a strap. Every one of the 1,533 macro supply stripes has at least one cut to an M5 strap (run G1).
 The kit's deck wants 45 nm between V6 cuts and between V8 cuts, which pdngen's default arrays break, so the M6 to M7
-and M8 to M9 connections use cut pitches of 0.078 and 0.114 um.
+and M8 to M9 connections use cut pitches of 0.078 and 0.114 um. Where the notch trims the M8 and M9 ground straps at
+its corner, they cross in a strip too thin for a cut, and the grid stage removes the via that pdngen puts there with
+its cuts overhanging the straps. The M3 pads of the rail-to-M5 via stacks are grown from 34 to 40 nm high, so that no
+edge of them is short enough for the tip-to-side spacing of the design rule manual (review row R66).
 
 Run S2 met the macros' figures (VDD 8.75 mV at bank 7) but dropped 30.1 mV on VSS at the lower leg's top row under the
 notch. That row's upper rail lies on the notch edge. The straps of the lower leg end at the last M6 strap below it,

@@ -18,7 +18,8 @@ SCAN_ENABLE_BOUND_SCALE ?= 1
 XPROP_ARGS ?=
 
 # check-spares reads the placed database, where the spares are inserted, whatever the stage of the others
-OWN_CHECKS := check-xprop check-occ check-scan check-capture-trace check-vt check-clocks check-scan-enable check-spares
+OWN_CHECKS := check-xprop check-occ check-scan check-capture-trace check-vt check-clocks check-scan-enable check-spares \
+	check-drc
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
 
@@ -149,3 +150,23 @@ spares-image: $(BUILD)/$(SPARES_IMAGE_STAGE).odb
 		|| { tail -20 $(BUILD)/logs/spares_image.log; exit 1; }
 	@grep "^image: " $(BUILD)/logs/spares_image.log
 	@test -s $(BUILD)/spares_$(SPARES_IMAGE_STAGE).png && echo "flow: $(BUILD)/spares_$(SPARES_IMAGE_STAGE).png"
+
+# design rules over the whole die of the final GDS: the flow's KLayout deck on every window, and the spacing rules
+# at short edges that the deck leaves out, measured by the check itself
+DRC_GDS ?= $(BUILD)/final.gds
+DRC_ARGS ?=
+DRC_PYTHON := $${PYTHON_EXE:-python3} -B
+
+check-drc:
+	@mkdir -p $(CHECKS)/drc
+	@$(DRC_PYTHON) scripts/check_drc.py $(DRC_GDS) --out $(CHECKS)/drc $(DRC_ARGS) > $(CHECKS)/drc.log 2>&1; \
+	status=$$?; \
+	grep "^drc: " $(CHECKS)/drc.log | grep -v ": 0 places$$"; \
+	grep -q "^drc: \(PASS\|FAIL\) " $(CHECKS)/drc.log || echo "drc: FAIL could not run, see $(CHECKS)/drc.log"; \
+	[ $$status -eq 0 ] && grep -q "^drc: PASS " $(CHECKS)/drc.log
+
+# a 10 um window of the final GDS with a V8 cut on no metal and an M3 pad 21 nm from a wire planted beside it
+check-drc-fault: $(DRC_GDS)
+	@mkdir -p $(CHECKS)/faults
+	@$(DRC_PYTHON) scripts/check_drc.py $(DRC_GDS) --plant $(CHECKS)/faults/drc_planted.gds
+	$(call expect_failure,$(MAKE) --no-print-directory check-drc DRC_GDS=$(CHECKS)/faults/drc_planted.gds CHECKS=$(CHECKS)/faults,check-drc-fault)
