@@ -155,18 +155,22 @@ spares-image: $(BUILD)/$(SPARES_IMAGE_STAGE).odb
 # at short edges that the deck leaves out, measured by the check itself
 DRC_GDS ?= $(BUILD)/final.gds
 DRC_ARGS ?=
+# windows checked at a time, each a single-threaded KLayout session for most of its run
+DRC_JOBS ?= 8
 DRC_PYTHON := $${PYTHON_EXE:-python3} -B
 
 check-drc:
 	@mkdir -p $(CHECKS)/drc
-	@$(DRC_PYTHON) scripts/check_drc.py $(DRC_GDS) --out $(CHECKS)/drc $(DRC_ARGS) > $(CHECKS)/drc.log 2>&1; \
+	@$(DRC_PYTHON) scripts/check_drc.py $(DRC_GDS) --out $(CHECKS)/drc --jobs $(DRC_JOBS) $(DRC_ARGS) > $(CHECKS)/drc.log 2>&1; \
 	status=$$?; \
 	grep "^drc: " $(CHECKS)/drc.log | grep -v ": 0 places$$"; \
 	grep -q "^drc: \(PASS\|FAIL\) " $(CHECKS)/drc.log || echo "drc: FAIL could not run, see $(CHECKS)/drc.log"; \
 	[ $$status -eq 0 ] && grep -q "^drc: PASS " $(CHECKS)/drc.log
 
-# a 10 um window of the final GDS with a V8 cut on no metal and an M3 pad 21 nm from a wire planted beside it
-check-drc-fault: $(DRC_GDS)
+# a layout of three shapes: a V8 cut on no metal and an M3 pad 21 nm from a wire; the check must fail and name both
+check-drc-fault:
 	@mkdir -p $(CHECKS)/faults
-	@$(DRC_PYTHON) scripts/check_drc.py $(DRC_GDS) --plant $(CHECKS)/faults/drc_planted.gds
+	@$(DRC_PYTHON) scripts/check_drc.py --plant $(CHECKS)/faults/drc_planted.gds
 	$(call expect_failure,$(MAKE) --no-print-directory check-drc DRC_GDS=$(CHECKS)/faults/drc_planted.gds CHECKS=$(CHECKS)/faults,check-drc-fault)
+	@grep -q "^drc: FAIL .*M3.S.2 1\b.*V8.AUX.1" $(CHECKS)/faults/drc.log \
+		|| { echo "check-drc-fault: the check did not name both planted faults, see $(CHECKS)/faults/drc.log"; exit 1; }

@@ -345,7 +345,7 @@ def check(arguments):
 
     if arguments.deck:
         names, kept, in_cells, count, seconds = deck_windows(arguments, arguments.out)
-        print(f"drc: deck {len(names)} rules on {count} windows of {arguments.window_um:g} um covering the die, "
+        print(f"drc: deck {len(names)} rules on {count} window{'' if count == 1 else 's'} of {arguments.window_um:g} um covering the die, "
               f"{arguments.jobs} at a time, in {seconds:.0f} s")
         with open(os.path.join(arguments.out, "deck_markers.txt"), "w") as handle:
             for category in sorted(set(kept) | set(in_cells)):
@@ -371,49 +371,41 @@ def check(arguments):
 
 
 def plant(arguments):
-    """A window of the layout with two faults planted beside it: a V8 cut on no metal, which the deck must report
-    (V8.AUX.1), and an M3 pad of 90 by 34 nm whose 34 nm edge stands 21 nm from an M3 wire, which the own
-    measurement must report (M3.S.2)."""
+    """A layout of three shapes with two faults: a V8 cut on no metal, which the deck must report (V8.AUX.1), and an
+    M3 pad of 90 by 34 nm whose 34 nm edge stands 21 nm from the side of an M3 wire, which the own measurement must
+    report (M3.S.2)."""
     if db is None:
         raise CheckError("KLayout's Python module (klayout.db) is missing")
     layout = db.Layout()
-    layout.read(arguments.gds)
-    top = layout.top_cells()[0]
-    x, y = (float(value) for value in arguments.window.split(","))
-    window = db.DBox(x, y, x + 10.0, y + 10.0)
-    clip = layout.cell(layout.clip(top.cell_index(), window.to_itype(layout.dbu)))
-    clip.name = top.name + "_planted"
+    layout.dbu = 0.00025
+    top = layout.create_cell("planted")
 
     def rectangle(number, x0, y0, x1, y1):
-        clip.shapes(layout.layer(number, 0)).insert(db.DBox(x + x0, y + y0, x + x1, y + y1))
+        top.shapes(layout.layer(number, 0)).insert(db.DBox(x0, y0, x1, y1))
 
-    # beside the window, where nothing else is drawn (offsets in um from its lower left corner)
-    rectangle(85, 11.0, 1.0, 11.04, 1.04)
-    rectangle(30, 11.0, 3.0, 11.09, 3.034)
-    rectangle(30, 11.111, 2.5, 11.129, 3.5)
-    options = db.SaveLayoutOptions()
-    options.select_cell(clip.cell_index())
-    layout.write(arguments.plant, options)
-    print(f"drc: planted a V8 cut on no metal and an M3 pad 21 nm from a wire beside window {window} in {arguments.plant}")
+    rectangle(85, 1.0, 1.0, 1.04, 1.04)
+    rectangle(30, 1.0, 3.0, 1.09, 3.034)
+    rectangle(30, 1.111, 2.5, 1.129, 3.5)
+    layout.write(arguments.plant)
+    print(f"drc: planted a V8 cut on no metal and an M3 pad 21 nm from a wire in {arguments.plant}")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("gds")
+    parser.add_argument("gds", nargs="?")
     parser.add_argument("--out", help="folder for the reports")
-    parser.add_argument("--plant", metavar="GDS", help="write a window of the layout with planted faults, and check nothing")
-    parser.add_argument("--window", default="20,20", help="lower left corner of the planted window, um")
+    parser.add_argument("--plant", metavar="GDS", help="write a small layout with planted faults, and check nothing")
     parser.add_argument("--no-deck", dest="deck", action="store_false", help="measure the short-edge gaps only")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for the deck on one window")
-    parser.add_argument("--window-um", type=float, default=40.0)
+    parser.add_argument("--window-um", type=float, default=20.0)
     parser.add_argument("--jobs", type=int, default=4, help="windows checked at a time")
     arguments = parser.parse_args()
     try:
         if arguments.plant:
             return plant(arguments)
-        if not arguments.out:
-            raise CheckError("--out is required")
+        if not arguments.out or not arguments.gds:
+            raise CheckError("a GDS and --out are required")
         return check(arguments)
     except CheckError as error:
         print(f"drc: FAIL could not run: {error}")
