@@ -16,8 +16,8 @@ views: $(BUILD)/views.checked
 # stage inputs; each hash covers the upstream database, so a new placement reaches every later stage
 INPUTS_cts := $(BUILD)/place.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/cts.tcl $(BACKEND_SDC)
 INPUTS_grt := $(BUILD)/cts.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/route.tcl $(BACKEND_SDC)
-INPUTS_route := $(BUILD)/grt.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/route.tcl $(BACKEND_SDC)
-INPUTS_eco := $(BUILD)/route.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/eco.tcl $(BACKEND_SDC)
+INPUTS_route := $(BUILD)/grt.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/route.tcl flow/$(DESIGN)/pin_access.tcl $(BACKEND_SDC)
+INPUTS_eco := $(BUILD)/route.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/pin_access.tcl $(BACKEND_SDC)
 INPUTS_finish := $(BUILD)/eco.odb $(BACKEND_LIBRARY) flow/$(DESIGN)/finish.tcl $(BACKEND_SDC)
 INPUTS_views := $(BUILD)/final.odb $(BACKEND_LIBRARY) flow/write_views.tcl flow/constraint_view.tcl flow/timing_view.tcl \
 	/opt/signoff/sdc.tcl $(foreach mode,$(MODES),constraints/$(DESIGN)_$(mode).sdc) signoff/$(DESIGN).limits.toml

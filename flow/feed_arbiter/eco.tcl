@@ -425,7 +425,8 @@ puts "eco: double-spacing rule taken off $ruled clock nets"
 
 set lines [report_slack eco_start]
 lappend lines {*}[report_design_rules eco_start]
-set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -verbose 1]
+source $::env(FLOW_DIR)/$::env(DESIGN)/pin_access.tcl
+set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -verbose 1 {*}$via_in_pin_arguments]
 
 # A round repairs on the extracted parasitics, legalizes only new and resized cells, reroutes the nets of every
 # cell that changed, and extracts again.

@@ -62,8 +62,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
     save_stage grt
 } else {
     load_corner_stage grt
+    source $::env(FLOW_DIR)/$::env(DESIGN)/pin_access.tcl
+    pin_access_inside_pins
     set route_arguments [list -output_drc $reports/route_drc.rpt -output_maze $flow_build/logs/route_maze.log \
-        -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1]
+        -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1 {*}$via_in_pin_arguments]
     detailed_route {*}$route_arguments
 
     # the kit's LEF has no antenna rules, so repair finds nothing to reroute and the check finds nothing
