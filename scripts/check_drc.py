@@ -89,6 +89,11 @@ DECK_EXEMPT = {
     "V2.M3.AUX.2": STOCK + ", inside the rail-to-M5 via stacks",
     "V4.M5.AUX.2": STOCK + ", inside the rail-to-M5 via stacks",
     "V5.M6.AUX.2": STOCK + ", inside the M5-to-M6 grid vias",
+    # the same class at the layers above M6, where the stock block's grid ends
+    "V6.M7.AUX.2": "the class of V2.M3.AUX.2 to V5.M6.AUX.2 (a grid via narrower than its strap) above the stock "
+                   "block's grid, which ends at M6",
+    "V7.M8.AUX.2": "the class of V2.M3.AUX.2 to V5.M6.AUX.2 (a grid via narrower than its strap) above the stock "
+                   "block's grid, which ends at M6",
 }
 
 
