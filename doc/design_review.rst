@@ -15,7 +15,10 @@ R57 and R58 while its clock trees were studied. Their fixes make release 2.3. R5
 by directed cases at legal input, and their fixes, with the ECO stage's clock mend for R57, make release 2.4. R62
 and R63 were found by sign-off on release 2.4's first routed database. R64 was found in release 2.4 by directed
 cases at legal input, and its fix makes release 2.5. R65 was found by the test command on release 2.5's first
-placement, after that layout had been signed off.
+placement, after that layout had been signed off. R66 and R67 were found in release 2.5's GDS after its sign-off,
+whose drc check reads only some windows of the die with a deck that leaves out the spacing rules at short edges,
+and their fixes make release 2.6. R68 was found by the project's own check of the whole die on release 2.6's
+grid, and is open.
 
 A finding is serious when its case delivers wrong data, loses packets or misses a limit of the specification, and
 minor when it costs area, a sign-off check or a later change without a wrong result. The last column names where each
@@ -606,6 +609,33 @@ case is exercised. It does not record a result.
      - A grid point with no cell of its unit within 16 um moves onto the nearest standard cell of any unit. The
        spare check is one of the own checks that every release build runs.
      - ``make check-spares`` on the placed database; ``make check-spares-fault``
+   * - R66
+     - Where the notch trims the M8 and M9 ground straps at its corner, they cross in a strip 47 nm high. The
+       grid builder filled it with a row of nine V8 cuts with an enclosure of -13 nm, whose cuts overhang the M8
+       strap (V8.AUX.1 at (143.824, 89.754) um and along the row). Sign-off's drc reads a fifth of the die's 10 um
+       windows and its draw did not take that corner.
+     - serious
+     - The grid stage removes every grid via with a negative enclosure (one in the die) and checks that every
+       shape stays connected. ``make check-drc`` runs the deck on windows that cover the whole die.
+     - ``make check-drc`` on the final GDS; ``make check-drc-fault`` (a V8 cut on no metal)
+   * - R67
+     - The deck's spacing rules for M1 to M3 and M8 to M9 keep a marker only on a polygon with no edge of the other
+       length class, so no wire end near another wire is reported. Measured from the design rule manual, the rail
+       stacks' M3 pads of 90 by 34 nm stand 21 nm from M3 wires, where an edge of 36 nm or less wants 25 nm from a
+       side (M3.S.2), and the VIA12 pads that the router puts at the end of a pin or 1 nm off its edge stand 18 to
+       24 nm from the next pin (M1.S.2, S.4 and S.5). The router's end-of-line rule covers only ends under 25 nm.
+     - serious
+     - The grid stage grows the M3 pads to 40 nm, so that every edge of them is long. Pin access vias lie inside
+       their M1 pins in detailed routing and the ECO stage. ``make check-drc`` measures those rules itself.
+     - ``make check-drc`` on the final GDS; ``make check-drc-fault`` (an M3 pad 21 nm from a wire)
+   * - R68
+     - The M8 and M9 straps are 1.6 um wide and run in pairs 0.8 um apart. The design rule manual wants 1 um
+       between two M8 or two M9 shapes where one is 1 um wide or more (M8.S.8, M9.S.8). The deck marks every pair;
+       sign-off passes them with the stock blocks' errors, though no stock block has an M8 or M9 grid.
+     - serious
+     - None in release 2.6, whose change is limited to R66 and R67: the straps need 1 um between them, which moves
+       the grid and every later stage. ``make check-drc`` holds both rules, so it fails on release 2.6.
+     - ``make check-drc`` on the final GDS
 
 The review also looked at the clock insertion delay, whose estimate with RVT clock cells exceeds the limit. It was not
 shown as a fault, and the clock trees of the specification use LVT or SLVT cells and an upper-layer trunk for it.

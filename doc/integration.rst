@@ -831,7 +831,33 @@ Its first layout (run R17) passed the sign-off command (run S30) but failed the 
 built again from placement (run R18). That layout passes every check of the sign-off command (run S32), with +16.5
 ps of setup at SS and +2.0 ps of hold in shift mode at SS, and every own check, the clock limits and the spare check
 included. Release 2.5 is signed off. Its release run (``signoff run --release``, run S33, commit acac8d2) passed 29
-checks, the recorded figures among them.
+checks, the recorded figures among them. Its GDS breaks the kit's rule V8.AUX.1 at the notch's corner, outside the
+windows that the command's drc check read (review row R66), and has gaps at short M1 and M3 edges under the design
+rule manual's limits (R67); release 2.6 replaces it.
+
+Release 2.6
+-----------
+
+Release 2.6 is release 2.5's RTL on a new layout with two repairs of the GDS. Pins, outline, macros, clocks, modes,
+the register map, the counters' meanings and the reset behaviour are those of release 2.5. What the top level sees
+differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subject
+     - release 2.6
+   * - power grid
+     - The notch's corner has no V8 array between the trimmed M8 and M9 ground straps (review row R66); the straps
+       still join the rest of the grid elsewhere. The rail-to-M5 via stacks' M3 pads are 40 nm high (R67). Strap
+       widths and pitches are release 2.5's, so the M8 and M9 straps stay 0.8 um apart in each pair (R68).
+   * - routing
+     - Every via onto an M1 pin lies inside the pin (R67). Wires and timing differ from release 2.5's throughout.
+   * - design rules
+     - ``make check-drc`` judges the whole die with the flow's deck and measures the spacing rules at short edges
+       that the deck leaves out. It fails on release 2.6 (R67, R68).
+
+Release 2.6 is not signed off: its sign-off run had not finished when these notes were written.
 
 Releases
 --------
@@ -897,6 +923,11 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
        ``signoff run --record`` and ``make check-own``); R17 and S30 were the first layout and its sign-off
      - ``SIGNOFF PASS``, 29 passed (run S33), with the pending list of commit acac8d2
      - ``make views`` from run R18's database
+   * - 2.6
+     - ba3fff7 (RTL of 3b83a5a; later commits add its records)
+     - R19 (``make views`` from synthesis on, detailed routing started again from global routing)
+     - not run
+     - ``make views`` from run R19's database
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit
 09671cd on the routed database of run R7 (commit 67060ce, which differs from 09671cd only in the ECO stage), with the

@@ -1037,6 +1037,42 @@ something are linked.
      - 0
      - 87,322, 11,459
      - :doc:`release_2_5`
+   * - D1
+     - none (the flow's gcd block)
+     - ``scripts/check_drc.py`` on the flow's stock gcd block for asap7, routed by the flow as installed and once more
+       with pin access vias inside the M1 pins: 88 gaps at short M1 edges and 12 at M3 with the defaults, 1 and 11
+       with the setting; the deck on 9 windows of 8 um gives the same seven rule classes as on the whole die at once
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - :doc:`release_2_6`
+   * - D2
+     - 3b83a5a (grid stage of d5967d2)
+     - the deck on 117 windows of 20 um over a GDS streamed from run R19's grid stage, a probe (52 minutes at four
+       windows at a time): no V8.AUX.1, M8.S.8 152 and M9.S.8 149 markers on the strap pairs
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_2_6`
+   * - R19
+     - 3b83a5a (grid stage of d5967d2, global routing of route.tcl at d5967d2, detailed routing of ba3fff7)
+     - ``make views`` from synthesis on in a new build folder; detailed routing stopped at 70% of its first pass and
+       started again from the global route with pin access vias inside the M1 pins: 24,443 violations after the
+       first pass, 0 after the last; 2,292 gaps at short M1 edges, none on M2, M3, M8 or M9 (a probe on a GDS streamed
+       from the routed database)
+     - +2.2
+     - 0
+     - FF +1.3
+     - 0
+     - 0
+     - 87,313, 11,458
+     - :doc:`release_2_6`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

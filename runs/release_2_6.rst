@@ -1,0 +1,125 @@
+Release 2.6 layout repairs and build (runs D1, D2 and R19)
+==========================================================
+
+Release 2.6 is release 2.5's RTL (commit 3b83a5a) on a new layout with two repairs of the GDS (review rows R66 and
+R67), which release 2.5's sign-off did not see: its drc check reads a fifth of the die's 10 um windows, with a deck
+whose spacing rules at short edges report nothing on routed wires. Pins, outline, macros, clocks, modes and registers
+are release 2.5's. The machine that held release 2.5's build was replaced, so every stage ran again from synthesis.
+
+The V8 array at the notch's corner (R66)
+----------------------------------------
+
+The notch keeps every routing layer free above the lower leg's last rail, from (145.80, 90.774) um. ``pdngen`` keeps
+wide straps about 1 um from it, so the M8 ground strap that crosses the notch's height ends at x = 144.8 um and the
+M9 ground strap beside the notch ends at y = 89.807 um. They overlap in a strip 1.04 um wide and 47 nm high, and
+``pdngen`` filled it with a via of nine cuts and a bottom enclosure of -13 nm (``via8_9_1040_14_1_9_114_114``): its
+M8 pad is 14 nm high under 40 nm cuts, whose lower 13 nm lie below the M8 strap, the V8.AUX.1 markers at
+(143.824, 89.754) um and along the row. It is the only via of the grid with a negative enclosure. The grid stage now
+removes every such via and prints it:
+
+.. code-block:: text
+
+   pdn: 1 vias with cuts outside their pads removed: VSS via8_9_1040_14_1_9_114_114 at (144.280, 89.767) um
+   pdn: 15701 M2 and M3 pads grown to 40 nm
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+Gaps at short edges (R67)
+-------------------------
+
+The deck's M1 to M3 rules keep a spacing marker only on polygons that have no edge of the other length class
+(``m1.space(25.nm).polygons.not_interacting(m1.edges.with_length(36.nm..100.mm))`` for M1.S.2), and every routed
+wire has both, so tip-to-side and tip-to-tip gaps are never reported. The same holds for M8 and M9. ``make
+check-drc`` measures them itself (``scripts/check_drc.py``): every pair of facing edges closer than the layer's
+largest limit, taken whole, is classed by the two edges' lengths as in the design rule manual (ASAP7 PDK Design Rule
+Manual, M1-M3 and M8-M9 design rules) and held to that class's limit. A gap that the kit's standard cells show alone,
+with the same two edges, is counted and not held.
+
+Run D1 is that measurement, and the deck on windows, on the flow's stock gcd block for asap7, built by the flow as
+installed (``make -f $FLOW_HOME/Makefile``, 4 threads) and once more with pin access vias inside the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gcd, 6_final.gds
+     - M1.S.2
+     - M1.S.4
+     - M1.S.5
+     - M3.S.2
+     - gaps in the kit's cells alone
+   * - the flow's defaults
+     - 69, closest 18.0 nm
+     - 14, closest 22.0 nm
+     - 5, closest 20.0 nm
+     - 12, closest 21.0 nm
+     - 0
+   * - ``VIA_IN_PIN_MIN_LAYER = VIA_IN_PIN_MAX_LAYER = M1``
+     - 1, closest 18.0 nm
+     - 0
+     - 0
+     - 11, closest 21.0 nm
+     - 0
+
+Every M1 gap lies at a VIA12 pad (18 by 22 nm), placed at a pin's end or 1 nm off its edge, whose 22 nm side stands
+18 to 24 nm from the next pin; the kit's cells alone keep 25 nm. Every M3 gap lies at the 90 by 34 nm M3 pad of a
+rail-to-M5 via stack, 21 nm from an M3 wire. The router's end-of-line rule covers only line ends under 25 nm wide.
+The grid stage now grows those pads to 40 nm about their centre (15,701 pads), and detailed routing and the ECO stage
+keep pin access vias inside the M1 pins (``flow/feed_arbiter/pin_access.tcl``). On this design's global route, pin
+access with that setting leaves no pin without an access point, with 11,784 via access points against 14,895.
+
+The deck on the whole die
+-------------------------
+
+Run on the whole GDS at once, the deck did not finish one V1 enclosure step in 26 minutes: the rails' via arrays
+hold 4.7 million cuts. It runs as it lies on windows instead, each with the whole placements of the kit's cells that
+reach within 1 um of it and the wires and vias cut 1 um outside; a marker counts in the window whose core holds its
+centre. On the stock gcd block, windows of 8 um gave the same seven rule classes as the whole die at once. Those
+classes are not held (``DECK_EXEMPT`` in the script, each with its reason), nor V6.M7.AUX.2 and V7.M8.AUX.2, the same
+class above M6, where the stock grid ends. A 40 um window of this design took over ten minutes, a 20 um window about
+two and a half.
+
+Run D2 is the deck on 117 windows of 20 um over a GDS streamed from this build's grid stage (macros, taps, rails and
+straps; a probe, four windows at a time, 52 minutes). It finds no V8.AUX.1 marker and no marker of the grown pads.
+It marks every pair of M8 and M9 straps (M8.S.8 152 times, M9.S.8 149 times): the straps are 1.6 um wide and 0.8 um
+apart, where the design rule manual wants 1 um beside a shape 1 um wide or more (review row R68). Sign-off passes
+those markers with the stock blocks' errors. Release 2.6 keeps the grid's pitches and widths, so ``make check-drc``
+fails on them.
+
+Layout (run R19)
+----------------
+
+Run R19 is ``make views`` in a new build folder, from synthesis on, with the grid stage of commit d5967d2. Its first
+detailed route, with the router's default pin access, was stopped at 70% of its first pass once run D1 had shown the
+VIA12 gaps; detailed routing then started again from the same global route with pin access vias inside the M1 pins
+(commit ba3fff7). The global route came from ``route.tcl`` of commit d5967d2, whose global branch equals that of
+ba3fff7, so its database was kept and the stage's input hash written anew. Pin access found an access point for every
+pin. The router needed more passes than release 2.5's (run R18, 84 minutes in all):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24443.
+   [INFO DRT-0199]   Number of violations = 2283.
+   [INFO DRT-0199]   Number of violations = 1116.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 violations after detailed routing, 0 antenna violations
+   timing route SS: setup wns 2.2 ps, tns 0.0 ps; hold wns 14.4 ps, tns 0.0 ps
+   timing route FF: setup wns 272.8 ps, tns 0.0 ps; hold wns 1.3 ps, tns 0.0 ps
+   rules route: 102 slew, 0 capacitance violations
+
+Streamed to GDS with the platform's layer map (a probe, not the final stream), the routed database measures:
+
+.. code-block:: text
+
+   drc: own M1.S.2 (tip to side, one edge 36 nm or less and the other over 36 nm) under 25 nm: 2172 places, closest 18.0 nm at (2.151, 33.543) um
+   drc: own M1.S.4 (tip to tip, both edges under 24 nm) under 31 nm: 44 places, closest 18.0 nm at (84.915, 50.939) um
+   drc: own M1.S.5 (tip to tip, one edge 24 to 36 nm and the other under 24 nm) under 31 nm: 76 places, closest 18.0 nm at (10.863, 26.280) um
+   drc: own M1: 629829 merged polygons measured, 1201792 edge pairs under 31 nm classed
+   drc: own M2: 421542 merged polygons measured, 323292 edge pairs under 31 nm classed
+   drc: own M3: 263972 merged polygons measured, 204871 edge pairs under 31 nm classed
+
+M2 and M3 have no gap, so the grown pads hold. About 650 of the M1 gaps lie where a routed M1 wire runs 18 nm beside
+the rails' 18 nm ends at the core's left and right edges (the first place above: a wire at x = 2.124 to 2.142 um,
+rails from 2.160 um). Most others involve a VIA12 pad or a cell's own shape whose edge is changed where it merges
+with a pad or the grid's rail, which the check then counts as the design's (README, Open). None of these was mended
+in release 2.6.

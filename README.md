@@ -4,7 +4,7 @@ The feed arbiter is one slice of the receive ASIC of a long-haul trading network
 market-data feed from two 25GbE MACs, rebuilds radio packets lost on the microwave route from four Reed-Solomon
 parity slots per block of eight, and delivers the first good copy of every packet to the market-data decoders on
 their own clock. It is one flat ASAP7 block, `feed_arbiter`, with six clocks (`clk_core` at 1171.875 MHz), three
-modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,000 cells.
+modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 87,000 cells.
 
 <img src="runs/images/route_r18.png" width="480" alt="routed feed arbiter, release 2.5, run R18">
 
@@ -19,7 +19,8 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 92,00
 | 2.2 | commit 8cf6d39 (`make signoff`) | run R12, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S22 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S23, pending list of commit f41d7d6) and 28 passed in run S22, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 366.0 ps, skew 82.9 ps); every other own check passes |
 | 2.3 | commit 14b6d41 (`make signoff`) | run R13, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S24 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S25, pending list of commit de02e39) and 28 passed in run S24, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 355.1 ps, skew 84.5 ps); every other own check passes |
 | 2.4 | commit 2021e67 (`make signoff`; RTL of commit e2d1635) | run R16, `make signoff SIGNOFF_FLAGS=--record`, with its sign-off run S27 (commit 2021e67) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S27, every own check passes; release run S28 (commit 43dd4fb): `SIGNOFF PASS feed_arbiter: 29 passed` |
-| 2.5 | commit 483fcb7 (`make views`; RTL of commit 3b83a5a) | run R18, `make views` (its ECO stage run again after sign-off run S31), with its sign-off run S32 (`signoff run --record` and `make check-own`) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S32, every own check passes (`clk_core` 324.4 ps, 72.0 ps); release run S33 (commit acac8d2): `SIGNOFF PASS feed_arbiter: 29 passed` |
+| 2.5 | commit 483fcb7 (`make views`; RTL of commit 3b83a5a) | run R18, `make views` (its ECO stage run again after sign-off run S31), with its sign-off run S32 (`signoff run --record` and `make check-own`) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S32, every own check passes (`clk_core` 324.4 ps, 72.0 ps); release run S33 (commit acac8d2): `SIGNOFF PASS feed_arbiter: 29 passed`; its GDS breaks the kit's rule V8.AUX.1 at the notch's corner, outside the windows that the command read (review row R66) |
+| 2.6 | commit ba3fff7 (`make views`; RTL of commit 3b83a5a) | run R19, `make views` from synthesis on (its detailed routing started again from global routing with pin access vias inside the pins) | **not signed off**: the sign-off run had not finished when these records were written, and `make check-drc` fails on the M8 and M9 strap spacing (review row R68) and on gaps at short M1 edges (below) |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -87,6 +88,21 @@ of the skew limit (run T7); run R18 needed none. Pins, outline, macros, clocks, 
 2.4's. The record is `runs/release_2_5.rst`, and what changes for the top level is in `doc/integration.rst`
 (Release 2.5).
 
+Release 2.6 is release 2.5's RTL on a new layout with two repairs of its GDS, which release 2.5's sign-off did not
+see, since the command's drc check reads a fifth of the die's 10 um windows with a deck whose spacing rules report
+nothing at a short edge of a routed wire. Where the notch trims the M8 and M9 ground straps at its corner, the grid
+builder had put a V8 array with its cuts overhanging the M8 strap; the grid stage now removes every grid via with a
+negative enclosure (review row R66). Measured from the design rule manual, the rail stacks' M3 pads stood 21 nm
+from M3 wires and the router's VIA12 pads 18 to 24 nm from the next M1 pin, where an edge of 36 nm or less wants
+25 nm from a side; the grid stage grows the pads to 40 nm, and detailed routing keeps pin access vias inside the
+M1 pins (R67). `make check-drc` runs the deck on windows that cover the whole die and measures the gaps at short
+edges itself. Its probe of the grid stage (run D2) found the M8 and M9 straps, 1.6 um wide in pairs 0.8 um apart,
+under the 1 um that the manual wants beside a shape that wide (R68), which release 2.6 leaves as it was. On run
+R19's routed database, before its ECO stage, the measurement finds no gap on M2, M3, M8 or M9 and 2,292 on M1
+(M1.S.2 2,172, M1.S.4 44 and M1.S.5 76, closest 18.0 nm): where a routed M1 wire runs beside the rails' ends at
+the core's edge, and where a VIA12 pad or a cell's own shape meets another shape. Pins, outline, macros, clocks,
+modes and registers are release 2.5's. The record is `runs/release_2_6.rst`.
+
 ## Targets and results
 
 | target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) | release 2.3 (runs R13, S24) | release 2.4 (runs R16, S27) | release 2.5 (runs R18, S32) |
@@ -130,6 +146,19 @@ layout and sign-off (runs R18 and S32), with the spare placement mended and the 
 
 Open:
 
+- Release 2.6's sign-off. Its layout (run R19) was routed without a violation; the sign-off run and `make
+  check-own` had not finished when these records were written.
+- `make check-drc` fails on release 2.6. The M8 and M9 straps, 1.6 um wide, run in pairs 0.8 um apart, where the
+  design rule manual wants 1 um (M8.S.8 and M9.S.8, 152 and 149 markers in run D2; review row R68); sign-off passes
+  them with the stock blocks' errors. Spacing them 1 um apart moves the grid and every later stage. On M1 the
+  measurement finds 2,292 gaps at short edges on run R19's routed database (closest 18.0 nm; review row R67): a
+  routed M1 wire beside the rails' ends at the core's edge (about 650), and VIA12 pads and cells' own shapes that
+  meet another shape. The check counts a gap as the kit's only where the kit's cells alone show it with the same two
+  edges, so a gap inside a cell whose edge merges with a rail or a via pad counts as the design's.
+- Sign-off's drc check reads a fifth of the die's windows, and its deck leaves out the spacing rules at short edges
+  (pending row `drc_whole_die`, `tool:`). `make check-drc` stands in; it takes about an hour on eight cores and is
+  not part of CI, which runs only its planted faults. Seven deck classes that the flow's stock gcd block also breaks,
+  and two more of the same class above M6, are counted and not held.
 - The flow constraints of releases 2.4 and 2.5 budget the test, MAC and bus inputs against capture mode's `tclk`
   reference, which the tree stage's delay buffers put after shift mode's, and their comment that shift keeps a margin
   no longer holds. The ECO stage repairs those inputs' hold against shift mode's reference on the routed database
@@ -199,12 +228,13 @@ Open:
 
 The test command is `bash .ci/run`: sign-off's bench, coverage and mutants checks, the reference model's self-test,
 the flow through global placement, the floorplan and scan rules, the own checks on the placed design (the `scan_en`
-bounds among them) and `signoff run --early`.
+bounds among them), the design rule check on its planted faults and `signoff run --early`.
 
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, global placement and the spare cells into `build/flow` |
 | `make signoff` | every stage to GDS and the views, `signoff run signoff/feed_arbiter.toml` and the own checks |
+| `make check-drc`, `make check-drc-fault` | the flow's KLayout deck on 20 um windows that cover the whole die of `build/flow/final.gds`, eight at a time (about an hour), and the spacing rules at short edges of M1 to M3 and M8 to M9, which the deck leaves out, measured from the design rule manual; the fault target plants a V8 cut on no metal and an M3 pad 21 nm from a wire |
 | `make check-spares`, `make spares-image` | the spare cells' count, mix and spread on a database, and their picture |
 | `make spares-fit` | ECO 1's registers and their own gates mapped onto the nearest spares of their class, with distances |
 | `make eco-dropped_once` (at commit eff4728) | release 2.1: the patched copy, its synthesis, the changed registers, the metal-only stage on release 2.0's final database, GDS, views, the cone proof, sign-off of `signoff/feed_arbiter_dropped_once.toml` and the own checks. Its script, patches and configuration stay in `flow/`, `eco/` and `signoff/`, outside the build, since this RTL holds the change |
@@ -213,6 +243,6 @@ bounds among them) and `signoff run --early`.
 | `make bench-seeds`, `make formal`, `make model` | the bench over 20 other seeds, the mutant proofs, the Murphi models |
 
 Required tools: `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed off), Yosys with
-`read_slang`, OpenROAD with OpenSTA, Verilator, Icarus Verilog, Python 3, KLayout's Python module for the pictures,
+`read_slang`, OpenROAD with OpenSTA, Verilator, Icarus Verilog, Python 3, KLayout (`klayout` in batch mode and its Python module) for the design rule check and the pictures,
 SymbiYosys with Yices for `make formal`, Debian's `rumur` for `make model`, and the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`, which is read where it lies. `build/` holds every result and is never committed.
