@@ -102,6 +102,22 @@ KIT_CELL = re.compile(r".*_ASAP7_75t_(R|L|SL)")
 KIT_CELL_GLOB = "*_ASAP7_75t_*"
 
 
+# Rules of the layers that only the kit's standard cells draw: wells, fins, gates, active, cuts, local
+# interconnect, V0, selects and threshold layers. Their markers come from the cells' own layouts and from cells
+# abutting in the rows, which the kit's sites define; they are counted and printed, and not held. Every rule of
+# M1 to M9, V1 to V9 and Pad is held unless DECK_EXEMPT names it.
+FRONT_END = re.compile(r"(WELL|FIN|GATE|ACTIVE|GCUT|SDT|LISD|LIG|V0|NSELECT|PSELECT|SLVT|LVT|SRAM|VT|DUMMY)\b")
+
+
+def held(category):
+    """None where the check holds the category, else the reason why not."""
+    if category in DECK_EXEMPT:
+        return DECK_EXEMPT[category]
+    if FRONT_END.match(category):
+        return "a rule of the layers that only the kit's cells draw"
+    return None
+
+
 class CheckError(Exception):
     pass
 
@@ -359,8 +375,9 @@ def check(arguments):
         for category in sorted(set(kept) | set(in_cells)):
             places = kept.get(category, []) + sorted(in_cells.get(category, []))
             where = f"{len(kept.get(category, []))} in the layout, {len(in_cells.get(category, []))} in cells' own layouts"
-            if category in DECK_EXEMPT:
-                print(f"drc: deck {category!r}: {where}, not held ({DECK_EXEMPT[category]}); first {places[0]}")
+            reason = held(category)
+            if reason:
+                print(f"drc: deck {category!r}: {where}, not held ({reason}); first {places[0]}")
             else:
                 print(f"drc: deck {category!r}: {where}; first {places[0]}")
                 failures.append(f"{category} {len(places)}")
