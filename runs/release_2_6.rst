@@ -75,7 +75,10 @@ hold 4.7 million cuts. It runs as it lies on windows instead, each with the whol
 reach within 1 um of it and the wires and vias cut 1 um outside; a marker counts in the window whose core holds its
 centre. On the stock gcd block, windows of 8 um gave the same seven rule classes as the whole die at once. Those
 classes are not held (``DECK_EXEMPT`` in the script, each with its reason), nor V6.M7.AUX.2 and V7.M8.AUX.2, the same
-class above M6, where the stock grid ends. A 40 um window of this design took over ten minutes, a 20 um window about
+class above M6, where the stock grid ends. Sixteen windows of run R19's routed database (a probe, stopped to free the
+cores for the ECO stage) also marked rules of the layers that only the kit's cells draw, GATE.S.1 2,217 times where
+cells abut, ACTIVE.LUP.1, and rules inside the kit's AO211x2, DLLx1 and TIELOx1 cells, which the gcd block's few
+cell types do not show; the check counts every rule of those layers and does not hold it. A 40 um window of this design took over ten minutes, a 20 um window about
 two and a half.
 
 Run D2 is the deck on 117 windows of 20 um over a GDS streamed from this build's grid stage (macros, taps, rails and

@@ -158,7 +158,9 @@ Open:
 - Sign-off's drc check reads a fifth of the die's windows, and its deck leaves out the spacing rules at short edges
   (pending row `drc_whole_die`, `tool:`). `make check-drc` stands in; it takes about an hour on eight cores and is
   not part of CI, which runs only its planted faults. Seven deck classes that the flow's stock gcd block also breaks,
-  and two more of the same class above M6, are counted and not held.
+  two more of the same class above M6, and every rule of the layers that only the kit's cells draw (wells, gates,
+  active, local interconnect, V0 and the like, which cells abutting in the rows break thousands of times) are
+  counted and not held; the last is a judgement of the check, not a measurement against a stock block.
 - The flow constraints of releases 2.4 and 2.5 budget the test, MAC and bus inputs against capture mode's `tclk`
   reference, which the tree stage's delay buffers put after shift mode's, and their comment that shift keeps a margin
   no longer holds. The ECO stage repairs those inputs' hold against shift mode's reference on the routed database
