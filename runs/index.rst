@@ -1065,13 +1065,14 @@ something are linked.
      - ``make views`` from synthesis on in a new build folder; detailed routing stopped at 70% of its first pass and
        started again from the global route with pin access vias inside the M1 pins: 24,443 violations after the
        first pass, 0 after the last; 2,292 gaps at short M1 edges, none on M2, M3, M8 or M9 (a probe on a GDS streamed
-       from the routed database)
-     - +2.2
+       from the routed database); one ECO round (10 cells, 0 violations after rerouting); figures of the finish
+       stage, the flow's own timing (``clk_core`` 321.8 ps, 74.1 ps at SS)
+     - +3.7
      - 0
-     - FF +1.3
+     - FF +6.4
      - 0
      - 0
-     - 87,313, 11,458
+     - 87,323, 11,459
      - :doc:`release_2_6`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release

@@ -126,3 +126,15 @@ the rails' 18 nm ends at the core's left and right edges (the first place above:
 rails from 2.160 um). Most others involve a VIA12 pad or a cell's own shape whose edge is changed where it merges
 with a pad or the grid's rail, which the check then counts as the design's (README, Open). None of these was mended
 in release 2.6.
+
+The ECO stage needed one round: 10 cells added, resized or moved, the loads of one block buffer net split behind two
+buffers, and 0 violations after rerouting. The finish stage's own timing (the flow's extraction, one corner a
+session):
+
+.. code-block:: text
+
+   timing final SS: setup wns 3.7 ps, tns 0.0 ps; hold wns 14.4 ps, tns 0.0 ps
+   timing final FF: setup wns 272.8 ps, tns 0.0 ps; hold wns 6.4 ps, tns 0.0 ps
+   clock final clk_core: u_occ_core.u_scan_mux.u_mux SS 9367 sinks, latency 247.7 to 321.8 ps, mean 282.0, skew 74.1 ps
+   rules final: 0 slew, 0 capacitance violations
+   area final: 87323 cells, 11459 um2 of cells, 6414 um2 of macros, utilization 58.0%, SLVT 10.6% of cells

@@ -101,7 +101,9 @@ under the 1 um that the manual wants beside a shape that wide (R68), which relea
 R19's routed database, before its ECO stage, the measurement finds no gap on M2, M3, M8 or M9 and 2,292 on M1
 (M1.S.2 2,172, M1.S.4 44 and M1.S.5 76, closest 18.0 nm): where a routed M1 wire runs beside the rails' ends at
 the core's edge, and where a VIA12 pad or a cell's own shape meets another shape. Pins, outline, macros, clocks,
-modes and registers are release 2.5's. The record is `runs/release_2_6.rst`.
+modes and registers are release 2.5's. After one ECO round the flow's own timing of run R19 reads +3.7 ps of setup
+at SS and +6.4 ps of hold at FF, with `clk_core` at 321.8 ps of insertion and 74.1 ps of skew, on 87,323 cells.
+The record is `runs/release_2_6.rst`.
 
 ## Targets and results
 
