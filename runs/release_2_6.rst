@@ -138,3 +138,8 @@ session):
    clock final clk_core: u_occ_core.u_scan_mux.u_mux SS 9367 sinks, latency 247.7 to 321.8 ps, mean 282.0, skew 74.1 ps
    rules final: 0 slew, 0 capacitance violations
    area final: 87323 cells, 11459 um2 of cells, 6414 um2 of macros, utilization 58.0%, SLVT 10.6% of cells
+
+.. image:: images/route_r19.png
+   :width: 640
+   :alt: run R19's final database: the L-shaped core with the notch at the upper right, the SRAM columns and rows,
+         and the routing

@@ -6,7 +6,7 @@ parity slots per block of eight, and delivers the first good copy of every packe
 their own clock. It is one flat ASAP7 block, `feed_arbiter`, with six clocks (`clk_core` at 1171.875 MHz), three
 modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 87,000 cells.
 
-<img src="runs/images/route_r18.png" width="480" alt="routed feed arbiter, release 2.5, run R18">
+<img src="runs/images/route_r19.png" width="480" alt="routed feed arbiter, release 2.6, run R19">
 
 ## Releases
 
