@@ -1074,6 +1074,18 @@ something are linked.
      - 0
      - 87,323, 11,459
      - :doc:`release_2_6`
+   * - D3
+     - 3b83a5a (run R19's build)
+     - ``make check-drc`` on run R19's final GDS, 117 windows of 20 um, eight at a time, 54 minutes: FAIL; no
+       V8.AUX.1, no gap at a short edge on M2, M3, M8 or M9; M1 gaps 2,299 (closest 18.0 nm); held deck rules
+       M1.S.6 631, M5.S.5 180, M8.S.8 152, M9.S.8 149, M4.S.3 34, M4.S.4 24, M1.S.4-5 1
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - 87,323, 11,459
+     - :doc:`release_2_6`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

@@ -143,3 +143,31 @@ session):
    :width: 640
    :alt: run R19's final database: the L-shaped core with the notch at the upper right, the SRAM columns and rows,
          and the routing
+
+
+The whole-die check on the final GDS (run D3)
+---------------------------------------------
+
+Run D3 is ``make check-drc`` on run R19's ``final.gds`` (117 windows of 20 um, eight at a time, 54 minutes, beside
+the sign-off run). It fails. No V8.AUX.1 marker stands anywhere on the die, and no gap at a short edge on M2, M3, M8
+or M9. What it holds:
+
+.. code-block:: text
+
+   drc: own M1.S.2 (tip to side, one edge 36 nm or less and the other over 36 nm) under 25 nm: 2178 places, closest 18.0 nm at (2.151, 33.543) um
+   drc: own M1.S.4 (tip to tip, both edges under 24 nm) under 31 nm: 45 places, closest 18.0 nm at (84.915, 50.939) um
+   drc: own M1.S.5 (tip to tip, one edge 24 to 36 nm and the other under 24 nm) under 31 nm: 76 places, closest 18.0 nm at (10.863, 26.280) um
+   drc: deck 258 rules on 117 windows of 20 um covering the die, 8 at a time, in 3222 s
+   drc: deck 'M1.S.4-5': 1 in the layout, 0 in cells' own layouts; first (84.915, 50.939) um
+   drc: deck 'M1.S.6': 631 in the layout, 0 in cells' own layouts; first (10.539, 6.960) um
+   drc: deck 'M4.S.3': 34 in the layout, 0 in cells' own layouts; first (35.104, 11.619) um
+   drc: deck 'M4.S.4': 24 in the layout, 0 in cells' own layouts; first (35.104, 11.619) um
+   drc: deck 'M5.S.5': 180 in the layout, 0 in cells' own layouts; first (218.376, 5.599) um
+   drc: deck 'M8.S.8': 152 in the layout, 0 in cells' own layouts; first (12.296, 5.360) um
+   drc: deck 'M9.S.8': 149 in the layout, 0 in cells' own layouts; first (16.160, 11.575) um
+   drc: FAIL own short-edge spacing and the deck on every window of the die: M1.S.2 2178, M1.S.4 45, M1.S.5 76, M1.S.4-5 1, M1.S.6 631, M4.S.3 34, M4.S.4 24, M5.S.5 180, M8.S.8 152, M9.S.8 149
+
+M1.S.6 (corner to corner), M4.S.3 and M4.S.4 (tip to tip on adjacent tracks) and M5.S.5 (parallel run on adjacent
+tracks) were not studied in this release: where they lie, whether the router or the cells' own shapes make them,
+and whether release 2.5's layout had them too. The stock gcd block breaks M4.S.5 and V1.S.4, which stand 1,612 and
+808 times here and are not held. The counts of the rules that are not held are in ``build/checks/drc.log``.
