@@ -857,7 +857,10 @@ differently:
      - ``make check-drc`` judges the whole die with the flow's deck and measures the spacing rules at short edges
        that the deck leaves out. It fails on release 2.6 (R67, R68).
 
-Release 2.6 is not signed off: its sign-off run had not finished when these notes were written.
+Its layout (run R19) passes every check of the sign-off command (run S34), with +3.7 ps of setup at SS and +4.2 ps
+of hold in shift mode at SS, and every own check but ``make check-drc`` (run D3), which fails on M8.S.8 and M9.S.8,
+on 2,299 gaps at short M1 edges, and on M1.S.6, M4.S.3, M4.S.4 and M5.S.5 of the deck. Release 2.6 is not signed
+off.
 
 Releases
 --------
@@ -925,8 +928,9 @@ once by ``signoff run --release`` on that build. Only ``SIGNOFF PASS`` signs a r
      - ``make views`` from run R18's database
    * - 2.6
      - ba3fff7 (RTL of 3b83a5a; later commits add its records)
-     - R19 (``make views`` from synthesis on, detailed routing started again from global routing)
-     - not run
+     - R19 and S34 (``make views`` from synthesis on, detailed routing started again from global routing, then
+       ``signoff run --record`` and ``make check-own``)
+     - not run: ``make check-drc`` fails (run D3)
      - ``make views`` from run R19's database
 
 Release 1.1 is the RTL of commit a7306d1 on the layout of runs R7 and S6. Run S6 is ``make signoff`` of commit

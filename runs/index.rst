@@ -1086,6 +1086,17 @@ something are linked.
      - 0 (router)
      - 87,323, 11,459
      - :doc:`release_2_6`
+   * - S34
+     - 3b83a5a (run R19's build, commit ba3fff7)
+     - ``signoff run --record`` and ``make check-own`` on run R19's folder: SIGNOFF PASS, 28 passed, figures recorded;
+       every own check passes but ``check-drc`` (run D3); ``clk_core`` 325.5 ps, 70.8 ps at SS
+     - +3.7
+     - 0
+     - shift SS +4.2
+     - 0
+     - 0
+     - 87,323, 11,459
+     - :doc:`release_2_6`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

@@ -1,5 +1,5 @@
-Release 2.6 layout repairs and build (runs D1, D2 and R19)
-==========================================================
+Release 2.6 layout repairs, build and sign-off (runs D1, D2, R19, D3 and S34)
+=============================================================================
 
 Release 2.6 is release 2.5's RTL (commit 3b83a5a) on a new layout with two repairs of the GDS (review rows R66 and
 R67), which release 2.5's sign-off did not see: its drc check reads a fifth of the die's 10 um windows, with a deck
@@ -171,3 +171,27 @@ M1.S.6 (corner to corner), M4.S.3 and M4.S.4 (tip to tip on adjacent tracks) and
 tracks) were not studied in this release: where they lie, whether the router or the cells' own shapes make them,
 and whether release 2.5's layout had them too. The stock gcd block breaks M4.S.5 and V1.S.4, which stand 1,612 and
 808 times here and are not held. The counts of the rules that are not held are in ``build/checks/drc.log``.
+
+Sign-off (run S34)
+------------------
+
+Run S34 is ``signoff run signoff/feed_arbiter.toml --record`` on run R19's folder, with the own checks beside it
+(``make check-drc`` is run D3; the other eight ran one after another):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3620 s
+   PASS  slack        54 of 54 items passed, 3620 s
+   PASS  ir           2 of 2 items passed, 4494 s
+   SIGNOFF PASS feed_arbiter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   clocks: PASS worst skew 70.8 ps (SS clk_core, limit 80), worst insertion 325.5 ps (SS clk_core, limit 350), parasitics extracted on build/flow/final.odb
+   scan: PASS 16 chains shift 883 random bits intact, 683 to 683 flops (0.0% from the mean) on /work/main/build/checks/final.v
+   spares: PASS 25 clusters hold the kit, their flops and tie cells, on build/flow/place.odb
+
+Setup is +3.7 ps at SS in functional mode (``writeback_word[3][53]`` to ``c2_bit_set`` in the bitmap), hold +4.2 ps
+in shift mode at SS from ``scan_in[12]``, static drop 1.67% on VDD and 1.58% on VSS, mutants 27 of 30 and 19 of 20
+(survivors 2, 19 and 26 of the whole draw and 104 of the control draw), coverage 98.9% of lines and branches.
+Every stage hash at commit ba3fff7 and later equals the build's; the global route's, written anew, stands for
+``route.tcl`` of ba3fff7, whose global branch built it at d5967d2. Release 2.6 is not signed off, since ``make
+check-drc`` fails (run D3), and its release run was not made.

@@ -8,14 +8,14 @@ feed_arbiter,core_area_um2,37635.1
 feed_arbiter,die_area_um2,39366
 feed_arbiter,excepted_endpoints,2696
 feed_arbiter,exceptions,41
-feed_arbiter,hold_slack_ns,0.001952
+feed_arbiter,hold_slack_ns,0.004177
 feed_arbiter,max_delays_ns,1.853
 feed_arbiter,period_ns,0.853
-feed_arbiter,power_mw,153.886
-feed_arbiter,setup_slack_ns,0.016507
+feed_arbiter,power_mw,153.925
+feed_arbiter,setup_slack_ns,0.003687
 feed_arbiter,synth_cells,81025
 feed_arbiter,timed_endpoints,70197
-feed_arbiter,wire_length_um,551647
+feed_arbiter,wire_length_um,553736
 feed_arbiter_dropped_once,bench_ingress_gbps,49.997
 feed_arbiter_dropped_once,bench_lost_packets,0
 feed_arbiter_dropped_once,bench_passthrough_latency_ns,16.592

@@ -20,7 +20,7 @@ modes (functional, scan shift, at-speed capture), 17 SRAM macros and about 87,00
 | 2.3 | commit 14b6d41 (`make signoff`) | run R13, `make signoff SIGNOFF_FLAGS=--record` in one call, with its sign-off run S24 | **not signed off**: `SIGNOFF PASS feed_arbiter: 29 passed` in the release run (run S25, pending list of commit de02e39) and 28 passed in run S24, which recorded its figures, but `make check-clocks` fails (`clk_core` insertion 355.1 ps, skew 84.5 ps); every other own check passes |
 | 2.4 | commit 2021e67 (`make signoff`; RTL of commit e2d1635) | run R16, `make signoff SIGNOFF_FLAGS=--record`, with its sign-off run S27 (commit 2021e67) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S27, every own check passes; release run S28 (commit 43dd4fb): `SIGNOFF PASS feed_arbiter: 29 passed` |
 | 2.5 | commit 483fcb7 (`make views`; RTL of commit 3b83a5a) | run R18, `make views` (its ECO stage run again after sign-off run S31), with its sign-off run S32 (`signoff run --record` and `make check-own`) | **signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S32, every own check passes (`clk_core` 324.4 ps, 72.0 ps); release run S33 (commit acac8d2): `SIGNOFF PASS feed_arbiter: 29 passed`; its GDS breaks the kit's rule V8.AUX.1 at the notch's corner, outside the windows that the command read (review row R66) |
-| 2.6 | commit ba3fff7 (`make views`; RTL of commit 3b83a5a) | run R19, `make views` from synthesis on (its detailed routing started again from global routing with pin access vias inside the pins) | **not signed off**: the sign-off run had not finished when these records were written, and `make check-drc` fails on the M8 and M9 strap spacing (review row R68) and on gaps at short M1 edges (below) |
+| 2.6 | commit ba3fff7 (`make views`; RTL of commit 3b83a5a) | run R19, `make views` from synthesis on (its detailed routing started again from global routing with pin access vias inside the pins), with its sign-off run S34 (`signoff run --record` and `make check-own`) | **not signed off**: `SIGNOFF PASS feed_arbiter: 28 passed` in run S34, and every own check passes but `make check-drc` (run D3), which fails on the M8 and M9 strap spacing (review row R68), on gaps at short M1 edges and on four more metal rules of the deck (below) |
 
 Release 1.2 adds one read-only register, `COUNT_FIBER_LATE` at 0x090, as an ECO on release 1.1's routed database.
 Its equiv check leaves 22 registers that the ECO did not touch undecided, since its prover stops each SAT call at
@@ -101,28 +101,28 @@ under the 1 um that the manual wants beside a shape that wide (R68), which relea
 R19's routed database, before its ECO stage, the measurement finds no gap on M2, M3, M8 or M9 and 2,292 on M1
 (M1.S.2 2,172, M1.S.4 44 and M1.S.5 76, closest 18.0 nm): where a routed M1 wire runs beside the rails' ends at
 the core's edge, and where a VIA12 pad or a cell's own shape meets another shape. Pins, outline, macros, clocks,
-modes and registers are release 2.5's. After one ECO round the flow's own timing of run R19 reads +3.7 ps of setup
-at SS and +6.4 ps of hold at FF, with `clk_core` at 321.8 ps of insertion and 74.1 ps of skew, on 87,323 cells.
-The record is `runs/release_2_6.rst`.
+modes and registers are release 2.5's. Its sign-off run S34 passed 28 checks, with +3.7 ps of setup at SS and +4.2
+ps of hold in shift mode at SS (`scan_in[12]`), and every own check but `make check-drc` passes. The record is
+`runs/release_2_6.rst`.
 
 ## Targets and results
 
-| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) | release 2.3 (runs R13, S24) | release 2.4 (runs R16, S27) | release 2.5 (runs R18, S32) |
-|---|---|---|---|---|---|---|---|---|---|
-| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost (fiber's own channels added) | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost |
-| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |
-| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.8%, 98.8% | 98.8%, 98.8% | 99.0%, 98.9% | 98.9%, 98.9% |
-| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) | 81,431, 92,426 | 81,535, 91,578 | 80,921, 89,348 | 81,025, 87,322 |
-| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) | +13.9 ps (SS) | +24.6 ps (SS) | +9.4 ps (SS) | +16.5 ps (SS) |
-| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) | +2.4 ps (FF) | +3.3 ps (FF) | +4.7 ps (SS, shift) | +2.0 ps (SS, shift) |
-| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps | **366.0 ps, 82.9 ps**: misses both (`make check-clocks`) | **355.1 ps, 84.5 ps**: misses both (`make check-clocks`) | 339.9 ps, 66.7 ps | 324.4 ps, 72.0 ps |
-| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% | VDD 1.72%, VSS 1.66% | VDD 1.62%, VSS 1.79% | VDD 1.73%, VSS 1.54% | VDD 1.66%, VSS 1.58% |
-| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% | 11.9% | 10.6% | 10.6% |
-| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops | 682 to 683 flops | 682 to 683 flops | 683 to 684 flops | 683 flops each |
-| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept |
-| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails | PASS (run S25); own clock check fails | PASS (runs S27, S28) | PASS (runs S32, S33) |
+| target | limit | release 1.1 (run S6) | release 1.2 (runs F3, S10) | release 2.0 (run R11) | release 2.1 (runs M3, S20) | release 2.2 (runs R12, S22) | release 2.3 (runs R13, S24) | release 2.4 (runs R16, S27) | release 2.5 (runs R18, S32) | release 2.6 (runs R19, S34) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| sustained ingress, both ports | at least 49.9 Gb/s | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost (fiber's own channels added) | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost | 49.997 Gb/s, 0 lost |
+| rebuild latency | at most 45.944 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns | 27.112 ns |
+| pass-through latency | at most 18.648 ns | 18.432 ns (run B2) | 18.432 ns | 18.432 ns | 18.432 ns | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) | 18.432 ns (`workload` 17.672 ns) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| line and branch coverage | 90% each | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.6%, 98.7% | 98.8%, 98.8% | 98.8%, 98.8% | 99.0%, 98.9% | 98.9%, 98.9% | 98.9%, 98.9% |
+| cells (`synth_cells`, placed) | about 50,000, ceiling 100,000 | 75,009, 82,503 | 74,599, 82,765 | 79,450, 89,154 | 79,389, 89,154 (0 added, removed, moved or resized) | 81,431, 92,426 | 81,535, 91,578 | 80,921, 89,348 | 81,025, 87,322 | 81,025, 87,323 |
+| setup, every mode and corner | 0 | +21.0 ps (SS) | +19.9 ps (SS) | +19.5 ps (SS) | +19.5 ps (SS) | +13.9 ps (SS) | +24.6 ps (SS) | +9.4 ps (SS) | +16.5 ps (SS) | +3.7 ps (SS) |
+| hold, every mode and corner | 0 | +6.0 ps (FF) | +3.2 ps (FF) | +3.3 ps (FF) | +3.3 ps (FF) | +2.4 ps (FF) | +3.3 ps (FF) | +4.7 ps (SS, shift) | +2.0 ps (SS, shift) | +4.2 ps (SS, shift) |
+| clock insertion, skew | at most 350 ps, 80 ps | 340.6 ps, 69.5 ps (`clk_core`, SS) | 337.7 ps, 66.6 ps | 329.8 ps, 60.8 ps | 329.9 ps, 60.8 ps | **366.0 ps, 82.9 ps**: misses both (`make check-clocks`) | **355.1 ps, 84.5 ps**: misses both (`make check-clocks`) | 339.9 ps, 66.7 ps | 324.4 ps, 72.0 ps | 325.5 ps, 70.8 ps |
+| static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.63% | VDD 1.69%, VSS 1.61% | VDD 1.65%, VSS 1.46% | VDD 1.65%, VSS 1.46% | VDD 1.72%, VSS 1.66% | VDD 1.62%, VSS 1.79% | VDD 1.73%, VSS 1.54% | VDD 1.66%, VSS 1.58% | VDD 1.67%, VSS 1.58% |
+| SLVT share | at most 28% | 6.8% | 6.8% | 11.2% | 11.2% | 11.5% | 11.9% | 10.6% | 10.6% | 10.6% |
+| scan chains | 16, within 10% | 650 to 651 flops | 650 to 674 flops (3.2%) | 660 to 661 flops | 660 to 661 flops | 682 to 683 flops | 682 to 683 flops | 683 to 684 flops | 683 flops each | 683 flops each |
+| die area | at most 39,366 um2 | 39,366 um2 | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, every cell and layer but M1 to M4 and V1 to V3 kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept | 39,366 um2, pins and outline kept |
+| sign-off | SIGNOFF PASS | PASS | FAIL on equiv (pending row `tool:`) | PASS (run S15) | PASS (run S21) | PASS (run S23); own clock check fails | PASS (run S25); own clock check fails | PASS (runs S27, S28) | PASS (runs S32, S33) | PASS (run S34); own `check-drc` fails |
 
 OCC pulses, capture clocking, crossings, routing, DRC, LVS and the rtl comparison pass in every release. Every figure
 names its run in `runs/index.rst`, and each run's record is in `runs/`.
@@ -144,12 +144,13 @@ T5 and R16), and its layout and sign-off (runs R16 and S27, review rows R62 and 
 row R64 with pairs of short resets in five bench runs (run B7), the bench over seeds 0 to 19 (240 runs, all pass),
 its function checks (run S29), `make formal` on its survivors, the ECO stage's early-leaf rule (run T7), and its
 layout and sign-off (runs R18 and S32), with the spare placement mended and the spare check among the own checks
-(review row R65), and the MAC and bus inputs' shift-mode hold repaired in the ECO stage.
+(review row R65), and the MAC and bus inputs' shift-mode hold repaired in the ECO stage. Release 2.6: the grid via
+that overhung its strap at the notch's corner removed and the rail stacks' M3 pads grown (review rows R66 and R67),
+pin access vias inside the M1 pins, `make check-drc` over the whole die with its planted faults in CI, and the
+layout and sign-off (runs R19, S34 and D3).
 
 Open:
 
-- Release 2.6's sign-off. Its layout (run R19) was routed without a violation; the sign-off run and `make
-  check-own` had not finished when these records were written.
 - `make check-drc` fails on release 2.6. The M8 and M9 straps, 1.6 um wide, run in pairs 0.8 um apart, where the
   design rule manual wants 1 um (M8.S.8 and M9.S.8, 152 and 149 markers in run D2; review row R68); sign-off passes
   them with the stock blocks' errors. Spacing them 1 um apart moves the grid and every later stage. On M1 the
