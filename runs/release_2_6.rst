@@ -192,6 +192,7 @@ Run S34 is ``signoff run signoff/feed_arbiter.toml --record`` on run R19's folde
 Setup is +3.7 ps at SS in functional mode (``writeback_word[3][53]`` to ``c2_bit_set`` in the bitmap), hold +4.2 ps
 in shift mode at SS from ``scan_in[12]``, static drop 1.67% on VDD and 1.58% on VSS, mutants 27 of 30 and 19 of 20
 (survivors 2, 19 and 26 of the whole draw and 104 of the control draw), coverage 98.9% of lines and branches.
-Every stage hash at commit ba3fff7 and later equals the build's; the global route's, written anew, stands for
+Every stage hash at commit ba3fff7 equals the build's (a later commit rewrites two comments of the grid and pin
+access scripts, after which make runs every stage from the grid on again); the global route's, written anew, stands for
 ``route.tcl`` of ba3fff7, whose global branch built it at d5967d2. Release 2.6 is not signed off, since ``make
 check-drc`` fails (run D3), and its release run was not made.

@@ -69,10 +69,9 @@ foreach net [$block getNets] {
 puts "pdn: [llength $removed_vias] vias with cuts outside their pads removed[expr {[llength $removed_vias] ? ": [join $removed_vias {; }]" : ""}]"
 
 # The rail-to-M5 via stacks leave an M3 pad of 90 by 34 nm. The design rule manual holds an edge of 36 nm or less
-# to 25 nm from the side of another M3 shape (M3.S.2, tip to side), which the router, whose end-of-line rule covers
-# only ends under 25 nm wide, does not keep: it ran M3 wires 21 nm from these pads. Each pad below 37 nm in either
-# direction is grown to 40 nm about its centre, so that every edge of it is over 36 nm and side-to-side spacing
-# (18 nm) applies.
+# to 25 nm from the side of another M3 shape (M3.S.2, tip to side), while the router, whose end-of-line rule covers
+# only ends under 25 nm wide, keeps 18 nm from such a pad. Each pad below 37 nm in either direction is grown to 40 nm
+# about its centre, so that every edge of it is over 36 nm and side-to-side spacing (18 nm) applies.
 set pad_grown 0
 set pad_limit [dbu 0.2]
 foreach net [$block getNets] {
