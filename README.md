@@ -100,7 +100,8 @@ edges itself. Its probe of the grid stage (run D2) found the M8 and M9 straps, 1
 under the 1 um that the manual wants beside a shape that wide (R68), which release 2.6 leaves as it was. On run
 R19's routed database, before its ECO stage, the measurement finds no gap on M2, M3, M8 or M9 and 2,292 on M1
 (M1.S.2 2,172, M1.S.4 44 and M1.S.5 76, closest 18.0 nm): where a routed M1 wire runs beside the rails' ends at
-the core's edge, and where a VIA12 pad or a cell's own shape meets another shape. Pins, outline, macros, clocks,
+the core's edge, and where a VIA12 pad or a cell's own shape meets another shape; on the final GDS (run D3) it
+finds 2,299 on M1 and none elsewhere, and the deck no V8.AUX.1. Pins, outline, macros, clocks,
 modes and registers are release 2.5's. Its sign-off run S34 passed 28 checks, with +3.7 ps of setup at SS and +4.2
 ps of hold in shift mode at SS (`scan_in[12]`), and every own check but `make check-drc` passes. The record is
 `runs/release_2_6.rst`.
