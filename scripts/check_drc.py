@@ -81,6 +81,8 @@ RULES = {"M1": _thin_rules("M1"), "M2": _thin_rules("M2"), "M3": _thin_rules("M3
 # well. Their markers are still counted, printed and listed in deck_markers.txt. M1.S.2's category has a blank name
 # in the deck; the own measurement above holds M1 to that rule instead.
 STOCK = "the flow's stock gcd block breaks it too"
+ABOVE_STOCK_GRID = ("the class of V2.M3.AUX.2 to V5.M6.AUX.2 (a grid via narrower than its strap) above the stock "
+                    "block's grid, which ends at M6")
 DECK_EXEMPT = {
     "  ": STOCK + "; the deck's M1.S.2, measured by this check itself",
     "LIG.S.4-5": STOCK + ", inside the kit's DFFHQx4 cell",
@@ -90,10 +92,8 @@ DECK_EXEMPT = {
     "V4.M5.AUX.2": STOCK + ", inside the rail-to-M5 via stacks",
     "V5.M6.AUX.2": STOCK + ", inside the M5-to-M6 grid vias",
     # the same class at the layers above M6, where the stock block's grid ends
-    "V6.M7.AUX.2": "the class of V2.M3.AUX.2 to V5.M6.AUX.2 (a grid via narrower than its strap) above the stock "
-                   "block's grid, which ends at M6",
-    "V7.M8.AUX.2": "the class of V2.M3.AUX.2 to V5.M6.AUX.2 (a grid via narrower than its strap) above the stock "
-                   "block's grid, which ends at M6",
+    "V6.M7.AUX.2": ABOVE_STOCK_GRID,
+    "V7.M8.AUX.2": ABOVE_STOCK_GRID,
 }
 
 
