@@ -626,7 +626,9 @@ case is exercised. It does not record a result.
        24 nm from the next pin (M1.S.2, S.4 and S.5). The router's end-of-line rule covers only ends under 25 nm.
      - serious
      - The grid stage grows the M3 pads to 40 nm, so that every edge of them is long. Pin access vias lie inside
-       their M1 pins in detailed routing and the ECO stage. ``make check-drc`` measures those rules itself.
+       their M1 pins in detailed routing and the ECO stage. ``make check-drc`` measures those rules itself. The M1
+       gaps that detailed routing still leaves (2,299 on release 2.6: pad steps, rails' ends, cells' tips beside
+       routed wires) are not mended.
      - ``make check-drc`` on the final GDS; ``make check-drc-fault`` (an M3 pad 21 nm from a wire)
    * - R68
      - The M8 and M9 straps are 1.6 um wide and run in pairs 0.8 um apart. The design rule manual wants 1 um

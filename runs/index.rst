@@ -1097,6 +1097,19 @@ something are linked.
      - 0
      - 87,323, 11,459
      - :doc:`release_2_6`
+   * - D4
+     - 3b83a5a (run R19's build)
+     - ``scripts/check_drc.py --no-deck`` on run R19's final GDS, 6 minutes: FAIL; the same M1 gaps as run D3
+       (2,299), placed at their shorter edge and named by source: 628 VIA12 pad steps beside a wire, 395 rails' ends
+       beside a routed wire, the rest kit cells' tips beside routed wires and pads, and cells' own edges merged with
+       a rail, pad or wire
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - 87,323, 11,459
+     - :doc:`release_2_6`
 
 The bench over 20 other stimulus seeds for each run is recorded in :doc:`bench_seeds`, and the rebuild of release
 1.1 in one make call (run S7) in :doc:`release_s7`. Synthesis-only runs of ``make synth-units`` (P40, P41 and P43)

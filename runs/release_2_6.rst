@@ -167,10 +167,72 @@ or M9. What it holds:
    drc: deck 'M9.S.8': 149 in the layout, 0 in cells' own layouts; first (16.160, 11.575) um
    drc: FAIL own short-edge spacing and the deck on every window of the die: M1.S.2 2178, M1.S.4 45, M1.S.5 76, M1.S.4-5 1, M1.S.6 631, M4.S.3 34, M4.S.4 24, M5.S.5 180, M8.S.8 152, M9.S.8 149
 
-M1.S.6 (corner to corner), M4.S.3 and M4.S.4 (tip to tip on adjacent tracks) and M5.S.5 (parallel run on adjacent
-tracks) were not studied in this release: where they lie, whether the router or the cells' own shapes make them,
-and whether release 2.5's layout had them too. The stock gcd block breaks M4.S.5 and V1.S.4, which stand 1,612 and
-808 times here and are not held. The counts of the rules that are not held are in ``build/checks/drc.log``.
+The stock gcd block breaks M4.S.5 and V1.S.4, which stand 1,612 and 808 times here and are not held. The counts of
+the rules that are not held are in ``build/checks/drc.log``.
+
+Where the held markers lie (run D4 and probes)
+----------------------------------------------
+
+Run D4 is ``scripts/check_drc.py --no-deck`` on run R19's ``final.gds`` (6 minutes), with the check placing each gap
+at the middle of its shorter edge and naming what draws the shapes on either side. Its counts equal run D3's. By
+source, shorter edge / longer edge (the first lines of its printout; ``a top-level wire`` is the top cell's own
+rails, straps and routed wires; the counts by cell below are from its ``short_edges.txt``, which names the cells):
+
+.. code-block:: text
+
+   drc: own M1.S.2 (tip to side, one edge 36 nm or less and the other over 36 nm) under 25 nm: 2178 places, closest 18.0 nm at (2.160, 24.840) um
+   drc: own M1.S.4 (tip to tip, both edges under 24 nm) under 31 nm: 45 places, closest 18.0 nm at (84.906, 50.959) um
+   drc: own M1.S.5 (tip to tip, one edge 24 to 36 nm and the other under 24 nm) under 31 nm: 76 places, closest 18.0 nm at (10.872, 26.297) um
+   drc: own M1 gaps by source, shorter edge / longer edge: 628 via VIA_VIA12 / a top-level wire
+   drc: own M1 gaps by source, shorter edge / longer edge: 395 a top-level wire + a kit cell / a top-level wire
+   drc: own M1 gaps by source, shorter edge / longer edge: 347 a kit cell / a top-level wire
+   drc: own M1 gaps by source, shorter edge / longer edge: 229 a kit cell / a top-level wire + a kit cell
+   drc: own M1 gaps by source, shorter edge / longer edge: 193 a kit cell / a kit cell
+   drc: own M1 gaps by source, shorter edge / longer edge: 163 a top-level wire + via VIA_VIA12 / a kit cell
+   drc: own M1 gaps by source, shorter edge / longer edge: 73 a top-level wire + a kit cell + via VIA_VIA12 / a kit cell
+   drc: own M1 gaps by source, shorter edge / longer edge: 71 a kit cell + via VIA_VIA12 / a top-level wire + a kit cell
+   drc: own M1 gaps by source, shorter edge / longer edge: 61 a kit cell / a top-level wire + a kit cell + via VIA_VIA12
+   ...
+   drc: FAIL own short-edge spacing only: M1.S.2 2178, M1.S.4 45, M1.S.5 76
+
+The kinds, read on the layout at the places that ``short_edges.txt`` and ``deck_markers.txt`` give (KLayout's
+database module on the final GDS, a few places of each kind):
+
+- A VIA12 pad on an M1 wire that runs across the M1 direction (628 and more): the pad is 22 nm along y and the wire
+  18 nm high, so the pad stands 2 nm proud of the wire on both sides, and those 2 nm edges face the side of another
+  wire 18 nm away, often the same net's own bend (at (127.692, 156.727) um an L-shaped wire whose horizontal arm ends
+  in the pad). The technology LEF's M1 end-of-line keep-out applies to line ends, and a pad's 2 nm step is none.
+- The rails' ends (395): the rails end at the core's left and right edges and beside the SRAMs, and the router runs
+  M1 wires in the free column beyond them, 18 nm from their 18 nm ends (at (2.160, 24.840) um the wire of net
+  ``net12920`` from x = 2.124 to 2.142 um, 17.9 um long, beside rails that start at 2.160 um). The LEF's keep-out,
+  31 nm ahead of an M1 end under 18.25 nm wide, would cover those ends; the router left them, with 0 violations
+  reported (its code was not read).
+- A kit cell's own 18 nm tip beside a routed M1 wire (347; OR3x1 238, AND3x1 58, OA31x2 15, OAI22x1 14): the
+  router keeps 18 to 22 nm from the cells' shapes, where the tip wants 25.
+- Both edges in one kit cell (193: AND4x1 135, OR5x1 39, AND5x1 19), or a cell's tip beside its own pin where a routed
+  wire or pad merges with the pin: the edges are the cells', but one of them merges with a rail, a pad or a wire, so
+  it is longer or shorter than in the cells alone and the check's kit test, which needs the same two whole edges,
+  does not match it. These stand in the count.
+
+The deck's own markers on metal that the check holds:
+
+- M1.S.6 (631, corner to corner under 20 nm): a VIA12 pad on the short upper or lower arm of the U-shaped output pin
+  of OAI21x1 and AOI21x1 (at (10.539, 6.960), (205.587, 4.261), (97.479, 95.370) um): the pad lies inside the pin
+  where it overlaps it, but reaches 11 nm past the arm into the cell, 19 nm from the corner of the cell's inner
+  shape.
+- M4.S.3 and M4.S.4 (34 and 24, tip to tip on adjacent tracks under 40 nm, the same places in both): a routed M4 wire
+  ending 15 to 21 nm beside the 104 nm M4 pad of a rail-to-M5 via stack under an M5 strap, on the next track (at
+  (35.104, 11.619), (72.904, 22.419) and (40.385, 108.867) um).
+- M5.S.5 (180, parallel run on adjacent tracks under 44 nm): two short M5 pieces of the router's via stacks (VIA45
+  and VIA56 pads, 46 and 54 nm long) on adjacent tracks, side by side for less than 44 nm (at (218.376, 5.599),
+  (24.480, 132.998) and (106.656, 144.096) um).
+- M1.S.4-5 (1): at (84.915, 50.939) um a horizontal M1 wire between two VIA12 pads, whose 2 nm steps face each
+  other 18 nm apart.
+
+Every kind but the strap spacing (R68) and the cells' own edges comes from detailed routing: the router's rules for
+these layers (the technology LEF's spacing, end-of-line and corner rules) are looser than the design rule manual's
+here, and the router reports 0 violations. None of them was mended in release 2.6. Whether release 2.5's layout had
+them was not measured (its build is gone).
 
 Sign-off (run S34)
 ------------------

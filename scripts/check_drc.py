@@ -12,7 +12,9 @@ other length class, so a wire end near another wire is never reported there. Thi
 every pair of facing edges closer than the largest of the layer's limits, with both edges whole, is classed by the
 two edges' lengths as in the design rule manual (ASAP7 PDK Design Rule Manual, M1-M3 and M8-M9 design rules) and
 held to that class's limit. Pairs are measured by projection, as spacing between edges; corner-to-corner spacing has
-rules of its own, which the deck checks.
+rules of its own, which the deck checks. Each gap is placed at the middle of its shorter edge and named by what draws
+the shapes on either side (a kit cell, a via cell, or the top cell's own rails, straps and routed wires), in
+short_edges.txt and summed by kind in the printout.
 
 Prints one line per rule and a last line 'drc: PASS ...' or 'drc: FAIL ...'; exits 1 on FAIL or when anything can't
 run or be read.
@@ -283,6 +285,32 @@ def short_gaps(region, rules, reach, dbu_nm, layer):
     return gaps, pairs.count()
 
 
+def edge_source(layout, top, index, edge):
+    """What draws the shape on the inner side of an edge, at its middle: a kit cell (by name, without its threshold
+    suffix), a via cell, or the top cell's own wires (the grid's rails and straps and the routed wires)."""
+    # KLayout keeps a polygon's inside on the right of each edge's direction
+    dx, dy = edge.dx(), edge.dy()
+    length = max(abs(dx), abs(dy))
+    if length == 0:
+        return "nothing"
+    x = (edge.p1.x + edge.p2.x) // 2 + (1 if dy > 0 else -1 if dy < 0 else 0)
+    y = (edge.p1.y + edge.p2.y) // 2 + (-1 if dx > 0 else 1 if dx < 0 else 0)
+    found = set()
+    shapes = top.begin_shapes_rec_touching(index, db.Box(x - 1, y - 1, x + 1, y + 1))
+    while not shapes.at_end():
+        name = shapes.cell().name
+        if shapes.cell().cell_index() == top.cell_index():
+            found.add("a top-level wire")
+        elif KIT_CELL.fullmatch(name):
+            found.add("cell " + re.sub(r"_ASAP7_75t_(R|L|SL)$", "", name))
+        else:
+            found.add("via " + name)
+        shapes.next()
+    if not found:
+        raise CheckError(f"no shape found inside the edge {edge} (database units)")
+    return " + ".join(sorted(found))
+
+
 def measure_short_edges(arguments, out):
     if db is None:
         raise CheckError("KLayout's Python module (klayout.db) is missing")
@@ -325,12 +353,21 @@ def measure_short_edges(arguments, out):
         kit_keys = {(rule, str(pair)) for rule, _, pair in kit_gaps}
         counts = {rule: [] for rule, _, _, _ in rules}
         inside = {rule: 0 for rule, _, _, _ in rules}
+        sources = {}
         for rule, gap, pair in gaps:
             if (rule, str(pair)) in kit_keys:
                 inside[rule] += 1
                 continue
-            box = pair.bbox()
-            counts[rule].append((gap, box.center().x * layout.dbu, box.center().y * layout.dbu))
+            # placed at the middle of the shorter edge, which is the tip; the longer edge's middle can lie far away
+            short_edge, long_edge = sorted([pair.first, pair.second], key=lambda edge: edge.length())
+            middle = short_edge.bbox().center()
+            what = (f"{short_edge.length() * dbu_nm:g} nm edge of {edge_source(layout, top, index, short_edge)}, "
+                    f"{long_edge.length() * dbu_nm:g} nm edge of {edge_source(layout, top, index, long_edge)}")
+            # summed by kind of source, the kit's cells unnamed; short_edges.txt names them
+            kind = " / ".join(re.sub(r"cell \S+", "a kit cell", re.sub(r"^\d+(\.\d+)? nm edge of ", "", part))
+                              for part in what.split(", "))
+            sources[kind] = sources.get(kind, 0) + 1
+            counts[rule].append((gap, middle.x * layout.dbu, middle.y * layout.dbu, what))
         for rule, text, _, limit in rules:
             places = sorted(counts[rule])
             kit = f"; {inside[rule]} more in the kit's cells alone, not held" if inside[rule] else ""
@@ -342,12 +379,14 @@ def measure_short_edges(arguments, out):
                 line = f"drc: own {rule} ({text}) under {limit:g} nm: 0 places{kit}"
             lines.append(line)
             results.append((rule, places))
+        for kind, number in sorted(sources.items(), key=lambda item: (-item[1], item[0])):
+            lines.append(f"drc: own {layer} gaps by source, shorter edge / longer edge: {number} {kind}")
         lines.append(f"drc: own {layer}: {region.count()} merged polygons measured, {classed} edge pairs under "
                      f"{reach:g} nm classed")
     with open(os.path.join(out, "short_edges.txt"), "w") as handle:
         for rule, places in results:
-            for gap, x, y in sorted(places, key=lambda p: (p[1], p[2])):
-                handle.write(f"{rule} {gap:.1f} nm ({x:.3f}, {y:.3f})\n")
+            for gap, x, y, what in sorted(places, key=lambda p: (p[1], p[2])):
+                handle.write(f"{rule} {gap:.1f} nm ({x:.3f}, {y:.3f}): {what}\n")
     return results, lines
 
 

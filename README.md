@@ -155,11 +155,17 @@ Open:
 - `make check-drc` fails on release 2.6. The M8 and M9 straps, 1.6 um wide, run in pairs 0.8 um apart, where the
   design rule manual wants 1 um (M8.S.8 and M9.S.8, 152 and 149 markers in run D2; review row R68); sign-off passes
   them with the stock blocks' errors. Spacing them 1 um apart moves the grid and every later stage. On M1 the
-  measurement finds 2,299 gaps at short edges on run R19's final GDS (run D3, closest 18.0 nm; review row R67): a
-  routed M1 wire beside the rails' ends at the core's edge (about 650 on the routed database), and VIA12 pads and
-  cells' own shapes that meet another shape. The deck also marks M1.S.6 631 times, M5.S.5 180, M4.S.3 34, M4.S.4
-  24 and M1.S.4-5 once, which were not studied (`runs/release_2_6.rst`). The check counts a gap as the kit's only where the kit's cells alone show it with the same two
-  edges, so a gap inside a cell whose edge merges with a rail or a via pad counts as the design's.
+  measurement finds 2,299 gaps at short edges on run R19's final GDS (run D3, closest 18.0 nm; review row R67). By
+  source (run D4): VIA12 pads standing 2 nm proud of M1 wires that run across the M1 direction, beside another
+  wire (628 and more); routed M1 wires 18 nm beyond the rails' ends at the core's edges and beside the SRAMs (395);
+  a kit cell's own 18 nm tip 18 to 22 nm from a routed wire (347); and gaps between two edges of one kit cell
+  where one edge merges with a rail, pad or wire. The deck also marks M1.S.6 631 times (VIA12 pads on the short arms
+  of OAI21x1 and AOI21x1 output pins, 19 nm from a cell corner), M5.S.5 180 (short M5 pieces of the router's via
+  stacks on adjacent tracks), M4.S.3 34 and M4.S.4 24 (routed M4 ends 15 to 21 nm from the rail stacks' M4 pads on
+  the next track) and M1.S.4-5 once. All but the straps and the cells' own edges come from detailed routing, whose
+  rules from the technology LEF are looser there; none is mended (`runs/release_2_6.rst`). The check counts a gap
+  as the kit's only where the kit's cells alone show it with the same two edges, so a gap inside a cell whose edge
+  merges with a rail or a via pad counts as the design's.
 - Sign-off's drc check reads a fifth of the die's windows, and its deck leaves out the spacing rules at short edges
   (pending row `drc_whole_die`, `tool:`). `make check-drc` stands in; it takes about an hour on eight cores and is
   not part of CI, which runs only its planted faults. Seven deck classes that the flow's stock gcd block also breaks,
