@@ -100,7 +100,7 @@ DECK_EXEMPT = {
 
 
 # the kit's standard cells, whose own layouts are taken as right
-KIT_CELL = re.compile(r".*_ASAP7_75t_(R|L|SL)")
+KIT_CELL = re.compile(r"(.*)_ASAP7_75t_(R|L|SL)")
 KIT_CELL_GLOB = "*_ASAP7_75t_*"
 
 
@@ -290,25 +290,25 @@ def edge_source(layout, top, index, edge):
     suffix), a via cell, or the top cell's own wires (the grid's rails and straps and the routed wires)."""
     # KLayout keeps a polygon's inside on the right of each edge's direction
     dx, dy = edge.dx(), edge.dy()
-    length = max(abs(dx), abs(dy))
-    if length == 0:
-        return "nothing"
+    if dx == 0 and dy == 0:
+        raise CheckError(f"an edge of no length at {edge} (database units)")
     x = (edge.p1.x + edge.p2.x) // 2 + (1 if dy > 0 else -1 if dy < 0 else 0)
     y = (edge.p1.y + edge.p2.y) // 2 + (-1 if dx > 0 else 1 if dx < 0 else 0)
     found = set()
     shapes = top.begin_shapes_rec_touching(index, db.Box(x - 1, y - 1, x + 1, y + 1))
     while not shapes.at_end():
         name = shapes.cell().name
+        kit = KIT_CELL.fullmatch(name)
         if shapes.cell().cell_index() == top.cell_index():
             found.add("a top-level wire")
-        elif KIT_CELL.fullmatch(name):
-            found.add("cell " + re.sub(r"_ASAP7_75t_(R|L|SL)$", "", name))
+        elif kit:
+            found.add("cell " + kit.group(1))
         else:
             found.add("via " + name)
         shapes.next()
     if not found:
         raise CheckError(f"no shape found inside the edge {edge} (database units)")
-    return " + ".join(sorted(found))
+    return sorted(found)
 
 
 def measure_short_edges(arguments, out):
@@ -361,11 +361,13 @@ def measure_short_edges(arguments, out):
             # placed at the middle of the shorter edge, which is the tip; the longer edge's middle can lie far away
             short_edge, long_edge = sorted([pair.first, pair.second], key=lambda edge: edge.length())
             middle = short_edge.bbox().center()
-            what = (f"{short_edge.length() * dbu_nm:g} nm edge of {edge_source(layout, top, index, short_edge)}, "
-                    f"{long_edge.length() * dbu_nm:g} nm edge of {edge_source(layout, top, index, long_edge)}")
-            # summed by kind of source, the kit's cells unnamed; short_edges.txt names them
-            kind = " / ".join(re.sub(r"cell \S+", "a kit cell", re.sub(r"^\d+(\.\d+)? nm edge of ", "", part))
-                              for part in what.split(", "))
+            short_from = edge_source(layout, top, index, short_edge)
+            long_from = edge_source(layout, top, index, long_edge)
+            what = (f"{short_edge.length() * dbu_nm:g} nm edge of {' + '.join(short_from)}, "
+                    f"{long_edge.length() * dbu_nm:g} nm edge of {' + '.join(long_from)}")
+            # summed by kind of source, the kit's cells unnamed (sorted as named, as short_edges.txt gives them)
+            kind = " / ".join(" + ".join("a kit cell" if part.startswith("cell ") else part for part in side)
+                              for side in (short_from, long_from))
             sources[kind] = sources.get(kind, 0) + 1
             counts[rule].append((gap, middle.x * layout.dbu, middle.y * layout.dbu, what))
         for rule, text, _, limit in rules:
