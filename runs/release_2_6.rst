@@ -201,14 +201,15 @@ database module on the final GDS, a few places of each kind):
 - A VIA12 pad on an M1 wire that runs across the M1 direction (628 and more): the pad is 22 nm along y and the wire
   18 nm high, so the pad stands 2 nm proud of the wire on both sides, and those 2 nm edges face the side of another
   wire 18 nm away, often the same net's own bend (at (127.692, 156.727) um an L-shaped wire whose horizontal arm ends
-  in the pad). The technology LEF's M1 end-of-line keep-out applies to line ends, and a pad's 2 nm step is none.
+  in the pad). The technology LEF's M1 end-of-line keep-out is written for line ends, and a pad's 2 nm step is
+  none by that definition (reasoned, not tested in the router).
 - The rails' ends (395): the rails end at the core's left and right edges and beside the SRAMs, and the router runs
   M1 wires in the free column beyond them, 18 nm from their 18 nm ends (at (2.160, 24.840) um the wire of net
   ``net12920`` from x = 2.124 to 2.142 um, 17.9 um long, beside rails that start at 2.160 um). The LEF's keep-out,
   31 nm ahead of an M1 end under 18.25 nm wide, would cover those ends; the router left them, with 0 violations
   reported (its code was not read).
 - A kit cell's own 18 nm tip beside a routed M1 wire (347; OR3x1 238, AND3x1 58, OA31x2 15, OAI22x1 14): the
-  router keeps 18 to 22 nm from the cells' shapes, where the tip wants 25.
+  router kept 18 to 22 nm from the cells' shapes at the places read, where the tip wants 25.
 - Both edges in one kit cell (193: AND4x1 135, OR5x1 39, AND5x1 19), or a cell's tip beside its own pin where a routed
   wire or pad merges with the pin: the edges are the cells', but one of them merges with a rail, a pad or a wire, so
   it is longer or shorter than in the cells alone and the check's kit test, which needs the same two whole edges,
@@ -217,12 +218,11 @@ database module on the final GDS, a few places of each kind):
 The deck's own markers on metal that the check holds:
 
 - M1.S.6 (631, corner to corner under 20 nm): a VIA12 pad on the short upper or lower arm of the U-shaped output pin
-  of OAI21x1 and AOI21x1 (at (10.539, 6.960), (205.587, 4.261), (97.479, 95.370) um): the pad lies inside the pin
-  where it overlaps it, but reaches 11 nm past the arm into the cell, 19 nm from the corner of the cell's inner
-  shape.
-- M4.S.3 and M4.S.4 (34 and 24, tip to tip on adjacent tracks under 40 nm, the same places in both): a routed M4 wire
-  ending 15 to 21 nm beside the 104 nm M4 pad of a rail-to-M5 via stack under an M5 strap, on the next track (at
-  (35.104, 11.619), (72.904, 22.419) and (40.385, 108.867) um).
+  of OAI21x1 and AOI21x1 (at (10.539, 6.960), (205.587, 4.261), (97.479, 95.370) um): the pad overlaps the arm,
+  which is 18 nm high, and reaches 11 nm past it into the cell, 19 nm from the corner of the cell's inner shape.
+- M4.S.3 and M4.S.4 (34 and 24, tip to tip on adjacent tracks under 40 nm; the first four places of both lists
+  are the same): a routed M4 wire ending 15 to 21 nm beside the 104 nm M4 pad of a rail-to-M5 via stack under an
+  M5 strap, on the next track (at (35.104, 11.619), (72.904, 22.419) and (40.385, 108.867) um).
 - M5.S.5 (180, parallel run on adjacent tracks under 44 nm): two short M5 pieces of the router's via stacks (VIA45
   and VIA56 pads, 46 and 54 nm long) on adjacent tracks, side by side for less than 44 nm (at (218.376, 5.599),
   (24.480, 132.998) and (106.656, 144.096) um).
